@@ -178,13 +178,17 @@ one cycle, the set wins.
    [3]     OVERRUN       sticky: a strobe found the filter busy
    [4]     DIAGONAL      sticky: a diagonal covariance entry was written back as zero
                          or negative
-   [5]     ARMED         rate words from a loop closure were loaded at the last strobe
+   [5]     ARMED         the next strobe can start a filter run (Block Specification,
+                         section 6.5)
    [11:8]  SKIP_CHANNEL  channel of the last skipped update
    [12]    SKIP_KIND     kind of the last skipped update (0 code, 1 carrier)
    ======= ============= ===============================================================
 
 CTRL.BROADCAST reads 1 from the write that requests a broadcast until the
-broadcast ends. A write of 1 while FILTER_ENABLE is set is ignored. EPOCH_LEN
+broadcast ends. A CTRL write with BROADCAST set requests a broadcast when
+FILTER_ENABLE was clear before the write, and is otherwise ignored for that
+bit. FILTER_ENABLE takes bit 0 of every CTRL write, so a write of 3 from the
+disabled state requests a broadcast and enables the filter. EPOCH_LEN
 applies from the next epoch on, and a value below 1,024 is stored as 1,024.
 DUMP_SHIFT is sampled at every dump, LOCK_THRESHOLD at every discriminator
 pass and UPLINK at every loop closure. FILTER_CYCLES counts the cycles from

@@ -32,14 +32,14 @@ them.
 
 .. table:: Clocks and modes
 
-   ========== ========== ================= ============== ============================
-   Name       Kind       func mode         shift mode     Use
-   ========== ========== ================= ============== ============================
-   ``clk``    clock      6.45 ns (155 MHz) 40 ns (25 MHz) core, every datapath and SRAM
-   ``pclk``   clock      25 ns (40 MHz)    40 ns (25 MHz) APB3 slave
-   ``func``   mode       test_mode = 0, scan_en = 0       functional operation
-   ``shift``  mode       test_mode = 1, scan_en = 1       scan shift
-   ========== ========== ================= ============== ============================
+   ========== ========== ========================== ========================== ============================
+   Name       Kind       func mode                  shift mode                 Use
+   ========== ========== ========================== ========================== ============================
+   ``clk``    clock      6.45 ns (155 MHz)          40 ns (25 MHz)             core, every datapath and SRAM
+   ``pclk``   clock      25 ns (40 MHz)             40 ns (25 MHz)             APB3 slave
+   ``func``   mode       test_mode = 0, scan_en = 0                            functional operation
+   ``shift``  mode                                  test_mode = 1, scan_en = 1 scan shift
+   ========== ========== ========================== ========================== ============================
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
 asserted asynchronously and released through a two-stage synchronizer in its
@@ -183,6 +183,8 @@ with the chips taken from D as it stands for sample t. The sums wrap modulo
 2^24. A sample with its valid bit clear is not accumulated, but the NCOs and
 the code generator still advance. A channel whose setup enable bit is clear
 holds its accumulators at zero, and its correlator registers are clock gated.
+Its NCOs and code generator keep running, and its zero dumps are written to
+the history bank. After reset every channel is disabled.
 
 At the end of each epoch all accumulators dump together and restart from zero
 with the first sample of the next epoch. The dump packer converts each
@@ -190,7 +192,8 @@ accumulator value v to 16 bits under the shift s of the DUMP_SHIFT register,
 as sampled at the end of the epoch:
 
 * for s = 0, r = v,
-* for s > 0, r = (v + 2^(s-1)) >> s, with an arithmetic shift,
+* for s > 0, r = (v + 2^(s-1)) >> s, with an arithmetic shift and without
+  wrapping the sum at 24 bits,
 * the packed value is r saturated to the range -32768 to 32767.
 
 Each dump is ten 32-bit words. Word w = 5a + j holds tap j of antenna a, with
@@ -340,10 +343,14 @@ replica runs with them.
 6.5 Filter run
 --------------
 
-A filter run starts at strobe k when the filter enable bit is set, the filter
-is idle, and rate words from a loop closure were loaded at strobe k - 1, so
-that epoch k - 1 ran entirely under them. A strobe that finds the filter busy
-sets the overrun status bit and starts nothing. The run processes the dumps of
+The filter keeps an armed flag. A strobe that loads the words of a broadcast
+sets it. A strobe that finds the filter enable bit clear, or the filter busy,
+clears it, and a core reset clears it. A filter run starts at strobe k when
+the filter enable bit is set, the filter is idle and the flag was set before
+the strobe, so that epoch k - 1 ran entirely under words from a broadcast or a
+loop closure. Once armed, the filter therefore runs at every strobe until it
+is disabled. A strobe that finds the filter busy sets the overrun status bit
+and starts nothing. The run processes the dumps of
 epoch k - 1 and has four steps, each using the results of the previous one.
 Let b = (k + 1) mod 2, which is also the parity of epoch k - 1.
 
@@ -382,10 +389,10 @@ section 6.1, with the state and covariance that the previous update left:
    read from the upper triangle.
 3. HPH' is PH'(3c) for a code measurement and add(PH'(3c + 1), PH'(osc)) for a
    carrier measurement. S = add(HPH', R), with R = R_CODE[c] or R_CARR[c].
-4. If S is not above +0, or |S| is the largest finite value, the update is
-   skipped. The skip status bit is set and the status register records the
-   channel and the kind of measurement. The state and the covariance are left
-   as they are.
+4. If S is not above +0, or the magnitude of S is the largest finite value,
+   the update is skipped. The skip status bit is set and the status register
+   records the channel and the kind of measurement. The state and the
+   covariance are left as they are.
 5. Otherwise, W = recip(S) (section 6.7), and K(j) = mul(PH'(j), W) for every j.
 6. The innovation y is sub(z, x[3c]) for a code measurement, and
    sub(z, add(x[3c + 1], x[osc])) for a carrier measurement.
@@ -410,7 +417,9 @@ and b' = k mod 2, the parity of epoch k:
 * CARR_FREQb[c] <= f and CODE_STEPb[c] <= s, with b = (k + 1) mod 2.
 
 For the uplink channel u (UPLINK register), the turnaround word is
-TURN_BASE + sign-extended cvt(mul(f_u, TURN_SCALE)), modulo 2^64.
+TURN_BASE + sign-extended cvt(mul(f_u, TURN_SCALE)), modulo 2^64. An UPLINK
+value of CHANNELS or more selects no channel, and no turnaround word is
+formed.
 
 **Beats.** After the loop closure, one measurement beat per channel, in
 channel order, is queued for the measurement stream. It carries r and v after
@@ -432,7 +441,13 @@ before its rate words. No predict, update or beat takes place. The words load
 at strobe k + 1. A setup word restarts the code generator (section 4.3). With
 the filter enabled before strobe k + 2, the first filter run starts at strobe
 k + 2 and uses the dumps of epoch k + 1, which was made entirely under the
-broadcast words. A BROADCAST write while the filter is enabled is ignored.
+broadcast words. A broadcast writes its CODE_STEP and CARR_FREQ values to
+both parities, since the channels run under its words for epochs k + 1 and
+k + 2. A BROADCAST write while the filter is enabled is ignored.
+
+The first run after a broadcast sees a carrier phase change that spans the
+rate change at strobe k + 1. Software should load a large R_CARR for that run
+and the working value after it.
 
 6.7 Reciprocal
 --------------
@@ -453,11 +468,11 @@ e >= 126 the seed lies below the normal range, and recip(S) = +0.
 
 Each FMA lane owns two covariance banks and sits at their pin edge. The
 covariance read-modify-write takes exactly 6 cycles: the address is applied at
-edge 0, the read data is registered at edge 1, four lane stages follow, and
-the write-back register at edge 5 writes the bank at edge 6. A write falls in
-a cycle when its bank is not read, since each lane reads its banks in pairs
-(A, A, B, B). The next update's sweep starts after the last write of the
-previous one. As each lane writes back an entry of the next measurement's
+edge t, the read data is registered at edge t + 1, four lane stages follow,
+and the write-back register at edge t + 5 writes the bank at edge t + 6. A
+write falls in a cycle when its bank is not read, since each lane reads its
+banks in pairs (A, A, B, B). The next update's sweep starts after the last
+write of the previous one. As each lane writes back an entry of the next measurement's
 column (both columns for a carrier measurement), it copies the entry into the
 next PH' register file. The columns of a carrier measurement are added on the
 lanes after the sweep.
@@ -661,20 +676,20 @@ parameter ``INDEX``.
 
 .. table:: vtd_discriminator
 
-   =================== === ===== ====================================================
-   Signal              Dir Width Meaning
-   =================== === ===== ====================================================
-   epoch_strobe        in  1     starts a pass
-   dump_slot           in  5     slot of the dumps to read
-   lock_threshold      in  32    LOCK_THRESHOLD register
-   disc_*              out/in    read requests and data, see 12.4
-   meas_write          out 1     one discriminator value
-   meas_index          out 5     2c code, 2c + 1 carrier
-   meas_value          out 32    fp32 (qc or qf)
-   meas_done           out 1     one cycle, all 2C values of this pass written
-   lock_count          out 4C    lock counter per channel, [4c+3:4c]
-   lock_flags          out C     locked flag per channel
-   =================== === ===== ====================================================
+   =================== ====== ===== ====================================================
+   Signal              Dir    Width Meaning
+   =================== ====== ===== ====================================================
+   epoch_strobe        in     1     starts a pass
+   dump_slot           in     5     slot of the dumps to read
+   lock_threshold      in     32    LOCK_THRESHOLD register
+   disc_*              out/in       read requests and data, see 12.4
+   meas_write          out    1     one discriminator value
+   meas_index          out    5     2c code, 2c + 1 carrier
+   meas_value          out    32    fp32 (qc or qf)
+   meas_done           out    1     one cycle, all 2C values of this pass written
+   lock_count          out    4C    lock counter per channel, [4c+3:4c]
+   lock_flags          out    C     locked flag per channel
+   =================== ====== ===== ====================================================
 
 12.6 Filter engine (``vtd_filter_engine``)
 ------------------------------------------
@@ -747,3 +762,598 @@ and the core register file on ``clk``. It drives the register fields above,
 the memory window (``sw_*`` to the scheduler for banks 0 to C - 1, ``mw_*`` to
 the filter engine for banks 16 to 20) and takes the status signals. The reset
 synchronizers sit at the top level.
+
+13. Memories
+============
+
+13.1 Banks
+----------
+
+The block holds CHANNELS + 5 single-port SRAMs, 17 at 12 channels. Every bank
+is the PDK's RM_IHPSG13_1P_256x32_c2_bm_bist, 256 words of 32 bits, with an
+outline of 416.64 x 118.78 um (0.0495 mm2). All of its signal pins lie on one
+long edge on Metal2, which is the south edge in orientation R0. The macro
+obstructs Metal1 to Metal4 over its whole area, and its supply pins (VDD!,
+VDDARRAY! and VSS!) are vertical Metal4 stripes across it. The banks are
+listed below.
+
+.. table:: Banks
+
+   ============ ========== ================= ==========================================
+   Bank         Count      Words used        Contents
+   ============ ========== ================= ==========================================
+   history      CHANNELS   240               24 dumps of 10 words (section 4.5), with
+                                             words 240 to 255 left to software
+   covariance   4          176 at 12         upper triangle of P (section 6.3)
+                           channels, 237 at
+                           14
+   table        1          up to 0xBD        state, constants, noise, setup and
+                                             replica words (section 6.4)
+   ============ ========== ================= ==========================================
+
+13.2 Wrapper and port rules
+---------------------------
+
+Every bank is instantiated through ``vtd_sram`` and never directly. The
+wrapper ties the BIST inputs inactive, the bit mask to all ones and A_DLY to 1.
+It drives A_REN as the inverse of the write enable and forces the memory
+enable off while ``scan_en`` is high, so scan shift never reads or writes an
+array.
+
+The logic around each bank follows the rules below.
+
+* Only the bank's own port (a history bank port, a lane or the table
+  controller) drives its pins, from registers beside the pin edge.
+* Those registers have no asynchronous reset. The memory enable register is
+  cleared by the synchronized core reset on a clock edge (section 2).
+* Read data goes straight into a register beside the pin edge, with no logic
+  before it.
+* Every address and data pin gets a hold delay at the pin edge (section 15.3).
+
+13.3 Accesses per epoch
+-----------------------
+
+The counts below are for one filter run at 12 channels (n = 37, T = 703
+stored entries) with no skipped update. Software accesses through the memory
+window come on top.
+
+.. table:: Bank accesses per epoch at 12 channels
+
+   ===================== =========== =========== ==========================================
+   Bank                  Reads       Writes      Made up of
+   ===================== =========== =========== ==========================================
+   history, each         6           10          discriminator reads of one dump, dump
+                                                 writes
+   covariance, all four  17,612      17,575      predict T and T, first gather n reads,
+                                                 24 sweeps of T reads and T writes
+   covariance, each      about 4,400 about 4,400 one quarter of the above
+   table                 about 1,130 about 940   state update 888 and 888, measurement
+                                                 terms, predict and loop closure
+   ===================== =========== =========== ==========================================
+
+During a sweep each covariance bank is read or written in every cycle. The
+table bank sees 2n state accesses per update, 74 at 12 channels, against a
+sweep of 352 cycles, so the state traffic always fits beside the sweep.
+
+13.4 Timing views
+-----------------
+
+The PDK gives the macro at three corners, slow_1p08V_125C, typ_1p20V_25C and
+fast_1p32V_m55C. The block's fast corner is fast_1p32V_m40C for the standard
+cells, and the SRAMs are timed there with the m55C view because the PDK has no
+view at -40 C. Every SRAM figure at the fast corner therefore rests on a view
+at another temperature, and the documents and run records mark it as an
+estimate. The main figures of the views, at the least input slew and output
+load, are given below.
+
+.. table:: SRAM timing figures
+
+   ============================== =============== ============= ===============
+   Figure                         slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C
+   ============================== =============== ============= ===============
+   clock to read data             5.13 ns         3.05 ns       1.88 ns
+   address hold                   0.85 ns         0.52 ns       0.34 ns
+   data hold                      0.91 ns         0.55 ns       0.36 ns
+   A_MEN and A_WEN setup          0.32 ns         0.20 ns       0.14 ns
+   address and data setup         below 0         below 0       below 0
+   minimum clock pulse            0.40 ns         0.21 ns       0.12 ns
+   ============================== =============== ============= ===============
+
+14. Epoch Schedule and Throughput
+=================================
+
+14.1 Epoch
+----------
+
+An epoch is EPOCH_LEN core cycles, 31,000 cycles (200 us) after reset. The
+filter run of section 6.5 starts at the strobe, and its steps take the share
+of the epoch given below at 12 channels. Cycles count from the edge at which
+the root registers capture the first sample of the epoch.
+
+.. table:: Epoch at 12 channels
+
+   ============================= ================ ======================================
+   Step                          Cycles           Notes
+   ============================= ================ ======================================
+   dump writes                   4 to 13          after the tree's 3 cycles
+   discriminator                 14 to about 500  40 cycles a channel, beside the predict
+   predict                       1 to about 1,500
+   scalar updates                to 11,977        section 14.2
+   loop closure and beats        to about 12,100
+   broadcast of 2C rate words    to about 12,130
+   memory window served          to 31,000        covariance and table banks
+   rate load, ``turn_valid``     next strobe + 4  interface section on the turnaround
+   ============================= ================ ======================================
+
+The discriminator finishes every channel before the predict ends at any
+CHANNELS from 5 to 14, so no update waits for its measurement. A run of
+17,838 cycles at 14 channels still leaves about 13,000 cycles of the epoch
+free.
+
+14.2 Filter budget
+------------------
+
+The filter run is counted with the sequence below, with n = 3C + 1 state
+entries and T = n(n + 1)/2 stored covariance entries. Each lane takes one
+entry per cycle, so a pass over all entries takes ceil(T/2) cycles.
+
+1. The predict, taken as 1,500 cycles at 12 channels and scaled with T. It
+   issues two FMAs per entry on two lanes, and the block buffer's loads and
+   the waits of the four-deep dependence chain roughly double that.
+2. The first gather of the PH' column, ceil(n/2) reads and the 6-cycle
+   pipeline.
+3. For every update, S and the reciprocal (about 30 cycles, which nothing
+   overlaps), the gain (ceil(n/2) cycles), the state update (ceil(n/2) lane
+   cycles, with its table traffic beside the sweep), the sweep (ceil(T/2)
+   cycles) and the drain of the last write (6 cycles).
+4. Before every carrier update, the add of its second column on the lanes,
+   about ceil(n/2) cycles.
+5. The loop closure and beats, about 100 cycles at 12 channels, which lie
+   outside the measured figure.
+
+The budget at 12 channels (n = 37, T = 703) is given below.
+
+.. table:: Filter budget at 12 channels
+
+   ============================= ========== =========== ============
+   Step                          Cycles     Occurrences Total
+   ============================= ========== =========== ============
+   predict                       1,500      1           1,500
+   first gather                  25         1           25
+   S and reciprocal              30         24          720
+   gain                          19         24          456
+   state update                  19         24          456
+   sweep                         352        24          8,448
+   drain                         6          24          144
+   carrier column add            19         12          228
+   strobe to last write                                 11,977
+   loop closure and beats        100        1           100
+   ============================= ========== =========== ============
+
+The run ends 11,977 cycles after the strobe, 75% of the 16,000-cycle goal. A
+skipped update costs no gain, state or sweep cycles, and the gather after it
+takes ceil(n/2) to n cycles, so a run with skips is shorter than the budget.
+
+The bench prints ``FIGURE filter_cycles N``, counted from the strobe to the
+last covariance write of the last update and the largest over the epochs
+run, and ``FIGURE channels N``. FILTER_CYCLES holds the same count for the
+last run. The goal is met when the figure scaled by (12 / CHANNELS)^3 is at
+most 16,000.
+
+14.3 Scaling with CHANNELS
+--------------------------
+
+The same count at every value of CHANNELS gives the figures below.
+
+.. table:: Filter cycles by CHANNELS
+
+   ======== ==== ===== ============ =============== ========
+   CHANNELS n    T     Run (cycles) Scaled (cycles) Goal
+   ======== ==== ===== ============ =============== ========
+   5        16   136   1,544        21,344          missed
+   6        19   190   2,293        18,344          missed
+   7        22   253   3,224        16,242          missed
+   8        25   325   4,416        14,904          met
+   9        28   406   5,818        13,791          met
+   10       31   496   7,560        13,064          met
+   11       34   595   9,576        12,432          met
+   12       37   703   11,977       11,977          met
+   13       40   820   14,672       11,540          met
+   14       43   946   17,838       11,233          met
+   ======== ==== ===== ============ =============== ========
+
+The scaled figure meets 16,000 from 8 to 14 channels and misses it at 7 and
+fewer. The sweep grows with n^2, but the reciprocal, gain, state, column add
+and drain of every update grow only with n or not at all, and there are 2C
+updates. Their share no longer shrinks with the cube at small channel counts.
+CHANNELS is expected between 10 and 14. If the size rule of section 11 sets it
+to 7 or fewer, the goal stands as a listed miss with its figure.
+
+15. Timing Plan
+===============
+
+15.1 Corners and modes
+----------------------
+
+Timing is signed off in the func and shift modes at slow_1p08V_125C with
+maximum RC and at fast_1p32V_m40C with minimum RC, with a 5% derate, early and
+late, on cells and nets. The SRAMs use the views of section 13.4. Setup
+uncertainty is 0.2 ns and hold uncertainty 50 ps on both clocks in both modes.
+
+15.2 Stage budget
+-----------------
+
+A register-to-register stage at the slow corner has the logic and wire time
+derived below. The scan flop figures are 0.43 ns clock to output and 0.36 ns
+setup. The clock derate is 5% of the clock path that the launching and the
+capturing register do not share, applied late to one and early to the other.
+That part is about 0.5 ns of tree for neighbouring registers and about 2 ns
+for a hop across the die.
+
+.. table:: Stage budget at the slow corner
+
+   ================================ ============ ==============
+   Term                             Local        Across the die
+   ================================ ============ ==============
+   clock period                     6.45 ns      6.45 ns
+   setup uncertainty                -0.20 ns     -0.20 ns
+   clock derate on unshared tree    -0.05 ns     -0.20 ns
+   clock to output                  -0.43 ns     -0.43 ns
+   setup                            -0.36 ns     -0.36 ns
+   left for logic and wire          5.41 ns      5.26 ns
+   after the 5% data derate (/1.05) 5.15 ns      5.00 ns
+   ================================ ============ ==============
+
+Every stage is cut to 5.15 ns of logic, and every hop that crosses the die to
+5.0 ns. The four FMA stages of a lane have about 20.6 ns together. The last of
+them, into the write-back register, keeps 1.5 ns for the ECO of section 19, so
+its own logic is cut to 3.65 ns.
+
+15.3 Paths that set the architecture
+------------------------------------
+
+The paths below decide the structure of the block. Each is met by the plan
+given beside it.
+
+.. table:: Architecture paths
+
+   =============================== ============================= ====================================
+   Path                            Figure                        Plan
+   =============================== ============================= ====================================
+   SRAM read data                  5.13 ns clock to data, about  register beside the pin edge, no
+                                   0.45 ns left for the wire     logic before it
+   SRAM address and data hold      up to 0.91 ns at slow, 0.36   about one sg13g2_dlygate4sd3_1 per
+                                   ns at fast                    pin (0.66 ns slow, 0.29 ns fast),
+                                                                 some 680 cells at 12 channels
+   covariance read-modify-write    6 cycles, 4 FMA stages        lane at its banks' pin edge
+                                                                 (section 6.8)
+   NCO phase accumulators          32-bit add in one cycle       prefix adder, rate register in the
+                                                                 channel
+   sample bus to 120 correlators   up to about 2 mm              root registers at the pins, three
+                                                                 register stages
+   rate word broadcast             crosses the die               register stage in each tile row,
+                                                                 loaded at the strobe
+   turnaround and measurement      2.5 to 2.8 ns inside          output registers and skid buffer
+   outputs                                                       beside the pins, registered link
+                                                                 from the FIFO
+   APB to core                     asynchronous                  handshake of section 10, crossings
+                                                                 bounded at 6.45 ns
+   synchronized reset release      every core register           buffer tree from the synchronizer,
+                                                                 recovery timed in one cycle
+   =============================== ============================= ====================================
+
+The delay cells count in the 2.2 mm2 cell area of section 16.1 (about
+0.011 mm2). The address and data pins have negative setup, so the delay costs
+no setup time.
+
+15.4 Ports
+----------
+
+Port budgets count from the mean clock arrival at the block's registers. The
+time left inside the block, after the budget, the uncertainty, the register
+figures and the data derate, is given below for the functional mode.
+
+.. table:: Time inside the block at the ports
+
+   ====================== ========== ============= =============================
+   Port                   Budget     Inside        Register
+   ====================== ========== ============= =============================
+   ``sample_*`` in        2.6 ns     3.13 ns       sample root, beside the pins
+   ``turn_*`` out         2.9 ns     2.78 ns       output register, beside the
+                                                   pins
+   ``meas_*`` out, 20 fF  3.2 ns     2.50 ns       output register, beside the
+                                                   pins
+   ``meas_ready`` in      3.2 ns     2.56 ns       pin register of the skid
+                                                   buffer
+   ``apb_*`` in           11 ns      12.8 ns       APB slave
+   ``apb_*`` out          11 ns      12.7 ns       APB slave
+   ====================== ========== ============= =============================
+
+In the shift mode, ``scan_in`` and ``scan_out`` have 10 ns against the 40 ns
+clock, and every other input and output also has 10 ns.
+
+15.5 Crossings and exceptions
+-----------------------------
+
+The two clocks are asynchronous. Every path between them, and every path from
+``rst_n`` or ``presetn`` to the asynchronous pins of its synchronizer, is
+bounded by ``set_max_delay -ignore_clock_latency`` of 6.45 ns with
+``set_false_path -hold``. No clock group and no full false path is used, so
+every crossing keeps a bound. The payload of an APB access changes only when
+a request is issued and then holds until the next one (section 10). The
+request reaches the core through two synchronizer stages, so the 6.45 ns
+bound keeps the payload settled before the core copies it.
+
+No multicycle path is planned. One added later inside a clock needs a proof
+or a bench assertion that covers it. The modes are set by case analysis on
+``test_mode`` and ``scan_en``. Every exception in the constraints carries its
+reason beside it.
+
+16. Floorplan
+=============
+
+16.1 Outline
+------------
+
+The outline follows from the utilization rule. Standard cells take 62% of the
+core area left after the SRAMs and their halos, and the core is a rectangle of
+1.6:1. The standard-cell area is the plan's estimate of 2.2 mm2 after scan
+until the first synthesis gives a figure, and the outline is recomputed from
+that synthesis and frozen at RTL freeze. The derivation is given below.
+
+.. table:: Outline at 12 channels
+
+   ================================================ ==========================
+   Item                                             Figure
+   ================================================ ==========================
+   standard cells after scan (estimate)             2.20 mm2
+   SRAM with a 20 um halo, 456.64 x 158.78 um       0.0725 mm2
+   17 SRAMs with halos                              1.233 mm2
+   area for the cells at 62%                        3.548 mm2
+   core area                                        4.781 mm2
+   core at 1.6:1                                    2,770 x 1,730 um
+   utilization of the area left by the SRAMs        61.8%
+   core margin on every side                        20 um
+   die                                              2,810 x 1,770 um, 4.97 mm2
+   die aspect ratio                                 1.59
+   ================================================ ==========================
+
+The die stays under the 7 mm2 ceiling, SRAMs included, with its aspect ratio
+between 1.55 and 1.65. At 7 mm2 the same rules hold 3.44 mm2 of cells, so the
+cell area may come out 56% over the estimate before the ceiling binds. The
+outline never grows after RTL freeze.
+
+16.2 Regions
+------------
+
+The layout follows the data flow from the south pins north. The channels fill
+a grid of four columns and three rows of tiles at 12 channels, and the filter
+band fills the north part of the core. Every unit's cells are taken at the
+average of 21.3 um2 a cell (2.2 mm2 for 103,100 cells). The regions are given
+below.
+
+.. table:: Regions at 12 channels
+
+   ================ ================== ================================ ========== ===========
+   Region           Size               Contents                         Cell area  Utilization
+   ================ ================== ================================ ========== ===========
+   channel tile     692.5 x 385 um     one channel, its history bank    0.121 mm2  62%
+                                       and port, its share of the
+                                       sample tree and read chain
+   filter band      2,770 x 575 um     four covariance banks, table     0.751 mm2  61%
+                                       bank, filter engine,
+                                       discriminator, loop closure,
+                                       control
+   ================ ================== ================================ ========== ===========
+
+Tile row 0 lies under the filter band and tile row 2 on the south edge.
+Channel c sits in row floor(c/4). Its column counts from the west in rows 0
+and 2 and from the east in row 1, so that the read chain visits the channels
+in order. At other values of CHANNELS the grid keeps four columns and has
+ceil(CHANNELS/4) rows.
+
+16.3 Channel tiles
+------------------
+
+Each tile's history bank stands at the top of the tile, at its west side, in
+R0, so that its pins face south into its own correlators. The strip of
+235.9 um beside each bank holds no macro but holds standard cells like the
+rest of the tile. The strips of one column line up, so vertical wiring on
+Metal2 to Metal4 passes every tile row there, while Metal5 alone crosses the
+banks.
+
+The south tile row carries the sample root registers, the turnaround output
+registers, the measurement skid buffer and the measurement output registers
+along the south pins. These are a few hundred cells, so that row stays at the
+others' utilization.
+
+16.4 Filter band
+----------------
+
+The four covariance banks and the table bank stand in one row along the north
+edge of the core, in R0 with their pins facing south, in the order C0, C1,
+table, C2, C3 from the west. Their halos reach the core's north edge. Their
+positions in the core are given below.
+
+.. table:: Filter row
+
+   ========== ====================== =========================================
+   Bank       x in the core (um)     Beside its pin edge
+   ========== ====================== =========================================
+   C0         20 to 436.64           FMA lane 0
+   C1         476.64 to 893.28       FMA lane 0
+   table      1,176.68 to 1,593.32   table controller
+   C2         1,876.72 to 2,293.36   FMA lane 1
+   C3         2,333.36 to 2,750      FMA lane 1
+   ========== ====================== =========================================
+
+C0 and C1, and C2 and C3, stand with their halos touching. A gap of 283.4 um
+lies on either side of the table. The west gap holds the APB slave, the APB
+reset synchronizer and the APB side of the handshake. The east gap holds the
+root of the core clock tree, the core reset synchronizer and the core
+register file. The sequencer, the reciprocal unit, the PH' and gain register
+files, the discriminator, the measurement FIFO and the loop closure lie
+between the two lanes. Each lane's write-back register sits at the pin edges
+of its two banks, where they meet.
+
+16.5 Pins
+---------
+
+The three wide interfaces sit on the south edge in the order of the RF
+interface block's interface list (Potteryl-VTD Integration Notes). APB, scan,
+clock and reset pins sit on the north edge. Pins are on Metal4. The groups are
+given below, with positions measured along the die from its west edge for the
+outline of section 16.1.
+
+.. table:: Pin groups
+
+   ====== =========================== ===== ====== ==================== ==================
+   Edge   Group                       Pins  Pitch  Position             Beside
+   ====== =========================== ===== ====== ==================== ==================
+   south  samples                     17    5 um   1,019 to 1,099 um    tile column 1
+   south  turnaround                  65    5 um   1,591 to 1,911 um    tile column 2
+   south  measurement stream          98    5 um   2,201 to 2,686 um    tile column 3
+   north  APB                         81    4 um   895 to 1,215 um      APB slave
+   north  ``pclk``, ``presetn``       2            1,240 and 1,260 um   APB slave
+   north  ``clk``                     1            1,405 um             middle of the edge
+   north  ``rst_n``                   1            1,425 um
+   north  test                        34    4 um   1,689 to 1,821 um    east gap
+   ====== =========================== ===== ====== ==================== ==================
+
+Within each group the pins follow the order of the Integration Notes. If the
+outline changes, each group keeps its place against its tile column or gap,
+and the pin script places every group by query.
+
+16.6 Halos and blockages
+------------------------
+
+Every SRAM keeps a placement halo of 20 um on each side. A gap of less than
+40 um between two halos, or between a halo and the core edge, gets a hard
+placement blockage, because rows there would be cut short against the pin
+edges. No bank is rotated, so its Metal2 pins are reached in their preferred
+direction. The ECO area of section 19 is kept by partial blockages beside the
+write-back registers.
+
+16.7 Wiring
+-----------
+
+The read chain leaves the scheduler in the filter band, runs down the strip
+of column 0 into row 0 and along each tile row just under the bank pin edges.
+It passes from row to row through the strips at the row ends, visiting the
+ports in channel order, and returns to the filter band up the strips of
+column 3. The request chain and the return chain run side by side, about 85
+wires, with a register stage in every bank port.
+
+The sample tree rises from the root registers at the south pins. Its first
+stage sits at the foot of each tile column, its second in each tile row of
+that column and its third in each channel. The broadcast bus runs down the
+strips with a register stage in each tile row. The turnaround word comes down
+the strips of column 2 and the measurement link down those of column 3.
+
+16.8 Power grid
+---------------
+
+The grid uses Metal1 rails along every row, Metal5 straps and TopMetal1
+straps. The TopMetal1 straps are vertical pairs of VDD and VSS, 2.2 um wide at
+a pitch of 75.6 um (20 rows), across the whole core and over the SRAMs, and
+they are the block's supply pins. Each rail joins every TopMetal1 strap it
+crosses through a via stack. Over every SRAM, horizontal Metal5 straps cross
+the macro's Metal4 supply stripes and join the TopMetal1 straps above them.
+At least one VDD and one VSS strap cross the lower 38 um of the macro, where
+VDD! runs, and at least one pair crosses the part above 45.5 um, where
+VDDARRAY! runs. VDD! and VDDARRAY! both join VDD. TopMetal2 stays empty, and
+signals use Metal1 to Metal5.
+
+Static IR drop is held within 3% of the supply on each rail (36 mV at
+1.20 V), at the workload's power and measured from the TopMetal1 straps. The
+drop of the chip's own grid down to those straps comes on top and belongs to
+the chip. No drop has been computed yet.
+
+17. Clocking
+============
+
+17.1 Core clock
+---------------
+
+The ``clk`` pin sits at the middle of the north edge, above the table bank.
+The clock runs east between the bank's halo and the die edge to the first
+buffer in the gap east of the bank (section 16.4), and the project's clock
+script builds the tree from there. The trunks into the tile rows pass through the strips. Every stage
+of the tree, clock gates included, drives at most 8 loads, which is the
+PDK's fanout limit on clock nets too. The tree is balanced to a skew of
+0.2 ns at the slow corner, and its insertion delay is expected near 2 ns.
+
+The tree follows the rules below.
+
+* A leaf drives at most 8 sinks. The leaves that serve the write-back
+  registers of both lanes drive at most 6, so the ECO's flops can join them
+  without a new buffer in the frozen tree (section 19).
+* The 17 SRAM clock pins are on the register tree, not on a tree of their
+  own. Each bank's clock pin is driven from a leaf of its own bank port, so
+  the bank and its registers see the same latency.
+* The port registers of section 15.4 sit on leaves whose latency lies within
+  0.1 ns of the mean arrival at all registers, at both corners, because the
+  port budgets count from that mean.
+* Each clock gate (``vtd_clock_gate``) sits at the root of the registers it
+  gates, such as a channel's correlators.
+
+17.2 APB clock
+--------------
+
+The ``pclk`` pin sits beside the APB pins, above the APB slave. Its tree
+serves the APB domain alone, a few hundred registers, under the same fanout
+rule.
+
+17.3 Shift mode
+---------------
+
+In the shift mode both clocks run at 40 ns from their own pins over the same
+trees. Every clock gate is open, because its test enable is ``test_mode`` or
+``scan_en``.
+
+18. Test
+========
+
+Every flip-flop is a scan flop. Sixteen chains connect ``scan_in[15:0]`` to
+``scan_out[15:0]``, and each chain stays within one clock domain. Chain 15
+holds the ``pclk`` registers, and chains 0 to 14 share the ``clk`` registers
+evenly, about 1,240 each at 12 channels. A load then takes about 50 us at
+25 MHz. Flops are swapped for scan flops after the floorplan and stitched by
+location after the first global placement.
+
+The test logic follows the rules below.
+
+* Clock gates are open while ``test_mode`` or ``scan_en`` is high.
+* ``test_mode`` holds both resets inactive, the raw and the synchronized one,
+  so that shifting is never disturbed.
+* The SRAM wrapper holds every memory enable off while ``scan_en`` is high.
+* No chain ends on the first stage of a synchronizer.
+* ``scan_en`` reaches every scan flop through a buffer tree.
+
+19. ECO Provision
+=================
+
+The covariance floor is taken as a functional ECO after netlist freeze. When a
+lane writes back a diagonal entry below a fixed floor constant, it writes the
+floor instead. The change is about 60 gates and two flops in the two lanes'
+write-back stages. The ECO may add or move at most 200 instances, and the
+macros and the clock tree stay frozen. The base revision makes room for it as
+follows.
+
+* The diagonal flag of every entry travels down the lane pipeline to the
+  write-back register (section 6.8). In the base revision it sets the sticky
+  STATUS.DIAGONAL bit when a diagonal entry is written back as zero or
+  negative. That load keeps the flag and its pipeline registers through
+  synthesis, and the ECO's compare uses the same flag.
+* Each lane keeps at least 1,500 um2 of free standard-cell area within 50 um
+  of its write-back register, held by a partial placement blockage. The whole
+  change needs about 850 um2, so either lane can take all of it.
+* The stage into the write-back register keeps at least 1.5 ns of routed setup
+  slack at the slow corner for the compare and the select (section 15.2).
+* The clock leaves of the write-back registers drive at most 6 sinks
+  (section 17.1). The new flops join those leaves and are stitched into the
+  existing chains.
+
+The ECO database is accepted when it routes with no DRC violation and
+non-negative slack, is proved equivalent to the changed RTL and passes
+sign-off at the same limits as the base revision.

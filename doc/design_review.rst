@@ -1,0 +1,265 @@
+============================
+Potteryl-VTD Design Review
+============================
+
+1. Plan Review
+==============
+
+The architecture plan was reviewed before any design work, from the
+requirements and the plan alone. Concrete cases were worked through it step
+by step, its budgets were recomputed, and only faults shown by a failing case
+were kept. Every finding is fixed in the Potteryl-VTD Block Specification or
+the Interface Specification, and no requirement was eased. Section numbers
+below refer to the Block Specification unless the Interface Specification is
+named.
+
+A finding is high when the block would give wrong results or miss a
+requirement at the planned size, and medium when it fails in a narrower case
+or takes margin that the plan relies on. The cover is the test or run that
+must show the fix. None of these runs has landed yet, so every status reads
+planned.
+
+The findings of the plan review are given below.
+
+.. list-table:: Plan review
+   :header-rows: 1
+   :widths: 5 34 8 27 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+     - Status
+   * - R1
+     - The history read chain carried 32 untagged bits. An APB read of bank 5
+       in cycle 101, while the discriminator reads bank 5 in cycles 100 to
+       105, either takes the prompt word's slot or is pushed into the next
+       bank's slot, where two words are ORed. An APB read during the ten
+       dump writes is pushed back by up to 10 cycles with the same result.
+     - high
+     - One read slot scheduler at the head of the chain issues every access
+       outside the dump window, one bank per slot, and the chain carries a
+       valid bit, the bank number and a source tag (section 7).
+     - Bench run with APB history reads during the dump writes and during
+       discriminator reads, with the APB data and the measurements checked
+       against the model.
+     - planned
+   * - R2
+     - A new off-diagonal entry of the predict needs all nine entries of its
+       block through four dependent FMAs, so its earliest write comes about
+       26 cycles after the first read. The plain four-stage lane cannot form
+       it, a write at 24 cycles lands on a bank that is being read, and the
+       first gather can read entries that the predict has not written.
+     - medium
+     - A predict mode with a block buffer and result feedback in each lane,
+       predict writes only in slots where the bank is not read, and the first
+       gather waits for the predict's last write (sections 6.5 and 6.8).
+     - Bench assertion that no bank is read and written in one cycle, and
+       the covariance after the predict compared with the model.
+     - planned
+   * - R3
+     - The loop closure ended about 11,400 cycles after strobe k and sent the
+       turnaround word at once, while the uplink channel's replica took its
+       new rate only at strobe k + 1. For 63% of every epoch the downlink ran
+       on a newer estimate than the replica, about 0.037 Hz apart at 40 m/s2.
+     - medium
+     - The turnaround word waits in a pending register, and ``turn_valid``
+       falls in the cycle in which the channels load their rate words
+       (section 9, and the Interface Specification, section 4).
+     - Bench check that ``turn_valid`` and the channels' rate load fall in
+       the same cycle, allowing for the sample tree's latency.
+     - planned
+   * - R4
+     - The state update x = x + K y reads and writes all n state words of the
+       single-port table bank, 74 accesses per update at 12 channels, and the
+       budget left it out. The run grew to about 12,970 cycles, and the table
+       saw about 2,000 accesses per epoch instead of a few hundred.
+     - medium
+     - The table traffic runs beside the covariance sweep, the lanes spend
+       ceil(n/2) cycles on the state, and the budget counts both (sections 6.8,
+       13.3 and 14.2).
+     - ``FIGURE filter_cycles`` of the workload run.
+     - planned
+   * - R5
+     - At 12 channels the 17 banks hold 4,352 words (17,408 bytes), which a
+       12-bit APB byte address cannot reach, and no indirect access was
+       planned.
+     - medium
+     - A 4 KB register map with a memory window of bank select, word address
+       with auto-increment and data register (Interface Specification,
+       section 6.3).
+     - Bench run that writes and reads back words of every bank through the
+       window.
+     - planned
+   * - R6
+     - A covariance read waits about 300 cycles behind the lanes. ``presetn``
+       pulses, the APB side sees the acknowledge low and raises the request of
+       the next access, a table write. The old read then acknowledges, and
+       the table write ends with OKAY without being done.
+     - high
+     - Each request carries an alternating tag that the acknowledge returns,
+       the core copies address, data and tag when the request rises, and
+       after ``presetn`` the APB side waits for a synchronized core-idle flag
+       (section 10).
+     - Reset run that asserts ``presetn`` in each phase of a pending core
+       access and makes an access in the first cycle after release.
+     - planned
+   * - R7
+     - From reset the filter ran on random covariance words, and with 703 of
+       them there is a 93.6% chance that one is a NaN or infinity pattern.
+       Loading them over APB takes longer than the first epoch. A zero R with
+       a zero diagonal gives S = 0, which saturates the gain and then every
+       entry.
+     - high
+     - A filter enable bit that resets to off, NaN and infinite operands
+       taken as the largest finite value with the saturation bit set, and an
+       update whose S is not finite and positive skipped and recorded with its
+       channel (sections 2, 6.2 and 6.5).
+     - Bench runs with R = 0 and a zero diagonal and with NaN patterns in the
+       covariance, and the gate-level runs from random start states.
+     - planned
+   * - R8
+     - About 68 cycles of every update were fixed. With the state update
+       added, the cube-scaled figure was 16,941 cycles at 8 channels and
+       21,950 at 5, and the size rule could set CHANNELS to 8 if the first
+       synthesis came in about 21% over the estimate.
+     - high if CHANNELS is set to 7 or fewer
+     - Every update after the first takes its PH' column from the previous
+       update's write-back, and the reciprocal has a unit of its own. By the
+       recount of section 14.3 the goal holds from 8 to 14 channels. No fix
+       is made below 8, where the per-update terms no longer shrink with the
+       cube, and a setting of 7 or fewer would be a listed miss.
+     - Workload run at the CHANNELS that is set.
+     - planned
+   * - R9
+     - Bank-port registers reset by ``rst_n`` change 0.38 to 0.6 ns after
+       the reset, inside the SRAM's 0.85 ns address and data hold. A core
+       reset just after a write edge could write an undefined word of the
+       table, which the reset does not restore.
+     - medium
+     - Registers that drive SRAM pins have no asynchronous reset, and the
+       memory enable comes from a register that the synchronized reset clears
+       on a clock edge (sections 2 and 13.2).
+     - Reset run in the middle of the dump writes and of the state update
+       that checks the table and history contents afterwards, and the
+       structure of the bank ports in the synthesized netlist.
+     - planned
+   * - R10
+     - Four 700 um tiles make 2,800 um against about 2,735 um of core width.
+       With the measurement FIFO, the output registers and the sample root,
+       the south tile row ran at 76% utilization against 62%.
+     - medium
+     - Tile width is a quarter of the core width, the FIFO sits in the filter
+       band with only the skid buffer and output registers at the pins, and
+       the strips beside the banks hold no macro but hold cells (sections
+       16.2 and 16.3).
+     - Placement run, and the utilization per tile row in the project's
+       floorplan check.
+     - planned
+   * - R11
+     - With scan flops (0.39 to 0.46 ns clock to output, 0.32 to 0.39 ns
+       setup) and the 5% derate on data and clock, a local stage has 5.15 ns
+       and a hop across the die 5.0 ns. The plan had assumed 5.5 ns.
+     - medium
+     - The timing plan states both figures, and the FMA stages and the
+       cross-die hops are cut to them (section 15.2).
+     - Placed timing at the slow corner of the trial netlist run.
+     - planned
+   * - R12
+     - The ECO adds flops to the clock leaves at the lanes' write-back
+       registers. A leaf built to the fanout limit of 8 would reach 9, which
+       sign-off fails and a frozen tree cannot mend.
+     - medium
+     - The clock tree script caps those leaves at 6 sinks (sections 17.1 and
+       19).
+     - The project's clock tree check counting the sinks of those leaves,
+       and the ECO run.
+     - planned
+   * - R13
+     - The PDK's SRAM views are slow, typical and fast_1p32V_m55C, with none
+       at the -40 C fast corner. Hold at the SRAM address and data pins is
+       about 0.85 ns at the slow corner against a scan flop's 0.4 ns clock to
+       output, on some 40 pins of each of 17 banks.
+     - medium
+     - The fast corner uses the m55C view and marks its SRAM figures as
+       estimates, and a delay cell is budgeted at each address and data pin
+       (sections 13.4 and 15.3).
+     - Hold at both corners in the first full sign-off run.
+     - planned
+
+2. Specification Review
+=======================
+
+A second review worked cases through the plan as the specification first
+wrote it out. All six findings hold, and each is fixed in the Block
+Specification. They are given below.
+
+.. list-table:: Specification review
+   :header-rows: 1
+   :widths: 5 34 8 27 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+     - Status
+   * - S1
+     - The loop closure steered only the NCO rates, so a code or carrier
+       phase error was never corrected stably. The loop's characteristic
+       equation s^3 + k2 s + k3 has no s^2 term, so its roots cannot all lie
+       in the left half-plane.
+     - high
+     - The state holds the code offset r relative to the replica. The
+       predict moves it by the replica's code step CODE_STEP, and the loop
+       closure adds CORR_GAIN times the expected offset to the next code step
+       (section 6.5).
+     - The model's tracking test from a replica 0.2 chip late, and the
+       workload run.
+     - planned
+   * - S2
+     - A carrier measurement with a single PH' column could not observe the
+       oscillator offset that all channels share.
+     - high
+     - PH' and S of a carrier measurement are formed from the range-rate
+       and oscillator columns together (section 6.5).
+     - The model's oscillator-offset estimation test, and the workload run
+       compared with the model.
+     - planned
+   * - S3
+     - After a skipped update, the next update took a PH' column forwarded
+       from a write-back that did not happen, so it worked on stale values.
+     - medium
+     - An update after a skipped one gathers its column from the banks
+       (section 6.5).
+     - Floating-point edge run with a skip in the middle of a run, compared
+       with the model.
+     - planned
+   * - S4
+     - The channels received no setup or rate words until a loop closure, by
+       which time the filter had already used their dumps.
+     - medium
+     - A broadcast command, taken only while the filter is off, sends every
+       channel's setup and rate words, and a run starts only after an epoch
+       made wholly under loop-closure words (sections 6.5 and 6.6).
+     - The start-up sequence of the workload run.
+     - planned
+   * - S5
+     - An APB reset could corrupt a write before the core copied it, because
+       the address and the write flag can cross up to one core period apart.
+     - high
+     - The APB-side address, data, write-flag and tag registers are left out
+       of ``presetn`` and load only when a request is issued (section 10).
+     - Reset runs with ``presetn`` in each phase of a pending access, and the
+       structure of those registers in the synthesized netlist.
+     - planned
+   * - S6
+     - The diagonal flag kept for the ECO had no load in the base revision,
+       so synthesis would remove it and the ECO would outgrow its 200
+       instances.
+     - medium
+     - The flag sets the sticky STATUS.DIAGONAL bit when a diagonal entry is
+       written back as zero or negative (sections 6.8 and 19).
+     - Floating-point edge run with a zero diagonal.
+     - planned

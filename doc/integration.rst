@@ -1,0 +1,218 @@
+================================
+Potteryl-VTD Integration Notes
+================================
+
+1. Design
+=========
+
+Potteryl-VTD is the vector-tracking despreader of the S-band transponder. It
+is delivered as one hard block on IHP SG13G2, about 2,810 x 1,770 um with 17
+SRAMs inside at 12 channels. The outline is an estimate until RTL freeze and
+is fixed from then on (Potteryl-VTD Block Specification, section 16.1).
+
+The block sits with its south edge against the RF interface block. Along that
+edge it takes the samples of both antenna paths and sends the turnaround rate
+word to the downlink modulator and the measurement stream to the telemetry
+framer. APB3, scan, clock and reset pins are on the north edge. The ports and
+registers are specified in the Potteryl-VTD Interface Specification, and the
+function behind them in the Block Specification.
+
+2. RF Interface Block's Interface List
+======================================
+
+The RF interface block presents the signals below along its edge that faces
+Potteryl-VTD, in this order from west to east. The list holds the RF block's
+own sample outputs and, beside them, the signals of its neighbours that run
+along the same edge: the turnaround word of the downlink modulator and the
+measurement stream of the telemetry framer. Within a bus the bits run from
+bit 0 in the west.
+
+.. table:: RF interface block, signals facing Potteryl-VTD
+
+   ===== ================== ===== ========================= =========================
+   Order Signal             Width From                      To
+   ===== ================== ===== ========================= =========================
+   1     sample_data[15:0]  16    RF interface block        Potteryl-VTD
+   2     sample_valid       1     RF interface block        Potteryl-VTD
+   3     turn_rate[63:0]    64    Potteryl-VTD              downlink modulator
+   4     turn_valid         1     Potteryl-VTD              downlink modulator
+   5     meas_data[95:0]    96    Potteryl-VTD              telemetry framer
+   6     meas_valid         1     Potteryl-VTD              telemetry framer
+   7     meas_ready         1     telemetry framer          Potteryl-VTD
+   ===== ================== ===== ========================= =========================
+
+The sample word carries antenna 0 I in bits [3:0], antenna 0 Q in [7:4],
+antenna 1 I in [11:8] and antenna 1 Q in [15:12], each a signed 4-bit value.
+
+3. Pins
+=======
+
+3.1 South edge
+--------------
+
+The south pins follow the list of section 2 exactly, from west to east:
+``sample_data[0]`` to ``sample_data[15]``, ``sample_valid``, ``turn_rate[0]``
+to ``turn_rate[63]``, ``turn_valid``, ``meas_data[0]`` to ``meas_data[95]``,
+``meas_valid`` and ``meas_ready``. The samples, the turnaround word and the
+measurement stream form three groups of 17, 65 and 98 pins on Metal4. Their
+positions are given in the Block Specification, section 16.5, and the LEF
+view holds the final ones.
+
+3.2 North edge
+--------------
+
+The north pins are listed below from west to east.
+
+.. table:: North pins
+
+   ===== ============================================= ===== ===================
+   Order Pins                                          Count Group
+   ===== ============================================= ===== ===================
+   1     ``apb_sel``, ``apb_enable``, ``apb_write``    3     APB
+   2     ``apb_addr[0]`` to ``apb_addr[11]``           12    APB
+   3     ``apb_wdata[0]`` to ``apb_wdata[31]``         32    APB
+   4     ``apb_rdata[0]`` to ``apb_rdata[31]``         32    APB
+   5     ``apb_ready``, ``apb_slverr``                 2     APB
+   6     ``pclk``, ``presetn``                         2     APB clock and reset
+   7     ``clk``                                       1     core clock, middle
+                                                             of the edge
+   8     ``rst_n``                                     1     core reset
+   9     ``test_mode``, ``scan_en``                    2     test
+   10    ``scan_in[0]`` to ``scan_in[15]``             16    test
+   11    ``scan_out[0]`` to ``scan_out[15]``           16    test
+   ===== ============================================= ===== ===================
+
+4. Clocks and Resets
+====================
+
+The block has two clocks, asynchronous to each other, and a reset for each.
+The table below gives what the chip must supply.
+
+.. table:: Clocks and resets
+
+   =========== ========================= ================== ======================================
+   Pin         Functional mode           Shift mode         Requirement
+   =========== ========================= ================== ======================================
+   ``clk``     6.45 ns (155 MHz)         40 ns (25 MHz)     jitter and skew to the block's pin
+                                                            within 0.2 ns setup and 50 ps hold
+                                                            uncertainty
+   ``pclk``    25 ns (40 MHz)            40 ns (25 MHz)     the same, asynchronous to ``clk``
+   ``rst_n``   low for 16 ``clk``        held inactive by   asynchronous assert, any time
+               cycles at least (103 ns)  ``test_mode``
+   ``presetn`` low for 4 ``pclk``        held inactive by   asynchronous assert, any time
+               cycles at least (100 ns)  ``test_mode``
+   =========== ========================= ================== ======================================
+
+Both clocks must run while either reset is low, because each minimum length
+counts cycles of a running clock and covers the synchronizers and the
+handshake between the domains. The resets may be asserted and released in any
+order (Interface Specification, section on resets).
+
+5. Power
+========
+
+The block has one supply, VDD, and one ground, VSS, at 1.20 V nominal (1.08 V
+at the slow corner). The SRAM array supply is joined to VDD inside the block.
+The supply pins are vertical TopMetal1 straps in VDD and VSS pairs, 2.2 um
+wide at a pitch of 75.6 um, across the whole block. TopMetal2 over the block is
+left to the chip, which joins the straps from its own TopMetal2 grid at every
+crossing.
+
+The block holds its own static IR drop within 3% of the supply per rail,
+measured from its TopMetal1 straps. The drop of the chip's grid down to those
+straps adds to it, so the chip must budget its own share on top.
+
+6. Hand-off Views
+=================
+
+Each revision, the base and then the ECO revision, is handed off with the
+views below. The project's build writes them from a clean checkout.
+
+.. table:: Hand-off views
+
+   ================ ===============================================================
+   View             Contents
+   ================ ===============================================================
+   GDS              the routed block, with the standard cells and SRAMs merged in
+   LEF              outline, pins, supply straps on TopMetal1, obstructions on
+                    Metal1 to TopMetal1, with TopMetal2 free
+   Liberty          interface timing at slow_1p08V_125C and fast_1p32V_m40C
+   netlist          routed Verilog netlist with the scan chains stitched
+   SPEF             parasitics at maximum RC (slow corner) and minimum RC (fast
+                    corner)
+   SDC              the block's constraints for the func and shift modes
+   ================ ===============================================================
+
+The PDK has no SRAM view at -40 C, so the SRAMs are timed at the fast corner
+with their -55 C view. Every SRAM figure in the fast Liberty view is therefore
+an estimate.
+
+7. Software Start-up
+====================
+
+The banks come up with random contents and the filter enable bit resets to
+off. After both resets are released, software brings the block up in the
+steps below, using the registers and memory window of the Interface
+Specification.
+
+1. Wait until APB_STATUS reads the core out of reset (bit 0 clear) and idle
+   (bit 1 set).
+2. Write EPOCH_LEN, DUMP_SHIFT, LOCK_THRESHOLD and UPLINK where their reset
+   values do not suit.
+3. Load the table bank. Write 20 to MEM_BANK and 0 to MEM_ADDR, and write the
+   words of the table map (Block Specification, section 6.4) through
+   MEM_DATA, which steps MEM_ADDR after every access. The state, the
+   constants, the noise terms, every channel's SETUP word and both parities of
+   its CODE_STEP and CARR_FREQ words must be written.
+4. Load the initial covariance into banks 16 to 19 in the same way, with every
+   stored entry at the bank and address given in the Block Specification,
+   section 6.3.
+5. Write CTRL with BROADCAST set and FILTER_ENABLE clear, and read CTRL until
+   BROADCAST reads 0. The setup and rate words then load into the channels at
+   the next epoch strobe.
+6. Write CTRL with FILTER_ENABLE set and BROADCAST clear. This must happen
+   before the second strobe after the broadcast, so writing it as soon as
+   BROADCAST reads 0 leaves at least one whole epoch of margin.
+
+The first filter run starts at the second strobe after the broadcast, and its
+beats follow on the measurement stream. The first turnaround word follows at
+the strobe after that run, since a broadcast sends none. While the filter is
+enabled, an access to the covariance or table banks waits with ``apb_ready``
+low until the run in progress ends.
+
+To load new values later, software clears FILTER_ENABLE, waits until
+STATUS.BUSY reads 0, and repeats steps 3 to 6.
+
+8. What the Chip Provides
+=========================
+
+The block's constraints assume the conditions below at its pins, and the
+chip must meet them. Budgets count from the mean clock arrival at the block's
+registers, which the Liberty view gives.
+
+.. table:: Conditions at the block's pins
+
+   ================================ ==================================================
+   Pins                             Condition
+   ================================ ==================================================
+   ``sample_*``                     stable from 2.6 ns after a ``clk`` edge until
+                                    the next edge
+   ``meas_ready``                   stable from 3.2 ns after a ``clk`` edge until
+                                    the next edge
+   ``turn_*``                       the chip's path from the pin to its register
+                                    takes at most 2.9 ns, setup included, and needs
+                                    no hold after the edge
+   ``meas_data``, ``meas_valid``    the same with 3.2 ns, and at most 20 fF of load
+   ``apb_*``                        inputs stable from 11 ns after a ``pclk`` edge
+                                    until the next edge, and the chip's path from
+                                    each output at most 11 ns
+   ``scan_*``, ``test_mode``        10 ns in and 10 ns out at the 40 ns shift clock
+   every input                      driven as by an sg13g2_buf_4
+   every other output               at most 10 fF of load
+   supply                           TopMetal2 joined to every TopMetal1 strap
+   ================================ ==================================================
+
+A longer wire on the chip needs a buffer of the chip's own near the pin, so
+that the load and the drive stay as listed. The telemetry framer is across
+the die, so the measurement stream's 20 fF and 3.2 ns budgets already allow
+for that distance.
