@@ -188,14 +188,13 @@ The findings of the plan review are given below.
      - Hold at both corners in the first full sign-off run.
      - planned
 
-2. Specification Review
-=======================
+2. Second Review
+================
 
-A second review worked cases through the plan as the specification first
-wrote it out. All six findings hold, and each is fixed in the Block
-Specification. They are given below.
+A second review of the plan, held to the same rules, found the six cases
+below. All of them hold, and each is fixed in the Block Specification.
 
-.. list-table:: Specification review
+.. list-table:: Second review
    :header-rows: 1
    :widths: 5 34 8 27 20 6
 
@@ -242,7 +241,8 @@ Specification. They are given below.
      - medium
      - A broadcast command, taken only while the filter is off, sends every
        channel's setup and rate words, and a run starts only after an epoch
-       made wholly under loop-closure words (sections 6.5 and 6.6).
+       made wholly under words from a broadcast or a loop closure (sections
+       6.5 and 6.6).
      - The start-up sequence of the workload run.
      - planned
    * - S5

@@ -6,7 +6,7 @@ Potteryl-VTD Integration Notes
 =========
 
 Potteryl-VTD is the vector-tracking despreader of the S-band transponder. It
-is delivered as one hard block on IHP SG13G2, about 2,810 x 1,770 um with 17
+is delivered as one hard block on IHP SG13G2, about 2,790 x 1,754 um with 17
 SRAMs inside at 12 channels. The outline is an estimate until RTL freeze and
 is fixed from then on (Potteryl-VTD Block Specification, section 16.1).
 
@@ -54,29 +54,29 @@ The south pins follow the list of section 2 exactly, from west to east:
 ``sample_data[0]`` to ``sample_data[15]``, ``sample_valid``, ``turn_rate[0]``
 to ``turn_rate[63]``, ``turn_valid``, ``meas_data[0]`` to ``meas_data[95]``,
 ``meas_valid`` and ``meas_ready``. The samples, the turnaround word and the
-measurement stream form three groups of 17, 65 and 98 pins on Metal4. Their
-positions are given in the Block Specification, section 16.5, and the LEF
-view holds the final ones.
+measurement stream form groups of 17, 65 and 98 pins on Metal4, in one row
+centred on the edge. Their positions are given in the Block Specification,
+section 16.5, and the LEF view holds the final ones.
 
 3.2 North edge
 --------------
 
-The north pins are listed below from west to east.
+The north pins form one row on Metal4 that starts with ``clk`` at the middle
+of the edge and runs east in the order below.
 
 .. table:: North pins
 
    ===== ============================================= ===== ===================
    Order Pins                                          Count Group
    ===== ============================================= ===== ===================
-   1     ``apb_sel``, ``apb_enable``, ``apb_write``    3     APB
-   2     ``apb_addr[0]`` to ``apb_addr[11]``           12    APB
-   3     ``apb_wdata[0]`` to ``apb_wdata[31]``         32    APB
-   4     ``apb_rdata[0]`` to ``apb_rdata[31]``         32    APB
-   5     ``apb_ready``, ``apb_slverr``                 2     APB
-   6     ``pclk``, ``presetn``                         2     APB clock and reset
-   7     ``clk``                                       1     core clock, middle
-                                                             of the edge
-   8     ``rst_n``                                     1     core reset
+   1     ``clk``                                       1     core clock
+   2     ``rst_n``                                     1     core reset
+   3     ``pclk``, ``presetn``                         2     APB clock and reset
+   4     ``apb_sel``, ``apb_enable``, ``apb_write``    3     APB
+   5     ``apb_addr[0]`` to ``apb_addr[11]``           12    APB
+   6     ``apb_wdata[0]`` to ``apb_wdata[31]``         32    APB
+   7     ``apb_rdata[0]`` to ``apb_rdata[31]``         32    APB
+   8     ``apb_ready``, ``apb_slverr``                 2     APB
    9     ``test_mode``, ``scan_en``                    2     test
    10    ``scan_in[0]`` to ``scan_in[15]``             16    test
    11    ``scan_out[0]`` to ``scan_out[15]``           16    test
@@ -106,7 +106,7 @@ The table below gives what the chip must supply.
 Both clocks must run while either reset is low, because each minimum length
 counts cycles of a running clock and covers the synchronizers and the
 handshake between the domains. The resets may be asserted and released in any
-order (Interface Specification, section on resets).
+order (Interface Specification, section 8).
 
 5. Power
 ========
@@ -162,23 +162,24 @@ Specification.
 3. Load the table bank. Write 20 to MEM_BANK and 0 to MEM_ADDR, and write the
    words of the table map (Block Specification, section 6.4) through
    MEM_DATA, which steps MEM_ADDR after every access. The state, the
-   constants, the noise terms, every channel's SETUP word and both parities of
-   its CODE_STEP and CARR_FREQ words must be written.
+   constants, the noise terms, every channel's SETUP word and both parities
+   of its CODE_STEP and CARR_FREQ words must be written. R_CARR holds a large
+   value for the first run (Block Specification, section 6.6).
 4. Load the initial covariance into banks 16 to 19 in the same way, with every
    stored entry at the bank and address given in the Block Specification,
    section 6.3.
-5. Write CTRL with BROADCAST set and FILTER_ENABLE clear, and read CTRL until
-   BROADCAST reads 0. The setup and rate words then load into the channels at
-   the next epoch strobe.
-6. Write CTRL with FILTER_ENABLE set and BROADCAST clear. This must happen
-   before the second strobe after the broadcast, so writing it as soon as
-   BROADCAST reads 0 leaves at least one whole epoch of margin.
+5. Write 3 to CTRL, which requests a broadcast and sets FILTER_ENABLE in one
+   write. The setup and rate words load into the channels at the next epoch
+   strobe, and the first filter run starts at the strobe after that.
+6. Read CTRL until BROADCAST reads 0, and then STATUS until BUSY reads 1,
+   which marks the first run. Then write the working R_CARR values. The
+   writes wait with ``apb_ready`` low until that run ends and land before the
+   next strobe.
 
-The first filter run starts at the second strobe after the broadcast, and its
-beats follow on the measurement stream. The first turnaround word follows at
-the strobe after that run, since a broadcast sends none. While the filter is
-enabled, an access to the covariance or table banks waits with ``apb_ready``
-low until the run in progress ends.
+The first run's beats follow on the measurement stream. The first turnaround
+word follows at the strobe after that run, since a broadcast sends none.
+While the filter is enabled, every access to the covariance or table banks
+waits in the same way until the run in progress ends.
 
 To load new values later, software clears FILTER_ENABLE, waits until
 STATUS.BUSY reads 0, and repeats steps 3 to 6.

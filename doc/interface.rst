@@ -233,7 +233,9 @@ as given below.
    covariance or table access during a  The access waits, with apb_ready low, until the
    filter run or a broadcast            run or broadcast ends. It sees the memories wholly
                                         before or wholly after a run. The longest wait is
-                                        one run, under 16,000 core cycles (103 us).
+                                        one run with its loop closure, about 12,100 core
+                                        cycles (78 us) at 12 channels and about
+                                        18,000 (116 us) at 14.
    filter start meeting a covariance    The access that the core has started completes
    or table access                      first (at most 3 core cycles), then the run starts.
    STATUS set and STATUS_CLEAR          The set wins.
@@ -261,7 +263,9 @@ The minimum length of ``rst_n`` low is 16 ``clk`` cycles.
 8.2 APB reset
 -------------
 
-``presetn`` low clears the APB-domain registers and ends any transfer. A core
+``presetn`` low clears the APB-domain registers and ends any transfer. The
+APB-side address, data, write-flag and tag registers of the clock crossing
+are not reset; they load only when a new request is issued. A core
 access that the core had already copied is completed by the core, so a
 memory-window write may land. Its result is not reported. After ``presetn``
 rises, the first access to a core register waits, with ``apb_ready`` low,

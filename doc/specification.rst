@@ -344,7 +344,7 @@ replica runs with them.
 --------------
 
 The filter keeps an armed flag. A strobe that loads the words of a broadcast
-sets it. A strobe that finds the filter enable bit clear, or the filter busy,
+sets it, whatever the filter enable bit. A strobe that finds the filter enable bit clear, or the filter busy,
 clears it, and a core reset clears it. A filter run starts at strobe k when
 the filter enable bit is set, the filter is idle and the flag was set before
 the strobe, so that epoch k - 1 ran entirely under words from a broadcast or a
@@ -472,10 +472,10 @@ edge t, the read data is registered at edge t + 1, four lane stages follow,
 and the write-back register at edge t + 5 writes the bank at edge t + 6. A
 write falls in a cycle when its bank is not read, since each lane reads its
 banks in pairs (A, A, B, B). The next update's sweep starts after the last
-write of the previous one. As each lane writes back an entry of the next measurement's
-column (both columns for a carrier measurement), it copies the entry into the
-next PH' register file. The columns of a carrier measurement are added on the
-lanes after the sweep.
+write of the previous one. As each lane writes back an entry of the next
+measurement's column (both columns for a carrier measurement), it copies the
+entry into the next PH' register file. The columns of a carrier measurement
+are added on the lanes after the sweep.
 
 The predict reads each 3x3 block and each block's oscillator column into a
 block buffer in the lane, forms F B F' + Q from results fed back from the lane
@@ -997,7 +997,7 @@ for a hop across the die.
    ================================ ============ ==============
    clock period                     6.45 ns      6.45 ns
    setup uncertainty                -0.20 ns     -0.20 ns
-   clock derate on unshared tree    -0.05 ns     -0.20 ns
+   clock derate, separate branches  -0.05 ns     -0.20 ns
    clock to output                  -0.43 ns     -0.43 ns
    setup                            -0.36 ns     -0.36 ns
    left for logic and wire          5.41 ns      5.26 ns
@@ -1075,9 +1075,9 @@ clock, and every other input and output also has 10 ns.
 15.5 Crossings and exceptions
 -----------------------------
 
-The two clocks are asynchronous. Every path between them, and every path from
-``rst_n`` or ``presetn`` to the asynchronous pins of its synchronizer, is
-bounded by ``set_max_delay -ignore_clock_latency`` of 6.45 ns with
+The two clocks are asynchronous. Every path between them, and every path
+from the ``rst_n`` and ``presetn`` ports, is bounded by
+``set_max_delay -ignore_clock_latency`` of 6.45 ns with
 ``set_false_path -hold``. No clock group and no full false path is used, so
 every crossing keeps a bound. The payload of an APB access changes only when
 a request is issued and then holds until the next one (section 10). The
@@ -1111,16 +1111,16 @@ that synthesis and frozen at RTL freeze. The derivation is given below.
    17 SRAMs with halos                              1.233 mm2
    area for the cells at 62%                        3.548 mm2
    core area                                        4.781 mm2
-   core at 1.6:1                                    2,770 x 1,730 um
-   utilization of the area left by the SRAMs        61.8%
-   core margin on every side                        20 um
-   die                                              2,810 x 1,770 um, 4.97 mm2
+   core at 1.6:1, on the site and row grid          2,770 x 1,731 um
+   utilization of the area left by the SRAMs        61.7%
+   core margin, on the site and row grid            10.08 um and 11.34 um
+   die                                              2,790 x 1,754 um, 4.89 mm2
    die aspect ratio                                 1.59
    ================================================ ==========================
 
 The die stays under the 7 mm2 ceiling, SRAMs included, with its aspect ratio
-between 1.55 and 1.65. At 7 mm2 the same rules hold 3.44 mm2 of cells, so the
-cell area may come out 56% over the estimate before the ceiling binds. The
+between 1.55 and 1.65. At 7 mm2 the same rules hold 3.50 mm2 of cells, so the
+cell area may come out 59% over the estimate before the ceiling binds. The
 outline never grows after RTL freeze.
 
 16.2 Regions
@@ -1146,11 +1146,13 @@ below.
                                        control
    ================ ================== ================================ ========== ===========
 
-Tile row 0 lies under the filter band and tile row 2 on the south edge.
-Channel c sits in row floor(c/4). Its column counts from the west in rows 0
-and 2 and from the east in row 1, so that the read chain visits the channels
-in order. At other values of CHANNELS the grid keeps four columns and has
-ceil(CHANNELS/4) rows.
+Tile width is a quarter of the core width. Tile height holds the largest
+channel at 62% beside its bank and halo, and the filter band takes the rest
+of the core. Tile row 0 lies on the south edge. Channel c sits in row
+floor(c/4), and its column counts from the west in even rows and from the
+east in odd rows, so that the read chain passes the banks in channel order. At
+other values of CHANNELS the grid keeps four columns and has ceil(CHANNELS/4)
+rows.
 
 16.3 Channel tiles
 ------------------
@@ -1172,97 +1174,95 @@ others' utilization.
 
 The four covariance banks and the table bank stand in one row along the north
 edge of the core, in R0 with their pins facing south, in the order C0, C1,
-table, C2, C3 from the west. Their halos reach the core's north edge. Their
-positions in the core are given below.
+table, C2, C3 from the west. C0, C1 and the table are packed from the west
+edge of the core and C2 and C3 from the east edge, with the halos of
+neighbouring banks touching. That leaves one gap in the row, under the north
+pins, which holds the root of the core clock tree and the APB slave. The
+positions in the core are given below for the outline of section 16.1.
 
 .. table:: Filter row
 
    ========== ====================== =========================================
    Bank       x in the core (um)     Beside its pin edge
    ========== ====================== =========================================
-   C0         20 to 436.64           FMA lane 0
-   C1         476.64 to 893.28       FMA lane 0
-   table      1,176.68 to 1,593.32   table controller
-   C2         1,876.72 to 2,293.36   FMA lane 1
-   C3         2,333.36 to 2,750      FMA lane 1
+   C0         0 to 416.64            FMA lane 0
+   C1         456.64 to 873.28       FMA lane 0
+   table      913.28 to 1,329.92     table controller
+   gap        1,349.92 to 1,876.80   APB slave, clock root, reset
+                                     synchronizers
+   C2         1,896.80 to 2,313.44   FMA lane 1
+   C3         2,353.44 to 2,770.08   FMA lane 1
    ========== ====================== =========================================
 
-C0 and C1, and C2 and C3, stand with their halos touching. A gap of 283.4 um
-lies on either side of the table. The west gap holds the APB slave, the APB
-reset synchronizer and the APB side of the handshake. The east gap holds the
-root of the core clock tree, the core reset synchronizer and the core
-register file. The sequencer, the reciprocal unit, the PH' and gain register
-files, the discriminator, the measurement FIFO and the loop closure lie
-between the two lanes. Each lane's write-back register sits at the pin edges
-of its two banks, where they meet.
+The sequencer, the reciprocal unit, the PH' and gain register files, the
+discriminator, the measurement FIFO, the loop closure and the core register
+file lie between the two lanes, under the table and the gap. Each lane's
+write-back register sits at the pin edges of its two banks, where they meet.
 
 16.5 Pins
 ---------
 
 The three wide interfaces sit on the south edge in the order of the RF
-interface block's interface list (Potteryl-VTD Integration Notes). APB, scan,
-clock and reset pins sit on the north edge. Pins are on Metal4. The groups are
-given below, with positions measured along the die from its west edge for the
-outline of section 16.1.
+interface block's interface list (Potteryl-VTD Integration Notes). They form
+one row centred on the edge, at a pitch of 4.8 um with 24 um between
+interfaces. APB, scan, clock and reset pins sit on the north edge in one row
+over the gap of the filter row, at a pitch of 1.92 um, starting with ``clk``
+at the middle of the edge and running east in the order of the Integration
+Notes. Pins are on Metal4. The groups are given below, with positions
+measured along the die from its west edge for the outline of section 16.1.
 
 .. table:: Pin groups
 
-   ====== =========================== ===== ====== ==================== ==================
-   Edge   Group                       Pins  Pitch  Position             Beside
-   ====== =========================== ===== ====== ==================== ==================
-   south  samples                     17    5 um   1,019 to 1,099 um    tile column 1
-   south  turnaround                  65    5 um   1,591 to 1,911 um    tile column 2
-   south  measurement stream          98    5 um   2,201 to 2,686 um    tile column 3
-   north  APB                         81    4 um   895 to 1,215 um      APB slave
-   north  ``pclk``, ``presetn``       2            1,240 and 1,260 um   APB slave
-   north  ``clk``                     1            1,405 um             middle of the edge
-   north  ``rst_n``                   1            1,425 um
-   north  test                        34    4 um   1,689 to 1,821 um    east gap
-   ====== =========================== ===== ====== ==================== ==================
+   ====== =========================== ===== ======= =====================
+   Edge   Group                       Pins  Pitch   Position
+   ====== =========================== ===== ======= =====================
+   south  samples                     17    4.8 um  942 to 1,018 um
+   south  turnaround                  65    4.8 um  1,047 to 1,354 um
+   south  measurement stream          98    4.8 um  1,383 to 1,849 um
+   north  ``clk`` and the rest        119   1.92 um 1,395 to 1,622 um
+   ====== =========================== ===== ======= =====================
 
-Within each group the pins follow the order of the Integration Notes. If the
-outline changes, each group keeps its place against its tile column or gap,
-and the pin script places every group by query.
+If the outline changes, the south row stays centred and ``clk`` stays at the
+middle of the north edge. The pin script places every group by query.
 
 16.6 Halos and blockages
 ------------------------
 
 Every SRAM keeps a placement halo of 20 um on each side. A gap of less than
-40 um between two halos, or between a halo and the core edge, gets a hard
-placement blockage, because rows there would be cut short against the pin
-edges. No bank is rotated, so its Metal2 pins are reached in their preferred
-direction. The ECO area of section 19 is kept by partial blockages beside the
-write-back registers.
+30 um between two halos, or between a halo and the core edge, gets a hard
+placement blockage, and rows shorter than 30 um beside a macro are cut,
+because cells there would crowd the pin edges. No bank is rotated, so its
+Metal2 pins are reached in their preferred direction. The ECO area of section
+19 is kept by partial blockages beside the write-back registers.
 
 16.7 Wiring
 -----------
 
-The read chain leaves the scheduler in the filter band, runs down the strip
-of column 0 into row 0 and along each tile row just under the bank pin edges.
-It passes from row to row through the strips at the row ends, visiting the
-ports in channel order, and returns to the filter band up the strips of
-column 3. The request chain and the return chain run side by side, about 85
-wires, with a register stage in every bank port.
+The read chain leaves the scheduler in the filter band and runs down the
+strips of column 0 to the south row. It runs along each tile row just under
+the bank pin edges and climbs from row to row through the strips at the row
+ends, so it visits the ports in channel order. Its tail returns to the filter
+band from the north row. The request chain and the return chain run side by
+side, about 85 wires, with a register stage in every bank port.
 
 The sample tree rises from the root registers at the south pins. Its first
 stage sits at the foot of each tile column, its second in each tile row of
 that column and its third in each channel. The broadcast bus runs down the
-strips with a register stage in each tile row. The turnaround word comes down
-the strips of column 2 and the measurement link down those of column 3.
+strips with a register stage in each tile row. The turnaround word and the
+measurement link come down the strips of columns 1 and 2 to the south pins.
 
 16.8 Power grid
 ---------------
 
 The grid uses Metal1 rails along every row, Metal5 straps and TopMetal1
-straps. The TopMetal1 straps are vertical pairs of VDD and VSS, 2.2 um wide at
-a pitch of 75.6 um (20 rows), across the whole core and over the SRAMs, and
-they are the block's supply pins. Each rail joins every TopMetal1 strap it
-crosses through a via stack. Over every SRAM, horizontal Metal5 straps cross
-the macro's Metal4 supply stripes and join the TopMetal1 straps above them.
-At least one VDD and one VSS strap cross the lower 38 um of the macro, where
-VDD! runs, and at least one pair crosses the part above 45.5 um, where
-VDDARRAY! runs. VDD! and VDDARRAY! both join VDD. TopMetal2 stays empty, and
-signals use Metal1 to Metal5.
+straps. The TopMetal1 straps are vertical, 2.2 um wide at a pitch of 75.6 um
+(20 rows), across the whole core and over the SRAMs, and they are the block's
+supply pins. Each rail joins every TopMetal1 strap it crosses through a via
+stack. Over every SRAM, horizontal Metal5 straps 1.8 um wide at a pitch of
+10 um cross the macro's Metal4 supply stripes and join the TopMetal1 straps
+above them. They reach VDD! in the lower 38 um of the macro and VDDARRAY! in
+the part above 45.5 um, and VSS! over its whole height. VDD! and VDDARRAY!
+both join VDD. TopMetal2 stays empty, and signals use Metal1 to Metal5.
 
 Static IR drop is held within 3% of the supply on each rail (36 mV at
 1.20 V), at the workload's power and measured from the TopMetal1 straps. The
@@ -1275,13 +1275,13 @@ the chip. No drop has been computed yet.
 17.1 Core clock
 ---------------
 
-The ``clk`` pin sits at the middle of the north edge, above the table bank.
-The clock runs east between the bank's halo and the die edge to the first
-buffer in the gap east of the bank (section 16.4), and the project's clock
-script builds the tree from there. The trunks into the tile rows pass through the strips. Every stage
-of the tree, clock gates included, drives at most 8 loads, which is the
-PDK's fanout limit on clock nets too. The tree is balanced to a skew of
-0.2 ns at the slow corner, and its insertion delay is expected near 2 ns.
+The ``clk`` pin sits at the middle of the north edge, over the gap in the
+filter row, and the root of the tree stands in the gap below it. The
+project's clock script builds the tree from there, and its trunks into the
+tile rows pass through the strips. Every stage of the tree, clock gates
+included, drives at most 8 loads, which is the PDK's fanout limit on clock
+nets too. The tree is balanced to a skew of 0.2 ns at the slow corner, and its
+insertion delay is expected near 2 ns.
 
 The tree follows the rules below.
 
@@ -1300,9 +1300,9 @@ The tree follows the rules below.
 17.2 APB clock
 --------------
 
-The ``pclk`` pin sits beside the APB pins, above the APB slave. Its tree
-serves the APB domain alone, a few hundred registers, under the same fanout
-rule.
+The ``pclk`` pin sits beside ``clk`` in the north row, above the APB slave.
+Its tree serves the APB domain alone, a few hundred registers, under the same
+fanout rule.
 
 17.3 Shift mode
 ---------------
