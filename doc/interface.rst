@@ -178,7 +178,7 @@ one cycle, the set wins.
    [3]     OVERRUN       sticky: a strobe found the filter busy
    [4]     DIAGONAL      sticky: a diagonal covariance entry was written back as zero
                          or negative
-   [5]     ARMED         the next strobe can start a filter run (Block Specification,
+   [5]     ARMED         the armed flag of the filter (Block Specification,
                          section 6.5)
    [11:8]  SKIP_CHANNEL  channel of the last skipped update
    [12]    SKIP_KIND     kind of the last skipped update (0 code, 1 carrier)

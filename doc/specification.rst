@@ -344,8 +344,9 @@ replica runs with them.
 --------------
 
 The filter keeps an armed flag. A strobe that loads the words of a broadcast
-sets it, whatever the filter enable bit. A strobe that finds the filter enable bit clear, or the filter busy,
-clears it, and a core reset clears it. A filter run starts at strobe k when
+sets it, whatever the filter enable bit. A strobe that finds the filter
+enable bit clear, or the filter busy, clears it. A broadcast request and a
+core reset clear it at once. A filter run starts at strobe k when
 the filter enable bit is set, the filter is idle and the flag was set before
 the strobe, so that epoch k - 1 ran entirely under words from a broadcast or a
 loop closure. Once armed, the filter therefore runs at every strobe until it
@@ -443,7 +444,8 @@ the filter enabled before strobe k + 2, the first filter run starts at strobe
 k + 2 and uses the dumps of epoch k + 1, which was made entirely under the
 broadcast words. A broadcast writes its CODE_STEP and CARR_FREQ values to
 both parities, since the channels run under its words for epochs k + 1 and
-k + 2. A BROADCAST write while the filter is enabled is ignored.
+k + 2. A BROADCAST write while the filter is enabled is ignored. A broadcast
+requested while a run is still in progress starts when the run ends.
 
 The first run after a broadcast sees a carrier phase change that spans the
 rate change at strobe k + 1. Software should load a large R_CARR for that run

@@ -303,15 +303,18 @@ class Engine:
             step = self.fma(offset, t[CORR_GAIN], self.mul(frequency, t[CODE_DOPPLER]))
             carrier_word = (t[CARR_NOMINAL] + fp32.cvt(self.mul(frequency, t[CARR_SCALE]))) & 0xFFFFFFFF
             code_word = (t[CODE_NOMINAL] + fp32.cvt(self.mul(step, t[CODE_SCALE]))) & 0xFFFFFFFF
-            t[CARR_FREQ[following] + c] = frequency
-            t[CODE_STEP[following] + c] = step
+            # A broadcast fills both parities, because its words stay in the
+            # channels for two epochs before the first run's words load.
+            for parity in ((0, 1) if setup else (following,)):
+                t[CARR_FREQ[parity] + c] = frequency
+                t[CODE_STEP[parity] + c] = step
 
             if setup:
                 result.words.append((c, SELECT_SETUP, t[SETUP + c]))
             result.words.append((c, SELECT_CARRIER, carrier_word))
             result.words.append((c, SELECT_CODE, code_word))
 
-            if c == uplink and not setup:
+            if c == uplink:
                 base = (t[TURN_BASE_HI] << 32) | t[TURN_BASE_LO]
                 result.turnaround = (base + fp32.cvt(self.mul(frequency, t[TURN_SCALE]))) & ((1 << 64) - 1)
 
@@ -324,9 +327,8 @@ class Engine:
 
         measurements[m] is the fp32 discriminator value of measurement m
         (qc for even m, qf for odd m); lock_counts[c] is the lock counter.
+        An uplink of CHANNELS or more forms no turnaround word.
         """
-        if not 0 <= uplink < self.channels:
-            raise ValueError("UPLINK %d names no channel" % uplink)
         result = RunResult()
         parity = (epoch + 1) % 2
         n = self.n
@@ -351,5 +353,5 @@ class Engine:
     def broadcast(self, epoch):
         """Loop closure alone in epoch k, with every channel's setup word."""
         result = RunResult()
-        self.loop_closure(epoch, 0, result, setup=True)
+        self.loop_closure(epoch, None, result, setup=True)
         return result

@@ -12,12 +12,13 @@ epoch k.
 
 Software acts through events. The events of epoch k are applied in their
 given order after the filter run that strobe k started and before strobe
-k + 1. Build them with write(), load(), enable(), broadcast() and
-clear_status().
+k + 1. Build them with write(), load(), enable(), broadcast(), start()
+and clear_status().
 
-The model takes every run to end within its epoch, so it never sets
-OVERRUN. A run on an epoch shorter than run_limit cycles raises ValueError,
-because whether it overruns depends on the cycle schedule.
+The model takes every run to end within its epoch, so no strobe finds the
+filter busy and OVERRUN is never set. A run on an epoch shorter than
+run_limit cycles raises ValueError, because whether it overruns depends on
+the cycle schedule.
 """
 
 from dataclasses import dataclass, field
@@ -71,7 +72,13 @@ def enable(epoch):
 
 
 def broadcast(epoch):
+    """CTRL = 2, which also leaves FILTER_ENABLE clear."""
     return write(epoch, "CTRL", 2)
+
+
+def start(epoch):
+    """CTRL = 3: a broadcast and the filter enable in one write."""
+    return write(epoch, "CTRL", 3)
 
 
 def clear_status(epoch, mask=0x3E):
@@ -90,7 +97,7 @@ class EpochRecord:
     dumps: list = None                 # dumps[c], ten words of epoch k - 1
     measurements: list = None          # discriminator results of pass k
     loaded: list = field(default_factory=list)   # (channel, select, word) loaded at strobe k
-    armed: bool = False                # loop-closure words loaded at strobe k
+    armed: bool = False                # armed flag after strobe k (STATUS.ARMED)
     turnaround_sent: int = None        # word on turn_rate from strobe k
     ran: bool = False                  # filter run started at strobe k
     beats: list = field(default_factory=list)
@@ -152,6 +159,7 @@ class System:
         self.start = 0
         self.length = self.epoch_len
         self.pending = [dict() for _ in range(channels)]
+        self.pending_broadcast = False
         self.pending_turnaround = None
         self.armed = False
         self.turn_rate = 0
@@ -184,8 +192,6 @@ class System:
         name, value = event.target, event.value
         if name == "CTRL":
             if value & 2 and not self.filter_enable:
-                if value & 1:
-                    raise ValueError("CTRL write sets FILTER_ENABLE and BROADCAST together")
                 self._broadcast()
             self.filter_enable = bool(value & 1)
         elif name == "STATUS_CLEAR":
@@ -204,8 +210,12 @@ class System:
             self.uplink = value & 0xF
 
     def _broadcast(self):
+        # a broadcast request disarms at once: the epoch in progress runs
+        # under older words than the ones it writes to the table
+        self.armed = False
         result = self.engine.broadcast(self.epoch)
         self._queue(result.words)
+        self.pending_broadcast = True
         self.record.broadcast = True
         self.record.words += result.words
         self.record.table_after_broadcast = list(self.engine.table)
@@ -261,16 +271,23 @@ class System:
                 self.history[c][channel_model.history_address(finished, w)] = word
             dumps.append(words)
 
-        # new epoch and rate loads
+        # new epoch
         self.epoch += 1
         k = self.epoch
         record = EpochRecord(k, end, self.epoch_len, dumps=dumps)
         self.record = record
         self.start, self.length = end, self.epoch_len
 
-        armed_before = self.armed
-        self.armed = any(self.pending)
+        # armed flag and run start
+        # A strobe that loads broadcast words while the filter is still
+        # disabled leaves the flag set, so that an enable written in the
+        # next epoch starts the first run at the strobe after.
+        starts = self.armed and self.filter_enable
+        self.armed = self.pending_broadcast or starts
+        self.pending_broadcast = False
         record.armed = self.armed
+
+        # rate loads
         for c, state in enumerate(self.states):
             words = self.pending[c]
             if filter_model.SELECT_SETUP in words:
@@ -295,7 +312,7 @@ class System:
         record.measurements = results
 
         # filter run
-        if self.filter_enable and armed_before:
+        if starts:
             if self.length < self.run_limit:
                 raise ValueError("run at strobe %d on an epoch of %d cycles may overrun"
                                  % (k, self.length))

@@ -268,8 +268,7 @@ def test_skip_on_negative_and_saturated_s():
 # Loop closure and broadcast
 # -----------------------------------------------------------------------------
 
-def test_loop_closure_hand_values():
-    engine = Engine(2)
+def hand_table(engine):
     t = engine.table
     t[engine_model.F01] = B(2.0 ** -10)
     t[engine_model.F02] = B(2.0 ** -11)
@@ -286,7 +285,14 @@ def test_loop_closure_hand_values():
     t[engine_model.SETUP + 1] = 0x5A5
     # channel 1: r = 0.5, v = -600, a = 2, o = 10
     t[3], t[4], t[5], t[6] = B(0.5), B(-600.0), B(2.0), B(10.0)
+
+
+def test_loop_closure_hand_values():
+    engine = Engine(2)
+    hand_table(engine)
+    t = engine.table
     t[engine_model.CODE_STEP[1] + 1] = B(0.25)
+    t[engine_model.CARR_FREQ[1] + 1] = B(-3.0)
 
     result = engine_model.RunResult()
     engine.loop_closure(5, 1, result, setup=False)
@@ -296,6 +302,8 @@ def test_loop_closure_hand_values():
     s = rp * 0.5 + f / 1024
     assert F(t[engine_model.CARR_FREQ[0] + 1]) == f
     assert F(t[engine_model.CODE_STEP[0] + 1]) == s
+    assert F(t[engine_model.CARR_FREQ[1] + 1]) == -3.0
+    assert F(t[engine_model.CODE_STEP[1] + 1]) == 0.25
     words = {(c, select): w for c, select, w in result.words}
     assert words[(1, 0)] == (0xFFFFFF00 - 1176) & 0xFFFFFFFF
     assert words[(1, 1)] == 1000 + round(s * 1024)
@@ -309,7 +317,46 @@ def test_loop_closure_hand_values():
     assert broadcast.turnaround is None and not broadcast.beats
 
 
-def test_uplink_out_of_range():
+@pytest.mark.parametrize("epoch", [6, 7])
+def test_broadcast_fills_both_parities(epoch):
     engine = Engine(2)
-    with pytest.raises(ValueError):
-        engine.run(2, [fp32.POS_ZERO] * 4, [0, 0], uplink=2)
+    hand_table(engine)
+    t = engine.table
+    steps = (0.125, -3.0)
+    for parity in range(2):
+        t[engine_model.CODE_STEP[parity] + 1] = B(steps[parity])
+        t[engine_model.CARR_FREQ[parity] + 1] = B(7.0 + parity)
+
+    result = engine.broadcast(epoch)
+    # rp takes the step of epoch k's parity, and both parities get f and s
+    f = -588.0
+    rp = 0.5 - 600 / 1024 + 2 / 2048 - steps[epoch % 2]
+    s = rp * 0.5 + f / 1024
+    for parity in range(2):
+        assert F(t[engine_model.CARR_FREQ[parity] + 1]) == f
+        assert F(t[engine_model.CODE_STEP[parity] + 1]) == s
+    words = {(c, select): w for c, select, w in result.words}
+    assert words[(1, 0)] == (0xFFFFFF00 - 1176) & 0xFFFFFFFF
+    assert words[(1, 1)] == 1000 + round(s * 1024)
+    assert words[(1, 2)] == 0x5A5 and result.turnaround is None
+
+
+def test_uplink_beyond_channels():
+    # UPLINK of CHANNELS or more forms no turnaround word and changes
+    # nothing else in the run
+    generator = np.random.default_rng(7)
+    start = Engine(2)
+    typical_table(start, generator)
+    measurements = [fp32.from_int(int(v), 15) for v in generator.integers(-2000, 2000, 4)]
+    results = {}
+    for uplink in (0, 2, 15):
+        engine = Engine(2, list(start.table), [list(b) for b in start.banks])
+        results[uplink] = engine.run(4, measurements, [0, 0], uplink=uplink), engine
+    reference, reference_engine = results[0]
+    assert reference.turnaround is not None
+    for uplink in (2, 15):
+        result, engine = results[uplink]
+        assert result.turnaround is None
+        assert result.words == reference.words and result.beats == reference.beats
+        assert engine.table == reference_engine.table and engine.banks == reference_engine.banks
+        assert engine.status == reference_engine.status

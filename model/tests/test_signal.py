@@ -5,6 +5,7 @@ import numpy as np
 import pytest
 
 from model import channel
+from model import filter as filter_model
 from model import fp32
 from model import signal
 from model import system
@@ -65,7 +66,7 @@ def test_code_discriminator_gain(offset):
 
 def test_tracking_keeps_lock():
     channels = 12
-    epochs = 14
+    epochs = 30
     oscillator = 25.0
     truths = signal.make_truths(channels)
     restart = signal.EPOCH_CYCLES
@@ -75,14 +76,21 @@ def test_tracking_keeps_lock():
 
     everyone = (1 << channels) - 1
     assert [r.registers["LOCK"] for r in records[9:]] == [everyone] * (epochs - 8)
-    assert all(r.registers["STATUS"] & 0x16 == 0 for r in records)
-    assert [k for k, r in enumerate(records) if r.ran] == list(range(2, epochs + 1, 2))
+    assert all(r.registers["STATUS"] & 0x1E == 0 for r in records)
+    assert [k for k, r in enumerate(records) if r.ran] == list(range(2, epochs + 1))
 
+    # large carrier noise for the first run only
+    noise = slice(filter_model.R_CARR, filter_model.R_CARR + channels)
+    assert records[2].table_after_run[noise] == [fp32.from_float(signal.R_CARR_FIRST)] * channels
+    assert records[3].table_after_run[noise] == [fp32.from_float(signal.R_CARR)] * channels
+
+    # replica against the truth, with tighter bounds once settled
     for r in records[2:]:
+        settled = r.epoch >= 15
         for c, truth in enumerate(truths):
             offset = signal.truth_offset(truth, r.start, restart, r.replica[c])
-            assert abs(offset) < 0.2, (r.epoch, c, offset)
+            assert abs(offset) < (0.03 if settled else 0.12), (r.epoch, c, offset)
             replica = r.replica[c][3] * signal.SAMPLE_RATE / 2 ** 32
             error = replica - (signal.CARRIER_IF + oscillator
                                + signal.doppler_at(truth, r.start + signal.EPOCH_CYCLES // 2))
-            assert abs(error) < 300, (r.epoch, c, error)
+            assert abs(error) < (25 if settled else 100), (r.epoch, c, error)

@@ -25,19 +25,24 @@ def tracking_table(channels):
 
 
 # -----------------------------------------------------------------------------
-# Run start, parity and turnaround
+# Run start, armed flag and turnaround
 # -----------------------------------------------------------------------------
 
-def test_run_start_rule_and_turnaround():
+def status_armed(record):
+    return (record.registers["STATUS"] >> 5) & 1
+
+
+def test_runs_every_epoch_once_armed():
     channels = 5
+    epochs = 8
     table, banks, events = tracking_table(channels)
     events += [system.write(0, "EPOCH_LEN", SHORT), system.write(3, "UPLINK", 2)]
-    records = system.simulate(noise_samples(8), None, 8, events, channels, run_limit=0)
+    records = system.simulate(noise_samples(epochs), None, epochs, events, channels, run_limit=0)
 
-    assert [r.ran for r in records] == [False, False, True, False, True, False, True, False, True]
-    assert [r.armed for r in records] == [False, True, False, True, False, True, False, True, False]
-    assert [r.registers["EPOCH_COUNT"] for r in records] == list(range(9))
-    assert [(r.registers["STATUS"] >> 5) & 1 for r in records] == [int(r.armed) for r in records]
+    assert [r.ran for r in records] == [False, False] + [True] * (epochs - 1)
+    assert [r.armed for r in records] == [False] + [True] * epochs
+    assert [status_armed(r) for r in records] == [int(r.armed) for r in records]
+    assert [r.registers["EPOCH_COUNT"] for r in records] == list(range(epochs + 1))
     assert records[0].length == L0 and records[1].length == SHORT
 
     # broadcast words carry the setup words and load at strobe 1
@@ -45,71 +50,171 @@ def test_run_start_rule_and_turnaround():
     loaded = records[1].loaded
     assert [(c, s) for c, s, _ in loaded][:3] == [(0, 0), (0, 1), (0, 2)]
     assert dict(((c, s), w) for c, s, w in loaded)[(3, 2)] == table[filter_model.SETUP + 3]
+    assert records[1].turnaround_sent is None
 
     # a run's words load at the next strobe, with its turnaround word
-    for k in (2, 4, 6):
+    for k in range(2, epochs):
         assert sorted(records[k].words) == sorted(records[k + 1].loaded)
         assert records[k + 1].turnaround_sent == records[k].turnaround_pending
         assert records[k + 1].turn_rate == records[k].turnaround_pending
-    assert all(records[k].turnaround_sent is None for k in (0, 1, 2, 4, 6, 8))
-    assert [k for k, _ in system.turnaround_words(records)] == [3, 5, 7]
-    assert len(system.measurement_beats(records)) == 4 * channels
+    assert [k for k, _ in system.turnaround_words(records)] == list(range(3, epochs + 1))
+    assert len(system.measurement_beats(records)) == (epochs - 1) * channels
 
-    # uplink 0 for the run at 2, then 2 from epoch 3 on
-    for k, uplink in ((2, 0), (4, 2), (6, 2)):
+    # uplink 0 for the runs at 2 and 3, then 2
+    for k in range(2, epochs + 1):
+        uplink = 0 if k < 4 else 2
         t = records[k].table_after_run
         f = t[filter_model.CARR_FREQ[(k + 1) % 2] + uplink]
         turn = fp32.cvt(fp32.mul(f, t[filter_model.TURN_SCALE])[0])
         base = (t[filter_model.TURN_BASE_HI] << 32) | t[filter_model.TURN_BASE_LO]
         assert records[k].turnaround_pending == (base + turn) & ((1 << 64) - 1)
 
-    # beats carry the epoch of the dumps and the lock counter after the pass
-    for k in (2, 4, 6, 8):
+    # beats carry the epoch of the dumps
+    for k in range(2, epochs + 1):
         assert len(records[k].beats) == channels
         for c, beat in enumerate(records[k].beats):
             assert (beat >> 16) & 0xFFFF == k - 1 and (beat >> 12) & 0xF == c
             assert beat >> 64 == records[k].table_after_run[3 * c]
 
 
-def test_replica_parity():
+def test_armed_flag_clears_and_rearms():
     channels = 5
+    epochs = 20
     table, banks, events = tracking_table(channels)
     events.append(system.write(0, "EPOCH_LEN", SHORT))
-    records = system.simulate(noise_samples(5), None, 5, events, channels, run_limit=0)
+    ctrl = {
+        3: [0],         # disable after the run at 3
+        5: [1],         # enable alone does not arm
+        7: [3],         # BROADCAST while enabled is ignored
+        8: [2],         # and FILTER_ENABLE still takes bit 0
+        9: [2],         # broadcast while disabled
+        10: [1],        # enable before strobe 11
+        12: [0],
+        13: [2],        # broadcast, enable too late
+        15: [1],
+        16: [0, 3],     # broadcast and enable in one write
+    }
+    for epoch, values in ctrl.items():
+        events += [system.write(epoch, "CTRL", value) for value in values]
+    records = system.simulate(noise_samples(epochs), None, epochs, events, channels, run_limit=0)
 
-    for k in (2, 4):
+    assert [k for k, r in enumerate(records) if r.broadcast] == [0, 9, 13, 16]
+    assert [r.registers["CTRL"] for r in records] == [
+        1, 1, 1, 0, 0, 1, 1, 1, 0, 0, 1, 1, 0, 0, 0, 1, 1, 1, 1, 1, 1]
+    assert [k for k, r in enumerate(records) if r.armed] == [
+        1, 2, 3, 10, 11, 12, 14, 17, 18, 19, 20]
+    assert [status_armed(r) for r in records] == [int(r.armed) for r in records]
+    assert [k for k, r in enumerate(records) if r.ran] == [2, 3, 11, 12, 18, 19, 20]
+    assert [k for k, _ in system.turnaround_words(records)] == [3, 4, 12, 13, 19, 20]
+
+    # every broadcast's words load at the next strobe
+    for k in (0, 9, 13, 16):
+        assert sorted(records[k].words) == sorted(records[k + 1].loaded)
+        assert len(records[k + 1].loaded) == 3 * channels
+
+
+def test_ctrl_writes():
+    channels = 5
+    epochs = 4
+    samples = noise_samples(epochs)
+    table, banks, events = tracking_table(channels)
+    loads = [e for e in events if e.kind == "load"] + [system.write(0, "EPOCH_LEN", SHORT)]
+
+    # a write of 3 from the disabled state equals a broadcast and an enable
+    single = system.simulate(samples, None, epochs, loads + [system.start(0)], channels,
+                             run_limit=0)
+    split = system.simulate(samples, None, epochs,
+                            loads + [system.broadcast(0), system.enable(0)], channels,
+                            run_limit=0)
+    assert single[0].broadcast and single[0].registers["CTRL"] == 1
+    assert [r.ran for r in single] == [False, False, True, True, True]
+    for one, two in zip(single, split):
+        assert one.words == two.words and one.beats == two.beats
+        assert one.table == two.table and one.covariance == two.covariance
+
+    # while enabled, BROADCAST is ignored and bit 0 still sets FILTER_ENABLE
+    enabled_first = [system.write(0, "EPOCH_LEN", SHORT), system.enable(0),
+                     system.write(0, "CTRL", 3), system.write(1, "CTRL", 2),
+                     system.write(2, "CTRL", 1)]
+    records = system.simulate(samples, None, epochs, enabled_first, channels)
+    assert not any(r.broadcast or r.armed or r.ran or r.words for r in records)
+    assert [r.registers["CTRL"] for r in records] == [1, 0, 1, 1, 1]
+
+
+def test_uplink_beyond_channels_sends_no_word():
+    channels = 5
+    epochs = 8
+    table, banks, events = tracking_table(channels)
+    events += [system.write(0, "EPOCH_LEN", SHORT), system.write(0, "UPLINK", channels),
+               system.write(3, "UPLINK", 1), system.write(5, "UPLINK", 15)]
+    records = system.simulate(noise_samples(epochs), None, epochs, events, channels, run_limit=0)
+
+    assert [k for k, r in enumerate(records) if r.ran] == list(range(2, epochs + 1))
+    assert [k for k, r in enumerate(records) if r.turnaround_pending is not None] == [4, 5]
+    assert [k for k, _ in system.turnaround_words(records)] == [5, 6]
+    first, second = records[4].turnaround_pending, records[5].turnaround_pending
+    assert first != second
+    assert [r.turn_rate for r in records] == [0] * 5 + [first] + [second] * 3
+
+    # the rest of every run goes on as usual
+    for r in records[2:]:
+        assert len(r.beats) == channels and len(r.words) == 2 * channels
+
+
+# -----------------------------------------------------------------------------
+# Replica words by parity
+# -----------------------------------------------------------------------------
+
+def rate_words(table, parity, channel):
+    frequency = table[filter_model.CARR_FREQ[parity] + channel]
+    step = table[filter_model.CODE_STEP[parity] + channel]
+    carrier = table[filter_model.CARR_NOMINAL] + fp32.cvt(
+        fp32.mul(frequency, table[filter_model.CARR_SCALE])[0])
+    code = table[filter_model.CODE_NOMINAL] + fp32.cvt(
+        fp32.mul(step, table[filter_model.CODE_SCALE])[0])
+    return carrier & 0xFFFFFFFF, code & 0xFFFFFFFF
+
+
+def test_replica_parity():
+    channels = 5
+    epochs = 7
+    table, banks, events = tracking_table(channels)
+    events.append(system.write(0, "EPOCH_LEN", SHORT))
+    records = system.simulate(noise_samples(epochs), None, epochs, events, channels, run_limit=0)
+
+    # each run writes parity (k + 1) mod 2 with the words it sends, and
+    # keeps parity k mod 2, which the replica runs with in epoch k
+    for k in range(2, epochs + 1):
         before = records[k - 1].table
         after = records[k].table_after_run
         written, kept = (k + 1) % 2, k % 2
+        sent = dict(((c, s), w) for c, s, w in records[k].words)
         for c in range(channels):
-            assert after[filter_model.CARR_FREQ[kept] + c] == before[filter_model.CARR_FREQ[kept] + c]
-            assert after[filter_model.CODE_STEP[kept] + c] == before[filter_model.CODE_STEP[kept] + c]
-        changed = [after[filter_model.CODE_STEP[written] + c] != before[filter_model.CODE_STEP[written] + c]
-                   for c in range(channels)]
-        assert any(changed)
+            for words in (filter_model.CARR_FREQ, filter_model.CODE_STEP):
+                assert after[words[kept] + c] == before[words[kept] + c]
+            assert rate_words(after, written, c) == (sent[(c, filter_model.SELECT_CARRIER)],
+                                                     sent[(c, filter_model.SELECT_CODE)])
+        assert any(after[filter_model.CODE_STEP[written] + c]
+                   != before[filter_model.CODE_STEP[written] + c] for c in range(channels))
 
-    # the predict subtracts the step of parity (k + 1) mod 2, so rerunning
-    # run 4 by hand from the table before it gives the same state
-    engine = filter_model.Engine(channels, list(records[3].table), [list(b) for b in records[3].covariance])
-    values = []
-    for m in records[4].measurements:
-        values += [m.code_value, m.carrier_value]
-    engine.run(4, values, [0] * channels, 0)
-    assert engine.table[:3 * channels + 1] == records[4].table_after_run[:3 * channels + 1]
+    # The run at strobe e + 1 reads the table as it stands at the end of
+    # epoch e. Its words of parity e mod 2 must be those the replica ran
+    # with in epoch e, from the broadcast's two epochs on.
+    for e in range(1, epochs):
+        for c in range(channels):
+            assert rate_words(records[e].table, e % 2, c) == records[e].replica[c][3:5], (e, c)
 
-
-def test_broadcast_rules():
-    channels = 5
-    samples = noise_samples(3)
-    # CTRL = 3 keeps the filter enabled and asks for a broadcast
-    enabled_first = [system.enable(0), system.write(0, "CTRL", 3),
-                     system.write(0, "EPOCH_LEN", SHORT)]
-    records = system.simulate(samples, None, 3, enabled_first, channels)
-    assert not any(r.broadcast or r.armed or r.ran for r in records)
-    assert records[0].registers["CTRL"] == 1
-
-    with pytest.raises(ValueError):
-        system.simulate(samples, None, 1, [system.write(0, "CTRL", 3)], channels)
+    # the predict subtracts the step of parity (k + 1) mod 2, so a run
+    # repeated by hand from the table before it gives the same state
+    for k in (4, 5):
+        engine = filter_model.Engine(channels, list(records[k - 1].table),
+                                     [list(b) for b in records[k - 1].covariance])
+        values = []
+        for m in records[k].measurements:
+            values += [m.code_value, m.carrier_value]
+        engine.run(k, values, [0] * channels, 0)
+        n = 3 * channels + 1
+        assert engine.table[:n] == records[k].table_after_run[:n]
 
 
 def test_short_epoch_run_refused():
@@ -207,5 +312,6 @@ def test_status_sticky_and_clear():
     assert [(s >> 2) & 1 for s in status] == [0, 0, 1, 1, 1, 0, 1]
     assert [(s >> 1) & 1 for s in status] == [0] * 7
     assert all((s >> 8) & 0x1F == 1 for s in status[2:])
-    for k in (2, 4, 6):
+    assert [k for k, r in enumerate(records) if r.ran] == [2, 3, 4, 5, 6]
+    for k in range(2, 7):
         assert [(beat >> 5) & 3 for beat in records[k].beats] == [0, 2, 0, 0, 0]
