@@ -207,8 +207,10 @@ dump of epoch e is written to words 10 x (e mod 24) + w, w = 0 to 9. Words 240
 to 255 are written only by software.
 
 The bank port beside the bank holds the only registers that drive the bank.
-It writes the ten dump words in the ten cycles that follow the epoch strobe's
-arrival at the channel. All other accesses come over the request chain
+It writes the ten dump words in ten consecutive cycles. With T the cycle in
+which the timer's epoch strobe is high, channel c writes word w in cycle
+T + 8 + c + w, so the writes reach every bank when a request issued at the
+head of the chain in cycle T + 8 + w would. All other accesses come over the request chain
 (section 7).
 
 5. Epoch Timer
