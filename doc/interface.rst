@@ -136,7 +136,9 @@ map is answered with ``apb_slverr`` = 1 and no effect.
 ----------------
 
 The table below gives the registers. Addresses are byte offsets. Fields not
-listed read 0 and ignore writes.
+listed read 0 and ignore writes. A write to a read-only register completes
+with no effect, and STATUS_CLEAR reads 0. Offsets 0x00C and 0x048 upward are
+outside the map.
 
 .. table:: Registers
 
@@ -258,7 +260,14 @@ or its new value. While the core is in reset, samples are ignored and every
 APB access to a core register or memory ends at once with ``apb_slverr`` = 1.
 The APB-domain registers stay accessible, and APB_STATUS[0] reads 1. An access
 that was waiting for the core when ``rst_n`` fell ends with ``apb_slverr`` = 1.
-The minimum length of ``rst_n`` low is 16 ``clk`` cycles.
+After ``rst_n`` rises, APB_STATUS[0] clears within 4 ``pclk`` cycles (two
+``clk`` edges in the core's reset synchronizer, then the APB side's
+synchronizer). An access to a core register or memory that starts before it
+clears, such as one in the first cycle after ``rst_n`` rises, ends with
+``apb_slverr`` = 1 and no effect. The response-data register of the clock
+crossing is not reset either, so that a reset racing an acknowledge cannot
+change data that the APB side is sampling. The minimum length of ``rst_n`` low
+is 16 ``clk`` cycles.
 
 8.2 APB reset
 -------------
@@ -268,12 +277,14 @@ APB-side address, data, write-flag and tag registers of the clock crossing
 are not reset; they load only when a new request is issued. A core
 access that the core had already copied is completed by the core, so a
 memory-window write may land. Its result is not reported. After ``presetn``
-rises, the first access to a core register waits, with ``apb_ready`` low,
-until the core is idle. The core and the streams keep working throughout. The
+rises, an access that starts while the APB side's reset synchronizer is
+still releasing (2 ``pclk`` cycles) waits for it, and the first access to a
+core register waits, with ``apb_ready`` low, until the core is idle. Both
+then complete normally. The core and the streams keep working throughout. The
 minimum length of ``presetn`` low is 4 ``pclk`` cycles.
 
 8.3 Both resets
 ---------------
 
-The resets may be asserted and released in any order and at any time. An
-access in the first cycle after both are released completes normally.
+The resets may be asserted and released in any order and at any time. Once
+both are released and APB_STATUS[0] reads 0, every access completes normally.
