@@ -285,12 +285,11 @@ module vtd_core_regs #(
       overflow_clear    <= 1'b0;
       if (register_write) begin
         case (access_address)
-          // A broadcast is requested only by a write that finds the filter
-          // disabled and leaves it disabled, so the request never meets an
-          // enabled filter.
+          // A broadcast is requested by a write that finds the filter
+          // disabled, even one that enables it in the same write.
           REG_CTRL: begin
             filter_enable     <= access_wdata[0];
-            broadcast_request <= access_wdata[1] && !access_wdata[0] && !filter_enable;
+            broadcast_request <= access_wdata[1] && !filter_enable;
           end
           REG_STATUS_CLEAR: begin
             status_clear   <= access_wdata[4:1];

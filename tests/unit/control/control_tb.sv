@@ -486,7 +486,7 @@ module control_tb #(
       case (address & 12'hFFC)
         ADDR_SCRATCH: ref_scratch = wdata;
         ADDR_CTRL: begin
-          if (wdata[1] && !wdata[0] && !ref_enable) begin
+          if (wdata[1] && !ref_enable) begin
             ref_broadcasts++;
           end
           ref_enable = wdata[0];
