@@ -481,10 +481,18 @@ measurement's column (both columns for a carrier measurement), it copies the
 entry into the next PH' register file. The columns of a carrier measurement
 are added on the lanes after the sweep.
 
-The predict reads each 3x3 block and each block's oscillator column into a
-block buffer in the lane, forms F B F' + Q from results fed back from the lane
-itself, and writes the block back in slots where its bank is not read. The
-first update's gather starts after the predict's last write.
+Each FMA has seven pipeline stages. The addend enters three stages after the
+multiplicands, so a lane starts the product PH'(i) x K(j) before the bank read
+of P(i, j) returns, and the read-modify-write still closes in 6 cycles. The
+sweep takes first the entries that the next update's S needs, so that S and
+the reciprocal can start as soon as the sweep ends.
+
+The predict runs band by band. It gathers the rows of a band of blocks into
+the register files, forms F B F' + Q on the lanes from those copies, and
+writes the results back in slots where their bank is not read. The first
+update's gather starts after the predict's last write. The scalar unit has its
+own FMA, which the reciprocal, the measurement values, S, the innovation, the
+state update and the loop closure share.
 
 The write-back register of each lane carries a diagonal flag for every entry.
 In the base revision the flag sets the diagonal status bit when a diagonal
@@ -494,6 +502,11 @@ functional ECO uses the same flag.
 The table traffic of the state update runs beside the covariance sweep. While
 the filter runs, memory-window accesses to the covariance banks and the table
 wait until it is idle.
+
+The saturation status bit counts every operation of section 6.5 as written.
+That includes the lower-triangle terms of a diagonal block in the predict and
+the measurement value, PH' column and S of a skipped update, whose results are
+not stored.
 
 7. History Read Chain
 =====================

@@ -1,0 +1,528 @@
+// ============================================================================
+// vtd_filter_sequencer.sv : filter run, update order and status
+// ============================================================================
+module vtd_filter_sequencer #(
+  parameter int CHANNELS   = 12,
+  parameter int INDEX_BITS = 6
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  epoch_strobe,
+  input  logic [15:0]           epoch_count,
+  input  logic                  filter_enable,
+  input  logic                  broadcast_request,
+  input  logic                  meas_done,
+
+  // memory window
+  input  logic                  mw_valid,
+  input  logic                  mw_write,
+  input  logic                  mw_table,
+  output logic                  mw_cov_read,
+  output logic                  mw_cov_write,
+  output logic                  mw_table_read,
+  output logic                  mw_table_write,
+  output logic                  mw_finish,
+
+  // covariance controller
+  output logic                  band_load,
+  output logic                  band_store,
+  output logic [3:0]            band,
+  output logic                  gather,
+  output logic                  column_add,
+  output logic                  column_copy,
+  output logic                  gain,
+  output logic                  sweep,
+  output logic [INDEX_BITS-1:0] column,
+  output logic                  column_carrier,
+  output logic                  column_valid,
+  input  logic                  cov_done,
+  input  logic                  columns_ready,
+
+  // predict operations
+  output logic                  predict_start,
+  input  logic                  predict_done,
+
+  // scalar unit
+  output logic                  run_predict,
+  output logic                  run_prepare,
+  output logic                  run_state,
+  output logic                  run_closure,
+  output logic                  broadcast_mode,
+  output logic [4:0]            prepare_measurement,
+  output logic                  epoch_parity,
+  output logic [15:0]           beat_epoch_index,
+  output logic [CHANNELS-1:0]   skipped_code,
+  output logic [CHANNELS-1:0]   skipped_carrier,
+  input  logic                  scalar_done,
+  input  logic                  scalar_skip,
+
+  // covariance writes, for the run length
+  input  logic                  cov_write,
+
+  // status
+  output logic                  busy,
+  output logic                  broadcast_active,
+  output logic                  armed,
+  output logic                  set_skipped,
+  output logic [3:0]            skip_channel,
+  output logic                  skip_kind,
+  output logic                  set_overrun,
+  output logic [15:0]           filter_cycles
+);
+
+  localparam int MEASUREMENTS = 2 * CHANNELS;
+  localparam int CHANNEL_BITS = $clog2(CHANNELS);
+
+  typedef enum logic [4:0] {
+    IDLE,
+    MEMORY,
+    START,
+    BAND_LOAD,
+    BAND_COMPUTE,
+    BAND_STORE,
+    PREDICT_END,
+    GATHER,
+    PREPARE,
+    UPDATE,
+    COLUMN,
+    GAIN,
+    SWEEP,
+    ADVANCE,
+    CLOSURE,
+    BROADCAST
+  } state_t;
+
+  typedef enum logic [1:0] {
+    SCALAR_STATE,
+    SCALAR_COLUMNS,
+    SCALAR_PREPARE,
+    SCALAR_FINISHED
+  } scalar_step_t;
+
+  state_t        state;
+  scalar_step_t  scalar_step;
+  logic          scalar_predict_done;
+  logic          sweep_finished;
+  logic          columns_seen;
+  logic          meas_ready;
+  logic          broadcast_pending;
+  logic          start_pending;
+  logic [15:0]   epoch_k;
+  logic [15:0]   cycle_count;
+  logic [15:0]   last_write_cycle;
+  logic [4:0]    next_measurement;
+  logic          last_measurement;
+  logic          mw_table_wait;
+  logic [1:0]    mw_table_count;
+  logic          publish_cycles;
+  logic          skip_after_column;
+  logic [4:0]    measurement;
+
+  assign next_measurement = measurement + 5'd1;
+  assign last_measurement = (measurement == 5'(MEASUREMENTS - 1));
+  assign epoch_parity = epoch_k[0];
+  assign beat_epoch_index = epoch_k - 16'd1;
+  assign busy = (state != IDLE && state != MEMORY) || start_pending || broadcast_pending;
+  assign broadcast_active = broadcast_pending || state == BROADCAST;
+
+  // column of a measurement: 3c for code, 3c+1 for carrier
+  function automatic logic [INDEX_BITS-1:0] column_of(input logic [4:0] m);
+    return INDEX_BITS'(3 * m[4:1]) + INDEX_BITS'(m[0]);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Strobe, start rule and status
+  // --------------------------------------------------------------------------
+  // A strobe that loads a broadcast's words arms the filter, one that finds
+  // the filter disabled or busy disarms it, and an armed filter runs at
+  // every strobe until it is disabled.
+  logic run_idle;
+  logic run_start;
+  logic broadcast_words;
+
+  assign run_idle = (state == IDLE || state == MEMORY) && !start_pending && !broadcast_pending;
+  assign run_start = epoch_strobe && filter_enable && run_idle && armed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      broadcast_words <= 1'b0;
+      start_pending <= 1'b0;
+      broadcast_pending <= 1'b0;
+      set_overrun <= 1'b0;
+      meas_ready <= 1'b0;
+    end else begin
+      set_overrun <= 1'b0;
+      if (meas_done) begin
+        meas_ready <= 1'b1;
+      end
+      if (epoch_strobe) begin
+        broadcast_words <= 1'b0;
+        if (broadcast_words) begin
+          armed <= 1'b1;
+        end else if (!filter_enable || !run_idle) begin
+          armed <= 1'b0;
+        end
+        if (filter_enable && !run_idle) begin
+          set_overrun <= 1'b1;
+        end
+      end
+      if (run_start) begin
+        start_pending <= 1'b1;
+        meas_ready <= 1'b0;
+      end
+      if (broadcast_request) begin
+        broadcast_pending <= 1'b1;
+      end
+      if (state == START) begin
+        start_pending <= 1'b0;
+      end
+      if (state == BROADCAST) begin
+        broadcast_pending <= 1'b0;
+        if (scalar_done) begin
+          broadcast_words <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Run length
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count <= '0;
+      last_write_cycle <= '0;
+      filter_cycles <= '0;
+    end else begin
+      if (run_start) begin
+        cycle_count <= 16'd1;
+        last_write_cycle <= '0;
+      end else if (cycle_count != 16'hFFFF) begin
+        cycle_count <= cycle_count + 16'd1;
+      end
+      // cov_write is high in the cycle that ends with the bank write
+      if (cov_write && state != IDLE && state != MEMORY) begin
+        last_write_cycle <= cycle_count + 16'd1;
+      end
+      if (publish_cycles) begin
+        filter_cycles <= last_write_cycle;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Run steps
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      scalar_step <= SCALAR_STATE;
+      band_load <= 1'b0;
+      band_store <= 1'b0;
+      band <= '0;
+      gather <= 1'b0;
+      column_add <= 1'b0;
+      column_copy <= 1'b0;
+      gain <= 1'b0;
+      sweep <= 1'b0;
+      column <= '0;
+      column_carrier <= 1'b0;
+      column_valid <= 1'b0;
+      predict_start <= 1'b0;
+      run_predict <= 1'b0;
+      run_prepare <= 1'b0;
+      run_state <= 1'b0;
+      run_closure <= 1'b0;
+      broadcast_mode <= 1'b0;
+      measurement <= '0;
+      prepare_measurement <= '0;
+      epoch_k <= '0;
+      skipped_code <= '0;
+      skipped_carrier <= '0;
+      set_skipped <= 1'b0;
+      skip_channel <= '0;
+      skip_kind <= 1'b0;
+      scalar_predict_done <= 1'b0;
+      sweep_finished <= 1'b0;
+      columns_seen <= 1'b0;
+      publish_cycles <= 1'b0;
+      skip_after_column <= 1'b0;
+      mw_cov_read <= 1'b0;
+      mw_cov_write <= 1'b0;
+      mw_table_read <= 1'b0;
+      mw_table_write <= 1'b0;
+      mw_finish <= 1'b0;
+      mw_table_wait <= 1'b0;
+      mw_table_count <= '0;
+    end else begin
+      band_load <= 1'b0;
+      band_store <= 1'b0;
+      gather <= 1'b0;
+      column_add <= 1'b0;
+      column_copy <= 1'b0;
+      gain <= 1'b0;
+      sweep <= 1'b0;
+      predict_start <= 1'b0;
+      run_predict <= 1'b0;
+      run_prepare <= 1'b0;
+      run_state <= 1'b0;
+      run_closure <= 1'b0;
+      set_skipped <= 1'b0;
+      publish_cycles <= 1'b0;
+      mw_cov_read <= 1'b0;
+      mw_cov_write <= 1'b0;
+      mw_table_read <= 1'b0;
+      mw_table_write <= 1'b0;
+      mw_finish <= 1'b0;
+      if (columns_ready) begin
+        columns_seen <= 1'b1;
+      end
+
+      case (state)
+        IDLE: begin
+          if (start_pending) begin
+            state <= START;
+          end else if (broadcast_pending) begin
+            state <= BROADCAST;
+            broadcast_mode <= 1'b1;
+            epoch_k <= epoch_count[15:0];
+            run_closure <= 1'b1;
+          end else if (mw_valid && !mw_finish) begin
+            // the request stays up until the cycle after mw_done
+            state <= MEMORY;
+            mw_table_wait <= mw_table;
+            mw_table_count <= 2'd0;
+            mw_table_read <= mw_table & !mw_write;
+            mw_table_write <= mw_table & mw_write;
+            mw_cov_read <= !mw_table & !mw_write;
+            mw_cov_write <= !mw_table & mw_write;
+          end
+        end
+
+        // the window access completes before anything else starts
+        MEMORY: begin
+          if (mw_table_wait) begin
+            mw_table_count <= mw_table_count + 2'd1;
+            if (mw_table_count == 2'd2) begin
+              mw_finish <= 1'b1;
+              state <= IDLE;
+            end
+          end else if (cov_done) begin
+            mw_finish <= 1'b1;
+            state <= IDLE;
+          end
+        end
+
+        START: begin
+          epoch_k <= epoch_count[15:0];
+          broadcast_mode <= 1'b0;
+          skipped_code <= '0;
+          skipped_carrier <= '0;
+          scalar_predict_done <= 1'b0;
+          run_predict <= 1'b1;
+          band <= '0;
+          band_load <= 1'b1;
+          state <= BAND_LOAD;
+        end
+
+        // Predict, one band of three rows at a time. The scalar unit loads the
+        // model constants in its first 14 cycles, well before the first band
+        // (at least 45 entries) has loaded.
+        BAND_LOAD: begin
+          if (cov_done) begin
+            predict_start <= 1'b1;
+            state <= BAND_COMPUTE;
+          end
+        end
+
+        BAND_COMPUTE: begin
+          if (predict_done) begin
+            band_store <= 1'b1;
+            state <= BAND_STORE;
+          end
+        end
+
+        BAND_STORE: begin
+          if (cov_done) begin
+            if (band == 4'(CHANNELS)) begin
+              state <= PREDICT_END;
+            end else begin
+              band <= band + 4'd1;
+              band_load <= 1'b1;
+              state <= BAND_LOAD;
+            end
+          end
+        end
+
+        PREDICT_END: begin
+          if (scalar_predict_done || scalar_done) begin
+            measurement <= '0;
+            column <= column_of(5'd0);
+            column_carrier <= 1'b0;
+            column_valid <= 1'b1;
+            gather <= 1'b1;
+            state <= GATHER;
+          end
+        end
+
+        // the first update, and any after a skipped one, gathers its column
+        GATHER: begin
+          if (cov_done) begin
+            state <= PREPARE;
+          end
+        end
+
+        PREPARE: begin
+          if (meas_ready) begin
+            run_prepare <= 1'b1;
+            prepare_measurement <= measurement;
+            state <= UPDATE;
+          end
+        end
+
+        UPDATE: begin
+          if (scalar_done) begin
+            skip_after_column <= scalar_skip;
+            if (scalar_skip) begin
+              set_skipped <= 1'b1;
+              skip_channel <= measurement[4:1];
+              skip_kind <= measurement[0];
+              skipped_code[CHANNEL_BITS'(measurement[4:1])] <= skipped_code[CHANNEL_BITS'(measurement[4:1])] | !measurement[0];
+              skipped_carrier[CHANNEL_BITS'(measurement[4:1])] <= skipped_carrier[CHANNEL_BITS'(measurement[4:1])] | measurement[0];
+            end
+            if (scalar_skip && !measurement[0]) begin
+              state <= ADVANCE;
+            end else if (measurement[0]) begin
+              column_add <= 1'b1;
+              state <= COLUMN;
+            end else begin
+              column_copy <= 1'b1;
+              state <= COLUMN;
+            end
+          end
+        end
+
+        // a skipped carrier update still adds its columns, whose operations
+        // count for the saturation bit
+        COLUMN: begin
+          if (cov_done || !measurement[0]) begin
+            if (skip_after_column) begin
+              state <= ADVANCE;
+            end else begin
+              gain <= 1'b1;
+              state <= GAIN;
+            end
+          end
+        end
+
+        GAIN: begin
+          if (cov_done) begin
+            sweep <= 1'b1;
+            column <= column_of(next_measurement);
+            column_carrier <= next_measurement[0];
+            column_valid <= !last_measurement;
+            columns_seen <= 1'b0;
+            sweep_finished <= 1'b0;
+            run_state <= 1'b1;
+            scalar_step <= SCALAR_STATE;
+            state <= SWEEP;
+          end
+        end
+
+        // the state update and the next preparation run beside the sweep
+        SWEEP: begin
+          if (cov_done) begin
+            sweep_finished <= 1'b1;
+          end
+          case (scalar_step)
+            SCALAR_STATE: begin
+              if (scalar_done) begin
+                scalar_step <= last_measurement ? SCALAR_FINISHED : SCALAR_COLUMNS;
+              end
+            end
+            SCALAR_COLUMNS: begin
+              if ((columns_seen || columns_ready) && meas_ready) begin
+                run_prepare <= 1'b1;
+                prepare_measurement <= next_measurement;
+                scalar_step <= SCALAR_PREPARE;
+              end
+            end
+            SCALAR_PREPARE: begin
+              if (scalar_done) begin
+                scalar_step <= SCALAR_FINISHED;
+              end
+            end
+            default: begin
+            end
+          endcase
+          if ((sweep_finished || cov_done) && scalar_step == SCALAR_FINISHED) begin
+            if (last_measurement) begin
+              publish_cycles <= 1'b1;
+              run_closure <= 1'b1;
+              state <= CLOSURE;
+            end else begin
+              measurement <= next_measurement;
+              skip_after_column <= scalar_skip;
+              if (scalar_skip) begin
+                set_skipped <= 1'b1;
+                skip_channel <= next_measurement[4:1];
+                skip_kind <= next_measurement[0];
+                skipped_code[CHANNEL_BITS'(next_measurement[4:1])] <= skipped_code[CHANNEL_BITS'(next_measurement[4:1])] | !next_measurement[0];
+                skipped_carrier[CHANNEL_BITS'(next_measurement[4:1])] <= skipped_carrier[CHANNEL_BITS'(next_measurement[4:1])] | next_measurement[0];
+              end
+              if (scalar_skip && !next_measurement[0]) begin
+                state <= ADVANCE;
+              end else if (next_measurement[0]) begin
+                column_add <= 1'b1;
+                state <= COLUMN;
+              end else begin
+                column_copy <= 1'b1;
+                state <= COLUMN;
+              end
+            end
+          end
+        end
+
+        // after a skipped update
+        ADVANCE: begin
+          if (last_measurement) begin
+            publish_cycles <= 1'b1;
+            run_closure <= 1'b1;
+            state <= CLOSURE;
+          end else begin
+            measurement <= next_measurement;
+            column <= column_of(next_measurement);
+            column_carrier <= next_measurement[0];
+            column_valid <= 1'b1;
+            gather <= 1'b1;
+            state <= GATHER;
+          end
+        end
+
+        CLOSURE: begin
+          if (scalar_done) begin
+            state <= IDLE;
+          end
+        end
+
+        BROADCAST: begin
+          if (scalar_done) begin
+            broadcast_mode <= 1'b0;
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+
+      if (scalar_done && (state == BAND_LOAD || state == BAND_COMPUTE || state == BAND_STORE)) begin
+        scalar_predict_done <= 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,132 @@
+// ============================================================================
+// vtd_reciprocal.sv : reciprocal by seed table and Newton-Raphson
+// ============================================================================
+module vtd_reciprocal (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic [31:0] divisor,
+  output logic        done,
+  output logic [31:0] reciprocal,
+  output logic        busy,
+  output logic        fma_issue,
+  output logic [31:0] fma_a,
+  output logic [31:0] fma_b,
+  output logic [31:0] fma_c,
+  input  logic [31:0] fma_result,
+  input  logic        fma_result_valid
+);
+
+  // --------------------------------------------------------------------------
+  // Seed table
+  // --------------------------------------------------------------------------
+  typedef logic [7:0] seed_table_t [128];
+
+  function automatic seed_table_t make_seed_table();
+    seed_table_t table_value;
+    for (int j = 0; j < 128; j++) begin
+      table_value[j] = 8'((131072 / (257 + 2 * j)) - 256);
+    end
+    return table_value;
+  endfunction
+
+  localparam seed_table_t SEED_TABLE = make_seed_table();
+
+  localparam logic [31:0] ONE = 32'h3F800000;
+
+  // --------------------------------------------------------------------------
+  // Step control
+  // --------------------------------------------------------------------------
+  typedef enum logic [2:0] {
+    IDLE,
+    ISSUE_H,
+    WAIT_H,
+    ISSUE_R,
+    WAIT_R
+  } step_t;
+
+  step_t       step;
+  logic [1:0]  iteration;
+  logic [31:0] divisor_q;
+  logic [31:0] estimate;
+  logic [31:0] correction;
+  logic [7:0]  divisor_field;
+  logic        seed_below_normal;
+  logic [31:0] seed;
+
+  assign divisor_field = divisor[30:23];
+  assign seed_below_normal = (divisor_field >= 8'd253);
+  assign seed = {1'b0, 8'd253 - divisor_field, SEED_TABLE[divisor[22:16]], 15'd0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= IDLE;
+      iteration <= 2'd0;
+      done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      case (step)
+        IDLE: begin
+          if (start) begin
+            iteration <= 2'd0;
+            if (seed_below_normal) begin
+              done <= 1'b1;
+            end else begin
+              step <= ISSUE_H;
+            end
+          end
+        end
+        ISSUE_H: begin
+          step <= WAIT_H;
+        end
+        WAIT_H: begin
+          if (fma_result_valid) begin
+            step <= ISSUE_R;
+          end
+        end
+        ISSUE_R: begin
+          step <= WAIT_R;
+        end
+        WAIT_R: begin
+          if (fma_result_valid) begin
+            iteration <= iteration + 2'd1;
+            if (iteration == 2'd2) begin
+              step <= IDLE;
+              done <= 1'b1;
+            end else begin
+              step <= ISSUE_H;
+            end
+          end
+        end
+        default: begin
+          step <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Operands and estimate
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (step == IDLE && start) begin
+      divisor_q <= divisor;
+      estimate <= seed_below_normal ? 32'd0 : seed;
+    end
+    if (step == WAIT_H && fma_result_valid) begin
+      correction <= fma_result;
+    end
+    if (step == WAIT_R && fma_result_valid) begin
+      estimate <= fma_result;
+    end
+  end
+
+  // h = fma(neg(S), R, 1.0), then R = fma(R, h, R); c holds until the result
+  assign fma_issue = (step == ISSUE_H) | (step == ISSUE_R);
+  assign fma_a = (step == ISSUE_H || step == WAIT_H) ? {~divisor_q[31], divisor_q[30:0]} : estimate;
+  assign fma_b = (step == ISSUE_H || step == WAIT_H) ? estimate : correction;
+  assign fma_c = (step == ISSUE_H || step == WAIT_H) ? ONE : estimate;
+  assign reciprocal = estimate;
+  assign busy = (step != IDLE);
+
+endmodule
