@@ -596,9 +596,30 @@ flag is high before it issues a new request.
 11. Size
 ========
 
-The cell counts of the first synthesis, per CHANNELS value tried, are kept in
-the run record of the size decision. CHANNELS is set to the value whose count
-lies nearest 100,000.
+CHANNELS is set to the value whose synthesized cell count lies nearest
+100,000. The first synthesis of the complete RTL gave the counts below, which
+include the SRAMs and clock gates but no scan flops.
+
+.. table:: Cell count of the first synthesis
+
+   ========= ======== ==========
+   CHANNELS  Cells    Registers
+   ========= ======== ==========
+   5         98,072   17,307
+   6         108,450  19,387
+   8         128,879  23,548
+   12        169,957  31,910
+   14        190,704  36,109
+   ========= ======== ==========
+
+CHANNELS is therefore 5, with n = 16 state entries, 136 covariance entries
+and 10 SRAMs. The plan's size of about 100,000 cells at 12 channels is
+corrected to about 170,000 at 12 channels, because the filter engine's
+register files and sequencing grow with n and came to about 72,000 cells at
+12 channels against the planned 25,000. At 5 channels the cube-scaled
+throughput goal of section 14 is missed (section 14 gives the figures), and
+the miss is listed among the open items. Figures elsewhere in this document
+that are given at 12 channels show the plan's reference size.
 
 12. Module Interfaces
 =====================

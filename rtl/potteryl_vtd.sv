@@ -2,7 +2,7 @@
 // potteryl_vtd.sv : vector-tracking despreader top level
 // ============================================================================
 module potteryl_vtd #(
-  parameter int CHANNELS = 12
+  parameter int CHANNELS = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,
