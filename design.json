@@ -70,7 +70,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -92,7 +92,8 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/potteryl_vtd.sdc"
+      "constraints/potteryl_vtd_func.sdc",
+      "constraints/potteryl_vtd_shift.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,464 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py : placed layout against floorplan and scan targets
+# ============================================================================
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+# Targets of the floorplan and test plan
+UTILIZATION_START = 62.0
+UTILIZATION_PLACED_MAX = 72.0
+HALO_MIN_UM = 20.0
+ASPECT_RANGE = (1.55, 1.65)
+DIE_AREA_MAX_MM2 = 7.0
+TILE_COLUMNS = 4
+SCAN_CHAINS = 16
+SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+SUPPLY_PIN_LAYER = "TopMetal1"
+CHIP_LAYER = "TopMetal2"
+SOUTH_INTERFACES = ("sample_", "turn_", "meas_")
+NORTH_INTERFACES = ("apb_", "scan_", "test_mode", "clk", "pclk", "rst_n", "presetn")
+
+
+# ----------------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------------
+def read_settings(path, settings=None):
+    """Plain 'export NAME = value' lines of the flow's make files."""
+    settings = {} if settings is None else settings
+    folder = os.path.dirname(os.path.abspath(path))
+    text = open(path).read().replace("\\\n", " ")
+    for line in text.splitlines():
+        line = line.split("#", 1)[0].strip()
+        included = re.match(r"include\s+\$\(FLOW_DIR\)/(\S+)", line)
+        if included:
+            read_settings(os.path.join(folder, included.group(1)), settings)
+            continue
+        match = re.match(r"(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*)", line)
+        if match:
+            settings.setdefault(match.group(1), " ".join(match.group(2).split()))
+    return settings
+
+
+def read_lef(paths):
+    cells = {}
+    for path in paths:
+        tokens = open(path).read().replace(";", " ; ").split()
+        index = 0
+        cell = pin = None
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "PROPERTYDEFINITIONS":
+                index = tokens.index("PROPERTYDEFINITIONS", index + 1) + 1
+                continue
+            if token == "SITE" and cell is None:
+                cells.setdefault("sites", {})[tokens[index + 1]] = None
+                site = tokens[index + 1]
+            elif token == "SIZE" and cell is None and "sites" in cells:
+                cells["sites"][site] = (float(tokens[index + 1]), float(tokens[index + 3]))
+            if token == "MACRO":
+                cell = {"pins": {}, "class": "", "size": (0.0, 0.0)}
+                cells[tokens[index + 1]] = cell
+                index += 2
+                continue
+            if cell is not None:
+                if token == "CLASS" and pin is None and not cell["class"]:
+                    cell["class"] = tokens[index + 1]
+                elif token == "SIZE" and pin is None:
+                    cell["size"] = (float(tokens[index + 1]), float(tokens[index + 3]))
+                elif token == "PIN":
+                    pin = tokens[index + 1]
+                    cell["pins"][pin] = "INPUT"
+                elif token == "DIRECTION" and pin is not None:
+                    cell["pins"][pin] = tokens[index + 1]
+                elif token == "END" and pin is not None and index + 1 < len(tokens) and tokens[index + 1] == pin:
+                    pin = None
+            index += 1
+    return cells
+
+
+def read_def(path):
+    layout = {"components": {}, "pins": {}, "nets": defaultdict(list), "rows": [], "special": set()}
+    tokens = open(path).read().split()
+    index = 0
+    section = None
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "UNITS" and tokens[index + 1] == "DISTANCE":
+            layout["dbu"] = float(tokens[index + 3])
+        elif token == "DIEAREA":
+            numbers = [float(value) for value in tokens[index + 1:index + 12] if re.match(r"^-?\d+(\.\d+)?$", value)]
+            xs, ys = numbers[0::2], numbers[1::2]
+            layout["die"] = (min(xs), min(ys), max(xs), max(ys))
+        elif token == "ROW" and section is None:
+            site = tokens[index + 2]
+            x, y = float(tokens[index + 3]), float(tokens[index + 4])
+            count = int(tokens[index + 7]) if tokens[index + 6] == "DO" else 1
+            step = float(tokens[index + 11]) if tokens[index + 6] == "DO" else 0.0
+            layout["rows"].append((site, x, y, count, step))
+        elif token in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS") and tokens[index - 1] != "END":
+            section = token
+            index += 3
+            continue
+        elif token == "END" and tokens[index + 1] == section:
+            section = None
+            index += 2
+            continue
+        elif token == "-" and section is not None:
+            end = index
+            while tokens[end] != ";":
+                end += 1
+            record = tokens[index + 1:end]
+            if section == "COMPONENTS":
+                place = record.index("(") if "(" in record else None
+                location = (float(record[place + 1]), float(record[place + 2])) if place else None
+                orient = record[place + 4] if place else None
+                layout["components"][record[0]] = (record[1], location, orient)
+            elif section == "PINS":
+                pin = {"layer": None, "location": None, "use": "SIGNAL", "direction": "INPUT"}
+                for spot, word in enumerate(record):
+                    if word == "LAYER":
+                        pin["layer"] = record[spot + 1]
+                    elif word in ("PLACED", "FIXED"):
+                        pin["location"] = (float(record[spot + 2]), float(record[spot + 3]))
+                    elif word == "USE":
+                        pin["use"] = record[spot + 1]
+                    elif word == "DIRECTION":
+                        pin["direction"] = record[spot + 1]
+                layout["pins"][record[0]] = pin
+            elif section == "NETS":
+                name = record[0]
+                spot = 1
+                while spot < len(record) and record[spot] == "(":
+                    layout["nets"][name].append((record[spot + 1], record[spot + 2]))
+                    spot += 4
+            elif section == "SPECIALNETS":
+                for spot, word in enumerate(record):
+                    if word in ("ROUTED", "NEW", "FIXED", "COVER"):
+                        layout["special"].add(record[spot + 1])
+            index = end + 1
+            continue
+        index += 1
+    return layout
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+class Checks:
+    def __init__(self):
+        self.failures = 0
+
+    def expect(self, condition, name, detail):
+        print("%-5s %-22s %s" % ("ok" if condition else "FAIL", name, detail))
+        if not condition:
+            self.failures += 1
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.config)
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
+    sram_lef = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram",
+                            "lef", "RM_IHPSG13_1P_256x32_c2_bm_bist.lef")
+    cells = read_lef([os.path.join(platform, "sg13g2_stdcell.lef"), sram_lef])
+    layout = read_def(arguments.def_file)
+    dbu = layout["dbu"]
+    checks = Checks()
+
+    # ------------------------------------------------------------------------
+    # Outline and utilization
+    # ------------------------------------------------------------------------
+    die = [value / dbu for value in layout["die"]]
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = width / height
+    checks.expect(ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1], "die aspect",
+                  "%.1f x %.1f um, %.3f within %.2f to %.2f" % (width, height, aspect, *ASPECT_RANGE))
+    checks.expect(width * height / 1e6 < DIE_AREA_MAX_MM2, "die area",
+                  "%.3f mm2 under %.1f mm2" % (width * height / 1e6, DIE_AREA_MAX_MM2))
+    checks.expect(float(settings.get("STDCELL_UTILIZATION", 0)) == UTILIZATION_START, "utilization setting",
+                  "STDCELL_UTILIZATION = %s, target %.0f %%" % (settings.get("STDCELL_UTILIZATION"), UTILIZATION_START))
+
+    row_area = 0.0
+    for site, x, y, count, step in layout["rows"]:
+        site_width, site_height = cells["sites"][site]
+        row_area += count * site_width * site_height
+    macros = {}
+    cell_area = 0.0
+    for name, (master, location, orient) in layout["components"].items():
+        view = cells.get(master)
+        if view is None:
+            continue
+        if view["class"] == "BLOCK":
+            macros[name] = (master, location, orient, view["size"])
+        elif not master.startswith(("sg13g2_fill", "sg13g2_decap")):
+            cell_area += view["size"][0] * view["size"][1]
+    utilization = 100.0 * cell_area / row_area
+    checks.expect(UTILIZATION_START - 1.0 <= utilization <= UTILIZATION_PLACED_MAX, "placed utilization",
+                  "%.1f %% of the rows left by SRAMs and halos, within %.0f to %.0f %%"
+                  % (utilization, UTILIZATION_START - 1.0, UTILIZATION_PLACED_MAX))
+
+    # ------------------------------------------------------------------------
+    # SRAMs: orientation, halos, tile grid and north row
+    # ------------------------------------------------------------------------
+    halo_setting = float(settings.get("MACRO_PLACE_HALO", "0").split()[0])
+    checks.expect(halo_setting >= HALO_MIN_UM, "halo setting", "MACRO_PLACE_HALO %.1f um, at least %.1f" % (halo_setting, HALO_MIN_UM))
+    turned = [plain(name) for name, macro in macros.items() if macro[2] != "N"]
+    checks.expect(not turned, "SRAM orientation", "all %d in R0" % len(macros) if not turned else "turned: " + ", ".join(turned))
+
+    boxes = {}
+    for name, (master, location, orient, size) in macros.items():
+        x, y = location[0] / dbu, location[1] / dbu
+        boxes[name] = (x, y, x + size[0], y + size[1])
+    intruders = []
+    for name, (master, location, orient) in layout["components"].items():
+        view = cells.get(master)
+        if view is None or view["class"] == "BLOCK" or location is None:
+            continue
+        x, y = location[0] / dbu, location[1] / dbu
+        box = (x, y, x + view["size"][0], y + view["size"][1])
+        for macro, macro_box in boxes.items():
+            gap_x = max(macro_box[0] - box[2], box[0] - macro_box[2])
+            gap_y = max(macro_box[1] - box[3], box[1] - macro_box[3])
+            if max(gap_x, gap_y) < HALO_MIN_UM - 1e-3:
+                intruders.append("%s at %.1f um of %s" % (plain(name), max(gap_x, gap_y), plain(macro)))
+    checks.expect(not intruders, "keep-out", "no cell within %.0f um of an SRAM" % HALO_MIN_UM
+                  if not intruders else "%d cells, such as %s" % (len(intruders), intruders[0]))
+
+    north_names = settings.get("NORTH_BANKS", "").split()
+    north = []
+    for fragment in north_names:
+        found = [name for name in boxes if fragment in plain(name)]
+        north.append(found[0] if len(found) == 1 else None)
+    order_ok = None not in north and all(boxes[a][0] < boxes[b][0] for a, b in zip(north, north[1:]))
+    top = max(box[3] for box in boxes.values())
+    row_ok = None not in north and all(abs(boxes[name][3] - top) < 1e-3 for name in north)
+    checks.expect(order_ok and row_ok, "north bank row", "%s west to east along the north edge" % " ".join(north_names))
+
+    history = {}
+    for name in boxes:
+        if name in north:
+            continue
+        match = re.match(r"^.*?\[(\d+)\]\.", plain(name))
+        if match:
+            history[int(match.group(1))] = name
+    columns = sorted({round(boxes[name][0], 1) for name in history.values()})
+    rows = sorted({round(boxes[name][1], 1) for name in history.values()})
+    misplaced = []
+    for channel, name in history.items():
+        row, column = divmod(channel, TILE_COLUMNS)
+        if row % 2:
+            column = TILE_COLUMNS - 1 - column
+        if (len(columns) != TILE_COLUMNS or columns.index(round(boxes[name][0], 1)) != column
+                or rows.index(round(boxes[name][1], 1)) != row):
+            misplaced.append(plain(name))
+    below = all(boxes[name][3] < min(boxes[n][1] for n in north if n) for name in history.values()) if order_ok else False
+    checks.expect(not misplaced and below and len(history) + len(north) == len(boxes), "tile grid",
+                  "%d history banks in %d columns x %d rows, snaking, under the north row"
+                  % (len(history), len(columns), len(rows)) if not misplaced else "out of place: " + ", ".join(misplaced))
+
+    # ------------------------------------------------------------------------
+    # Pins and layers
+    # ------------------------------------------------------------------------
+    signal_pins = {name: pin for name, pin in layout["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    wrong_side = []
+    south, north_pins = [], []
+    for name, pin in signal_pins.items():
+        x, y = pin["location"][0] / dbu, pin["location"][1] / dbu
+        if name.startswith(SOUTH_INTERFACES):
+            south.append((x, name))
+            if abs(y - die[1]) > 1.0:
+                wrong_side.append(name)
+        elif name.startswith(NORTH_INTERFACES):
+            north_pins.append((x, name))
+            if abs(y - die[3]) > 1.0:
+                wrong_side.append(name)
+        else:
+            wrong_side.append(name)
+    checks.expect(not wrong_side, "pin sides", "%d south, %d north" % (len(south), len(north_pins))
+                  if not wrong_side else "off their edge: " + ", ".join(sorted(wrong_side)[:8]))
+
+    def port_key(name):
+        match = re.match(r"^(.*)\[(\d+)\]$", name)
+        return (match.group(1), int(match.group(2))) if match else (name, -1)
+    listed = settings.get("SOUTH_PINS", "").split()
+    expected = sorted((name for x, name in south), key=lambda name: (listed.index(port_key(name)[0])
+                      if port_key(name)[0] in listed else len(listed), port_key(name)[1]))
+    checks.expect([name for x, name in sorted(south)] == expected and listed[:1] == ["sample_data"], "south pin order",
+                  "samples, turnaround, measurements from west to east")
+    listed_north = settings.get("NORTH_PINS", "").split()
+    expected_north = sorted((name for x, name in north_pins), key=lambda name: (listed_north.index(port_key(name)[0])
+                            if port_key(name)[0] in listed_north else len(listed_north), port_key(name)[1]))
+    checks.expect([name for x, name in sorted(north_pins)] == expected_north, "north pin order",
+                  "clock, resets, APB, test from west to east")
+
+    # The clock pin starts the north row, as near the middle of the edge as
+    # the gap in the filter row allows
+    covered = sorted((box[0], box[2]) for box in boxes.values() if box[3] + HALO_MIN_UM >= top)
+    gap_start = gap_end = position = die[0]
+    for start, end in covered + [(die[2], die[2])]:
+        if start - position > gap_end - gap_start:
+            gap_start, gap_end = position, start
+        position = max(position, end)
+    row = sorted(north_pins)
+    pitch = row[1][0] - row[0][0] if len(row) > 1 else 0.0
+    nearest = min(max(width / 2, gap_start + HALO_MIN_UM), gap_end - HALO_MIN_UM - (len(row) - 1) * pitch)
+    clock = settings.get("CLOCK_PIN", "clk")
+    checks.expect(row and row[0][1] == clock and abs(row[0][0] - nearest) <= pitch + 1e-3
+                  and gap_start + HALO_MIN_UM - 1e-3 <= row[0][0] and row[-1][0] <= gap_end - HALO_MIN_UM + 1e-3,
+                  "clock pin", "%s first in the north row at %.1f um, %.1f um from the middle, gap %.1f to %.1f um"
+                  % (row[0][1] if row else "none", row[0][0] if row else -1, abs(row[0][0] - width / 2) if row else -1,
+                     gap_start, gap_end))
+    high = sorted({pin["layer"] for pin in signal_pins.values()} - set(SIGNAL_LAYERS))
+    checks.expect(settings.get("MIN_ROUTING_LAYER") == "Metal2" and settings.get("MAX_ROUTING_LAYER") == "Metal5" and not high,
+                  "signal layers", "routing Metal2 to Metal5, pins on %s"
+                  % " ".join(sorted({pin["layer"] for pin in signal_pins.values()})))
+    supply_layers = {pin["layer"] for pin in layout["pins"].values() if pin["use"] in ("POWER", "GROUND")}
+    checks.expect(supply_layers == {SUPPLY_PIN_LAYER} and CHIP_LAYER not in layout["special"], "supply layers",
+                  "supply pins on %s, grid on %s" % (" ".join(sorted(supply_layers)), " ".join(sorted(layout["special"]))))
+
+    # ------------------------------------------------------------------------
+    # Scan chains
+    # ------------------------------------------------------------------------
+    scan_map = dict(pair.split(":") for pair in settings.get("SCAN_FLOP_MAP", "").split())
+    scan_masters = set(scan_map.values())
+    plain_flops = [name for name, (master, _, _) in layout["components"].items() if master in scan_map]
+    flops = {name for name, (master, _, _) in layout["components"].items() if master in scan_masters}
+    checks.expect(not plain_flops and flops, "scan flops", "%d scan flops, %d unscanned" % (len(flops), len(plain_flops)))
+
+    net_of = {}
+    driver = {}
+    loads = defaultdict(list)
+    for net, connections in layout["nets"].items():
+        for instance, pin in connections:
+            net_of[(instance, pin)] = net
+            if instance == "PIN":
+                if layout["pins"].get(pin, {}).get("direction") == "INPUT":
+                    driver[net] = ("PIN", pin)
+                else:
+                    loads[net].append(("PIN", pin))
+                continue
+            master = layout["components"][instance][0]
+            direction = cells.get(master, {"pins": {}})["pins"].get(pin, "INPUT")
+            if direction == "OUTPUT":
+                driver[net] = (instance, pin)
+            else:
+                loads[net].append((instance, pin))
+
+    buffer_pattern = settings.get("SCAN_BUFFER_PATTERN", "sg13g2_buf_*").replace("*", "")
+
+    def is_buffer(instance):
+        return instance != "PIN" and layout["components"][instance][0].startswith(buffer_pattern)
+
+    def clock_port(instance):
+        net = net_of.get((instance, "CLK"))
+        for _ in range(64):
+            if net is None or net not in driver:
+                return None
+            source, pin = driver[net]
+            if source == "PIN":
+                return pin
+            inputs = [p for p, d in cells[layout["components"][source][0]]["pins"].items() if d == "INPUT"]
+            follow = "CLK" if "CLK" in inputs else (inputs[0] if len(inputs) == 1 else None)
+            if follow is None:
+                return None
+            net = net_of.get((source, follow))
+        return None
+
+    def source_cell(net):
+        for _ in range(64):
+            if net is None or net not in driver:
+                return None
+            source, pin = driver[net]
+            if not is_buffer(source):
+                return source
+            net = net_of.get((source, "A"))
+        return None
+
+    domain = {flop: clock_port(flop) for flop in flops}
+    tie_pattern = settings.get("SCAN_TIE_PATTERN", "sg13g2_tie*").replace("*", "")
+
+    def first_stage(flop):
+        source = source_cell(net_of.get((flop, "D")))
+        if source is None or source == "PIN":
+            return False
+        if source in domain:
+            return domain[source] != domain[flop]
+        return layout["components"][source][0].startswith(tie_pattern)
+
+    def scan_loads(net):
+        found, pending, seen = [], [net], set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in loads.get(current, []):
+                if instance == "PIN" and pin.startswith(settings.get("SCAN_OUT_PORT", "scan_out")):
+                    found.append(("PIN", pin))
+                elif instance != "PIN" and pin == "SCD":
+                    found.append((instance, pin))
+                elif is_buffer(instance):
+                    pending.append(net_of.get((instance, "X")))
+        return found
+
+    chained = set()
+    problems = []
+    lengths = defaultdict(list)
+    for index in range(SCAN_CHAINS):
+        start = "%s[%d]" % (settings.get("SCAN_IN_PORT", "scan_in"), index)
+        end = "%s[%d]" % (settings.get("SCAN_OUT_PORT", "scan_out"), index)
+        net = net_of.get(("PIN", start))
+        chain = []
+        while True:
+            following = scan_loads(net)
+            if len(following) != 1:
+                problems.append("chain %d breaks after %d flops" % (index, len(chain)))
+                break
+            instance, pin = following[0]
+            if instance == "PIN":
+                if pin != end:
+                    problems.append("chain %d ends on %s" % (index, pin))
+                break
+            if instance in chained or instance not in flops:
+                problems.append("chain %d loops or leaves the flops at %s" % (index, plain(instance)))
+                break
+            chain.append(instance)
+            chained.add(instance)
+            net = net_of.get((instance, "Q"))
+        clocks = {domain[flop] for flop in chain}
+        if len(clocks) != 1:
+            problems.append("chain %d spans clocks %s" % (index, sorted(map(str, clocks))))
+        elif chain and first_stage(chain[-1]):
+            problems.append("chain %d ends on synchronizer first stage %s" % (index, plain(chain[-1])))
+        if chain:
+            lengths[clocks.pop() if len(clocks) == 1 else None].append(len(chain))
+    missing = len(flops - chained)
+    checks.expect(not problems and not missing, "scan chains",
+                  "%d chains hold every scan flop" % SCAN_CHAINS if not problems and not missing
+                  else "; ".join(problems[:4]) + ("; %d flops unchained" % missing if missing else ""))
+    pclk_flops = sum(1 for flop in flops if domain[flop] == "pclk")
+    checks.expect(lengths.get("pclk") == [pclk_flops], "pclk chain",
+                  "%d pclk flops, chains of %s" % (pclk_flops, lengths.get("pclk", [])))
+    core_lengths = lengths.get("clk", [])
+    checks.expect(core_lengths and max(core_lengths) - min(core_lengths) <= 1, "chain balance",
+                  "clk chains of %s to %s flops" % (min(core_lengths, default=0), max(core_lengths, default=0)))
+
+    print("%d of the floorplan and scan checks failed" % checks.failures if checks.failures
+          else "floorplan and scan checks passed")
+    return 1 if checks.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
