@@ -223,10 +223,10 @@ def initial_table(truths, restart, oscillator=0.0, errors=(0.02, 20.0), seed=3):
     return table
 
 
-def initial_covariance(channels):
+def initial_covariance(channels, sigma_oscillator=SIGMA_OSCILLATOR):
     n = filter_model.state_size(channels)
     matrix = [[fp32.POS_ZERO] * n for _ in range(n)]
-    sigmas = [SIGMA_RANGE, SIGMA_RATE, SIGMA_ACCELERATION] * channels + [SIGMA_OSCILLATOR]
+    sigmas = [SIGMA_RANGE, SIGMA_RATE, SIGMA_ACCELERATION] * channels + [sigma_oscillator]
     for i, sigma in enumerate(sigmas):
         matrix[i][i] = fp32.from_float(sigma * sigma)
     banks = [[0] * filter_model.BANK_WORDS for _ in range(filter_model.COVARIANCE_BANKS)]
@@ -234,17 +234,19 @@ def initial_covariance(channels):
     return banks
 
 
-def tracking_setup(truths, broadcast_epoch=0, oscillator=0.0, seed=3):
+def tracking_setup(truths, broadcast_epoch=0, oscillator=0.0, seed=3, errors=(0.02, 20.0),
+                   sigma_oscillator=SIGMA_OSCILLATOR):
     """Table, covariance banks and software events for a tracking run.
 
     Software loads both memories, requests a broadcast and enables the
     filter in `broadcast_epoch`, so the code generators restart at the next
-    strobe and the first run starts at the strobe after.
+    strobe and the first run starts at the strobe after. `oscillator` is the
+    filter's initial oscillator estimate.
     """
     channels = len(truths)
     restart = (broadcast_epoch + 1) * EPOCH_CYCLES
-    table = initial_table(truths, restart, oscillator, seed=seed)
-    banks = initial_covariance(channels)
+    table = initial_table(truths, restart, oscillator, errors, seed)
+    banks = initial_covariance(channels, sigma_oscillator)
 
     # The first run's carrier phase change spans the restart, where the
     # previous epoch ran under the old words. Its carrier noise is set far
