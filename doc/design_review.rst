@@ -16,14 +16,17 @@ named.
 A finding is high when the block would give wrong results or miss a
 requirement at the planned size, and medium when it fails in a narrower case
 or takes margin that the plan relies on. The cover is the test or run that
-must show the fix. None of these runs has landed yet, so every status reads
-planned.
+must show the fix. The status gives, at the set value of CHANNELS = 5, the
+run that covers the row and its result, or open with the reason. Bench runs
+are named as the testbench names them, and each result holds in Verilator
+and in the four-state simulator alike. The filter engine's unit tests compare
+the engine with the model at 5, 8, 12 and 14 channels.
 
 The findings of the plan review are given below.
 
 .. list-table:: Plan review
    :header-rows: 1
-   :widths: 5 34 8 27 20 6
+   :widths: 4 28 7 23 18 20
 
    * - ID
      - Failing case
@@ -44,7 +47,7 @@ The findings of the plan review are given below.
      - Bench run with APB history reads during the dump writes and during
        discriminator reads, with the APB data and the measurements checked
        against the model.
-     - planned
+     - The meeting run passes.
    * - R2
      - A new off-diagonal entry of the predict needs all nine entries of its
        block through four dependent FMAs, so its earliest write comes about
@@ -57,7 +60,9 @@ The findings of the plan review are given below.
        gather waits for the predict's last write (sections 6.5 and 6.8).
      - Bench assertion that no bank is read and written in one cycle, and
        the covariance after the predict compared with the model.
-     - planned
+     - The workload, fp_edges and reset_memory runs pass, and the lanes'
+       assertion held in each. fp_edges compares the covariance after a run
+       whose updates are all skipped, which is the predict's result.
    * - R3
      - The loop closure ended about 11,400 cycles after strobe k and sent the
        turnaround word at once, while the uplink channel's replica took its
@@ -69,7 +74,7 @@ The findings of the plan review are given below.
        (section 9, and the Interface Specification, section 4).
      - Bench check that ``turn_valid`` and the channels' rate load fall in
        the same cycle, allowing for the sample tree's latency.
-     - planned
+     - The workload run passes. It checks the edge of every ``turn_valid``.
    * - R4
      - The state update x = x + K y reads and writes all n state words of the
        single-port table bank, 74 accesses per update at 12 channels, and the
@@ -80,7 +85,8 @@ The findings of the plan review are given below.
        ceil(n/2) cycles on the state, and the budget counts both (sections 6.8,
        13.3 and 14.2).
      - ``FIGURE filter_cycles`` of the workload run.
-     - planned
+     - The workload run measures 2,338 cycles at 5 channels, against 1,544 by
+       the count of section 14.2. The goal is taken up under R8.
    * - R5
      - At 12 channels the 17 banks hold 4,352 words (17,408 bytes), which a
        12-bit APB byte address cannot reach, and no indirect access was
@@ -91,7 +97,7 @@ The findings of the plan review are given below.
        section 6.3).
      - Bench run that writes and reads back words of every bank through the
        window.
-     - planned
+     - The memory_map run passes.
    * - R6
      - A covariance read waits about 300 cycles behind the lanes. ``presetn``
        pulses, the APB side sees the acknowledge low and raises the request of
@@ -104,7 +110,9 @@ The findings of the plan review are given below.
        (section 10).
      - Reset run that asserts ``presetn`` in each phase of a pending core
        access and makes an access in the first cycle after release.
-     - planned
+     - The reset_min run, which starts each reset in every cycle of a pending
+       access, and the meeting run pass. The reset_alone run fails on its
+       core reset, as given under S5.
    * - R7
      - From reset the filter ran on random covariance words, and with 703 of
        them there is a 93.6% chance that one is a NaN or infinity pattern.
@@ -118,7 +126,8 @@ The findings of the plan review are given below.
        channel (sections 2, 6.2 and 6.5).
      - Bench runs with R = 0 and a zero diagonal and with NaN patterns in the
        covariance, and the gate-level runs from random start states.
-     - planned
+     - The fp_edges run passes. Open for the gate-level runs from random
+       start states, which come with the first full pass.
    * - R8
      - About 68 cycles of every update were fixed. With the state update
        added, the cube-scaled figure was 16,941 cycles at 8 channels and
@@ -131,7 +140,9 @@ The findings of the plan review are given below.
        is made below 8, where the per-update terms no longer shrink with the
        cube, and a setting of 7 or fewer would be a listed miss.
      - Workload run at the CHANNELS that is set.
-     - planned
+     - Listed miss. The workload run measures 2,338 cycles at 5 channels,
+       32,320 scaled against 16,000. The filter engine's unit tests meet the
+       goal at 8, 10, 12 and 14 channels (section 14.3).
    * - R9
      - Bank-port registers reset by ``rst_n`` change 0.38 to 0.6 ns after
        the reset, inside the SRAM's 0.85 ns address and data hold. A core
@@ -144,7 +155,9 @@ The findings of the plan review are given below.
      - Reset run in the middle of the dump writes and of the state update
        that checks the table and history contents afterwards, and the
        structure of the bank ports in the synthesized netlist.
-     - planned
+     - The reset_memory run passes, and the structure check of the
+       synthesized netlist finds no register with an active reset behind any
+       SRAM input pin.
    * - R10
      - Four 700 um tiles make 2,800 um against about 2,735 um of core width.
        With the measurement FIFO, the output registers and the sample root,
@@ -156,7 +169,10 @@ The findings of the plan review are given below.
        16.2 and 16.3).
      - Placement run, and the utilization per tile row in the project's
        floorplan check.
-     - planned
+     - The placement run at 5 channels fits four 610.9 um tiles to the core
+       and places at 65.1% (63.4% of the rows left by SRAMs and halos, in the
+       floorplan check). Open until that check reports the utilization per
+       tile row.
    * - R11
      - With scan flops (0.39 to 0.46 ns clock to output, 0.32 to 0.39 ns
        setup) and the 5% derate on data and clock, a local stage has 5.15 ns
@@ -165,7 +181,10 @@ The findings of the plan review are given below.
      - The timing plan states both figures, and the FMA stages and the
        cross-die hops are cut to them (section 15.2).
      - Placed timing at the slow corner of the trial netlist run.
-     - planned
+     - Open. The placement run at 5 channels has a WNS of -1.03 ns at the
+       slow corner, before the repair that follows placement. The RTL is
+       being cut, and the row stays open until the placed WNS reaches
+       -0.32 ns.
    * - R12
      - The ECO adds flops to the clock leaves at the lanes' write-back
        registers. A leaf built to the fanout limit of 8 would reach 9, which
@@ -175,7 +194,8 @@ The findings of the plan review are given below.
        19).
      - The project's clock tree check counting the sinks of those leaves,
        and the ECO run.
-     - planned
+     - Open until the first full pass builds the tree and the ECO run
+       follows it. The flow runs through placement so far.
    * - R13
      - The PDK's SRAM views are slow, typical and fast_1p32V_m55C, with none
        at the -40 C fast corner. Hold at the SRAM address and data pins is
@@ -186,7 +206,7 @@ The findings of the plan review are given below.
        estimates, and a delay cell is budgeted at each address and data pin
        (sections 13.4 and 15.3).
      - Hold at both corners in the first full sign-off run.
-     - planned
+     - Open until the first full pass, which times hold at both corners.
 
 2. Second Review
 ================
@@ -196,7 +216,7 @@ below. All of them hold, and each is fixed in the Block Specification.
 
 .. list-table:: Second review
    :header-rows: 1
-   :widths: 5 34 8 27 20 6
+   :widths: 4 28 7 23 18 20
 
    * - ID
      - Failing case
@@ -216,7 +236,9 @@ below. All of them hold, and each is fixed in the Block Specification.
        (section 6.5).
      - The model's tracking test from a replica 0.2 chip late, and the
        workload run.
-     - planned
+     - The model test passes at 5 channels: the offset falls below 0.03 chip
+       by epoch 13 and stays there, while with CORR_GAIN = 0 the replica
+       stays 0.2 chip late. The workload run passes.
    * - S2
      - A carrier measurement with a single PH' column could not observe the
        oscillator offset that all channels share.
@@ -225,7 +247,10 @@ below. All of them hold, and each is fixed in the Block Specification.
        and oscillator columns together (section 6.5).
      - The model's oscillator-offset estimation test, and the workload run
        compared with the model.
-     - planned
+     - The model test passes: a 500 Hz offset is estimated within 25 Hz from
+       epoch 12, while with the oscillator column removed the estimate stays
+       at 0 and each channel absorbs the offset. The estimate needs a wide
+       starting uncertainty on the oscillator (see S7).
    * - S3
      - After a skipped update, the next update took a PH' column forwarded
        from a write-back that did not happen, so it worked on stale values.
@@ -234,7 +259,9 @@ below. All of them hold, and each is fixed in the Block Specification.
        (section 6.5).
      - Floating-point edge run with a skip in the middle of a run, compared
        with the model.
-     - planned
+     - The fp_edges run passes. The filter engine's unit test edge case, with
+       consecutive skips that include the first and the last update, matches
+       the model bit for bit.
    * - S4
      - The channels received no setup or rate words until a loop closure, by
        which time the filter had already used their dumps.
@@ -244,7 +271,7 @@ below. All of them hold, and each is fixed in the Block Specification.
        made wholly under words from a broadcast or a loop closure (sections
        6.5 and 6.6).
      - The start-up sequence of the workload run.
-     - planned
+     - The workload run passes.
    * - S5
      - An APB reset could corrupt a write before the core copied it, because
        the address and the write flag can cross up to one core period apart.
@@ -253,7 +280,11 @@ below. All of them hold, and each is fixed in the Block Specification.
        of ``presetn`` and load only when a request is issued (section 10).
      - Reset runs with ``presetn`` in each phase of a pending access, and the
        structure of those registers in the synthesized netlist.
-     - planned
+     - The reset_min and meeting runs pass. The reset_alone run fails,
+       because the beats leave before the loop closure's table writes, which
+       its core reset then cuts off. An RTL fix is in progress. The structure
+       check of the synthesized netlist finds no active reset on the payload
+       registers.
    * - S6
      - The diagonal flag kept for the ECO had no load in the base revision,
        so synthesis would remove it and the ECO would outgrow its 200
@@ -262,4 +293,51 @@ below. All of them hold, and each is fixed in the Block Specification.
      - The flag sets the sticky STATUS.DIAGONAL bit when a diagonal entry is
        written back as zero or negative (sections 6.8 and 19).
      - Floating-point edge run with a zero diagonal.
-     - planned
+     - The fp_edges run passes.
+
+3. Weaknesses Found Since
+=========================
+
+The model tests of S1 and S2 showed three weaknesses of the filter's
+measurement model. They are listed below and stay open.
+
+.. list-table:: Open weaknesses
+   :header-rows: 1
+   :widths: 5 40 8 35 12
+
+   * - ID
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Status
+   * - S7
+     - The oscillator offset is observable only through the part that all
+       carrier measurements share. With CHANNELS carrier equations for
+       CHANNELS + 1 unknowns, the split between the oscillator and the
+       range-rates is set by the starting covariance. With a starting
+       uncertainty of 10 Hz on the oscillator and 30 Hz on the range-rates,
+       the estimate reached 170 Hz of a 500 Hz offset after 30 epochs.
+     - medium
+     - None in the block. The start-up sequence must give the oscillator a
+       starting uncertainty much wider than the range-rates'. The
+       integration notes say so.
+     - open
+   * - S8
+     - The carrier measurement adds only the replica frequency of epoch
+       k - 1, while the phase change spans half of epoch k - 2 and half of
+       epoch k - 1. After a replica step of 480 Hz the measurement was 190 to
+       276 Hz off, against -52 to +41 Hz with the mean of the two epochs.
+     - medium
+     - A fix needs the replica frequency of epoch k - 2, one more stored word
+       per channel. Not made in the base revision.
+     - open
+   * - S9
+     - The code step includes the oscillator term, but a local-oscillator
+       offset does not move the received code. At 500 Hz the replica code
+       runs about 1.5e-4 chip per epoch fast, a steady offset of about
+       3e-4 chip.
+     - low
+     - The specification must say whether the oscillator offset is a shared
+       reference error or a local one. Not settled.
+     - open
+

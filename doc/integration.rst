@@ -6,9 +6,11 @@ Potteryl-VTD Integration Notes
 =========
 
 Potteryl-VTD is the vector-tracking despreader of the S-band transponder. It
-is delivered as one hard block on IHP SG13G2, about 2,790 x 1,754 um with 17
-SRAMs inside at 12 channels. The outline is an estimate until RTL freeze and
-is fixed from then on (Potteryl-VTD Block Specification, section 16.1).
+is delivered as one hard block on IHP SG13G2 with 5 tracking channels
+(CHANNELS = 5, which the ID register reads back in bits [7:0]). The block
+measures 2,463.84 x 1,549.80 um (3.818 mm2, aspect ratio 1.59) and holds 10
+SRAMs. The outline follows the netlist until RTL freeze and is fixed from then
+on (Potteryl-VTD Block Specification, section 16.1).
 
 The block sits with its south edge against the RF interface block. Along that
 edge it takes the samples of both antenna paths and sends the turnaround rate
@@ -55,14 +57,20 @@ The south pins follow the list of section 2 exactly, from west to east:
 to ``turn_rate[63]``, ``turn_valid``, ``meas_data[0]`` to ``meas_data[95]``,
 ``meas_valid`` and ``meas_ready``. The samples, the turnaround word and the
 measurement stream form groups of 17, 65 and 98 pins on Metal4, in one row
-centred on the edge. Their positions are given in the Block Specification,
-section 16.5, and the LEF view holds the final ones.
+centred on the edge at a pitch of 4.8 um, from 778.6 um to 1,685.3 um along
+the edge. The group positions are given in the Block Specification, section
+16.5, and the LEF view holds the final ones.
 
 3.2 North edge
 --------------
 
-The north pins form one row on Metal4 that starts with ``clk`` at the middle
-of the edge and runs east in the order below.
+The north pins form one row on Metal4 over the gap between the table bank
+and covariance bank C2 in the block's row of filter banks. The row starts with
+``clk`` as near the middle of the north edge as that gap allows and runs east
+in the order below. The middle of the edge (1,231.9 um from the west corner)
+lies over the table bank, so ``clk`` sits at 1,359.8 um, about 128 um east of
+the middle, and the row ends with ``scan_out[15]`` at 1,529.8 um. The 119
+pins stand at a pitch of 1.44 um.
 
 .. table:: North pins
 
@@ -108,7 +116,30 @@ counts cycles of a running clock and covers the synchronizers and the
 handshake between the domains. The resets may be asserted and released in any
 order (Interface Specification, section 8).
 
-5. Power
+5. Scan
+=======
+
+Sixteen scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Each chain
+stays in one clock domain, and chain 15 is the ``pclk`` chain. The chains are
+given below.
+
+.. table:: Scan chains
+
+   ======== ========== ================
+   Chains   Clock      Flops per chain
+   ======== ========== ================
+   0 to 14  ``clk``    1,145 or 1,146
+   15       ``pclk``   121
+   ======== ========== ================
+
+The shift mode has ``test_mode`` and ``scan_en`` high and both clocks at
+40 ns (25 MHz). A load takes 1,146 shift cycles (45.8 us). ``test_mode``
+holds both resets inactive, and no SRAM is read or written while ``scan_en``
+is high. The scan ports also carry budgets in the functional mode, those of
+the measurement stream for the ``clk`` chains and those of the APB for chain
+15 (section 9).
+
+6. Power
 ========
 
 The block has one supply, VDD, and one ground, VSS, at 1.20 V nominal (1.08 V
@@ -122,7 +153,7 @@ The block holds its own static IR drop within 3% of the supply per rail,
 measured from its TopMetal1 straps. The drop of the chip's grid down to those
 straps adds to it, so the chip must budget its own share on top.
 
-6. Hand-off Views
+7. Hand-off Views
 =================
 
 Each revision, the base and then the ECO revision, is handed off with the
@@ -147,7 +178,7 @@ The PDK has no SRAM view at -40 C, so the SRAMs are timed at the fast corner
 with their -55 C view. Every SRAM figure in the fast Liberty view is therefore
 an estimate.
 
-7. Software Start-up
+8. Software Start-up
 ====================
 
 The banks come up with random contents and the filter enable bit resets to
@@ -159,22 +190,30 @@ Specification.
    (bit 1 set).
 2. Write EPOCH_LEN, DUMP_SHIFT, LOCK_THRESHOLD and UPLINK where their reset
    values do not suit.
-3. Load the table bank. Write 20 to MEM_BANK and 0 to MEM_ADDR, and write the
-   words of the table map (Block Specification, section 6.4) through
-   MEM_DATA, which steps MEM_ADDR after every access. The state, the
-   constants, the noise terms, every channel's SETUP word and both parities
-   of its CODE_STEP and CARR_FREQ words must be written. R_CARR holds a large
-   value for the first run (Block Specification, section 6.6).
+3. Load the table bank. Write 20 to MEM_BANK, and for each range of the
+   table map (Block Specification, section 6.4) write its first address to
+   MEM_ADDR and its words to MEM_DATA, which steps MEM_ADDR after every
+   access. The state, the constants, the noise terms, every channel's SETUP
+   word and both parities of its CODE_STEP and CARR_FREQ words must be
+   written. With 5 channels these are 72 words, the state at 0x00 to 0x0F,
+   the constants and noise terms at 0x30 to 0x44, and the per-channel words
+   at 0x50 to 0x54, 0x60 to 0x64 and so on up to 0xB0 to 0xB4. R_CARR holds a
+   large value for the first run (Block Specification, section 6.6).
 4. Load the initial covariance into banks 16 to 19 in the same way, with every
    stored entry at the bank and address given in the Block Specification,
-   section 6.3.
+   section 6.3. With 5 channels the 136 entries fill addresses 0 to 33 of
+   each bank. The oscillator offset is observable only through the part
+   that every carrier measurement shares, so its starting variance must be
+   much wider than the range-rates' (for example 500 Hz against 30 Hz of
+   standard deviation).
 5. Write 3 to CTRL, which requests a broadcast and sets FILTER_ENABLE in one
    write. The setup and rate words load into the channels at the next epoch
    strobe, and the first filter run starts at the strobe after that.
 6. Read CTRL until BROADCAST reads 0, and then STATUS until BUSY reads 1,
    which marks the first run. Then write the working R_CARR values. The
    writes wait with ``apb_ready`` low until that run ends and land before the
-   next strobe.
+   next strobe. With 5 channels BUSY reads 1 for at least 2,338 core cycles
+   (15.1 us) from the strobe, many times the length of one STATUS read.
 
 The first run's beats follow on the measurement stream. The first turnaround
 word follows at the strobe after that run, since a broadcast sends none.
@@ -184,7 +223,7 @@ waits in the same way until the run in progress ends.
 To load new values later, software clears FILTER_ENABLE, waits until
 STATUS.BUSY reads 0, and repeats steps 3 to 6.
 
-8. What the Chip Provides
+9. What the Chip Provides
 =========================
 
 The block's constraints assume the conditions below at its pins, and the
@@ -193,25 +232,32 @@ registers, which the Liberty view gives.
 
 .. table:: Conditions at the block's pins
 
-   ================================ ==================================================
-   Pins                             Condition
-   ================================ ==================================================
-   ``sample_*``                     stable from 2.6 ns after a ``clk`` edge until
-                                    the next edge
-   ``meas_ready``                   stable from 3.2 ns after a ``clk`` edge until
-                                    the next edge
-   ``turn_*``                       the chip's path from the pin to its register
-                                    takes at most 2.9 ns, setup included, and needs
-                                    no hold after the edge
-   ``meas_data``, ``meas_valid``    the same with 3.2 ns, and at most 20 fF of load
-   ``apb_*``                        inputs stable from 11 ns after a ``pclk`` edge
-                                    until the next edge, and the chip's path from
-                                    each output at most 11 ns
-   ``scan_*``, ``test_mode``        10 ns in and 10 ns out at the 40 ns shift clock
-   every input                      driven as by an sg13g2_buf_4
-   every other output               at most 10 fF of load
-   supply                           TopMetal2 joined to every TopMetal1 strap
-   ================================ ==================================================
+   =================================== ==================================================
+   Pins                                Condition
+   =================================== ==================================================
+   ``sample_*``                        stable from 2.6 ns after a ``clk`` edge until
+                                       the next edge
+   ``meas_ready``                      stable from 3.2 ns after a ``clk`` edge until
+                                       the next edge
+   ``turn_*``                          the chip's path from the pin to its register
+                                       takes at most 2.9 ns, setup included, and needs
+                                       no hold after the edge
+   ``meas_data``, ``meas_valid``       the same with 3.2 ns, and at most 20 fF of load
+   ``apb_*``                           inputs stable from 11 ns after a ``pclk`` edge
+                                       until the next edge, and the chip's path from
+                                       each output at most 11 ns
+   ``scan_in[14:0]``                   in the functional mode, stable from 3.2 ns
+                                       after a ``clk`` edge until the next edge
+   ``scan_out[14:0]``                  in the functional mode, the chip's path from
+                                       each output at most 3.2 ns
+   ``scan_in[15]``, ``scan_out[15]``   the same with 11 ns on ``pclk``
+   every port in the shift mode        inputs stable from 10 ns after an edge of
+                                       their 40 ns clock, and the chip's path from
+                                       each output at most 10 ns
+   every input                         driven as by an sg13g2_buf_4
+   every other output                  at most 10 fF of load
+   supply                              TopMetal2 joined to every TopMetal1 strap
+   =================================== ==================================================
 
 A longer wire on the chip needs a buffer of the chip's own near the pin, so
 that the load and the drive stay as listed. The telemetry framer is across

@@ -807,27 +807,30 @@ synchronizers sit at the top level.
 13.1 Banks
 ----------
 
-The block holds CHANNELS + 5 single-port SRAMs, 17 at 12 channels. Every bank
-is the PDK's RM_IHPSG13_1P_256x32_c2_bm_bist, 256 words of 32 bits, with an
-outline of 416.64 x 118.78 um (0.0495 mm2). All of its signal pins lie on one
-long edge on Metal2, which is the south edge in orientation R0. The macro
-obstructs Metal1 to Metal4 over its whole area, and its supply pins (VDD!,
-VDDARRAY! and VSS!) are vertical Metal4 stripes across it. The banks are
-listed below.
+The block holds CHANNELS + 5 single-port SRAMs. At the set value of 5
+channels these are 5 history banks, 4 covariance banks and the table bank, 10
+in all. Every bank is the PDK's RM_IHPSG13_1P_256x32_c2_bm_bist, 256 words of
+32 bits, with an outline of 416.64 x 118.78 um (0.0495 mm2). All of its signal
+pins lie on one long edge on Metal2, which is the south edge in orientation
+R0. The macro obstructs Metal1 to Metal4 over its whole area, and its supply
+pins (VDD!, VDDARRAY! and VSS!) are vertical Metal4 stripes across it. The
+banks at 5 channels are listed below.
 
-.. table:: Banks
+.. table:: Banks at 5 channels
 
    ============ ========== ================= ==========================================
    Bank         Count      Words used        Contents
    ============ ========== ================= ==========================================
-   history      CHANNELS   240               24 dumps of 10 words (section 4.5), with
+   history      5          240               24 dumps of 10 words (section 4.5), with
                                              words 240 to 255 left to software
-   covariance   4          176 at 12         upper triangle of P (section 6.3)
-                           channels, 237 at
-                           14
-   table        1          up to 0xBD        state, constants, noise, setup and
+   covariance   4          34 each,          upper triangle of P, 136 entries
+                           addresses 0 to 33 (section 6.3)
+   table        1          up to 0xB4        state, constants, noise, setup and
                                              replica words (section 6.4)
    ============ ========== ================= ==========================================
+
+At 14 channels, the top of the range, a covariance bank holds at most 237
+entries, so the same bank serves every value of CHANNELS.
 
 13.2 Wrapper and port rules
 ---------------------------
@@ -851,27 +854,28 @@ The logic around each bank follows the rules below.
 13.3 Accesses per epoch
 -----------------------
 
-The counts below are for one filter run at 12 channels (n = 37, T = 703
+The counts below are for one filter run at 5 channels (n = 16, T = 136
 stored entries) with no skipped update. Software accesses through the memory
 window come on top.
 
-.. table:: Bank accesses per epoch at 12 channels
+.. table:: Bank accesses per epoch at 5 channels
 
    ===================== =========== =========== ==========================================
    Bank                  Reads       Writes      Made up of
    ===================== =========== =========== ==========================================
    history, each         6           10          discriminator reads of one dump, dump
                                                  writes
-   covariance, all four  17,612      17,575      predict T and T, first gather n reads,
-                                                 24 sweeps of T reads and T writes
-   covariance, each      about 4,400 about 4,400 one quarter of the above
-   table                 about 1,130 about 940   state update 888 and 888, measurement
+   covariance, all four  1,512       1,496       predict T and T, first gather n reads,
+                                                 10 sweeps of T reads and T writes
+   covariance, each      378         374         one quarter of the above
+   table                 about 260   about 180   state update 160 and 160, measurement
                                                  terms, predict and loop closure
    ===================== =========== =========== ==========================================
 
 During a sweep each covariance bank is read or written in every cycle. The
-table bank sees 2n state accesses per update, 74 at 12 channels, against a
-sweep of 352 cycles, so the state traffic always fits beside the sweep.
+table bank sees 2n state accesses per update, 32 at 5 channels, against a
+sweep of 68 cycles. That ratio is highest at 5 channels (86 against 473 at
+14), so the state traffic fits beside the sweep at every size.
 
 13.4 Timing views
 -----------------
@@ -905,28 +909,33 @@ load, are given below.
 
 An epoch is EPOCH_LEN core cycles, 31,000 cycles (200 us) after reset. The
 filter run of section 6.5 starts at the strobe, and its steps take the share
-of the epoch given below at 12 channels. Cycles count from the edge at which
-the root registers capture the first sample of the epoch.
+of the epoch given below at 5 channels. Cycles count from the edge at which
+the root registers capture the first sample of the epoch. The figures marked
+measured come from the bench's workload run at 5 channels, and the others are
+counted.
 
-.. table:: Epoch at 12 channels
+.. table:: Epoch at 5 channels
 
    ============================= ================ ======================================
    Step                          Cycles           Notes
    ============================= ================ ======================================
-   dump writes                   4 to 13          after the tree's 3 cycles
-   discriminator                 14 to about 500  40 cycles a channel, beside the predict
-   predict                       1 to about 1,500
-   scalar updates                to 11,977        section 14.2
-   loop closure and beats        to about 12,100
-   broadcast of 2C rate words    to about 12,130
-   memory window served          to 31,000        covariance and table banks
-   rate load, ``turn_valid``     next strobe + 4  interface section on the turnaround
+   dump writes                   8 to 21          channel c writes word w in cycle
+                                                  8 + c + w (section 4.5)
+   discriminator                 22 to about 220  about 40 cycles a channel, beside the
+                                                  predict
+   predict                       1 to about 290   counted (section 14.2)
+   scalar updates                to 2,338         measured, last covariance write
+   loop closure and beats        first beat 2,355 measured
+   memory window served          to 31,000        covariance and table banks, once the
+                                                  run has ended
+   rate load, ``turn_valid``     next strobe + 4  Interface Specification, section 4
    ============================= ================ ======================================
 
-The discriminator finishes every channel before the predict ends at any
-CHANNELS from 5 to 14, so no update waits for its measurement. A run of
-17,838 cycles at 14 channels still leaves about 13,000 cycles of the epoch
-free.
+The first update waits for the discriminator's last value, so a slow pass
+would show in the measured figure. The split of the 2,338 cycles between the
+predict and the updates has not been measured. The run leaves about 28,600
+cycles of every epoch in which software reaches the covariance and table
+banks without waiting.
 
 14.2 Filter budget
 ------------------
@@ -946,31 +955,39 @@ entry per cycle, so a pass over all entries takes ceil(T/2) cycles.
    cycles) and the drain of the last write (6 cycles).
 4. Before every carrier update, the add of its second column on the lanes,
    about ceil(n/2) cycles.
-5. The loop closure and beats, about 100 cycles at 12 channels, which lie
-   outside the measured figure.
+5. The loop closure and beats, which lie outside the measured figure.
 
-The budget at 12 channels (n = 37, T = 703) is given below.
+The count at the set value of 5 channels (n = 16, T = 136) is given below,
+with the total at 12 channels (n = 37, T = 703), the reference size at which
+the goal is defined, and the measured run at both sizes.
 
-.. table:: Filter budget at 12 channels
+.. table:: Filter budget
 
-   ============================= ========== =========== ============
-   Step                          Cycles     Occurrences Total
-   ============================= ========== =========== ============
-   predict                       1,500      1           1,500
-   first gather                  25         1           25
-   S and reciprocal              30         24          720
-   gain                          19         24          456
-   state update                  19         24          456
-   sweep                         352        24          8,448
-   drain                         6          24          144
-   carrier column add            19         12          228
-   strobe to last write                                 11,977
-   loop closure and beats        100        1           100
-   ============================= ========== =========== ============
+   ================================ ====== ===== ========== ===========
+   Step                             Each   Times 5 channels 12 channels
+   ================================ ====== ===== ========== ===========
+   predict                          290    1     290        1,500
+   first gather                     14     1     14         25
+   S and reciprocal                 30     10    300        720
+   gain                             8      10    80         456
+   state update                     8      10    80         456
+   sweep                            68     10    680        8,448
+   drain                            6      10    60         144
+   carrier column add               8      5     40         228
+   strobe to last write, counted                 1,544      11,977
+   strobe to last write, measured                2,338      11,814
+   ================================ ====== ===== ========== ===========
 
-The run ends 11,977 cycles after the strobe, 75% of the 16,000-cycle goal. A
-skipped update costs no gain, state or sweep cycles, and the gather after it
+The measured figure at 5 channels comes from the bench's workload run, and the
+filter engine's unit test gives the same 2,338 cycles. The figure at 12
+channels comes from the filter engine's unit test. From 8 to 14 channels the
+count lies within 2.3% of the measured runs, but at 5 channels the run takes
+794 cycles more than counted. That difference has not been broken down yet.
+
+A skipped update costs no gain, state or sweep cycles, and the gather after it
 takes ceil(n/2) to n cycles, so a run with skips is shorter than the budget.
+The loop closure follows the last write, and at 5 channels the first beat
+leaves 2,355 cycles after the strobe (workload run).
 
 The bench prints ``FIGURE filter_cycles N``, counted from the strobe to the
 last covariance write of the last update and the largest over the epochs
@@ -981,31 +998,39 @@ most 16,000.
 14.3 Scaling with CHANNELS
 --------------------------
 
-The same count at every value of CHANNELS gives the figures below.
+The run length at every value of CHANNELS is given below. It is measured
+where a run exists and counted by section 14.2 elsewhere. The figure at 5
+channels comes from the bench's workload run, and those at 8, 10, 12 and 14
+channels from the filter engine's unit tests, whose results match the model
+bit for bit.
 
 .. table:: Filter cycles by CHANNELS
 
-   ======== ==== ===== ============ =============== ========
-   CHANNELS n    T     Run (cycles) Scaled (cycles) Goal
-   ======== ==== ===== ============ =============== ========
-   5        16   136   1,544        21,344          missed
-   6        19   190   2,293        18,344          missed
-   7        22   253   3,224        16,242          missed
-   8        25   325   4,416        14,904          met
-   9        28   406   5,818        13,791          met
-   10       31   496   7,560        13,064          met
-   11       34   595   9,576        12,432          met
-   12       37   703   11,977       11,977          met
-   13       40   820   14,672       11,540          met
-   14       43   946   17,838       11,233          met
-   ======== ==== ===== ============ =============== ========
+   ======== ==== ===== ============ =============== ============ ========
+   CHANNELS n    T     Run (cycles) Scaled (cycles) Source       Goal
+   ======== ==== ===== ============ =============== ============ ========
+   5        16   136   2,338        32,320          workload run missed
+   6        19   190   2,293        18,344          count        missed
+   7        22   253   3,224        16,242          count        missed
+   8        25   325   4,518        15,248          unit test    met
+   9        28   406   5,818        13,791          count        met
+   10       31   496   7,521        12,996          unit test    met
+   11       34   595   9,576        12,432          count        met
+   12       37   703   11,814       11,814          unit test    met
+   13       40   820   14,672       11,540          count        met
+   14       43   946   17,521       11,034          unit test    met
+   ======== ==== ===== ============ =============== ============ ========
 
 The scaled figure meets 16,000 from 8 to 14 channels and misses it at 7 and
 fewer. The sweep grows with n^2, but the reciprocal, gain, state, column add
 and drain of every update grow only with n or not at all, and there are 2C
-updates. Their share no longer shrinks with the cube at small channel counts.
-CHANNELS is expected between 10 and 14. If the size rule of section 11 sets it
-to 7 or fewer, the goal stands as a listed miss with its figure.
+updates, so their share no longer shrinks with the cube at small channel
+counts. The counted figures at 6 and 7 channels are likely low, since the
+count falls short of the measured run at 5.
+
+The size rule of section 11 sets CHANNELS to 5. The goal is therefore a
+listed miss, at 32,320 scaled cycles against 16,000, as the plan review
+foresaw for 5 channels (Potteryl-VTD Design Review, R8).
 
 15. Timing Plan
 ===============
@@ -1047,6 +1072,11 @@ Every stage is cut to 5.15 ns of logic, and every hop that crosses the die to
 them, into the write-back register, keeps 1.5 ns for the ECO of section 19, so
 its own logic is cut to 3.65 ns.
 
+The budget is not met yet. The placement run at 5 channels has a worst
+negative slack of -1.03 ns at the slow corner before the repair that follows
+placement. The longest stages are being cut in the RTL to bring that figure
+to -0.32 ns or better.
+
 15.3 Paths that set the architecture
 ------------------------------------
 
@@ -1062,12 +1092,12 @@ given beside it.
                                    0.45 ns left for the wire     logic before it
    SRAM address and data hold      up to 0.91 ns at slow, 0.36   about one sg13g2_dlygate4sd3_1 per
                                    ns at fast                    pin (0.66 ns slow, 0.29 ns fast),
-                                                                 some 680 cells at 12 channels
+                                                                 some 400 cells for the 10 banks
    covariance read-modify-write    6 cycles, 4 FMA stages        lane at its banks' pin edge
                                                                  (section 6.8)
    NCO phase accumulators          32-bit add in one cycle       prefix adder, rate register in the
                                                                  channel
-   sample bus to 120 correlators   up to about 2 mm              root registers at the pins, three
+   sample bus to 50 correlators    up to about 2 mm              root registers at the pins, three
                                                                  register stages
    rate word broadcast             crosses the die               register stage in each tile row,
                                                                  loaded at the strobe
@@ -1080,35 +1110,45 @@ given beside it.
                                                                  recovery timed in one cycle
    =============================== ============================= ====================================
 
-The delay cells count in the 2.2 mm2 cell area of section 16.1 (about
-0.011 mm2). The address and data pins have negative setup, so the delay costs
-no setup time.
+The delay cells are added by the hold repair after the clock tree, so they
+are not part of the synthesized cell area of section 16.1. The 400 cells take
+about 0.007 mm2. The address and data pins have negative setup, so the delay
+costs no setup time.
 
 15.4 Ports
 ----------
 
-Port budgets count from the mean clock arrival at the block's registers. The
-time left inside the block, after the budget, the uncertainty, the register
-figures and the data derate, is given below for the functional mode.
+Port budgets count from the mean clock arrival at the block's registers. In
+the functional mode the scan ports also carry budgets, which the project
+chooses. The ports of the ``clk`` chains take the 3.2 ns of the measurement
+stream, and those of chain 15, the ``pclk`` chain, take the 11 ns of the APB.
+The time left inside the block, after the budget, the uncertainty, the
+register figures and the data derate, is given below for the functional mode.
 
 .. table:: Time inside the block at the ports
 
-   ====================== ========== ============= =============================
-   Port                   Budget     Inside        Register
-   ====================== ========== ============= =============================
-   ``sample_*`` in        2.6 ns     3.13 ns       sample root, beside the pins
-   ``turn_*`` out         2.9 ns     2.78 ns       output register, beside the
-                                                   pins
-   ``meas_*`` out, 20 fF  3.2 ns     2.50 ns       output register, beside the
-                                                   pins
-   ``meas_ready`` in      3.2 ns     2.56 ns       pin register of the skid
-                                                   buffer
-   ``apb_*`` in           11 ns      12.8 ns       APB slave
-   ``apb_*`` out          11 ns      12.7 ns       APB slave
-   ====================== ========== ============= =============================
+   ============================== ========== ============= ===============================
+   Port                           Budget     Inside        Register
+   ============================== ========== ============= ===============================
+   ``sample_*`` in                2.6 ns     3.13 ns       sample root, beside the pins
+   ``turn_*`` out                 2.9 ns     2.78 ns       output register, beside the
+                                                           pins
+   ``meas_*`` out, 20 fF          3.2 ns     2.50 ns       output register, beside the
+                                                           pins
+   ``meas_ready`` in              3.2 ns     2.56 ns       pin register of the skid
+                                                           buffer
+   ``apb_*`` in                   11 ns      12.8 ns       APB slave
+   ``apb_*`` out                  11 ns      12.7 ns       APB slave
+   ``scan_in[14:0]`` in           3.2 ns     2.56 ns       first flop of a ``clk`` chain
+   ``scan_out[14:0]`` out         3.2 ns     2.50 ns       last flop of a ``clk`` chain
+   ``scan_in[15]`` in             11 ns      12.8 ns       first flop of the ``pclk`` chain
+   ``scan_out[15]`` out           11 ns      12.7 ns       last flop of the ``pclk`` chain
+   ============================== ========== ============= ===============================
 
 In the shift mode, ``scan_in`` and ``scan_out`` have 10 ns against the 40 ns
-clock, and every other input and output also has 10 ns.
+clock, and every other input and output also has 10 ns. In both modes the
+APB ports and chain 15 are timed on ``pclk``, and the other ports with a
+budget on ``clk``.
 
 15.5 Crossings and exceptions
 -----------------------------
@@ -1135,72 +1175,80 @@ reason beside it.
 
 The outline follows from the utilization rule. Standard cells take 62% of the
 core area left after the SRAMs and their halos, and the core is a rectangle of
-1.6:1. The standard-cell area is the plan's estimate of 2.2 mm2 after scan
-until the first synthesis gives a figure, and the outline is recomputed from
-that synthesis and frozen at RTL freeze. The derivation is given below.
+1.6:1. The cell area is that of the synthesized netlist with every flop
+counted at the size of the scan flop that replaces it. The layout flow derives
+the outline from the netlist in each run, and the outline is frozen at RTL
+freeze. The derivation for the netlist at 5 channels, as the placement run
+computed it, is given below.
 
-.. table:: Outline at 12 channels
+.. table:: Outline at 5 channels
 
    ================================================ ==========================
    Item                                             Figure
    ================================================ ==========================
-   standard cells after scan (estimate)             2.20 mm2
+   standard cells, flops at scan size               1.864 mm2
    SRAM with a 20 um halo, 456.64 x 158.78 um       0.0725 mm2
-   17 SRAMs with halos                              1.233 mm2
-   area for the cells at 62%                        3.548 mm2
-   core area                                        4.781 mm2
-   core at 1.6:1, on the site and row grid          2,770 x 1,731 um
-   utilization of the area left by the SRAMs        61.7%
+   10 SRAMs with halos                              0.725 mm2
+   area for the cells at 62%                        3.006 mm2
+   core area                                        3.732 mm2
+   core at 1.6:1, on the site and row grid          2,443.68 x 1,527.12 um
+   utilization of the area left by the SRAMs        62.0%
    core margin, on the site and row grid            10.08 um and 11.34 um
-   die                                              2,790 x 1,754 um, 4.89 mm2
-   die aspect ratio                                 1.59
+   die                                              2,463.84 x 1,549.80 um,
+                                                    3.818 mm2
+   die aspect ratio                                 1.590
    ================================================ ==========================
 
 The die stays under the 7 mm2 ceiling, SRAMs included, with its aspect ratio
-between 1.55 and 1.65. At 7 mm2 the same rules hold 3.50 mm2 of cells, so the
-cell area may come out 59% over the estimate before the ceiling binds. The
-outline never grows after RTL freeze.
+between 1.55 and 1.65. At 7 mm2 the same rules hold 3.82 mm2 of cells, so the
+cell area could double before the ceiling binds. The outline never grows
+after RTL freeze.
+
+Placed, the core is at 65.1% utilization, which is 63.4% of the rows left by
+the SRAMs and their halos. After placement the design holds 109,122
+instances.
 
 16.2 Regions
 ------------
 
 The layout follows the data flow from the south pins north. The channels fill
-a grid of four columns and three rows of tiles at 12 channels, and the filter
-band fills the north part of the core. Every unit's cells are taken at the
-average of 21.3 um2 a cell (2.2 mm2 for 103,100 cells). The regions are given
-below.
+a grid of four columns of tiles with ceil(CHANNELS/4) rows, two at 5
+channels, and the filter band fills the north part of the core. The regions at
+5 channels are given below.
 
-.. table:: Regions at 12 channels
+.. table:: Regions at 5 channels
 
-   ================ ================== ================================ ========== ===========
-   Region           Size               Contents                         Cell area  Utilization
-   ================ ================== ================================ ========== ===========
-   channel tile     692.5 x 385 um     one channel, its history bank    0.121 mm2  62%
-                                       and port, its share of the
-                                       sample tree and read chain
-   filter band      2,770 x 575 um     four covariance banks, table     0.751 mm2  61%
-                                       bank, filter engine,
-                                       discriminator, loop closure,
-                                       control
-   ================ ================== ================================ ========== ===========
+   ================ ====================== =============================================
+   Region           Size                   Contents
+   ================ ====================== =============================================
+   channel tile (5) 610.9 x 374.2 um       one channel, its history bank and port, its
+                                           share of the sample tree and read chain
+   open tile (3)    610.9 x 374.2 um       no bank, filter logic placed down from the
+                                           band, broadcast and read chain wiring
+   filter band      2,443.7 x 778.7 um     four covariance banks, table bank, filter
+                                           engine, discriminator, loop closure, control
+   ================ ====================== =============================================
 
 Tile width is a quarter of the core width. Tile height holds the largest
-channel at 62% beside its bank and halo, and the filter band takes the rest
-of the core. Tile row 0 lies on the south edge. Channel c sits in row
-floor(c/4), and its column counts from the west in even rows and from the
-east in odd rows, so that the read chain passes the banks in channel order. At
-other values of CHANNELS the grid keeps four columns and has ceil(CHANNELS/4)
-rows.
+channel (0.096 mm2 of cells) at 62% beside its bank and halo, rounded up to 99
+rows, and the filter band takes the rest of the core. Tile row 0 lies on the
+south edge. Channel c sits in row floor(c/4), and its column counts from the
+west in even rows and from the east in odd rows, so that the read chain passes
+the banks in channel order.
+
+At 5 channels, channels 0 to 3 fill row 0 from the west, and channel 4 takes
+the north-east tile, the east end of row 1. The other three tiles of row 1
+are open. Placement is not held to regions, and the placer spreads the
+filter band's logic down into the open tiles.
 
 16.3 Channel tiles
 ------------------
 
 Each tile's history bank stands at the top of the tile, at its west side, in
-R0, so that its pins face south into its own correlators. The strip of
-235.9 um beside each bank holds no macro but holds standard cells like the
-rest of the tile. The strips of one column line up, so vertical wiring on
-Metal2 to Metal4 passes every tile row there, while Metal5 alone crosses the
-banks.
+R0, so that its pins face south into its own correlators. The strip of about
+154 um beside each bank holds no macro but holds standard cells like the rest
+of the tile. The strips of one column line up, so vertical wiring on Metal2 to
+Metal4 passes every tile row there, while Metal5 alone crosses the banks.
 
 The south tile row carries the sample root registers, the turnaround output
 registers, the measurement skid buffer and the measurement output registers
@@ -1215,23 +1263,25 @@ edge of the core, in R0 with their pins facing south, in the order C0, C1,
 table, C2, C3 from the west. C0, C1 and the table are packed from the west
 edge of the core and C2 and C3 from the east edge, with the halos of
 neighbouring banks touching. That leaves one gap in the row, under the north
-pins, which holds the root of the core clock tree and the APB slave. The
-positions in the core are given below for the outline of section 16.1.
+pins, which holds the root of the core clock tree and the APB slave. The band
+is 778.7 um deep. The positions at 5 channels, measured from the west edge of
+the die, are given below.
 
-.. table:: Filter row
+.. table:: Filter row at 5 channels
 
    ========== ====================== =========================================
-   Bank       x in the core (um)     Beside its pin edge
+   Bank       x (um)                 Beside its pin edge
    ========== ====================== =========================================
-   C0         0 to 416.64            FMA lane 0
-   C1         456.64 to 873.28       FMA lane 0
-   table      913.28 to 1,329.92     table controller
-   gap        1,349.92 to 1,876.80   APB slave, clock root, reset
+   C0         10.08 to 426.72        FMA lane 0
+   C1         466.56 to 883.20       FMA lane 0
+   table      923.04 to 1,339.68     table controller
+   gap        1,339.68 to 1,580.16   APB slave, clock root, reset
                                      synchronizers
-   C2         1,896.80 to 2,313.44   FMA lane 1
-   C3         2,353.44 to 2,770.08   FMA lane 1
+   C2         1,580.16 to 1,996.80   FMA lane 1
+   C3         2,037.12 to 2,453.76   FMA lane 1
    ========== ====================== =========================================
 
+The middle of the die (1,231.9 um) falls on the table bank, not in the gap.
 The sequencer, the reciprocal unit, the PH' and gain register files, the
 discriminator, the measurement FIFO, the loop closure and the core register
 file lie between the two lanes, under the table and the gap. Each lane's
@@ -1244,24 +1294,32 @@ The three wide interfaces sit on the south edge in the order of the RF
 interface block's interface list (Potteryl-VTD Integration Notes). They form
 one row centred on the edge, at a pitch of 4.8 um with 24 um between
 interfaces. APB, scan, clock and reset pins sit on the north edge in one row
-over the gap of the filter row, at a pitch of 1.92 um, starting with ``clk``
-at the middle of the edge and running east in the order of the Integration
-Notes. Pins are on Metal4. The groups are given below, with positions
-measured along the die from its west edge for the outline of section 16.1.
+over the gap in the filter row, in the order of the Integration Notes with
+``clk`` first, and the row runs east from ``clk``. The ``clk`` pin sits as
+near the middle of the north edge as the gap in the filter row allows, with
+the row kept clear of the halos on both sides. The north pitch is 1.92 um,
+cut to whole 0.48 um tracks where the row would not fit in the gap. Pins are
+on Metal4.
 
-.. table:: Pin groups
+At 5 channels the gap leaves 200.5 um between the halos for 119 pins, so the
+north pitch is cut to 1.44 um. The middle of the edge lies over the table
+bank, so ``clk`` stands first in the row at the west end of the gap, about
+128 um east of the middle. The groups are given below, with positions
+measured along the die from its west edge.
+
+.. table:: Pin groups at 5 channels
 
    ====== =========================== ===== ======= =====================
    Edge   Group                       Pins  Pitch   Position
    ====== =========================== ===== ======= =====================
-   south  samples                     17    4.8 um  942 to 1,018 um
-   south  turnaround                  65    4.8 um  1,047 to 1,354 um
-   south  measurement stream          98    4.8 um  1,383 to 1,849 um
-   north  ``clk`` and the rest        119   1.92 um 1,395 to 1,622 um
+   south  samples                     17    4.8 um  778.6 to 855.4 um
+   south  turnaround                  65    4.8 um  884.2 to 1,191.4 um
+   south  measurement stream          98    4.8 um  1,220.2 to 1,685.3 um
+   north  ``clk`` and the rest        119   1.44 um 1,359.8 to 1,529.8 um
    ====== =========================== ===== ======= =====================
 
-If the outline changes, the south row stays centred and ``clk`` stays at the
-middle of the north edge. The pin script places every group by query.
+If the outline changes, the south row stays centred and ``clk`` keeps to the
+rule above. The pin script places every group by query.
 
 16.6 Halos and blockages
 ------------------------
@@ -1271,7 +1329,9 @@ Every SRAM keeps a placement halo of 20 um on each side. A gap of less than
 placement blockage, and rows shorter than 30 um beside a macro are cut,
 because cells there would crowd the pin edges. No bank is rotated, so its
 Metal2 pins are reached in their preferred direction. The ECO area of section
-19 is kept by partial blockages beside the write-back registers.
+19 is kept by a partial blockage of 60 x 60 um at 50% density under the point
+where the pin edges of each lane's two banks meet, at 446.6 um and 2,017.0 um
+from the west edge of the die at 5 channels.
 
 16.7 Wiring
 -----------
@@ -1280,8 +1340,10 @@ The read chain leaves the scheduler in the filter band and runs down the
 strips of column 0 to the south row. It runs along each tile row just under
 the bank pin edges and climbs from row to row through the strips at the row
 ends, so it visits the ports in channel order. Its tail returns to the filter
-band from the north row. The request chain and the return chain run side by
-side, about 85 wires, with a register stage in every bank port.
+band from the north row. At 5 channels it passes channels 0 to 3 along row 0,
+climbs at the east end to channel 4 and returns north from there. The request
+chain and the return chain run side by side, about 85 wires, with a register
+stage in every bank port.
 
 The sample tree rises from the root registers at the south pins. Its first
 stage sits at the foot of each tile column, its second in each tile row of
@@ -1313,22 +1375,24 @@ the chip. No drop has been computed yet.
 17.1 Core clock
 ---------------
 
-The ``clk`` pin sits at the middle of the north edge, over the gap in the
-filter row, and the root of the tree stands in the gap below it. The
-project's clock script builds the tree from there, and its trunks into the
-tile rows pass through the strips. Every stage of the tree, clock gates
-included, drives at most 8 loads, which is the PDK's fanout limit on clock
-nets too. The tree is balanced to a skew of 0.2 ns at the slow corner, and its
-insertion delay is expected near 2 ns.
+The ``clk`` pin sits as near the middle of the north edge as the gap in the
+filter row allows (1,359.8 um from the west edge at 5 channels, section
+16.5), and the root of the tree stands in the gap below it. The project's
+clock script builds the tree from there, and its trunks into the tile rows
+pass through the strips. Every stage of the tree, clock gates included,
+drives at most 8 loads, which is the PDK's fanout limit on clock nets too. The
+tree is balanced to a skew of 0.2 ns at the slow corner, and its insertion
+delay is expected near 2 ns. The layout flow runs through placement so far,
+so no tree has been built or measured yet.
 
 The tree follows the rules below.
 
 * A leaf drives at most 8 sinks. The leaves that serve the write-back
   registers of both lanes drive at most 6, so the ECO's flops can join them
   without a new buffer in the frozen tree (section 19).
-* The 17 SRAM clock pins are on the register tree, not on a tree of their
-  own. Each bank's clock pin is driven from a leaf of its own bank port, so
-  the bank and its registers see the same latency.
+* The SRAM clock pins (10 at 5 channels) are on the register tree, not on a
+  tree of their own. Each bank's clock pin is driven from a leaf of its own
+  bank port, so the bank and its registers see the same latency.
 * The port registers of section 15.4 sit on leaves whose latency lies within
   0.1 ns of the mean arrival at all registers, at both corners, because the
   port budgets count from that mean.
@@ -1338,9 +1402,9 @@ The tree follows the rules below.
 17.2 APB clock
 --------------
 
-The ``pclk`` pin sits beside ``clk`` in the north row, above the APB slave.
-Its tree serves the APB domain alone, a few hundred registers, under the same
-fanout rule.
+The ``pclk`` pin sits two places east of ``clk`` in the north row, above the
+APB slave. Its tree serves the APB domain alone, 121 registers at 5 channels,
+under the same fanout rule.
 
 17.3 Shift mode
 ---------------
@@ -1353,11 +1417,24 @@ trees. Every clock gate is open, because its test enable is ``test_mode`` or
 ========
 
 Every flip-flop is a scan flop. Sixteen chains connect ``scan_in[15:0]`` to
-``scan_out[15:0]``, and each chain stays within one clock domain. Chain 15
-holds the ``pclk`` registers, and chains 0 to 14 share the ``clk`` registers
-evenly, about 1,240 each at 12 channels. A load then takes about 50 us at
-25 MHz. Flops are swapped for scan flops after the floorplan and stitched by
-location after the first global placement.
+``scan_out[15:0]``, and each chain stays within one clock domain. Chain 15 is
+the ``pclk`` chain and holds every ``pclk`` register. Chains 0 to 14 share the
+``clk`` registers evenly. Flops are swapped for scan flops after the floorplan
+and stitched by location after the first global placement. Each chain takes a
+vertical slab of its domain's flops, runs down the west half of the slab and
+back up the east half, so that both of its ends lie to the north, towards its
+pins. The chains of the placement run at 5 channels are given below.
+
+.. table:: Scan chains at 5 channels
+
+   ============ ========== ==================== ==========
+   Chains       Clock      Flops per chain      Flops
+   ============ ========== ==================== ==========
+   0 to 14      ``clk``    1,145 or 1,146       17,186
+   15           ``pclk``   121                  121
+   ============ ========== ==================== ==========
+
+A load takes 1,146 shift cycles, 45.8 us at 25 MHz.
 
 The test logic follows the rules below.
 
@@ -1384,8 +1461,9 @@ follows.
   negative. That load keeps the flag and its pipeline registers through
   synthesis, and the ECO's compare uses the same flag.
 * Each lane keeps at least 1,500 um2 of free standard-cell area within 50 um
-  of its write-back register, held by a partial placement blockage. The whole
-  change needs about 850 um2, so either lane can take all of it.
+  of its write-back register, held by the partial placement blockage of
+  section 16.6 (1,800 um2 free). The whole change needs about 850 um2, so
+  either lane can take all of it.
 * The stage into the write-back register keeps at least 1.5 ns of routed setup
   slack at the slow corner for the compare and the select (section 15.2).
 * The clock leaves of the write-back registers drive at most 6 sinks
