@@ -27,6 +27,16 @@ module vtd_dump_packer #(
   logic [9:0][23:0] dump_i;
   logic [9:0][23:0] dump_q;
   logic [3:0]       shift;
+  logic [14:0]      half;
+  logic [14:0]      half_next;
+
+  // the rounding half 2^(s-1) is decoded before the dump, beside the shift
+  always_comb begin
+    half_next = 15'd0;
+    if (dump_shift != 4'd0) begin
+      half_next[dump_shift - 4'd1] = 1'b1;
+    end
+  end
 
   vtd_clock_gate u_dump_gate (
     .clk         (clk),
@@ -40,10 +50,12 @@ module vtd_dump_packer #(
       dump_i <= '0;
       dump_q <= '0;
       shift  <= 4'd0;
+      half   <= 15'd0;
     end else begin
       dump_i <= acc_i;
       dump_q <= acc_q;
       shift  <= dump_shift;
+      half   <= half_next;
     end
   end
 
@@ -86,7 +98,6 @@ module vtd_dump_packer #(
 
   logic [23:0]        selected_i;
   logic [23:0]        selected_q;
-  logic signed [24:0] rounding;
 
   always_comb begin
     selected_i = dump_i[0];
@@ -99,8 +110,6 @@ module vtd_dump_packer #(
     end
   end
 
-  assign rounding = (shift == 4'd0) ? 25'sd0 : 25'sd1 <<< (shift - 4'd1);
-
   logic               round_valid;
   logic signed [24:0] round_i;
   logic signed [24:0] round_q;
@@ -112,8 +121,8 @@ module vtd_dump_packer #(
       round_q     <= 25'sd0;
     end else begin
       round_valid <= word_ready;
-      round_i     <= signed'({selected_i[23], selected_i}) + rounding;
-      round_q     <= signed'({selected_q[23], selected_q}) + rounding;
+      round_i     <= signed'({selected_i[23], selected_i}) + signed'({10'd0, half});
+      round_q     <= signed'({selected_q[23], selected_q}) + signed'({10'd0, half});
     end
   end
 

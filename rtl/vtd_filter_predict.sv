@@ -291,11 +291,42 @@ module vtd_filter_predict #(
     waiting = pending & ~landing;
   end
 
-  function automatic logic blocked(input place_t b, input place_t c, input logic [3:0][N-1:0] busy_words);
+  // The issue decision looks up each operand's pending bit and matches the
+  // operand's place against the two buses on its own, rather than reading
+  // the decoded waiting words, to keep the buses off the long select.
+  function automatic logic lands(input place_t where, input logic [1:0] valid,
+                                 input logic [1:0][3:0] targets,
+                                 input logic [1:0][INDEX_BITS-1:0] index_a,
+                                 input logic [1:0][INDEX_BITS-1:0] index_b);
+    logic hit;
+    hit = 1'b0;
+    for (int L = 0; L < 2; L++) begin
+      case (where.file)
+        FILE_P:  hit = hit | (valid[L] & targets[L][0] & (index_a[L] == where.index));
+        FILE_NA: hit = hit | (valid[L] & targets[L][2] & (index_a[L] == where.index));
+        FILE_NB: hit = hit | (valid[L] & targets[L][3] & (index_b[L] == where.index));
+        default: hit = hit | (valid[L] & targets[L][1] & (index_a[L] == where.index));
+      endcase
+    end
+    return hit;
+  endfunction
+
+  function automatic logic waits(input place_t where, input logic [3:0][N-1:0] busy_words,
+                                 input logic [1:0] valid, input logic [1:0][3:0] targets,
+                                 input logic [1:0][INDEX_BITS-1:0] index_a,
+                                 input logic [1:0][INDEX_BITS-1:0] index_b);
+    return busy_words[where.file][WORD_BITS'(where.index)] &
+           !lands(where, valid, targets, index_a, index_b);
+  endfunction
+
+  function automatic logic blocked(input place_t b, input place_t c, input logic [3:0][N-1:0] busy_words,
+                                   input logic [1:0] valid, input logic [1:0][3:0] targets,
+                                   input logic [1:0][INDEX_BITS-1:0] index_a,
+                                   input logic [1:0][INDEX_BITS-1:0] index_b);
     logic hold;
-    hold = busy_words[c.file][WORD_BITS'(c.index)];
+    hold = waits(c, busy_words, valid, targets, index_a, index_b);
     if (b.file != SOURCE_ONE) begin
-      hold = hold | busy_words[b.file][WORD_BITS'(b.index)];
+      hold = hold | waits(b, busy_words, valid, targets, index_a, index_b);
     end
     return hold;
   endfunction
@@ -303,14 +334,13 @@ module vtd_filter_predict #(
   // --------------------------------------------------------------------------
   // Issue, in order; a pair may go in two halves
   // --------------------------------------------------------------------------
-  // The pair at the cursor is decoded a cycle ahead into pair_q, so that
-  // the issue decision sees only registered operations and the scoreboard.
+  // The issue decision sees only the registered pair and the scoreboard.
+  // The cursor runs one pair ahead of it, so that a step decodes the cursor
+  // into the pair and advances the cursor side by side.
   cursor_t              cursor;
   logic                 half;
   logic                 primed;
   operation_t [1:0]     pair;
-  operation_t [1:0]     pair_next;
-  cursor_t              cursor_next;
   logic                 first_go;
   logic                 second_go;
   logic                 pair_done;
@@ -318,10 +348,10 @@ module vtd_filter_predict #(
   logic [1:0]           landed_count;
   logic                 issuing;
 
-  assign cursor_next = primed ? advance(cursor, base) : cursor;
-  assign pair_next = decode(cursor_next, base);
-  assign first_go = primed & pair[0].valid & !half & !blocked(pair[0].b, pair[0].c, waiting);
-  assign second_go = primed & pair[1].valid & (half | first_go) & !blocked(pair[1].b, pair[1].c, waiting);
+  assign first_go = primed & pair[0].valid & !half &
+                    !blocked(pair[0].b, pair[0].c, pending, bus_valid, bus_targets, bus_index_a, bus_index_b);
+  assign second_go = primed & pair[1].valid & (half | first_go) &
+                     !blocked(pair[1].b, pair[1].c, pending, bus_valid, bus_targets, bus_index_a, bus_index_b);
   assign pair_done = (half | first_go) & (!pair[1].valid | second_go);
   assign landed_count = 2'(bus_valid[0] & (bus_targets[0] != 4'd0)) + 2'(bus_valid[1] & (bus_targets[1] != 4'd0));
 
@@ -352,8 +382,8 @@ module vtd_filter_predict #(
       end else if (issuing) begin
         issue <= {second_go, first_go};
         if (!primed || pair_done) begin
-          cursor <= cursor_next;
-          pair <= pair_next;
+          cursor <= advance(cursor, base);
+          pair <= decode(cursor, base);
           primed <= 1'b1;
           half <= 1'b0;
         end else if (first_go) begin

@@ -241,37 +241,42 @@ module vtd_filter_scalar #(
       7'd56: word = i_read(G2, AT_STATE, 8'd2);
       7'd57: word = i_read(G5, AT_CURRENT, 8'h80);
       7'd58: word = i_read(G6, AT_FIXED, 8'h3D);
-      7'd59: word = i_op(OP_BEAT, RUN, G0, G1, 8'd0);
-      7'd60: word = i_fma(G3, F12, G2, G1);
-      7'd61: word = i_fma(G4, F01, G1, G0);
-      7'd62: word = i_fma(G3, G3, ONE, G7);
-      7'd63: word = i_fma(G4, F02, G2, G4);
-      7'd64: word = i_fma(G1, G3, G6, ZERO);
-      7'd65: word = i_fma(G4, G5, MONE, G4);
-      7'd66: word = i_write(G3, AT_PARITY, 8'hA0);
-      7'd67: word = i_when(i_write(G3, AT_CURRENT, 8'hA0), BROADCAST);
-      7'd68: word = i_read(G6, AT_FIXED, 8'h3C);
-      7'd69: word = i_read(G5, AT_FIXED, 8'h3E);
-      7'd70: word = i_read(G0, AT_FIXED, 8'h41);
-      7'd71: word = i_read(G2, AT_FIXED, 8'h3F);
-      7'd72: word = i_fma(G4, G4, G6, G1);
-      7'd73: word = i_fma(G5, G3, G5, ZERO);
-      7'd74: word = i_write(G4, AT_PARITY, 8'h80);
-      7'd75: word = i_when(i_write(G4, AT_CURRENT, 8'h80), BROADCAST);
-      7'd76: word = i_fma(G2, G4, G2, ZERO);
-      7'd77: word = i_op(OP_CONVERT, ALWAYS, G5, 5'd0, 8'd0);
-      7'd78: word = i_op(OP_RATE, ALWAYS, 5'd0, G0, 8'd0);
-      7'd79: word = i_read(G0, AT_FIXED, 8'h42);
-      7'd80: word = i_op(OP_CONVERT, ALWAYS, G2, 5'd0, 8'd0);
-      7'd81: word = i_op(OP_RATE, ALWAYS, 5'd0, G0, 8'd1);
-      7'd82: word = i_when(i_read(G5, AT_FIXED, 8'h40), UPLINK);
-      7'd83: word = i_when(i_read(G6, AT_FIXED, 8'h43), UPLINK);
-      7'd84: word = i_when(i_read(G2, AT_FIXED, 8'h44), UPLINK);
-      7'd85: word = i_when(i_fma(G5, G3, G5, ZERO), UPLINK);
-      7'd86: word = i_op(OP_CONVERT, UPLINK, G5, 5'd0, 8'd0);
-      7'd87: word = i_op(OP_TURN, UPLINK, 5'd0, G6, 8'd0);
-      7'd88: word = i_op(OP_NEXT, ALWAYS, 5'd0, 5'd0, 8'd52);
-      7'd89: word = i_op(OP_SEND, RUN, 5'd0, 5'd0, 8'd0);
+      7'd59: word = i_fma(G3, F12, G2, G1);
+      7'd60: word = i_fma(G4, F01, G1, G0);
+      7'd61: word = i_fma(G3, G3, ONE, G7);
+      7'd62: word = i_fma(G4, F02, G2, G4);
+      7'd63: word = i_fma(G1, G3, G6, ZERO);
+      7'd64: word = i_fma(G4, G5, MONE, G4);
+      7'd65: word = i_write(G3, AT_PARITY, 8'hA0);
+      7'd66: word = i_when(i_write(G3, AT_CURRENT, 8'hA0), BROADCAST);
+      7'd67: word = i_read(G6, AT_FIXED, 8'h3C);
+      7'd68: word = i_read(G5, AT_FIXED, 8'h3E);
+      7'd69: word = i_read(G0, AT_FIXED, 8'h41);
+      7'd70: word = i_read(G2, AT_FIXED, 8'h3F);
+      7'd71: word = i_fma(G4, G4, G6, G1);
+      7'd72: word = i_fma(G5, G3, G5, ZERO);
+      7'd73: word = i_write(G4, AT_PARITY, 8'h80);
+      7'd74: word = i_when(i_write(G4, AT_CURRENT, 8'h80), BROADCAST);
+      7'd75: word = i_fma(G2, G4, G2, ZERO);
+      7'd76: word = i_op(OP_CONVERT, ALWAYS, G5, 5'd0, 8'd0);
+      7'd77: word = i_op(OP_RATE, ALWAYS, 5'd0, 5'd0, 8'd0);
+      7'd78: word = i_read(G0, AT_FIXED, 8'h42);
+      7'd79: word = i_op(OP_CONVERT, ALWAYS, G2, 5'd0, 8'd0);
+      7'd80: word = i_op(OP_RATE, ALWAYS, 5'd0, 5'd0, 8'd1);
+      7'd81: word = i_when(i_read(G5, AT_FIXED, 8'h40), UPLINK);
+      7'd82: word = i_when(i_read(G6, AT_FIXED, 8'h43), UPLINK);
+      7'd83: word = i_when(i_read(G2, AT_FIXED, 8'h44), UPLINK);
+      7'd84: word = i_when(i_fma(G5, G3, G5, ZERO), UPLINK);
+      7'd85: word = i_op(OP_CONVERT, UPLINK, G5, 5'd0, 8'd0);
+      7'd86: word = i_op(OP_TURN, UPLINK, 5'd0, 5'd0, 8'd0);
+      7'd87: word = i_op(OP_NEXT, ALWAYS, 5'd0, 5'd0, 8'd52);
+      7'd88: word = i_op(OP_SEND, RUN, 5'd0, 5'd0, 8'd0);
+
+      // beats, once every replica word is in the table
+      7'd89: word = i_when(i_read(G0, AT_STATE, 8'd0), RUN);
+      7'd90: word = i_when(i_read(G1, AT_STATE, 8'd1), RUN);
+      7'd91: word = i_op(OP_BEAT, RUN, G0, G1, 8'd0);
+      7'd92: word = i_op(OP_NEXT, RUN, 5'd0, 5'd0, 8'd89);
       default: word = i_op(OP_END, ALWAYS, 5'd0, 5'd0, 8'd0);
     endcase
     return word;
@@ -461,7 +466,6 @@ module vtd_filter_scalar #(
   );
 
   logic stream_issue;
-  logic stream_addend;
 
   // Every register that a table read or an FMA will write is pending until
   // the word lands. An instruction waits only for the registers it reads or
@@ -495,8 +499,8 @@ module vtd_filter_scalar #(
                          (fma_busy[2:0] != 3'd0);
       OP_WRITE, OP_CONVERT, OP_SETUP:
                   hold = pending[word.a];
-      OP_RATE:    hold = pending[word.b];
-      OP_TURN:    hold = pending[word.b] | pending[G2];
+      OP_RATE:    hold = pending[G0];
+      OP_TURN:    hold = pending[G6] | pending[G2];
       OP_BEAT:    hold = pending[word.a] | pending[word.b];
       default:    hold = !drained;
     endcase
@@ -510,18 +514,22 @@ module vtd_filter_scalar #(
   assign fma_a = recip_busy ? recip_a : (state == STREAM ? gain_data : operand_a);
   assign fma_b = recip_busy ? recip_b : (state == STREAM ? y_value : operand_b);
 
-  // c is held in a register, or comes from the table in the stream
+  // c is always held in a register. In the stream it takes the table word,
+  // which then crosses from the table's pins in a cycle of its own.
   logic [31:0] addend_q;
+  logic [2:0]  stream_read_delay;
 
   always_ff @(posedge clk) begin
     if (recip_issue) begin
       addend_q <= recip_c;
     end else if (execute_go && word.op == OP_FMA) begin
       addend_q <= operand_a;
+    end else if (stream_read_delay[2]) begin
+      addend_q <= table_rdata;
     end
   end
 
-  assign addend = stream_addend ? table_rdata : addend_q;
+  assign addend = addend_q;
 
   // --------------------------------------------------------------------------
   // State update stream
@@ -529,21 +537,29 @@ module vtd_filter_scalar #(
   logic [INDEX_BITS-1:0] stream_count;
   logic [INDEX_BITS-1:0] stream_written;
   logic                  stream_phase;
-  logic [3:0]            stream_read_delay;
+  logic                  stream_store;
+  logic [31:0]           stream_result;
 
   assign stream_issue = (state == STREAM) && !stream_phase && (stream_count != INDEX_BITS'(N));
   assign gain_index = stream_count;
 
+  // Each x[j] is read in the cycle its product issues and reaches c four
+  // cycles later. Results are written a cycle after they leave the FMA, so
+  // the writes fall in the odd cycles of the stream and the reads in the
+  // even ones.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_read_delay <= '0;
+      stream_store <= 1'b0;
     end else begin
-      stream_read_delay <= {stream_read_delay[2:0], stream_issue};
+      stream_read_delay <= {stream_read_delay[1:0], stream_issue};
+      stream_store <= fma_valid && state == STREAM;
     end
   end
 
-  // the table word of the issue two cycles back meets its product at stage A
-  assign stream_addend = stream_read_delay[3];
+  always_ff @(posedge clk) begin
+    stream_result <= fma_result;
+  end
 
   // --------------------------------------------------------------------------
   // Table requests
@@ -554,12 +570,12 @@ module vtd_filter_scalar #(
     table_address = address;
     table_wdata = operand_a;
     if (state == STREAM) begin
-      table_read = stream_read_delay[0];
-      table_address = 8'(stream_count - INDEX_BITS'(1));
-      if (fma_valid) begin
+      table_read = stream_issue;
+      table_address = 8'(stream_count);
+      if (stream_store) begin
         table_write = 1'b1;
         table_address = 8'(stream_written);
-        table_wdata = fma_result;
+        table_wdata = stream_result;
       end
     end else if (execute_go) begin
       table_read = (word.op == OP_READ);
@@ -661,11 +677,13 @@ module vtd_filter_scalar #(
                 convert_input <= operand_a;
                 state <= CONVERT;
               end
+              // The rate and turnaround sums read fixed registers (G0, and
+              // G2 with G6), which keeps the program decode out of the adders.
               OP_RATE: begin
                 lc_valid <= 1'b1;
                 lc_channel <= channel;
                 lc_select <= word.address[1:0];
-                lc_data <= converted + operand_b;
+                lc_data <= converted + general[0];
               end
               OP_SETUP: begin
                 lc_valid <= 1'b1;
@@ -685,12 +703,15 @@ module vtd_filter_scalar #(
               end
               OP_TURN: begin
                 turn_ready <= 1'b1;
-                turn_word <= {general[2], operand_b} + {{32{converted[31]}}, converted};
+                turn_word <= {general[2], general[6]} + {{32{converted[31]}}, converted};
               end
+              // the last channel wraps to channel 0 for the next loop
               OP_NEXT: begin
                 if (channel != 4'(CHANNELS - 1)) begin
                   channel <= channel + 4'd1;
                   pc <= word.address[6:0];
+                end else begin
+                  channel <= 4'd0;
                 end
               end
               OP_SEND: begin
@@ -726,7 +747,7 @@ module vtd_filter_scalar #(
           if (stream_issue) begin
             stream_count <= stream_count + INDEX_BITS'(1);
           end
-          if (fma_valid) begin
+          if (stream_store) begin
             stream_written <= stream_written + INDEX_BITS'(1);
             if (stream_written == INDEX_BITS'(N - 1)) begin
               state <= EXECUTE;

@@ -127,6 +127,7 @@ module vtd_fp_fma (
   logic        product_valid;
   logic [47:0] product_mantissa;
   logic [10:0] product_shift_base;
+  logic [10:0] product_shift_far;
   logic [10:0] product_frame;
   logic        product_sign;
   logic        product_zero;
@@ -142,10 +143,12 @@ module vtd_fp_fma (
 
   // The shift of c is exponent(a) + exponent(b) - 100 - exponent(c) in
   // biased fields, which places c with no shift 51 bits above the product's
-  // least significant bit.
+  // least significant bit. The far base is the same less 77, whose sign
+  // tells a shift beyond the 76 bits of the frame.
   always_ff @(posedge clk) begin
     product_mantissa <= {12'd0, partial_low} + {partial_high, 12'd0};
     product_shift_base <= {2'b00, partial_exponent} - 11'd100;
+    product_shift_far <= {2'b00, partial_exponent} - 11'd177;
     product_frame <= {2'b00, partial_exponent} - 11'd99;
     product_sign <= partial_sign;
     product_zero <= partial_zero;
@@ -153,41 +156,69 @@ module vtd_fp_fma (
   end
 
   // --------------------------------------------------------------------------
-  // Stage A: unpack c and align it to the product
+  // Stage A: unpack c and shift it into the product's frame
   // --------------------------------------------------------------------------
   logic [7:0]  c_field;
   logic        c_zero;
   logic        c_special;
-  logic [23:0] c_mantissa;
   logic [7:0]  c_exponent;
-  logic [10:0] c_shift;
+  logic [23:0] c_raw;
+  logic [6:0]  amount_field;
+  logic [6:0]  amount_special;
+  logic        negative_field;
+  logic        negative_special;
+  logic        far_field;
+  logic        far_special;
+  logic [74:0] shifted_field;
+  logic [74:0] shifted_special;
+  logic        sticky_field;
+  logic        sticky_special;
   logic        c_above;
-  logic [6:0]  c_shift_amount;
-  logic [99:0] c_shifted;
-  logic        c_sticky;
-  logic [74:0] c_aligned;
   logic [48:0] p_aligned;
   logic [10:0] frame_exponent;
 
   assign c_field = c[30:23];
   assign c_zero = (c_field == 8'd0);
   assign c_special = (c_field == 8'hFF);
-  assign c_mantissa = c_zero ? 24'd0 : (c_special ? 24'hFFFFFF : {1'b1, c[22:0]});
   assign c_exponent = c_special ? 8'd254 : c_field;
+  assign c_raw = {1'b1, c[22:0]};
+
+  // A normal c and an infinite or NaN c (all-ones mantissa at exponent 254)
+  // are shifted side by side, so the shifter starts from the fraction and
+  // the low bits of the exponent difference while the field decode, sign
+  // and range are still forming.
+  assign amount_field = product_shift_base[6:0] - c_field[6:0];
+  assign amount_special = product_shift_base[6:0] - 7'd126;
+  assign negative_field = $signed(product_shift_base) < $signed({3'b000, c_field});
+  assign negative_special = $signed(product_shift_base) < 11'sd254;
+  assign far_field = $signed(product_shift_far) >= $signed({3'b000, c_field});
+  assign far_special = $signed(product_shift_far) >= 11'sd254;
+
+  assign shifted_field = {c_raw, 51'd0} >> amount_field;
+  assign shifted_special = {24'hFFFFFF, 51'd0} >> amount_special;
+
+  // mantissa bit i falls below the kept bits for shifts of 52 + i or more
+  always_comb begin
+    sticky_field = 1'b0;
+    sticky_special = 1'b0;
+    for (int i = 0; i < 24; i++) begin
+      sticky_field = sticky_field | (c_raw[i] & (amount_field >= 7'(52 + i)));
+      sticky_special = sticky_special | (amount_special >= 7'(52 + i));
+    end
+  end
 
   // c far above the product, or a zero product: c keeps its place and the
   // product shrinks to a sticky bit two places below the last bit of c
-  assign c_shift = product_shift_base - {3'b000, c_exponent};
-  assign c_above = product_zero | (c_shift[10] & !c_zero);
-  assign c_shift_amount = (c_above | c_shift[10]) ? 7'd0 : ((c_shift > 11'd76) ? 7'd76 : c_shift[6:0]);
-  assign c_shifted = {c_mantissa, 76'd0} >> c_shift_amount;
-  assign c_sticky = |c_shifted[24:0];
-  assign c_aligned = {c_shifted[99:26], c_shifted[25] | c_sticky};
+  assign c_above = product_zero | (!c_zero & (c_special ? negative_special : negative_field));
   assign p_aligned = c_above ? {48'd0, ~product_zero} : {product_mantissa, 1'b0};
   assign frame_exponent = c_above ? ({3'b000, c_exponent} + 11'd1) : product_frame;
 
   logic        align_valid;
-  logic [74:0] align_c;
+  logic [74:0] align_shifted;
+  logic [23:0] align_mantissa;
+  logic        align_keep;
+  logic        align_far;
+  logic        align_c_zero;
   logic [48:0] align_p;
   logic [10:0] align_exponent;
   logic        align_subtract;
@@ -204,8 +235,22 @@ module vtd_fp_fma (
     end
   end
 
+  // The choice between the shifted c, c in place and c below the frame is
+  // registered as flags and made at the head of stage B, which has the
+  // time to spare.
   always_ff @(posedge clk) begin
-    align_c <= c_aligned;
+    if (c_special) begin
+      align_shifted <= {shifted_special[74:1], shifted_special[0] | sticky_special};
+      align_mantissa <= 24'hFFFFFF;
+      align_keep <= product_zero | negative_special;
+      align_far <= far_special;
+    end else begin
+      align_shifted <= {shifted_field[74:1], shifted_field[0] | sticky_field};
+      align_mantissa <= c_raw;
+      align_keep <= product_zero | negative_field;
+      align_far <= far_field;
+    end
+    align_c_zero <= c_zero;
     align_p <= p_aligned;
     align_exponent <= frame_exponent;
     align_subtract <= product_sign ^ c[31];
@@ -218,12 +263,25 @@ module vtd_fp_fma (
   // --------------------------------------------------------------------------
   // Stage B: add or subtract magnitudes
   // --------------------------------------------------------------------------
+  logic [74:0] align_c;
   logic [75:0] sum_add;
   logic [76:0] difference_cp;
   logic [75:0] difference_pc;
   logic        c_smaller;
   logic [75:0] sum_magnitude;
   logic        sum_sign_next;
+
+  always_comb begin
+    if (align_c_zero) begin
+      align_c = 75'd0;
+    end else if (align_keep) begin
+      align_c = {align_mantissa, 51'd0};
+    end else if (align_far) begin
+      align_c = 75'd1;
+    end else begin
+      align_c = align_shifted;
+    end
+  end
 
   assign sum_add = {1'b0, align_c} + {27'd0, align_p};
   assign difference_cp = {2'b00, align_c} - {28'd0, align_p};

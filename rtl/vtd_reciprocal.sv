@@ -39,6 +39,7 @@ module vtd_reciprocal (
   // --------------------------------------------------------------------------
   typedef enum logic [2:0] {
     IDLE,
+    SEED,
     ISSUE_H,
     WAIT_H,
     ISSUE_R,
@@ -54,9 +55,10 @@ module vtd_reciprocal (
   logic        seed_below_normal;
   logic [31:0] seed;
 
-  assign divisor_field = divisor[30:23];
+  // the seed is looked up from the registered divisor, a cycle after start
+  assign divisor_field = divisor_q[30:23];
   assign seed_below_normal = (divisor_field >= 8'd253);
-  assign seed = {1'b0, 8'd253 - divisor_field, SEED_TABLE[divisor[22:16]], 15'd0};
+  assign seed = {1'b0, 8'd253 - divisor_field, SEED_TABLE[divisor_q[22:16]], 15'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -69,11 +71,15 @@ module vtd_reciprocal (
         IDLE: begin
           if (start) begin
             iteration <= 2'd0;
-            if (seed_below_normal) begin
-              done <= 1'b1;
-            end else begin
-              step <= ISSUE_H;
-            end
+            step <= SEED;
+          end
+        end
+        SEED: begin
+          if (seed_below_normal) begin
+            done <= 1'b1;
+            step <= IDLE;
+          end else begin
+            step <= ISSUE_H;
           end
         end
         ISSUE_H: begin
@@ -111,6 +117,8 @@ module vtd_reciprocal (
   always_ff @(posedge clk) begin
     if (step == IDLE && start) begin
       divisor_q <= divisor;
+    end
+    if (step == SEED) begin
       estimate <= seed_below_normal ? 32'd0 : seed;
     end
     if (step == WAIT_H && fma_result_valid) begin
