@@ -84,6 +84,11 @@ picture: $(BUILD)/flow/$(TOP)_placed.png
 $(BUILD)/flow/$(TOP)_placed.png: $(PLACED).def flow/picture.tcl
 	DEF_FILE=$(PLACED).def IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 
+# Small copy of the placed picture for the README
+doc-picture: $(PLACED).def flow/picture.tcl
+	DEF_FILE=$(PLACED).def IMAGE_FILE=$(CURDIR)/doc/images/$(TOP)_placed.png IMAGE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

@@ -8,4 +8,8 @@ read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x
 read_def $::env(DEF_FILE)
 
 # The image is drawn by the layout viewer, which must be open to save it
-gui::show "save_image -width 1600 $::env(IMAGE_FILE)" false
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+gui::show "save_image -width $width $::env(IMAGE_FILE)" false
