@@ -1,0 +1,24 @@
+=====================
+Potteryl-VTD Runs
+=====================
+
+Every run that decided something has a record in this folder. The table
+below gives each run's figures at the slow corner in the functional mode.
+Hold is the worst hold slack at the fast or slow corner, whichever is worse.
+Area is the standard-cell and SRAM area over the core.
+
+.. table:: Runs
+
+   ========== ======== ============ ======== ========= ========= ========= ========= ================= =================================
+   Date       Commit   Stage        WNS (ns) TNS (ns)  Hold (ns) Overflow  DRC       Area (mm2)        Record
+   ========== ======== ============ ======== ========= ========= ========= ========= ================= =================================
+   2026-12-23 7137eb1  synthesis    -1.08    n/a       n/a       n/a       n/a       2.107 (98,072     2026-12-23-size.rst
+                                    (ideal)                                          cells)
+   2026-12-23 3a828a4  placement    -1.03    -57.08    -0.44     0.0987    n/a       n/a               2026-12-23-placed-timing.rst
+                                                                 (GPL)
+   2026-12-23 f3fcd9a  placement    +0.348   0.00      -0.508    n/a       n/a       1.944 (64.8%)     2026-12-23-placed-timing.rst
+   ========== ======== ============ ======== ========= ========= ========= ========= ================= =================================
+
+Hold after placement is read before the clock tree and before the hold
+repair, which places the SRAM input delay cells. No run has been routed in
+CI yet, so the DRC column is empty.
