@@ -16,7 +16,7 @@ Area is the standard-cell and SRAM area over the core.
                                     (ideal)                                          cells)
    2026-12-23 3a828a4  placement    -1.03    -57.08    -0.44     0.0987    n/a       n/a               2026-12-23-placed-timing.rst
                                                                  (GPL)
-   2026-12-23 f3fcd9a  placement    +0.348   0.00      -0.508    n/a       n/a       1.944 (64.8%)     2026-12-23-placed-timing.rst
+   2026-12-23 f3fcd9a  placement    +0.348   0.00      -0.508    n/a       n/a       1.944 (63.3%)     2026-12-23-placed-timing.rst
    ========== ======== ============ ======== ========= ========= ========= ========= ================= =================================
 
 Hold after placement is read before the clock tree and before the hold

@@ -268,6 +268,36 @@ def main():
                   "%d history banks in %d columns x %d rows, snaking, under the north row"
                   % (len(history), len(columns), len(rows)) if not misplaced else "out of place: " + ", ".join(misplaced))
 
+    # Utilization per band: each tile row ends at the top of its history banks,
+    # and the filter band takes the rest up to the core's top
+    tops = sorted({round(boxes[name][3], 1) for name in history.values()})
+    core_top = max(y / dbu + cells["sites"][site][1] for site, x, y, count, step in layout["rows"])
+    edges = [min(y / dbu for site, x, y, count, step in layout["rows"])] + tops + [core_top]
+    band_rows = [0.0] * (len(edges) - 1)
+    band_cells = [0.0] * (len(edges) - 1)
+
+    def band_of(y):
+        for index in range(len(edges) - 1):
+            if y < edges[index + 1]:
+                return index
+        return len(edges) - 2
+
+    for site, x, y, count, step in layout["rows"]:
+        site_width, site_height = cells["sites"][site]
+        band_rows[band_of(y / dbu)] += count * site_width * site_height
+    for name, (master, location, orient) in layout["components"].items():
+        view = cells.get(master)
+        if view is None or view["class"] == "BLOCK" or location is None:
+            continue
+        if master.startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
+        band_cells[band_of(location[1] / dbu)] += view["size"][0] * view["size"][1]
+    bands = [100.0 * c / r for c, r in zip(band_cells, band_rows) if r > 0]
+    names = ["tile row %d" % index for index in range(len(tops))] + ["filter band"]
+    checks.expect(bool(bands) and max(bands) <= UTILIZATION_PLACED_MAX, "utilization per band",
+                  ", ".join("%s %.1f %%" % (n, u) for n, u in zip(names, bands))
+                  + ", each at most %.0f %%" % UTILIZATION_PLACED_MAX)
+
     # ------------------------------------------------------------------------
     # Pins and layers
     # ------------------------------------------------------------------------

@@ -28,9 +28,9 @@ commit behind each figure.
 | CHANNELS | 5 to 14, nearest 100,000 cells | 5 (98,072 cells; 6 gives 108,450) | runs/2026-12-23-size.rst, 7137eb1 |
 | Setup at slow corner, after placement | WNS no worse than -0.32 ns | +0.348 ns, TNS 0 | placement, f3fcd9a |
 | Hold after placement, before the tree | met after repair | -0.508 ns at SRAM data pins (repair after the tree) | placement, f3fcd9a |
-| Die area | under 7 mm2 | 3.818 mm2 (2,463.8 x 1,549.8 um) | floorplan, f3fcd9a |
-| Aspect ratio | 1.55 to 1.65 | 1.590 | floorplan, f3fcd9a |
-| Utilization | 62% of the area left after SRAMs and halos | 64.8% placed (cells and SRAMs over the core) | placement, f3fcd9a |
+| Die area | under 7 mm2 | 3.851 mm2 (2,472.5 x 1,557.4 um) | floorplan, f3fcd9a |
+| Aspect ratio | 1.55 to 1.65 | 1.588 | floorplan, f3fcd9a |
+| Utilization | 62% of the area left after SRAMs and halos | 63.3% placed (tile rows 63.7% and 63.5%, filter band 63.1%) | floorplan check, f3fcd9a |
 | Filter throughput at 12 channels | 16,000 cycles, scaled by (12/C)^3 | 2,357 cycles at 5 channels, 32,583 scaled: **missed** | bench workload, f3fcd9a |
 | Testbench | BENCH PASS in every run | 8 of 8 runs pass | signoff --only lock,design,bench, f3fcd9a |
 | Coverage | 90% of lines and branches | passes | signoff --only coverage, f3fcd9a |
