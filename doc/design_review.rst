@@ -169,10 +169,9 @@ The findings of the plan review are given below.
        16.2 and 16.3).
      - Placement run, and the utilization per tile row in the project's
        floorplan check.
-     - The placement run at 5 channels fits four 610.9 um tiles to the core
-       and places at 65.1% (63.4% of the rows left by SRAMs and halos, in the
-       floorplan check). Open until that check reports the utilization per
-       tile row.
+     - The floorplan check of the placement at 5 channels passes: 63.7% and
+       63.5% in the two tile rows and 63.1% in the filter band, 63.3% over
+       all rows left by SRAMs and halos.
    * - R11
      - With scan flops (0.39 to 0.46 ns clock to output, 0.32 to 0.39 ns
        setup) and the 5% derate on data and clock, a local stage has 5.15 ns
@@ -181,10 +180,10 @@ The findings of the plan review are given below.
      - The timing plan states both figures, and the FMA stages and the
        cross-die hops are cut to them (section 15.2).
      - Placed timing at the slow corner of the trial netlist run.
-     - Open. The placement run at 5 channels has a WNS of -1.03 ns at the
-       slow corner, before the repair that follows placement. The RTL is
-       being cut, and the row stays open until the placed WNS reaches
-       -0.32 ns.
+     - Met at placement. The first placement at 5 channels had a WNS of
+       -1.03 ns at the slow corner; after the long paths were cut in the RTL
+       it is +0.35 ns with no negative slack. Routed timing is judged in the
+       first full pass.
    * - R12
      - The ECO adds flops to the clock leaves at the lanes' write-back
        registers. A leaf built to the fanout limit of 8 would reach 9, which
