@@ -14,3 +14,6 @@ SIM          = poppy sim
 
 # Equivalence of a netlist with the RTL: EQUIV TOP NETLIST WORK_DIR STAGES_DIR FILES..
 EQUIV        = bash tools/equiv.sh
+
+# Every bench run in the four-state simulator: BENCH_SIM OUT_DIR
+BENCH_SIM    = bash tools/bench_sim.sh
