@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk OPENROAD_EXE=$(PNR) \
          WORK_HOME=$(CURDIR)/$(BUILD)/flow SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST)
 
-.PHONY: all synth floorplan place def early check-floorplan check-structure equiv picture signoff-ci clean FORCE
+.PHONY: all synth floorplan place def early check-floorplan check-structure bench-four-state equiv picture signoff-ci clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -94,6 +94,10 @@ doc-picture: $(PLACED).def flow/picture.tcl
 # ----------------------------------------------------------------------------
 check-floorplan: $(PLACED).def
 	python3 scripts/check_floorplan.py --def $(PLACED).def --config flow/config.mk
+
+# Every bench run in the four-state simulator
+bench-four-state:
+	$(BENCH_SIM) $(BUILD)/bench_four_state
 
 # Registers behind SRAM pins and the crossing's payload keep no reset
 check-structure: $(NETLIST)
