@@ -13,18 +13,22 @@ SYNTH_DIR := $(BUILD)/synth
 RESULTS   := $(BUILD)/flow/results/ihp-sg13g2/$(TOP)/base
 NETLIST   := $(SYNTH_DIR)/$(TOP).v
 PLACED    := $(RESULTS)/3_place
+REPORTS   := $(BUILD)/flow/reports/ihp-sg13g2/$(TOP)/base
+HANDOFF   := $(BUILD)/flow/handoff
 SIGNOFF   := signoff/$(TOP).toml
 
 include tools/tools.mk
+include tools/layout.mk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC  := constraints/potteryl_vtd_func.sdc
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-         DESIGN_CONFIG=$(CURDIR)/flow/config.mk OPENROAD_EXE=$(PNR) \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk OPENROAD_EXE=$(PNR) PNR_CTS_ARGS="$(PNR_CTS_ARGS)" \
          WORK_HOME=$(CURDIR)/$(BUILD)/flow SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST)
 
-.PHONY: all synth floorplan place def early check-floorplan check-structure bench-four-state equiv picture signoff-ci clean FORCE
+.PHONY: all synth floorplan place def early check-floorplan check-structure bench-four-state equiv picture signoff-ci clean FORCE \
+        cts grt route final gds handoff lef lib netlist spef sdc place-summary picture-routed picture-congestion
 all: place
 
 # ----------------------------------------------------------------------------
@@ -43,6 +47,10 @@ FLOORPLAN_INPUTS = $(NETLIST) $(FUNC_SDC) flow/config.mk flow/floorplan.mk tools
                    flow/outline.tcl flow/tracks.tcl flow/route_layers.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan.sha flow/place.mk flow/scan_stitch.tcl
+CTS_INPUTS       = $(STAMPS)/place.sha flow/cts.mk flow/clock_leaves.tcl flow/cts.tcl flow/scan_tree.tcl flow/groups.tcl \
+                   tools/layout.mk
+GRT_INPUTS       = $(STAMPS)/cts.sha flow/grt.mk flow/global_route.tcl
+ROUTE_INPUTS     = $(STAMPS)/grt.sha flow/route.mk
 
 $(STAMPS)/synth.sha: FORCE
 	$(call stamp,synth,$(SYNTH_INPUTS),$(RTL_FILES))
@@ -50,6 +58,12 @@ $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
 	$(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(NORTH_BANKS))
 $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,place,$(PLACE_INPUTS))
+$(STAMPS)/cts.sha: $(PLACED).odb FORCE
+	$(call stamp,cts,$(CTS_INPUTS))
+$(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,grt,$(GRT_INPUTS))
+$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,route,$(ROUTE_INPUTS))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -90,6 +104,112 @@ doc-picture: $(PLACED).def flow/picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ----------------------------------------------------------------------------
+# Each stage writes its database, a DEF of it and a summary of its timing in
+# both modes at every corner, with its size and routing figures.
+define summary
+	rm -f $(REPORTS)/$(1)_summary.rpt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=$(1)_summary \
+	  REPORT_STAGE=$(1) REPORT_PARASITICS=$(2) REPORT_LOGS="$(3)" >/dev/null
+	@test -s $(REPORTS)/$(1)_summary.rpt && cat $(REPORTS)/$(1)_summary.rpt
+endef
+define stage_records
+	$(ORFS) $(1).odb.def
+	mv $(RESULTS)/$(1).odb.def $(RESULTS)/$(1).def
+	$(call summary,$(1),$(2),$(3))
+endef
+
+place-summary: $(PLACED).odb
+	$(call summary,3_place,placement,3_3_place_gp 3_4_place_resized 3_5_place_dp)
+
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+	$(call stage_records,4_cts,placement,4_1_cts)
+
+grt: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	rm -f $(REPORTS)/congestion*.rpt
+	$(ORFS) do-grt
+	$(call stage_records,5_1_grt,global_routing,5_1_grt)
+
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_records,5_route,extraction,5_2_route 5_3_fillcell)
+
+# Final database, DEF, netlist and parasitics
+final: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+gds: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+# ----------------------------------------------------------------------------
+# Pictures of the routed layout and of the congestion
+# ----------------------------------------------------------------------------
+picture-routed: $(BUILD)/flow/$(TOP)_routed.png
+$(BUILD)/flow/$(TOP)_routed.png: $(RESULTS)/6_final.odb flow/picture.tcl
+	DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
+# The congestion map comes from the viewer's own global route of the
+# clocked design, with the flow's layers and capacities
+picture-congestion: $(BUILD)/flow/$(TOP)_congestion.png
+$(BUILD)/flow/$(TOP)_congestion.png: $(RESULTS)/5_1_grt.odb flow/congestion.tcl
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=openroad RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl \
+	  RUN_LOG_NAME_STEM=congestion_picture DEF_FILE=$(abspath $(RESULTS)/5_1_grt.def) \
+	  REPORT_FILE=$(abspath $(REPORTS)/congestion_picture.rpt) IMAGE_FILE=$(abspath $@) >/dev/null
+	@test -s $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+VIEW_CORNERS := slow typ fast
+VIEW_SDC     := $(RESULTS)/views.sdc
+VIEWS         = VIEW_DIR=$(abspath $(HANDOFF)) VIEW_SDC=$(abspath $(VIEW_SDC)) RUN_SCRIPT=$(CURDIR)/flow/views.tcl
+
+handoff: $(HANDOFF)/$(TOP).gds lef lib netlist spef sdc
+$(HANDOFF)/$(TOP).gds: $(RESULTS)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+lef: $(HANDOFF)/$(TOP).lef
+$(HANDOFF)/$(TOP).lef: $(RESULTS)/6_final.odb
+	@mkdir -p $(HANDOFF)
+	rm -f $@
+	$(ORFS) run $(VIEWS) VIEW=lef CORNERS=slow RUN_LOG_NAME_STEM=view_lef >/dev/null
+	@test -s $@
+
+# Timing views from the constraints without the port driver
+$(VIEW_SDC): $(FUNC_SDC)
+	grep -v '^set_driving_cell' $< > $@
+
+lib: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+$(HANDOFF)/$(TOP)_%.lib: $(RESULTS)/6_final.odb $(VIEW_SDC)
+	@mkdir -p $(HANDOFF)
+	rm -f $@
+	$(ORFS) run $(VIEWS) VIEW=lib CORNERS=$* RUN_LOG_NAME_STEM=view_lib_$* >/dev/null
+	@test -s $@
+
+netlist: $(HANDOFF)/$(TOP).v
+$(HANDOFF)/$(TOP).v: $(RESULTS)/6_final.odb
+	@mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.v $@
+
+spef: $(HANDOFF)/$(TOP).spef
+$(HANDOFF)/$(TOP).spef: $(RESULTS)/6_final.odb
+	@mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.spef $@
+
+sdc: $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
+$(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 check-floorplan: $(PLACED).def
@@ -114,4 +234,4 @@ signoff-ci:
 
 clean:
 	rm -rf $(BUILD)/flow/results $(BUILD)/flow/logs $(BUILD)/flow/objects $(BUILD)/flow/reports \
-	       $(SYNTH_DIR) $(STAMPS) $(BUILD)/equiv
+	       $(SYNTH_DIR) $(STAMPS) $(BUILD)/equiv $(HANDOFF)

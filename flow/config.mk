@@ -29,3 +29,7 @@ export CORNERS              = slow fast
 # ----------------------------------------------------------------------------
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/grt.mk
+include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/report.mk

@@ -1,0 +1,303 @@
+# ============================================================================
+# cts.tcl : clock tree checks and mends, then timing repair
+# ============================================================================
+set ::block     [ord::get_db_block]
+set ::fanout    $::env(CLOCK_FANOUT_MAX)
+set ::corners   $::env(CORNERS)
+set ::buffer_id 0
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+proc clock_pin_of {sta_pin} { [sta::sta_to_db_inst [$sta_pin instance]] findITerm CLK }
+proc location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Clock latency of a pin at a corner, midway between early and late
+proc latency {iterm corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 5 [get_pins [pin_name $iterm]] }
+  if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
+# The gate or port that a clock net hangs from, through the tree's buffers
+proc clock_source {net} {
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return [lindex [lmap port [$net getBTerms] { $port getName }] 0] }
+    set inst [$driver getInst]
+    if {![string match $::env(CLOCK_BUFFER_PATTERN) [[$inst getMaster] getName]]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Loads of a net in groups of at most the fanout limit, each group on a
+# buffer of its own. The buffer is legalized later with the rest.
+proc split_loads {net cell} {
+  set loads [loads_of $net]
+  set points [lmap iterm $loads { concat [list $iterm] [location $iterm] }]
+  set points [lsort -integer -index 1 $points]
+  set groups [expr {([llength $points] + $::fanout - 1) / $::fanout}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set first [expr {[llength $points] * $group / $groups}]
+    set last  [expr {[llength $points] * ($group + 1) / $groups - 1}]
+    set pins  [lmap point [lrange $points $first $last] { pin_name [lindex $point 0] }]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
+      -buffer_name clkbuf_mend_$::buffer_id -net_name clknet_mend_$::buffer_id
+    incr ::buffer_id
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock nets within the fanout limit
+# ----------------------------------------------------------------------------
+# The tree builder may leave a clock of a few registers on its port, and the
+# kit's fanout limit holds on clock nets too. Such nets get buffers.
+estimate_parasitics -placement
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [$::block findBTerm [get_full_name $source]]
+    if {$port eq "NULL"} continue
+    lappend clock_ports [$port getName]
+    set net [$port getNet]
+    set direct 0
+    foreach iterm [loads_of $net] {
+      if {![string match $::env(CLOCK_BUFFER_PATTERN) [[[$iterm getInst] getMaster] getName]]} { incr direct }
+    }
+    if {$direct} {
+      puts "Clock [get_name $clock] drives $direct sinks from its port: buffered"
+      split_loads $net $::env(CLOCK_MEND_BUFFER)
+    }
+  }
+}
+set wide {}
+foreach net [$::block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [llength [loads_of $net]] > $::fanout} { lappend wide $net }
+}
+foreach net $wide {
+  puts "Clock net [$net getName] drives [llength [loads_of $net]] pins: split"
+  split_loads $net $::env(CLOCK_MEND_BUFFER)
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# The SRAM's read data is registered at its pin edge and takes most of the
+# cycle, so a bank is clocked ahead of the registers that take its data. A
+# bank with too little lead moves up the tree, one level a step, where there
+# is room.
+estimate_parasitics -placement
+set macros {}
+foreach inst [$::block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+foreach macro $macros {
+  set clock_pin [$macro findITerm $::env(SRAM_CLOCK_PIN)]
+  set read_pins [get_pins -quiet "[$macro getName]/$::env(SRAM_READ_PINS)"]
+  set takers {}
+  foreach endpoint [get_fanout -from $read_pins -endpoints_only] {
+    set taker [clock_pin_of $endpoint]
+    if {$taker ne "NULL"} { lappend takers $taker }
+  }
+  set takers [lsort -unique $takers]
+  if {![llength $takers]} continue
+  for {set step 0} {$step < 4} {incr step} {
+    set leads {}
+    foreach corner $::corners {
+      set others [mean [lmap pin $takers { latency $pin $corner }]]
+      lappend leads [expr {$others - [latency $clock_pin $corner]}]
+    }
+    puts [format "SRAM %-48s %d registers take its data, clocked %s ns ahead of them" \
+      [$macro getName] [llength $takers] [join [lmap lead $leads { format %.3f $lead }] " / "]]
+    if {[tcl::mathfunc::min {*}$leads] >= $::env(SRAM_CLOCK_LEAD)} break
+    set driver [driver_of [$clock_pin getNet]]
+    set parent [expr {$driver eq "" ? "NULL" : [[$driver getInst] findITerm A]}]
+    if {$parent eq "NULL" || [llength [loads_of [$parent getNet]]] >= $::fanout} {
+      utl::warn FLW 951 "SRAM [$macro getName] has too little lead and its tree no room above it"
+      break
+    }
+    $clock_pin disconnect
+    $clock_pin connect [$parent getNet]
+    estimate_parasitics -placement
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Port registers near the mean arrival
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival at the registers, so a
+# register on a port path that sits far from the mean costs the budget. Such
+# a register moves to a nearby leaf with room, under the same clock gate,
+# whose arrival is closest to the mean at every corner.
+proc clock_registers {clock} {
+  set pins {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match $::env(CLOCK_GATE_PATTERN) [$master getName]]} continue
+    lappend pins $iterm
+  }
+  return $pins
+}
+
+set port_pins {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] in $::env(PORT_SKEW_IGNORE)} continue
+  foreach endpoint [get_fanout -from $port -endpoints_only] {
+    set clock_pin [clock_pin_of $endpoint]
+    if {$clock_pin ne "NULL"} { lappend port_pins $clock_pin }
+  }
+}
+foreach port [all_outputs] {
+  foreach startpoint [get_fanin -to $port -startpoints_only] {
+    if {[get_full_name $startpoint] ne [get_full_name $port] && [get_property $startpoint direction] eq "input"} {
+      lappend port_pins [sta::sta_to_db_pin $startpoint]
+    }
+  }
+}
+set port_pins [lsort -unique $port_pins]
+
+proc offset {pin clock} {
+  tcl::mathfunc::max {*}[lmap corner $::corners { expr {abs([latency $pin $corner] - $::arrival($clock,$corner))} }]
+}
+
+foreach clock [lmap object [all_clocks] { get_name $object }] {
+  set registers [clock_registers $clock]
+  array unset member
+  foreach pin $registers { set member($pin) 1 }
+  foreach corner $::corners {
+    set ::arrival($clock,$corner) [mean [lmap pin $registers { latency $pin $corner }]]
+  }
+  set on_ports [lmap pin $port_pins { if {$pin in $registers} { set pin } else continue }]
+  set moved 0
+  set moves {}
+  foreach pin $on_ports {
+    set off [offset $pin $clock]
+    if {$off <= $::env(PORT_SKEW_MAX)} continue
+
+    lassign [location $pin] x y
+    set source [clock_source [$pin getNet]]
+    set best ""
+    set best_off $off
+    foreach net [$::block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [string match clknet_eco_leaf_* [$net getName]]} continue
+      set loads [loads_of $net]
+      if {![llength $loads] || [llength $loads] >= $::fanout} continue
+      set first [lindex $loads 0]
+      if {![info exists member($first)] || [clock_source $net] ne $source} continue
+      lassign [location $first] leaf_x leaf_y
+      if {abs($leaf_x - $x) + abs($leaf_y - $y) > $::env(LEAF_SEARCH_DISTANCE) * [$::block getDbUnitsPerMicron]} continue
+      set leaf_off [offset $first $clock]
+      if {$leaf_off < $best_off} {
+        set best $net
+        set best_off $leaf_off
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 952 [format "port register %s lies %.3f ns off the mean of %s with no leaf nearer" [pin_name $pin] $off $clock]
+      continue
+    }
+    lappend moves [list $pin [$pin getNet] $off]
+    $pin disconnect
+    $pin connect $best
+    incr moved
+  }
+
+  # A move that loads its new leaf so that the register ends further off is
+  # taken back
+  if {$moved} {
+    estimate_parasitics -placement
+    foreach move $moves {
+      lassign $move pin old_net old_off
+      if {[offset $pin $clock] > $old_off} {
+        $pin disconnect
+        $pin connect $old_net
+        incr moved -1
+      }
+    }
+    estimate_parasitics -placement
+  }
+  set worst [tcl::mathfunc::max 0.0 {*}[lmap pin $on_ports { offset $pin $clock }]]
+  puts [format "Clock %s: mean arrival %s ns, %d port registers, %d moved, at most %.3f ns off" $clock \
+    [join [lmap corner $::corners { format %.3f $::arrival($clock,$corner) }] " / "] [llength $on_ports] $moved $worst]
+}
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+source $::env(SCAN_TREE_TCL)
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every input that switches meets a buffer of its own at the port. The scan
+# inputs were stitched straight to their first flops, and repair buffered
+# only some of them. Antenna diodes on a port net are no load here.
+proc buffered_port {net} {
+  set loads {}
+  foreach iterm [loads_of $net] {
+    if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} { return 0 }
+  set master [[[lindex $loads 0] getInst] getMaster]
+  foreach pattern $::env(PORT_BUFFER_PATTERNS) {
+    if {[string match $pattern [$master getName]]} { return 1 }
+  }
+  return 0
+}
+set buffered {}
+foreach port [$::block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || ![llength [loads_of $net]]} continue
+  if {[$port getName] in $clock_ports} continue
+  if {[buffered_port $net]} continue
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set dbu [$::block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+    -buffer_name port_buffer_[llength $buffered] -net_name port_net_[llength $buffered]
+  lappend buffered [$port getName]
+}
+puts "Port buffers added on [llength $buffered] inputs: $buffered"
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Timing repair on the built tree
+# ----------------------------------------------------------------------------
+# Port delays count from the mean arrival of the built tree, so the
+# constraints are read again now that it stands.
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS)
+
+# As in placement, repair also sees the shift paths at the functional clocks
+unset_case_analysis [get_ports [list $::env(SCAN_ENABLE_PORT) $::env(TEST_MODE_PORT)]]
+
+# Hold into the SRAMs gets a margin of its own, because their hold window is
+# wide and extraction reads these short paths at the pin edge faster than the
+# estimate does.
+set sram_clocks [get_pins -quiet [lmap macro $macros { format "%s/%s" [$macro getName] $::env(SRAM_CLOCK_PIN) }]]
+set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) $sram_clocks
+
+estimate_parasitics -placement
+repair_design_helper
+keep_scan_tree
+repair_timing_helper
+detailed_placement
+check_placement -verbose
