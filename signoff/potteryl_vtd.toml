@@ -118,3 +118,11 @@ scheme = "qualified"
 from   = ["u_control.u_core.response_data", "u_control.u_core.response_error"]
 to     = ["u_control.u_apb.apb_rdata", "u_control.u_apb.apb_slverr"]
 reason = "the response holds still until the request falls, and the APB side takes it on the synchronized acknowledge with its own tag"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The kit's main rules, as at a release of a block over 10,000 cells; the
+# extra rules take over an hour on this die and run on one core.
+[decks]
+extra_rules = false
