@@ -51,6 +51,17 @@ set aspect      $::env(CORE_ASPECT_RATIO)
 set core_width  [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 
+# The outline is frozen at RTL freeze (commit f3fcd9a), where the rule above
+# gave this core, and it never grows. A later netlist only changes the
+# utilization, which is reported.
+set frozen_width  2452.32
+set frozen_height 1534.68
+puts [format "Rule's core %.2f x %.2f um, frozen core %.2f x %.2f um, utilization %.1f %%" \
+  $core_width $core_height $frozen_width $frozen_height \
+  [expr {100.0 * $cell_area / ($frozen_width * $frozen_height - $macro_area)}]]
+set core_width  $frozen_width
+set core_height $frozen_height
+
 # Core origin on the site and row grid, so that tracks and rows line up
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
