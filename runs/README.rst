@@ -17,8 +17,11 @@ Area is the standard-cell and SRAM area over the core.
    2026-12-23 3a828a4  placement    -1.03    -57.08    -0.44     0.0987    n/a       n/a               2026-12-23-placed-timing.rst
                                                                  (GPL)
    2026-12-23 f3fcd9a  placement    +0.348   0.00      -0.508    n/a       n/a       1.944 (63.3%)     2026-12-23-placed-timing.rst
+   2026-12-24 8776c52  detailed     +0.330   0.00      +0.048    0         0         66.9% of the      2026-12-24-routed.rst
+                       route                                                         core
    ========== ======== ============ ======== ========= ========= ========= ========= ================= =================================
 
 Hold after placement is read before the clock tree and before the hold
 repair, which places the SRAM input delay cells. No run has been routed in
-CI yet, so the DRC column is empty.
+CI yet. The routed row's slack is the sign-off command's (slow and fast
+corners, its own extraction); its DRC column is the router's.
