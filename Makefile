@@ -103,6 +103,11 @@ doc-picture: $(PLACED).def flow/picture.tcl
 	DEF_FILE=$(PLACED).def IMAGE_FILE=$(CURDIR)/doc/images/$(TOP)_placed.png IMAGE_WIDTH=800 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 
+# Small copy of the routed picture for the README
+doc-picture-routed: $(RESULTS)/6_final.def flow/picture.tcl
+	DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$(CURDIR)/doc/images/$(TOP)_routed.png IMAGE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finish
 # ----------------------------------------------------------------------------
