@@ -126,3 +126,16 @@ reason = "the response holds still until the request falls, and the APB side tak
 # extra rules take over an hour on this die and run on one core.
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["meas_data[0]", "meas_data[1]", "meas_data[2]", "meas_data[3]", "meas_data[4]"]
+reason = "bits [4:0] of the measurement beat are zero by the interface specification (measurement stream)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_addr[0]", "apb_addr[1]"]
+reason = "registers are word-aligned, and the interface specification ignores address bits [1:0]"
