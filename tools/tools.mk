@@ -17,3 +17,13 @@ EQUIV        = bash tools/equiv.sh
 
 # Every bench run in the four-state simulator: BENCH_SIM OUT_DIR
 BENCH_SIM    = bash tools/bench_sim.sh
+
+# Shift through every traced scan chain: SCAN_SIM CHAINS_JSON NETLIST OUT_DIR
+SCAN_SIM     = bash tools/scan_shift.sh
+
+# Control outputs after reset from an unknown start: XPROP_SIM OUT_DIR [NETLIST]
+XPROP_SIM    = bash tools/xprop_sim.sh
+
+# Layout sessions of the own checks, run by PNR
+CLOCK_REPORT    = tools/clock_report.tcl
+ENDPOINT_REPORT = tools/endpoint_report.tcl
