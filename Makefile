@@ -28,7 +28,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          WORK_HOME=$(CURDIR)/$(BUILD)/flow SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST)
 
 .PHONY: all synth floorplan place def early check-floorplan check-structure bench-four-state equiv picture signoff-ci clean FORCE \
-        cts grt route final gds handoff lef lib netlist spef sdc place-summary picture-routed picture-congestion
+        cts grt route final gds handoff lef lib netlist spef sdc place-summary picture-routed picture-congestion \
+        check-route check-utilization check-clocks check-scan check-xprop signoff signoff-run
 all: place
 
 # ----------------------------------------------------------------------------
@@ -237,6 +238,82 @@ equiv: $(PLACED).def
 signoff-ci:
 	signoff run $(SIGNOFF) --only lock,design,bench
 
+# ----------------------------------------------------------------------------
+# Own sign-off checks
+# ----------------------------------------------------------------------------
+# Each check reads the layout under CHECK_WORK and writes under CHECKS, so a
+# copy of a finished layout can be checked while the flow's folder is in use.
+# A miss that signoff/pending lists under the check's key counts as open.
+CHECK_WORK     ?= $(BUILD)/flow
+CHECKS         ?= $(BUILD)/checks
+CHECK_THREADS  ?= 4
+CHECK_RESULTS   = $(CHECK_WORK)/results/ihp-sg13g2/$(TOP)/base
+CHECK_REPORTS   = $(CHECK_WORK)/reports/ihp-sg13g2/$(TOP)/base
+TYP_LIB        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MODES          := func shift
+SIGNOFF_CHECKS := check-route check-utilization check-clocks check-scan check-xprop
+OPEN_IF_LISTED  = || python3 scripts/pending.py
+
+SESSION = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+            OPENROAD_EXE=$(PNR) WORK_HOME=$(abspath $(CHECK_WORK)) NUM_CORES=$(CHECK_THREADS) run
+
+# Routed stage: slack in both modes at both corners, router DRC, global-route
+# overflow, unrouted nets and unconstrained endpoints
+check-route: $(CHECK_RESULTS)/5_route.odb
+	@mkdir -p $(CHECKS)/route
+	for mode in $(MODES); do \
+	  $(SESSION) RUN_SCRIPT=$(CURDIR)/$(ENDPOINT_REPORT) RUN_LOG_NAME_STEM=endpoints_$$mode CORNERS=slow \
+	    CHECK_DB=$(abspath $<) CHECK_SDC=$(CURDIR)/constraints/$(TOP)_$$mode.sdc > $(CHECKS)/route/endpoints_$$mode.log 2>&1; \
+	done
+	python3 scripts/check_route.py --summary $(CHECK_REPORTS)/5_route_summary.rpt \
+	  --grt-summary $(CHECK_REPORTS)/5_1_grt_summary.rpt --drc $(CHECK_REPORTS)/5_route_drc.rpt \
+	  --def $(CHECK_RESULTS)/5_route.def --config $(SIGNOFF) \
+	  $(foreach mode,$(MODES),--endpoints $(mode)=$(CHECKS)/route/endpoints_$(mode).log)
+
+# Floorplan, utilization after SRAMs and halos, and chains of the final layout
+check-utilization: $(CHECK_RESULTS)/6_final.odb
+	python3 scripts/check_floorplan.py --def $(CHECK_RESULTS)/6_final.def --config flow/config.mk \
+	  $(OPEN_IF_LISTED) final_floorplan
+
+# Insertion delay and skew of both clocks at both corners, and the clock
+# leaves of the lanes' write-back registers
+check-clocks: $(CHECK_RESULTS)/6_final.odb
+	@mkdir -p $(CHECKS)/clocks
+	for corner in slow fast; do \
+	  rm -f $(CHECKS)/clocks/$$corner.txt; \
+	  $(SESSION) RUN_SCRIPT=$(CURDIR)/$(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_$$corner CORNERS=$$corner \
+	    CLOCK_DB=$(abspath $<) CLOCK_SPEF=$(abspath $(CHECK_RESULTS)/6_final.spef) CLOCK_SDC=$(CURDIR)/$(FUNC_SDC) \
+	    CLOCK_OUT=$(abspath $(CHECKS))/clocks/$$corner.txt > $(CHECKS)/clocks/$$corner.log 2>&1; \
+	done
+	python3 scripts/check_clocks.py --report $(CHECKS)/clocks/slow.txt --report $(CHECKS)/clocks/fast.txt \
+	  --sdc constraints/$(TOP)_func.sdc --sdc constraints/$(TOP)_shift.sdc
+
+# Chains traced through the final netlist, then shifted in simulation
+check-scan: $(CHECK_RESULTS)/6_final.odb
+	@mkdir -p $(CHECKS)/scan
+	python3 scripts/scan_chains.py --netlist $(CHECK_RESULTS)/6_final.v --liberty $(TYP_LIB) --config flow/config.mk \
+	  --out $(CHECKS)/scan/chains.json $(OPEN_IF_LISTED) scan_chains
+	SIM_THREADS=$(CHECK_THREADS) $(SCAN_SIM) $(CHECKS)/scan/chains.json $(CHECK_RESULTS)/6_final.v $(CHECKS)/scan \
+	  $(OPEN_IF_LISTED) scan_shift
+
+# Control outputs known after both resets, from an unknown start, in the
+# RTL and the final netlist
+check-xprop: $(CHECK_RESULTS)/6_final.odb
+	SIM_THREADS=$(CHECK_THREADS) $(XPROP_SIM) $(CHECKS)/xprop $(OPEN_IF_LISTED) xprop_rtl
+	SIM_THREADS=$(CHECK_THREADS) $(XPROP_SIM) $(CHECKS)/xprop $(CHECK_RESULTS)/6_final.v $(OPEN_IF_LISTED) xprop_netlist
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The layout to GDS, the own checks and the sign-off command. SIGNOFF OPEN
+# passes, as does an own miss that signoff/pending lists; make -k signoff
+# carries on past a failed step.
+signoff: $(SIGNOFF_CHECKS) signoff-run
+	@echo "sign-off: the command and every own check passed, or their misses are listed in signoff/pending"
+
+signoff-run: $(RESULTS)/6_final.gds $(NETLIST)
+	signoff run $(SIGNOFF) 2>&1 | tee $(BUILD)/signoff_run.log; test $${PIPESTATUS[0]} -eq 0
+
 clean:
 	rm -rf $(BUILD)/flow/results $(BUILD)/flow/logs $(BUILD)/flow/objects $(BUILD)/flow/reports \
-	       $(SYNTH_DIR) $(STAMPS) $(BUILD)/equiv $(HANDOFF)
+	       $(SYNTH_DIR) $(STAMPS) $(BUILD)/equiv $(HANDOFF) $(BUILD)/checks

@@ -21,6 +21,8 @@ SUPPLY_PIN_LAYER = "TopMetal1"
 CHIP_LAYER = "TopMetal2"
 SOUTH_INTERFACES = ("sample_", "turn_", "meas_")
 NORTH_INTERFACES = ("apb_", "scan_", "test_mode", "clk", "pclk", "rst_n", "presetn")
+DELAY_PATTERN = "sg13g2_dlygate"
+INVERTER_PATTERN = "sg13g2_inv_"
 
 
 # ----------------------------------------------------------------------------
@@ -391,6 +393,18 @@ def main():
     def is_buffer(instance):
         return instance != "PIN" and layout["components"][instance][0].startswith(buffer_pattern)
 
+    # Repair after the tree puts delay cells and inverter pairs into the
+    # chains, so the routed layout is followed through those too
+    def repeater_output(instance):
+        if instance == "PIN":
+            return None
+        master = layout["components"][instance][0]
+        if master.startswith((buffer_pattern, DELAY_PATTERN)):
+            return "X"
+        if master.startswith(INVERTER_PATTERN):
+            return "Y"
+        return None
+
     def clock_port(instance):
         net = net_of.get((instance, "CLK"))
         for _ in range(64):
@@ -439,8 +453,8 @@ def main():
                     found.append(("PIN", pin))
                 elif instance != "PIN" and pin == "SCD":
                     found.append((instance, pin))
-                elif is_buffer(instance):
-                    pending.append(net_of.get((instance, "X")))
+                elif repeater_output(instance):
+                    pending.append(net_of.get((instance, repeater_output(instance))))
         return found
 
     chained = set()

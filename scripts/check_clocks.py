@@ -1,0 +1,140 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_clocks.py : clock tree targets of the routed layout
+# ============================================================================
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from pending import Outcome, read_rows  # noqa: E402
+
+# Targets of the clocking plan
+SKEW_MAX_NS = {"clk": 0.20}
+SKEW_CORNER = "slow"
+LEAF_SINKS_MAX = 6
+LANES = ("0", "1")
+
+
+def read_report(path):
+    """Corner, sink arrivals and leaves of a finished report, else None."""
+    corner = None
+    sinks = defaultdict(list)
+    leaves = []
+    finished = False
+    for line in open(path):
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "corner":
+            corner = fields[1]
+        elif fields[0] == "sink":
+            clock, kind, late, early, pin = fields[1], fields[2], fields[3], fields[4], fields[5]
+            sinks[(clock, kind)].append((float(late), float(early), pin))
+        elif fields[0] == "leaf":
+            leaves.append({"lane": fields[1], "net": fields[2], "sinks": int(fields[3]), "register": fields[4]})
+        elif fields[0] == "end":
+            finished = True
+    return (corner, sinks, leaves) if finished else None
+
+
+def clock_slew_limits(paths):
+    """SDC lines that limit the slew of clock paths."""
+    found = []
+    for path in paths:
+        for number, line in enumerate(open(path), 1):
+            code = line.split("#", 1)[0]
+            if re.search(r"\bset_max_transition\b", code) and re.search(r"-clock_path\b", code):
+                found.append("%s:%d" % (path, number))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--report", required=True, action="append", help="one clock report for each corner")
+    parser.add_argument("--sdc", required=True, action="append")
+    parser.add_argument("--pending", default="signoff/pending")
+    arguments = parser.parse_args()
+
+    outcome = Outcome(read_rows(arguments.pending))
+    misses = []
+
+    # ------------------------------------------------------------------------
+    # Insertion delay and skew
+    # ------------------------------------------------------------------------
+    print("Clock arrivals at register clock pins (ns), rising edge, from the routed database and its")
+    print("extracted parasitics, without OCV derates; skew is the spread over the registers alone")
+    print("%-6s %-6s %7s %8s %8s %8s %8s %8s  %s" % ("corner", "clock", "sinks", "min", "max", "mean", "skew",
+                                                   "target", "SRAM clock pins"))
+    leaves_by_corner = {}
+    corners = []
+    for path in arguments.report:
+        report = read_report(path) if os.path.exists(path) else None
+        if report is None or report[0] is None or not report[1]:
+            outcome.error("%s is missing or unfinished" % path)
+            continue
+        corner, sinks, leaves = report
+        corners.append(corner)
+        leaves_by_corner[corner] = leaves
+        for clock in sorted({clock for clock, kind in sinks}):
+            registers = [late for late, early, pin in sinks.get((clock, "register"), [])]
+            macros = [late for late, early, pin in sinks.get((clock, "macro"), [])]
+            if not registers:
+                outcome.error("%s: no register clock pins on %s" % (corner, clock))
+                continue
+            skew = max(registers) - min(registers)
+            target = SKEW_MAX_NS.get(clock) if corner == SKEW_CORNER else None
+            macro_text = "%d, %.3f to %.3f" % (len(macros), min(macros), max(macros)) if macros else "none"
+            print("%-6s %-6s %7d %8.3f %8.3f %8.3f %8.3f %8s  %s" % (
+                corner, clock, len(registers), min(registers), max(registers), sum(registers) / len(registers),
+                skew, "%.3f" % target if target is not None else "-", macro_text))
+            if target is not None and skew > target + 1e-9:
+                misses.append((["clock_skew"], "%s skew %.3f ns at the %s corner, over the %.2f ns target"
+                               % (clock, skew, corner, target)))
+    for corner in ("slow", "fast"):
+        if corner not in corners:
+            outcome.error("no clock report for the %s corner" % corner)
+
+    # ------------------------------------------------------------------------
+    # Write-back register leaves
+    # ------------------------------------------------------------------------
+    leaves = leaves_by_corner.get(corners[0], []) if corners else []
+    print()
+    print("Clock leaves of the lanes' write-back registers (at most %d sinks)" % LEAF_SINKS_MAX)
+    print("%-5s %10s %7s %12s" % ("lane", "registers", "leaves", "max sinks"))
+    for lane in LANES:
+        members = [leaf for leaf in leaves if leaf["lane"] == lane]
+        nets = defaultdict(int)
+        for leaf in members:
+            nets[leaf["net"]] = max(nets[leaf["net"]], leaf["sinks"])
+        if not members:
+            outcome.error("no write-back registers found in lane %s" % lane)
+            print("%-5s %10d %7d %12s" % (lane, 0, 0, "-"))
+            continue
+        print("%-5s %10d %7d %12d" % (lane, len(members), len(nets), max(nets.values())))
+        for net, count in sorted(nets.items()):
+            if count > LEAF_SINKS_MAX:
+                misses.append((["clock_leaves"], "lane %s leaf %s drives %d sinks, over %d"
+                               % (lane, net, count, LEAF_SINKS_MAX)))
+
+    # ------------------------------------------------------------------------
+    # Clock slew
+    # ------------------------------------------------------------------------
+    print()
+    limits = clock_slew_limits(arguments.sdc)
+    if limits:
+        misses.append((["clock_slew"], "the constraints limit clock-path slew (%s), which this check does not measure"
+                       % ", ".join(limits)))
+    else:
+        print("The constraints set no clock-path slew limit, so clock slew is not measured here.")
+
+    print()
+    for candidates, message in misses:
+        outcome.miss(candidates, message)
+    return outcome.verdict("clock checks")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
