@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan place def early check-floorplan check-structure bench-four-state equiv picture signoff-ci clean FORCE \
         cts grt route final gds handoff lef lib netlist spef sdc place-summary picture-routed picture-congestion \
-        check-route check-utilization check-clocks check-scan check-xprop signoff signoff-run
+        check-route check-utilization check-clocks check-scan check-xprop signoff signoff-run equiv-routed
 all: place
 
 # ----------------------------------------------------------------------------
@@ -234,6 +234,10 @@ early: $(PLACED).def
 
 equiv: $(PLACED).def
 	$(EQUIV) $(TOP) $(PLACED).v $(BUILD)/equiv $(SYNTH_DIR)/stages $(RTL_FILES)
+
+# The routed netlist against the RTL
+equiv-routed: $(RESULTS)/6_final.odb
+	$(EQUIV) $(TOP) $(RESULTS)/6_final.v $(BUILD)/equiv_routed $(SYNTH_DIR)/stages $(RTL_FILES)
 
 signoff-ci:
 	signoff run $(SIGNOFF) --only lock,design,bench
