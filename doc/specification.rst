@@ -1381,9 +1381,11 @@ filter row allows (1,359.8 um from the west edge at 5 channels, section
 clock script builds the tree from there, and its trunks into the tile rows
 pass through the strips. Every stage of the tree, clock gates included,
 drives at most 8 loads, which is the PDK's fanout limit on clock nets too. The
-tree is balanced to a skew of 0.2 ns at the slow corner, and its insertion
-delay is expected near 2 ns. The layout flow runs through placement so far,
-so no tree has been built or measured yet.
+tree is built with a skew bound of 0.2 ns at the slow corner. The routed
+layout of the first full pass measures an insertion delay of 1.53 to 1.81 ns
+and a skew of 0.278 ns over the 17,407 ``clk`` registers at the slow corner
+(0.112 ns at the fast corner), so the 0.2 ns target is missed and listed
+open.
 
 The tree follows the rules below.
 
@@ -1391,8 +1393,10 @@ The tree follows the rules below.
   registers of both lanes drive at most 6, so the ECO's flops can join them
   without a new buffer in the frozen tree (section 19).
 * The SRAM clock pins (10 at 5 channels) are on the register tree, not on a
-  tree of their own. Each bank's clock pin is driven from a leaf of its own
-  bank port, so the bank and its registers see the same latency.
+  tree of their own. Each bank's clock pin has a leaf of its own, clocked at
+  least 0.05 ns ahead of the registers that take its read data, so the
+  5.1 ns read path keeps its margin (0.07 to 0.28 ns ahead in the routed
+  layout).
 * The port registers of section 15.4 sit on leaves whose latency lies within
   0.1 ns of the mean arrival at all registers, at both corners, because the
   port budgets count from that mean.
@@ -1423,18 +1427,18 @@ the ``pclk`` chain and holds every ``pclk`` register. Chains 0 to 14 share the
 and stitched by location after the first global placement. Each chain takes a
 vertical slab of its domain's flops, runs down the west half of the slab and
 back up the east half, so that both of its ends lie to the north, towards its
-pins. The chains of the placement run at 5 channels are given below.
+pins. The chains of the routed layout at 5 channels are given below.
 
 .. table:: Scan chains at 5 channels
 
    ============ ========== ==================== ==========
    Chains       Clock      Flops per chain      Flops
    ============ ========== ==================== ==========
-   0 to 14      ``clk``    1,145 or 1,146       17,186
+   0 to 14      ``clk``    1,160 or 1,161       17,407
    15           ``pclk``   121                  121
    ============ ========== ==================== ==========
 
-A load takes 1,146 shift cycles, 45.8 us at 25 MHz.
+A load takes 1,161 shift cycles, 46.4 us at 25 MHz.
 
 The test logic follows the rules below.
 
