@@ -193,8 +193,9 @@ The findings of the plan review are given below.
        19).
      - The project's clock tree check counting the sinks of those leaves,
        and the ECO run.
-     - Open until the first full pass builds the tree and the ECO run
-       follows it. The flow runs through placement so far.
+     - The clock check of the first full pass finds each lane's 51
+       write-back registers on 9 leaves of at most 6 sinks. The ECO run,
+       which adds the flops, has not been made.
    * - R13
      - The PDK's SRAM views are slow, typical and fast_1p32V_m55C, with none
        at the -40 C fast corner. Hold at the SRAM address and data pins is
@@ -205,7 +206,9 @@ The findings of the plan review are given below.
        estimates, and a delay cell is budgeted at each address and data pin
        (sections 13.4 and 15.3).
      - Hold at both corners in the first full sign-off run.
-     - Open until the first full pass, which times hold at both corners.
+     - The first whole sign-off passes hold at every corner (0.191 ns slow,
+       0.048 ns fast). The SRAM figures at the fast corner rest on the
+       m55C view, as the run record says.
 
 2. Second Review
 ================

@@ -9,38 +9,55 @@ sends a coherent turnaround rate word and one measurement beat per channel and
 epoch. The block is one flat level, `potteryl_vtd`, on IHP SG13G2 at 155 MHz,
 with CHANNELS = 5 set by the size rule (10 SRAMs).
 
-![Placed layout](doc/images/potteryl_vtd_placed.png)
+![Routed layout](doc/images/potteryl_vtd_routed.png)
 
-Placed layout at commit f3fcd9a (north: filter banks C0, C1, table, C2, C3;
-south: history banks of the five channel tiles).
+Routed layout of the frozen RTL (layout of commit 8776c52; north: filter
+banks C0, C1, table, C2, C3; south: the history banks of the five channel
+tiles).
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow through placement
-are complete at full size. The design is **not signed off**: it has not been
-routed in CI, and no whole sign-off run has been made. The table below gives
-the specification's targets against what has been measured, with the run and
-commit behind each figure.
+**Not signed off.** The first whole sign-off run (commit 0c8b1eb) passed 27
+checks, among them slack in both modes at every corner, DRC, LVS, IR drop,
+power, equivalence, gate-level simulation, coverage and mutants. It failed
+`structure` on two items that the interface specifies (now allowed with their
+reasons) and `record` (no recorded figures yet), and the throughput goal is
+open. The run record is `runs/2026-12-24-signoff.rst`.
+
+**RTL freeze** is declared at commit f3fcd9a. Later RTL changes need a
+reason from a report, a review or a failing test. The outline is frozen at
+2,472.48 x 1,557.36 um (3.851 mm2).
+
+The table below gives the specification's targets against the measured
+results, with the run and commit behind each figure.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cell count | about 100,000 (ceiling 200,000) | 98,773 cells, 17,528 registers | synthesis, f3fcd9a |
+| Cell count | about 100,000 (ceiling 200,000) | 98,763 synthesized, 112,859 placed | sign-off, 0c8b1eb |
 | CHANNELS | 5 to 14, nearest 100,000 cells | 5 (98,072 cells; 6 gives 108,450) | runs/2026-12-23-size.rst, 7137eb1 |
-| Setup at slow corner, after placement | WNS no worse than -0.32 ns | +0.348 ns, TNS 0 | placement, f3fcd9a |
-| Hold after placement, before the tree | met after repair | -0.508 ns at SRAM data pins (repair after the tree) | placement, f3fcd9a |
-| Die area | under 7 mm2 | 3.851 mm2 (2,472.5 x 1,557.4 um) | floorplan, f3fcd9a |
-| Aspect ratio | 1.55 to 1.65 | 1.588 | floorplan, f3fcd9a |
-| Utilization | 62% of the area left after SRAMs and halos | 63.3% placed (tile rows 63.7% and 63.5%, filter band 63.1%) | floorplan check, f3fcd9a |
-| Filter throughput at 12 channels | 16,000 cycles, scaled by (12/C)^3 | 2,357 cycles at 5 channels, 32,583 scaled: **missed** | bench workload, f3fcd9a |
-| Testbench | BENCH PASS in every run | 8 of 8 runs pass | signoff --only lock,design,bench, f3fcd9a |
-| Coverage | 90% of lines and branches | passes | signoff --only coverage, f3fcd9a |
-| Routing, DRC, LVS, IR drop, power | limits file | not run | |
+| Setup, clk 6.45 ns, pclk 25 ns | no negative slack at any corner | +0.330 ns slow, +2.039 ns fast | sign-off, 0c8b1eb |
+| Hold | no negative slack at any corner | +0.191 ns slow, +0.048 ns fast | sign-off, 0c8b1eb |
+| Placed setup before repair | WNS no worse than -0.32 ns | +0.348 ns | placement, f3fcd9a |
+| Die area | under 7 mm2 | 3.851 mm2 | sign-off, 0c8b1eb |
+| Aspect ratio | 1.55 to 1.65 | 1.588 | sign-off, 0c8b1eb |
+| Utilization | start at 62% of the area left after SRAMs and halos | 63.3% placed, 65.9% final | floorplan check, f3fcd9a and 21bc49d |
+| Static IR drop | within 3% per rail | 0.13% | sign-off, 0c8b1eb |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | sign-off, 0c8b1eb |
+| DRC, LVS | clean | 0 markers (main rules), LVS clean | sign-off, 0c8b1eb |
+| Clock skew (plan) | 0.20 ns | 0.285 ns: **open** | sign-off, 0c8b1eb |
+| Filter throughput at 12 channels | 16,000 cycles, scaled by (12/C)^3 | 2,357 cycles at 5 channels, 32,583 scaled: **open** | bench workload, 0c8b1eb |
+| Testbench | BENCH PASS in every run | 8 of 8 runs | sign-off, 0c8b1eb |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.2% branches | sign-off, 0c8b1eb |
+| Mutants | 26 of 30 and 14 of 20 | 86.7% and 95.0% | sign-off, 0c8b1eb |
+| Power on the workload | (reported) | 129.2 mW | sign-off, 0c8b1eb |
 
-Open items, with their reasons, stand in `signoff/pending`. The throughput
-goal is missed because the size rule sets CHANNELS to 5, where each scalar
-update's fixed cost no longer shrinks with the cube of the channel count
-(design review R8). The open cases of the design review are listed in
-`doc/design_review.rst`.
+Open items stand in `signoff/pending` with their figures and reasons. The
+throughput goal is missed because the size rule sets CHANNELS to 5, where
+each scalar update's fixed cost no longer shrinks with the cube of the
+channel count (design review R8). The clock skew misses the plan's own
+target, not a locked limit. Open cases of the design review, and weaknesses
+found since, are listed in `doc/design_review.rst`. Not yet made: the
+covariance-floor ECO and its sign-off, and the hand-off release.
 
 ## Documents
 
@@ -65,16 +82,21 @@ The test command, which CI runs on every landing:
 
     bash .ci/run
 
-It runs the model tests, the unit tests, `signoff run signoff/potteryl_vtd.toml
---only lock,design,bench,mutants`, synthesis with the structure check, the
-flow through placement, the early sign-off on the placed DEF, the floorplan
-and scan check, and the equivalence proof of the placed netlist against the
-RTL.
+It runs the model tests, the unit tests, every bench run in the four-state
+simulator, `signoff run signoff/potteryl_vtd.toml --only
+lock,design,bench,mutants`, synthesis with the structure check, the flow
+through placement with the early sign-off, the floorplan and scan check and
+the equivalence proof, then the clock tree and routing with the routed-stage
+check and the equivalence proof of the routed netlist.
 
-Make targets by stage: `synth`, `check-structure`, `floorplan`, `place`,
-`def`, `early`, `check-floorplan`, `equiv`, `picture`, `doc-picture`. The
-build area `build/` is a scratch folder; a stage reruns when the content of
-its inputs changes.
+`make signoff` builds everything to GDS, runs the project's own checks
+(`check-route`, `check-utilization`, `check-clocks`, `check-scan`,
+`check-xprop`) and the whole sign-off. Further targets by stage: `synth`,
+`check-structure`, `floorplan`, `place`, `def`, `early`, `check-floorplan`,
+`equiv`, `cts`, `grt`, `route`, `final`, `gds`, `equiv-routed`, and the
+hand-off views `handoff` (`lef`, `lib` per corner, `netlist`, `spef`, `sdc`).
+The build area `build/` is a scratch folder; a stage reruns when the content
+of its inputs changes.
 
 Expected data of the testbench comes from the reference model (`model/`)
 through `tests/gen_cases.py` into `tests/cases/`:
