@@ -17,12 +17,12 @@ tiles).
 
 ## Status
 
-**Not signed off.** The first whole sign-off run (commit 0c8b1eb) passed 27
-checks, among them slack in both modes at every corner, DRC, LVS, IR drop,
-power, equivalence, gate-level simulation, coverage and mutants. It failed
-`structure` on two items that the interface specifies (now allowed with their
-reasons) and `record` (no recorded figures yet), and the throughput goal is
-open. The run record is `runs/2026-12-24-signoff.rst`.
+**Not signed off.** The whole sign-off at commit b79b3b3 gives SIGNOFF
+OPEN: 28 checks pass, among them slack in both modes at every corner, DRC,
+LVS, IR drop, power, equivalence, gate-level simulation, coverage and
+mutants, and the throughput goal is open (listed in `signoff/pending`). The
+run record is `runs/2026-12-24-signoff.rst`, and the recorded figures are in
+`runs/signoff.csv`.
 
 **RTL freeze** is declared at commit f3fcd9a. Later RTL changes need a
 reason from a report, a review or a failing test. The outline is frozen at
