@@ -84,7 +84,7 @@ The test command, which CI runs on every landing:
 
 It runs the model tests, the unit tests, every bench run in the four-state
 simulator, `signoff run signoff/potteryl_vtd.toml --only
-lock,design,bench,mutants`, synthesis with the structure check, the flow
+lock,design,bench,mutants,coverage`, synthesis with the structure check, the flow
 through placement with the early sign-off, the floorplan and scan check and
 the equivalence proof, then the clock tree and routing with the routed-stage
 check and the equivalence proof of the routed netlist.
