@@ -80,7 +80,8 @@
       "+test=meeting",
       "+test=memory_map",
       "+test=fp_edges",
-      "+test=reset_memory"
+      "+test=reset_memory",
+      "+test=reciprocal"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1012,6 +1012,88 @@ def run_reset_memory(channels):
     return scn
 
 
+def noise_for(engine, projection):
+    """A positive R for which S = add(projection, R) has an all-ones
+    fraction, with S in the binade of the projection or one of the next."""
+    for binade in range(3):
+        target = ((((projection >> 23) & 0xFF) + 1 + binade) << 23) - 1
+        guess = fp32.from_float(fp32.to_float(target) - fp32.to_float(projection))
+        for step in range(64):
+            for candidate in (guess + step, guess - step):
+                if candidate >> 23 and engine.add(projection, candidate) == target:
+                    return target, candidate
+    raise ValueError("no R gives an all-ones fraction for HPH' %08x" % projection)
+
+
+def aim_noise(channels, table, banks, measurements):
+    """Set R of each listed measurement so that its S, after the predict
+    and the updates before it, has an all-ones fraction."""
+    n = filter_model.state_size(channels)
+    osc = n - 1
+    engine = filter_model.Engine(channels, table, [list(bank) for bank in banks])
+    matrix = filter_model.read_covariance(engine.banks, n)
+    state = table[filter_model.X_BASE:filter_model.X_BASE + n]
+    engine.predict(matrix, state, 0)
+    result = filter_model.RunResult()
+    targets = []
+    for m in range(2 * channels):
+        c, kind = divmod(m, 2)
+        if m in measurements:
+            if kind == filter_model.CODE:
+                projection = matrix[3 * c][3 * c]
+                address = filter_model.R_CODE + c
+            else:
+                column = [engine.add(matrix[i][3 * c + 1], matrix[i][osc]) for i in range(n)]
+                projection = engine.add(column[3 * c + 1], column[osc])
+                address = filter_model.R_CARR + c
+            target, table[address] = noise_for(engine, projection)
+            targets.append(target)
+        if not engine.update(matrix, state, m, fp32.POS_ZERO, 0, result):
+            raise ValueError("update %d skipped" % m)
+    return targets
+
+
+def run_reciprocal(channels):
+    """Updates whose S has an all-ones fraction, at the top of the
+    reciprocal's last seed interval."""
+    restart = NOMINAL_EPOCH
+    length = restart + 2 * FAST_EPOCH + 200
+    truths = signal.make_truths(channels, seed=7)
+    table = tracking_table(truths, restart, FAST_EPOCH, 0.0)
+    banks = signal.initial_covariance(channels)
+    aimed = [0, 2 * (channels // 2) + 1]
+    targets = aim_noise(channels, table, banks, aimed)
+
+    scn = Scenario("reciprocal", channels, length + 20000)
+    scn.start_session(*quiet_stream(length), 0)
+    divisors = []
+    recip = scn.system.engine.recip
+    scn.system.engine.recip = lambda s: divisors.append(s) or recip(s)
+    scn.write("EPOCH_LEN", FAST_EPOCH)
+    scn.write("UPLINK", 1)
+    start_tracking(scn, table, banks, broadcast_epoch=0)
+
+    # the run at strobe 2 takes both reciprocals, then the filter stops
+    scn.advance(2)
+    if not all(target in divisors for target in targets):
+        raise AssertionError("S of the aimed updates is not at the all-ones fraction")
+    finish_run(scn, 2, 0)
+    scn.write("CTRL", 0)
+    check_state(scn)
+    check_replica(scn)
+    check_covariance(scn, (0, 1, 2, 3))
+    scn.deadline(scn.strobe_edge(3) - 200)
+
+    # the run's turnaround word, sent at strobe 3
+    scn.advance(3)
+    end = scn.system.start + 10
+    scn.wait_edge(end)
+    scn.wait_turns(1, 100)
+    scn.session.end_edge = end
+    scn.end()
+    return scn
+
+
 # =============================================================================
 # Main
 # =============================================================================
@@ -1024,6 +1106,7 @@ RUNS = {
     "memory_map": run_memory_map,
     "fp_edges": run_fp_edges,
     "reset_memory": run_reset_memory,
+    "reciprocal": run_reciprocal,
 }
 
 

@@ -35,8 +35,9 @@ OUTPUT_SIM  := $(BUILD)/outputs_sim_c$(CHANNELS)/Voutputs_tb
 CONTROL_SIM := $(BUILD)/control_sim_c$(CHANNELS)/Vcontrol_tb
 TOP_SIM     := $(BUILD)/top_sim_c$(CHANNELS)/Vtop_tb
 TOP_OUT     := $(BUILD)/top_c$(CHANNELS)
+GATE_SIM    := $(BUILD)/gate_sim_c$(CHANNELS)/Vgate_tb
 
-.PHONY: all lint lint-top disc outputs control top
+.PHONY: all lint lint-top disc outputs control top gates
 all: lint
 	$(MAKE) disc CHANNELS=12 SEED=1 LATENCY=28 TRAFFIC=0
 	$(MAKE) disc CHANNELS=12 SEED=2 LATENCY=2 TRAFFIC=40
@@ -49,6 +50,7 @@ all: lint
 	$(MAKE) control CHANNELS=5 SEED=2
 	$(MAKE) control CHANNELS=14 SEED=3
 	$(MAKE) top CHANNELS=12
+	$(MAKE) gates CHANNELS=5
 
 lint:
 	for channels in 5 12 14; do \
@@ -100,3 +102,11 @@ top: $(TOP_SIM)
 	mkdir -p $(TOP_OUT)
 	$(TOP_SIM) +out=$(TOP_OUT) +verilator+seed+1
 	python3 check_top.py --channels $(CHANNELS) --dir $(TOP_OUT)
+
+$(GATE_SIM): gate_tb.sv $(TOP_RTL)
+	mkdir -p $(dir $@)
+	$(VERILATE) -DFUNCTIONAL --top-module gate_tb -GCHANNELS=$(CHANNELS) --Mdir $(dir $@) \
+	  gate_tb.sv $(TOP_RTL) $(MODELS) > $(dir $@)build.log 2>&1
+
+gates: $(GATE_SIM)
+	$(GATE_SIM) +verilator+seed+1

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# fma_vectors.py : FMA and reciprocal test vectors and result checks
+# fp_check.py : FMA and reciprocal test vectors and result checks
 # =============================================================================
 """Writes FMA or reciprocal vectors, runs the Verilator build and checks
 every result against the binary32 model."""
@@ -131,12 +131,60 @@ def fixed_cases():
     return cases
 
 
+def odd_part(rng, shift):
+    """An odd number that fills a 24-bit mantissa when shifted up by `shift`."""
+    return rng.randrange(1 << (23 - shift), 1 << (24 - shift)) | 1
+
+
+def halfway_product(rng, wide, odd_last):
+    """Mantissas whose exact product lies halfway between two results. A
+    wide product (2^47 or more) keeps bits 47 to 24, a narrow one 46 to 23,
+    and the last kept bit is odd or even as asked."""
+    total = 23 if wide else 22
+    while True:
+        shift_a = rng.randint(0, total)
+        shift_b = total - shift_a
+        if shift_b > 23:
+            continue
+        odd_a = odd_part(rng, shift_a)
+        odd_b = odd_part(rng, shift_b)
+        product = (odd_a << shift_a) * (odd_b << shift_b)
+        if (product >> 47 == 1) == wide and (odd_a * odd_b >> 1) & 1 == odd_last:
+            return (odd_a << shift_a) & 0x7FFFFF, (odd_b << shift_b) & 0x7FFFFF
+
+
+def alignment_cases(seed):
+    """Products halfway between two results, plus or minus a c whose
+    alignment shift lies around the point where c passes above the product
+    (-3 to 3) or where its bits leave the frame into the sticky bit (48 to
+    55 and 70 to 79). A c that is a power of two shifted by 75 has its only
+    bit one place below the frame, so the sticky bit alone decides the
+    rounding."""
+    rng = random.Random(seed)
+    cases = []
+    for _ in range(3):
+        for amount in list(range(-3, 4)) + list(range(48, 56)) + list(range(70, 80)):
+            for wide in (True, False):
+                for odd_last in (0, 1):
+                    for low in (0, 1, 0x400000, rng.getrandbits(23)):
+                        a_fraction, b_fraction = halfway_product(rng, wide, odd_last)
+                        a_field = rng.randint(110, 140)
+                        b_field = rng.randint(110, 140)
+                        # the shift of c is a_field + b_field - 100 - c_field
+                        c_field = a_field + b_field - 100 - amount
+                        a = pack(rng.getrandbits(1), a_field, a_fraction)
+                        b = pack(rng.getrandbits(1), b_field, b_fraction)
+                        cases.append((a, b, pack(0, c_field, low)))
+                        cases.append((a, b, pack(1, c_field, low)))
+    return cases
+
+
 CLASSES = [raw, with_specials, cancelling, tie, near_exponent, overflow, underflow]
 
 
 def make_vectors(count, seed):
     rng = random.Random(seed)
-    vectors = fixed_cases()
+    vectors = fixed_cases() + alignment_cases(seed + 1000)
     while len(vectors) < count:
         vectors.append(rng.choice(CLASSES)(rng))
     return vectors[:count]
@@ -152,6 +200,8 @@ def recip_vectors(count, seed):
                0x7F000000, MAX, 0x40000000, 0x3FFFFFFF, 0x3F800001]
     vectors += [pack(0, rng.randint(1, 254), j << 16) for j in range(128)]
     vectors += [pack(0, rng.randint(1, 254), (j << 16) | 0xFFFF) for j in range(128)]
+    # the top of the last seed interval, where the seed is least accurate
+    vectors += [pack(0, field, 0x7FFFFF) for field in range(1, 255)]
     while len(vectors) < count:
         vectors.append(pack(0, rng.randint(1, 254), rng.getrandbits(23)))
     return vectors[:count]
