@@ -56,7 +56,11 @@ throughput goal is missed because the size rule sets CHANNELS to 5, where
 each scalar update's fixed cost no longer shrinks with the cube of the
 channel count (design review R8). The clock skew misses the plan's own
 target, not a locked limit. Open cases of the design review, and weaknesses
-found since, are listed in `doc/design_review.rst`. Not yet made: the
+found since, are listed in `doc/design_review.rst`. Three mutants still
+survive without a test that catches them (the predict scheduler's landing
+and second-issue checks, and bit 5 of the covariance walk's column compare,
+which cannot be set at n = 16); the mutants check passes its bars. Not yet
+made: the
 covariance-floor ECO and its sign-off, and the hand-off release.
 
 ## Documents
