@@ -56,10 +56,15 @@ throughput goal is missed because the size rule sets CHANNELS to 5, where
 each scalar update's fixed cost no longer shrinks with the cube of the
 channel count (design review R8). The clock skew misses the plan's own
 target, not a locked limit. Open cases of the design review, and weaknesses
-found since, are listed in `doc/design_review.rst`. Three mutants still
-survive without a test that catches them (the predict scheduler's landing
-and second-issue checks, and bit 5 of the covariance walk's column compare,
-which cannot be set at n = 16); the mutants check passes its bars. Not yet
+found since, are listed in `doc/design_review.rst`. Four mutants survive
+the sign-off's draw (27 of 30 and 19 of 20 caught): one (a clock gate's test
+enable under test_mode alone) is caught only by the control unit test, one
+is proved equivalent by a formal check, one by a bounded check of depth 100
+with an argument, and one (a predict scoreboard bit) rests on simulation
+and an argument only. An RTL simulation started from all ones or random
+register values, with assertions compiled in, fails in the lanes; the
+sign-off's gate-level runs from random starts pass, and the cause is not
+yet found. Not yet
 made: the
 covariance-floor ECO and its sign-off, and the hand-off release.
 
