@@ -68,10 +68,10 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Outline
+# Outline, fixed at RTL freeze: 2,472.48 x 1,557.36 um (under 7 mm2 with the SRAMs)
 [[goal]]
 figure = "die_area_um2"
-max = 7000000                         # under 7 mm2 including the SRAMs
+max = 3850542                         # never grows after RTL freeze
 
 [[goal]]
 figure = "die_aspect_ratio"
