@@ -18,6 +18,9 @@ EQUIV        = bash tools/equiv.sh
 # Every bench run in the four-state simulator: BENCH_SIM OUT_DIR
 BENCH_SIM    = bash tools/bench_sim.sh
 
+# Bench runs from random register values: RANDOM_START_SIM OUT_DIR "STARTS" RUN..
+RANDOM_START_SIM = bash tools/random_start_sim.sh
+
 # Shift through every traced scan chain: SCAN_SIM CHAINS_JSON NETLIST OUT_DIR
 SCAN_SIM     = bash tools/scan_shift.sh
 
