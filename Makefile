@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk OPENROAD_EXE=$(PNR) PNR_CTS_ARGS="$(PNR_CTS_ARGS)" \
          WORK_HOME=$(CURDIR)/$(BUILD)/flow SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST)
 
-.PHONY: all synth floorplan place def early check-floorplan check-structure bench-four-state equiv picture signoff-ci clean FORCE \
+.PHONY: all synth floorplan place def early check-floorplan check-structure bench-four-state bench-random-start equiv picture signoff-ci clean FORCE \
         cts grt route final gds handoff lef lib netlist spef sdc place-summary picture-routed picture-congestion \
         check-route check-utilization check-clocks check-scan check-xprop signoff signoff-run equiv-routed
 all: place
@@ -224,6 +224,13 @@ check-floorplan: $(PLACED).def
 # Every bench run in the four-state simulator
 bench-four-state:
 	$(BENCH_SIM) $(BUILD)/bench_four_state
+
+# The runs that reset the block, from random register values and all ones
+RANDOM_START_RUNS   := reset_alone reset_min reset_memory workload
+RANDOM_START_STATES := 1 2 3 ones
+
+bench-random-start:
+	$(RANDOM_START_SIM) $(BUILD)/bench_random_start "$(RANDOM_START_STATES)" $(RANDOM_START_RUNS)
 
 # Registers behind SRAM pins and the crossing's payload keep no reset
 check-structure: $(NETLIST)

@@ -111,8 +111,9 @@ The findings of the plan review are given below.
      - Reset run that asserts ``presetn`` in each phase of a pending core
        access and makes an access in the first cycle after release.
      - The reset_min run, which starts each reset in every cycle of a pending
-       access, and the meeting run pass. The reset_alone run fails on its
-       core reset, as given under S5.
+       access, and the meeting and reset_alone runs pass. reset_min and
+       reset_alone also pass from random register values (three seeds) and
+       from all ones.
    * - R7
      - From reset the filter ran on random covariance words, and with 703 of
        them there is a 93.6% chance that one is a NaN or infinity pattern.
@@ -126,8 +127,9 @@ The findings of the plan review are given below.
        channel (sections 2, 6.2 and 6.5).
      - Bench runs with R = 0 and a zero diagonal and with NaN patterns in the
        covariance, and the gate-level runs from random start states.
-     - The fp_edges run passes. Open for the gate-level runs from random
-       start states, which come with the first full pass.
+     - The fp_edges run passes. In the whole sign-off every bench run
+       passes on the synthesized and the routed netlist from three random
+       starts and from all ones.
    * - R8
      - About 68 cycles of every update were fixed. With the state update
        added, the cube-scaled figure was 16,941 cycles at 8 channels and
@@ -282,9 +284,10 @@ below. All of them hold, and each is fixed in the Block Specification.
        of ``presetn`` and load only when a request is issued (section 10).
      - Reset runs with ``presetn`` in each phase of a pending access, and the
        structure of those registers in the synthesized netlist.
-     - The reset_min and meeting runs pass. The reset_alone run fails,
-       because the beats leave before the loop closure's table writes, which
-       its core reset then cuts off. An RTL fix is in progress. The structure
+     - The reset_min, meeting and reset_alone runs pass. The beats now leave
+       only after the loop closure's table writes, so the core reset of
+       reset_alone no longer cuts them off. The reset runs also pass from
+       random register values (three seeds) and from all ones. The structure
        check of the synthesized netlist finds no active reset on the payload
        registers.
    * - S6

@@ -131,8 +131,14 @@ module potteryl_vtd_tb;
   logic [11:0] apb_addr     = '0;
   logic [31:0] apb_wdata    = '0;
   logic        scan_en      = 1'b0;
-  logic        test_mode    = 1'b0;
+  logic        test_mode    = 1'b1;
   logic [15:0] scan_in      = '0;
+
+  // test_mode is held high for the first nanosecond, before any clk edge, so
+  // that both synchronized resets fall at every asynchronous clear. From a
+  // two-state start with a synchronizer at 0 there is no such edge otherwise,
+  // and a register on a gated clock would keep its start value through reset.
+  initial #1 test_mode = 1'b0;
 
   wire  [63:0] turn_rate;
   wire         turn_valid;

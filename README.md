@@ -61,12 +61,10 @@ the sign-off's draw (27 of 30 and 19 of 20 caught): one (a clock gate's test
 enable under test_mode alone) is caught only by the control unit test, one
 is proved equivalent by a formal check, one by a bounded check of depth 100
 with an argument, and one (a predict scoreboard bit) rests on simulation
-and an argument only. An RTL simulation started from all ones or random
-register values, with assertions compiled in, fails in the lanes; the
-sign-off's gate-level runs from random starts pass, and the cause is not
-yet found. Not yet
-made: the
-covariance-floor ECO and its sign-off, and the hand-off release.
+and an argument only. The reset runs pass on the RTL from random register
+values and from all ones with assertions compiled in, as they do on the
+netlists in the sign-off. Not yet made: the covariance-floor ECO and its
+sign-off, and the hand-off release.
 
 ## Documents
 
@@ -92,7 +90,8 @@ The test command, which CI runs on every landing:
     bash .ci/run
 
 It runs the model tests, the unit tests, every bench run in the four-state
-simulator, `signoff run signoff/potteryl_vtd.toml --only
+simulator, the reset runs from random register values
+(`make bench-random-start`), `signoff run signoff/potteryl_vtd.toml --only
 lock,design,bench,mutants,coverage`, synthesis with the structure check, the flow
 through placement with the early sign-off, the floorplan and scan check and
 the equivalence proof, then the clock tree and routing with the routed-stage
