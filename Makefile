@@ -14,7 +14,7 @@ RESULTS   := $(BUILD)/flow/results/ihp-sg13g2/$(TOP)/base
 NETLIST   := $(SYNTH_DIR)/$(TOP).v
 PLACED    := $(RESULTS)/3_place
 REPORTS   := $(BUILD)/flow/reports/ihp-sg13g2/$(TOP)/base
-HANDOFF   := $(BUILD)/flow/handoff
+HANDOFF   := $(BUILD)/handoff
 SIGNOFF   := signoff/$(TOP).toml
 
 include tools/tools.mk
@@ -173,47 +173,83 @@ $(BUILD)/flow/$(TOP)_congestion.png: $(RESULTS)/5_1_grt.odb flow/congestion.tcl
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
+# REVISION picks the routed layout that the views come from: base is built
+# above, eco is the covariance-floor ECO's, which ECO_RESULTS holds with the
+# same file names. Each revision's views go to a folder of its own.
+REVISION     ?= base
+ECO_RESULTS  ?= $(BUILD)/flow/results/ihp-sg13g2/$(TOP)/eco
+ifeq ($(filter base eco,$(REVISION)),)
+  $(error REVISION must be base or eco, not '$(REVISION)')
+endif
+VIEW_RESULTS  = $(if $(filter eco,$(REVISION)),$(ECO_RESULTS),$(RESULTS))
+VIEW_DIR      = $(HANDOFF)/$(REVISION)
+VIEW_WORK     = $(BUILD)/views/$(REVISION)
 VIEW_CORNERS := slow typ fast
-VIEW_SDC     := $(RESULTS)/views.sdc
-VIEWS         = VIEW_DIR=$(abspath $(HANDOFF)) VIEW_SDC=$(abspath $(VIEW_SDC)) RUN_SCRIPT=$(CURDIR)/flow/views.tcl
+VIEW_SDC      = $(VIEW_WORK)/views.sdc
 
-handoff: $(HANDOFF)/$(TOP).gds lef lib netlist spef sdc
-$(HANDOFF)/$(TOP).gds: $(RESULTS)/6_final.gds
-	@mkdir -p $(HANDOFF)
+# Every view is made in a layout session of its own, one corner at a time
+VIEW_SESSION  = $(ORFS) run VIEW_DB=$(abspath $(VIEW_RESULTS))/6_final.odb VIEW_DIR=$(abspath $(VIEW_DIR))
+VIEW_LOG      = RUN_LOG_NAME_STEM=handoff_$(REVISION)
+
+.PHONY: handoff-eco check-views
+
+handoff: $(VIEW_DIR)/$(TOP).gds lef lib netlist spef sdc check-views
+
+handoff-eco:
+	$(MAKE) --no-print-directory handoff REVISION=eco
+
+$(VIEW_DIR)/$(TOP).gds: $(VIEW_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
 	cp $< $@
 
-lef: $(HANDOFF)/$(TOP).lef
-$(HANDOFF)/$(TOP).lef: $(RESULTS)/6_final.odb
-	@mkdir -p $(HANDOFF)
+lef: $(VIEW_DIR)/$(TOP).lef
+$(VIEW_DIR)/$(TOP).lef: $(VIEW_RESULTS)/6_final.odb flow/views.tcl
+	@mkdir -p $(@D)
 	rm -f $@
-	$(ORFS) run $(VIEWS) VIEW=lef CORNERS=slow RUN_LOG_NAME_STEM=view_lef >/dev/null
+	$(VIEW_SESSION) RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW=lef $(VIEW_LOG)_lef >/dev/null
+	@test -s $@
+
+# Parasitics of each corner: maximum RC at slow, nominal at typ, minimum at fast
+spef: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef)
+$(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_RESULTS)/6_final.odb flow/extract.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	$(VIEW_SESSION) RUN_SCRIPT=$(CURDIR)/flow/extract.tcl VIEW_CORNER=$* VIEW_SPEF=$(abspath $@) \
+	  $(VIEW_LOG)_spef_$* >/dev/null
 	@test -s $@
 
 # Timing views from the constraints without the port driver
 $(VIEW_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-lib: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
-$(HANDOFF)/$(TOP)_%.lib: $(RESULTS)/6_final.odb $(VIEW_SDC)
-	@mkdir -p $(HANDOFF)
+lib: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_RESULTS)/6_final.odb $(VIEW_SDC) flow/views.tcl
 	rm -f $@
-	$(ORFS) run $(VIEWS) VIEW=lib CORNERS=$* RUN_LOG_NAME_STEM=view_lib_$* >/dev/null
+	$(VIEW_SESSION) RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW=lib CORNERS=$* VIEW_SPEF=$(abspath $<) \
+	  VIEW_SDC=$(abspath $(VIEW_SDC)) $(VIEW_LOG)_lib_$* >/dev/null
 	@test -s $@
 
-netlist: $(HANDOFF)/$(TOP).v
-$(HANDOFF)/$(TOP).v: $(RESULTS)/6_final.odb
-	@mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.v $@
+netlist: $(VIEW_DIR)/$(TOP).v
+$(VIEW_DIR)/$(TOP).v: $(VIEW_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(VIEW_RESULTS)/6_final.v $@
 
-spef: $(HANDOFF)/$(TOP).spef
-$(HANDOFF)/$(TOP).spef: $(RESULTS)/6_final.odb
-	@mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.spef $@
-
-sdc: $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
-$(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
-	@mkdir -p $(HANDOFF)
+sdc: $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_shift.sdc
+$(VIEW_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
+	@mkdir -p $(@D)
 	cp $< $@
+
+# The abstract and the three timing views read back together: every pin of
+# the abstract in each view, and one clock-to-output arc of each interface
+# growing from the fast corner to the slow one
+check-views: lef lib
+	@mkdir -p $(VIEW_WORK)
+	rm -f $(VIEW_WORK)/arcs.rpt
+	$(VIEW_SESSION) RUN_SCRIPT=$(CURDIR)/flow/check_views.tcl VIEW_CHECK_DIR=$(abspath $(VIEW_WORK)) \
+	  $(VIEW_LOG)_check > $(VIEW_WORK)/check_views.log 2>&1 || { grep -E 'FAIL|Error' $(VIEW_WORK)/check_views.log; exit 1; }
+	@cat $(VIEW_WORK)/arcs.rpt
+	@grep '^views checked' $(VIEW_WORK)/check_views.log
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -327,4 +363,4 @@ signoff-run: $(RESULTS)/6_final.gds $(NETLIST)
 
 clean:
 	rm -rf $(BUILD)/flow/results $(BUILD)/flow/logs $(BUILD)/flow/objects $(BUILD)/flow/reports \
-	       $(SYNTH_DIR) $(STAMPS) $(BUILD)/equiv $(HANDOFF) $(BUILD)/checks
+	       $(SYNTH_DIR) $(STAMPS) $(BUILD)/equiv $(HANDOFF) $(BUILD)/views $(BUILD)/checks

@@ -8,9 +8,9 @@ Potteryl-VTD Integration Notes
 Potteryl-VTD is the vector-tracking despreader of the S-band transponder. It
 is delivered as one hard block on IHP SG13G2 with 5 tracking channels
 (CHANNELS = 5, which the ID register reads back in bits [7:0]). The block
-measures 2,463.84 x 1,549.80 um (3.818 mm2, aspect ratio 1.59) and holds 10
-SRAMs. The outline follows the netlist until RTL freeze and is fixed from then
-on (Potteryl-VTD Block Specification, section 16.1).
+measures 2,472.48 x 1,557.36 um (3.851 mm2, aspect ratio 1.588) and holds 10
+SRAMs. The outline was fixed at RTL freeze and never grows (Potteryl-VTD Block
+Specification, section 16.1).
 
 The block sits with its south edge against the RF interface block. Along that
 edge it takes the samples of both antenna paths and sends the turnaround rate
@@ -156,27 +156,134 @@ straps adds to it, so the chip must budget its own share on top.
 7. Hand-off Views
 =================
 
-Each revision, the base and then the ECO revision, is handed off with the
-views below. The project's build writes them from a clean checkout.
+Each revision, the base and then the ECO revision, is handed off as one folder
+of views that the project's build writes from a clean checkout. ``make
+handoff`` writes the base revision's views to ``build/handoff/base`` from the
+routed layout of the base flow. ``make handoff-eco`` writes the ECO revision's
+to ``build/handoff/eco`` from the final database of the covariance-floor ECO,
+in the folder that the make variable ``ECO_RESULTS`` names
+(``build/flow/results/ihp-sg13g2/potteryl_vtd/eco`` unless set). Both
+revisions are made by the same rules from files of the same names, and the
+flow's own SPEF of the final stage is not handed off.
 
-.. table:: Hand-off views
+7.1 Views
+---------
 
-   ================ ===============================================================
-   View             Contents
-   ================ ===============================================================
-   GDS              the routed block, with the standard cells and SRAMs merged in
-   LEF              outline, pins, supply straps on TopMetal1, obstructions on
-                    Metal1 to TopMetal1, with TopMetal2 free
-   Liberty          interface timing at slow_1p08V_125C and fast_1p32V_m40C
-   netlist          routed Verilog netlist with the scan chains stitched
-   SPEF             parasitics at maximum RC (slow corner) and minimum RC (fast
-                    corner)
-   SDC              the block's constraints for the func and shift modes
-   ================ ===============================================================
+The views of each revision are listed below with the file of the final stage
+that each is made from.
+
+.. table:: Hand-off views of each revision
+
+   ========= ============================ ===================== =============================================
+   View      Files                        Made from             Contents
+   ========= ============================ ===================== =============================================
+   GDS       ``potteryl_vtd.gds``         ``6_final.gds``       the routed block, with the standard cells
+                                                                and SRAMs merged in
+   LEF       ``potteryl_vtd.lef``         ``6_final.odb``       outline, pins, supply straps on TopMetal1,
+                                                                obstructions on Metal1 to TopMetal1, with
+                                                                TopMetal2 free
+   Liberty   ``potteryl_vtd_slow.lib``    ``6_final.odb`` and   interface timing of the functional mode at
+             ``potteryl_vtd_typ.lib``     the corner's SPEF     each corner of section 7.2
+             ``potteryl_vtd_fast.lib``
+   netlist   ``potteryl_vtd.v``           ``6_final.v``         routed Verilog netlist with the scan chains
+                                                                stitched, without physical-only cells
+   SPEF      ``potteryl_vtd_slow.spef``   ``6_final.odb``       parasitics of every routed net at each
+             ``potteryl_vtd_typ.spef``                          corner of section 7.2
+             ``potteryl_vtd_fast.spef``
+   SDC       ``potteryl_vtd_func.sdc``    constraints           the block's constraints of the func and
+             ``potteryl_vtd_shift.sdc``                         shift modes, as signed off
+   ========= ============================ ===================== =============================================
+
+The SDC files place the port budgets at the mean clock arrival with the
+``at_mean_arrival`` procedure of the sign-off command's SDC helper. A chip
+flow without that helper must give each port budget a reference pin of its
+own.
+
+7.2 Corners
+-----------
+
+Each SPEF and Liberty view belongs to one of the corners below. Every view is
+written in a layout session of its own that loads only its corner's libraries
+and SPEF, because with several corners loaded every timing view takes the
+slow corner's clock-to-output delay and hides hold misses at the chip.
+
+.. table:: Corners of the views
+
+   ====== ====================== ================================ ======= ===================
+   Corner Standard cells         SRAMs                            RC      Capacitance scale
+   ====== ====================== ================================ ======= ===================
+   slow   slow_1p08V_125C        slow_1p08V_125C                  maximum 1.12
+   typ    typ_1p20V_25C          typ_1p20V_25C                    nominal 1.00
+   fast   fast_1p32V_m40C        fast_1p32V_m55C                  minimum 0.88
+   ====== ====================== ================================ ======= ===================
+
+The parasitics are extracted from the final database with the platform's
+extraction rules, which are nominal only. The maximum and minimum RC corners
+scale every capacitance of the rules by the factor in the table, which is the
+spread of the PDK's maximum and minimum rule sets about its nominal set, and
+keep the nominal wire resistance. Via resistance is that of the technology
+LEF (20 ohms a cut on Via1 to Via4), because the platform's RC script sets a
+tenth of it. These are the corners with which the block is signed off
+(Potteryl-VTD Block Specification, section 15.1).
+
+The extraction of the layout tool and that of the sign-off differ in their
+engines. On the base revision, the views' SPEF holds 2.7% more capacitance
+than the sign-off's at every corner (7.7% more on the median net), and the
+same resistance within 0.5%. The views' delays therefore run a little longer
+than those the sign-off times, which is pessimistic for setup and can be
+optimistic for hold at the chip.
 
 The PDK has no SRAM view at -40 C, so the SRAMs are timed at the fast corner
 with their -55 C view. Every SRAM figure in the fast Liberty view is therefore
 an estimate.
+
+7.3 Timing Views
+----------------
+
+The Liberty views model the functional mode. They are written from the
+functional constraints without the port driver, which would otherwise be
+counted into every arc, with the clocks propagated through the block's tree
+and a source latency of zero. Each arc therefore contains the block's own
+clock insertion delay, and the chip adds the latency up to the clock pins.
+The block's 5% OCV derates are taken off, so that the chip's own derates are
+not applied twice. The clock-crossing bounds of the constraints do not
+appear in the views, since they lie inside the block.
+
+A few pins have no arc in any view. ``scan_en`` and ``test_mode`` are held at
+0 by the functional mode, ``meas_data[4:0]`` are always zero (Potteryl-VTD
+Interface Specification, section 5), and ``apb_addr[1:0]`` are not read
+(section 2 of the same).
+
+7.4 Checks on the Views
+-----------------------
+
+``make check-views``, which ``make handoff`` runs, reads the LEF view and the
+three Liberty views of a revision into one timing session of the layout tool
+and places the block alone in a wrapper. It fails when a view is missing or
+empty, when a Liberty view's pins differ from the LEF view's signal pins, or
+when one of the clock-to-output arcs below is missing at some corner or does
+not grow from the fast corner to the slow one. The figures are the latest
+delays over both output edges, at no load and the fastest input slew, from
+the base revision's views.
+
+.. table:: Clock-to-output arcs of the base revision (ns)
+
+   ====== ================ ======= ======= =======
+   Clock  Output           fast    typ     slow
+   ====== ================ ======= ======= =======
+   clk    turn_rate[0]     1.016   1.522   2.414
+   clk    meas_valid       1.056   1.584   2.516
+   clk    scan_out[0]      1.264   1.946   3.153
+   pclk   apb_ready        0.352   0.519   0.826
+   pclk   apb_rdata[0]     0.367   0.544   0.861
+   ====== ================ ======= ======= =======
+
+The rules of the ECO revision were run on a copy of the base revision's final
+database in a scratch folder given as ``ECO_RESULTS``, and gave views equal to
+the base revision's byte for byte. The ECO revision's own views are made once
+its database exists. No other check is run on the views. In particular the
+LEF view is not compared with the GDS, and the views are not timed against a
+chip.
 
 8. Software Start-up
 ====================
