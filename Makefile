@@ -36,15 +36,17 @@ all: place
 # Content stamps
 # ----------------------------------------------------------------------------
 # A stamp holds the hash of a stage's inputs and is rewritten only when that
-# hash changes, so a stage reruns on new content, never on new dates.
+# hash changes, so a stage reruns on new content, never on new dates. The
+# tool commands enter as text, so that a new simulation variable in the tool
+# include reruns no layout stage.
 define stamp
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(STAMPS)/$(1).new
 	@cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha && rm $(STAMPS)/$(1).new || mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha
 endef
 
-SYNTH_INPUTS     = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
-FLOORPLAN_INPUTS = $(NETLIST) $(FUNC_SDC) flow/config.mk flow/floorplan.mk tools/tools.mk \
+SYNTH_INPUTS     = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+FLOORPLAN_INPUTS = $(NETLIST) $(FUNC_SDC) flow/config.mk flow/floorplan.mk \
                    flow/outline.tcl flow/tracks.tcl flow/route_layers.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan.sha flow/place.mk flow/scan_stitch.tcl
@@ -54,9 +56,9 @@ GRT_INPUTS       = $(STAMPS)/cts.sha flow/grt.mk flow/global_route.tcl
 ROUTE_INPUTS     = $(STAMPS)/grt.sha flow/route.mk
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,synth,$(SYNTH_INPUTS),$(RTL_FILES))
+	$(call stamp,synth,$(SYNTH_INPUTS),$(RTL_FILES) $(SYNTH) $(SYNTH_ENV))
 $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
-	$(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(NORTH_BANKS))
+	$(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(NORTH_BANKS) $(PNR))
 $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,place,$(PLACE_INPUTS))
 $(STAMPS)/cts.sha: $(PLACED).odb FORCE
