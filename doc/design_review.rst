@@ -330,19 +330,34 @@ measurement model. They are listed below and stay open.
    * - S8
      - The carrier measurement adds only the replica frequency of epoch
        k - 1, while the phase change spans half of epoch k - 2 and half of
-       epoch k - 1. After a replica step of 480 Hz the measurement was 190 to
-       276 Hz off, against -52 to +41 Hz with the mean of the two epochs.
+       epoch k - 1. After the replica step of 462 to 492 Hz at start-up with a
+       500 Hz oscillator offset, the measurement was 193 to 281 Hz off,
+       against -52 to +50 Hz with the mean of the two epochs.
      - medium
-     - A fix needs the replica frequency of epoch k - 2, one more stored word
-       per channel. Not made in the base revision.
-     - open
+     - Not made in this revision, because the RTL is frozen and the effect is
+       bounded (section 6.9). A fix needs the replica frequency of epoch
+       k - 2, which is one more stored word per channel and one more operation
+       per carrier measurement.
+     - Open, effect measured (model test test_replica_step_at_start_up). The
+       oscillator estimate overshoots by 76 Hz and is within 25 Hz from epoch
+       12, against 6 Hz at most with the mean. The replica frequency error
+       peaks at 91 Hz, against 27 Hz. No channel loses lock. A 480 Hz step of
+       one channel's estimate adds at most 15 Hz of range-rate error
+       (test_replica_step_of_one_channel).
    * - S9
      - The code step includes the oscillator term, but a local-oscillator
        offset does not move the received code. At 500 Hz the replica code
        runs about 1.5e-4 chip per epoch fast, a steady offset of about
        3e-4 chip.
      - low
-     - The specification must say whether the oscillator offset is a shared
-       reference error or a local one. Not settled.
-     - open
+     - The offset is specified as an error of the local oscillator alone,
+       with an exact sample clock (section 6.1). A fix forms the code step
+       from fma(F12, a, v) without o and needs no new word or operation. Not
+       made in this revision, because the RTL is frozen (section 6.9).
+     - Open, effect measured (model test test_oscillator_in_code_step). At
+       500 Hz the steady replica offset is 2.3e-4 to 4.0e-4 chip ahead (about
+       3 cm), far inside the code discriminator's linear range of 0.167 chip,
+       and the beats' r changes by 1.0e-4 chip or less on average. A
+       reference error shared with the sample clock is outside the
+       specification (test_oscillator_as_shared_reference).
 

@@ -245,6 +245,11 @@ expressed relative to the replica, so that every phase error that the
 discriminators see is corrected through the code rate word (section 6.5) and
 the replica never drifts away from the estimate.
 
+The oscillator offset is the frequency error of the local oscillator that
+mixes the carrier down, common to every channel. The sample clock is taken as
+exact, so o moves the received carrier but not the received code, and the
+predict of r uses v and a alone (section 6.9).
+
 Each filter run processes 2 x CHANNELS scalar measurements in the order
 code 0, carrier 0, code 1, carrier 1 and so on. Measurement 2c is the code
 measurement of channel c, with H = 1 at x[3c]. Measurement 2c + 1 is the
@@ -403,6 +408,11 @@ section 6.1, with the state and covariance that the previous update left:
 8. Every stored entry becomes P(i, j) = fma(neg(PH'(i)), K(j), P(i, j)), for
    i <= j.
 
+The phase change qf of a carrier measurement runs from the middle of epoch
+k - 2 to the middle of epoch k - 1, while z adds the replica frequency of
+epoch k - 1 alone. When the replica frequency changes at strobe k - 1, z is
+therefore off by half of the change (section 6.9).
+
 The order in which the entries of one update are computed does not change the
 result. An update after a skipped update gathers its PH' column from the banks,
 as the first update does. Every other update takes it from the previous
@@ -418,6 +428,10 @@ and b' = k mod 2, the parity of epoch k:
 * carrier rate word = CARR_NOMINAL + cvt(mul(f, CARR_SCALE)), modulo 2^32,
 * code rate word = CODE_NOMINAL + cvt(mul(s, CODE_SCALE)), modulo 2^32,
 * CARR_FREQb[c] <= f and CODE_STEPb[c] <= s, with b = (k + 1) mod 2.
+
+The code step is formed from f, oscillator offset included, so the replica
+code runs CODE_DOPPLER x o chips per epoch ahead of the received code until
+CORR_GAIN takes it out (section 6.9).
 
 For the uplink channel u (UPLINK register), the turnaround word is
 TURN_BASE + sign-extended cvt(mul(f_u, TURN_SCALE)), modulo 2^64. An UPLINK
@@ -507,6 +521,110 @@ The saturation status bit counts every operation of section 6.5 as written.
 That includes the lower-triangle terms of a diagonal block in the predict and
 the measurement value, PH' column and S of a skipped update, whose results are
 not stored.
+
+6.9 Known limitations
+---------------------
+
+Two departures of the measurement model from the signal stay open in this
+revision. Each could only be removed by an RTL change, and none is planned
+after RTL freeze. Their effect on tracking was measured with the reference
+model at 5 channels on the model's test signal, whose five channels have
+Doppler shifts within 40 kHz. Epochs are counted from reset, with the
+broadcast in epoch 0. Model tests check every figure below with margin, and
+their bounds on the block's own errors fail when the error is doubled. The one
+figure that comes from a single longer run is marked as such.
+
+**Carrier measurement across a replica step.** The phase change of a carrier
+measurement sees the mean replica frequency of epochs k - 2 and k - 1, while
+z adds the frequency of epoch k - 1 alone (section 6.5). A replica step
+between the two epochs puts half of the step into one measurement. The case
+that matters is the software start-up (Potteryl-VTD Integration Notes,
+section 8) with a 500 Hz oscillator offset, an estimate of 0 and a starting
+deviation of 500 Hz on the oscillator. The first update with the working R_CARR moves the oscillator
+estimate to the offset, so every replica steps by 462 to 492 Hz at strobe 4.
+The table below compares the block with a measurement that adds the mean of
+the two epochs.
+
+.. table:: Start-up with a 500 Hz oscillator offset
+
+   ================================================= ================ ================
+   Figure                                            Block            Mean of epochs
+                                                                      k - 2 and k - 1
+   ================================================= ================ ================
+   carrier measurement error, run at strobe 5        +193 to +281 Hz  -52 to +50 Hz
+   largest oscillator estimate error (epoch 5)       +76 Hz           6 Hz
+   oscillator estimate within 25 Hz from epoch       12               3
+   oscillator estimate error at epoch 30             9 Hz             1 Hz
+   largest replica frequency error                   91 Hz            27 Hz
+   replica frequency error within 30 Hz from epoch   14               4
+   replica frequency error within 20 Hz from epoch   19               6
+   every channel locked from epoch                   9                9
+   ================================================= ================ ================
+
+The error goes to the oscillator estimate, which every channel shares, so the
+range-rate estimates keep within 24 Hz of the truth in both cases. The
+replica frequencies carry it, and so does the turnaround word, scaled by
+TURN_SCALE. No channel loses lock and no update is skipped. The first run
+after a broadcast is the same case, which is why R_CARR is loaded large for
+that run (section 6.6).
+
+A step of one channel's own range-rate estimate matters less, because its
+gain is small once tracking has settled. With channel 0's estimate moved by
+480 Hz after the run at strobe 10, its replica steps by 443 Hz at strobe 12,
+and the run at strobe 13 measures 270 Hz off (49 Hz with the mean of the two
+epochs). The channel's range-rate error is then at most 15 Hz larger than
+with the mean, and the difference falls below 5 Hz from epoch 22. The step
+itself decays slowly in both cases, from 437 Hz to 179 Hz at epoch 30.
+
+A fix adds the mean of the two replica frequencies to z. The frequency of epoch
+k - 2 has the parity of epoch k and is overwritten by the loop closure at
+strobe k - 1, so the fix needs one more stored word per channel in the table
+and one more operation per carrier measurement.
+
+**Oscillator offset in the code step.** The block takes o as an error of the
+local oscillator alone (section 6.1). The predict of r and the carrier
+measurement agree with that, but the code step s of the loop closure is formed
+from f, which includes o. The replica code therefore runs CODE_DOPPLER x o
+chips per epoch ahead of the received code, and CORR_GAIN leaves a steady
+offset of about CODE_DOPPLER x o / CORR_GAIN, with the replica ahead. The
+predict subtracts the step that the replica really took, so the filter's r
+follows the replica and the beats keep the received code offset. The figures
+for a 500 Hz offset are given below, from the start-up above run to epoch 40
+and compared with a code step formed without o. Epoch 4 is the first that the
+replica runs with the oscillator estimate.
+
+.. table:: Oscillator offset of 500 Hz in the code step
+
+   ================================================= ===============================
+   Figure                                            Measured
+   ================================================= ===============================
+   replica code ahead at strobe 5                    1.37e-4 to 1.52e-4 chip
+                                                     (CODE_DOPPLER x o = 1.46e-4)
+   steady replica offset, epochs 20 to 40            2.3e-4 to 4.0e-4 chip ahead,
+                                                     3.0e-4 on average
+                                                     (CODE_DOPPLER x o / CORR_GAIN
+                                                     = 2.9e-4), about 3 cm
+   change of the beats' r, epochs 20 to 40           -7.5e-5 to +1.0e-4 chip
+   largest replica offset from epoch 10              0.016 chip, cross-correlation
+                                                     of the test signal included
+   code discriminator within 10% of linear up to     0.167 chip
+   ================================================= ===============================
+
+The offset lies far inside the code discriminator's linear range, taken on
+an ideal correlation triangle, and well below the error that the
+cross-correlation of the other channels causes. A
+fix forms the code step from fma(F12, a, v), the value to which the loop
+closure adds o, and needs no new word and no new operation.
+
+If the sample clock shares the local oscillator's reference error, o moves the
+received code as a range-rate of o would. The code step is then right, but the
+predict of r misses F01 x o per epoch. With a test signal built that way, the
+replica falls 2.6e-3 to 3.1e-3 chip behind by epoch 40, and the beats' r
+misses 2.4e-3 to 2.9e-3 chip of it (0.23 to 0.28 m). In a single longer model
+run the lag reached 7.0e-3 chip at epoch 150 and had not settled. The block is
+therefore specified for a sample clock that does not share the local
+oscillator's error. Support for a shared reference would need F01 x o in the
+predict of r and F(r, osc) = F01 in the covariance predict.
 
 7. History Read Chain
 =====================
