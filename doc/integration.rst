@@ -116,6 +116,12 @@ counts cycles of a running clock and covers the synchronizers and the
 handshake between the domains. The resets may be asserted and released in any
 order (Interface Specification, section 8).
 
+The filter takes ``clk`` and the sample clock as exact, and the oscillator
+offset it estimates as an error of the local oscillator alone. If the chip
+derives the sample clock from the same reference as the local oscillator, the
+code replica drifts by up to about 3e-3 chip at a 500 Hz offset (Block
+Specification, section 6.9).
+
 5. Scan
 =======
 
