@@ -366,3 +366,12 @@ signoff-run: $(RESULTS)/6_final.gds $(NETLIST)
 clean:
 	rm -rf $(BUILD)/flow/results $(BUILD)/flow/logs $(BUILD)/flow/objects $(BUILD)/flow/reports \
 	       $(SYNTH_DIR) $(STAMPS) $(BUILD)/equiv $(HANDOFF) $(BUILD)/views $(BUILD)/checks
+
+# ----------------------------------------------------------------------------
+# Proofs of surviving mutants
+# ----------------------------------------------------------------------------
+# The target fails unless every proof passes and every control fails. The
+# hashes of the RTL files that were proved are written beside the logs.
+.PHONY: prove-mutants
+prove-mutants:
+	bash tests/formal/prove_mutants.sh $(BUILD)/formal/mutants

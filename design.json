@@ -81,7 +81,8 @@
       "+test=memory_map",
       "+test=fp_edges",
       "+test=reset_memory",
-      "+test=reciprocal"
+      "+test=reciprocal",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -61,6 +61,7 @@ module potteryl_vtd_tb;
   localparam int OP_FIGURES      = 32'h17;
   localparam int OP_MARK         = 32'h18;
   localparam int OP_WAIT_SPAN    = 32'h19;
+  localparam int OP_TEST_MODE    = 32'h1A;
 
   localparam int RESET_CUT_BEATS    = 1;
   localparam int RESET_CUT_TURNS    = 2;
@@ -1071,6 +1072,12 @@ module potteryl_vtd_tb;
         end
         OP_MARK: begin
           $display("step %0d at edge %0d", next_word(), edge_index);
+        end
+        OP_TEST_MODE: begin
+          data = next_word();
+          @(negedge clk);
+          test_mode = data[0];
+          $display("test_mode %0b from edge %0d", test_mode, edge_index + 1);
         end
         default: begin
           report($sformatf("unknown program code %08h at word %0d", op, pc - 1));

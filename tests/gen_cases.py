@@ -55,6 +55,7 @@ OP_MEM_EITHER, OP_SNAP_BEGIN, OP_SNAP_CHECK, OP_SNAP_END = 0x0A, 0x0B, 0x0C, 0x0
 OP_READY, OP_WAIT_BEATS, OP_WAIT_TURNS, OP_CORE_RESET = 0x0E, 0x0F, 0x10, 0x11
 OP_APB_RESET, OP_FILTER_SPAN, OP_HIST_BURST, OP_TIMED_ACCESS = 0x12, 0x13, 0x14, 0x15
 OP_SESSION_END, OP_FIGURES, OP_MARK, OP_WAIT_SPAN = 0x16, 0x17, 0x18, 0x19
+OP_TEST_MODE = 0x1A
 
 RESET_CUT_BEATS = 1
 RESET_CUT_TURNS = 2
@@ -1094,6 +1095,55 @@ def run_reciprocal(channels):
     return scn
 
 
+def run_test_mode(channels):
+    """A dump taken with test_mode high and scan_en low."""
+    epoch_cycles = 4096
+    restart = NOMINAL_EPOCH
+    second_dump = NOMINAL_EPOCH + 2 * epoch_cycles
+    length = second_dump + 400
+    truths, samples, valid = session_samples(channels, length, restart, 0.7, seed=61,
+                                             truth_seed=6)
+    table = tracking_table(truths, restart, epoch_cycles, 0.7)
+    banks = signal.initial_covariance(channels)
+
+    # No sample is valid around the second dump, so that the accumulators
+    # restart from zero and stay there while its words are written.
+    valid[second_dump - 32:second_dump + 160] = False
+
+    scn = Scenario("test_mode", channels, length + 4000)
+    scn.start_session(samples, valid, length)
+    scn.write("EPOCH_LEN", epoch_cycles)
+    start_tracking(scn, table, banks, broadcast_epoch=0, enable=False)
+
+    # functional dump of epoch 1
+    scn.advance(2)
+    scn.wait_edge(scn.system.start + 200)
+    check_dumps(scn, 1, range(channels))
+    if scn.strobe_edge(3) != second_dump:
+        raise AssertionError("second dump planned at the wrong edge")
+    scn.deadline(second_dump - 300)
+
+    # Dump of epoch 2 with test_mode high. Every clock gate is then open, so
+    # the dump registers follow the accumulators, which restart at zero. A
+    # channel's first word may still be written with the epoch's sums.
+    scn.wait_edge(second_dump - 24)
+    scn.program.emit(OP_TEST_MODE, 1)
+    scn.wait_edge(second_dump + 96)
+    scn.program.emit(OP_TEST_MODE, 0)
+    scn.advance(3)
+    scn.wait_edge(scn.system.start + 200)
+    address = channel_model.history_address(2, 0)
+    for c in range(channels):
+        sums = scn.memory(c)[address:address + channel_model.DUMP_WORDS]
+        if 0 in sums[1:]:
+            raise AssertionError("a dump word of epoch 2 is zero in the model as well")
+        scn.program.emit(OP_MEM_EITHER, c, address, 1, sums[0], 0)
+        scn.program.emit(OP_MEM_CHECK, c, address + 1, len(sums) - 1, *([0] * (len(sums) - 1)))
+    scn.session.end_edge = scn.system.start + 3000
+    scn.end()
+    return scn
+
+
 # =============================================================================
 # Main
 # =============================================================================
@@ -1107,6 +1157,7 @@ RUNS = {
     "fp_edges": run_fp_edges,
     "reset_memory": run_reset_memory,
     "reciprocal": run_reciprocal,
+    "test_mode": run_test_mode,
 }
 
 
