@@ -2,13 +2,22 @@
 # clock_report.tcl : clock arrivals and write-back leaves, one corner
 # ============================================================================
 # Runs in a layout session of one corner (CORNERS holds one name) on the
-# routed database and its extracted parasitics.
+# routed database and its extracted parasitics. Without CLOCK_SPEF a stage
+# before routing is read with estimated parasitics (CLOCK_PARASITICS is
+# placement or global_routing).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CLOCK_DB)
-read_spef $::env(CLOCK_SPEF)
+set routed [expr {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""}]
+if {$routed} {
+  read_spef $::env(CLOCK_SPEF)
+}
 source $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
+if {!$routed} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -$::env(CLOCK_PARASITICS)
+}
 
 # Arrivals are reported without the OCV derates of the constraints, so that
 # skew is the spread of the tree itself
@@ -20,17 +29,37 @@ set_timing_derate -late  1.0 -net_delay
 set corner [lindex $::env(CORNERS) 0]
 set out [open $::env(CLOCK_OUT) w]
 puts $out "corner $corner"
+puts $out "parasitics [expr {$routed ? "extracted" : $::env(CLOCK_PARASITICS)}]"
 
 # ----------------------------------------------------------------------------
 # Sink arrivals
 # ----------------------------------------------------------------------------
+# Each sink is given with its leaf net and the clock gate above it, if any
+proc gate_above {net} {
+  if {[info exists ::gate_of($net)]} { return $::gate_of($net) }
+  set gate "-"
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match $::env(CLOCK_GATE_PATTERN) $master]} {
+      set gate [$inst getName]
+    } elseif {[string match $::env(CLOCK_BUFFER_PATTERN) $master]} {
+      set gate [gate_above [[$inst findITerm A] getNet]]
+    }
+  }
+  set ::gate_of($net) $gate
+}
+
 foreach clock [all_clocks] {
   set name [get_name $clock]
   foreach pin [all_registers -clock_pins -clock $clock] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
-    puts $out [format "sink %s %s %s %s %s" $name $kind \
-      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [get_full_name $pin]]
+    set iterm [sta::sta_to_db_pin $pin]
+    set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "macro" : "register"}]
+    set net [$iterm getNet]
+    puts $out [format "sink %s %s %s %s %s %s %s" $name $kind \
+      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [get_full_name $pin] \
+      [$net getName] [gate_above $net]]
   }
 }
 
