@@ -20,6 +20,24 @@ export ECO_LEAF_REGISTERS   = u_filter.g_lane[*].u_lane.u_fma.result[*] u_filter
 export ECO_LEAF_SINKS       = 6
 export ECO_LEAF_BUFFER      = sg13g2_buf_4
 
+# The built tree is balanced on a global route with the stage's own layers.
+# A branch moves a whole stage (about 0.15 ns at the slow corner) when it
+# ends more than half a stage, and at least 0.06 ns, off the mean, and keeps
+# the move only if it ends 0.02 ns nearer. A tree buffer is sized when its
+# branch ends more than 0.02 ns off. Leaves stop at sg13g2_buf_8, because a
+# sg13g2_buf_16 gains a leaf of eight loads under 0.02 ns for twice the width
+# beside crowded pin edges. No size may leave a register clock pin with a
+# slew over 0.18 ns at the slow corner.
+export CLOCK_ROUTE_LAYERS   = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export CLOCK_BALANCE_ROUNDS = 2
+export CLOCK_STAGE_OFFSET   = 0.06
+export CLOCK_STAGE_GAIN     = 0.02
+export CLOCK_SIZE_OFFSET    = 0.02
+export CLOCK_DELAY_BUFFERS  = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+export CLOCK_BRANCH_SIZES   = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_LEAF_SIZES     = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CLOCK_SINK_SLEW_MAX  = 0.18
+
 # SRAM clock pins lead the registers that take the read data, at every
 # corner, by at least this much
 export SRAM_CLOCK_PIN       = A_CLK

@@ -35,6 +35,52 @@ proc latency {iterm corner} {
   return ""
 }
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+proc late_arrival {iterm} { get_property [get_pins [pin_name $iterm]] arrival_max_rise }
+proc tree_buffer {inst} { string match $::env(CLOCK_BUFFER_PATTERN) [[$inst getMaster] getName] }
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return "NULL"
+}
+proc clock_input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return $iterm }
+  }
+  return "NULL"
+}
+
+# A clock input one level up the tree, where the net above has room. Gives
+# the net that it left, or nothing.
+proc move_up {iterm} {
+  set net [$iterm getNet]
+  set driver [driver_of $net]
+  if {$driver eq "" || ![tree_buffer [$driver getInst]]} { return "" }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  if {[llength [loads_of $parent]] >= $::fanout} { return "" }
+  $iterm disconnect
+  $iterm connect $parent
+  return $net
+}
+
+# A tree buffer whose net was left without loads goes
+proc remove_if_unloaded {net} {
+  if {[llength [loads_of $net]]} return
+  set driver [driver_of $net]
+  if {$driver ne ""} { odb::dbInst_destroy [$driver getInst] }
+  odb::dbNet_destroy $net
+}
+
+proc clock_registers {clock} {
+  set pins {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match $::env(CLOCK_GATE_PATTERN) [$master getName]]} continue
+    lappend pins $iterm
+  }
+  return $pins
+}
 
 # The gate or port that a clock net hangs from, through the tree's buffers
 proc clock_source {net} {
@@ -97,6 +143,260 @@ foreach net $wide {
 }
 
 # ----------------------------------------------------------------------------
+# Branch balance on global routes
+# ----------------------------------------------------------------------------
+# The tree builder balances the branches behind clock gates coarsely, takes
+# the write-back leaves as plain sinks, and prices long clock wires higher
+# than they route. Its skew is therefore judged again on a global route of
+# the whole design. From the root down, a branch whose registers end more
+# than half a stage late moves one level up, and one as early gets a buffer
+# ahead of it. Tree buffers are then sized where that brings their registers
+# nearer the mean. The global routing stage routes the design afresh.
+proc clock_gate {inst} { string match $::env(CLOCK_GATE_PATTERN) [[$inst getMaster] getName] }
+proc branch_registers {net} {
+  set pins {}
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[tree_buffer $inst] || [clock_gate $inst]} {
+      lappend pins {*}[branch_registers [[output_of $inst] getNet]]
+    } elseif {[info exists ::register_arrival($iterm)]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+proc branch_offset {root {fresh 0}} {
+  set pins [branch_registers [[output_of $root] getNet]]
+  if {![llength $pins]} { return "" }
+  set arrivals [lmap pin $pins { expr {$fresh ? [late_arrival $pin] : $::register_arrival($pin)} }]
+  expr {[mean $arrivals] - $::tree_mean}
+}
+proc branch_slew {root} {
+  tcl::mathfunc::max {*}[lmap pin [branch_registers [[output_of $root] getNet]] {
+    get_property [get_pins [pin_name $pin]] slew_max
+  }]
+}
+
+# Delay of the stage that drives a branch
+proc stage_delay {root} {
+  set driver [driver_of [[clock_input_of $root] getNet]]
+  if {$driver eq "" || ![tree_buffer [$driver getInst]]} { return 0.0 }
+  expr {[late_arrival $driver] - [late_arrival [[$driver getInst] findITerm A]]}
+}
+
+# Arrivals at the registers of one clock, and their mean
+proc select_clock {clock} {
+  array unset ::register_arrival
+  foreach pin [dict get $::tree_registers $clock] { set ::register_arrival($pin) [late_arrival $pin] }
+  set values [lmap pin [dict get $::tree_registers $clock] { set ::register_arrival($pin) }]
+  set ::tree_mean [mean $values]
+  list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+proc report_spread {title} {
+  foreach clock [dict keys $::tree_registers] {
+    lassign [select_clock $clock] low high
+    puts [format "Clock %s %s: %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" $clock $title $low $high \
+      $::tree_mean [expr {$high - $low}]]
+  }
+}
+
+# Clock gates and tree buffers above registers of the selected clock, from
+# the root down, or the leaf drivers alone
+proc branch_roots {kind} {
+  set roots {}
+  foreach inst [$::block getInsts] {
+    set gate [clock_gate $inst]
+    if {!$gate && ![tree_buffer $inst]} continue
+    set net [[output_of $inst] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {$kind eq "leaf"} {
+      if {$gate} continue
+      foreach iterm [loads_of $net] {
+        if {[info exists ::register_arrival($iterm)]} {
+          lappend roots $inst
+          break
+        }
+      }
+    } elseif {[llength [branch_registers $net]]} {
+      lappend roots [list $inst [late_arrival [clock_input_of $inst]]]
+    }
+  }
+  if {$kind eq "leaf"} { return $roots }
+  lmap entry [lsort -real -index 1 $roots] { lindex $entry 0 }
+}
+proc under_edited {inst edited} {
+  set iterm [clock_input_of $inst]
+  while {$iterm ne "NULL"} {
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq ""} { return 0 }
+    if {[dict exists $edited [[$driver getInst] getName]]} { return 1 }
+    set iterm [clock_input_of [$driver getInst]]
+  }
+  return 0
+}
+
+# Each stage edit is routed and timed at once, and taken back unless the
+# branch ends nearer the mean without widening the spread. An early branch
+# tries each delay buffer and keeps the best.
+proc rerouted {script} {
+  global_route -start_incremental
+  uplevel 1 $script
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+proc spread {clock} {
+  set values [lmap pin [dict get $::tree_registers $clock] { late_arrival $pin }]
+  expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
+}
+proc better {root offset clock before} {
+  set after [branch_offset $root 1]
+  expr {abs($after) < abs($offset) - $::env(CLOCK_STAGE_GAIN) && [spread $clock] <= $before + 0.005}
+}
+
+proc balance_stages {} {
+  set edits 0
+  foreach clock [dict keys $::tree_registers] {
+    select_clock $clock
+    set edited [dict create]
+    foreach root [branch_roots branch] {
+      if {[under_edited $root $edited]} continue
+      set offset [branch_offset $root]
+      set limit [expr {max($::env(CLOCK_STAGE_OFFSET), [stage_delay $root] / 2)}]
+      if {abs($offset) <= $limit} continue
+      set pin [clock_input_of $root]
+      set before [spread $clock]
+
+      if {$offset > 0} {
+        set left ""
+        rerouted { set left [move_up $pin] }
+        if {$left eq ""} continue
+        if {[better $root $offset $clock $before]} {
+          rerouted { remove_if_unloaded $left }
+          puts [format "  %-56s %+.3f ns, one level up" [$root getName] $offset]
+        } else {
+          rerouted {
+            $pin disconnect
+            $pin connect $left
+          }
+          continue
+        }
+      } else {
+        set box [$root getBBox]
+        set dbu [$::block getDbUnitsPerMicron]
+        set index $::buffer_id
+        incr ::buffer_id
+        rerouted {
+          insert_buffer -buffer_cell [lindex $::env(CLOCK_DELAY_BUFFERS) 0] -load_pins [get_pins [pin_name $pin]] \
+            -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+            -buffer_name clkbuf_delay_$index -net_name clknet_delay_$index
+          [$pin getNet] setSigType CLOCK
+        }
+        set buffer [driver_of [$pin getNet]]
+        set best ""
+        set best_offset $offset
+        foreach cell $::env(CLOCK_DELAY_BUFFERS) {
+          replace_cell [[$buffer getInst] getName] $cell
+          if {[better $root $best_offset $clock $before]} {
+            set best $cell
+            set best_offset [branch_offset $root 1]
+          }
+        }
+        if {$best eq ""} {
+          rerouted {
+            set above [[[$buffer getInst] findITerm A] getNet]
+            set net [$pin getNet]
+            $pin disconnect
+            odb::dbInst_destroy [$buffer getInst]
+            odb::dbNet_destroy $net
+            $pin connect $above
+          }
+          continue
+        }
+        replace_cell [[$buffer getInst] getName] $best
+        puts [format "  %-56s %+.3f ns, %s ahead" [$root getName] $offset $best]
+      }
+      dict set edited [$root getName] 1
+      incr edits
+    }
+  }
+  return $edits
+}
+
+# Sizes of one tree buffer, tried in turn. The best is kept if its branch
+# ends nearer the mean, its registers keep sharp edges and, for a buffer
+# above the leaves, the spread of the clock does not widen.
+proc best_size {root clock sizes} {
+  set leaf [expr {$sizes eq $::env(CLOCK_LEAF_SIZES)}]
+  set old [[$root getMaster] getName]
+  set best $old
+  set best_offset [branch_offset $root 1]
+  set before [expr {$leaf ? 0.0 : [spread $clock]}]
+  foreach cell $sizes {
+    if {$cell eq $old} continue
+    replace_cell [$root getName] $cell
+    set after [branch_offset $root 1]
+    if {abs($after) < abs($best_offset) - 0.01 && [branch_slew $root] <= $::env(CLOCK_SINK_SLEW_MAX)
+        && ($leaf || [spread $clock] <= $before + 0.005)} {
+      set best $cell
+      set best_offset $after
+    }
+  }
+  replace_cell [$root getName] $best
+  expr {$best ne $old}
+}
+
+# Buffers above the leaves first, from the root down, then the leaves. The
+# write-back leaves keep their size for the flops that the ECO adds.
+proc balance_sizes {} {
+  set edits 0
+  foreach clock [dict keys $::tree_registers] {
+    select_clock $clock
+    set leaves [branch_roots leaf]
+    set is_leaf [dict create]
+    foreach root $leaves { dict set is_leaf $root 1 }
+    set edited [dict create]
+    foreach root [branch_roots branch] {
+      if {[clock_gate $root] || [dict exists $is_leaf $root] || [under_edited $root $edited]} continue
+      set offset [branch_offset $root]
+      if {abs($offset) < $::env(CLOCK_SIZE_OFFSET) || [[$root getMaster] getName] ni $::env(CLOCK_BRANCH_SIZES)} continue
+      if {[best_size $root $clock $::env(CLOCK_BRANCH_SIZES)]} {
+        dict set edited [$root getName] 1
+        incr edits
+      }
+    }
+    select_clock $clock
+    foreach root $leaves {
+      if {[string match clknet_eco_leaf_* [[[output_of $root] getNet] getName]]} continue
+      set offset [branch_offset $root]
+      if {abs($offset) < $::env(CLOCK_SIZE_OFFSET) || [[$root getMaster] getName] ni $::env(CLOCK_LEAF_SIZES)} continue
+      incr edits [best_size $root $clock $::env(CLOCK_LEAF_SIZES)]
+    }
+  }
+  return $edits
+}
+
+set ::tree_registers [dict create]
+foreach clock [lmap object [all_clocks] { get_name $object }] {
+  dict set ::tree_registers $clock [clock_registers $clock]
+}
+
+set_routing_layers -signal $::env(CLOCK_ROUTE_LAYERS)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 10
+estimate_parasitics -global_routing
+report_spread "as built"
+
+for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+  set moves [balance_stages]
+  rerouted { set resized [balance_sizes] }
+  report_spread "after round $round, $moves stages and $resized sizes"
+  if {!$moves && !$resized} break
+}
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 # The SRAM's read data is registered at its pin edge and takes most of the
@@ -127,14 +427,12 @@ foreach macro $macros {
     puts [format "SRAM %-48s %d registers take its data, clocked %s ns ahead of them" \
       [$macro getName] [llength $takers] [join [lmap lead $leads { format %.3f $lead }] " / "]]
     if {[tcl::mathfunc::min {*}$leads] >= $::env(SRAM_CLOCK_LEAD)} break
-    set driver [driver_of [$clock_pin getNet]]
-    set parent [expr {$driver eq "" ? "NULL" : [[$driver getInst] findITerm A]}]
-    if {$parent eq "NULL" || [llength [loads_of [$parent getNet]]] >= $::fanout} {
+    set left [move_up $clock_pin]
+    if {$left eq ""} {
       utl::warn FLW 951 "SRAM [$macro getName] has too little lead and its tree no room above it"
       break
     }
-    $clock_pin disconnect
-    $clock_pin connect [$parent getNet]
+    remove_if_unloaded $left
     estimate_parasitics -placement
   }
 }
@@ -146,17 +444,6 @@ foreach macro $macros {
 # register on a port path that sits far from the mean costs the budget. Such
 # a register moves to a nearby leaf with room, under the same clock gate,
 # whose arrival is closest to the mean at every corner.
-proc clock_registers {clock} {
-  set pins {}
-  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [string match $::env(CLOCK_GATE_PATTERN) [$master getName]]} continue
-    lappend pins $iterm
-  }
-  return $pins
-}
-
 set port_pins {}
 foreach port [all_inputs] {
   if {[get_full_name $port] in $::env(PORT_SKEW_IGNORE)} continue

@@ -32,12 +32,59 @@ def read_report(path):
             corner = fields[1]
         elif fields[0] == "sink":
             clock, kind, late, early, pin = fields[1], fields[2], fields[3], fields[4], fields[5]
-            sinks[(clock, kind)].append((float(late), float(early), pin))
+            leaf, gate = (fields[6], fields[7]) if len(fields) > 7 else ("-", "-")
+            sinks[(clock, kind)].append((float(late), float(early), pin, leaf, gate))
         elif fields[0] == "leaf":
             leaves.append({"lane": fields[1], "net": fields[2], "sinks": int(fields[3]), "register": fields[4]})
+        elif fields[0] == "parasitics":
+            print("%s: parasitics %s" % (path, fields[1]))
         elif fields[0] == "end":
             finished = True
     return (corner, sinks, leaves) if finished else None
+
+
+def print_branches(corner, sinks, write_back_nets, clock="clk", extremes=5, bin_ns=0.02):
+    """Arrivals of one clock by kind of branch, the earliest and latest
+    leaves, and a histogram."""
+    registers = sinks.get((clock, "register"), [])
+    if not registers:
+        return
+    mean = sum(sink[0] for sink in registers) / len(registers)
+    groups = defaultdict(list)
+    leaves = defaultdict(list)
+    for late, early, pin, leaf, gate in registers:
+        if leaf in write_back_nets:
+            groups["write-back leaves"].append(late)
+        elif gate != "-":
+            groups["behind clock gates"].append(late)
+        else:
+            groups["free tree"].append(late)
+        leaves[(leaf, gate)].append(late)
+    groups["SRAM clock pins"] = [sink[0] for sink in sinks.get((clock, "macro"), [])]
+    print()
+    print("Arrivals of %s at the %s corner by branch (ns)" % (clock, corner))
+    print("%-20s %7s %8s %8s %8s" % ("branch", "sinks", "min", "max", "mean"))
+    for name in ("free tree", "behind clock gates", "write-back leaves", "SRAM clock pins"):
+        values = groups.get(name)
+        if values:
+            print("%-20s %7d %8.3f %8.3f %8.3f" % (name, len(values), min(values), max(values),
+                                                   sum(values) / len(values)))
+
+    ranked = sorted(((sum(values) / len(values) - mean, leaf, gate, len(values))
+                     for (leaf, gate), values in leaves.items()), key=lambda row: row[0])
+    print("Earliest and latest of %d leaves, against the mean of %.3f ns" % (len(ranked), mean))
+    print("%8s %-28s %5s  %s" % ("offset", "leaf net", "sinks", "clock gate above"))
+    for offset, leaf, gate, count in ranked[:extremes] + ranked[-extremes:]:
+        print("%+8.3f %-28s %5d  %s" % (offset, leaf, count, gate))
+
+    first = int(min(sink[0] for sink in registers) / bin_ns)
+    last = int(max(sink[0] for sink in registers) / bin_ns)
+    counts = defaultdict(int)
+    for sink in registers:
+        counts[int(sink[0] / bin_ns)] += 1
+    print("Registers by arrival, %.0f ps bins" % (bin_ns * 1000))
+    for index in range(first, last + 1):
+        print("  %.2f %6d" % (index * bin_ns, counts[index]))
 
 
 def clock_slew_limits(paths):
@@ -64,11 +111,12 @@ def main():
     # ------------------------------------------------------------------------
     # Insertion delay and skew
     # ------------------------------------------------------------------------
-    print("Clock arrivals at register clock pins (ns), rising edge, from the routed database and its")
-    print("extracted parasitics, without OCV derates; skew is the spread over the registers alone")
+    print("Clock arrivals at register clock pins (ns), rising edge, without OCV derates; skew is the")
+    print("spread over the registers alone")
     print("%-6s %-6s %7s %8s %8s %8s %8s %8s  %s" % ("corner", "clock", "sinks", "min", "max", "mean", "skew",
                                                    "target", "SRAM clock pins"))
     leaves_by_corner = {}
+    reports = {}
     corners = []
     for path in arguments.report:
         report = read_report(path) if os.path.exists(path) else None
@@ -77,10 +125,11 @@ def main():
             continue
         corner, sinks, leaves = report
         corners.append(corner)
+        reports[corner] = (sinks, leaves)
         leaves_by_corner[corner] = leaves
         for clock in sorted({clock for clock, kind in sinks}):
-            registers = [late for late, early, pin in sinks.get((clock, "register"), [])]
-            macros = [late for late, early, pin in sinks.get((clock, "macro"), [])]
+            registers = [sink[0] for sink in sinks.get((clock, "register"), [])]
+            macros = [sink[0] for sink in sinks.get((clock, "macro"), [])]
             if not registers:
                 outcome.error("%s: no register clock pins on %s" % (corner, clock))
                 continue
@@ -96,6 +145,12 @@ def main():
     for corner in ("slow", "fast"):
         if corner not in corners:
             outcome.error("no clock report for the %s corner" % corner)
+
+    # ------------------------------------------------------------------------
+    # Spread by branch
+    # ------------------------------------------------------------------------
+    for corner, (sinks, leaves) in reports.items():
+        print_branches(corner, sinks, {leaf["net"] for leaf in leaves})
 
     # ------------------------------------------------------------------------
     # Write-back register leaves
