@@ -1521,14 +1521,55 @@ The tree follows the rules below.
 * Each clock gate (``vtd_clock_gate``) sits at the root of the registers it
   gates, such as a channel's correlators.
 
-17.2 APB clock
+17.2 Filter engine clock gates
+------------------------------
+
+The filter engine works for under a tenth of an epoch, so most of its
+registers sit behind the three gates given below, each instantiated in
+``vtd_filter_engine``. Register counts are those of the synthesized netlist
+at 5 channels.
+
+.. table:: Clock gates of the filter engine
+
+   ===================== ========================================= ========= ==============
+   Gate                  Registers                                 Count     Enable
+   ===================== ========================================= ========= ==============
+   ``u_file_gate``       PH', K and next-column register files,    2,144     file enable
+                         the three column words for S
+   ``u_datapath_gate``   covariance controller and predict         708       run enable
+   ``u_scalar_gate``     scalar unit, its FMA and the reciprocal   2,229     scalar enable
+   ===================== ========================================= ========= ==============
+
+The file enable is high in exactly the cycles in which a register file or a
+column word loads, that is when either lane puts a word on its bus or the
+sequencer copies the next column. The run enable is high while the core
+reset is asserted, while STATUS.BUSY or CTRL.BROADCAST reads 1 or a memory
+window request is pending, and for 16 cycles after the last of these. The
+scalar enable also counts a discriminator value written to the engine as a
+request. The 16 cycles are more than the longest pipeline behind a gate, so
+every pipeline has emptied when the clock stops. The gated registers
+therefore hold the values that a free clock would give them, and the
+engine's ports behave cycle for cycle as on a free clock. The one exception
+is the scalar unit's copy of the UPLINK register, which can lag a software
+write while the gate is closed. It is taken again on the edge at which the
+scalar unit starts a program, and only a program reads it.
+
+The two FMA lanes (1,181 registers each) stay on the free clock. Behind a
+gate of their own they lost up to 0.64 ns of routed setup slack at the slow
+corner, on the paths from the bank read registers through the addend to the
+alignment stage, which the placed design already holds with little margin.
+The SRAMs, the sequencer (whose run-length counter counts every cycle), the
+table controller and the engine's status and window registers also stay on
+the free clock.
+
+17.3 APB clock
 --------------
 
 The ``pclk`` pin sits two places east of ``clk`` in the north row, above the
 APB slave. Its tree serves the APB domain alone, 121 registers at 5 channels,
 under the same fanout rule.
 
-17.3 Shift mode
+17.4 Shift mode
 ---------------
 
 In the shift mode both clocks run at 40 ns from their own pins over the same
@@ -1552,11 +1593,11 @@ pins. The chains of the routed layout at 5 channels are given below.
    ============ ========== ==================== ==========
    Chains       Clock      Flops per chain      Flops
    ============ ========== ==================== ==========
-   0 to 14      ``clk``    1,160 or 1,161       17,407
+   0 to 14      ``clk``    1,161 or 1,162       17,417
    15           ``pclk``   121                  121
    ============ ========== ==================== ==========
 
-A load takes 1,161 shift cycles, 46.4 us at 25 MHz.
+A load takes 1,162 shift cycles, 46.5 us at 25 MHz.
 
 The test logic follows the rules below.
 

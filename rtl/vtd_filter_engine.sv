@@ -64,11 +64,9 @@ module vtd_filter_engine #(
   localparam int IB = 6;
   localparam int OSC = N - 1;
 
-  // The engine has no clock gate of its own, and runs count 16 bits of epochs.
-  logic        unused_test_enable;
+  // Runs count 16 bits of epochs
   logic [15:0] unused_epoch_high;
 
-  assign unused_test_enable = test_enable;
   assign unused_epoch_high = epoch_count[31:16];
 
   // --------------------------------------------------------------------------
@@ -166,9 +164,80 @@ module vtd_filter_engine #(
   );
 
   // --------------------------------------------------------------------------
+  // Clock gates
+  // --------------------------------------------------------------------------
+  // The register files load only on a bus word or a column copy, and their
+  // gate opens on exactly those cycles. The covariance controller and the
+  // predict work during a run, a broadcast or a memory window access, and the
+  // scalar unit also takes every discriminator value. Those two gates stay
+  // open for DRAIN cycles after the last request, so that every pipeline has
+  // emptied before the clock stops. The lanes stay on the free clock because
+  // their bank read paths have too little setup margin for a gate's skew.
+  localparam int DRAIN = 16;
+
+  logic [1:0] bus_valid;
+  logic       file_enable;
+  logic       datapath_request;
+  logic       scalar_request;
+  logic [4:0] datapath_drain;
+  logic [4:0] scalar_drain;
+  logic       datapath_enable;
+  logic       scalar_enable;
+  logic       file_clk;
+  logic       datapath_clk;
+  logic       scalar_clk;
+
+  assign file_enable = column_copy | (|bus_valid);
+  assign datapath_request = busy | broadcast_active | mw_valid;
+  assign scalar_request = datapath_request | meas_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      datapath_drain <= '0;
+      scalar_drain <= '0;
+    end else begin
+      if (datapath_request) begin
+        datapath_drain <= 5'(DRAIN);
+      end else if (datapath_drain != 5'd0) begin
+        datapath_drain <= datapath_drain - 5'd1;
+      end
+      if (scalar_request) begin
+        scalar_drain <= 5'(DRAIN);
+      end else if (scalar_drain != 5'd0) begin
+        scalar_drain <= scalar_drain - 5'd1;
+      end
+    end
+  end
+
+  // The gates are open throughout a core reset, so that registers without a
+  // reset of their own settle as they would on a free clock.
+  assign datapath_enable = !rst_n | datapath_request | (datapath_drain != 5'd0);
+  assign scalar_enable = !rst_n | scalar_request | (scalar_drain != 5'd0);
+
+  vtd_clock_gate u_file_gate (
+    .clk         (clk),
+    .enable      (file_enable),
+    .test_enable (test_enable),
+    .gated_clk   (file_clk)
+  );
+
+  vtd_clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (datapath_enable),
+    .test_enable (test_enable),
+    .gated_clk   (datapath_clk)
+  );
+
+  vtd_clock_gate u_scalar_gate (
+    .clk         (clk),
+    .enable      (scalar_enable),
+    .test_enable (test_enable),
+    .gated_clk   (scalar_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Predict operations
   // --------------------------------------------------------------------------
-  logic [1:0]          bus_valid;
   logic [1:0][3:0]     bus_targets;
   logic [1:0][IB-1:0]  bus_index_a;
   logic [1:0][IB-1:0]  bus_index_b;
@@ -186,7 +255,7 @@ module vtd_filter_engine #(
     .CHANNELS   (CHANNELS),
     .INDEX_BITS (IB)
   ) u_predict (
-    .clk          (clk),
+    .clk          (datapath_clk),
     .rst_n        (rst_n),
     .start        (predict_start),
     .band         (band),
@@ -232,7 +301,7 @@ module vtd_filter_engine #(
     .READ_PORTS (2),
     .INDEX_BITS (IB)
   ) u_file_p (
-    .clk          (clk),
+    .clk          (file_clk),
     .write0       (bus_valid[0] & bus_targets[0][0]),
     .write0_index (bus_index_a[0]),
     .write0_data  (bus_data[0]),
@@ -251,7 +320,7 @@ module vtd_filter_engine #(
     .READ_PORTS (3),
     .INDEX_BITS (IB)
   ) u_file_k (
-    .clk          (clk),
+    .clk          (file_clk),
     .write0       (bus_valid[0] & bus_targets[0][1]),
     .write0_index (bus_index_a[0]),
     .write0_data  (bus_data[0]),
@@ -270,7 +339,7 @@ module vtd_filter_engine #(
     .READ_PORTS (2),
     .INDEX_BITS (IB)
   ) u_file_na (
-    .clk          (clk),
+    .clk          (file_clk),
     .write0       (bus_valid[0] & bus_targets[0][2]),
     .write0_index (bus_index_a[0]),
     .write0_data  (bus_data[0]),
@@ -289,7 +358,7 @@ module vtd_filter_engine #(
     .READ_PORTS (2),
     .INDEX_BITS (IB)
   ) u_file_nb (
-    .clk          (clk),
+    .clk          (file_clk),
     .write0       (bus_valid[0] & bus_targets[0][3]),
     .write0_index (bus_index_b[0]),
     .write0_data  (bus_data[0]),
@@ -310,7 +379,7 @@ module vtd_filter_engine #(
   logic [31:0] column_cross;
   logic [31:0] column_oscillator;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge file_clk) begin
     for (int L = 0; L < 2; L++) begin
       if (bus_valid[L] && bus_targets[L][2] && bus_index_a[L] == column) begin
         column_diagonal <= bus_data[L];
@@ -340,7 +409,7 @@ module vtd_filter_engine #(
     .CHANNELS   (CHANNELS),
     .INDEX_BITS (IB)
   ) u_scalar (
-    .clk               (clk),
+    .clk               (scalar_clk),
     .rst_n             (rst_n),
     .run_predict       (run_predict),
     .run_prepare       (run_prepare),
@@ -436,7 +505,7 @@ module vtd_filter_engine #(
     .CHANNELS   (CHANNELS),
     .INDEX_BITS (IB)
   ) u_cov (
-    .clk                  (clk),
+    .clk                  (datapath_clk),
     .rst_n                (rst_n),
     .band_load            (band_load),
     .band_store           (band_store),

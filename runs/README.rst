@@ -19,6 +19,15 @@ Area is the standard-cell and SRAM area over the core.
    2026-12-23 f3fcd9a  placement    +0.348   0.00      -0.508    n/a       n/a       1.944 (63.3%)     2026-12-23-placed-timing.rst
    2026-12-24 8776c52  detailed     +0.330   0.00      +0.048    0         0         66.9% of the      2026-12-24-routed.rst
                        route                                                         core
+   2026-12-24 91d15b4  detailed     -0.644   -28.21    +0.050    0         0         66.9% of the      2026-12-24-clock-gating.rst
+                       route,                                                        core
+                       lanes gated
+   2026-12-24 91d15b4  detailed     -0.004   -0.004    +0.078    0         0         66.9% of the      2026-12-24-clock-gating.rst
+                       route, lane                                                   core
+                       reads free
+   2026-12-24 91d15b4  detailed     +0.298   0.00      +0.080    1 edge    0         67.1% of the      2026-12-24-clock-gating.rst
+                       route,                                                        core
+                       engine gated
    ========== ======== ============ ======== ========= ========= ========= ========= ================= =================================
 
 Hold after placement is read before the clock tree and before the hold

@@ -20,10 +20,10 @@ from model import fp32  # noqa: E402
 
 SRAM_DIR = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
                         "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
-RTL = ["vtd_sram.sv", "vtd_fp_fma.sv", "vtd_reciprocal.sv", "vtd_vector_regfile.sv",
-       "vtd_fma_lane.sv", "vtd_cov_controller.sv", "vtd_filter_predict.sv",
-       "vtd_table_controller.sv", "vtd_filter_scalar.sv", "vtd_filter_sequencer.sv",
-       "vtd_filter_engine.sv"]
+RTL = ["vtd_sram.sv", "vtd_clock_gate.sv", "vtd_fp_fma.sv", "vtd_reciprocal.sv",
+       "vtd_vector_regfile.sv", "vtd_fma_lane.sv", "vtd_cov_controller.sv",
+       "vtd_filter_predict.sv", "vtd_table_controller.sv", "vtd_filter_scalar.sv",
+       "vtd_filter_sequencer.sv", "vtd_filter_engine.sv"]
 
 
 def f(x):
@@ -208,7 +208,8 @@ def build(build_dir, channels):
            "--top-module", "engine_tb", "-Mdir", obj, "-o", "engine_tb",
            os.path.join(ROOT, "tests", "unit", "filter", "kit_waivers.vlt"),
            os.path.join(SRAM_DIR, "RM_IHPSG13_1P_256x32_c2_bm_bist.v"),
-           os.path.join(SRAM_DIR, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
+           os.path.join(SRAM_DIR, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
+           os.path.join(ROOT, "tb", "cells", "sg13g2_slgcp_1.sv")]
     cmd += [os.path.join(ROOT, "rtl", name) for name in RTL]
     cmd.append(os.path.join(ROOT, "tests", "unit", "filter", "engine_tb.sv"))
     subprocess.run(cmd, check=True, stdout=subprocess.DEVNULL)
