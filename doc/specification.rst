@@ -498,15 +498,52 @@ are added on the lanes after the sweep.
 Each FMA has seven pipeline stages. The addend enters three stages after the
 multiplicands, so a lane starts the product PH'(i) x K(j) before the bank read
 of P(i, j) returns, and the read-modify-write still closes in 6 cycles. The
-sweep takes first the entries that the next update's S needs, so that S and
-the reciprocal can start as soon as the sweep ends.
+sweep takes first the entries that the next update's S needs (one entry for a
+code measurement, three for a carrier), and they land in the scalar unit's
+column registers 16 or 20 cycles after the sweep starts.
+
+The scalar unit has its own FMA, which the reciprocal, the measurement values,
+S, the innovation, the state update and the loop closure share. Its work for
+one update runs beside the sweep of the update before, as the table below
+shows for update k + 1 during the sweep of update k. The state update issues
+one FMA in every other cycle, because the table bank is read and written in
+alternate cycles, and the reciprocal issues in the cycles between.
+
+.. table:: Scalar work beside the sweep of update k
+
+   ============================ =========================================== ==================
+   Step                         Starts                                      Unit
+   ============================ =========================================== ==================
+   z(k+1)                       with the sweep                              scalar FMA
+   S(k+1) and the skip test     when the S entries of column k+1 have       scalar FMA
+                                landed
+   W(k+1) = recip(S(k+1))       after the skip test                         scalar FMA, shared
+   state update of update k     after the skip test                         scalar FMA, shared
+   y(k+1)                       after the state update                      scalar FMA
+   column copy, or column add   when the sweep's last write has landed      lanes
+   K(k+1)                       when W(k+1) is ready and the column step    lanes
+                                has ended
+   sweep of update k + 1        when the last K has landed                  lanes
+   ============================ =========================================== ==================
+
+The y of update k + 1 waits for the state update of update k, since it reads
+the new state, and the gain of update k + 1 waits for the state update too,
+since it overwrites the K that the state update reads. A skipped update
+becomes known at its skip test. The state update of update k still runs, and
+the sequencer then gathers the column of update k + 2 from the banks once the
+sweep of update k has ended.
 
 The predict runs band by band. It gathers the rows of a band of blocks into
 the register files, forms F B F' + Q on the lanes from those copies, and
-writes the results back in slots where their bank is not read. The first
-update's gather starts after the predict's last write. The scalar unit has its
-own FMA, which the reciprocal, the measurement values, S, the innovation, the
-state update and the loop closure share.
+writes the results back in slots where their bank is not read. The last
+channel band also takes P(osc, osc), which is placed in word 0 of the PH'
+register file, below every word that band uses. Its noise term depends on
+nothing else in the band, so it is issued between the band's first two
+levels, where the second level waits for the first. Row 0 of the covariance
+is final once the first band has been stored. The sequencer then reads P(0, 0)
+back into the column register, and the first update's S and reciprocal run on
+the scalar unit while the other bands are computed. The first update's gather
+starts after the predict's last write.
 
 The write-back register of each lane carries a diagonal flag for every entry.
 In the base revision the flag sets the diagonal status bit when a diagonal
@@ -1041,71 +1078,81 @@ counted.
                                                   8 + c + w (section 4.5)
    discriminator                 22 to about 220  about 40 cycles a channel, beside the
                                                   predict
-   predict                       1 to about 290   counted (section 14.2)
-   scalar updates                to 2,338         measured, last covariance write
-   loop closure and beats        first beat 2,355 measured
+   predict                       1 to 510         filter engine's unit test (section
+                                                  14.2)
+   scalar updates                to 1,739         measured, last covariance write
+   loop closure and beats        first beat 2,141 measured
    memory window served          to 31,000        covariance and table banks, once the
                                                   run has ended
    rate load, ``turn_valid``     next strobe + 4  Interface Specification, section 4
    ============================= ================ ======================================
 
-The first update waits for the discriminator's last value, so a slow pass
-would show in the measured figure. The split of the 2,338 cycles between the
-predict and the updates has not been measured. The run leaves about 28,600
-cycles of every epoch in which software reaches the covariance and table
-banks without waiting.
+The first update's S and reciprocal wait for the discriminator's last value.
+In the workload run that value arrives during the predict, and the first
+update's S and reciprocal are done before the predict ends. A discriminator
+pass that ended after the predict would lengthen the measured figure by the
+difference.
+
+A memory-window access to the covariance or table banks that arrives during a
+run waits, with the APB transfer held, until the loop closure and the beats
+have ended. In the bench's meeting run such an access completes 2,196 cycles
+after the strobe at 5 channels, and the run leaves about 28,800 cycles of
+every epoch in which software reaches those banks without waiting.
 
 14.2 Filter budget
 ------------------
 
-The filter run is counted with the sequence below, with n = 3C + 1 state
-entries and T = n(n + 1)/2 stored covariance entries. Each lane takes one
-entry per cycle, so a pass over all entries takes ceil(T/2) cycles.
+The run is broken down below by the step that holds the sequencer in each
+cycle, as counted by the filter engine's unit test, whose testbench follows
+the sequencer's steps. The counts cover the run from its first to its last
+step, 3 cycles fewer than the measured figure, which counts from the strobe
+to the last covariance write. At 5 channels the unit test and the bench's
+workload run give the same figure.
 
-1. The predict, taken as 1,500 cycles at 12 channels and scaled with T. It
-   issues two FMAs per entry on two lanes, and the block buffer's loads and
-   the waits of the four-deep dependence chain roughly double that.
-2. The first gather of the PH' column, ceil(n/2) reads and the 6-cycle
-   pipeline.
-3. For every update, S and the reciprocal (about 30 cycles, which nothing
-   overlaps), the gain (ceil(n/2) cycles), the state update (ceil(n/2) lane
-   cycles, with its table traffic beside the sweep), the sweep (ceil(T/2)
-   cycles) and the drain of the last write (6 cycles).
-4. Before every carrier update, the add of its second column on the lanes,
-   about ceil(n/2) cycles.
-5. The loop closure and beats, which lie outside the measured figure.
+.. table:: Filter run by step
 
-The count at the set value of 5 channels (n = 16, T = 136) is given below,
-with the total at 12 channels (n = 37, T = 703), the reference size at which
-the goal is defined, and the measured run at both sizes.
+   =========================================== ========== ===========
+   Step                                        5 channels 12 channels
+   =========================================== ========== ===========
+   predict, band loads                         94         414
+   predict, cycles with an operation issued    182        810
+   predict, waits in the dependence chain      138        244
+   predict, band stores and the read-back      96         409
+   first gather                                21         42
+   wait for S and the reciprocal               157        1
+   gain                                        170        672
+   wait for the state update                   10         0
+   sweep                                       716        8,544
+   drain of the last write                     70         168
+   column copy or add                          76         348
+   other waits                                 6          48
+   total                                       1,736      11,700
+   strobe to last write, measured              1,739      11,703
+   =========================================== ========== ===========
 
-.. table:: Filter budget
+At 5 channels (n = 16, T = 136) an update takes 111 cycles when the next
+measurement is a code measurement and 133 when it is a carrier. The sweep
+takes 4 or 8 cycles for the next column's S entries, 68 for the rest and 7
+for its last write. W is ready 92 or 114 cycles after the sweep starts: the S
+entries land after 16 cycles, S takes one FMA for a code measurement and three
+dependent ones for a carrier, and the reciprocal takes about 60 cycles (the
+seed and six dependent FMAs of 9 cycles each, with up to one cycle lost to
+the state update at each issue). The gain then takes 17 cycles, 8 of issue
+and 9 until its last K can be read. The updates are therefore bound by the
+chain from the S entries to K, not by the lanes. At 12 channels the sweep
+(352 cycles) is much longer than that chain, and an update costs its sweep
+and then the drain (7 cycles), the column add when the next measurement is a
+carrier (29) and the gain (28).
 
-   ================================ ====== ===== ========== ===========
-   Step                             Each   Times 5 channels 12 channels
-   ================================ ====== ===== ========== ===========
-   predict                          290    1     290        1,500
-   first gather                     14     1     14         25
-   S and reciprocal                 30     10    300        720
-   gain                             8      10    80         456
-   state update                     8      10    80         456
-   sweep                            68     10    680        8,448
-   drain                            6      10    60         144
-   carrier column add               8      5     40         228
-   strobe to last write, counted                 1,544      11,977
-   strobe to last write, measured                2,338      11,814
-   ================================ ====== ===== ========== ===========
-
-The measured figure at 5 channels comes from the bench's workload run, and the
-filter engine's unit test gives the same 2,338 cycles. The figure at 12
-channels comes from the filter engine's unit test. From 8 to 14 channels the
-count lies within 2.3% of the measured runs, but at 5 channels the run takes
-794 cycles more than counted. That difference has not been broken down yet.
+The predict takes 510 cycles at 5 channels. Every band but the first is
+bound by the latency of its four-deep dependence chain (A1, A2, C1, C2, about
+10 cycles each), not by its operations. The last channel band, with 4
+columns, computes for 62 cycles, against 70 for the first band with 16.
 
 A skipped update costs no gain, state or sweep cycles, and the gather after it
 takes ceil(n/2) to n cycles, so a run with skips is shorter than the budget.
 The loop closure follows the last write, and at 5 channels the first beat
-leaves 2,355 cycles after the strobe (workload run).
+leaves 2,141 cycles after the strobe (workload run).
 
 The bench prints ``FIGURE filter_cycles N``, counted from the strobe to the
 last covariance write of the last update and the largest over the epochs
@@ -1116,38 +1163,37 @@ most 16,000.
 14.3 Scaling with CHANNELS
 --------------------------
 
-The run length at every value of CHANNELS is given below. It is measured
-where a run exists and counted by section 14.2 elsewhere. The figure at 5
-channels comes from the bench's workload run, and those at 8, 10, 12 and 14
-channels from the filter engine's unit tests, whose results match the model
-bit for bit.
+The run length at every value of CHANNELS is given below. The figure at 5
+channels comes from the bench's workload run, and the others from the filter
+engine's unit test, built at each size, whose results match the model bit for
+bit. At 5 channels the two agree.
 
 .. table:: Filter cycles by CHANNELS
 
    ======== ==== ===== ============ =============== ============ ========
    CHANNELS n    T     Run (cycles) Scaled (cycles) Source       Goal
    ======== ==== ===== ============ =============== ============ ========
-   5        16   136   2,338        32,320          workload run missed
-   6        19   190   2,293        18,344          count        missed
-   7        22   253   3,224        16,242          count        missed
-   8        25   325   4,518        15,248          unit test    met
-   9        28   406   5,818        13,791          count        met
-   10       31   496   7,521        12,996          unit test    met
-   11       34   595   9,576        12,432          count        met
-   12       37   703   11,814       11,814          unit test    met
-   13       40   820   14,672       11,540          count        met
-   14       43   946   17,521       11,034          unit test    met
+   5        16   136   1,739        24,040          workload run missed
+   6        19   190   2,318        18,544          unit test    missed
+   7        22   253   3,223        16,237          unit test    missed
+   8        25   325   4,367        14,739          unit test    met
+   9        28   406   5,732        13,587          unit test    met
+   10       31   496   7,410        12,804          unit test    met
+   11       34   595   9,381        12,179          unit test    met
+   12       37   703   11,703       11,703          unit test    met
+   13       40   820   14,338       11,277          unit test    met
+   14       43   946   17,410       10,964          unit test    met
    ======== ==== ===== ============ =============== ============ ========
 
 The scaled figure meets 16,000 from 8 to 14 channels and misses it at 7 and
-fewer. The sweep grows with n^2, but the reciprocal, gain, state, column add
-and drain of every update grow only with n or not at all, and there are 2C
-updates, so their share no longer shrinks with the cube at small channel
-counts. The counted figures at 6 and 7 channels are likely low, since the
-count falls short of the measured run at 5.
+fewer. The sweep grows with n^2, but each update's chain from its S entries to
+its gain (about 110 to 130 cycles) and each predict band's dependence chain
+(about 60 cycles) do not shrink with n, and there are 2C updates and C bands.
+At 5 channels the 10 sweeps and the predict alone take 716 and 510 cycles,
+together more than the 1,157 cycles that the goal allows there.
 
 The size rule of section 11 sets CHANNELS to 5. The goal is therefore a
-listed miss, at 32,320 scaled cycles against 16,000, as the plan review
+listed miss, at 24,040 scaled cycles against 16,000, as the plan review
 foresaw for 5 channels (Potteryl-VTD Design Review, R8).
 
 15. Timing Plan

@@ -12,6 +12,7 @@ module vtd_cov_controller #(
   input  logic                                  band_load,
   input  logic                                  band_store,
   input  logic [3:0]                            band,
+  input  logic                                  peek,
   input  logic                                  gather,
   input  logic                                  column_add,
   input  logic                                  gain,
@@ -130,13 +131,18 @@ module vtd_cov_controller #(
 
   localparam diagonal_table_t DIAGONAL_ENTRY = make_diagonal_table();
 
-  // register file and index of an entry of a band buffer
+  // Register file and index of an entry of a band buffer. Row 3 is the
+  // oscillator row of the last band, whose one entry sits in word 0 of P,
+  // below every index that band uses.
   function automatic logic [1:0] band_file(input logic [1:0] row,
                                            input logic [INDEX_BITS-1:0] col);
     logic [1:0] k;
     logic [2:0] sum;
     k = 2'(col % INDEX_BITS'(3));
     sum = {1'b0, row} + {1'b0, k};
+    if (row == 2'd3) begin
+      return 2'd0;
+    end
     if (col == INDEX_BITS'(OSC)) begin
       return row;
     end
@@ -145,6 +151,9 @@ module vtd_cov_controller #(
 
   function automatic logic [INDEX_BITS-1:0] band_index(input logic [1:0] row,
                                                        input logic [INDEX_BITS-1:0] col);
+    if (row == 2'd3) begin
+      return '0;
+    end
     if (col == INDEX_BITS'(OSC)) begin
       return INDEX_BITS'(OSC);
     end
@@ -167,6 +176,7 @@ module vtd_cov_controller #(
     IDLE,
     LOAD,
     STORE,
+    PEEK,
     GATHER_A,
     GATHER_B,
     ADD,
@@ -220,9 +230,10 @@ module vtd_cov_controller #(
   logic [EB-1:0]         band_end;
   logic [INDEX_BITS-1:0] band_diagonal;
 
-  assign band_diagonal = (band == 4'(CHANNELS)) ? INDEX_BITS'(OSC) : INDEX_BITS'(3 * band);
+  // the last channel band also takes P(osc, osc)
+  assign band_diagonal = INDEX_BITS'(3 * band);
   assign band_first = DIAGONAL_ENTRY[WORD_BITS'(band_diagonal)];
-  assign band_end = (band == 4'(CHANNELS)) ? EB'(ENTRIES - 1) :
+  assign band_end = (band == 4'(CHANNELS - 1)) ? EB'(ENTRIES - 1) :
                     DIAGONAL_ENTRY[WORD_BITS'(band_diagonal + INDEX_BITS'(3))] - EB'(1);
 
   // --------------------------------------------------------------------------
@@ -343,6 +354,8 @@ module vtd_cov_controller #(
             for (int L = 0; L < 2; L++) begin
               walk_active[L] <= (band_first + EB'(band_first[0] != 1'(L))) <= band_end;
             end
+          end else if (peek) begin
+            step <= PEEK;
           end else if (gather) begin
             step <= GATHER_A;
           end else if (column_add) begin
@@ -400,7 +413,7 @@ module vtd_cov_controller #(
             first_count <= 5'(FIRST_LANDED);
           end
         end
-        MW_READ: begin
+        PEEK, MW_READ: begin
           step <= DRAINING;
           drain_count <= 5'd3;
         end
@@ -538,6 +551,9 @@ module vtd_cov_controller #(
         STORE: begin
           pending_store <= walk_active;
         end
+        PEEK: begin
+          read[phase_entry[0][0]] <= 1'b1;
+        end
         GATHER_A, GATHER_B: begin
           read[gather_entry[0]] <= 1'b1;
         end
@@ -664,6 +680,14 @@ module vtd_cov_controller #(
           issue_index_b[L] <= walk_i[L];
           sweep_read_bank[L] <= walk_p[L][1];
           sweep_read_address[L] <= walk_address[L];
+        end
+        // the diagonal of the column, captured for S alone
+        PEEK: begin
+          read_bank[L] <= phase_entry[0][2];
+          read_address[L] <= phase_address[0];
+          read_targets[L] <= T_NA;
+          read_index_a[L] <= column_q;
+          read_index_b[L] <= column_q;
         end
         MW_READ: begin
           read_bank[L] <= mw_bank[0];

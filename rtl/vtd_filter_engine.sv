@@ -80,6 +80,7 @@ module vtd_filter_engine #(
   logic                band_load;
   logic                band_store;
   logic [3:0]          band;
+  logic                peek;
   logic                gather;
   logic                column_add;
   logic                column_copy;
@@ -96,6 +97,9 @@ module vtd_filter_engine #(
   logic                run_prepare;
   logic                run_state;
   logic                run_closure;
+  logic                run_next;
+  logic                column_landed;
+  logic                weight_ready;
   logic                broadcast_mode;
   logic [4:0]          measurement;
   logic                epoch_parity;
@@ -128,6 +132,7 @@ module vtd_filter_engine #(
     .band_load         (band_load),
     .band_store        (band_store),
     .band              (band),
+    .peek              (peek),
     .gather            (gather),
     .column_add        (column_add),
     .column_copy       (column_copy),
@@ -144,6 +149,8 @@ module vtd_filter_engine #(
     .run_prepare       (run_prepare),
     .run_state         (run_state),
     .run_closure       (run_closure),
+    .run_next          (run_next),
+    .column_landed     (column_landed),
     .broadcast_mode    (broadcast_mode),
     .prepare_measurement (measurement),
     .epoch_parity      (epoch_parity),
@@ -152,6 +159,7 @@ module vtd_filter_engine #(
     .skipped_carrier   (skipped_carrier),
     .scalar_done       (scalar_done),
     .scalar_skip       (scalar_skip),
+    .weight_ready      (weight_ready),
     .cov_write         (|lane_bank_write),
     .busy              (busy),
     .broadcast_active  (broadcast_active),
@@ -415,6 +423,7 @@ module vtd_filter_engine #(
     .run_prepare       (run_prepare),
     .run_state         (run_state),
     .run_closure       (run_closure),
+    .run_next          (run_next),
     .broadcast         (broadcast_mode),
     .measurement       (measurement),
     .epoch_parity      (epoch_parity),
@@ -424,6 +433,8 @@ module vtd_filter_engine #(
     .skipped_carrier   (skipped_carrier),
     .done              (scalar_done),
     .skip              (scalar_skip),
+    .weight_ready      (weight_ready),
+    .column_landed     (column_landed),
     .column_diagonal   (column_diagonal),
     .column_cross      (column_cross),
     .column_oscillator (column_oscillator),
@@ -510,6 +521,7 @@ module vtd_filter_engine #(
     .band_load            (band_load),
     .band_store           (band_store),
     .band                 (band),
+    .peek                 (peek),
     .gather               (gather),
     .column_add           (column_add),
     .gain                 (gain),

@@ -31,7 +31,8 @@ module vtd_filter_predict #(
   // The band of channel c holds rows 3c to 3c+2 from column 3c on. Entry
   // (r, 3d+k) sits in file (r+k) mod 3 at index 3d+r, so the three words of
   // any row triple or column triple lie in three different files. The
-  // oscillator column sits at index N-1 of file r. Files 0 to 2 are the
+  // oscillator column sits at index N-1 of file r, and the last band also
+  // holds P(osc, osc) in word 0 of P. Files 0 to 2 are the
   // P, next A and next B register files, file 3 (K) keeps temporaries.
   // T = F B and U = T F' are formed in place over five levels, each of
   // which reads only what earlier levels wrote or what no level before it
@@ -212,7 +213,7 @@ module vtd_filter_predict #(
         pair[1] = noise(Q02, place(2'd0, j + INDEX_BITS'(2), dg));
       end
       LEVEL_OSC: begin
-        pair[0] = noise(QOSC, in_file(FILE_P, INDEX_BITS'(OSC)));
+        pair[0] = noise(QOSC, in_file(FILE_P, '0));
       end
       default: begin
       end
@@ -227,8 +228,13 @@ module vtd_filter_predict #(
     cursor_t next;
     next = cursor;
     case (cursor.level)
+      // The last band's oscillator noise depends on nothing else, so it goes
+      // between the first two levels, where the second level's first pair
+      // usually waits.
       3'd1: begin
-        if (cursor.j == INDEX_BITS'(OSC)) begin
+        if (cursor.j == INDEX_BITS'(OSC) && dg == INDEX_BITS'(3 * (CHANNELS - 1))) begin
+          next = '{level: LEVEL_OSC, j: dg, r: 2'd0};
+        end else if (cursor.j == INDEX_BITS'(OSC)) begin
           next = '{level: 3'd2, j: dg, r: 2'd0};
         end else begin
           next.j = cursor.j + INDEX_BITS'(1);
@@ -257,6 +263,9 @@ module vtd_filter_predict #(
         end else begin
           next = '{level: cursor.level + 3'd1, j: dg, r: 2'd0};
         end
+      end
+      LEVEL_OSC: begin
+        next = '{level: 3'd2, j: dg, r: 2'd0};
       end
       default: begin
         next.level = LEVEL_END;
@@ -374,11 +383,7 @@ module vtd_filter_predict #(
         issuing <= 1'b1;
         primed <= 1'b0;
         half <= 1'b0;
-        if (band == 4'(CHANNELS)) begin
-          cursor <= '{level: LEVEL_OSC, j: INDEX_BITS'(OSC), r: 2'd0};
-        end else begin
-          cursor <= '{level: 3'd1, j: INDEX_BITS'(3 * band), r: 2'd0};
-        end
+        cursor <= '{level: 3'd1, j: INDEX_BITS'(3 * band), r: 2'd0};
       end else if (issuing) begin
         issue <= {second_go, first_go};
         if (!primed || pair_done) begin

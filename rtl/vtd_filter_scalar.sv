@@ -13,6 +13,7 @@ module vtd_filter_scalar #(
   input  logic                          run_prepare,
   input  logic                          run_state,
   input  logic                          run_closure,
+  input  logic                          run_next,
   input  logic                          broadcast,
   input  logic [4:0]                    measurement,
   input  logic                          epoch_parity,
@@ -22,8 +23,10 @@ module vtd_filter_scalar #(
   input  logic [CHANNELS-1:0]           skipped_carrier,
   output logic                          done,
   output logic                          skip,
+  output logic                          weight_ready,
 
   // operands from the lanes
+  input  logic                          column_landed,
   input  logic [31:0]                   column_diagonal,
   input  logic [31:0]                   column_cross,
   input  logic [31:0]                   column_oscillator,
@@ -83,6 +86,8 @@ module vtd_filter_scalar #(
   localparam logic [3:0] OP_NEXT     = 4'd11;
   localparam logic [3:0] OP_SEND     = 4'd12;
   localparam logic [3:0] OP_CONVERT  = 4'd13;
+  localparam logic [3:0] OP_COLUMN   = 4'd14;
+  localparam logic [3:0] OP_WEIGHT   = 4'd15;
 
   // operand and destination registers
   localparam logic [4:0] G0   = 5'd0;
@@ -137,6 +142,8 @@ module vtd_filter_scalar #(
   localparam logic [6:0] PC_CARRIER = 7'd31;
   localparam logic [6:0] PC_STATE   = 7'd46;
   localparam logic [6:0] PC_CLOSURE = 7'd48;
+  localparam logic [6:0] PC_NEXT_CODE    = 7'd94;
+  localparam logic [6:0] PC_NEXT_CARRIER = 7'd106;
 
   function automatic instruction_t i_read(input logic [4:0] target, input logic [2:0] mode,
                                           input logic [7:0] address);
@@ -277,6 +284,42 @@ module vtd_filter_scalar #(
       7'd90: word = i_when(i_read(G1, AT_STATE, 8'd1), RUN);
       7'd91: word = i_op(OP_BEAT, RUN, G0, G1, 8'd0);
       7'd92: word = i_op(OP_NEXT, RUN, 5'd0, 5'd0, 8'd89);
+      7'd93: word = i_op(OP_END, ALWAYS, 5'd0, 5'd0, 8'd0);
+
+      // Next code measurement beside the sweep. The reciprocal shares the
+      // FMA with the state update, and y waits for the new state.
+      7'd94:  word = i_read(G0, AT_CHANNEL, 8'h50);
+      7'd95:  word = i_read(G2, AT_FIXED, 8'h3A);
+      7'd96:  word = i_fma(G3, MEAS, G2, ZERO);
+      7'd97:  word = i_op(OP_COLUMN, ALWAYS, 5'd0, 5'd0, 8'd0);
+      7'd98:  word = i_fma(G1, SA, ONE, G0);
+      7'd99:  word = i_op(OP_SKIP, ALWAYS, G1, 5'd0, 8'd101);
+      7'd100: word = i_op(OP_RECIP, ALWAYS, G1, 5'd0, 8'd1);
+      7'd101: word = i_op(OP_STREAM, ALWAYS, 5'd0, 5'd0, 8'd0);
+      7'd102: word = i_op(OP_WEIGHT, ALWAYS, 5'd0, 5'd0, 8'd0);
+      7'd103: word = i_read(G4, AT_STATE, 8'd0);
+      7'd104: word = i_fma(Y, G4, MONE, G3);
+      7'd105: word = i_op(OP_END, ALWAYS, 5'd0, 5'd0, 8'd0);
+
+      // next carrier measurement beside the sweep
+      7'd106: word = i_read(G0, AT_CHANNEL, 8'h60);
+      7'd107: word = i_read(G2, AT_FIXED, 8'h3B);
+      7'd108: word = i_read(G7, AT_PARITY, 8'hA0);
+      7'd109: word = i_fma(G3, MEAS, G2, G7);
+      7'd110: word = i_op(OP_COLUMN, ALWAYS, 5'd0, 5'd0, 8'd0);
+      7'd111: word = i_fma(G5, SA, ONE, SB);
+      7'd112: word = i_fma(G6, SB, ONE, SC);
+      7'd113: word = i_fma(G5, G5, ONE, G6);
+      7'd114: word = i_fma(G1, G5, ONE, G0);
+      7'd115: word = i_op(OP_SKIP, ALWAYS, G1, 5'd0, 8'd117);
+      7'd116: word = i_op(OP_RECIP, ALWAYS, G1, 5'd0, 8'd1);
+      7'd117: word = i_op(OP_STREAM, ALWAYS, 5'd0, 5'd0, 8'd0);
+      7'd118: word = i_op(OP_WEIGHT, ALWAYS, 5'd0, 5'd0, 8'd0);
+      7'd119: word = i_read(G4, AT_STATE, 8'd1);
+      7'd120: word = i_read(G6, AT_OSC, 8'd0);
+      7'd121: word = i_fma(G4, G4, ONE, G6);
+      7'd122: word = i_fma(Y, G4, MONE, G3);
+      7'd123: word = i_op(OP_END, ALWAYS, 5'd0, 5'd0, 8'd0);
       default: word = i_op(OP_END, ALWAYS, 5'd0, 5'd0, 8'd0);
     endcase
     return word;
@@ -427,6 +470,7 @@ module vtd_filter_scalar #(
   logic        recip_done;
   logic [31:0] recip_value;
   logic        recip_busy;
+  logic        recip_free;
   logic        recip_issue;
   logic [31:0] recip_a;
   logic [31:0] recip_b;
@@ -447,8 +491,9 @@ module vtd_filter_scalar #(
     .fma_a            (recip_a),
     .fma_b            (recip_b),
     .fma_c            (recip_c),
+    .fma_free         (recip_free),
     .fma_result       (fma_result),
-    .fma_result_valid (fma_valid)
+    .fma_result_valid (fma_valid & recip_result)
   );
 
   vtd_fp_fma u_fma (
@@ -465,7 +510,9 @@ module vtd_filter_scalar #(
     .saturated    (fma_saturated)
   );
 
-  logic stream_issue;
+  logic       stream_issue;
+  logic [7:0] recip_pipe;
+  logic       recip_result;
 
   // Every register that a table read or an FMA will write is pending until
   // the word lands. An instruction waits only for the registers it reads or
@@ -502,6 +549,8 @@ module vtd_filter_scalar #(
       OP_RATE:    hold = pending[G0];
       OP_TURN:    hold = pending[G6] | pending[G2];
       OP_BEAT:    hold = pending[word.a] | pending[word.b];
+      OP_COLUMN:  hold = !column_landed;
+      OP_WEIGHT:  hold = recip_busy;
       default:    hold = !drained;
     endcase
   end
@@ -510,17 +559,23 @@ module vtd_filter_scalar #(
 
   assign execute_go = (state == EXECUTE) && enabled && !hold;
   assign recip_start = execute_go && (word.op == OP_RECIP);
-  assign fma_issue = recip_busy ? recip_issue : (stream_issue | (state == ISSUE));
-  assign fma_a = recip_busy ? recip_a : (state == STREAM ? gain_data : operand_a);
-  assign fma_b = recip_busy ? recip_b : (state == STREAM ? y_value : operand_b);
+  // The reciprocal takes the FMA in the cycles that the state update
+  // leaves free, which are every other cycle of the stream.
+  assign recip_free = !stream_issue && state != ISSUE;
+  assign fma_issue = recip_issue | stream_issue | (state == ISSUE);
+  assign fma_a = recip_issue ? recip_a : (state == STREAM ? gain_data : operand_a);
+  assign fma_b = recip_issue ? recip_b : (state == STREAM ? y_value : operand_b);
 
-  // c is always held in a register. In the stream it takes the table word,
-  // which then crosses from the table's pins in a cycle of its own.
+  // c is always held in a register and is taken four cycles after issue.
+  // In the stream it takes the table word, which crosses from the table's
+  // pins in a cycle of its own. The reciprocal's c is loaded a cycle before
+  // it is taken, so that the stream's words, loaded in the other cycles,
+  // never overwrite it.
   logic [31:0] addend_q;
   logic [2:0]  stream_read_delay;
 
   always_ff @(posedge clk) begin
-    if (recip_issue) begin
+    if (recip_pipe[2]) begin
       addend_q <= recip_c;
     end else if (execute_go && word.op == OP_FMA) begin
       addend_q <= operand_a;
@@ -551,11 +606,15 @@ module vtd_filter_scalar #(
     if (!rst_n) begin
       stream_read_delay <= '0;
       stream_store <= 1'b0;
+      recip_pipe <= '0;
     end else begin
       stream_read_delay <= {stream_read_delay[1:0], stream_issue};
-      stream_store <= fma_valid && state == STREAM;
+      stream_store <= fma_valid && state == STREAM && !recip_result;
+      recip_pipe <= {recip_pipe[6:0], recip_issue};
     end
   end
+
+  assign recip_result = recip_pipe[7];
 
   always_ff @(posedge clk) begin
     stream_result <= fma_result;
@@ -592,6 +651,7 @@ module vtd_filter_scalar #(
       pc <= '0;
       done <= 1'b0;
       skip <= 1'b0;
+      weight_ready <= 1'b0;
       channel <= '0;
       read_valid <= '0;
       fma_busy <= '0;
@@ -607,6 +667,7 @@ module vtd_filter_scalar #(
       lc_turn_word <= '0;
     end else begin
       done <= 1'b0;
+      weight_ready <= 1'b0;
       lc_valid <= 1'b0;
       lc_turn_valid <= 1'b0;
       beat_valid <= 1'b0;
@@ -623,15 +684,17 @@ module vtd_filter_scalar #(
 
       case (state)
         IDLE: begin
-          if (run_predict || run_prepare || run_state || run_closure) begin
+          if (run_predict || run_prepare || run_state || run_closure || run_next) begin
             state <= EXECUTE;
             skip <= 1'b0;
             turn_ready <= 1'b0;
-            channel <= run_prepare ? measurement[4:1] : 4'd0;
+            channel <= (run_prepare || run_next) ? measurement[4:1] : 4'd0;
             if (run_predict) begin
               pc <= PC_PREDICT;
             end else if (run_prepare) begin
               pc <= measurement[0] ? PC_CARRIER : PC_CODE;
+            end else if (run_next) begin
+              pc <= measurement[0] ? PC_NEXT_CARRIER : PC_NEXT_CODE;
             end else if (run_state) begin
               pc <= PC_STATE;
             end else begin
@@ -657,14 +720,31 @@ module vtd_filter_scalar #(
                 state <= ISSUE;
                 pc <= pc;
               end
+              // address 1 starts the reciprocal and goes on
               OP_RECIP: begin
-                state <= WAIT_RECIP;
+                if (!word.address[0]) begin
+                  state <= WAIT_RECIP;
+                end
               end
+              // a nonzero address is where a skipped update goes on
               OP_SKIP: begin
                 if (operand_a[31] || operand_a[30:0] == 31'd0 || operand_a[30:0] == 31'h7F7FFFFF) begin
                   skip <= 1'b1;
+                  if (word.address == 8'd0) begin
+                    state <= IDLE;
+                    done <= 1'b1;
+                  end else begin
+                    pc <= word.address[6:0];
+                  end
+                end
+              end
+              OP_WEIGHT: begin
+                if (skip) begin
                   state <= IDLE;
                   done <= 1'b1;
+                  pc <= pc;
+                end else begin
+                  weight_ready <= 1'b1;
                 end
               end
               OP_STREAM: begin
@@ -797,7 +877,7 @@ module vtd_filter_scalar #(
       end
     end
 
-    if (state == WAIT_RECIP && recip_done) begin
+    if (recip_done) begin
       w_value <= recip_value;
     end
   end

@@ -28,6 +28,7 @@ module vtd_filter_sequencer #(
   output logic                  band_load,
   output logic                  band_store,
   output logic [3:0]            band,
+  output logic                  peek,
   output logic                  gather,
   output logic                  column_add,
   output logic                  column_copy,
@@ -48,6 +49,8 @@ module vtd_filter_sequencer #(
   output logic                  run_prepare,
   output logic                  run_state,
   output logic                  run_closure,
+  output logic                  run_next,
+  output logic                  column_landed,
   output logic                  broadcast_mode,
   output logic [4:0]            prepare_measurement,
   output logic                  epoch_parity,
@@ -56,6 +59,7 @@ module vtd_filter_sequencer #(
   output logic [CHANNELS-1:0]   skipped_carrier,
   input  logic                  scalar_done,
   input  logic                  scalar_skip,
+  input  logic                  weight_ready,
 
   // covariance writes, for the run length
   input  logic                  cov_write,
@@ -81,6 +85,7 @@ module vtd_filter_sequencer #(
     BAND_LOAD,
     BAND_COMPUTE,
     BAND_STORE,
+    PEEK,
     PREDICT_END,
     GATHER,
     PREPARE,
@@ -94,9 +99,8 @@ module vtd_filter_sequencer #(
   } state_t;
 
   typedef enum logic [1:0] {
-    SCALAR_STATE,
-    SCALAR_COLUMNS,
-    SCALAR_PREPARE,
+    SCALAR_START,
+    SCALAR_RUNNING,
     SCALAR_FINISHED
   } scalar_step_t;
 
@@ -105,6 +109,14 @@ module vtd_filter_sequencer #(
   logic          scalar_predict_done;
   logic          sweep_finished;
   logic          columns_seen;
+  logic          scalar_running;
+  logic          weight_seen;
+  logic          column_finished;
+  logic          record_skip;
+  logic          first_peeked;
+  logic          first_started;
+  logic          first_done;
+  logic          first_used;
   logic          meas_ready;
   logic          broadcast_pending;
   logic          start_pending;
@@ -124,6 +136,7 @@ module vtd_filter_sequencer #(
   assign epoch_parity = epoch_k[0];
   assign beat_epoch_index = epoch_k - 16'd1;
   assign busy = (state != IDLE && state != MEMORY) || start_pending || broadcast_pending;
+  assign column_landed = columns_seen | columns_ready;
   assign broadcast_active = broadcast_pending || state == BROADCAST;
 
   // column of a measurement: 3c for code, 3c+1 for carrier
@@ -218,10 +231,11 @@ module vtd_filter_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      scalar_step <= SCALAR_STATE;
+      scalar_step <= SCALAR_START;
       band_load <= 1'b0;
       band_store <= 1'b0;
       band <= '0;
+      peek <= 1'b0;
       gather <= 1'b0;
       column_add <= 1'b0;
       column_copy <= 1'b0;
@@ -235,6 +249,7 @@ module vtd_filter_sequencer #(
       run_prepare <= 1'b0;
       run_state <= 1'b0;
       run_closure <= 1'b0;
+      run_next <= 1'b0;
       broadcast_mode <= 1'b0;
       measurement <= '0;
       prepare_measurement <= '0;
@@ -247,6 +262,14 @@ module vtd_filter_sequencer #(
       scalar_predict_done <= 1'b0;
       sweep_finished <= 1'b0;
       columns_seen <= 1'b0;
+      scalar_running <= 1'b0;
+      weight_seen <= 1'b0;
+      column_finished <= 1'b0;
+      record_skip <= 1'b0;
+      first_peeked <= 1'b0;
+      first_started <= 1'b0;
+      first_done <= 1'b0;
+      first_used <= 1'b0;
       publish_cycles <= 1'b0;
       skip_after_column <= 1'b0;
       mw_cov_read <= 1'b0;
@@ -259,6 +282,7 @@ module vtd_filter_sequencer #(
     end else begin
       band_load <= 1'b0;
       band_store <= 1'b0;
+      peek <= 1'b0;
       gather <= 1'b0;
       column_add <= 1'b0;
       column_copy <= 1'b0;
@@ -269,6 +293,7 @@ module vtd_filter_sequencer #(
       run_prepare <= 1'b0;
       run_state <= 1'b0;
       run_closure <= 1'b0;
+      run_next <= 1'b0;
       set_skipped <= 1'b0;
       publish_cycles <= 1'b0;
       mw_cov_read <= 1'b0;
@@ -278,6 +303,12 @@ module vtd_filter_sequencer #(
       mw_finish <= 1'b0;
       if (columns_ready) begin
         columns_seen <= 1'b1;
+      end
+      if (scalar_done) begin
+        scalar_running <= 1'b0;
+      end
+      if (weight_ready || scalar_done) begin
+        weight_seen <= 1'b1;
       end
 
       case (state)
@@ -321,6 +352,14 @@ module vtd_filter_sequencer #(
           skipped_code <= '0;
           skipped_carrier <= '0;
           scalar_predict_done <= 1'b0;
+          first_peeked <= 1'b0;
+          first_started <= 1'b0;
+          first_done <= 1'b0;
+          first_used <= 1'b0;
+          measurement <= '0;
+          column <= column_of(5'd0);
+          column_carrier <= 1'b0;
+          column_valid <= 1'b1;
           run_predict <= 1'b1;
           band <= '0;
           band_load <= 1'b1;
@@ -344,15 +383,30 @@ module vtd_filter_sequencer #(
           end
         end
 
+        // Row 0 is final once the first band is stored, so its diagonal is
+        // read back for the first update's S and reciprocal, which then run
+        // on the scalar unit beside the remaining bands.
         BAND_STORE: begin
           if (cov_done) begin
-            if (band == 4'(CHANNELS)) begin
+            if (band == 4'(CHANNELS - 1)) begin
               state <= PREDICT_END;
+            end else if (band == 4'd0 && !first_peeked) begin
+              peek <= 1'b1;
+              state <= PEEK;
             end else begin
               band <= band + 4'd1;
               band_load <= 1'b1;
               state <= BAND_LOAD;
             end
+          end
+        end
+
+        PEEK: begin
+          if (cov_done) begin
+            first_peeked <= 1'b1;
+            band <= band + 4'd1;
+            band_load <= 1'b1;
+            state <= BAND_LOAD;
           end
         end
 
@@ -370,7 +424,7 @@ module vtd_filter_sequencer #(
         // the first update, and any after a skipped one, gathers its column
         GATHER: begin
           if (cov_done) begin
-            state <= PREPARE;
+            state <= (first_started && !first_used) ? UPDATE : PREPARE;
           end
         end
 
@@ -383,8 +437,11 @@ module vtd_filter_sequencer #(
         end
 
         UPDATE: begin
-          if (scalar_done) begin
+          if (scalar_done || (first_done && !first_used)) begin
+            first_used <= 1'b1;
             skip_after_column <= scalar_skip;
+            record_skip <= 1'b0;
+            column_finished <= 1'b0;
             if (scalar_skip) begin
               set_skipped <= 1'b1;
               skip_channel <= measurement[4:1];
@@ -404,11 +461,26 @@ module vtd_filter_sequencer #(
           end
         end
 
-        // a skipped carrier update still adds its columns, whose operations
-        // count for the saturation bit
+        // The column step starts when the sweep ends, while the scalar unit
+        // may still be forming W. A skipped carrier update still adds its
+        // columns, whose operations count for the saturation bit.
         COLUMN: begin
           if (cov_done || !measurement[0]) begin
-            if (skip_after_column) begin
+            column_finished <= 1'b1;
+          end
+          if ((column_finished || cov_done || !measurement[0]) && weight_seen) begin
+            if (record_skip) begin
+              skip_after_column <= scalar_skip;
+              record_skip <= 1'b0;
+              if (scalar_skip) begin
+                set_skipped <= 1'b1;
+                skip_channel <= measurement[4:1];
+                skip_kind <= measurement[0];
+                skipped_code[CHANNEL_BITS'(measurement[4:1])] <= skipped_code[CHANNEL_BITS'(measurement[4:1])] | !measurement[0];
+                skipped_carrier[CHANNEL_BITS'(measurement[4:1])] <= skipped_carrier[CHANNEL_BITS'(measurement[4:1])] | measurement[0];
+              end
+            end
+            if ((record_skip && scalar_skip) || (!record_skip && skip_after_column)) begin
               state <= ADVANCE;
             end else begin
               gain <= 1'b1;
@@ -425,62 +497,56 @@ module vtd_filter_sequencer #(
             column_valid <= !last_measurement;
             columns_seen <= 1'b0;
             sweep_finished <= 1'b0;
-            run_state <= 1'b1;
-            scalar_step <= SCALAR_STATE;
+            scalar_step <= SCALAR_START;
             state <= SWEEP;
           end
         end
 
-        // the state update and the next preparation run beside the sweep
+        // The state update, and the next measurement's S and reciprocal, run
+        // on the scalar unit beside the sweep. The scalar unit may still be
+        // forming the current y when the sweep starts.
         SWEEP: begin
           if (cov_done) begin
             sweep_finished <= 1'b1;
           end
           case (scalar_step)
-            SCALAR_STATE: begin
-              if (scalar_done) begin
-                scalar_step <= last_measurement ? SCALAR_FINISHED : SCALAR_COLUMNS;
+            SCALAR_START: begin
+              if (!scalar_running && !scalar_done && (last_measurement || meas_ready)) begin
+                if (last_measurement) begin
+                  run_state <= 1'b1;
+                end else begin
+                  run_next <= 1'b1;
+                  prepare_measurement <= next_measurement;
+                end
+                weight_seen <= 1'b0;
+                scalar_step <= SCALAR_RUNNING;
               end
             end
-            SCALAR_COLUMNS: begin
-              if ((columns_seen || columns_ready) && meas_ready) begin
-                run_prepare <= 1'b1;
-                prepare_measurement <= next_measurement;
-                scalar_step <= SCALAR_PREPARE;
-              end
-            end
-            SCALAR_PREPARE: begin
-              if (scalar_done) begin
+            SCALAR_RUNNING: begin
+              if (last_measurement ? scalar_done : (weight_ready || scalar_done)) begin
                 scalar_step <= SCALAR_FINISHED;
               end
             end
             default: begin
             end
           endcase
-          if ((sweep_finished || cov_done) && scalar_step == SCALAR_FINISHED) begin
+          if ((sweep_finished || cov_done) && scalar_step != SCALAR_START) begin
             if (last_measurement) begin
-              publish_cycles <= 1'b1;
-              run_closure <= 1'b1;
-              state <= CLOSURE;
+              if (scalar_step == SCALAR_FINISHED) begin
+                publish_cycles <= 1'b1;
+                run_closure <= 1'b1;
+                state <= CLOSURE;
+              end
             end else begin
               measurement <= next_measurement;
-              skip_after_column <= scalar_skip;
-              if (scalar_skip) begin
-                set_skipped <= 1'b1;
-                skip_channel <= next_measurement[4:1];
-                skip_kind <= next_measurement[0];
-                skipped_code[CHANNEL_BITS'(next_measurement[4:1])] <= skipped_code[CHANNEL_BITS'(next_measurement[4:1])] | !next_measurement[0];
-                skipped_carrier[CHANNEL_BITS'(next_measurement[4:1])] <= skipped_carrier[CHANNEL_BITS'(next_measurement[4:1])] | next_measurement[0];
-              end
-              if (scalar_skip && !next_measurement[0]) begin
-                state <= ADVANCE;
-              end else if (next_measurement[0]) begin
+              record_skip <= 1'b1;
+              column_finished <= 1'b0;
+              if (next_measurement[0]) begin
                 column_add <= 1'b1;
-                state <= COLUMN;
               end else begin
                 column_copy <= 1'b1;
-                state <= COLUMN;
               end
+              state <= COLUMN;
             end
           end
         end
@@ -521,6 +587,19 @@ module vtd_filter_sequencer #(
 
       if (scalar_done && (state == BAND_LOAD || state == BAND_COMPUTE || state == BAND_STORE)) begin
         scalar_predict_done <= 1'b1;
+      end
+      if ((state == BAND_LOAD || state == BAND_COMPUTE || state == BAND_STORE || state == PEEK ||
+           state == PREDICT_END) && first_peeked && !first_started && scalar_predict_done &&
+          !scalar_running && !scalar_done && meas_ready) begin
+        run_prepare <= 1'b1;
+        prepare_measurement <= '0;
+        first_started <= 1'b1;
+      end
+      if (first_started && scalar_done) begin
+        first_done <= 1'b1;
+      end
+      if (run_predict || run_prepare || run_state || run_closure || run_next) begin
+        scalar_running <= 1'b1;
       end
     end
   end

@@ -13,6 +13,7 @@ module vtd_reciprocal (
   output logic [31:0] fma_a,
   output logic [31:0] fma_b,
   output logic [31:0] fma_c,
+  input  logic        fma_free,
   input  logic [31:0] fma_result,
   input  logic        fma_result_valid
 );
@@ -83,7 +84,9 @@ module vtd_reciprocal (
           end
         end
         ISSUE_H: begin
-          step <= WAIT_H;
+          if (fma_free) begin
+            step <= WAIT_H;
+          end
         end
         WAIT_H: begin
           if (fma_result_valid) begin
@@ -91,7 +94,9 @@ module vtd_reciprocal (
           end
         end
         ISSUE_R: begin
-          step <= WAIT_R;
+          if (fma_free) begin
+            step <= WAIT_R;
+          end
         end
         WAIT_R: begin
           if (fma_result_valid) begin
@@ -129,8 +134,9 @@ module vtd_reciprocal (
     end
   end
 
-  // h = fma(neg(S), R, 1.0), then R = fma(R, h, R); c holds until the result
-  assign fma_issue = (step == ISSUE_H) | (step == ISSUE_R);
+  // h = fma(neg(S), R, 1.0), then R = fma(R, h, R); c holds until the result.
+  // An issue waits for a cycle in which the state update leaves the FMA free.
+  assign fma_issue = ((step == ISSUE_H) | (step == ISSUE_R)) & fma_free;
   assign fma_a = (step == ISSUE_H || step == WAIT_H) ? {~divisor_q[31], divisor_q[30:0]} : estimate;
   assign fma_b = (step == ISSUE_H || step == WAIT_H) ? estimate : correction;
   assign fma_c = (step == ISSUE_H || step == WAIT_H) ? ONE : estimate;

@@ -198,6 +198,123 @@ module engine_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Phase counters
+  // --------------------------------------------------------------------------
+  // Every cycle of a run, from its start to the closure, is charged to the
+  // step that holds the sequencer. In a sweep that is the lanes until they
+  // drain, then whatever the scalar unit still has to finish.
+  typedef enum int {
+    PH_PREDICT_LOAD,
+    PH_PREDICT_ISSUE,
+    PH_PREDICT_WAIT,
+    PH_PREDICT_STORE,
+    PH_GATHER,
+    PH_RECIPROCAL,
+    PH_GAIN,
+    PH_STATE,
+    PH_SWEEP,
+    PH_DRAIN,
+    PH_COLUMN,
+    PH_WAIT,
+    PH_COUNT
+  } phase_t;
+
+  localparam string PHASE_NAME [PH_COUNT] = '{
+    "predict_load", "predict_issue", "predict_wait", "predict_store", "first_gather",
+    "s_and_reciprocal", "gain", "state_update", "sweep", "drain", "second_column", "waits"};
+
+  int    phase_cycles [PH_COUNT];
+  int    run_cycles;
+  logic  run_counting;
+  string sequencer_state;
+  string cov_step;
+  string scalar_state;
+
+  always_ff @(posedge clk) begin
+    sequencer_state = dut.u_sequencer.state.name();
+    cov_step = dut.u_cov.step.name();
+    scalar_state = dut.u_scalar.state.name();
+    if (sequencer_state == "START") begin
+      run_counting <= 1'b1;
+      run_cycles <= 0;
+      for (int p = 0; p < PH_COUNT; p++) phase_cycles[p] <= 0;
+    end else if (sequencer_state == "CLOSURE" || sequencer_state == "IDLE") begin
+      run_counting <= 1'b0;
+    end
+    if (run_counting && sequencer_state != "CLOSURE" && sequencer_state != "IDLE") begin
+      run_cycles <= run_cycles + 1;
+      case (sequencer_state)
+        "BAND_LOAD":    phase_cycles[PH_PREDICT_LOAD] <= phase_cycles[PH_PREDICT_LOAD] + 1;
+        "BAND_COMPUTE": begin
+          if (dut.u_predict.issue != 2'd0) phase_cycles[PH_PREDICT_ISSUE] <= phase_cycles[PH_PREDICT_ISSUE] + 1;
+          else phase_cycles[PH_PREDICT_WAIT] <= phase_cycles[PH_PREDICT_WAIT] + 1;
+        end
+        "BAND_STORE", "PREDICT_END", "PEEK":
+                        phase_cycles[PH_PREDICT_STORE] <= phase_cycles[PH_PREDICT_STORE] + 1;
+        "GATHER":       phase_cycles[PH_GATHER] <= phase_cycles[PH_GATHER] + 1;
+        "PREPARE":      phase_cycles[PH_WAIT] <= phase_cycles[PH_WAIT] + 1;
+        "UPDATE":       phase_cycles[PH_RECIPROCAL] <= phase_cycles[PH_RECIPROCAL] + 1;
+        "GAIN":         phase_cycles[PH_GAIN] <= phase_cycles[PH_GAIN] + 1;
+        "COLUMN": begin
+          if (cov_step == "ADD" || cov_step == "DRAINING")
+            phase_cycles[PH_COLUMN] <= phase_cycles[PH_COLUMN] + 1;
+          else if (scalar_state == "STREAM")
+            phase_cycles[PH_STATE] <= phase_cycles[PH_STATE] + 1;
+          else if (scalar_state != "IDLE")
+            phase_cycles[PH_RECIPROCAL] <= phase_cycles[PH_RECIPROCAL] + 1;
+          else
+            phase_cycles[PH_COLUMN] <= phase_cycles[PH_COLUMN] + 1;
+        end
+        "SWEEP": begin
+          if (cov_step == "PHASE1" || cov_step == "PHASE2")
+            phase_cycles[PH_SWEEP] <= phase_cycles[PH_SWEEP] + 1;
+          else if (cov_step == "DRAINING")
+            phase_cycles[PH_DRAIN] <= phase_cycles[PH_DRAIN] + 1;
+          else if (scalar_state == "STREAM")
+            phase_cycles[PH_STATE] <= phase_cycles[PH_STATE] + 1;
+          else if (scalar_state != "IDLE")
+            phase_cycles[PH_RECIPROCAL] <= phase_cycles[PH_RECIPROCAL] + 1;
+          else
+            phase_cycles[PH_WAIT] <= phase_cycles[PH_WAIT] + 1;
+        end
+        default:        phase_cycles[PH_WAIT] <= phase_cycles[PH_WAIT] + 1;
+      endcase
+    end
+  end
+
+  task automatic report_phases(input int k);
+    for (int p = 0; p < PH_COUNT; p++) begin
+      $fwrite(out_file, "PHASE %0d %s %0d\n", k, PHASE_NAME[p], phase_cycles[p]);
+    end
+    $fwrite(out_file, "PHASE %0d total %0d\n", k, run_cycles);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // K words read by a sweep
+  // --------------------------------------------------------------------------
+  // Every K word that a sweep issue reads must have been written by the gain
+  // of the same update, since the register file still holds the previous
+  // update's word until then.
+  logic [3*CHANNELS:0] k_ready;
+
+  always_ff @(posedge clk) begin
+    if (dut.gain) begin
+      k_ready <= '0;
+    end else begin
+      for (int L = 0; L < 2; L++) begin
+        if (dut.bus_valid[L] && dut.bus_targets[L][1]) begin
+          k_ready[dut.bus_index_a[L]] <= 1'b1;
+        end
+      end
+    end
+    for (int L = 0; L < 2; L++) begin
+      if (rst_n && dut.issue[L] && dut.c_from_bank[L] && !k_ready[dut.index_k[L]]) begin
+        $error("sweep on lane %0d read K word %0d before the gain wrote it", L, dut.index_k[L]);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Memory window
   // --------------------------------------------------------------------------
   task automatic window(input logic write, input int bank, input int address,
@@ -358,6 +475,7 @@ module engine_tb;
         end
         if (busy) $fatal(1, "run at strobe %0d did not finish", k);
         $fwrite(out_file, "CYCLES %0d %0d\n", k, filter_cycles);
+        report_phases(k);
         $fwrite(out_file, "BUSY_CYCLES %0d %0d\n", k, cycle - start_cycle);
         if (scenario == 1 && k == 2) begin
           current_epoch = k + 2;

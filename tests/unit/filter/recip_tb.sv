@@ -17,6 +17,7 @@ module recip_tb;
   logic [31:0] fma_result;
   logic        fma_result_valid;
   logic        fma_saturated;
+  logic        fma_free;
 
   vtd_reciprocal dut (
     .clk              (clk),
@@ -30,6 +31,7 @@ module recip_tb;
     .fma_a            (fma_a),
     .fma_b            (fma_b),
     .fma_c            (fma_c),
+    .fma_free         (fma_free),
     .fma_result       (fma_result),
     .fma_result_valid (fma_result_valid)
   );
@@ -61,6 +63,11 @@ module recip_tb;
   initial begin
     clk = 1'b0;
     forever #5 clk = ~clk;
+  end
+
+  // the FMA is taken by other work in about a third of the cycles
+  always_ff @(posedge clk) begin
+    fma_free <= ($urandom_range(0, 2) != 0);
   end
 
   always_ff @(posedge clk) begin

@@ -17,6 +17,7 @@ CHECKS = [
     ["engine_check.py", "--channels", "5", "--runs", "3", "--seed", "1"],
     ["engine_check.py", "--channels", "5", "--runs", "3", "--seed", "6", "--kind", "edge"],
     ["engine_check.py", "--channels", "8", "--runs", "2", "--seed", "4", "--uplink", "9"],
+    ["engine_check.py", "--channels", "10", "--runs", "2", "--seed", "5"],
     ["engine_check.py", "--channels", "12", "--runs", "2", "--seed", "1"],
     ["engine_check.py", "--channels", "12", "--runs", "1", "--seed", "3", "--kind", "edge"],
     ["engine_check.py", "--channels", "14", "--runs", "1", "--seed", "2"],
