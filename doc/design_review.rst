@@ -135,16 +135,16 @@ The findings of the plan review are given below.
        added, the cube-scaled figure was 16,941 cycles at 8 channels and
        21,950 at 5, and the size rule could set CHANNELS to 8 if the first
        synthesis came in about 21% over the estimate.
-     - high if CHANNELS is set to 7 or fewer
+     - high if CHANNELS is set to 6 or fewer
      - Every update after the first takes its PH' column from the previous
        update's write-back, and the reciprocal has a unit of its own. By the
-       recount of section 14.3 the goal holds from 8 to 14 channels. No fix
-       is made below 8, where the per-update terms no longer shrink with the
-       cube, and a setting of 7 or fewer would be a listed miss.
+       measurements of section 14.3 the goal holds from 7 to 14 channels. No
+       fix is made below 7, where the per-update terms no longer shrink with
+       the cube, and a setting of 6 or fewer is a listed miss.
      - Workload run at the CHANNELS that is set.
-     - Listed miss. The workload run measures 2,338 cycles at 5 channels,
-       32,320 scaled against 16,000. The filter engine's unit tests meet the
-       goal at 8, 10, 12 and 14 channels (section 14.3).
+     - Listed miss. The workload run measures 1,581 cycles at 5 channels,
+       21,856 scaled against 16,000. The filter engine's unit tests meet the
+       goal from 7 to 14 channels (section 14.3).
    * - R9
      - Bank-port registers reset by ``rst_n`` change 0.38 to 0.6 ns after
        the reset, inside the SRAM's 0.85 ns address and data hold. A core
@@ -361,3 +361,117 @@ measurement model. They are listed below and stay open.
        reference error shared with the sample clock is outside the
        specification (test_oscillator_as_shared_reference).
 
+4. Review of the Changed Filter Schedule
+========================================
+
+The changed filter schedule (Potteryl-VTD Block Specification, sections 6.8
+and 14.2) was reviewed before its RTL was written, from the schedule and the
+RTL it started from, under the rules of section 1. The schedule as first
+written had every sweep write the next measurement's whole column first, ran
+the column add and the gain in a pause of the walk, and used paired PH' and
+K register files. The findings below changed it to what is built: the gain
+issues K(3c) and K(osc) of the next column first and the next sweep starts
+when the first K has landed. The run lengths are those of the Run Record:
+Filter Throughput at 5 Channels, section 5.
+
+The findings of that review are given below.
+
+.. list-table:: Review of the changed filter schedule
+   :header-rows: 1
+   :widths: 4 28 7 23 18 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+     - Status
+   * - T1
+     - At 12 and 14 channels the lanes set the pace. The column-first phase
+       issued the next column's entries a second time and the pause took
+       further lane cycles. Counted by the schedule's own rules, the run grew
+       by about 250 cycles at 12 channels and about 550 at 14.
+     - high
+     - The column-first phase, the pause and the paired register files are
+       dropped. Only the part that takes no lane slot is built.
+     - Filter engine unit tests at 12 and 14 channels with the step
+       counters.
+     - Closed. The gain lead alone shortens the run from 11,703 to 11,582
+       cycles at 12 channels and from 17,410 to 17,269 at 14.
+   * - T2
+     - A sweep started on the first landed K read K words that the gain had
+       not yet written, because the gain issued in index pairs. At 5
+       channels, sweep 8 reads K(13) and K(15) at its first cycle, and they
+       landed 6 and 7 cycles later.
+     - high
+     - The gain issues K(3c) and K(osc) first, then the pairs in the order
+       in which the walk first reads them. Each K lands 1 to 5 cycles before
+       its first read.
+     - A ready bit for each K word in the filter engine's testbench, which
+       fails a sweep that reads a word the current gain has not written, and
+       the 5-channel unit test compared with the model.
+     - Closed. All 13 unit checks pass. The ready-bit check fails when the
+       lead cycle is removed.
+   * - T3
+     - The column-first phase ordered its entries by index, so a carrier's
+       S entries were issued up to 16 cycles late, about 70 cycles per run
+       at 5 channels.
+     - medium
+     - No longer applies, since there is no column-first phase. The S
+       entries stay at the head of the sweep.
+     - Workload run at 5 channels.
+     - Closed. The workload run passes at 1,581 cycles.
+   * - T4
+     - The saving stated at 5 channels (50 to 100 cycles) did not follow
+       from the schedule's own cycle table, which gave 26 to 42.
+     - low
+     - The saving is measured instead. The gain lead saves 96 cycles at 5
+       channels (1,739 to 1,643), and with the overlapped band loads of the
+       predict the run takes 1,581.
+     - Workload run at 5 channels.
+     - Closed. The goal stays a listed miss (R8).
+   * - T5
+     - A pause of 6 cycles or more is free of bank conflicts, so rounding it
+       to a multiple of 4 cost 1 or 2 cycles per update.
+     - low
+     - No pause is built.
+     - The lane assertion that no bank is read and written in one cycle,
+       in every unit test.
+     - Closed. The assertion holds at 5 to 14 channels.
+   * - T6
+     - The schedule gave two rules for the start of the next sweep. The
+       finer one, which waited only until none of the first six reads was
+       still being written, ignored the single port. A sweep started in
+       cycle 87 of the listed sweep read C0 in the cycle in which the
+       previous sweep wrote it.
+     - low
+     - Only the rule of the last issue + 7 is kept. The next sweep follows
+       the gain, which follows the column step, which follows the drain of
+       the previous sweep.
+     - The lane assertion in every unit test.
+     - Closed. The assertion holds at 5 to 14 channels.
+   * - T7
+     - The memory-window wait was bounded by the run length, but a window
+       access is served only in idle, after the loop closure and the beats,
+       so it can wait longer.
+     - low
+     - The Interface Specification gives the longest wait from the strobe to
+       the end of the loop closure and beats, and states that the APB
+       transfer is held meanwhile.
+     - The meeting run. A covariance read is raised 300 cycles after a
+       strobe and cut by ``presetn``. The first access after the release
+       must complete after the run's last write and within the stated
+       longest wait.
+     - Closed. The access completes 2,079 cycles after the strobe, against
+       2,400. The check fails when the stated wait is set to 1,500.
+   * - T8
+     - A skipped carrier update's column add, which counts for the
+       saturation bit, had no slot in the pause, since the pause waited for a
+       W that a skipped update never produces.
+     - low
+     - The column step runs the add after the sweep has drained and before
+       the gather of the next update, as before the change.
+     - Filter engine unit test edge cases with skipped updates, which
+       compare the saturation bit with the model.
+     - The edge cases pass at 5 and 12 channels. No case was built with a
+       saturation that only the skipped carrier's add sets.

@@ -235,10 +235,11 @@ as given below.
    covariance or table access during a  The access waits, with apb_ready low, until the
    filter run or a broadcast            run or broadcast ends. It sees the memories wholly
                                         before or wholly after a run. The longest wait is
-                                        one run with its loop closure, about 2,800 core
-                                        cycles (18 us) at 5 channels, 12,700
-                                        (82 us) at 12 and 18,600 (120 us) at
-                                        14.
+                                        one run with its loop closure and beats, counted
+                                        from the strobe. It is at most 2,400 core cycles
+                                        (15.5 us) at 5 channels, where 2,079 were
+                                        measured, 12,700 (82 us) at 12 and 18,600
+                                        (120 us) at 14.
    filter start meeting a covariance    The access that the core has started completes
    or table access                      first (at most 8 core cycles), then the run starts.
    STATUS set and STATUS_CLEAR          The set wins.

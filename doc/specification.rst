@@ -507,7 +507,10 @@ S, the innovation, the state update and the loop closure share. Its work for
 one update runs beside the sweep of the update before, as the table below
 shows for update k + 1 during the sweep of update k. The state update issues
 one FMA in every other cycle, because the table bank is read and written in
-alternate cycles, and the reciprocal issues in the cycles between.
+alternate cycles. The reciprocal takes precedence over it, and each
+Newton-Raphson step issues in the cycle in which the previous result arrives.
+A state update issue that meets a reciprocal step waits for its next table
+slot.
 
 .. table:: Scalar work beside the sweep of update k
 
@@ -523,19 +526,27 @@ alternate cycles, and the reciprocal issues in the cycles between.
    column copy, or column add   when the sweep's last write has landed      lanes
    K(k+1)                       when W(k+1) is ready and the column step    lanes
                                 has ended
-   sweep of update k + 1        when the last K has landed                  lanes
+   sweep of update k + 1        when the first K has landed                 lanes
    ============================ =========================================== ==================
 
 The y of update k + 1 waits for the state update of update k, since it reads
-the new state, and the gain of update k + 1 waits for the state update too,
-since it overwrites the K that the state update reads. A skipped update
+the new state, and the gain of update k + 1 waits until the state update has
+read its last K, since it overwrites the K that the state update reads. The
+gain issues first K(3c) and K(osc) of the next column, which the next sweep's
+S entries read, and then the pairs in the order of the walk. Each K therefore
+lands 1 to 5 cycles before the sweep's first read of it, and the sweep starts
+without waiting for the gain to drain. A skipped update
 becomes known at its skip test. The state update of update k still runs, and
 the sequencer then gathers the column of update k + 2 from the banks once the
 sweep of update k has ended.
 
 The predict runs band by band. It gathers the rows of a band of blocks into
 the register files, forms F B F' + Q on the lanes from those copies, and
-writes the results back in slots where their bank is not read. The last
+writes the results back in slots where their bank is not read. Each band's
+store carries the next band's load. Each lane starts the load 1 to 4 cycles
+after the store, so that its reads always fall on the other bank of the pair,
+and because the next band's rows are three entries shorter, a load never
+overtakes the store on a register file word. The last
 channel band also takes P(osc, osc), which is placed in word 0 of the PH'
 register file, below every word that band uses. Its noise term depends on
 nothing else in the band, so it is issued between the band's first two
@@ -1078,10 +1089,10 @@ counted.
                                                   8 + c + w (section 4.5)
    discriminator                 22 to about 220  about 40 cycles a channel, beside the
                                                   predict
-   predict                       1 to 510         filter engine's unit test (section
+   predict                       1 to 448         filter engine's unit test (section
                                                   14.2)
-   scalar updates                to 1,739         measured, last covariance write
-   loop closure and beats        first beat 2,141 measured
+   scalar updates                to 1,581         measured, last covariance write
+   loop closure and beats        first beat 1,983 measured
    memory window served          to 31,000        covariance and table banks, once the
                                                   run has ended
    rate load, ``turn_valid``     next strobe + 4  Interface Specification, section 4
@@ -1095,8 +1106,8 @@ difference.
 
 A memory-window access to the covariance or table banks that arrives during a
 run waits, with the APB transfer held, until the loop closure and the beats
-have ended. In the bench's meeting run such an access completes 2,196 cycles
-after the strobe at 5 channels, and the run leaves about 28,800 cycles of
+have ended. In the bench's meeting run such an access completes 2,079 cycles
+after the strobe at 5 channels, and the run leaves about 28,900 cycles of
 every epoch in which software reaches those banks without waiting.
 
 14.2 Filter budget
@@ -1106,53 +1117,57 @@ The run is broken down below by the step that holds the sequencer in each
 cycle, as counted by the filter engine's unit test, whose testbench follows
 the sequencer's steps. The counts cover the run from its first to its last
 step, 3 cycles fewer than the measured figure, which counts from the strobe
-to the last covariance write. At 5 channels the unit test and the bench's
-workload run give the same figure.
+to the last covariance write. At 5 channels the unit test gives 1,598 cycles
+against 1,581 in the bench's workload run, because it sends its discriminator
+values about 400 cycles after the strobe, and its first update waits 27
+cycles for S and the reciprocal after the predict.
 
 .. table:: Filter run by step
 
    =========================================== ========== ===========
    Step                                        5 channels 12 channels
    =========================================== ========== ===========
-   predict, band loads                         94         414
+   predict, band loads                         28         59
    predict, cycles with an operation issued    182        810
    predict, waits in the dependence chain      138        244
-   predict, band stores and the read-back      96         409
+   predict, band stores and the read-back      100        420
    first gather                                21         42
-   wait for S and the reciprocal               157        1
-   gain                                        170        672
-   wait for the state update                   10         0
+   wait for S and the reciprocal               27         1
+   gain                                        119        551
+   wait for the state update                   116        0
    sweep                                       716        8,544
    drain of the last write                     70         168
    column copy or add                          76         348
-   other waits                                 6          48
-   total                                       1,736      11,700
-   strobe to last write, measured              1,739      11,703
+   other waits                                 2          48
+   total                                       1,595      11,235
+   strobe to last write, unit test             1,598      11,238
    =========================================== ========== ===========
 
-At 5 channels (n = 16, T = 136) an update takes 111 cycles when the next
-measurement is a code measurement and 133 when it is a carrier. The sweep
-takes 4 or 8 cycles for the next column's S entries, 68 for the rest and 7
-for its last write. W is ready 92 or 114 cycles after the sweep starts: the S
-entries land after 16 cycles, S takes one FMA for a code measurement and three
-dependent ones for a carrier, and the reciprocal takes about 60 cycles (the
-seed and six dependent FMAs of 9 cycles each, with up to one cycle lost to
-the state update at each issue). The gain then takes 17 cycles, 8 of issue
-and 9 until its last K can be read. The updates are therefore bound by the
-chain from the S entries to K, not by the lanes. At 12 channels the sweep
-(352 cycles) is much longer than that chain, and an update costs its sweep
-and then the drain (7 cycles), the column add when the next measurement is a
-carrier (29) and the gain (28).
+At 5 channels (n = 16, T = 136) the sweep takes 4 or 8 cycles for the next
+column's S entries, 68 for the rest and 7 for its last write. W is ready only
+after the S entries have landed (16 cycles), S has been formed (one FMA for a
+code measurement, three dependent ones for a carrier) and the reciprocal has
+run (the seed and six dependent FMAs of 9 cycles each). The gain issues 9
+times, the two leading K words and then 8 pairs, and the next sweep starts
+when the first K has landed. The updates are therefore bound by the chain
+from the S entries to K, not by the lanes. The 116 cycles charged to the
+wait for the state update belong to the same chain, since the gain also
+waits for the state update's last K read. At 12 channels the sweep (352
+cycles) is much longer than that chain, and an update costs its sweep and
+then the drain (7 cycles), the column add when the next measurement is a
+carrier (29) and the gain (about 23).
 
-The predict takes 510 cycles at 5 channels. Every band but the first is
-bound by the latency of its four-deep dependence chain (A1, A2, C1, C2, about
-10 cycles each), not by its operations. The last channel band, with 4
-columns, computes for 62 cycles, against 70 for the first band with 16.
+The predict takes 448 cycles at 5 channels and 1,533 at 12. Every band but
+the first is bound by the latency of its four-deep dependence chain (A1, A2,
+C1, C2, about 10 cycles each), not by its operations. The last channel band,
+with 4 columns, computes for 62 cycles, against 70 for the first band with
+16. The band loads after the first take almost no cycles of their own,
+because each runs beside the store of the band before.
 
 A skipped update costs no gain, state or sweep cycles, and the gather after it
 takes ceil(n/2) to n cycles, so a run with skips is shorter than the budget.
 The loop closure follows the last write, and at 5 channels the first beat
-leaves 2,141 cycles after the strobe (workload run).
+leaves 1,983 cycles after the strobe (workload run).
 
 The bench prints ``FIGURE filter_cycles N``, counted from the strobe to the
 last covariance write of the last update and the largest over the epochs
@@ -1166,34 +1181,34 @@ most 16,000.
 The run length at every value of CHANNELS is given below. The figure at 5
 channels comes from the bench's workload run, and the others from the filter
 engine's unit test, built at each size, whose results match the model bit for
-bit. At 5 channels the two agree.
+bit. At 5 channels the unit test gives 1,598 (section 14.2).
 
 .. table:: Filter cycles by CHANNELS
 
    ======== ==== ===== ============ =============== ============ ========
    CHANNELS n    T     Run (cycles) Scaled (cycles) Source       Goal
    ======== ==== ===== ============ =============== ============ ========
-   5        16   136   1,739        24,040          workload run missed
-   6        19   190   2,318        18,544          unit test    missed
-   7        22   253   3,223        16,237          unit test    missed
-   8        25   325   4,367        14,739          unit test    met
-   9        28   406   5,732        13,587          unit test    met
-   10       31   496   7,410        12,804          unit test    met
-   11       34   595   9,381        12,179          unit test    met
-   12       37   703   11,703       11,703          unit test    met
-   13       40   820   14,338       11,277          unit test    met
-   14       43   946   17,410       10,964          unit test    met
+   5        16   136   1,581        21,856          workload run missed
+   6        19   190   2,168        17,344          unit test    missed
+   7        22   253   3,032        15,275          unit test    met
+   8        25   325   4,130        13,939          unit test    met
+   9        28   406   5,445        12,907          unit test    met
+   10       31   496   7,068        12,214          unit test    met
+   11       34   595   8,980        11,658          unit test    met
+   12       37   703   11,238       11,238          unit test    met
+   13       40   820   13,805       10,858          unit test    met
+   14       43   946   16,804       10,582          unit test    met
    ======== ==== ===== ============ =============== ============ ========
 
-The scaled figure meets 16,000 from 8 to 14 channels and misses it at 7 and
-fewer. The sweep grows with n^2, but each update's chain from its S entries to
-its gain (about 110 to 130 cycles) and each predict band's dependence chain
-(about 60 cycles) do not shrink with n, and there are 2C updates and C bands.
-At 5 channels the 10 sweeps and the predict alone take 716 and 510 cycles,
-together more than the 1,157 cycles that the goal allows there.
+The scaled figure meets 16,000 from 7 to 14 channels and misses it at 6 and
+5. The sweep grows with n^2, but each update's chain from its S entries to
+its gain and each predict band's dependence chain (about 60 cycles) do not
+shrink with n, and there are 2C updates and C bands. At 5 channels the 10
+sweeps and the predict alone take 716 and 448 cycles, together more than the
+1,157 cycles that the goal allows there.
 
 The size rule of section 11 sets CHANNELS to 5. The goal is therefore a
-listed miss, at 24,040 scaled cycles against 16,000, as the plan review
+listed miss, at 21,856 scaled cycles against 16,000, as the plan review
 foresaw for 5 channels (Potteryl-VTD Design Review, R8).
 
 15. Timing Plan

@@ -112,6 +112,7 @@ module vtd_cov_controller #(
   // drain 7 cycles. A captured read lands 5 cycles after its command, and a
   // store has written its bank 3 cycles after.
   localparam int DRAIN_FMA = 7;
+  localparam int DRAIN_GAIN = 1;
   localparam int DRAIN_READ = 3;
   localparam int DRAIN_STORE = 2;
   localparam int FIRST_LANDED = 11;
@@ -198,6 +199,7 @@ module vtd_cov_controller #(
   logic [2:0]            phase_cycle;
   logic                  phase_long;
   logic [4:0]            first_count;
+  logic                  gain_lead;
 
   // --------------------------------------------------------------------------
   // Lane walkers (entry e = 2p + lane, stepping by two)
@@ -210,20 +212,40 @@ module vtd_cov_controller #(
   logic [1:0][INDEX_BITS-1:0] step_i;
   logic [1:0][INDEX_BITS-1:0] step_j;
 
+  function automatic logic [2*INDEX_BITS-1:0] walk_step(input logic [INDEX_BITS-1:0] i,
+                                                       input logic [INDEX_BITS-1:0] j);
+    if (j + INDEX_BITS'(2) <= INDEX_BITS'(N - 1)) begin
+      return {i, j + INDEX_BITS'(2)};
+    end else if (j == INDEX_BITS'(N - 2)) begin
+      return {i + INDEX_BITS'(1), i + INDEX_BITS'(1)};
+    end
+    return {i + INDEX_BITS'(1), i + INDEX_BITS'(2)};
+  endfunction
+
   always_comb begin
     for (int L = 0; L < 2; L++) begin
-      if (walk_j[L] + INDEX_BITS'(2) <= INDEX_BITS'(N - 1)) begin
-        step_i[L] = walk_i[L];
-        step_j[L] = walk_j[L] + INDEX_BITS'(2);
-      end else if (walk_j[L] == INDEX_BITS'(N - 2)) begin
-        step_i[L] = walk_i[L] + INDEX_BITS'(1);
-        step_j[L] = walk_i[L] + INDEX_BITS'(1);
-      end else begin
-        step_i[L] = walk_i[L] + INDEX_BITS'(1);
-        step_j[L] = walk_i[L] + INDEX_BITS'(2);
-      end
+      {step_i[L], step_j[L]} = walk_step(walk_i[L], walk_j[L]);
     end
   end
+
+  // Load walkers of the next band, which run beside a band store. Each lane
+  // starts its load 1 to 4 cycles after the store, so that its reads fall
+  // two entries of the A,A,B,B pattern away from the store's writes and
+  // always use the other bank. The next band's rows are three entries
+  // shorter than the stored band's, so a load never overtakes the store on
+  // a register file word that both use.
+  logic [1:0]                 next_active;
+  logic [1:0][PB-1:0]         next_p;
+  logic [1:0][PB-1:0]         next_last;
+  logic [1:0][INDEX_BITS-1:0] next_i;
+  logic [1:0][INDEX_BITS-1:0] next_j;
+  logic [1:0][2:0]            next_delay;
+  logic [INDEX_BITS-1:0]      next_row0;
+  logic                       next_load;
+  logic [1:0]                 next_go;
+
+  assign next_go[0] = next_active[0] && next_delay[0] == 3'd0;
+  assign next_go[1] = next_active[1] && next_delay[1] == 3'd0;
 
   // band bounds
   logic [EB-1:0]         band_first;
@@ -235,6 +257,26 @@ module vtd_cov_controller #(
   assign band_first = DIAGONAL_ENTRY[WORD_BITS'(band_diagonal)];
   assign band_end = (band == 4'(CHANNELS - 1)) ? EB'(ENTRIES - 1) :
                     DIAGONAL_ENTRY[WORD_BITS'(band_diagonal + INDEX_BITS'(3))] - EB'(1);
+
+  logic [INDEX_BITS-1:0] following_diagonal;
+  logic [EB-1:0]         following_first;
+  logic [EB-1:0]         following_end;
+  logic [1:0][PB-1:0]    store_start;
+  logic [1:0][PB-1:0]    load_start;
+  logic [1:0][1:0]       load_offset;
+
+  assign following_diagonal = band_diagonal + INDEX_BITS'(3);
+  assign following_first = DIAGONAL_ENTRY[WORD_BITS'(following_diagonal)];
+  assign following_end = (band >= 4'(CHANNELS - 2)) ? EB'(ENTRIES - 1) :
+                         DIAGONAL_ENTRY[WORD_BITS'(following_diagonal + INDEX_BITS'(3))] - EB'(1);
+
+  always_comb begin
+    for (int L = 0; L < 2; L++) begin
+      store_start[L] = PB'((band_first + EB'(band_first[0] != 1'(L))) >> 1);
+      load_start[L] = PB'((following_first + EB'(following_first[0] != 1'(L))) >> 1);
+      load_offset[L] = 2'(load_start[L] - store_start[L] - PB'(1));
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Phase 1 entries of the sweep: those that the next update needs for S
@@ -337,7 +379,11 @@ module vtd_cov_controller #(
       phase_cycle <= '0;
       phase_long <= 1'b0;
       walk_active <= '0;
+      next_active <= '0;
+      next_delay <= '0;
+      next_load <= 1'b0;
       first_count <= '0;
+      gain_lead <= 1'b0;
       columns_ready <= 1'b0;
     end else begin
       done <= 1'b0;
@@ -350,9 +396,13 @@ module vtd_cov_controller #(
           counter <= '0;
           phase_cycle <= '0;
           if (band_load || band_store) begin
-            step <= band_load ? LOAD : STORE;
+            step <= band_store ? STORE : LOAD;
+            next_load <= band_store & band_load;
             for (int L = 0; L < 2; L++) begin
               walk_active[L] <= (band_first + EB'(band_first[0] != 1'(L))) <= band_end;
+              next_active[L] <= band_store && band_load &&
+                                (following_first + EB'(following_first[0] != 1'(L))) <= following_end;
+              next_delay[L] <= (load_offset[L] == 2'd0) ? 3'd4 : {1'b0, load_offset[L]};
             end
           end else if (peek) begin
             step <= PEEK;
@@ -361,6 +411,7 @@ module vtd_cov_controller #(
           end else if (column_add) begin
             step <= ADD;
           end else if (gain) begin
+            gain_lead <= column_valid;
             step <= GAIN;
           end else if (sweep) begin
             walk_active <= 2'b11;
@@ -377,11 +428,20 @@ module vtd_cov_controller #(
             if (walk_active[L] && walk_p[L] == walk_last[L]) begin
               walk_active[L] <= 1'b0;
             end
+            if (next_go[L] && next_p[L] == next_last[L]) begin
+              next_active[L] <= 1'b0;
+            end
+            if (next_delay[L] != 3'd0) begin
+              next_delay[L] <= next_delay[L] - 3'd1;
+            end
           end
           if ((walk_active[0] == 1'b0 || walk_p[0] == walk_last[0]) &&
-              (walk_active[1] == 1'b0 || walk_p[1] == walk_last[1])) begin
+              (walk_active[1] == 1'b0 || walk_p[1] == walk_last[1]) &&
+              (next_active[0] == 1'b0 || (next_go[0] && next_p[0] == next_last[0])) &&
+              (next_active[1] == 1'b0 || (next_go[1] && next_p[1] == next_last[1]))) begin
             step <= DRAINING;
-            drain_count <= (step == LOAD) ? 5'(DRAIN_READ) : ((step == STORE) ? 5'(DRAIN_STORE) : 5'(DRAIN_FMA));
+            drain_count <= (step == LOAD || next_load) ? 5'(DRAIN_READ) :
+                           ((step == STORE) ? 5'(DRAIN_STORE) : 5'(DRAIN_FMA));
           end
         end
         GATHER_A: begin
@@ -399,11 +459,25 @@ module vtd_cov_controller #(
             drain_count <= 5'(DRAIN_READ);
           end
         end
-        ADD, GAIN: begin
+        ADD: begin
           counter <= counter + INDEX_BITS'(1);
           if (counter == half_count) begin
             step <= DRAINING;
             drain_count <= 5'(DRAIN_FMA);
+          end
+        end
+        // The next sweep's S entries read K(column) and K(osc) first, so
+        // those two lead, and the pairs follow in the walk's order of first
+        // need. The sweep then starts before the gain has drained: each K
+        // lands before its first read.
+        GAIN: begin
+          gain_lead <= 1'b0;
+          if (!gain_lead) begin
+            counter <= counter + INDEX_BITS'(1);
+          end
+          if (!gain_lead && counter == half_count) begin
+            step <= DRAINING;
+            drain_count <= 5'(DRAIN_GAIN);
           end
         end
         PHASE1: begin
@@ -441,6 +515,13 @@ module vtd_cov_controller #(
   always_ff @(posedge clk) begin
     if (step == IDLE) begin
       band_row0 <= band_diagonal;
+      next_row0 <= following_diagonal;
+      for (int L = 0; L < 2; L++) begin
+        next_p[L] <= load_start[L];
+        next_last[L] <= PB'((following_end - EB'(following_end[0] != 1'(L))) >> 1);
+        next_i[L] <= following_diagonal;
+        next_j[L] <= following_diagonal + INDEX_BITS'(following_first[0] != 1'(L));
+      end
       column_q <= column;
       carrier_q <= column_carrier;
       next_valid_q <= column_valid;
@@ -469,6 +550,14 @@ module vtd_cov_controller #(
           walk_p[L] <= walk_p[L] + PB'(1);
           walk_i[L] <= step_i[L];
           walk_j[L] <= step_j[L];
+        end
+      end
+      if (step == STORE) begin
+        for (int L = 0; L < 2; L++) begin
+          if (next_go[L]) begin
+            next_p[L] <= next_p[L] + PB'(1);
+            {next_i[L], next_j[L]} <= walk_step(next_i[L], next_j[L]);
+          end
         end
       end
       if (step == GATHER_A || step == GATHER_B) begin
@@ -550,6 +639,7 @@ module vtd_cov_controller #(
         end
         STORE: begin
           pending_store <= walk_active;
+          read <= next_go;
         end
         PEEK: begin
           read[phase_entry[0][0]] <= 1'b1;
@@ -559,7 +649,7 @@ module vtd_cov_controller #(
         end
         ADD, GAIN: begin
           issue[0] <= 1'b1;
-          issue[1] <= (add_index1 <= INDEX_BITS'(N - 1));
+          issue[1] <= (add_index1 <= INDEX_BITS'(N - 1)) | gain_lead;
         end
         PHASE1: begin
           issue <= phase_hit;
@@ -623,6 +713,11 @@ module vtd_cov_controller #(
           pending_store_bank[L] <= walk_p[L][1];
           pending_store_address[L] <= walk_address[L];
           pending_store_diagonal[L] <= (walk_i[L] == walk_j[L]);
+          read_bank[L] <= next_p[L][1];
+          read_address[L] <= {next_p[L][PB-1:2], next_p[L][0]};
+          read_targets[L] <= file_target(band_file(2'(next_i[L] - next_row0), next_j[L]));
+          read_index_a[L] <= band_index(2'(next_i[L] - next_row0), next_j[L]);
+          read_index_b[L] <= band_index(2'(next_i[L] - next_row0), next_j[L]);
         end
         GATHER_A, GATHER_B: begin
           read_bank[L] <= gather_entry[2];
@@ -641,12 +736,17 @@ module vtd_cov_controller #(
           issue_index_a[L] <= (L == 0) ? add_index0 : add_index1;
         end
         GAIN: begin
-          index_p[L] <= (L == 0) ? add_index0 : add_index1;
           a_select[L] <= A_P;
           b_select[L] <= B_W;
           c_select[L] <= C_ZERO;
           issue_targets[L] <= T_K;
-          issue_index_a[L] <= (L == 0) ? add_index0 : add_index1;
+          if (gain_lead) begin
+            index_p[L] <= (L == 0) ? column_q : INDEX_BITS'(OSC);
+            issue_index_a[L] <= (L == 0) ? column_q : INDEX_BITS'(OSC);
+          end else begin
+            index_p[L] <= (L == 0) ? add_index0 : add_index1;
+            issue_index_a[L] <= (L == 0) ? add_index0 : add_index1;
+          end
         end
         PHASE1: begin
           index_p[L] <= phase_i[phase_pick[L]];

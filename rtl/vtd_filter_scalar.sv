@@ -511,6 +511,9 @@ module vtd_filter_scalar #(
   );
 
   logic       stream_issue;
+  logic       weight_wait;
+  logic       weight_formed;
+  logic       stream_begun;
   logic [7:0] recip_pipe;
   logic       recip_result;
 
@@ -559,9 +562,10 @@ module vtd_filter_scalar #(
 
   assign execute_go = (state == EXECUTE) && enabled && !hold;
   assign recip_start = execute_go && (word.op == OP_RECIP);
-  // The reciprocal takes the FMA in the cycles that the state update
-  // leaves free, which are every other cycle of the stream.
-  assign recip_free = !stream_issue && state != ISSUE;
+  // The reciprocal goes ahead of the state update on the FMA, since W sets
+  // the start of the next sweep. A stream issue that meets it waits two
+  // cycles, for its next table read slot.
+  assign recip_free = (state != ISSUE);
   assign fma_issue = recip_issue | stream_issue | (state == ISSUE);
   assign fma_a = recip_issue ? recip_a : (state == STREAM ? gain_data : operand_a);
   assign fma_b = recip_issue ? recip_b : (state == STREAM ? y_value : operand_b);
@@ -595,7 +599,7 @@ module vtd_filter_scalar #(
   logic                  stream_store;
   logic [31:0]           stream_result;
 
-  assign stream_issue = (state == STREAM) && !stream_phase && (stream_count != INDEX_BITS'(N));
+  assign stream_issue = (state == STREAM) && !stream_phase && (stream_count != INDEX_BITS'(N)) && !recip_issue;
   assign gain_index = stream_count;
 
   // Each x[j] is read in the cycle its product issues and reaches c four
@@ -659,6 +663,9 @@ module vtd_filter_scalar #(
       stream_count <= '0;
       stream_written <= '0;
       stream_phase <= 1'b0;
+      weight_wait <= 1'b0;
+      weight_formed <= 1'b0;
+      stream_begun <= 1'b0;
       lc_valid <= 1'b0;
       lc_turn_valid <= 1'b0;
       beat_valid <= 1'b0;
@@ -680,6 +687,29 @@ module vtd_filter_scalar #(
       end
       if (state == ISSUE) begin
         pending[word.target] <= 1'b1;
+      end
+
+      // W goes to the sequencer once the reciprocal has ended and the state
+      // update has read its last K, so that the next gain may overwrite K
+      // while the last state words are still being written.
+      if (state == IDLE) begin
+        weight_wait <= 1'b0;
+        weight_formed <= 1'b0;
+        stream_begun <= 1'b0;
+      end
+      if (execute_go && word.op == OP_RECIP && word.address[0]) begin
+        weight_wait <= 1'b1;
+      end
+      if (execute_go && word.op == OP_STREAM) begin
+        stream_begun <= 1'b1;
+      end
+      if (recip_done) begin
+        weight_formed <= 1'b1;
+      end
+      if (weight_wait && (weight_formed || recip_done) && stream_begun &&
+          stream_count == INDEX_BITS'(N)) begin
+        weight_ready <= 1'b1;
+        weight_wait <= 1'b0;
       end
 
       case (state)
@@ -743,8 +773,6 @@ module vtd_filter_scalar #(
                   state <= IDLE;
                   done <= 1'b1;
                   pc <= pc;
-                end else begin
-                  weight_ready <= 1'b1;
                 end
               end
               OP_STREAM: begin

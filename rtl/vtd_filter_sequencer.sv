@@ -376,9 +376,11 @@ module vtd_filter_sequencer #(
           end
         end
 
+        // a band's store carries the next band's load alongside
         BAND_COMPUTE: begin
           if (predict_done) begin
             band_store <= 1'b1;
+            band_load <= (band != 4'(CHANNELS - 1));
             state <= BAND_STORE;
           end
         end
@@ -391,12 +393,13 @@ module vtd_filter_sequencer #(
             if (band == 4'(CHANNELS - 1)) begin
               state <= PREDICT_END;
             end else if (band == 4'd0 && !first_peeked) begin
+              band <= band + 4'd1;
               peek <= 1'b1;
               state <= PEEK;
             end else begin
               band <= band + 4'd1;
-              band_load <= 1'b1;
-              state <= BAND_LOAD;
+              predict_start <= 1'b1;
+              state <= BAND_COMPUTE;
             end
           end
         end
@@ -404,9 +407,8 @@ module vtd_filter_sequencer #(
         PEEK: begin
           if (cov_done) begin
             first_peeked <= 1'b1;
-            band <= band + 4'd1;
-            band_load <= 1'b1;
-            state <= BAND_LOAD;
+            predict_start <= 1'b1;
+            state <= BAND_COMPUTE;
           end
         end
 
@@ -484,6 +486,9 @@ module vtd_filter_sequencer #(
               state <= ADVANCE;
             end else begin
               gain <= 1'b1;
+              column <= column_of(next_measurement);
+              column_carrier <= next_measurement[0];
+              column_valid <= !last_measurement;
               state <= GAIN;
             end
           end

@@ -90,7 +90,7 @@ module vtd_reciprocal (
         end
         WAIT_H: begin
           if (fma_result_valid) begin
-            step <= ISSUE_R;
+            step <= fma_free ? WAIT_R : ISSUE_R;
           end
         end
         ISSUE_R: begin
@@ -105,7 +105,7 @@ module vtd_reciprocal (
               step <= IDLE;
               done <= 1'b1;
             end else begin
-              step <= ISSUE_H;
+              step <= fma_free ? WAIT_H : ISSUE_H;
             end
           end
         end
@@ -135,10 +135,19 @@ module vtd_reciprocal (
   end
 
   // h = fma(neg(S), R, 1.0), then R = fma(R, h, R); c holds until the result.
-  // An issue waits for a cycle in which the state update leaves the FMA free.
-  assign fma_issue = ((step == ISSUE_H) | (step == ISSUE_R)) & fma_free;
-  assign fma_a = (step == ISSUE_H || step == WAIT_H) ? {~divisor_q[31], divisor_q[30:0]} : estimate;
-  assign fma_b = (step == ISSUE_H || step == WAIT_H) ? estimate : correction;
+  // Each step issues in the cycle in which the previous result arrives, with
+  // that result taken straight from the FMA, and otherwise waits for a cycle
+  // in which the FMA is free.
+  logic bypass_h;
+  logic bypass_r;
+  logic issue_h;
+
+  assign bypass_h = (step == WAIT_R) & fma_result_valid & (iteration != 2'd2);
+  assign bypass_r = (step == WAIT_H) & fma_result_valid;
+  assign issue_h = (step == ISSUE_H) | bypass_h;
+  assign fma_issue = ((step == ISSUE_H) | (step == ISSUE_R) | bypass_h | bypass_r) & fma_free;
+  assign fma_a = issue_h ? {~divisor_q[31], divisor_q[30:0]} : estimate;
+  assign fma_b = (bypass_h | bypass_r) ? fma_result : ((step == ISSUE_H) ? estimate : correction);
   assign fma_c = (step == ISSUE_H || step == WAIT_H) ? ONE : estimate;
   assign reciprocal = estimate;
   assign busy = (step != IDLE);

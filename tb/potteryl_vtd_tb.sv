@@ -799,7 +799,10 @@ module potteryl_vtd_tb;
     apb_read_ok(REG_FILTER_CYCLES, cycles);
     $display("bank %0d word %0d %s raised at edge %0d, done at edge %0d; run from %0d took %0d cycles",
              bank, address, write ? "write" : "read", raise, done, strobe_edge, cycles[15:0]);
-    if (write) begin
+    if (write && raise >= strobe_edge + longint'(cycles[15:0])) begin
+      report($sformatf("bench timing: the write raised at edge %0d came after the run's last write at %0d",
+                       raise, strobe_edge + longint'(cycles[15:0])));
+    end else if (write) begin
       if (raise <= strobe_edge + 2) begin
         report("bench timing: the write was not raised inside the run");
       end else if (done < strobe_edge + longint'(cycles[15:0])) begin
@@ -880,12 +883,16 @@ module potteryl_vtd_tb;
   // presetn while a core access is pending, then an access in the first
   // cycle after the release, which must complete normally with its own
   // outcome even where the pending access is still waiting in the core.
+  // Where the pending access waits behind a filter run, the access after the
+  // release must complete after the run's last write and within the longest
+  // memory-window wait, both counted from the run's strobe.
   task automatic do_apb_reset();
     bit          pending_write, next_write;
     logic [11:0] pending_address, next_address;
-    logic [31:0] pending_data, next_data, expected, data;
+    logic [31:0] pending_data, next_data, expected, data, run_cycles;
     int          delay, cycles;
     logic        slverr;
+    longint      strobe_edge, wait_limit, pending_raise, run_end;
     pending_write   = next_word() != 0;
     pending_address = 12'(next_word());
     pending_data    = next_word();
@@ -895,6 +902,8 @@ module potteryl_vtd_tb;
     next_address    = 12'(next_word());
     next_data       = next_word();
     expected        = next_word();
+    strobe_edge     = longint'(next_word());
+    wait_limit      = longint'(next_word());
 
     // pending access cut by the reset
     fork
@@ -905,6 +914,7 @@ module potteryl_vtd_tb;
         presetn = 1'b0;
       end
     join
+    pending_raise = apb_raise_edge;
     if (!apb_aborted) begin
       report("bench timing: the pending access completed before presetn");
     end
@@ -922,6 +932,24 @@ module potteryl_vtd_tb;
     end else if (!next_write && data !== expected) begin
       report($sformatf("read of %03h in the first cycle after presetn: expected %08h, observed %08h",
                        next_address, expected, data));
+    end
+
+    // wait behind the run
+    if (wait_limit != 0) begin
+      apb_read_ok(REG_FILTER_CYCLES, run_cycles);
+      run_end = strobe_edge + longint'(run_cycles[15:0]);
+      $display("access pending from edge %0d cut by presetn; next access done at edge %0d, %0d cycles after the strobe at %0d; run's last write at %0d",
+               pending_raise, apb_done_edge, apb_done_edge - strobe_edge, strobe_edge, run_end);
+      if (pending_raise <= strobe_edge || pending_raise >= run_end) begin
+        report($sformatf("bench timing: the pending access raised at edge %0d was not inside the run from %0d to %0d",
+                         pending_raise, strobe_edge, run_end));
+      end else if (apb_done_edge < run_end) begin
+        report($sformatf("access after presetn done at edge %0d, before the run's last write at %0d",
+                         apb_done_edge, run_end));
+      end else if (apb_done_edge > strobe_edge + wait_limit) begin
+        report($sformatf("access after presetn done %0d cycles after the strobe, beyond the longest wait of %0d",
+                         apb_done_edge - strobe_edge, wait_limit));
+      end
     end
     apb_read_check(REG_SCRATCH, '1, 32'h0, "SCRATCH after presetn");
     apb_read_check(REG_APB_STATUS, 32'h3, 32'h2, "APB_STATUS after presetn");

@@ -79,6 +79,15 @@ ACCESS_CYCLES = 40
 # longest filter run the plans allow for (the specification's bound)
 RUN_CYCLES = 16000
 
+# longest wait of a memory-window access behind a run, from the strobe to the
+# end of the loop closure and beats, by CHANNELS (the interface's bound)
+WINDOW_WAIT = {5: 2400, 12: 12700, 14: 18600}
+
+# Window accesses that must meet a run are raised this long after its strobe,
+# inside the predict for every legal run length, so that no case rests on how
+# long the updates take.
+INSIDE_RUN = 300
+
 FAST_EPOCH = 20000
 NOMINAL_EPOCH = 31000
 
@@ -467,7 +476,7 @@ def run_reset_alone(channels):
     scn.wait_edge(scn.system.start + 200)
     scn.wait_beats(1, RUN_CYCLES + 4000)
     scn.program.emit(OP_APB_RESET, 0, REGISTER["LOCK_THRESHOLD"], 0, 2, 6,
-                     0, REGISTER["EPOCH_LEN"], 0, FAST_EPOCH)
+                     0, REGISTER["EPOCH_LEN"], 0, FAST_EPOCH, 0, 0)
     scn.wait_beats(channels, 4000)
     scn.ready(READY_HIGH)
     finish_run(scn, 3, 0, wait_for_beats=False)
@@ -611,8 +620,10 @@ def run_meeting(channels):
     scn.program.emit(OP_WRITE, REGISTER["MEM_ADDR"], slot)
     burst(strobe, strobe + 800, flags=1)
 
-    # a table write during run 1 waits for its end and is used by run 2
-    scn.wait_edge(strobe + 2000)
+    # a table write during run 1 waits for its end and is used by run 2. The
+    # history burst holds the bus until strobe + 800, so the write follows it
+    # while the updates still run.
+    scn.wait_edge(strobe + 900)
     noise = f32(4.0e-3)
     scn.program.emit(OP_TIMED_ACCESS, TIMED_WRITE, BANK_TABLE, filter_model.R_CODE + middle, noise,
                      0, 0, strobe)
@@ -642,14 +653,15 @@ def run_meeting(channels):
 
     # presetn while a covariance read waits behind run 2, then a write in
     # the first cycle after the release; the core still completes the read,
-    # so the write lands on the next word, after run 2
+    # so the write lands on the next word, after run 2 and within the
+    # longest wait
     bank, address = filter_model.entry_location(4, 20, n)
     scn.program.emit(OP_WRITE, REGISTER["MEM_BANK"], BANK_COVARIANCE + bank)
     scn.program.emit(OP_WRITE, REGISTER["MEM_ADDR"], address)
-    scn.wait_edge(edge + 2000)
+    scn.wait_edge(edge + INSIDE_RUN)
     coupling = f32(1.0e-4)
     scn.program.emit(OP_APB_RESET, 0, REGISTER["MEM_DATA"], 0, 40, 4,
-                     1, REGISTER["MEM_DATA"], coupling, 0)
+                     1, REGISTER["MEM_DATA"], coupling, 0, edge, WINDOW_WAIT[channels])
     scn.system.apply(system.load(scn.epoch, BANK_COVARIANCE + bank, address + 1, [coupling]))
     scn.read("MEM_ADDR", address + 2)
     finish_run(scn, 4, channels)

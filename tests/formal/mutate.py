@@ -76,10 +76,11 @@ def main():
     elif arguments.mutant == "second_go_control":
         text = second_go(text, "c")
     elif arguments.mutant == "walk_column":
-        text = with_checks(text, "end else if (walk_j[L] == INDEX_BITS'(N - 2)) begin",
+        text = with_checks(text, "end else if (j == INDEX_BITS'(N - 2)) begin",
                            "walk_checks.svh", "column compare of the walkers")
     else:
-        text = with_checks(text, "band <= band + 4'd1;", "sequencer_checks.svh", "band step of the sequencer")
+        text = with_checks(text, "if (band == 4'(CHANNELS - 1)) begin", "sequencer_checks.svh",
+                           "band limit of the sequencer")
     arguments.output.write_text(text)
 
 

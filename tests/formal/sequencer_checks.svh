@@ -13,6 +13,9 @@
       assume (!rst_n);
     end
     if (checks_started) begin
-      assert (band <= 4'(CHANNELS));
+      assert (band <= 4'(CHANNELS - 1));
+      if (band_load && band_store) begin
+        assert (band < 4'(CHANNELS - 1));
+      end
     end
   end

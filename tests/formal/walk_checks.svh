@@ -22,11 +22,15 @@
       assume (!rst_n);
     end
 
-    // The sequencer's own proof bounds the band at CHANNELS. The control
-    // task leaves this bound out and must fail.
+    // The sequencer's own proof bounds the band below CHANNELS, and below
+    // the last band where a store carries the next band's load. The control
+    // task leaves these bounds out and must fail.
 `ifndef BAND_UNBOUNDED
     if (band_load || band_store) begin
-      assume (band <= 4'(CHANNELS));
+      assume (band <= 4'(CHANNELS - 1));
+    end
+    if (band_load && band_store) begin
+      assume (band < 4'(CHANNELS - 1));
     end
 `endif
 
@@ -47,6 +51,26 @@
         end else begin
           assert (walk_j[L] == walk_i[L] + INDEX_BITS'(1));
           assert (2 * int'(walk_p[L]) + L >= ENTRIES + 1 + 2 * (int'(walk_i[L]) - N));
+        end
+      end
+
+      // Load walkers beside a band store. Every STORE cycle takes one cycle
+      // off the remaining work of both the store and the load, so the load
+      // ends at most one cycle after the store, and the store's walkers
+      // overrun their band by at most that cycle.
+      for (int L = 0; L < 2; L++) begin
+        if (next_active[L]) begin
+          assert (step == STORE);
+          assert (next_delay[L] <= 3'd4);
+          assert (next_p[L] <= next_last[L]);
+          assert (next_last[L] <= PB'((ENTRIES - 1) / 2));
+          assert (walk_last[L] + PB'(2) <= PB'((ENTRIES - 1) / 2));
+          assert (int'(next_delay[L]) + int'(next_last[L]) - int'(next_p[L]) <=
+                  int'(walk_last[L]) - int'(walk_p[L]) + 1);
+          assert (next_j[L] < INDEX_BITS'(32));
+          assert (2 * int'(next_p[L]) + L == triangle_entry(next_i[L], next_j[L]));
+          assert (next_i[L] <= next_j[L]);
+          assert (next_j[L] <= INDEX_BITS'(OSC));
         end
       end
 
