@@ -475,3 +475,156 @@ The findings of that review are given below.
        compare the saturation bit with the model.
      - The edge cases pass at 5 and 12 channels. No case was built with a
        saturation that only the skipped carrier's add sets.
+
+5. ECO Revision Review
+======================
+
+The covariance floor of the ECO revision was reviewed by the same rules before
+its RTL patch was written, from the requirements, the plan, the Block
+Specification and the frozen RTL and routed layout. Section numbers refer to
+the Block Specification. The findings are given below. The covers that need
+the ECO database are made by the ECO run and its sign-off.
+
+.. list-table:: ECO revision review
+   :header-rows: 1
+   :widths: 4 28 7 23 18 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+     - Status
+   * - E1
+     - A floor wired from tie cells cannot be folded into the logic, so a
+       full 31-bit compare and a 32-bit select take about 153 cells in each
+       lane, some 310 to 380 instances in all against the limit of 200.
+     - high
+     - The floor is a power of two. Only its exponent is wired, the compare
+       takes the sign and the exponent, and the select clears the fraction
+       (section 19.2).
+     - Synthesis of the patched RTL, and the instances added and moved in
+       the ECO run.
+     - The compare and select of one lane synthesize to 65 cells, so the
+       change adds about 155 cells with the floor flags' gates and the 16
+       tie cells, and 2 flops. Synthesis of the whole patched design grows
+       from 99,503 to 99,805 cells and from 17,557 to 17,559 flops, because
+       the timing-driven synthesis also rebuilds unchanged logic. The ECO
+       run's count is open.
+   * - E2
+     - Synthesis folds a floor constant given as a parameter into the gates,
+       and bits that share a tie cell are merged into one signal. A new value
+       then needs new gates.
+     - high
+     - Each exponent bit has a tie cell of its own (section 19.2). A new
+       value moves a bit's wire to a tie cell of the other kind in the same
+       lane, which every normal exponent has (Integration Notes, section 10).
+     - Netlist check that every exponent bit drives the compare and select
+       from its own tie cell, and an edit of the wiring alone to another value
+       proved equal to the RTL with that value.
+     - In the synthesized netlist each of the 16 tie cells drives 2 or 3
+       pins of its lane's compare and select. The netlist with two wires
+       swapped in each lane (2^-24) is proved equal to the RTL with 2^-24,
+       and is not proved equal to the RTL with 2^-20.
+   * - E3
+     - An unsigned compare of the bit patterns passes every negative word,
+       such as -1.0 from fma(-2.0, 1.0, 1.0) in a code update, -0 from a
+       flushed result, and 0xFF7FFFFF.
+     - high
+     - A word is below the floor when its sign bit is set, or when its
+       exponent is below the floor's (section 19.2).
+     - The model's floor tests, and the floor bench run with negative words,
+       -0 and a negative NaN pattern in the predict and a negative variance
+       in a sweep.
+     - The model tests and the floor run pass.
+   * - E4
+     - A subnormal floor is read as zero at the next update, and a floor with
+       its sign bit set breaks the compare.
+     - low
+     - The floor is a positive normal power of two, from 2^-126 to 2^127
+       (section 19.2), and the model refuses any other word.
+     - The model test of refused floor words. No bench run is made at other
+       floors, because the floor is a constant of the revision.
+     - The model test passes.
+   * - E5
+     - The predict's diagonal entries reach the banks as stores, past the
+       FMA's rounded result. A floor on that result misses them, so a zero
+       diagonal with zero Q and R stays zero and its update is skipped in
+       every epoch.
+     - medium
+     - The compare and select act on the word in the write-back register,
+       which holds both the FMA's result and the predict's stores, with the
+       registered diagonal flag of either path. Memory-window writes carry no
+       flag and are stored as given (section 19.2, and the Interface
+       Specification, section 6.3).
+     - Floor bench run with predict cases in both lanes, and the
+       floating-point edge run's zero block with zero Q and R.
+     - The floor and fp_edges runs pass. In fp_edges the zero channel's code
+       update now runs with S at the floor.
+   * - E6
+     - A floor after the write-back register floors only the bank's copy.
+       The next PH' register file and S take the unfloored word, so a
+       diagonal of -1.0 makes the next update skip where the model runs it.
+     - medium
+     - The floored word feeds both the banks' write data and the copy into
+       the next PH' register file (section 19.2).
+     - Floating-point edge run and the filter engine's unit edge cases, in
+       which a floored diagonal feeds the next update, compared with the
+       model.
+     - The fp_edges run and all 13 unit checks pass bit for bit.
+   * - E7
+     - The routed base revision put lane 1's write-back registers under the
+       table bank, about 1,000 um from its ECO blockage, and lane 0's 100 to
+       250 um from its own. Logic in the blockages would add wire that the
+       reserve cannot carry.
+     - medium
+     - The ECO's cells replace fill and decap cells within 50 um of the
+       write-back registers, 16,850 um2 at lane 0 and 44,000 um2 at lane 1.
+       Sections 16.6 and 19.1 state the routed positions.
+     - Distance of each new cell from its lane's write-back registers in the
+       ECO run, and routed setup slack of the write-back stage at the slow
+       corner.
+     - Open until the ECO run.
+   * - E8
+     - A new sticky STATUS bit and its clear would add flops in the core
+       register file, whose clock leaves are full, besides one flop in each
+       lane.
+     - medium
+     - Each lane holds a sticky floor flag (``wb_floor_applied``) beside its
+       write-back registers, on their clock leaves. The existing STATUS_CLEAR
+       bit 4 register clears it together with DIAGONAL, and the STATUS read
+       mux reads the two flags as STATUS.FLOOR (section 19.2). The two flags
+       are the only flops that the ECO adds.
+     - Floor bench run reading STATUS after a run that floors positive
+       entries only, after a clear and after a run with zero and negative
+       entries. The filter engine's unit runs, which clear the flags in every
+       cycle that floors, so that each set meets a clear. The clock tree
+       check of the ECO database.
+     - The floor run and the 13 unit checks pass. A flag whose clear wins
+       fails the unit edge run, and a flag that is never cleared fails the
+       floor run. The leaf count of the ECO database is open until the ECO
+       run.
+   * - E9
+     - The scan enable nets at both lanes' write-back registers already
+       drive 8 loads, and chain 2 holds 1,161 flops.
+     - low
+     - The ECO stitches lane 0's flag into chain 3 and lane 1's into chain 5,
+       which hold 1,160 flops each, and budgets one scan enable buffer for
+       each lane within the 200 instances.
+     - Electrical sign-off and the scan shift simulation of the ECO
+       database.
+     - Open until the ECO run.
+   * - E10
+     - With the floor in front of the write-back register, a diagonal entry
+       is never written back as zero or negative, so STATUS.DIAGONAL could
+       never be set, and its branch and mutants would go uncovered.
+     - medium
+     - DIAGONAL keeps its base cone. The lane's pulse register tests the
+       unfloored word in the write-back register, so a zero or negative
+       diagonal entry still sets it, and the new FLOOR bit records the floor
+       (section 19.2).
+     - Floor and fp_edges bench runs, which read both bits, the model's
+       STATUS tests, and the coverage and mutants of the ECO sign-off.
+     - Both runs pass. A lane that sets DIAGONAL from the floor select fails
+       the floor run at its STATUS reads. Coverage and mutants are open
+       until the ECO sign-off.

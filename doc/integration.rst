@@ -376,3 +376,54 @@ A longer wire on the chip needs a buffer of the chip's own near the pin, so
 that the load and the drive stay as listed. The telemetry framer is across
 the die, so the measurement stream's 20 fF and 3.2 ns budgets already allow
 for that distance.
+
+10. Covariance Floor (ECO Revision)
+===================================
+
+The ECO revision writes a floor F in place of every diagonal covariance entry
+that a lane writes back below it (Block Specification, section 19.2). F is
+0x35800000 (2^-20) in this revision and is expected to change once the launch
+customer's value is known. F is a power of two, and a new one needs new
+wiring and no new cells.
+
+Software sees the floor through STATUS.FLOOR (bit 6), which is set when a lane
+floors a diagonal entry and is cleared with STATUS.DIAGONAL by STATUS_CLEAR
+bit 4. STATUS.DIAGONAL keeps its base meaning, so software written for the
+base revision runs unchanged (Interface Specification, section 6.2).
+
+The exponent field of F, bits [30:23], is wired in each lane from eight tie
+cells beside the write-back logic, one for each bit
+(``u_filter.g_lane[L].u_lane.u_floor_ties.g_bit[k]``, with bit 23 + k). The
+sign and fraction of F are zero inside the logic and cannot change. The wiring
+of F = 0x35800000 is given below, and is the same in both lanes.
+
+.. table:: Floor exponent bits and their tie cells
+
+   ======= ===== ============================ ============
+   Bit     Value Cell                         Kind
+   ======= ===== ============================ ============
+   30      0     ``g_bit[7].g_low.u_cell``    sg13g2_tielo
+   29      1     ``g_bit[6].g_high.u_cell``   sg13g2_tiehi
+   28      1     ``g_bit[5].g_high.u_cell``   sg13g2_tiehi
+   27      0     ``g_bit[4].g_low.u_cell``    sg13g2_tielo
+   26      1     ``g_bit[3].g_high.u_cell``   sg13g2_tiehi
+   25      0     ``g_bit[2].g_low.u_cell``    sg13g2_tielo
+   24      1     ``g_bit[1].g_high.u_cell``   sg13g2_tiehi
+   23      1     ``g_bit[0].g_high.u_cell``   sg13g2_tiehi
+   ======= ===== ============================ ============
+
+A new value is made in the steps below.
+
+1. Round the requested value to a power of two from 2^-126 to 2^127.
+2. In both lanes, move the wire of every exponent bit that changes from its
+   own tie cell to a cell of the other kind among the eight. Every exponent
+   from 1 to 254 has a one and a zero, so such a cell is always there, and a
+   cell left without a load stays in place. Only wires and vias change.
+3. Set the same value as the floor constant of the lane's RTL
+   (``vtd_fma_lane``), of the reference model and of the testbench's cases,
+   then run the testbench and prove the edited layout equal to the changed
+   RTL.
+
+For example, 2^-24 (0x33800000, exponent 0x67) changes bits 26 and 25. The
+pins of bit 26 move to the tie-low cell of bit 25 and those of bit 25 to the
+tie-high cell of bit 26, which is a swap of two wires in each lane.

@@ -150,8 +150,8 @@ outside the map.
    0x008   APB_STATUS     pclk  RO      [0] core in reset, [1] core idle
    0x010   CTRL           clk   RW      [0] FILTER_ENABLE (reset 0), [1] BROADCAST
    0x014   STATUS         clk   RO      see below
-   0x018   STATUS_CLEAR   clk   WO      write 1 to clear STATUS [4:1], [5] clears
-                                        OVERFLOW
+   0x018   STATUS_CLEAR   clk   WO      write 1 to clear STATUS [4:1], [4] also
+                                        clears STATUS [6], [5] clears OVERFLOW
    0x01C   EPOCH_LEN      clk   RW      [19:0] epoch length in cycles, reset 31,000
    0x020   EPOCH_COUNT    clk   RO      [31:0] strobes since reset
    0x024   DUMP_SHIFT     clk   RW      [3:0] dump packer shift, reset 6
@@ -182,9 +182,21 @@ one cycle, the set wins.
                          or negative
    [5]     ARMED         the armed flag of the filter (Block Specification,
                          section 6.5)
+   [6]     FLOOR         sticky, ECO revision: a lane wrote the covariance floor in
+                         place of a diagonal entry below it (reads 0 in the base
+                         revision)
    [11:8]  SKIP_CHANNEL  channel of the last skipped update
    [12]    SKIP_KIND     kind of the last skipped update (0 code, 1 carrier)
    ======= ============= ===============================================================
+
+DIAGONAL is judged on the word before the floor in both revisions. In the ECO
+revision a zero or negative diagonal entry therefore sets DIAGONAL and FLOOR,
+and a positive entry below the floor sets FLOOR alone (Block Specification,
+section 19.2). FLOOR has no clear bit of its own and is cleared by
+STATUS_CLEAR bit 4 together with DIAGONAL. FLOOR is set one cycle after the
+floored write-back and DIAGONAL three cycles after it, so a clear that takes
+effect in the two cycles between can leave DIAGONAL set and FLOOR clear. This
+can happen only while a filter run is in progress.
 
 CTRL.BROADCAST reads 1 from the write that requests a broadcast until the
 broadcast ends. A CTRL write with BROADCAST set requests a broadcast when
@@ -202,7 +214,10 @@ its last update.
 
 Every SRAM word is reached through MEM_BANK, MEM_ADDR and MEM_DATA. A read or
 write of MEM_DATA accesses word MEM_ADDR of bank MEM_BANK and then increments
-MEM_ADDR modulo 256. The bank numbers are given below.
+MEM_ADDR modulo 256. A word written to a covariance bank is stored as given,
+also in the ECO revision, so a diagonal entry written below the covariance
+floor reads back as written until the filter next writes it back. The bank
+numbers are given below.
 
 .. table:: Memory window banks
 

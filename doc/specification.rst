@@ -1510,7 +1510,8 @@ because cells there would crowd the pin edges. No bank is rotated, so its
 Metal2 pins are reached in their preferred direction. The ECO area of section
 19 is kept by a partial blockage of 60 x 60 um at 50% density under the point
 where the pin edges of each lane's two banks meet, at 446.6 um and 2,017.0 um
-from the west edge of the die at 5 channels.
+from the west edge of the die at 5 channels. The routed base revision placed
+the write-back registers away from these areas (section 19.1).
 
 16.7 Wiring
 -----------
@@ -1672,6 +1673,9 @@ The test logic follows the rules below.
 19. ECO Provision
 =================
 
+19.1 Base revision
+------------------
+
 The covariance floor is taken as a functional ECO after netlist freeze. When a
 lane writes back a diagonal entry below a fixed floor constant, it writes the
 floor instead. The change is about 60 gates and two flops in the two lanes'
@@ -1684,10 +1688,14 @@ follows.
   STATUS.DIAGONAL bit when a diagonal entry is written back as zero or
   negative. That load keeps the flag and its pipeline registers through
   synthesis, and the ECO's compare uses the same flag.
-* Each lane keeps at least 1,500 um2 of free standard-cell area within 50 um
-  of its write-back register, held by the partial placement blockage of
-  section 16.6 (1,800 um2 free). The whole change needs about 850 um2, so
-  either lane can take all of it.
+* Each lane was to keep at least 1,500 um2 of free standard-cell area within
+  50 um of its write-back register, held by the partial placement blockage
+  of section 16.6 (1,800 um2 free). In the routed base revision the
+  blockages lie 100 to 250 um from lane 0's write-back registers and about
+  1,000 um from lane 1's, which the placement put under the table bank. Fill
+  and decap cells within 50 um of the registers cover 16,850 um2 at lane 0
+  and 44,000 um2 at lane 1, and the ECO's cells are placed there in their
+  stead. The change needs about 650 um2 in each lane.
 * The stage into the write-back register keeps at least 1.5 ns of routed setup
   slack at the slow corner for the compare and the select (section 15.2).
 * The clock leaves of the write-back registers drive at most 6 sinks
@@ -1697,3 +1705,143 @@ follows.
 The ECO database is accepted when it routes with no DRC violation and
 non-negative slack, is proved equivalent to the changed RTL and passes
 sign-off at the same limits as the base revision.
+
+19.2 Covariance floor (ECO revision)
+------------------------------------
+
+This section applies to the ECO revision only. The base revision has no
+floor.
+
+**Function.** Let F be the floor word. Whenever a lane writes back a diagonal
+entry P(i, i) whose word w is below F, it writes F in its place. This holds
+for every diagonal entry that the predict stores, P(osc, osc) included, and
+for every diagonal entry that the sweep of an update writes. The entry is
+written to its bank and copied to the next PH' register file as F, so the
+next update and its S use F. Off-diagonal entries are written unchanged, and
+so are words that software writes through the memory window. A skipped update
+writes nothing and floors nothing.
+
+A word w is below F when its sign bit is set, or when its sign bit is clear
+and w[30:0] is less than F[30:0] as an unsigned integer. For words with the
+sign bit clear the integer order is the numeric order of binary32 values. F
+is a power of two, so its sign and fraction bits are zero, and the lanes
+compare the exponent field w[30:23] with that of F, which gives the same
+result. The outcome for each kind of word is given below.
+
+.. table:: Diagonal words written back in the ECO revision
+
+   ==================================== ============== ===================
+   Word that the lane writes back       Example        Written
+   ==================================== ============== ===================
+   negative, also 0xFF7FFFFF            -1.0           F
+   -0                                   0x80000000     F
+   +0                                   0x00000000     F
+   positive, below F                    0x357FFFFF     F
+   F                                    0x35800000     0x35800000
+   positive, above F                    0x35800001     unchanged
+   largest finite value                 0x7F7FFFFF     unchanged
+   ==================================== ============== ===================
+
+The arithmetic of section 6.2 saturates every result and flushes every
+subnormal one, so a diagonal write-back never carries an infinity, a NaN or a
+subnormal pattern. A NaN or infinite operand, such as a NaN pattern loaded
+into the covariance, becomes the largest finite value of its sign before it
+reaches a result. A negative one is therefore floored and a positive one is
+written as 0x7F7FFFFF. By the rule above, a NaN or infinity pattern would
+follow its sign bit and a subnormal pattern would be floored.
+
+The floor changes one case of section 6.5. A zero diagonal entry with a zero
+R no longer gives S = 0, because the entry is raised to F before the update
+reads it, so the update runs with S = F. An update is still skipped when S is
+not above +0, for example with R at or below -F.
+
+**Status.** STATUS.DIAGONAL keeps its base meaning. It is set when a
+diagonal entry is written back as zero or negative, judged on the word before
+the floor. STATUS.FLOOR (bit 6) is set when a lane floors a diagonal entry. A
+zero or negative entry therefore sets both bits, a positive entry below F sets
+FLOOR alone, and an entry at or above F sets neither. FLOOR is cleared with
+DIAGONAL by STATUS_CLEAR bit 4, and a floored write-back in the cycle in which
+that clear reaches the lanes leaves FLOOR set (Potteryl-VTD Interface
+Specification, section 6.2).
+
+**Value.** The launch customer's floor is not yet known. The ECO revision
+uses F = 2^-20 (0x35800000, about 9.54e-7), derived from the workload of the
+testbench. The model's engine was run for 300 filter runs with the workload's
+table and starting covariance, its large first R_CARR and then the working
+one, and zero discriminator values, since the covariance does not depend on
+the measured values. The smallest diagonal entry written back in the last
+run is the code offset variance, 4.95e-5 chip^2, at 5, 12 and 14 channels
+alike. The floor is the largest power of two at most 1/32 of it (1.55e-6),
+which leaves a factor of 52 between the floor and normal tracking.
+
+F must be a power of two from 2^-126 to 2^127, because only its exponent is
+wired. A requested value between two powers of two is rounded to one of them.
+Wiring the fraction as well would have added a compare and a select of up to
+23 more bits in each lane, beyond the ECO's limit of 200 instances. A new
+value is a change of wiring alone (Potteryl-VTD Integration Notes, covariance
+floor).
+
+**Implementation.** The floor acts on the word in each lane's write-back
+register, which holds the FMA's rounded result or the data of a predict
+store. The compare and select (``vtd_cov_floor``) take the register's output
+with the registered write and diagonal flags, and the floored word goes to the
+write data of both banks and to the copy into the next PH' register file. The
+write-back register keeps the unfloored word, which nothing else reads. The
+exponent of F comes from eight tie cells beside the lane, one for each bit, an
+sg13g2_tiehi for a one and an sg13g2_tielo for a zero (``vtd_tie_word``). The
+sign and fraction of F are zero in the select logic. Because no two bits share
+a cell, synthesis keeps the bits apart and builds the compare and the select
+for any exponent.
+
+Each lane holds its part of STATUS.FLOOR in one new flop,
+``wb_floor_applied``, with the asynchronous core reset of its neighbours. It
+takes the floor select, or its own value while the clear is low. The clear is
+the core register file's existing STATUS_CLEAR bit 4 register
+(``u_control.u_core.status_clear[4]``), which is high for one cycle after a
+STATUS_CLEAR write with bit 4 set and also clears DIAGONAL, so the control
+path gains no flop. STATUS bit 6 reads the OR of the two lanes' flags through
+the existing STATUS read mux. STATUS is read in the core clock into the
+response register of the APB crossing (section 10), which carries every core
+register, so no crossing is added. The flags lie about 1,190 um (lane 0) and
+680 um (lane 1) from the register file. The clear and the read path each have
+a whole core cycle with no logic but the OR and the read mux.
+
+The new nets ``floor_clear`` (from the register file to both lanes) and
+``floor_applied`` (from each lane, joined by the OR in the filter engine, to
+the register file) pass as ports of ``vtd_control``, ``vtd_core_regs``,
+``vtd_filter_engine`` and ``vtd_fma_lane``. The module tables of section 12
+describe the base revision.
+
+The ``wb_`` prefix puts the flag among the write-back registers that the
+clock tree's leaf script matches, so the ECO hangs it on one of its lane's
+write-back clock leaves (at most 6 sinks in the base) and stitches it into the
+scan chain nearest to it. The two flags are the only flops that the ECO adds.
+
+Synthesized alone, the compare and select of one lane take 65 cells. With
+the flag's own gates, bit 6 of the read mux and the 16 tie cells, the change
+adds about 155 cells and the 2 flops. The registers and pins whose inputs
+change are given below, with L the lane (``u_filter.g_lane[L].u_lane``).
+
+.. table:: Inputs changed by the ECO revision
+
+   ==================================== ================================================
+   Register or pin                      New input
+   ==================================== ================================================
+   lane L ``bus_data``                  the floored word in place of the write-back
+                                        register's
+   lane L write data of both banks      the floored word in place of the write-back
+                                        register's
+   lane L ``wb_floor_applied`` (new)    the floor select, or its own value while
+                                        ``u_control.u_core.status_clear[4]`` is low
+   ``u_control.u_core`` STATUS read     the OR of both lanes' ``wb_floor_applied``
+   mux, bit 6
+   ==================================== ================================================
+
+The compare and select lie in the stage from the write-back register to the
+banks and to ``bus_data``, which has a whole cycle for them. Timed on the
+synthesized netlist at the slow corner, with ideal clocks, no wires and
+0.2 ns of uncertainty, these paths keep 3.7 ns (``bus_data``) and 4.7 ns
+(bank write data) of setup slack, the flags' inputs 4.2 ns and the path from
+the flags to the APB response register 5.1 ns. The routed figures come from
+the ECO run. The stage into the write-back register, with its 1.5 ns reserve
+of section 15.2, is not changed.
