@@ -18,7 +18,7 @@ for run in "${runs[@]}"; do
   name=${run#+}
   log=$out/${name//[=+ ]/_}.log
   status=0
-  poppy sim -DFUNCTIONAL --timescale 1ns/1ps --top "$top" tb/cells/sg13g2_slgcp_1.sv \
+  poppy sim -DFUNCTIONAL --timescale 1ns/1ps --top "$top" tb/cells/*.sv \
     "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "${files[@]}" "$run" "+period_ns=$period" > "$log" 2>&1 || status=$?
   last=$(grep -v '^\s*$' "$log" | tail -1)

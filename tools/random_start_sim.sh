@@ -32,7 +32,7 @@ for start in "${starts[@]}"; do
     status=0
     poppy sim -DFUNCTIONAL --threads 1 --timescale 1ns/1ps --top "$top" \
       --two-state="$kind" --two-state-module "$design" \
-      tb/cells/sg13g2_slgcp_1.sv "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
+      tb/cells/*.sv "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
       "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "${files[@]}" \
       "+test=$run" "+period_ns=$period" > "$log" 2>&1 || status=$?
     count=$((count + 1))

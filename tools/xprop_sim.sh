@@ -20,7 +20,7 @@ if [[ -n $netlist ]]; then
 else
   name=rtl
   read -r -a files < <(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-  design=(tb/cells/sg13g2_slgcp_1.sv "${memories[@]}" "${files[@]}")
+  design=(tb/cells/*.sv "${memories[@]}" "${files[@]}")
 fi
 
 log=$out/$name.log
