@@ -354,18 +354,23 @@ check-xprop: $(CHECK_RESULTS)/6_final.odb
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The layout to GDS, the own checks and the sign-off command. SIGNOFF OPEN
-# passes, as does an own miss that signoff/pending lists; make -k signoff
-# carries on past a failed step.
-signoff: $(SIGNOFF_CHECKS) signoff-run
+# The layout to GDS, the own checks and the sign-off command, then the ECO
+# revision and its sign-off. SIGNOFF OPEN passes, as does an own miss that
+# signoff/pending lists; make -k signoff carries on past a failed step.
+signoff: $(SIGNOFF_CHECKS) signoff-run eco-signoff-run
 	@echo "sign-off: the command and every own check passed, or their misses are listed in signoff/pending"
 
 signoff-run: $(RESULTS)/6_final.gds $(NETLIST)
 	signoff run $(SIGNOFF) 2>&1 | tee $(BUILD)/signoff_run.log; test $${PIPESTATUS[0]} -eq 0
 
+# ----------------------------------------------------------------------------
+# Covariance floor ECO
+# ----------------------------------------------------------------------------
+include eco/eco.mk
+
 clean:
 	rm -rf $(BUILD)/flow/results $(BUILD)/flow/logs $(BUILD)/flow/objects $(BUILD)/flow/reports \
-	       $(SYNTH_DIR) $(STAMPS) $(BUILD)/equiv $(HANDOFF) $(BUILD)/views $(BUILD)/checks
+	       $(SYNTH_DIR) $(STAMPS) $(BUILD)/equiv $(HANDOFF) $(BUILD)/views $(BUILD)/checks $(BUILD)/eco
 
 # ----------------------------------------------------------------------------
 # Proofs of surviving mutants

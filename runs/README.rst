@@ -28,6 +28,9 @@ Area is the standard-cell and SRAM area over the core.
    2026-12-24 91d15b4  detailed     +0.298   0.00      +0.080    1 edge    0         67.1% of the      2026-12-24-clock-gating.rst
                        route,                                                        core
                        engine gated
+   2026-12-24 faf4661  ECO,         +0.199   0.00      +0.077    n/a       0         n/a               2026-12-24-eco.rst
+                       covariance
+                       floor
    ========== ======== ============ ======== ========= ========= ========= ========= ================= =================================
 
 Hold after placement is read before the clock tree and before the hold

@@ -1,0 +1,434 @@
+# ============================================================================
+# eco.tcl : covariance floor ECO on the routed base database
+# ============================================================================
+source $::env(SCRIPTS_DIR)/load.tcl
+set_thread_count $::env(NUM_CORES)
+load_design base.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+source $::env(ECO_EDIT_DIR)/edit.tcl
+
+set ::block [ord::get_db_block]
+set ::db    [ord::get_db]
+set ::dbu   [$::block getDbUnitsPerMicron]
+
+# Names from the netlist carry plain brackets, the database escapes those
+# of escaped identifiers
+proc escaped {name} { string map {[ \\[ ] \\]} $name }
+proc find_inst {name} {
+  set inst [$::block findInst [escaped $name]]
+  if {$inst eq "NULL"} { set inst [$::block findInst $name] }
+  if {$inst eq "NULL"} { utl::error FLW 951 "no instance $name in the base database" }
+  return $inst
+}
+proc find_net {name} {
+  set net [$::block findNet [escaped $name]]
+  if {$net eq "NULL"} { set net [$::block findNet $name] }
+  if {$net eq "NULL"} { utl::error FLW 952 "no net $name in the base database" }
+  return $net
+}
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc distance {first second} {
+  expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+}
+# The scan enable and clock trees are held against repair, and are opened
+# only for the connection itself
+proc attach {iterm net} {
+  set held [$net isDoNotTouch]
+  if {$held} { $net setDoNotTouch 0 }
+  $iterm connect $net
+  if {$held} { $net setDoNotTouch 1 }
+}
+proc detach {iterm} {
+  set net [$iterm getNet]
+  set held [$net isDoNotTouch]
+  if {$held} { $net setDoNotTouch 0 }
+  $iterm disconnect
+  if {$held} { $net setDoNotTouch 1 }
+}
+proc new_cells {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    if {![info exists ::base_place([$inst getName])] && ![string match $::fill_pattern [[$inst getMaster] getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+proc sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+
+# ----------------------------------------------------------------------------
+# Base placement
+# ----------------------------------------------------------------------------
+# Every base cell is locked while the new ones are legalized, and its place
+# is kept for the count of moved cells.
+set fill_pattern $::env(REPORT_FILL_PATTERN)
+array set base_place {}
+foreach inst [$::block getInsts] {
+  if {[string match $fill_pattern [[$inst getMaster] getName]]} continue
+  set base_place([$inst getName]) [concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+set touched {}
+
+# ----------------------------------------------------------------------------
+# Dead cells of the old cones
+# ----------------------------------------------------------------------------
+set removed {}
+foreach name $eco_removed {
+  set inst [find_inst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched $net }
+  }
+  lappend removed [$inst getName]
+  odb::dbInst_destroy $inst
+}
+
+# ----------------------------------------------------------------------------
+# New cells, nets and connections
+# ----------------------------------------------------------------------------
+set added {}
+foreach cell $eco_cells {
+  lassign $cell name master x y
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] [escaped $name]]
+  if {$inst eq "NULL"} { utl::error FLW 953 "cannot create $name ($master)" }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend added $inst
+}
+foreach name $eco_nets {
+  set net [odb::dbNet_create $::block [escaped $name]]
+  if {$net eq "NULL"} { utl::error FLW 954 "cannot create net $name" }
+}
+foreach connection $eco_pins {
+  lassign $connection name pin net_name
+  set net [find_net $net_name]
+  attach [[find_inst $name] findITerm $pin] $net
+  lappend touched $net
+}
+foreach connection $eco_reconnect {
+  lassign $connection name pin net_name
+  set iterm [[find_inst $name] findITerm $pin]
+  lappend touched [$iterm getNet]
+  detach $iterm
+  attach $iterm [find_net $net_name]
+}
+
+# Nets that the removed cells and moved pins leave with no pin go
+set kept {}
+foreach net [lsort -unique $touched] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  } else {
+    lappend kept $net
+  }
+}
+set touched $kept
+
+# ----------------------------------------------------------------------------
+# New registers on the write-back leaves and in the chains
+# ----------------------------------------------------------------------------
+# Each new register takes the nearest leaf of the write-back registers that
+# still has room under the fanout limit, the scan enable of its nearest scan
+# flop, and a place in that flop's chain right behind it.
+set leaves {}
+foreach net [$::block getNets] {
+  if {[string match clknet_eco_leaf_* [$net getName]]} { lappend leaves $net }
+}
+set scan_flops {}
+foreach inst [$::block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"} { lappend scan_flops $inst }
+}
+
+foreach name $eco_registers {
+  set register [find_inst $name]
+  set place [center $register]
+
+  set leaf ""
+  foreach net $leaves {
+    if {[sinks $net] >= $::env(CLOCK_FANOUT_MAX)} continue
+    set span [distance [center [[driver_of $net] getInst]] $place]
+    if {$leaf eq "" || $span < $best} {
+      set leaf $net
+      set best $span
+    }
+  }
+  if {$leaf eq ""} { utl::error FLW 955 "no write-back clock leaf has room for $name" }
+  attach [$register findITerm CLK] $leaf
+  lappend touched $leaf
+
+  # The chain goes on through the new register after the nearest flop that
+  # is not the last of its chain
+  set before ""
+  foreach flop $scan_flops {
+    if {$flop eq $register} continue
+    set next ""
+    foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} { set next $iterm }
+    }
+    if {$next eq ""} continue
+    set span [distance [center $flop] $place]
+    if {$before eq "" || $span < $best} {
+      set before $flop
+      set after  $next
+      set best   $span
+    }
+  }
+  set scan_in [[$before findITerm Q] getNet]
+  set scan_out [[$register findITerm Q] getNet]
+  attach [$register findITerm SCD] $scan_in
+  attach [$register findITerm SCE] [[$before findITerm SCE] getNet]
+  detach $after
+  attach $after $scan_out
+  lappend touched $scan_in $scan_out [[$before findITerm SCE] getNet]
+  puts [format "ECO register %s: leaf %s (%d sinks), chain after %s" $name [$leaf getName] [sinks $leaf] [$before getName]]
+  lappend scan_flops $register
+}
+
+# ----------------------------------------------------------------------------
+# Placement beside the registers that take the new logic
+# ----------------------------------------------------------------------------
+# Each new cell starts on the base cell it serves. Fill cells within the
+# window around those places go, the partial blockages of the ECO reserve are
+# released for good, and the base cells stay locked while the new ones are
+# legalized. The placer did not keep every write-back register beside its
+# reserve, so the logic follows the registers rather than the reserve.
+set window [expr {round($::env(ECO_FILL_WINDOW) * $::dbu)}]
+foreach blockage [$::block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+set boxes {}
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  lappend boxes [list [expr {$x - $window}] [expr {$y - $window}] [expr {$x + $window}] [expr {$y + $window}]]
+}
+set fills_gone 0
+foreach inst [$::block getInsts] {
+  if {![string match $fill_pattern [[$inst getMaster] getName]]} continue
+  set cell [$inst getBBox]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {[$cell xMax] <= $x0 || [$cell xMin] >= $x1 || [$cell yMax] <= $y0 || [$cell yMin] >= $y1} continue
+    odb::dbInst_destroy $inst
+    incr fills_gone
+    break
+  }
+}
+
+array set is_new {}
+foreach inst $added { set is_new($inst) 1 }
+set locked {}
+foreach inst [$::block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![info exists is_new($inst)]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Touched nets lose their wires and are routed anew. New cells are held, so
+# that the router's repairs leave them as they are.
+set touched [lsort -unique $touched]
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+foreach inst $added { $inst setDoNotTouch 1 }
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)]
+detailed_route {*}$route_args
+foreach inst $added { $inst setDoNotTouch 0 }
+
+# ----------------------------------------------------------------------------
+# Setup repair of the new logic
+# ----------------------------------------------------------------------------
+# The new logic lengthens paths that end in the ECO's cells. Those cells,
+# and the base cells a few levels ahead of them, are sized on extracted
+# parasitics, with a margin for the sign-off extraction and derates. No net
+# takes a buffer, and every other base cell is held. A base cell that is
+# sized may move a little to stay legal.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+array set feeding {}
+set front {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend front [$iterm getNet] }
+  }
+}
+for {set level 0} {$level < $::env(ECO_FEED_LEVELS)} {incr level} {
+  set next {}
+  foreach net $front {
+    set driver [driver_of $net]
+    if {$driver eq "" || [[$driver getInst] findITerm CLK] ne "NULL"} continue
+    set inst [$driver getInst]
+    if {[info exists feeding($inst)]} continue
+    set feeding($inst) 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend next [$iterm getNet] }
+    }
+  }
+  set front $next
+}
+
+set held_cells {}
+foreach inst [$::block getInsts] {
+  if {[info exists is_new($inst)] || [info exists feeding($inst)] || [$inst isDoNotTouch]} continue
+  $inst setDoNotTouch 1
+  lappend held_cells $inst
+}
+set held_nets {}
+foreach net [$::block getNets] {
+  if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
+
+foreach inst $locked { set master_before($inst) [[$inst getMaster] getName] }
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence size,swap
+set added [new_cells]
+foreach inst $added { set start_place($inst) [$inst getLocation] }
+set sized {}
+foreach inst $locked {
+  if {[[$inst getMaster] getName] ne $master_before($inst)} {
+    lappend sized $inst
+    set start_place($inst) [$inst getLocation]
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst $held_cells { $inst setDoNotTouch 0 }
+foreach net $held_nets { $net setDoNotTouch 0 }
+
+foreach inst [concat $added $sized] {
+  if {[$inst getLocation] eq $start_place($inst)} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+foreach inst $added { $inst setDoNotTouch 1 }
+global_route -end_incremental
+detailed_route {*}$route_args
+
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+foreach inst $added { $inst setDoNotTouch 0 }
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# New fill cells close the gaps, the released reserves among them.
+# The legalizer does not see fill cells, so every fill cell under a new or
+# sized cell goes, found through a grid of buckets rather than by pairs
+set bucket [expr {10 * $::dbu}]
+array set fill_at {}
+foreach inst [$::block getInsts] {
+  if {![string match $fill_pattern [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  lappend fill_at([expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]) $inst
+}
+foreach cell [concat $added $sized] {
+  set other [$cell getBBox]
+  for {set i [expr {[$other xMin] / $bucket - 1}]} {$i <= [$other xMax] / $bucket} {incr i} {
+    for {set j [expr {[$other yMin] / $bucket - 1}]} {$j <= [$other yMax] / $bucket} {incr j} {
+      if {![info exists fill_at($i,$j)]} continue
+      set kept {}
+      foreach inst $fill_at($i,$j) {
+        set box [$inst getBBox]
+        if {[$box xMax] > [$other xMin] && [$box xMin] < [$other xMax] && \
+            [$box yMax] > [$other yMin] && [$box yMin] < [$other yMax]} {
+          odb::dbInst_destroy $inst
+          incr fills_gone
+        } else {
+          lappend kept $inst
+        }
+      }
+      set fill_at($i,$j) $kept
+    }
+  }
+}
+filler_placement -prefix eco_fill_ $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Every signal net with a load must have its wire
+set open 0
+foreach net [$::block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    puts "unrouted net [$net getName]"
+    incr open
+  }
+}
+if {$open} { utl::error FLW 957 "$open nets are left without wires" }
+
+# ----------------------------------------------------------------------------
+# Counts
+# ----------------------------------------------------------------------------
+set moved   0
+set resized 0
+set new     0
+set fill    0
+foreach inst [$::block getInsts] {
+  set name [$inst getName]
+  if {[string match $fill_pattern [[$inst getMaster] getName]]} {
+    if {[string match eco_fill_* $name]} { incr fill }
+    continue
+  }
+  if {![info exists base_place($name)]} {
+    incr new
+    continue
+  }
+  lassign $base_place($name) x y orient master
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { incr moved }
+  if {[[$inst getMaster] getName] ne $master} { incr resized }
+}
+set report [open $::env(ECO_REPORT) w]
+foreach line [list \
+    [format "%-28s %6d" "cells added"            $new] \
+    [format "%-28s %6d" "cells moved"            $moved] \
+    [format "%-28s %6d" "cells resized"          $resized] \
+    [format "%-28s %6d" "cells removed"          [llength $removed]] \
+    [format "%-28s %6d" "fill cells removed"     $fills_gone] \
+    [format "%-28s %6d" "fill cells added"       $fill] \
+    [format "%-28s %6d" "nets rerouted"          [llength $touched]] \
+    [format "%-28s %6d" "antenna repair rounds"  $rounds]] {
+  puts $line
+  puts $report $line
+}
+close $report
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
