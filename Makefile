@@ -49,7 +49,7 @@ SYNTH_INPUTS     = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 FLOORPLAN_INPUTS = $(NETLIST) $(FUNC_SDC) flow/config.mk flow/floorplan.mk \
                    flow/outline.tcl flow/tracks.tcl flow/route_layers.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_INPUTS     = $(STAMPS)/floorplan.sha flow/place.mk flow/scan_stitch.tcl
+PLACE_INPUTS     = $(STAMPS)/floorplan.sha flow/place.mk flow/scan_stitch.tcl flow/lane_regions.tcl flow/lane_release.tcl
 CTS_INPUTS       = $(STAMPS)/place.sha flow/cts.mk flow/clock_leaves.tcl flow/cts.tcl flow/scan_tree.tcl flow/groups.tcl \
                    tools/layout.mk
 GRT_INPUTS       = $(STAMPS)/cts.sha flow/grt.mk flow/global_route.tcl
@@ -60,7 +60,7 @@ $(STAMPS)/synth.sha: FORCE
 $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
 	$(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(NORTH_BANKS) $(PNR))
 $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,place,$(PLACE_INPUTS))
+	$(call stamp,place,$(PLACE_INPUTS),$(LANE_REGIONS))
 $(STAMPS)/cts.sha: $(PLACED).odb FORCE
 	$(call stamp,cts,$(CTS_INPUTS))
 $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE

@@ -1417,8 +1417,9 @@ the banks in channel order.
 
 At 5 channels, channels 0 to 3 fill row 0 from the west, and channel 4 takes
 the north-east tile, the east end of row 1. The other three tiles of row 1
-are open. Placement is not held to regions, and the placer spreads the
-filter band's logic down into the open tiles.
+are open. Apart from the FMA lanes (section 16.4), placement is not held to
+regions, and the placer spreads the filter band's logic down into the open
+tiles.
 
 16.3 Channel tiles
 ------------------
@@ -1454,17 +1455,87 @@ the die, are given below.
    C0         10.08 to 426.72        FMA lane 0
    C1         466.56 to 883.20       FMA lane 0
    table      923.04 to 1,339.68     table controller
-   gap        1,339.68 to 1,580.16   APB slave, clock root, reset
+   gap        1,339.68 to 1,588.80   APB slave, clock root, reset
                                      synchronizers
-   C2         1,580.16 to 1,996.80   FMA lane 1
-   C3         2,037.12 to 2,453.76   FMA lane 1
+   C2         1,588.80 to 2,005.44   FMA lane 1
+   C3         2,045.76 to 2,462.40   FMA lane 1
    ========== ====================== =========================================
 
-The middle of the die (1,231.9 um) falls on the table bank, not in the gap.
+The middle of the die (1,236.2 um) falls on the table bank, not in the gap.
 The sequencer, the reciprocal unit, the PH' and gain register files, the
 discriminator, the measurement FIFO, the loop closure and the core register
 file lie between the two lanes, under the table and the gap. Each lane's
 write-back register sits at the pin edges of its two banks, where they meet.
+
+**Lane placement.** The covariance read-modify-write closes in 6 cycles
+(section 6.8), so each lane belongs under the pin edge of its two banks. The
+pin edge of a lane is the lower edge of its banks (y = 1,425.06 um), from the
+west edge of its first bank to the east edge of its second, 873.12 um. The
+first row below the halos tops out 22.68 um under it.
+
+In this revision the lanes are placed freely, and the floorplan check lists
+their distances as open. Global placement can hold each lane in four regions
+(``LANE_REGIONS = 1``): one of 180.0 x 60.5 um for the 51 write-back
+registers around the ECO reserve, one of 30.2 um depth under each bank for
+the 43 cells on its pins, and one for the rest of the lane, 873.1 um wide and
+deep enough for the lane's cells at a density of 0.60. The regions are lifted
+before repair, because the placer keeps every other cell out of them. Every
+layout made with them met the limits below but missed the sign-off's setup
+slack or overflowed in global routing, because the register files and the
+covariance controller, which both lanes share, then lie far from one of them.
+The read-modify-write loop closes with 0.43 to 0.52 ns at the slow corner
+with and without the regions.
+
+.. table:: Layouts with lane regions
+
+   ==================================== ============ ============ ==========
+   Layout                               Setup (ns)   Hold (ns)    Overflow
+   ==================================== ============ ============ ==========
+   free placement (this revision)       +0.271       +0.079       0
+   regions                              -0.128       +0.072       1 edge
+   regions, 0.10 ns repair margin       -0.097       +0.074       7 edges
+   regions, lanes' banks side by side   +0.128       +0.026       2 edges
+   as above, Metal3 capacity 0.45       -0.379       +0.036       1 edge
+   ==================================== ============ ============ ==========
+
+Setup and hold are the sign-off's, at the slow and the fast corner. The
+layouts are recorded in the run record of the lane placement.
+
+The floorplan check measures every lane on the placed and on the final
+layout against the limits below. Distances are taken from the pin edge, and a
+point beside the edge's ends counts its distance to the nearer end. The
+check counts a lane's cells as above, without repeaters and without gates
+that lead nowhere back into the lane. The read-modify-write loop is every net
+on a signal pin of the lane's banks, every net that the read data registers
+and the write-back registers drive, and the nets behind them through
+repeaters. Each is measured over its driver and the pins that lead only into
+the lane or its banks.
+
+.. table:: Lane limits at 5 channels
+
+   ============================ ========== ================================================
+   Measure                      Limit      Derivation
+   ============================ ========== ================================================
+   centroid of the lane's cells 180 um     cells spread evenly over the region lie on
+                                           average 22.7 + 249.5 / 2 = 147 um from the
+                                           edge, and an eighth of the region's depth is
+                                           left for legalization
+   farthest corner of the       310 um     the region's floor, 22.7 + 249.5 = 272.2 um,
+   lane's bounding box                     and 10 rows for legalization
+   farthest write-back          110 um     the write-back region's floor,
+   register                                22.7 + 60.5 = 83.2 um, and 7 rows
+   longest read-modify-write    1,180 um   half the perimeter of the lane's footprint,
+   net (half-perimeter)                    873.1 + 310 um, so that no loop net leaves it
+   free area of the ECO         1,500 um2  section 19, in a partial blockage within 50 um
+   reserve                                 of the write-back registers' centroid
+   ============================ ========== ================================================
+
+A loop net that joins one bit of both banks spans at least the bank pitch of
+456.64 um. The read data registers sit at their pins along the whole edge,
+while the addend select lies at the FMA core, so the longest loop nets run
+from a bank's outer end to the core. The reserve under each lane covers
+3,439 um2 of rows and is left empty by placement, repair and routing, twice
+the 1,500 um2 of section 19 and four times the 850 um2 that the change needs.
 
 16.5 Pins
 ---------

@@ -148,7 +148,14 @@ if {$east_end - $west_end < $::env(NORTH_GAP_MIN)} {
 # Each lane's write-back register sits where the pin edges of its two banks
 # meet. A partial blockage there keeps free area for the covariance floor ECO.
 lassign $::env(ECO_RESERVE) reserve_size reserve_density
-foreach pair [list [lrange $north 0 1] [lrange $north 3 4]] {
+set pairs {}
+foreach west [lrange $north 0 end-1] east [lrange $north 1 end] {
+  if {[regexp {g_lane\[([0-9]+)\]} [plain_name $west] -> lane] &&
+      [string first "g_lane\[$lane\]" [plain_name $east]] >= 0} {
+    lappend pairs [list $west $east]
+  }
+}
+foreach pair $pairs {
   lassign $pair west east
   set middle [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2.0 / $::dbu}]
   set top    [expr {double([[$west getBBox] yMin]) / $::dbu - $halo}]

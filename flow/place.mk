@@ -18,3 +18,23 @@ export SCAN_OUT_PORT       = scan_out
 export SCAN_BUFFER_PATTERN = sg13g2_buf_*
 export SCAN_TIE_PATTERN    = sg13g2_tie*
 export SCAN_PORT_BUFFER    = sg13g2_buf_2
+
+# ----------------------------------------------------------------------------
+# FMA lanes
+# ----------------------------------------------------------------------------
+# With LANE_REGIONS = 1, each lane, its bank pin registers and its write-back
+# registers are grouped into regions under the pin edge of the lane's two
+# banks for global placement. The lane's region is sized for its own cells at
+# LANE_DENSITY, so that repair and clock buffers find room there once the
+# regions are lifted. The regions are off, because every layout made with
+# them missed setup or overflowed in global routing (lane placement run
+# record); the floorplan check lists the lanes' distances as open.
+LANE_REGIONS ?= 0
+ifeq ($(LANE_REGIONS),1)
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/lane_regions.tcl
+export PRE_RESIZE_TCL      = $(FLOW_DIR)/lane_release.tcl
+endif
+export LANES               = u_filter.g_lane[0].u_lane. u_filter.g_lane[1].u_lane.
+export LANE_DENSITY        = 0.60
+export PIN_EDGE_DEPTH      = 30
+export WRITE_BACK_BOX      = 180 60

@@ -3,10 +3,14 @@
 # check_floorplan.py : placed layout against floorplan and scan targets
 # ============================================================================
 import argparse
+import math
 import os
 import re
 import sys
 from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from pending import listed, read_rows  # noqa: E402
 
 # Targets of the floorplan and test plan
 UTILIZATION_START = 62.0
@@ -23,6 +27,18 @@ SOUTH_INTERFACES = ("sample_", "turn_", "meas_")
 NORTH_INTERFACES = ("apb_", "scan_", "test_mode", "clk", "pclk", "rst_n", "presetn")
 DELAY_PATTERN = "sg13g2_dlygate"
 INVERTER_PATTERN = "sg13g2_inv_"
+
+# FMA lanes against the pin edge of their two covariance banks, open while
+# signoff/pending lists LANE_KEY
+LANE_KEY = "lane_placement"
+LANE_CENTROID_MAX_UM = 180.0
+LANE_BOX_MAX_UM = 310.0
+WRITE_BACK_MAX_UM = 110.0
+LOOP_NET_MAX_UM = 1180.0
+ECO_FREE_MIN_UM2 = 1500.0
+ECO_REACH_UM = 50.0
+TIE_PATTERN = "sg13g2_tie"
+SCAN_DATA_PIN = "SCD"
 
 
 # ----------------------------------------------------------------------------
@@ -74,6 +90,9 @@ def read_lef(paths):
                 elif token == "PIN":
                     pin = tokens[index + 1]
                     cell["pins"][pin] = "INPUT"
+                elif token == "RECT" and pin is not None and pin not in cell.setdefault("shapes", {}):
+                    corners = [float(value) for value in tokens[index + 1:index + 5]]
+                    cell["shapes"][pin] = ((corners[0] + corners[2]) / 2, (corners[1] + corners[3]) / 2)
                 elif token == "DIRECTION" and pin is not None:
                     cell["pins"][pin] = tokens[index + 1]
                 elif token == "END" and pin is not None and index + 1 < len(tokens) and tokens[index + 1] == pin:
@@ -83,7 +102,7 @@ def read_lef(paths):
 
 
 def read_def(path):
-    layout = {"components": {}, "pins": {}, "nets": defaultdict(list), "rows": [], "special": set()}
+    layout = {"components": {}, "pins": {}, "nets": defaultdict(list), "rows": [], "special": set(), "blockages": []}
     tokens = open(path).read().split()
     index = 0
     section = None
@@ -101,7 +120,7 @@ def read_def(path):
             count = int(tokens[index + 7]) if tokens[index + 6] == "DO" else 1
             step = float(tokens[index + 11]) if tokens[index + 6] == "DO" else 0.0
             layout["rows"].append((site, x, y, count, step))
-        elif token in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS") and tokens[index - 1] != "END":
+        elif token in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES") and tokens[index - 1] != "END":
             section = token
             index += 3
             continue
@@ -137,6 +156,11 @@ def read_def(path):
                 while spot < len(record) and record[spot] == "(":
                     layout["nets"][name].append((record[spot + 1], record[spot + 2]))
                     spot += 4
+            elif section == "BLOCKAGES" and record[0] == "PLACEMENT" and "RECT" in record:
+                spot = record.index("RECT")
+                box = [float(record[spot + offset]) for offset in (2, 3, 6, 7)]
+                density = float(record[record.index("PARTIAL") + 1]) if "PARTIAL" in record else None
+                layout["blockages"].append((density, box))
             elif section == "SPECIALNETS":
                 for spot, word in enumerate(record):
                     if word in ("ROUTED", "NEW", "FIXED", "COVER"):
@@ -151,10 +175,18 @@ def read_def(path):
 # Checks
 # ----------------------------------------------------------------------------
 class Checks:
-    def __init__(self):
+    def __init__(self, pending_rows):
         self.failures = 0
+        self.open = 0
+        self.rows = pending_rows
 
-    def expect(self, condition, name, detail):
+    def expect(self, condition, name, detail, key=None):
+        """A miss whose key signoff/pending lists is open, not failed."""
+        row = listed([key], self.rows) if key and not condition else None
+        if row is not None:
+            print("%-5s %-22s %s (signoff/pending: %s)" % ("OPEN", name, detail, row))
+            self.open += 1
+            return
         print("%-5s %-22s %s" % ("ok" if condition else "FAIL", name, detail))
         if not condition:
             self.failures += 1
@@ -164,10 +196,28 @@ def plain(name):
     return name.replace("\\", "")
 
 
+def name_pattern(patterns):
+    """Make-file patterns such as a.b[*].c* as one regular expression."""
+    return re.compile("|".join(re.escape(pattern).replace(r"\*", ".*") for pattern in patterns.split()) or "$^")
+
+
+def edge_distance(point, edge):
+    """Distance from a point to a horizontal pin edge (x0, x1, y)."""
+    x0, x1, y = edge
+    return math.hypot(max(0.0, x0 - point[0], point[0] - x1), point[1] - y)
+
+
+def box_gap(first, second):
+    dx = max(0.0, second[0] - first[2], first[0] - second[2])
+    dy = max(0.0, second[1] - first[3], first[1] - second[3])
+    return math.hypot(dx, dy)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config)
@@ -177,7 +227,7 @@ def main():
     cells = read_lef([os.path.join(platform, "sg13g2_stdcell.lef"), sram_lef])
     layout = read_def(arguments.def_file)
     dbu = layout["dbu"]
-    checks = Checks()
+    checks = Checks(read_rows(arguments.pending))
 
     # ------------------------------------------------------------------------
     # Outline and utilization
@@ -499,8 +549,196 @@ def main():
     checks.expect(core_lengths and max(core_lengths) - min(core_lengths) <= 1, "chain balance",
                   "clk chains of %s to %s flops" % (min(core_lengths, default=0), max(core_lengths, default=0)))
 
-    print("%d of the floorplan and scan checks failed" % checks.failures if checks.failures
-          else "floorplan and scan checks passed")
+    # ------------------------------------------------------------------------
+    # FMA lanes at their banks' pin edge
+    # ------------------------------------------------------------------------
+    # A lane is its named registers and every gate whose inputs all come from
+    # the lane or from tie cells and that leads back into the lane or its
+    # banks. Repeaters pass the lane's signals on without counting as its
+    # cells, because repair strings them towards loads elsewhere. The
+    # read-modify-write loop is every net on a bank pin and every net that
+    # the read registers and write-back registers drive, followed through
+    # repeaters, and each is measured over the pins that lead only into the
+    # lane or its banks, scan data pins aside.
+    def centre(instance):
+        master, location, orient = layout["components"][instance]
+        size = cells[master]["size"]
+        return (location[0] / dbu + size[0] / 2, location[1] / dbu + size[1] / 2)
+
+    def pin_point(instance, pin):
+        master, location, orient = layout["components"][instance]
+        shape = cells[master].get("shapes", {}).get(pin)
+        if shape is None or orient != "N":
+            return centre(instance)
+        return (location[0] / dbu + shape[0], location[1] / dbu + shape[1])
+
+    def driven_nets(instance):
+        master = layout["components"][instance][0]
+        return [net_of[(instance, pin)] for pin, direction in cells[master]["pins"].items()
+                if direction == "OUTPUT" and (instance, pin) in net_of]
+
+    def through_repeaters(net, upstream):
+        found, pending = set(), [net]
+        while pending:
+            current = pending.pop()
+            if current is None or current in found:
+                continue
+            found.add(current)
+            if upstream:
+                source = driver.get(current, ("PIN", None))[0]
+                if repeater_output(source):
+                    pending.append(net_of.get((source, "A")))
+            else:
+                for instance, pin in loads.get(current, []):
+                    if repeater_output(instance):
+                        pending.append(net_of.get((instance, repeater_output(instance))))
+        return found
+
+    def ends(nets):
+        return {instance for net in nets for instance, pin in loads.get(net, [])
+                if instance != "PIN" and not repeater_output(instance)}
+
+    inputs_of = defaultdict(list)
+    for (instance, pin), net in net_of.items():
+        if instance != "PIN" and cells[layout["components"][instance][0]]["pins"].get(pin) == "INPUT":
+            inputs_of[instance].append(net)
+    ties = {name for name, (master, _, _) in layout["components"].items() if master.startswith(TIE_PATTERN)}
+    write_back = name_pattern(settings.get("ECO_LEAF_REGISTERS", ""))
+    reserves = [[value / dbu for value in box] for density, box in layout["blockages"] if density is not None]
+
+    for prefix in settings.get("LANES", "").split():
+        banks = sorted((boxes[name], name) for name in boxes if plain(name).startswith(prefix))
+        if len(banks) != 2:
+            checks.expect(False, "lane banks", "%s owns %d SRAMs, not 2" % (prefix, len(banks)))
+            continue
+        edge = (banks[0][0][0], banks[1][0][2], min(box[1] for box, name in banks))
+        bank_names = {name for box, name in banks}
+        lane = {name for name, (master, location, _) in layout["components"].items()
+                if plain(name).startswith(prefix) and name not in bank_names and name not in ties
+                and location is not None and master in cells}
+        lane_nets = {net for member in lane for net in driven_nets(member)}
+        pending = set(lane_nets)
+        while pending:
+            candidates = {instance for net in pending for instance, pin in loads.get(net, [])
+                          if instance != "PIN" and instance not in lane and instance not in bank_names}
+            pending = set()
+            for instance in candidates:
+                if repeater_output(instance):
+                    fresh = set(driven_nets(instance)) - lane_nets
+                elif all(net in lane_nets or driver.get(net, ("PIN", None))[0] in ties for net in inputs_of[instance]):
+                    lane.add(instance)
+                    fresh = set(driven_nets(instance)) - lane_nets
+                else:
+                    continue
+                lane_nets |= fresh
+                pending |= fresh
+        named = {name for name in lane if plain(name).startswith(prefix)}
+        pruned = True
+        while pruned:
+            keep = lane | bank_names
+            dead = {name for name in lane - named
+                    if not any(ends(through_repeaters(net, False)) & keep for net in driven_nets(name))}
+            pruned = bool(dead)
+            lane -= dead
+        label = prefix.rstrip(".").split(".")[-2] if prefix.count(".") > 1 else prefix
+        if not lane:
+            checks.expect(False, "lane cells", "%s: no cells found" % label)
+            continue
+        points = [centre(name) for name in lane]
+        middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        corners = [(x, y) for x in (min(p[0] for p in points), max(p[0] for p in points))
+                   for y in (min(p[1] for p in points), max(p[1] for p in points))]
+        checks.expect(edge_distance(middle, edge) <= LANE_CENTROID_MAX_UM, "lane centroid",
+                      "%s: %d cells, centroid %.1f um from the pin edge of %s, at most %.0f"
+                      % (label, len(lane), edge_distance(middle, edge), " and ".join(plain(n).split(".")[-2] for n in sorted(bank_names)),
+                         LANE_CENTROID_MAX_UM), key=LANE_KEY)
+        checks.expect(max(edge_distance(p, edge) for p in corners) <= LANE_BOX_MAX_UM, "lane bounding box",
+                      "%s: %.1f x %.1f um, farthest corner %.1f um from the pin edge, at most %.0f"
+                      % (label, corners[3][0] - corners[0][0], corners[3][1] - corners[0][1],
+                         max(edge_distance(p, edge) for p in corners), LANE_BOX_MAX_UM), key=LANE_KEY)
+
+        registers = sorted(name for name in lane if write_back.fullmatch(re.sub(r"\$_.*$", "", plain(name))))
+        if not registers:
+            checks.expect(False, "write-back registers", "%s: none match ECO_LEAF_REGISTERS" % label)
+            continue
+        farthest = max(registers, key=lambda name: edge_distance(centre(name), edge))
+        checks.expect(edge_distance(centre(farthest), edge) <= WRITE_BACK_MAX_UM, "write-back registers",
+                      "%s: %d registers, farthest %.1f um from the pin edge (%s), at most %.0f"
+                      % (label, len(registers), edge_distance(centre(farthest), edge), plain(farthest), WRITE_BACK_MAX_UM), key=LANE_KEY)
+
+        loop = set()
+        for bank in bank_names:
+            for (instance, pin), net in net_of.items():
+                if instance != bank or pin == settings.get("SRAM_CLOCK_PIN", "A_CLK"):
+                    continue
+                if cells[layout["components"][bank][0]]["pins"].get(pin) == "OUTPUT":
+                    nets = through_repeaters(net, False)
+                    loop |= nets
+                    for reader in ends(nets) - bank_names:
+                        for driven in driven_nets(reader):
+                            loop |= through_repeaters(driven, False)
+                else:
+                    loop |= through_repeaters(net, True)
+        for register in registers:
+            for driven in driven_nets(register):
+                loop |= through_repeaters(driven, False)
+        loop = {net for net in loop if driver.get(net, ("PIN", None))[0] not in ties}
+        inside = lane | bank_names
+        leads_in = {}
+
+        def in_loop(instance):
+            if instance in inside:
+                return True
+            if not repeater_output(instance):
+                return False
+            if instance not in leads_in:
+                reached = ends(through_repeaters(net_of.get((instance, repeater_output(instance))), False))
+                leads_in[instance] = bool(reached) and reached <= inside
+            return leads_in[instance]
+
+        def loop_length(net):
+            source = driver.get(net, ("PIN", None))
+            points = [pin_point(*source)] + [pin_point(instance, pin) for instance, pin in loads.get(net, [])
+                                             if instance != "PIN" and pin != SCAN_DATA_PIN and in_loop(instance)]
+            xs, ys = [p[0] for p in points], [p[1] for p in points]
+            return (max(xs) - min(xs)) + (max(ys) - min(ys))
+
+        if not loop:
+            checks.expect(False, "read-modify-write net", "%s: no nets on the banks' pins" % label)
+            continue
+        longest = max(loop, key=loop_length)
+        checks.expect(loop_length(longest) <= LOOP_NET_MAX_UM, "read-modify-write net",
+                      "%s: longest of %d nets %.1f um HPWL (%s), at most %.0f"
+                      % (label, len(loop), loop_length(longest), plain(longest), LOOP_NET_MAX_UM), key=LANE_KEY)
+
+        gathered = (sum(centre(n)[0] for n in registers) / len(registers), sum(centre(n)[1] for n in registers) / len(registers))
+        near = [box for box in reserves if box_gap(box, gathered * 2) <= ECO_REACH_UM]
+        free = 0.0
+        for box in near:
+            rows = sum(max(0.0, min(box[2], (x + count * step) / dbu) - max(box[0], x / dbu))
+                       * max(0.0, min(box[3], y / dbu + cells["sites"][site][1]) - max(box[1], y / dbu))
+                       for site, x, y, count, step in layout["rows"])
+            used = 0.0
+            for name, (master, location, _) in layout["components"].items():
+                view = cells.get(master)
+                if view is None or location is None or view["class"] == "BLOCK" or master.startswith(("sg13g2_fill", "sg13g2_decap")):
+                    continue
+                x, y = location[0] / dbu, location[1] / dbu
+                overlap_x = min(box[2], x + view["size"][0]) - max(box[0], x)
+                overlap_y = min(box[3], y + view["size"][1]) - max(box[1], y)
+                if overlap_x > 0 and overlap_y > 0:
+                    used += overlap_x * overlap_y
+            free += rows - used
+        checks.expect(near and free >= ECO_FREE_MIN_UM2, "ECO reserve",
+                      "%s: %.0f um2 free in %d partial blockage within %.0f um of the write-back registers' centroid, at least %.0f"
+                      % (label, free, len(near), ECO_REACH_UM, ECO_FREE_MIN_UM2), key=LANE_KEY)
+
+    if checks.failures:
+        print("%d of the floorplan and scan checks failed" % checks.failures)
+    elif checks.open:
+        print("floorplan and scan checks passed, %d open in signoff/pending" % checks.open)
+    else:
+        print("floorplan and scan checks passed")
     return 1 if checks.failures else 0
 
 
