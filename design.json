@@ -82,7 +82,8 @@
       "+test=fp_edges",
       "+test=reset_memory",
       "+test=reciprocal",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

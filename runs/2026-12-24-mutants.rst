@@ -5,73 +5,78 @@ Run Record: Surviving Mutants
 1. Purpose
 ==========
 
-The sign-off's mutant draw on the frozen RTL caught 27 of 30 mutants over all
-modules and 19 of 20 in control logic. Both bars were met, but four mutants
-survived. This run gives each of them a bench run that catches it or an
-unbounded proof that it changes no output, and records the one that neither
-answers.
+The sign-off draws its mutants anew whenever the RTL changes. On the RTL
+with the shortened filter run (gain ahead of the next sweep, reciprocal
+first on the scalar FMA, band stores carrying the next band's loads) it
+caught 28 of 30 mutants over all modules and 18 of 20 in control logic.
+Both bars were met, and four mutants survived. This run gives each of them
+a bench run that catches it or an unbounded proof that it changes no
+output, and records the one that neither answers.
 
 2. Survivors
 ============
 
-The four survivors of the draw are listed below, with the number and text
-that the sign-off's mutant list gives them.
+The four survivors are listed below with the number that the sign-off's
+mutant list gives them and the mutated line as it stands in the RTL.
 
-.. table:: Survivors of the sign-off draw
+.. table:: Survivors of the sign-off draw on the final RTL
 
-   ====== ======== ===================================================================
-   Mutant Draw     Change
-   ====== ======== ===================================================================
-   29     all      ``test_mode`` stuck at 0 in ``test_mode | scan_en``, the test
-                   enable of every clock gate (top level, line 45)
-   96     control  ``index_a[L] == where.index`` stuck at 1 in the issue decision
-                   of the predict's second operation (``second_go``)
-   5      all      bit 5 of ``walk_j`` stuck at 0 in the walkers' column compare
-                   ``walk_j[L] == N - 2`` (covariance controller, line 208)
-   2      all      ``landing[1][w] | bus_targets[L][2]`` inverted in the predict
-                   scoreboard (line 283)
-   ====== ======== ===================================================================
+   ====== ======= =============================== ============================================
+   Mutant Draw    Place                           Change
+   ====== ======= =============================== ============================================
+   1      all     vtd_filter_predict.sv:292       ``landing[1][w] = landing[1][w] |
+                                                  bus_targets[L][2];`` with the right-hand
+                                                  side inverted
+   8      all     vtd_filter_scalar.sv:681        ``saturated <= fma_valid & fma_saturated;``
+                                                  with ``fma_valid`` stuck at 0
+   96     control vtd_filter_predict.sv:317       ``default: hit = hit | (valid[L] &
+                                                  targets[L][1] & (index_a[L] ==
+                                                  where.index));`` with the compare stuck at 1
+                                                  (``second_go``)
+   103    control vtd_filter_sequencer.sv:520     ``if (last_measurement) begin run_state <=
+                                                  1'b1;`` with the condition stuck at 0 in the
+                                                  logic of ``prepare_measurement``
+   ====== ======= =============================== ============================================
 
 The sign-off draws each mutant at one bit of one unrolled expression. In
-the flattened design that it simulates, mutant 2 sits on word 8 of the
-next-A file for the second lane (read from the order of the landing chain),
-and mutant 96 on the compare with the index of operand b.
+the flattened design that it simulates, mutant 1 sits on word 8 of the
+next-A file for the second lane, read from the order of the landing chain
+in its mutant list, as in the draw before. Mutant 96 sits on the compare
+with the index of operand b.
 
-3. Clock Gate Test Enable (Mutant 29)
-=====================================
+3. Scalar FMA Saturation (Mutant 8)
+===================================
 
-With ``test_mode`` high and ``scan_en`` low every clock gate is open (Block
-Specification, section 18). A register behind a gate then takes its input at
-every edge. The mutant keeps the gates closed under ``test_mode`` alone, so
-the block behaves as in the functional mode. No bench run raised
-``test_mode`` after start-up, and only the control unit test of the gates,
-which the sign-off does not run, caught it.
+STATUS.SATURATED is set by every filter operation that sees an infinite or
+NaN operand or overflows (Block Specification, section 6.2). The status bit
+takes the saturation flags of both lanes and of the scalar FMA. The mutant
+drops the scalar FMA's flag. Every bench run that saturated did so in a
+lane, in the predict of ``fp_edges``, so the bit was set either way.
 
-The new bench run ``test_mode`` makes the difference visible at the APB
-port. Five enabled channels track for one epoch of 4,096 cycles, and the
-dump of that epoch is read back through the memory window and checked
-against the model. No sample is valid from 32 cycles before the next dump
-to 160 cycles after it, and ``test_mode`` is high from 24 cycles before that
-dump to 96 cycles after it. The dump registers then follow the accumulators,
-which restart at zero, so words 1 to 9 of every channel's dump read zero.
-Word 0 may still hold the epoch's sums. The generator refuses the case if
-the model gives a zero among words 1 to 9, so the mutant's dump can never
-pass as the expected one.
+The new bench run ``saturation`` loads TURN_SCALE with the largest finite
+value (0x7F7FFFFF) and selects channel 2 as the uplink channel. Its one
+filter run then forms mul(f, TURN_SCALE) with a carrier frequency f of
+about -34,790 Hz, which overflows to the most negative finite value. The
+conversion then gives -2^31, and the turnaround word is checked at the
+``turn_rate`` port. STATUS is read before and after the run,
+and again after SATURATED alone is cleared. The generator refuses the case
+unless the model sets SATURATED and every operation that saturates in the
+model is a product with TURN_SCALE, so the lanes cannot set the bit in its
+place.
 
-.. table:: Run test_mode on the RTL and on mutant 29
+.. table:: Run saturation on the RTL and on mutant 8
 
-   ============ ==================================================== ==========
-   Design       Result                                               Verdict
-   ============ ==================================================== ==========
-   RTL          first dump equal to the model, second dump zero in    BENCH PASS
-                words 1 to 9 (word 0 of channel 0 holds the sums)
-   mutant 29    ``bank 0 word 21: expected 00000000, observed         BENCH FAIL
-                ffc8fff5`` and 19 more mismatches
-   ============ ==================================================== ==========
+   ============ ========================================================== ==========
+   Design       Result                                                     Verdict
+   ============ ========================================================== ==========
+   RTL          STATUS 0x22 after the run, turnaround word equal to the    BENCH PASS
+                model
+   mutant 8     ``register read at program word 306 (014): expected         BENCH FAIL
+                00000022, observed 00000020``
+   ============ ========================================================== ==========
 
-The run takes 0.25 s in Verilator and 2.2 s in the four-state simulator, and
-passes in both. It adds one bench program operation, which sets
-``test_mode`` at a falling ``clk`` edge.
+The run takes 0.59 s in Verilator and passes in the four-state simulator as
+well.
 
 4. Second Issue Compare (Mutant 96)
 ===================================
@@ -87,77 +92,121 @@ which the K-file compare of operand b is stuck at 1 in both lanes, and
 asserts that it equals ``second_go``. A compare stuck at 1 can only allow
 an issue, so a decision with one lane stuck lies between the RTL's and the
 one with both stuck, and the equality of those two covers the mutant on
-either lane. k-induction on z3 proves the assertion for any
-initial state and any inputs. The control task sticks the same compare for
-operand c, which the K file does feed, and fails in the base case.
+either lane. k-induction on z3 proves the assertion for any initial state
+and any inputs. The control task sticks the same compare for operand c,
+which the K file does feed, and fails in the base case.
 
-5. Walkers' Column Compare (Mutant 5)
-=====================================
+5. Measurement Index of the Last Update (Mutant 103)
+====================================================
 
-At 5 channels N is 16, and a walker's column never reaches 32, so bit 5 of
-``walk_j`` is always 0 and the stuck bit changes nothing. A bounded check of
-depth 100 had shown this before, and unbounded proofs on the whole module
-had not finished. The proof now supplies the invariants that make the
-property inductive:
+When the sweep of the last update starts, the sequencer starts the state
+update on the scalar unit (``run_state``). For every other update it
+starts the next measurement's program (``run_next``) and loads
+``prepare_measurement`` with the next index. The mutant loads the next
+index at the last update as well, so ``prepare_measurement`` reads 10
+instead of 9 from then on.
 
-* inside the triangle, lane L stands on entry 2p + L of the row-major upper
-  triangle, with i <= j <= 15, or at (15, 16) in the oscillator band;
-* past the triangle's end, which only a lane that has finished before the
-  other reaches, j = i + 1 and the entry count grows by 2 per row;
-* during a walk the two lanes' pair counts differ by at most 1, an active
-  lane stays at or below its last pair, and the last pair is at most 67;
-* the pair count never exceeds 69.
+The throughput record held that no program reads this value. That is not a
+proof. The scalar unit loads its own copy of the index (``measurement_q``)
+in every idle cycle, and that copy selects the discriminator value that the
+MEAS operand reads, so the argument also needs the copy to be reloaded
+before any program reads it. Two unbounded proofs now close it.
 
-These bound the column at 18. k-induction on z3 proves all of them at depth
-4 from a reset in the first cycle, for any later inputs whose band number is
-at most CHANNELS. A separate proof shows that the sequencer, which drives
-the band of both the controller and the predict over one wire in the filter
-engine, never gives a larger band after its reset. The control task drops
-the band bound and fails. With the column bound tightened to 16 the proof
-also fails, at step 1.
+* Sequencer. A copy of ``prepare_measurement`` takes every assignment of
+  the RTL and the mutant's extra one. The copy equals the RTL's register in
+  every cycle in which ``run_prepare`` or ``run_next`` is high.
+* Scalar unit. A second ``measurement_q`` is loaded from a free input that
+  equals ``measurement`` only in cycles in which ``run_prepare`` or
+  ``run_next`` is high. The two copies are equal in every cycle in which the
+  operand select is MEAS. Two helper assertions make this inductive: the
+  copies are equal while a prepare or next program runs, and no idle cycle
+  selects MEAS. The program ROM is mapped to logic, because induction would
+  otherwise start from any ROM contents.
 
-6. Predict Landing Bit (Mutant 2)
+Both are proved by k-induction on z3 at depth 4, from a reset in the first
+cycle. The script that writes the checked copies refuses the RTL unless the
+filter engine connects ``prepare_measurement`` to the scalar unit's
+``measurement`` and to nothing else, and the scalar unit reads
+``measurement`` only at a program start and in the load of
+``measurement_q``, and reads ``measurement_q`` only through the MEAS
+operand. It was seen to refuse a changed engine port and a second reader of
+the discriminator value. With these, the mutant gives the scalar unit the
+same channel, program and discriminator operand in every cycle, and the
+engine's outputs cannot differ.
+
+Each proof has a control that must fail. The sequencer's control gives the
+copy a wrong index at the first prepare of a run and fails at step 13. The
+scalar unit's control assumes the two inputs equal at a prepare alone and
+keeps only the check on the read. It fails at step 8, when a next program
+reads the discriminator value.
+
+6. Predict Landing Bit (Mutant 1)
 =================================
 
 The mutant inverts the next-A landing bit of word 8 for a write on the
-second lane. A write of word 8 to the next-B file on the second lane then
+second lane. A write of word 8 to another file on the second lane then
 clears the pending bit of next-A word 8 early, and a next-A write of word 8
 on the second lane would leave it pending for good. In the predict's
 operation table only the first lane writes next-A words whose index is 2
-modulo 3, as the workload run also shows, so the second case never arises.
-The first arises once in every predict. In the workload run the pending bit
-falls one cycle early, at clock cycles 82,319 and 113,319 of the run, and
-the 364 issue cycles of the RTL and of the mutant are equal in cycle,
-operation and target, so no issue decision changed.
+modulo 3, so the second case never arises.
 
-The predict schedule depends on no data and no input timing, so no bench run
-can make the early clear visible, and the module on its own is not
-equivalent, since an arbitrary bus can clear that bit while an operation
-waits for it. A proof needs the filter engine's path from the predict's
-issue through the covariance controller and the lane pipeline back to the
-bus. That proof was not made, and the mutant stays a survivor. It was not
-set aside or excluded.
+The workload run was repeated on the final RTL and on a copy with the
+mutant, with the predict's issues and the pending bit logged. The bit falls
+one cycle early once in every predict, at 530.741 us and 730.691 us of the
+run, and the 364 issue cycles are equal in cycle, operation and target.
+The overlapped band loads did not change this.
 
-7. Results
+The predict schedule depends on no data and no input timing, and a memory
+window access waits behind the run, so no bench run can move the early
+clear onto an issue. The module on its own is not equivalent, since an
+arbitrary bus can clear the bit while an operation waits for it. A proof
+needs the filter engine's path from the predict's issue through the
+covariance controller and the lane pipeline back to the bus. That proof was
+not made, and the mutant stays a survivor. It was not set aside or
+excluded.
+
+7. Earlier Draw
+===============
+
+The draw on the RTL before the shortened filter run left mutant 29 (the
+clock gates' test enable under ``test_mode`` alone) and mutant 5 (bit 5 of
+``walk_j`` in the walkers' column compare). The bench run ``test_mode``
+still catches the first, and the walkers' proof still holds for the second.
+Neither mutant is in the current draw. Their answers stay in the bench and
+in ``make prove-mutants``.
+
+8. Results
 ==========
 
-``make prove-mutants`` writes the checked copies, runs the three proofs and
-their controls with SymbiYosys on z3 in about 8 s, and fails unless every
-proof passes and every control fails. It stores the hashes of the RTL files
-that were proved beside the logs. It was also seen to fail with a tightened
-column bound and with the column compare changed in the RTL, where the copy
-is refused. The proofs hold for the files below, and must be rerun when one
-of them changes.
+``make prove-mutants`` writes the checked copies, runs five proofs and
+four controls with SymbiYosys on z3 in 22 s, and fails unless every proof
+passes and every control fails. Its lines were::
+
+   prove-mutants predict_second_go_control: FAIL, as expected
+   prove-mutants predict_second_go_proof: PASS, as expected
+   prove-mutants sequencer_band: PASS, as expected
+   prove-mutants cov_walk_control: FAIL, as expected
+   prove-mutants cov_walk_proof: PASS, as expected
+   prove-mutants sequencer_prepare_proof: PASS, as expected
+   prove-mutants sequencer_prepare_control: FAIL, as expected
+   prove-mutants scalar_measurement_proof: PASS, as expected
+   prove-mutants scalar_measurement_control: FAIL, as expected
+
+The proofs hold for the files below and must be rerun when one of them
+changes. The target stores these hashes beside its logs.
 
 .. table:: RTL proved by make prove-mutants
 
    ========================== ================================================================
    File                       SHA-256
    ========================== ================================================================
-   vtd_filter_predict.sv      5eccb7033ca2c0a5559b5eb341855509b439fb889589df818188f40a9284ccaa
-   vtd_cov_controller.sv      bba6c873f295c6ed67b6de57847bb460d0e49248266b909aab202831f0992829
-   vtd_filter_sequencer.sv    a43b2e900eb837f1b2b83923e7825e28ef0d33fb5886848993ecfd19000de56b
-   vtd_filter_engine.sv       b90a8b42b07311a1f2b3c719ed5f427e11cff9c9c09678c8f7004ae241d82638
+   vtd_filter_predict.sv      1f254cdc8336a9352b964510ef2c70ec12495a9787a7344212f7fd03c88ab1ef
+   vtd_cov_controller.sv      24e53e977cd264762390e020f962abc01caebe8f81e1cce31166760a7c1ea469
+   vtd_filter_sequencer.sv    a1e9cc17468d35f9d70b7f7320a54afebf64e8fb6f006ba18739366f4da46250
+   vtd_filter_engine.sv       92cf751797740975be777b634f9c349a2385d7c1d06540398987afc99b0d000a
+   vtd_filter_scalar.sv       8022cd46afe55edc081ab28b0b92d3dff10178a5e09696d0bfb49d3c7da5c826
+   vtd_reciprocal.sv          38c6569f179fbd1ca68af84ba0ab298c8ebcd828c98a6b68422332fd3775b4af
+   vtd_fp_fma.sv              2fa53019954296bfd098837b6cb76fcddf7e42d6160bf71949b6aa5e3c0b0531
    ========================== ================================================================
 
 The table below gives each survivor's answer.
@@ -167,49 +216,49 @@ The table below gives each survivor's answer.
    ====== =============================== ======================================
    Mutant Answer                          Result
    ====== =============================== ======================================
-   29     bench run ``test_mode``         caught (BENCH FAIL, 20 mismatches)
+   8      bench run ``saturation``        caught (BENCH FAIL, STATUS read)
    96     k-induction, predict module     proved equivalent, control fails
-   5      k-induction, controller and     proved equivalent, control fails
-          sequencer
-   2      none                            open, survives
+   103    k-induction, sequencer and      proved equivalent, both controls fail
+          scalar unit
+   1      none                            open, survives
    ====== =============================== ======================================
 
-The sign-off's checks were then run on the new bench, with the same draw
-as before (``signoff run signoff/potteryl_vtd.toml -j 4 --only
-bench,coverage`` and ``--only mutants``, each with its own output folder).
-Its lines were::
+The sign-off's checks were then run on the new bench (``signoff run
+signoff/potteryl_vtd.toml -j 4 --only bench,coverage`` and ``--only
+mutants``, each with its own output folder). Its lines were::
 
-   PASS  bench        14 of 14 items passed, 95 s
-   PASS  coverage     3 of 3 items passed, 97 s
-   PASS  mutants      2 of 2 items passed, 684 s
-         note: survivor 2 (all): rtl/vtd_filter_predict.sv:283: ...
-         note: survivor 5 (all): rtl/vtd_cov_controller.sv:208: ...
-         note: survivor 96 (control): rtl/vtd_filter_predict.sv:308: ...
+   PASS  bench        15 of 15 items passed, 50 s
+   PASS  coverage     3 of 3 items passed, 51 s
+   PASS  mutants      2 of 2 items passed, 418 s
+         note: survivor 1 (all): rtl/vtd_filter_predict.sv:292: ...
+         note: survivor 96 (control): rtl/vtd_filter_predict.sv:317: ...
+         note: survivor 103 (control): rtl/vtd_filter_sequencer.sv:521: ...
 
-The mutant list gives mutant 29 as ``caught`` by ``test=test_mode``. The
-figures before and after are given below.
+The mutant list gives mutant 8 as ``caught`` by ``test=saturation``, and the
+draw is the same as before, mutant for mutant. All bench runs together take
+7.1 s of RTL simulation. The figures before and after the new run are given
+below.
 
-.. table:: Sign-off figures before and after the test_mode run
+.. table:: Sign-off figures before and after the saturation run
 
    ============================== ================= =================
    Figure                         Before            After
    ============================== ================= =================
-   bench runs                     9                 10
-   RTL simulation, all runs       6.4 s             8.7 s
-   line coverage                  99.35%            99.35%
-   branch coverage                98.19%            98.19%
-   mutants caught, all            27 of 30          28 of 30
-   mutants caught, control        19 of 20          19 of 20
-   survivors                      2, 5, 29, 96      2, 5, 96
+   bench runs                     10                11
+   line coverage                  99.24%            99.28%
+   branch coverage                97.78%            97.86%
+   mutants caught, all            28 of 30          29 of 30
+   mutants caught, control        18 of 20          18 of 20
+   survivors                      1, 8, 96, 103     1, 96, 103
    ============================== ================= =================
 
-8. Not Checked Here
+9. Not Checked Here
 ===================
 
-The proofs are made at CHANNELS = 5, on the RTL files above, and the target
+The proofs are made at CHANNELS = 5 on the RTL files above, and the target
 refuses another channel count. The sign-off's draw decides mutants on the
-whole design and does not read these proofs, so mutants 5 and 96 still
-count as survivors in its figures. Mutant 2 has neither a catching run nor a
-proof. The ``test_mode`` run checks one consequence of the open gates, the
-dump registers, and not the broadcast words or the NCO rate registers that
-the same gates feed.
+whole design and does not read these proofs, so mutants 96 and 103 still
+count as survivors in its figures. Mutant 1 has neither a catching run nor
+a proof. The ``saturation`` run sets SATURATED through one scalar
+operation, the turnaround product, and not through the other scalar
+programs or the reciprocal.

@@ -1156,6 +1156,57 @@ def run_test_mode(channels):
     return scn
 
 
+def run_saturation(channels):
+    """A run whose only saturating operation is the uplink channel's
+    turnaround product."""
+    restart = NOMINAL_EPOCH
+    length = restart + 2 * FAST_EPOCH + 200
+    truths = signal.make_truths(channels, seed=9)
+    table = tracking_table(truths, restart, FAST_EPOCH, 1.5)
+    table[filter_model.TURN_SCALE] = fp32.MAX_FINITE
+    banks = signal.initial_covariance(channels)
+    uplink = 2
+
+    scn = Scenario("saturation", channels, length + 20000)
+    scn.start_session(*quiet_stream(length), 0)
+    engine = scn.system.engine
+    products = []
+    fma = engine.fma
+    engine.fma = lambda a, b, c: products.append((a, b, c)) or fma(a, b, c)
+    scn.write("EPOCH_LEN", FAST_EPOCH)
+    scn.write("UPLINK", uplink)
+    start_tracking(scn, table, banks, broadcast_epoch=0)
+    scn.read_status()
+
+    # The run at strobe 2 forms the turnaround word, then the filter stops.
+    # Every other operation must stay clear of saturation, so that STATUS
+    # shows the turnaround product alone.
+    scn.advance(2)
+    saturating = [(a, b, c) for a, b, c in products if fp32.fma(a, b, c)[1]]
+    if not saturating or any(b != fp32.MAX_FINITE for _, b, _ in saturating):
+        raise AssertionError("the turnaround product is not the only saturating operation")
+    if not engine.status.saturated:
+        raise AssertionError("the run leaves SATURATED clear")
+    finish_run(scn, 2, 0)
+    scn.write("CTRL", 0)
+    check_state(scn)
+    check_replica(scn)
+
+    # SATURATED cleared on its own
+    scn.write("STATUS_CLEAR", 0x2)
+    scn.read_status()
+    scn.deadline(scn.strobe_edge(3) - 200)
+
+    # the saturated turnaround word, sent at strobe 3
+    scn.advance(3)
+    end = scn.system.start + 10
+    scn.wait_edge(end)
+    scn.wait_turns(1, 100)
+    scn.session.end_edge = end
+    scn.end()
+    return scn
+
+
 # =============================================================================
 # Main
 # =============================================================================
@@ -1170,6 +1221,7 @@ RUNS = {
     "reset_memory": run_reset_memory,
     "reciprocal": run_reciprocal,
     "test_mode": run_test_mode,
+    "saturation": run_saturation,
 }
 
 
