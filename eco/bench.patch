@@ -1,13 +1,13 @@
 diff --git a/design.json b/design.json
-index 92350ec..1db81a6 100644
+index 7f1eb4f..6a160be 100644
 --- a/design.json
 +++ b/design.json
-@@ -84,7 +84,8 @@
-       "+test=fp_edges",
+@@ -85,7 +85,8 @@
        "+test=reset_memory",
        "+test=reciprocal",
--      "+test=test_mode"
-+      "+test=test_mode",
+       "+test=test_mode",
+-      "+test=saturation"
++      "+test=saturation",
 +      "+test=floor"
      ]
    },
@@ -898,10 +898,10 @@ index 41101be..f3ef1fb 100644
  3d3d8906c6068ce500033260
  3c6b1082c68860c800034260
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index b7b92ce..9fcd8de 100644
+index 69f77bd..9d5ec7e 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -82,6 +82,9 @@ RUN_CYCLES = 16000
+@@ -91,6 +91,9 @@ INSIDE_RUN = 300
  FAST_EPOCH = 20000
  NOMINAL_EPOCH = 31000
  
@@ -911,7 +911,7 @@ index b7b92ce..9fcd8de 100644
  HEADER = "// Made by tests/gen_cases.py from the reference model: {}"
  
  
-@@ -130,7 +133,8 @@ class Scenario:
+@@ -139,7 +142,8 @@ class Scenario:
          self.session = Session(samples, valid)
          self.session.drive = drive
          self.sessions.append(self.session)
@@ -921,7 +921,7 @@ index b7b92ce..9fcd8de 100644
          self.epoch = 0
  
      def strobe(self):
-@@ -808,8 +812,8 @@ def covariance_entry(n, i, j):
+@@ -820,8 +824,8 @@ def covariance_entry(n, i, j):
  
  
  def run_fp_edges(channels):
@@ -932,7 +932,7 @@ index b7b92ce..9fcd8de 100644
      oscillator = 0.0
      restart = NOMINAL_EPOCH + FAST_EPOCH
      length = restart + 3 * FAST_EPOCH + 100
-@@ -819,7 +823,8 @@ def run_fp_edges(channels):
+@@ -831,7 +835,8 @@ def run_fp_edges(channels):
      banks = signal.initial_covariance(channels)
      n = filter_model.state_size(channels)
  
@@ -942,7 +942,7 @@ index b7b92ce..9fcd8de 100644
      zero_channel = 2
      for i in range(3 * zero_channel, 3 * zero_channel + 3):
          bank, address = filter_model.entry_location(i, i, n)
-@@ -844,7 +849,7 @@ def run_fp_edges(channels):
+@@ -856,7 +861,7 @@ def run_fp_edges(channels):
      scn.read_model("EPOCH_COUNT")
      start_tracking(scn, table, banks, load=False)
  
@@ -951,7 +951,7 @@ index b7b92ce..9fcd8de 100644
      scn.advance(3)
      finish_run(scn, 3, 0)
      scn.write("STATUS_CLEAR", 0x3E)
-@@ -1031,7 +1036,7 @@ def aim_noise(channels, table, banks, measurements):
+@@ -1043,7 +1048,7 @@ def aim_noise(channels, table, banks, measurements):
      and the updates before it, has an all-ones fraction."""
      n = filter_model.state_size(channels)
      osc = n - 1
@@ -960,7 +960,7 @@ index b7b92ce..9fcd8de 100644
      matrix = filter_model.read_covariance(engine.banks, n)
      state = table[filter_model.X_BASE:filter_model.X_BASE + n]
      engine.predict(matrix, state, 0)
-@@ -1144,6 +1149,181 @@ def run_test_mode(channels):
+@@ -1207,6 +1212,181 @@ def run_saturation(channels):
      return scn
  
  
@@ -1142,10 +1142,10 @@ index b7b92ce..9fcd8de 100644
  # =============================================================================
  # Main
  # =============================================================================
-@@ -1158,6 +1338,7 @@ RUNS = {
-     "reset_memory": run_reset_memory,
+@@ -1222,6 +1402,7 @@ RUNS = {
      "reciprocal": run_reciprocal,
      "test_mode": run_test_mode,
+     "saturation": run_saturation,
 +    "floor": run_floor,
  }
  
