@@ -25,7 +25,7 @@ RANDOM_START_SIM = bash tools/random_start_sim.sh
 SCAN_SIM     = bash tools/scan_shift.sh
 
 # Control outputs after reset from an unknown start: XPROP_SIM OUT_DIR [NETLIST]
-XPROP_SIM    = bash tools/xprop_sim.sh
+XPROP_SIM    = bash $(CURDIR)/tools/xprop_sim.sh
 
 # Layout sessions of the own checks, run by PNR
 CLOCK_REPORT    = tools/clock_report.tcl
