@@ -292,12 +292,21 @@ signoff-ci:
 # ----------------------------------------------------------------------------
 # Each check reads the layout under CHECK_WORK and writes under CHECKS, so a
 # copy of a finished layout can be checked while the flow's folder is in use.
-# A miss that signoff/pending lists under the check's key counts as open.
+# CHECK_VARIANT names the flow variant (base or eco), CHECK_SOURCE the
+# source tree whose RTL the four-state check runs and CHECK_OVERFLOW the
+# report that holds the global route overflow. A miss that
+# signoff/pending lists under the check's key counts as open.
 CHECK_WORK     ?= $(BUILD)/flow
 CHECKS         ?= $(BUILD)/checks
 CHECK_THREADS  ?= 4
-CHECK_RESULTS   = $(CHECK_WORK)/results/ihp-sg13g2/$(TOP)/base
-CHECK_REPORTS   = $(CHECK_WORK)/reports/ihp-sg13g2/$(TOP)/base
+CHECK_VARIANT  ?= base
+CHECK_SOURCE   ?= $(CURDIR)
+CHECK_RESULTS   = $(CHECK_WORK)/results/ihp-sg13g2/$(TOP)/$(CHECK_VARIANT)
+CHECK_REPORTS   = $(CHECK_WORK)/reports/ihp-sg13g2/$(TOP)/$(CHECK_VARIANT)
+CHECK_OVERFLOW ?= $(CHECK_REPORTS)/5_1_grt_summary.rpt
+CHECK_OVERFLOW_KEY ?= route_overflow
+# The base keeps two sinks of each write-back leaf free for the ECO's flops
+CHECK_LEAF_SINKS = $(if $(filter eco,$(CHECK_VARIANT)),8,6)
 TYP_LIB        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 MODES          := func shift
 SIGNOFF_CHECKS := check-route check-utilization check-clocks check-scan check-xprop
@@ -315,8 +324,8 @@ check-route: $(CHECK_RESULTS)/5_route.odb
 	    CHECK_DB=$(abspath $<) CHECK_SDC=$(CURDIR)/constraints/$(TOP)_$$mode.sdc > $(CHECKS)/route/endpoints_$$mode.log 2>&1; \
 	done
 	python3 scripts/check_route.py --summary $(CHECK_REPORTS)/5_route_summary.rpt \
-	  --grt-summary $(CHECK_REPORTS)/5_1_grt_summary.rpt --drc $(CHECK_REPORTS)/5_route_drc.rpt \
-	  --def $(CHECK_RESULTS)/5_route.def --config $(SIGNOFF) \
+	  --grt-summary $(CHECK_OVERFLOW) --drc $(CHECK_REPORTS)/5_route_drc.rpt \
+	  --def $(CHECK_RESULTS)/5_route.def --config $(SIGNOFF) --overflow-key $(CHECK_OVERFLOW_KEY) \
 	  $(foreach mode,$(MODES),--endpoints $(mode)=$(CHECKS)/route/endpoints_$(mode).log)
 
 # Floorplan, utilization after SRAMs and halos, and chains of the final layout
@@ -335,7 +344,7 @@ check-clocks: $(CHECK_RESULTS)/6_final.odb
 	    CLOCK_OUT=$(abspath $(CHECKS))/clocks/$$corner.txt > $(CHECKS)/clocks/$$corner.log 2>&1; \
 	done
 	python3 scripts/check_clocks.py --report $(CHECKS)/clocks/slow.txt --report $(CHECKS)/clocks/fast.txt \
-	  --sdc constraints/$(TOP)_func.sdc --sdc constraints/$(TOP)_shift.sdc
+	  --sdc constraints/$(TOP)_func.sdc --sdc constraints/$(TOP)_shift.sdc --leaf-sinks $(CHECK_LEAF_SINKS)
 
 # Chains traced through the final netlist, then shifted in simulation
 check-scan: $(CHECK_RESULTS)/6_final.odb
@@ -348,7 +357,8 @@ check-scan: $(CHECK_RESULTS)/6_final.odb
 # Control outputs known after both resets, from an unknown start, in the
 # RTL and the final netlist
 check-xprop: $(CHECK_RESULTS)/6_final.odb
-	SIM_THREADS=$(CHECK_THREADS) $(XPROP_SIM) $(CHECKS)/xprop $(OPEN_IF_LISTED) xprop_rtl
+	(cd $(CHECK_SOURCE) && SIM_THREADS=$(CHECK_THREADS) $(XPROP_SIM) $(abspath $(CHECKS))/xprop) \
+	  $(OPEN_IF_LISTED) xprop_rtl
 	SIM_THREADS=$(CHECK_THREADS) $(XPROP_SIM) $(CHECKS)/xprop $(CHECK_RESULTS)/6_final.v $(OPEN_IF_LISTED) xprop_netlist
 
 # ----------------------------------------------------------------------------
@@ -357,7 +367,7 @@ check-xprop: $(CHECK_RESULTS)/6_final.odb
 # The layout to GDS, the own checks and the sign-off command, then the ECO
 # revision and its sign-off. SIGNOFF OPEN passes, as does an own miss that
 # signoff/pending lists; make -k signoff carries on past a failed step.
-signoff: $(SIGNOFF_CHECKS) signoff-run eco-signoff-run
+signoff: $(SIGNOFF_CHECKS) signoff-run eco-checks eco-signoff-run
 	@echo "sign-off: the command and every own check passed, or their misses are listed in signoff/pending"
 
 signoff-run: $(RESULTS)/6_final.gds $(NETLIST)

@@ -24,7 +24,7 @@ INVERTER = "sg13g2_inv_1"
 SELECT_BUFFER = "sg13g2_buf_4"
 FANOUT = 16
 SHARE_DEPTH = 8
-RARE = 32
+RARE = 16
 
 
 # ----------------------------------------------------------------------------
@@ -83,6 +83,40 @@ def random_word(key):
     return random.Random(key).getrandbits(WIDTH)
 
 
+# Two shares of the bits are not random. In the first, a register field
+# named by --pattern takes given values one after another: an address swept
+# through its map fires every decode of it. In the second, all bits of a
+# field (a counter, a port bus) are equal, so that wide zero and all-ones
+# decodes and long carries fire too. Random words hardly ever fire either.
+SHARE = WIDTH // 4
+patterns = {}
+
+
+def parse_pattern(text):
+    field, _, values = text.partition("=")
+    low, _, high = values.partition(":")
+    return field, list(range(int(low, 0), int(high or low, 0) + 1))
+
+
+def field_word(key, name):
+    word = random_word(key)
+    match = re.match(r"^(.*?)(?:\[(\d+)\])?(?:\$.*)?$", name)
+    field, bit = match.group(1), int(match.group(2) or 0)
+    uniform = (random_word("field:" + field) >> SHARE) & ((1 << SHARE) - 1)
+    word = (word & ~(((1 << SHARE) - 1) << SHARE)) | (uniform << SHARE)
+    values = patterns.get(field)
+    if values is None:
+        return word
+    word &= ~((1 << SHARE) - 1)
+    for position in range(SHARE):
+        word |= ((values[position % len(values)] >> bit) & 1) << position
+    return word
+
+
+def register_word(instance, pin):
+    return field_word("out:%s/%s" % (instance, pin), instance)
+
+
 def signatures(netlist, library, overrides=None):
     """Signature of every net; overrides give some cell input pins a word of
     their own, as if they were moved to another net."""
@@ -95,12 +129,12 @@ def signatures(netlist, library, overrides=None):
             return random_word("undriven:" + net)
         instance, pin = driver
         if instance == "PORT":
-            return random_word("port:" + pin)
+            return field_word("port:" + pin, pin)
         master = netlist.instances[instance][0]
         kind = library.kind(master)
         if kind == "logic" or kind == "tie":
             return None
-        return random_word("out:%s/%s" % (instance, pin))
+        return register_word(instance, pin)
 
     for start in list(netlist.driver):
         if start in values:
@@ -171,8 +205,14 @@ def main():
     parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--flow-config", required=True, help="flow settings that hold SCAN_FLOP_MAP")
+    parser.add_argument("--pattern", action="append", default=[],
+                        help="register field and value or range taken in a share of the patterns (FIELD=LOW:HIGH)")
     parser.add_argument("--out", required=True, type=Path)
     arguments = parser.parse_args()
+
+    for text in arguments.pattern:
+        field, values = parse_pattern(text)
+        patterns[field] = values
 
     library = Library(arguments.liberty)
     base = Netlist(arguments.base, library.cells)
@@ -328,6 +368,11 @@ def main():
             anchor = anchor_of(instance)
             cells.append({"name": name, "master": scan_map.get(master, master),
                           "x": anchor[0], "y": anchor[1], "register": instance})
+        elif kind == "tie" and instance not in base.instances and not re.fullmatch(r"_\d+_", instance):
+            # A tie word keeps its cell names, so a later value can be
+            # rewired bit by bit in metal
+            name, new_net = instance, "eco_net_%d" % len(nets)
+            cells.append({"name": name, "master": master, "x": anchor[0], "y": anchor[1]})
         else:
             name, new_net = "eco_%d" % len(cells), "eco_net_%d" % len(nets)
             cells.append({"name": name, "master": master, "x": anchor[0], "y": anchor[1]})
@@ -646,6 +691,27 @@ def main():
             pins.append((cell["name"], input_pin, resolve(connections[input_pin], anchor)))
         if own is None:
             sys.exit("new register %s drives nothing" % instance)
+
+    # Tie words of the RTL
+    # Every tie that the RTL instantiates is placed, also where the copied
+    # logic reads another net of the same value, because a later value then
+    # costs no base-layer change. Ties that synthesis made carry generated
+    # names and are left out.
+    placed = {cell["name"]: (cell["x"], cell["y"]) for cell in cells}
+    for instance, (master, connections) in sorted(patched.instances.items()):
+        if library.kind(master) != "tie" or instance in base.instances or instance in placed:
+            continue
+        if re.fullmatch(r"_\d+_", instance):
+            continue
+        output = next(pin for pin, direction in library.cells[master]["pins"].items() if direction == "output")
+        word = instance.rsplit(".g_bit", 1)[0]
+        siblings = [place for name, place in placed.items() if name.startswith(word + ".g_bit")]
+        anchor = siblings[0] if siblings else anchor_of(instance)
+        new_net = "eco_net_%d" % len(nets)
+        cells.append({"name": instance, "master": master, "x": anchor[0], "y": anchor[1]})
+        nets.append(new_net)
+        pins.append((instance, output, new_net))
+        placed[instance] = anchor
 
     # ------------------------------------------------------------------------
     # Dead cells of the base

@@ -19,6 +19,12 @@ ECO_FILL_WINDOW  := 15
 ECO_SETUP_MARGIN := 0.2
 # Base cells this many levels ahead of a new cell may be sized
 ECO_FEED_LEVELS  := 4
+# Fanout limit of the cell library
+ECO_FANOUT_MAX   := 8
+
+# Signature patterns that fire every register address of a core access.
+# STATE 2 is EXECUTE, in which a read result is taken.
+ECO_PATTERNS := u_control.u_core.access_address=0:31 u_control.u_core.state=2 u_control.u_core.access_write=0
 
 ECO_SOURCES   = $(shell find $(ECO_COPIED) -type f -not -name '*.pyc' | sort)
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
@@ -26,7 +32,7 @@ ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json, sys; pr
 
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 
-.PHONY: eco-rtl eco-synth eco eco-final eco-gds eco-equiv eco-signoff-run
+.PHONY: eco-rtl eco-synth eco eco-final eco-gds eco-equiv eco-checks eco-signoff-run
 
 $(STAMPS)/eco-rtl.sha: FORCE
 	$(call stamp,eco-rtl,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk)
@@ -34,7 +40,7 @@ $(STAMPS)/eco-synth.sha: $(ECO)/design.json FORCE
 	$(call stamp,eco-synth,$(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(ECO_RTL_FILES) $(SYNTH) $(SYNTH_ENV))
 $(STAMPS)/eco.sha: $(ECO_NETLIST) $(RESULTS)/6_final.odb FORCE
 	$(call stamp,eco,$(ECO_NETLIST) $(RESULTS)/6_final.odb $(RESULTS)/6_final.v eco/eco.mk eco/cones.py \
-	  eco/eco.tcl scripts/netlist.py flow/config.mk flow/floorplan.mk flow/route.mk flow/cts.mk flow/report.mk,$(PNR))
+	  eco/prove_cones.py eco/eco.tcl scripts/netlist.py flow/config.mk flow/floorplan.mk flow/route.mk flow/cts.mk flow/report.mk,$(PNR))
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -81,9 +87,12 @@ $(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco.sha
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/base.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	python3 eco/cones.py --base $(RESULTS)/6_final.v --def $(RESULTS)/6_final.def --patched $(ECO_NETLIST) \
-	  --liberty $(TYP_LIB) $(SRAM_TYP_LIB) --flow-config flow/floorplan.mk --out $(ECO_EDIT)
+	  --liberty $(TYP_LIB) $(SRAM_TYP_LIB) --flow-config flow/floorplan.mk \
+	  $(addprefix --pattern ,$(ECO_PATTERNS)) --out $(ECO_EDIT)
+	python3 eco/prove_cones.py --base $(RESULTS)/6_final.v --patched $(ECO_NETLIST) \
+	  --liberty $(TYP_LIB) $(SRAM_TYP_LIB) --edit $(ECO_EDIT)
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-	  ECO_FILL_WINDOW=$(ECO_FILL_WINDOW) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FEED_LEVELS=$(ECO_FEED_LEVELS) \
+	  ECO_FILL_WINDOW=$(ECO_FILL_WINDOW) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FEED_LEVELS=$(ECO_FEED_LEVELS) ECO_FANOUT_MAX=$(ECO_FANOUT_MAX) \
 	  ECO_EDIT_DIR=$(abspath $(ECO_EDIT)) ECO_REPORT=$(abspath $(ECO_REPORTS))/eco.rpt
 	@test -s $@
 
@@ -98,6 +107,26 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 # The ECO's routed netlist against the patched RTL
 eco-equiv: $(ECO_RESULTS)/6_final.odb
 	$(EQUIV) $(TOP) $(ECO_RESULTS)/6_final.v $(ECO)/equiv $(ECO_SYNTH)/stages $(ECO_RTL_FILES)
+
+# ----------------------------------------------------------------------------
+# Own checks of the ECO revision
+# ----------------------------------------------------------------------------
+# The base's checks on the ECO database: routing, clock leaves and skew,
+# shift through every chain with the new flops, and the four-state reset
+# check of the patched RTL and the ECO netlist. The ECO has no global route
+# stage of its own, so the overflow comes from its incremental route.
+ECO_CHECKS := $(BUILD)/checks_eco
+
+eco-checks: $(ECO_RESULTS)/6_final.odb $(ECO)/design.json
+	$(ECO_ORFS) 5_route.odb.def
+	mv $(ECO_RESULTS)/5_route.odb.def $(ECO_RESULTS)/5_route.def
+	rm -f $(ECO_REPORTS)/5_route_summary.rpt
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=5_route_summary \
+	  REPORT_STAGE=5_route REPORT_PARASITICS=extraction REPORT_LOGS=5_eco >/dev/null
+	@test -s $(ECO_REPORTS)/5_route_summary.rpt && cat $(ECO_REPORTS)/5_route_summary.rpt
+	$(MAKE) --no-print-directory check-route check-clocks check-scan check-xprop CHECK_VARIANT=eco \
+	  CHECKS=$(ECO_CHECKS) CHECK_SOURCE=$(abspath $(ECO_SRC)) CHECK_OVERFLOW=$(ECO_REPORTS)/eco.rpt \
+	  CHECK_OVERFLOW_KEY=eco_route_overflow
 
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO revision

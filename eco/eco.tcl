@@ -83,6 +83,10 @@ foreach inst [$::block getInsts] {
   set base_place([$inst getName]) [concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
+# The router writes this report only where overflow is left
+set congestion_report $::env(REPORTS_DIR)/congestion_eco.rpt
+file delete $congestion_report
+
 global_route -start_incremental
 set touched {}
 
@@ -125,7 +129,7 @@ foreach connection $eco_pins {
 foreach connection $eco_reconnect {
   lassign $connection name pin net_name
   set iterm [[find_inst $name] findITerm $pin]
-  lappend touched [$iterm getNet]
+  lappend touched [$iterm getNet] [find_net $net_name]
   detach $iterm
   attach $iterm [find_net $net_name]
 }
@@ -202,6 +206,63 @@ foreach name $eco_registers {
 }
 
 # ----------------------------------------------------------------------------
+# Fanout of the edited nets
+# ----------------------------------------------------------------------------
+# The copied cones are not buffered as synthesis buffered them, and moved pins
+# can land on a base driver that already serves several loads. A driver over
+# the library's fanout limit gets copies of itself, each with the same inputs
+# and up to the limit of its loads, which costs one instance for every eight
+# loads where a buffer tree would cost two.
+set fanout_max $::env(ECO_FANOUT_MAX)
+set clones 0
+foreach net [lsort -unique [concat $touched [lmap inst $added {
+    lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { $iterm getNet } else { continue } }
+  }]]] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
+  set driver [driver_of $net]
+  if {$driver eq ""} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] + [llength [$net getBTerms]] <= $fanout_max} continue
+
+  set original [$driver getInst]
+  set master [$original getMaster]
+  set output [[$driver getMTerm] getName]
+  set loads [lrange $loads $fanout_max end]
+  while {[llength $loads] > 0} {
+    set group [lrange $loads 0 [expr {$fanout_max - 1}]]
+    set loads [lrange $loads $fanout_max end]
+    incr clones
+    set clone [odb::dbInst_create $::block $master "eco_fanout_$clones"]
+    set branch [odb::dbNet_create $::block "eco_fanout_net_$clones"]
+    foreach iterm [$original getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        attach [$clone findITerm $pin] [$iterm getNet]
+        lappend touched [$iterm getNet]
+      }
+    }
+    attach [$clone findITerm $output] $branch
+    set x 0
+    set y 0
+    foreach iterm $group {
+      detach $iterm
+      attach $iterm $branch
+      lassign [center [$iterm getInst]] cx cy
+      set x [expr {$x + $cx}]
+      set y [expr {$y + $cy}]
+    }
+    $clone setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $clone setPlacementStatus PLACED
+    lappend added $clone
+    lappend touched $net $branch
+  }
+}
+puts "fanout: $clones driver copies"
+
+# ----------------------------------------------------------------------------
 # Placement beside the registers that take the new logic
 # ----------------------------------------------------------------------------
 # Each new cell starts on the base cell it serves. Fill cells within the
@@ -256,7 +317,7 @@ foreach net $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 foreach inst $added { $inst setDoNotTouch 1 }
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $congestion_report
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)]
 detailed_route {*}$route_args
@@ -336,7 +397,7 @@ foreach inst [concat $added $sized] {
   }
 }
 foreach inst $added { $inst setDoNotTouch 1 }
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $congestion_report
 detailed_route {*}$route_args
 
 set rounds 0
@@ -416,6 +477,17 @@ foreach inst [$::block getInsts] {
   if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { incr moved }
   if {[[$inst getMaster] getName] ne $master} { incr resized }
 }
+set edges 0
+set tracks 0
+if {[file exists $congestion_report]} {
+  set file [open $congestion_report]
+  foreach {all congestion} [regexp -all -inline {congestion:([0-9]+)} [read $file]] {
+    incr edges
+    incr tracks $congestion
+  }
+  close $file
+}
+
 set report [open $::env(ECO_REPORT) w]
 foreach line [list \
     [format "%-28s %6d" "cells added"            $new] \
@@ -425,7 +497,8 @@ foreach line [list \
     [format "%-28s %6d" "fill cells removed"     $fills_gone] \
     [format "%-28s %6d" "fill cells added"       $fill] \
     [format "%-28s %6d" "nets rerouted"          [llength $touched]] \
-    [format "%-28s %6d" "antenna repair rounds"  $rounds]] {
+    [format "%-28s %6d" "antenna repair rounds"  $rounds] \
+    [format "global route overflow: %d gcell edges over their adjusted capacity, %d tracks in all" $edges $tracks]] {
   puts $line
   puts $report $line
 }

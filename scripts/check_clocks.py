@@ -103,6 +103,8 @@ def main():
     parser.add_argument("--report", required=True, action="append", help="one clock report for each corner")
     parser.add_argument("--sdc", required=True, action="append")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--leaf-sinks", type=int, default=LEAF_SINKS_MAX,
+                        help="most sinks of a write-back leaf (the base keeps room for the ECO's flops)")
     arguments = parser.parse_args()
 
     outcome = Outcome(read_rows(arguments.pending))
@@ -157,7 +159,7 @@ def main():
     # ------------------------------------------------------------------------
     leaves = leaves_by_corner.get(corners[0], []) if corners else []
     print()
-    print("Clock leaves of the lanes' write-back registers (at most %d sinks)" % LEAF_SINKS_MAX)
+    print("Clock leaves of the lanes' write-back registers (at most %d sinks)" % arguments.leaf_sinks)
     print("%-5s %10s %7s %12s" % ("lane", "registers", "leaves", "max sinks"))
     for lane in LANES:
         members = [leaf for leaf in leaves if leaf["lane"] == lane]
@@ -170,9 +172,9 @@ def main():
             continue
         print("%-5s %10d %7d %12d" % (lane, len(members), len(nets), max(nets.values())))
         for net, count in sorted(nets.items()):
-            if count > LEAF_SINKS_MAX:
+            if count > arguments.leaf_sinks:
                 misses.append((["clock_leaves"], "lane %s leaf %s drives %d sinks, over %d"
-                               % (lane, net, count, LEAF_SINKS_MAX)))
+                               % (lane, net, count, arguments.leaf_sinks)))
 
     # ------------------------------------------------------------------------
     # Clock slew

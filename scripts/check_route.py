@@ -124,6 +124,7 @@ def main():
     parser.add_argument("--endpoints", required=True, action="append", help="MODE=LOG of a check_setup session")
     parser.add_argument("--config", required=True, help="sign-off configuration")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--overflow-key", default="route_overflow", help="pending key of a global route overflow")
     arguments = parser.parse_args()
 
     config = tomllib.load(open(arguments.config, "rb"))
@@ -172,7 +173,7 @@ def main():
     else:
         print("global route overflow: %d gcell edges, %d tracks" % overflow)
         if overflow[0] > 0:
-            outcome.miss(["route_overflow"], "global route overflow on %d gcell edges" % overflow[0])
+            outcome.miss([arguments.overflow_key], "global route overflow on %d gcell edges" % overflow[0])
 
     total, unrouted, found = unrouted_nets(arguments.def_file)
     if not found or total == 0:
