@@ -1,18 +1,18 @@
 name,figure,value
 potteryl_vtd,bench_channels,5
-potteryl_vtd,bench_filter_cycles,2357
-potteryl_vtd,cell_area_um2,2.02281e+06
+potteryl_vtd,bench_filter_cycles,1581
+potteryl_vtd,cell_area_um2,2.05014e+06
 potteryl_vtd,core_area_um2,3.76353e+06
 potteryl_vtd,die_area_um2,3.85054e+06
 potteryl_vtd,die_aspect_ratio,1.58761
 potteryl_vtd,excepted_endpoints,320
 potteryl_vtd,exceptions,20
-potteryl_vtd,filter_cycles_at_12_channels,32583.2
-potteryl_vtd,hold_slack_ns,0.048125
+potteryl_vtd,filter_cycles_at_12_channels,21855.7
+potteryl_vtd,hold_slack_ns,0.079027
 potteryl_vtd,max_delays_ns,6.45
 potteryl_vtd,period_ns,6.45
-potteryl_vtd,power_mw,129.167
-potteryl_vtd,setup_slack_ns,0.330411
-potteryl_vtd,synth_cells,98763
+potteryl_vtd,power_mw,88.2245
+potteryl_vtd,setup_slack_ns,0.270838
+potteryl_vtd,synth_cells,100421
 potteryl_vtd,timed_endpoints,81106
 potteryl_vtd,wire_length_um,6.02976e+06
