@@ -16,3 +16,21 @@ potteryl_vtd,setup_slack_ns,0.270838
 potteryl_vtd,synth_cells,100421
 potteryl_vtd,timed_endpoints,81106
 potteryl_vtd,wire_length_um,6.02976e+06
+potteryl_vtd-eco,bench_channels,5
+potteryl_vtd-eco,bench_filter_cycles,1581
+potteryl_vtd-eco,cell_area_um2,2.05185e+06
+potteryl_vtd-eco,core_area_um2,3.76353e+06
+potteryl_vtd-eco,die_area_um2,3.85054e+06
+potteryl_vtd-eco,die_aspect_ratio,1.58761
+potteryl_vtd-eco,eco_cells_added_and_moved,199
+potteryl_vtd-eco,excepted_endpoints,320
+potteryl_vtd-eco,exceptions,20
+potteryl_vtd-eco,filter_cycles_at_12_channels,21855.7
+potteryl_vtd-eco,hold_slack_ns,0.076874
+potteryl_vtd-eco,max_delays_ns,6.45
+potteryl_vtd-eco,period_ns,6.45
+potteryl_vtd-eco,power_mw,88.2591
+potteryl_vtd-eco,setup_slack_ns,0.016962
+potteryl_vtd-eco,synth_cells,100662
+potteryl_vtd-eco,timed_endpoints,81578
+potteryl_vtd-eco,wire_length_um,6.13817e+06
