@@ -1632,11 +1632,15 @@ filter row allows (1,359.8 um from the west edge at 5 channels, section
 clock script builds the tree from there, and its trunks into the tile rows
 pass through the strips. Every stage of the tree, clock gates included,
 drives at most 8 loads, which is the PDK's fanout limit on clock nets too. The
-tree is built with a skew bound of 0.2 ns at the slow corner. The routed
-layout of the first full pass measures an insertion delay of 1.53 to 1.81 ns
-and a skew of 0.278 ns over the 17,407 ``clk`` registers at the slow corner
-(0.112 ns at the fast corner), so the 0.2 ns target is missed and listed
-open.
+tree is built with a skew bound of 0.2 ns at the slow corner, then balanced on
+global routes, because the tree builder's placement estimates read 0.17 ns
+where the routed tree had 0.28 ns. From the root down, a branch that ends
+more than half a stage late moves up a level, one that ends as early gets a
+buffer ahead of it, and tree buffers are then sized, each change kept only if
+its branch ends nearer the mean. The routed base layout measures an
+insertion delay of 1.496 to 1.659 ns and a skew of 0.163 ns over the 17,511
+``clk`` registers at the slow corner, and 0.077 ns at the fast corner
+(flow extraction, no derates), so the 0.2 ns target is met.
 
 The tree follows the rules below.
 
@@ -1646,8 +1650,12 @@ The tree follows the rules below.
 * The SRAM clock pins (10 at 5 channels) are on the register tree, not on a
   tree of their own. Each bank's clock pin has a leaf of its own, clocked at
   least 0.05 ns ahead of the registers that take its read data, so the
-  5.1 ns read path keeps its margin (0.07 to 0.28 ns ahead in the routed
-  layout).
+  5.1 ns read path keeps its margin. The tree script holds this lead on
+  placement estimates. On the routed layouts of the balanced tree the SRAM
+  clock pins arrive at 1.376 to 1.437 ns at the slow corner, ahead of every
+  register, but one routed layout measured channel 0's lead at 0.043 ns at
+  the fast corner, under the rule. The routed lead is not checked by a
+  script, and the slack of the read path passes at every corner.
 * The port registers of section 15.4 sit on leaves whose latency lies within
   0.1 ns of the mean arrival at all registers, at both corners, because the
   port budgets count from that mean.

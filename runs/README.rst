@@ -31,9 +31,23 @@ Area is the standard-cell and SRAM area over the core.
    2026-12-24 faf4661  ECO,         +0.199   0.00      +0.077    n/a       0         n/a               2026-12-24-eco.rst
                        covariance
                        floor
+   2026-12-24 f7a4d4e  detailed     +0.439   0.00      +0.079    0         0         66.9% of the      2026-12-24-clock-tree.rst
+                       route, tree                                                   core
+                       balanced
+   2026-12-24 bda5257  detailed     +0.271   0.00      +0.079    0         0         67.6% of the      2026-12-24-lane-placement.rst
+                       route, free                                                   core
+                       placement
+   2026-12-24 bda5257  detailed     -0.097   -0.13     +0.074    7 edges   0         n/a               2026-12-24-lane-placement.rst
+                       route, lane
+                       regions
+   2026-12-24 bda5257  detailed     +0.128   0.00      +0.026    2 edges   0         n/a               2026-12-24-lane-placement.rst
+                       route, lanes
+                       side by side
+   2026-12-24 699bc24  sign-off,    +0.271   0.00      +0.079    0         0         67.6% of the      2026-12-24-signoff-final.rst
+                       clean clone                                                   core
    ========== ======== ============ ======== ========= ========= ========= ========= ================= =================================
 
 Hold after placement is read before the clock tree and before the hold
-repair, which places the SRAM input delay cells. No run has been routed in
-CI yet. The routed row's slack is the sign-off command's (slow and fast
+repair, which places the SRAM input delay cells. CI routes every landing
+through detailed routing. The routed rows' slack is the sign-off command's (slow and fast
 corners, its own extraction); its DRC column is the router's.
