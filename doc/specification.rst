@@ -1378,6 +1378,11 @@ computed it, is given below.
    die aspect ratio                                 1.590
    ================================================ ==========================
 
+That derivation is the one of an earlier netlist. The outline frozen at RTL
+freeze (commit f3fcd9a), which the layout scripts set and the locked limits
+hold as a goal, is a die of 2,472.48 x 1,557.36 um (3.851 mm2, aspect ratio
+1.588) with a core of 2,452.32 x 1,534.68 um.
+
 The die stays under the 7 mm2 ceiling, SRAMs included, with its aspect ratio
 between 1.55 and 1.65. At 7 mm2 the same rules hold 3.82 mm2 of cells, so the
 cell area could double before the ceiling binds. The outline never grows
