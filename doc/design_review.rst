@@ -584,7 +584,11 @@ the ECO database are made by the ECO run and its sign-off.
      - Distance of each new cell from its lane's write-back registers in the
        ECO run, and routed setup slack of the write-back stage at the slow
        corner.
-     - Open until the ECO run.
+     - The ECO places its cells beside the registers they serve, and its
+       sign-off passes slack in both modes at every corner. The lanes are
+       still not at their pin edges (lane_placement in the pending list), and
+       the ECO's global route leaves 2 edges over capacity beside lane 1
+       (eco_route_overflow).
    * - E8
      - A new sticky STATUS bit and its clear would add flops in the core
        register file, whose clock leaves are full, besides one flop in each
@@ -613,7 +617,9 @@ the ECO database are made by the ECO run and its sign-off.
        each lane within the 200 instances.
      - Electrical sign-off and the scan shift simulation of the ECO
        database.
-     - Open until the ECO run.
+     - The ECO stitches each flag after the nearest write-back register, in
+       chains 2 and 4. Its electrical check passes, and the scan shift of
+       the ECO database moves data through all 16 chains and 17,634 flops.
    * - E10
      - With the floor in front of the write-back register, a diagonal entry
        is never written back as zero or negative, so STATUS.DIAGONAL could
@@ -626,5 +632,5 @@ the ECO database are made by the ECO run and its sign-off.
      - Floor and fp_edges bench runs, which read both bits, the model's
        STATUS tests, and the coverage and mutants of the ECO sign-off.
      - Both runs pass. A lane that sets DIAGONAL from the floor select fails
-       the floor run at its STATUS reads. Coverage and mutants are open
-       until the ECO sign-off.
+       the floor run at its STATUS reads. The ECO sign-off's coverage and
+       mutants checks pass.
