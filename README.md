@@ -7,64 +7,64 @@ discriminators, and runs one Kalman filter (two FP32 FMA lanes) over all
 channels. The filter closes the loop through the channels' NCO rate words and
 sends a coherent turnaround rate word and one measurement beat per channel and
 epoch. The block is one flat level, `potteryl_vtd`, on IHP SG13G2 at 155 MHz,
-with CHANNELS = 5 set by the size rule (10 SRAMs).
+with CHANNELS = 5 set by the size rule (10 SRAMs). It is delivered in two
+revisions: the base, and the ECO revision with the covariance floor.
 
 ![Routed layout](doc/images/potteryl_vtd_routed.png)
 
-Routed layout of the frozen RTL (layout of commit 8776c52; north: filter
-banks C0, C1, table, C2, C3; south: the history banks of the five channel
-tiles).
+Routed base layout from `make signoff` in a clean clone of commit 54657e3
+(north: filter banks C0, C1, table, C2, C3; south: the history banks of the
+five channel tiles).
 
-## Status
+## Release 1.0
 
-**Not signed off.** The whole sign-off at commit b79b3b3 gives SIGNOFF
-OPEN: 28 checks pass, among them slack in both modes at every corner, DRC,
-LVS, IR drop, power, equivalence, gate-level simulation, coverage and
-mutants, and the throughput goal is open (listed in `signoff/pending`). The
-run record is `runs/2026-12-24-signoff.rst`, and the recorded figures are in
-`runs/signoff.csv`.
+**Neither revision is signed off.** The figures below come from `make
+signoff` in a clean clone of commit 54657e3 and from `signoff run --release`
+on both configurations in the same clone (runs/2026-12-24-signoff-final.rst).
 
-**RTL freeze** is declared at commit f3fcd9a. Later RTL changes need a
-reason from a report, a review or a failing test. The outline is frozen at
-2,472.48 x 1,557.36 um (3.851 mm2).
+| Revision | make signoff | signoff run --release | Open items |
+|---|---|---|---|
+| base | SIGNOFF OPEN, 29 passed | SIGNOFF FAIL, 29 passed, goals failed | throughput goal; own check: lane placement |
+| ECO (covariance floor) | 23 checks passed, then the run was killed for memory (see below) | SIGNOFF FAIL, 30 passed, goals failed | the base's throughput goal; own checks: lane placement, ECO global-route overflow (2 edges) |
+
+Each open item stands in `signoff/pending` with its figure, its attempts and
+its cause. The throughput goal is the only failing check of the sign-off
+command in either revision. The ECO sign-off inside `make signoff` was
+killed by the kernel for want of memory, because a release run had been
+started beside it; every check it had finished passed, and the release run
+of the ECO configuration at the same commit ran all of them. The project's
+own checks (routed stage, utilization, clocks, scan shift through all 16
+chains, four-state reset) pass on both revisions but for the listed items.
+Not run: DRC extra rules and density rules.
+
+RTL freeze was declared at commit f3fcd9a; each later RTL change names its
+reason in its commit (throughput goal, power, ECO patch). The outline is
+frozen at 2,472.48 x 1,557.36 um (3.851 mm2).
 
 The table below gives the specification's targets against the measured
-results, with the run and commit behind each figure.
+results of that run.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Base | ECO revision |
 |---|---|---|---|
-| Cell count | about 100,000 (ceiling 200,000) | 98,763 synthesized, 112,859 placed | sign-off, 0c8b1eb |
-| CHANNELS | 5 to 14, nearest 100,000 cells | 5 (98,072 cells; 6 gives 108,450) | runs/2026-12-23-size.rst, 7137eb1 |
-| Setup, clk 6.45 ns, pclk 25 ns | no negative slack at any corner | +0.330 ns slow, +2.039 ns fast | sign-off, 0c8b1eb |
-| Hold | no negative slack at any corner | +0.191 ns slow, +0.048 ns fast | sign-off, 0c8b1eb |
-| Placed setup before repair | WNS no worse than -0.32 ns | +0.348 ns | placement, f3fcd9a |
-| Die area | under 7 mm2 | 3.851 mm2 | sign-off, 0c8b1eb |
-| Aspect ratio | 1.55 to 1.65 | 1.588 | sign-off, 0c8b1eb |
-| Utilization | start at 62% of the area left after SRAMs and halos | 63.3% placed, 65.9% final | floorplan check, f3fcd9a and 21bc49d |
-| Static IR drop | within 3% per rail | 0.13% | sign-off, 0c8b1eb |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | sign-off, 0c8b1eb |
-| DRC, LVS | clean | 0 markers (main rules), LVS clean | sign-off, 0c8b1eb |
-| Clock skew (plan) | 0.20 ns | 0.285 ns: **open** | sign-off, 0c8b1eb |
-| Filter throughput at 12 channels | 16,000 cycles, scaled by (12/C)^3 | 2,357 cycles at 5 channels, 32,583 scaled: **open** | bench workload, 0c8b1eb |
-| Testbench | BENCH PASS in every run | 8 of 8 runs | sign-off, 0c8b1eb |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.2% branches | sign-off, 0c8b1eb |
-| Mutants | 26 of 30 and 14 of 20 | 86.7% and 95.0% | sign-off, 0c8b1eb |
-| Power on the workload | (reported) | 129.2 mW | sign-off, 0c8b1eb |
+| Cells | about 100,000 (ceiling 200,000) | 100,421 synthesized, 115,550 placed | 197 added, 2 moved (limit 200) |
+| Setup, clk 6.45 ns | no negative slack at any corner | +0.271 ns slow, +2.102 ns fast | passes at every corner |
+| Hold | no negative slack at any corner | +0.079 ns fast, +0.276 ns slow | passes at every corner |
+| Die area, aspect ratio | under 7 mm2, 1.55 to 1.65 | 3.851 mm2, 1.588 | unchanged (frozen) |
+| Static IR drop | within 3% per rail | 0.08% | passes |
+| DRC (main rules), LVS | clean | 0, clean | 0, clean |
+| Equivalence | netlist equal to the RTL | pass | pass (patched RTL) |
+| Clock skew (plan) | 0.20 ns | 0.163 ns slow, 0.077 ns fast | 0.163 ns slow |
+| Filter throughput at 12 channels | 16,000 cycles scaled by (12/C)^3 | 1,581 cycles at 5 channels, 21,856 scaled: **open**; 11,238 cycles measured at 12 channels in the unit test | same |
+| Testbench | BENCH PASS in every run | 15 of 15 items (11 runs) | 16 of 16 items (12 runs) |
+| Coverage | 90% of lines and branches | 99.28%, 97.86% | passes |
+| Mutants | 26 of 30 and 14 of 20 | 96.7% and 90.0% | passes |
+| Power on the workload | (reported) | 88.2 mW (129.2 mW before the engine's clock gates) | passes |
+| Lanes at the banks' pin edges | required | **open**: centroids 217 and 553 um from the edge (limit 180) | same |
 
-Open items stand in `signoff/pending` with their figures and reasons. The
-throughput goal is missed because the size rule sets CHANNELS to 5, where
-each scalar update's fixed cost no longer shrinks with the cube of the
-channel count (design review R8). The clock skew misses the plan's own
-target, not a locked limit. Open cases of the design review, and weaknesses
-found since, are listed in `doc/design_review.rst`. Four mutants survive
-the sign-off's draw (27 of 30 and 19 of 20 caught): one (a clock gate's test
-enable under test_mode alone) is caught only by the control unit test, one
-is proved equivalent by a formal check, one by a bounded check of depth 100
-with an argument, and one (a predict scoreboard bit) rests on simulation
-and an argument only. The reset runs pass on the RTL from random register
-values and from all ones with assertions compiled in, as they do on the
-netlists in the sign-off. Not yet made: the covariance-floor ECO and its
-sign-off, and the hand-off release.
+Mutant survivors of the draw are answered by bench runs or by unbounded
+proofs (`make prove-mutants`), except the predict scoreboard's landing bit,
+which has neither (runs/2026-12-24-mutants.rst). The review items S7 to S9
+are open with their effect measured in the model (specification 6.9).
 
 ## Documents
 
@@ -92,17 +92,25 @@ The test command, which CI runs on every landing:
 It runs the model tests, the unit tests, every bench run in the four-state
 simulator, the reset runs from random register values
 (`make bench-random-start`), `signoff run signoff/potteryl_vtd.toml --only
-lock,design,bench,mutants,coverage`, synthesis with the structure check, the flow
+lock,design,bench,mutants,coverage`, the mutant proofs, the ECO patches with
+the ECO configuration's lock, design and bench checks, synthesis with the structure check, the flow
 through placement with the early sign-off, the floorplan and scan check and
 the equivalence proof, then the clock tree and routing with the routed-stage
 check and the equivalence proof of the routed netlist.
 
-`make signoff` builds everything to GDS, runs the project's own checks
+`make signoff` builds both revisions to GDS, runs the project's own checks
 (`check-route`, `check-utilization`, `check-clocks`, `check-scan`,
-`check-xprop`) and the whole sign-off. Further targets by stage: `synth`,
+`check-xprop`) on each (`eco-checks` for the ECO revision) and the whole
+sign-off of each configuration (`signoff/potteryl_vtd.toml`,
+`signoff/potteryl_vtd_eco.toml`). Further targets by stage: `synth`,
 `check-structure`, `floorplan`, `place`, `def`, `early`, `check-floorplan`,
-`equiv`, `cts`, `grt`, `route`, `final`, `gds`, `equiv-routed`, and the
-hand-off views `handoff` (`lef`, `lib` per corner, `netlist`, `spef`, `sdc`).
+`equiv`, `cts`, `grt`, `route`, `final`, `gds`, `equiv-routed`, the ECO
+stages `eco-rtl`, `eco-synth`, `eco`, `eco-equiv`, the mutant proofs
+`prove-mutants`, the random-start runs `bench-random-start`, and the hand-off
+views `handoff` and `handoff-eco` (GDS, LEF, netlist, SPEF and Liberty at
+each corner, SDC of both modes; `check-views` reads them back). The ECO's
+RTL, model and bench changes are the patches in `eco/`, which make applies
+to a copy in `build/eco/src`.
 The build area `build/` is a scratch folder; a stage reruns when the content
 of its inputs changes.
 
