@@ -43,7 +43,7 @@ Area is the standard-cell and SRAM area over the core.
    2026-12-24 bda5257  detailed     +0.128   0.00      +0.026    2 edges   0         n/a               2026-12-24-lane-placement.rst
                        route, lanes
                        side by side
-   2026-12-24 699bc24  sign-off,    +0.271   0.00      +0.079    0         0         67.6% of the      2026-12-24-signoff-final.rst
+   2026-12-24 54657e3  sign-off,    +0.271   0.00      +0.079    0         0         67.6% of the      2026-12-24-signoff-final.rst
                        clean clone                                                   core
    ========== ======== ============ ======== ========= ========= ========= ========= ================= =================================
 
