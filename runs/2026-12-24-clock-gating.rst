@@ -94,7 +94,7 @@ RTL's in every cycle. The comparison was seen to fail on an engine whose
 file enable left out the column copy. The placed netlist is proved equal to
 the RTL::
 
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   equivalence proof of the placed netlist: equivalent (exit 0)
 
 The four-state reset check of ``make check-xprop`` passes on the RTL and on
 the routed netlist. The scan chains hold all 17,538 flops, and the shift
