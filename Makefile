@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan place def early check-floorplan check-structure bench-four-state bench-random-start equiv picture signoff-ci clean FORCE \
         cts grt route final gds handoff lef lib netlist spef sdc place-summary picture-routed picture-congestion \
-        check-route check-utilization check-clocks check-scan check-xprop signoff signoff-run equiv-routed
+        check-route check-utilization check-clocks check-scan check-xprop signoff signoff-run equiv-routed crossings picture-band
 all: place
 
 # ----------------------------------------------------------------------------
@@ -110,6 +110,13 @@ doc-picture: $(PLACED).def flow/picture.tcl
 doc-picture-routed: $(RESULTS)/6_final.def flow/picture.tcl
 	DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$(CURDIR)/doc/images/$(TOP)_routed.png IMAGE_WIDTH=800 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
+# The filter band of the placed layout, with the registers of the lanes and
+# of the logic they share in colour, for the run records
+BAND_FLOOR ?= 740
+picture-band: $(PLACED).def flow/band_picture.tcl
+	DEF_FILE=$(PLACED).def IMAGE_FILE=$(CURDIR)/doc/images/$(TOP)_band.png BAND_FLOOR=$(BAND_FLOOR) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/band_picture.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finish
@@ -360,6 +367,20 @@ check-xprop: $(CHECK_RESULTS)/6_final.odb
 	(cd $(CHECK_SOURCE) && SIM_THREADS=$(CHECK_THREADS) $(XPROP_SIM) $(abspath $(CHECKS))/xprop) \
 	  $(OPEN_IF_LISTED) xprop_rtl
 	SIM_THREADS=$(CHECK_THREADS) $(XPROP_SIM) $(CHECKS)/xprop $(CHECK_RESULTS)/6_final.v $(OPEN_IF_LISTED) xprop_netlist
+
+# Register groups that cross into and out of the FMA lanes: bits, distance
+# between the groups' centroids, and the logic and wire time of the worst
+# path at the slow corner on the final layout
+crossings: $(CHECK_RESULTS)/6_final.odb
+	@mkdir -p $(CHECKS)/crossings
+	python3 scripts/lane_nets.py --def $(CHECK_RESULTS)/6_final.def --config flow/config.mk \
+	  --crossings $(CHECKS)/crossings/groups.txt > $(CHECKS)/crossings/lane_nets.txt
+	$(SESSION) RUN_SCRIPT=$(CURDIR)/flow/crossings.tcl RUN_LOG_NAME_STEM=crossings CORNERS=slow \
+	  CHECK_DB=$(abspath $<) CHECK_SPEF=$(abspath $(CHECK_RESULTS)/6_final.spef) CHECK_SDC=$(CURDIR)/$(FUNC_SDC) \
+	  CROSSINGS=$(abspath $(CHECKS))/crossings/groups.txt CROSSINGS_OUT=$(abspath $(CHECKS))/crossings/times.txt \
+	  > $(CHECKS)/crossings/session.log 2>&1
+	@! grep -E 'missing|unconstrained' $(CHECKS)/crossings/times.txt
+	@cat $(CHECKS)/crossings/times.txt
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -114,10 +114,11 @@ eco-equiv: $(ECO_RESULTS)/6_final.odb
 # ----------------------------------------------------------------------------
 # Own checks of the ECO revision
 # ----------------------------------------------------------------------------
-# The base's checks on the ECO database: routing, clock leaves and skew,
-# shift through every chain with the new flops, and the four-state reset
-# check of the patched RTL and the ECO netlist. The ECO has no global route
-# stage of its own, so the overflow comes from its incremental route.
+# The base's checks on the ECO database: routing, floorplan and lanes, clock
+# leaves and skew, shift through every chain with the new flops, and the
+# four-state reset check of the patched RTL and the ECO netlist. The ECO has
+# no global route stage of its own, so the overflow comes from its
+# incremental route.
 ECO_CHECKS := $(BUILD)/checks_eco
 
 eco-checks: $(ECO_RESULTS)/6_final.odb $(ECO)/design.json
@@ -127,7 +128,7 @@ eco-checks: $(ECO_RESULTS)/6_final.odb $(ECO)/design.json
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=5_route_summary \
 	  REPORT_STAGE=5_route REPORT_PARASITICS=extraction REPORT_LOGS=5_eco >/dev/null
 	@test -s $(ECO_REPORTS)/5_route_summary.rpt && cat $(ECO_REPORTS)/5_route_summary.rpt
-	$(MAKE) --no-print-directory check-route check-clocks check-scan check-xprop CHECK_VARIANT=eco \
+	$(MAKE) --no-print-directory check-route check-utilization check-clocks check-scan check-xprop CHECK_VARIANT=eco \
 	  CHECKS=$(ECO_CHECKS) CHECK_SOURCE=$(abspath $(ECO_SRC)) CHECK_OVERFLOW=$(ECO_REPORTS)/eco.rpt \
 	  CHECK_OVERFLOW_KEY=eco_route_overflow
 

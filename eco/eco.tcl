@@ -276,8 +276,8 @@ puts "fanout: $clones driver copies"
 # Each new cell starts on the base cell it serves. Fill cells within the
 # window around those places go, the partial blockages of the ECO reserve are
 # released for good, and the base cells stay locked while the new ones are
-# legalized. The placer did not keep every write-back register beside its
-# reserve, so the logic follows the registers rather than the reserve.
+# legalized. The write-back registers stand beside the reserves, so the new
+# logic lands in them.
 
 # A new cell that drives a macro pin starts below that pin instead, because
 # the wire from the base driver's place broke the pin's slew limit
@@ -293,8 +293,11 @@ foreach inst $added {
 }
 
 set window [expr {round($::env(ECO_FILL_WINDOW) * $::dbu)}]
+set reserves {}
 foreach blockage [$::block getBlockages] {
   if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    set box [$blockage getBBox]
+    lappend reserves [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity]]
     odb::dbBlockage_destroy $blockage
   }
 }
@@ -479,6 +482,13 @@ foreach cell [concat $added $sized] {
 filler_placement -prefix eco_fill_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# The reserves go back into the database, so that the floorplan check
+# measures what this change leaves free for a later one
+foreach reserve $reserves {
+  lassign $reserve x0 y0 x1 y1 density
+  [odb::dbBlockage_create $::block $x0 $y0 $x1 $y1] setMaxDensity $density
+}
 
 # Every signal net with a load must have its wire
 set open 0

@@ -29,7 +29,7 @@ export ECO_LEAF_BUFFER      = sg13g2_buf_4
 # beside crowded pin edges. No size may leave a register clock pin with a
 # slew over 0.18 ns at the slow corner.
 export CLOCK_ROUTE_LAYERS   = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
-export CLOCK_BALANCE_ROUNDS = 2
+export CLOCK_BALANCE_ROUNDS = 3
 export CLOCK_STAGE_OFFSET   = 0.06
 export CLOCK_STAGE_GAIN     = 0.02
 export CLOCK_SIZE_OFFSET    = 0.02

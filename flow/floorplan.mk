@@ -28,8 +28,12 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO    = 20 20
 export MACRO_GAP_MIN       = 30
 export TILE_COLUMNS        = 4
-export NORTH_BANKS        ?= u_filter.g_lane[0].u_lane.u_bank_a. u_filter.g_lane[0].u_lane.u_bank_b. u_filter.u_table.u_table. \
-                             u_filter.g_lane[1].u_lane.u_bank_a. u_filter.g_lane[1].u_lane.u_bank_b.
+# Both lanes' bank pairs side by side from the west edge, so that the logic
+# that the lanes share lies under one of them and near the other. The table
+# stands alone at the east edge, and the gap before it takes the north pins.
+export NORTH_BANKS        ?= u_filter.g_lane[0].u_lane.u_bank_a. u_filter.g_lane[0].u_lane.u_bank_b. \
+                             u_filter.g_lane[1].u_lane.u_bank_a. u_filter.g_lane[1].u_lane.u_bank_b. u_filter.u_table.u_table.
+export NORTH_WEST_BANKS   ?= 4
 export NORTH_GAP_MIN       = 150
 export ECO_RESERVE         = 60 50
 

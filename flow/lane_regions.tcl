@@ -95,6 +95,8 @@ lassign $::env(WRITE_BACK_BOX) box_width box_depth
 set box_width [expr {round($box_width * $::dbu)}]
 set box_depth [expr {round($box_depth * $::dbu)}]
 
+set ::lane_spans {}
+set ::lane_bottoms {}
 foreach prefix $::env(LANES) {
   # Banks and named cells
   set banks {}
@@ -161,8 +163,10 @@ foreach prefix $::env(LANES) {
   }
 
   set area   [area_of $lane]
+  lappend ::lane_spans [list $left $right]
   set depth  [expr {$area / ((double($right - $left) / $::dbu) * $::env(LANE_DENSITY)) * $::dbu}]
   set bottom [snap_row [expr {round($top - $depth)}]]
+  lappend ::lane_bottoms $bottom
 
   set middle      [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
   set box_left    [snap_site [expr {$middle - $box_width / 2}]]
@@ -190,4 +194,40 @@ foreach prefix $::env(LANES) {
   puts [format "Lane %s: %d write-back registers, region %.1f to %.1f um by %.1f to %.1f um" \
     $label [llength $registers] [expr {double($box_left) / $::dbu}] [expr {double($box_right) / $::dbu}] \
     [expr {double($box_floor) / $::dbu}] [expr {double($top) / $::dbu}]]
+}
+
+# ----------------------------------------------------------------------------
+# Shared logic
+# ----------------------------------------------------------------------------
+# The covariance controller and the register files feed both lanes. With
+# SHARED_UNITS set, their registers and every gate fed only by them (the
+# files' read multiplexers among them) are held in one region under the
+# meeting point of the two lanes, directly below the lower lane floor.
+if {[info exists ::env(SHARED_UNITS)] && [llength $::env(SHARED_UNITS)]} {
+  set seeds {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] || [is_tie $inst]} continue
+    set name [plain_name $inst]
+    foreach prefix $::env(SHARED_UNITS) {
+      if {[string first $prefix $name] == 0} { lappend seeds $inst; break }
+    }
+  }
+  set shared {}
+  foreach inst [lane_logic $seeds] {
+    if {[$inst getGroup] eq "NULL"} { lappend shared $inst }
+  }
+
+  lassign [lsort -integer -index 0 $::lane_spans] first second
+  set middle [expr {([lindex $first 1] + [lindex $second 0]) / 2}]
+  set top    [tcl::mathfunc::min {*}$::lane_bottoms]
+  set width  [expr {round($::env(SHARED_WIDTH) * $::dbu)}]
+  set area   [area_of $shared]
+  set depth  [expr {$area / ($::env(SHARED_WIDTH) * $::env(SHARED_DENSITY)) * $::dbu}]
+  set left   [snap_site [expr {$middle - $width / 2}]]
+  set right  [snap_site [expr {$middle + $width / 2}]]
+  set bottom [snap_row [expr {round($top - $depth)}]]
+  add_region shared INCLUSIVE [list [list $left $bottom $right $top]] $shared
+  puts [format "Shared logic: %d cells, %.0f um2, region %.1f to %.1f um by %.1f to %.1f um" \
+    [llength $shared] $area [expr {double($left) / $::dbu}] [expr {double($right) / $::dbu}] \
+    [expr {double($bottom) / $::dbu}] [expr {double($top) / $::dbu}]]
 }

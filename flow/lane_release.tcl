@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set count 0
 foreach region [$block getRegions] {
   set name [$region getName]
-  foreach prefix $::env(LANES) {
+  foreach prefix [concat $::env(LANES) shared] {
     if {[string first [string trimright $prefix .] $name] != 0} continue
     foreach group [$region getGroups] { odb::dbGroup_destroy $group }
     odb::dbRegion_destroy $region

@@ -122,18 +122,19 @@ foreach entry $history {
 # ----------------------------------------------------------------------------
 # North row
 # ----------------------------------------------------------------------------
-# C0, C1 and the table are packed from the west edge, C2 and C3 from the east
-# edge, leaving one gap for the north pins and the APB slave.
+# The first NORTH_WEST_BANKS are packed from the west edge and the rest from
+# the east edge, leaving one gap for the north pins and the APB slave.
+set west_count $::env(NORTH_WEST_BANKS)
 set y [snap_y [expr {$core_ury - $north_height}]]
 set x $::core_llx
-foreach inst [lrange $north 0 2] {
+foreach inst [lrange $north 0 [expr {$west_count - 1}]] {
   place $inst [snap_x $x] $y
   set x [expr {[snap_x $x] + $north_width + 2 * $halo}]
 }
 set west_end [expr {$x - $halo}]
 
 set x [expr {$core_urx - $north_width}]
-foreach inst [lreverse [lrange $north 3 end]] {
+foreach inst [lreverse [lrange $north $west_count end]] {
   place $inst [snap_x $x] $y
   set x [expr {[snap_x $x] - 2 * $halo - $north_width}]
 }

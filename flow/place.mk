@@ -22,19 +22,25 @@ export SCAN_PORT_BUFFER    = sg13g2_buf_2
 # ----------------------------------------------------------------------------
 # FMA lanes
 # ----------------------------------------------------------------------------
-# With LANE_REGIONS = 1, each lane, its bank pin registers and its write-back
-# registers are grouped into regions under the pin edge of the lane's two
-# banks for global placement. The lane's region is sized for its own cells at
-# LANE_DENSITY, so that repair and clock buffers find room there once the
-# regions are lifted. The regions are off, because every layout made with
-# them missed setup or overflowed in global routing (lane placement run
-# record); the floorplan check lists the lanes' distances as open.
-LANE_REGIONS ?= 0
+# Each lane, its bank pin registers and its write-back registers are grouped
+# into regions under the pin edge of the lane's two banks for global
+# placement. The lane's region is sized for its own cells at LANE_DENSITY,
+# so that repair and clock buffers find room there once the regions are
+# lifted. At 0.60 the lanes pushed the spill of the filter band into the
+# south tile row (72.5 %), so they are packed at 0.68.
+LANE_REGIONS ?= 1
 ifeq ($(LANE_REGIONS),1)
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/lane_regions.tcl
 export PRE_RESIZE_TCL      = $(FLOW_DIR)/lane_release.tcl
 endif
 export LANES               = u_filter.g_lane[0].u_lane. u_filter.g_lane[1].u_lane.
-export LANE_DENSITY        = 0.60
+export LANE_DENSITY        = 0.68
 export PIN_EDGE_DEPTH      = 30
 export WRITE_BACK_BOX      = 180 60
+
+# A region for the logic that both lanes share is left out: held at 0.62
+# under the lanes' meeting point, its read multiplexers overflowed 3,031
+# gcell edges (filter band run record)
+export SHARED_UNITS       ?=
+export SHARED_WIDTH        = 700
+export SHARED_DENSITY      = 0.62
