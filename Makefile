@@ -337,7 +337,7 @@ check-route: $(CHECK_RESULTS)/5_route.odb
 
 # Floorplan, utilization after SRAMs and halos, and chains of the final layout
 check-utilization: $(CHECK_RESULTS)/6_final.odb
-	python3 scripts/check_floorplan.py --def $(CHECK_RESULTS)/6_final.def --config flow/config.mk \
+	python3 scripts/check_floorplan.py --def $(CHECK_RESULTS)/6_final.def --config flow/config.mk $(CHECK_FLOORPLAN_ARGS) \
 	  $(OPEN_IF_LISTED) final_floorplan
 
 # Insertion delay and skew of both clocks at both corners, and the clock

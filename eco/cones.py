@@ -24,6 +24,9 @@ INVERTER = "sg13g2_inv_1"
 SELECT_BUFFER = "sg13g2_buf_4"
 FANOUT = 16
 SHARE_DEPTH = 8
+REPEATER_PREFIXES = ("sg13g2_buf_", "sg13g2_dlygate")
+INVERTER_PREFIXES = ("sg13g2_inv_",)
+DELAY_PREFIX = "sg13g2_dlygate"
 RARE = 16
 
 
@@ -373,6 +376,18 @@ def main():
     def same_support(candidate, net):
         return support(base, candidate) <= support(patched, net)
 
+    def delayed(net):
+        while True:
+            driver = base.driver.get(net)
+            if driver is None or driver[0] == "PORT":
+                return False
+            master, connections = base.instances[driver[0]]
+            if master.startswith(DELAY_PREFIX):
+                return True
+            if not master.startswith(REPEATER_PREFIXES + INVERTER_PREFIXES):
+                return False
+            net = connections.get("A")
+
     def resolve(net, anchor):
         if net in net_of:
             return net_of[net]
@@ -386,6 +401,11 @@ def main():
                    and same_support(match, net)]
         inverses = [match for match in by_value.get(word ^ MASK, []) if match not in affected and trusted
                     and same_support(match, net)]
+        # A match behind a hold delay cell is taken only where no other is
+        # found, because the delay serves the bank pins and would lengthen
+        # the new logic by up to a nanosecond
+        matches = [match for match in matches if not delayed(match)] or matches
+        inverses = [match for match in inverses if not delayed(match)] or inverses
         if kind != "tie" and matches:
             chosen = nearest(matches, anchor)
             reused.add(chosen)
@@ -631,6 +651,7 @@ def main():
         old_net = input_nets(base, instance).get(pin)
         target = wanted[key][1]
         cells_of, order = fanin(old_net, SHARE_DEPTH)
+
         for source in order[1:]:
             loads = {(load, load_pin) for load, load_pin in base.loads.get(source, []) if load in cells_of}
             for terms in selects:
@@ -639,6 +660,17 @@ def main():
                     replacement = (base_values[source] | select) if value else (base_values[source] & ~select & MASK)
                     if evaluate(old_net, cells_of, loads, replacement, {}) == target:
                         shares.setdefault((source, terms, value), {})[key] = loads
+
+        # The input's own net can be forced once for every changed input
+        # on it (a bank pin and the bus beside it), the pin moving itself.
+        # It comes after the deeper sources, which win a tie, so that the
+        # base's repeaters keep driving the long nets to the banks.
+        for terms in selects:
+            select = select_word(terms)
+            for value in (0, 1):
+                replacement = (base_values[old_net] | select) if value else (base_values[old_net] & ~select & MASK)
+                if replacement == target:
+                    shares.setdefault((old_net, terms, value), {})[key] = {key}
 
     def assign(shared):
         while True:
@@ -683,10 +715,49 @@ def main():
     # A source is shared only if its moved pins reach no register beyond
     # the changed inputs, because the forcing gate would otherwise lengthen
     # the paths of unchanged registers that read the same net
+    # A pin that a moved pin reaches through repeaters alone, with its
+    # polarity, and that leads only to unchanged registers (a status flag
+    # on the write-back data) goes back onto the source, which still carries
+    # the old value
+    def repeater_polarity(master):
+        if master.startswith(REPEATER_PREFIXES):
+            return 0
+        if master.startswith(INVERTER_PREFIXES):
+            return 1
+        return None
+
+    def restorable(loads):
+        restores, front, seen = set(), [(load, 0) for load in loads], set()
+        while front:
+            (instance, pin), parity = front.pop()
+            if (instance, pin) in seen:
+                continue
+            seen.add((instance, pin))
+            master, connections = base.instances[instance]
+            flip = repeater_polarity(master)
+            if flip is not None and library.kind(master) == "logic":
+                for output, direction in library.cells[master]["pins"].items():
+                    if direction == "output" and connections.get(output) is not None:
+                        front.extend((load, parity ^ flip) for load in base.loads.get(connections[output], []))
+                continue
+            ends = reach({(instance, pin)})
+            if ends <= changed_inputs:
+                continue
+            if ends & changed_inputs or parity:
+                return None
+            restores.add((instance, pin))
+        return restores
+
     changed_inputs = set(changed)
+    restores = {}
     for candidate in list(shares):
         loads = set().union(*shares[candidate].values())
-        if not reach(loads) <= changed_inputs:
+        if reach(loads) <= changed_inputs:
+            continue
+        found = restorable(loads)
+        if found:
+            restores[candidate] = found
+        else:
             del shares[candidate]
 
     shared = assign({})
@@ -706,6 +777,8 @@ def main():
             word = (base_values[source] | select) if value else (base_values[source] & ~select & MASK)
             for load in loads:
                 overrides[load] = word
+            for load in restores.get((source, terms, value), ()):
+                overrides[load] = base_values[source]
         if not overrides:
             break
         edited = signatures(base, library, overrides)
@@ -718,11 +791,12 @@ def main():
                 if pin in CLOCK_PINS or pin in SCAN_PINS or pin not in new_inputs:
                     continue
                 key = (instance, pin)
-                if edited.get(net) == patched_values.get(new_inputs[pin]):
+                seen_word = overrides.get(key, edited.get(net))
+                if seen_word == patched_values.get(new_inputs[pin]):
                     if key in choice and key not in shared:
                         shared[key] = None
                     continue
-                if key not in shared and edited.get(net) == base_values.get(net):
+                if key not in shared and seen_word == base_values.get(net):
                     continue
                 # Buffers that repair added can put a moved pin deeper than
                 # the sharing looked, so the whole cone down to registers is
@@ -748,6 +822,8 @@ def main():
         net = force(source, terms, value, anchor)
         for instance, pin in sorted(loads):
             reconnected.append((instance, pin, net))
+        for instance, pin in sorted(restores.get((source, terms, value), ())):
+            reconnected.append((instance, pin, source))
 
     forced = 0
     for instance, pin in changed:

@@ -20,6 +20,10 @@ ECO_SETUP_MARGIN := 0.2
 # Slew margin of the new nets over the flow's own extraction, in percent.
 # The sign-off read the slew at the SRAM data pins 12 % above the flow.
 ECO_SLEW_MARGIN  := 15
+# Rounds that pull new logic towards the cells on its nets, and the largest
+# net that counts in the pull
+ECO_PULL_ROUNDS  := 5
+ECO_PULL_PINS    := 8
 # Base cells this many levels ahead of a new cell may be sized
 ECO_FEED_LEVELS  := 4
 # Fanout limit of the cell library
@@ -96,6 +100,7 @@ $(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco.sha
 	  --liberty $(TYP_LIB) $(SRAM_TYP_LIB) --edit $(ECO_EDIT)
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 	  ECO_FILL_WINDOW=$(ECO_FILL_WINDOW) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_FEED_LEVELS=$(ECO_FEED_LEVELS) ECO_FANOUT_MAX=$(ECO_FANOUT_MAX) \
+	  ECO_PULL_ROUNDS=$(ECO_PULL_ROUNDS) ECO_PULL_PINS=$(ECO_PULL_PINS) \
 	  ECO_EDIT_DIR=$(abspath $(ECO_EDIT)) ECO_REPORT=$(abspath $(ECO_REPORTS))/eco.rpt
 	@test -s $@
 
@@ -130,6 +135,7 @@ eco-checks: $(ECO_RESULTS)/6_final.odb $(ECO)/design.json
 	@test -s $(ECO_REPORTS)/5_route_summary.rpt && cat $(ECO_REPORTS)/5_route_summary.rpt
 	$(MAKE) --no-print-directory check-route check-utilization check-clocks check-scan check-xprop CHECK_VARIANT=eco \
 	  CHECKS=$(ECO_CHECKS) CHECK_SOURCE=$(abspath $(ECO_SRC)) CHECK_OVERFLOW=$(ECO_REPORTS)/eco.rpt \
+	  CHECK_FLOORPLAN_ARGS="--added-flops $$(python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["new_registers"]))' $(ECO_EDIT)/summary.json)" \
 	  CHECK_OVERFLOW_KEY=eco_route_overflow
 
 # ----------------------------------------------------------------------------

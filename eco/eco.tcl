@@ -279,16 +279,66 @@ puts "fanout: $clones driver copies"
 # legalized. The write-back registers stand beside the reserves, so the new
 # logic lands in them.
 
-# A new cell that drives a macro pin starts below that pin instead, because
-# the wire from the base driver's place broke the pin's slew limit
+# New logic that drives no macro pin and no register is pulled to the mean
+# of the cells on its nets, a few rounds, so that a chain such as the floor
+# compare sits together instead of hopping between the registers it was
+# copied beside. Nets of more than ECO_PULL_PINS pins (the selects) are left
+# out of the mean.
+set pulled {}
 foreach inst $added {
+  if {[string match {sg13g2_*df*} [[$inst getMaster] getName]]} continue
+  set fixed 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} { set fixed 1 }
+    }
+  }
+  if {!$fixed} { lappend pulled $inst }
+}
+for {set round 0} {$round < $::env(ECO_PULL_ROUNDS)} {incr round} {
+  foreach inst $pulled {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set pins [$net getITerms]
+      if {[llength $pins] > $::env(ECO_PULL_PINS)} continue
+      foreach pin $pins {
+        set other [$pin getInst]
+        if {$other eq $inst} continue
+        lassign [center $other] cx cy
+        set x [expr {$x + $cx}]
+        set y [expr {$y + $cy}]
+        incr count
+      }
+    }
+    if {$count} { $inst setLocation [expr {round($x / $count)}] [expr {round($y / $count)}] }
+  }
+}
+
+# A new cell that drives macro pins starts below them instead, midway
+# between them where it drives a bit of both banks, because the wire from the
+# base driver's place broke the pins' slew limit
+foreach inst $added {
+  set xs {}
+  set floor ""
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     foreach load [[$iterm getNet] getITerms] {
       if {![[[$load getInst] getMaster] isBlock]} continue
       lassign [$load getAvgXY] found x y
-      if {$found} { $inst setLocation $x [expr {[[[$load getInst] getBBox] yMin] - [[$inst getBBox] getDY]}] }
+      if {!$found} continue
+      lappend xs $x
+      set bottom [[[$load getInst] getBBox] yMin]
+      if {$floor eq "" || $bottom < $floor} { set floor $bottom }
     }
+  }
+  if {[llength $xs]} {
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {$floor - [[$inst getBBox] getDY]}]
   }
 }
 
@@ -522,6 +572,25 @@ foreach inst [$::block getInsts] {
   if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { incr moved }
   if {[[$inst getMaster] getName] ne $master} { incr resized }
 }
+# New cells by their distance from the nearest reserve
+set reach [expr {50 * $::dbu}]
+set inside 0
+set near   0
+foreach inst $added {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set gap ""
+  foreach reserve $reserves {
+    lassign $reserve x0 y0 x1 y1
+    set dx [expr {max(0, max($x0 - $x, $x - $x1))}]
+    set dy [expr {max(0, max($y0 - $y, $y - $y1))}]
+    set distance [expr {hypot($dx, $dy)}]
+    if {$gap eq "" || $distance < $gap} { set gap $distance }
+  }
+  if {$gap ne "" && $gap == 0} { incr inside } elseif {$gap ne "" && $gap <= $reach} { incr near }
+}
+
 set edges 0
 set tracks 0
 if {[file exists $congestion_report]} {
@@ -541,6 +610,8 @@ foreach line [list \
     [format "%-28s %6d" "cells removed"          [llength $removed]] \
     [format "%-28s %6d" "fill cells removed"     $fills_gone] \
     [format "%-28s %6d" "fill cells added"       $fill] \
+    [format "%-28s %6d" "new cells in a reserve"  $inside] \
+    [format "%-28s %6d" "new cells within 50 um"  $near] \
     [format "%-28s %6d" "nets rerouted"          [llength $touched]] \
     [format "%-28s %6d" "antenna repair rounds"  $rounds] \
     [format "global route overflow: %d gcell edges over their adjusted capacity, %d tracks in all" $edges $tracks]] {

@@ -218,6 +218,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--added-flops", type=int, default=0,
+                        help="flops that an ECO stitched into the chains after balancing")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config)
@@ -546,7 +548,7 @@ def main():
     checks.expect(lengths.get("pclk") == [pclk_flops], "pclk chain",
                   "%d pclk flops, chains of %s" % (pclk_flops, lengths.get("pclk", [])))
     core_lengths = lengths.get("clk", [])
-    checks.expect(core_lengths and max(core_lengths) - min(core_lengths) <= 1, "chain balance",
+    checks.expect(core_lengths and max(core_lengths) - min(core_lengths) <= 1 + arguments.added_flops, "chain balance",
                   "clk chains of %s to %s flops" % (min(core_lengths, default=0), max(core_lengths, default=0)))
 
     # ------------------------------------------------------------------------
