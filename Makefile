@@ -115,7 +115,7 @@ doc-picture-routed: $(RESULTS)/6_final.def flow/picture.tcl
 # of the logic they share in colour, for the run records
 BAND_FLOOR ?= 740
 picture-band: $(PLACED).def flow/band_picture.tcl
-	DEF_FILE=$(PLACED).def IMAGE_FILE=$(CURDIR)/doc/images/$(TOP)_band.png BAND_FLOOR=$(BAND_FLOOR) \
+	DEF_FILE=$(PLACED).def IMAGE_FILE=$(CURDIR)/doc/images/$(TOP)_band.png BAND_FLOOR=$(BAND_FLOOR) IMAGE_WIDTH=800 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/band_picture.tcl
 
 # ----------------------------------------------------------------------------

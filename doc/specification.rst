@@ -1520,12 +1520,12 @@ others' utilization.
 
 The four covariance banks and the table bank stand in one row along the north
 edge of the core, in R0 with their pins facing south, in the order C0, C1,
-table, C2, C3 from the west. C0, C1 and the table are packed from the west
-edge of the core and C2 and C3 from the east edge, with the halos of
-neighbouring banks touching. That leaves one gap in the row, under the north
-pins, which holds the root of the core clock tree and the APB slave. The band
-is 778.7 um deep. The positions at 5 channels, measured from the west edge of
-the die, are given below.
+C2, C3, table from the west. The four covariance banks are packed from the
+west edge of the core and the table from the east edge, with the halos of
+neighbouring banks touching. That leaves one gap in the row, between C3 and
+the table and under the north pins, which holds the root of the core clock
+tree and the APB slave. The band is 778.7 um deep. The positions at 5
+channels, measured from the west edge of the die, are given below.
 
 .. table:: Filter row at 5 channels
 
@@ -1534,18 +1534,50 @@ the die, are given below.
    ========== ====================== =========================================
    C0         10.08 to 426.72        FMA lane 0
    C1         466.56 to 883.20       FMA lane 0
-   table      923.04 to 1,339.68     table controller
-   gap        1,339.68 to 1,588.80   APB slave, clock root, reset
+   C2         923.04 to 1,339.68     FMA lane 1
+   C3         1,379.52 to 1,796.16   FMA lane 1
+   gap        1,796.16 to 2,045.76   APB slave, clock root, reset
                                      synchronizers
-   C2         1,588.80 to 2,005.44   FMA lane 1
-   C3         2,045.76 to 2,462.40   FMA lane 1
+   table      2,045.76 to 2,462.40   table controller
    ========== ====================== =========================================
 
-The middle of the die (1,236.2 um) falls on the table bank, not in the gap.
-The sequencer, the reciprocal unit, the PH' and gain register files, the
-discriminator, the measurement FIFO, the loop closure and the core register
-file lie between the two lanes, under the table and the gap. Each lane's
-write-back register sits at the pin edges of its two banks, where they meet.
+Both lanes' bank pairs stand side by side, because most of the lanes' wiring
+runs to logic that both lanes share. Each lane takes 5,701 source bits from
+outside itself into its operand registers: the four 16-entry register files
+(512 bits each) through their read multiplexers, the scalar unit's model
+constants (320 bits), and the covariance controller's indices and store data.
+It returns 449 bits: the 32-bit write-back bus and its index and valid bits
+into every register file, the PH' columns and the memory-window read data.
+The shared logic is large. The figures below were read from the placed
+layout of release 1.1 and of this revision with ``scripts/lane_nets.py``,
+which counts a gate under the unit whose registers it alone feeds.
+
+.. table:: Shared logic of the filter band at 5 channels
+
+   ================================ ======= ========== ================ ================
+   Unit                             Cells   Area (um2) Centroid, 1.1    Centroid, 1.2
+                                                       (x, y um)        (x, y um)
+   ================================ ======= ========== ================ ================
+   FMA lane 0 with its feeding      9,401   250,483    706, 1,138       423, 1,218
+   gates
+   FMA lane 1 with its feeding      9,550   251,261    1,056, 1,156     1,349, 1,220
+   gates
+   register files P, NA, NB, K      10,910  207,093    212 to 624,      105 to 671,
+                                                       552 to 916       766 to 929
+   read multiplexers of both lanes  3,414   32,329     337 to 351,      337 to 356,
+                                                       700 to 703       917 to 924
+   covariance controller            4,549   71,832     308, 1,150       1,180, 1,039
+   predict unit                     3,391   41,428     166, 891         1,040, 974
+   sequencer                        707     14,341     1,162, 941       1,420, 932
+   scalar unit                      16,248  267,198    728, 358         697, 534
+   ================================ ======= ========== ================ ================
+
+Cells and areas are those of this revision. In release 1.1 lane 1's banks
+stood east of the gap, about 1,000 um east of the register files, and the
+placer spread that lane over the band (centroid 527 um from its edge). With both pairs side by side the register files
+and both lanes' read multiplexers lie under lane 0, and the covariance
+controller, the predict unit and the sequencer under lane 1. The scalar unit
+stays in the open tiles of row 1.
 
 **Lane placement.** The covariance read-modify-write closes in 6 cycles
 (section 6.8), so each lane belongs under the pin edge of its two banks. The
@@ -1553,34 +1585,57 @@ pin edge of a lane is the lower edge of its banks (y = 1,425.06 um), from the
 west edge of its first bank to the east edge of its second, 873.12 um. The
 first row below the halos tops out 22.68 um under it.
 
-In this revision the lanes are placed freely, and the floorplan check lists
-their distances as open. Global placement can hold each lane in four regions
-(``LANE_REGIONS = 1``): one of 180.0 x 60.5 um for the 51 write-back
-registers around the ECO reserve, one of 30.2 um depth under each bank for
-the 43 cells on its pins, and one for the rest of the lane, 873.1 um wide and
-deep enough for the lane's cells at a density of 0.60. The regions are lifted
-before repair, because the placer keeps every other cell out of them. Every
-layout made with them met the limits below but missed the sign-off's setup
-slack or overflowed in global routing, because the register files and the
-covariance controller, which both lanes share, then lie far from one of them.
-The read-modify-write loop closes with 0.43 to 0.52 ns at the slow corner
-with and without the regions.
+Global placement holds each lane in four regions: one of 180.0 x 60.5 um for
+the 51 write-back registers around the ECO reserve, one of 30.2 um depth
+under each bank for the 43 cells on its pins, and one for the rest of the
+lane, 873.1 um wide and deep enough for the lane's cells at a density of
+0.68 (219.3 um). The regions are lifted before repair, because the placer
+keeps every other cell out of them. At a density of 0.60 the lanes took so
+much of the band that the south tile row reached 72.5% after the clock tree,
+over the 72% limit of section 16.2. The shared logic is placed freely: a
+region of its own, 700 um wide under the lanes' meeting point at 0.62,
+overflowed 3,031 gcell edges in global routing because the read
+multiplexers then sat in one dense block.
 
-.. table:: Layouts with lane regions
+**Channels at the pin edges.** Each bank has 186 signal pins on Metal2 along
+its south edge, of which 76 carry nets (44 inputs and 32 read data outputs);
+the BIST and bit-mask pins are tied. The 416.64 um edge crosses 868 Metal2
+tracks, so every pin leaves downward on its own track. The halo and the
+pin-edge strip below it are 50 um deep, which gives 167 horizontal tracks on
+Metal3 and Metal5 at the global router's capacity, about two for each net of
+the bank.
 
-   ==================================== ============ ============ ==========
-   Layout                               Setup (ns)   Hold (ns)    Overflow
-   ==================================== ============ ============ ==========
-   free placement, release 1.0          +0.271       +0.079       0
-   free placement, release 1.1          +0.452       +0.074       0
-   regions                              -0.128       +0.072       1 edge
-   regions, 0.10 ns repair margin       -0.097       +0.074       7 edges
-   regions, lanes' banks side by side   +0.128       +0.026       2 edges
-   as above, Metal3 capacity 0.45       -0.379       +0.036       1 edge
-   ==================================== ============ ============ ==========
+**Crossings.** Every register group that crosses into or out of a lane was
+timed on the routed layout at the slow corner (``make crossings``). The
+worst of each kind is given below. Distance is between the two groups'
+centroids, and time is the logic and wire time from the launching register's
+output to the capturing register's data pin, against the stage budget of
+section 15.2 (5.15 ns, or 5.0 ns across the die).
 
-Setup and hold are the sign-off's, at the slow and the fast corner. The
-layouts are recorded in the run record of the lane placement.
+.. table:: Crossings of the lanes at the slow corner
+
+   ======================================= ========= ============ ===========
+   Crossing                                Distance  Logic and    Slack, flow
+                                           (um)      wire (ns)    (ns)
+   ======================================= ========= ============ ===========
+   controller indices to lane 1 operands   221       4.708        +0.688
+   controller indices to lane 0 operands   492       4.622        +0.760
+   lane 0 write index to register files    716       4.581        +0.830
+   lane 1 write index to register files    906       4.266        +1.125
+   lane 0 write-back bus to register files 1,003     4.192        +1.128
+   lane 1 write-back bus to register files 1,274     4.125        +1.267
+   register files to lane 1 operands       1,189     2.656        +2.601
+   register files to lane 0 operands       628       2.361        +2.903
+   scalar model constants to lane 0        978       2.014        +3.217
+   ======================================= ========= ============ ===========
+
+The index registers of the covariance controller select a word out of 512
+bits in each register file, so their paths carry the read multiplexer's
+depth and bind, while the data from the files is short in logic. The paths
+from one controller register into both lanes (``u_cov.index_k``,
+``index_p``) missed setup by up to 0.128 ns in the layouts of release 1.0
+with lane regions and now pass with at least 0.409 ns in sign-off, so no
+register is duplicated per lane.
 
 The floorplan check measures every lane on the placed and on the final
 layout against the limits below. Distances are taken from the pin edge, and a
@@ -1597,11 +1652,11 @@ the lane or its banks.
    ============================ ========== ================================================
    Measure                      Limit      Derivation
    ============================ ========== ================================================
-   centroid of the lane's cells 180 um     cells spread evenly over the region lie on
-                                           average 22.7 + 249.5 / 2 = 147 um from the
-                                           edge, and an eighth of the region's depth is
-                                           left for legalization
-   farthest corner of the       310 um     the region's floor, 22.7 + 249.5 = 272.2 um,
+   centroid of the lane's cells 180 um     cells spread evenly over a region at 0.60
+                                           lie on average 22.7 + 249.5 / 2 = 147 um from
+                                           the edge, and an eighth of the region's depth
+                                           is left for legalization
+   farthest corner of the       310 um     that region's floor, 22.7 + 249.5 = 272.2 um,
    lane's bounding box                     and 10 rows for legalization
    farthest write-back          110 um     the write-back region's floor,
    register                                22.7 + 60.5 = 83.2 um, and 7 rows
@@ -1611,8 +1666,11 @@ the lane or its banks.
    reserve                                 of the write-back registers' centroid
    ============================ ========== ================================================
 
+The limits were set for lane regions at a density of 0.60. The regions at
+0.68 are 219.3 um deep, so the lanes lie inside them with room.
+
 A loop net that joins one bit of both banks spans at least the bank pitch of
-456.64 um. The read data registers sit at their pins along the whole edge,
+456.48 um. The read data registers sit at their pins along the whole edge,
 while the addend select lies at the FMA core, so the longest loop nets run
 from a bank's outer end to the core. The reserve under each lane covers
 3,439 um2 of rows and is left empty by placement, repair and routing, twice
@@ -1632,10 +1690,10 @@ the row kept clear of the halos on both sides. The north pitch is 1.92 um,
 cut to whole 0.48 um tracks where the row would not fit in the gap. Pins are
 on Metal4.
 
-At 5 channels the gap leaves 200.5 um between the halos for 119 pins, so the
-north pitch is cut to 1.44 um. The middle of the edge lies over the table
-bank, so ``clk`` stands first in the row at the west end of the gap, about
-128 um east of the middle. The groups are given below, with positions
+At 5 channels the gap leaves 209.6 um between the halos for 119 pins, so the
+north pitch is cut to 1.44 um. The middle of the edge lies over C2, so
+``clk`` stands first in the row at the west end of the gap, 580 um east of
+the middle. The groups are given below, with positions
 measured along the die from its west edge.
 
 .. table:: Pin groups at 5 channels
@@ -1646,7 +1704,7 @@ measured along the die from its west edge.
    south  samples                     17    4.8 um  778.6 to 855.4 um
    south  turnaround                  65    4.8 um  884.2 to 1,191.4 um
    south  measurement stream          98    4.8 um  1,220.2 to 1,685.3 um
-   north  ``clk`` and the rest        119   1.44 um 1,359.8 to 1,529.8 um
+   north  ``clk`` and the rest        119   1.44 um 1,816.3 to 1,986.2 um
    ====== =========================== ===== ======= =====================
 
 If the outline changes, the south row stays centred and ``clk`` keeps to the
@@ -1661,9 +1719,9 @@ placement blockage, and rows shorter than 30 um beside a macro are cut,
 because cells there would crowd the pin edges. No bank is rotated, so its
 Metal2 pins are reached in their preferred direction. The ECO area of section
 19 is kept by a partial blockage of 60 x 60 um at 50% density under the point
-where the pin edges of each lane's two banks meet, at 446.6 um and 2,017.0 um
-from the west edge of the die at 5 channels. The routed base revision placed
-the write-back registers away from these areas (section 19.1).
+where the pin edges of each lane's two banks meet, at 446.6 um and 1,359.6 um
+from the west edge of the die at 5 channels. The write-back registers of each
+lane stand around its reserve (section 16.4).
 
 16.7 Wiring
 -----------
@@ -1708,7 +1766,7 @@ the chip. No drop has been computed yet.
 ---------------
 
 The ``clk`` pin sits as near the middle of the north edge as the gap in the
-filter row allows (1,359.8 um from the west edge at 5 channels, section
+filter row allows (1,816.3 um from the west edge at 5 channels, section
 16.5), and the root of the tree stands in the gap below it. The project's
 clock script builds the tree from there, and its trunks into the tile rows
 pass through the strips. Every stage of the tree, clock gates included,
@@ -1718,11 +1776,14 @@ global routes, because the tree builder's placement estimates read 0.17 ns
 where the routed tree had 0.28 ns. From the root down, a branch that ends
 more than half a stage late moves up a level, one that ends as early gets a
 buffer ahead of it, and tree buffers are then sized, each change kept only if
-its branch ends nearer the mean. The routed base layout measures an
-insertion delay of 1.606 to 1.792 ns and a skew of 0.186 ns over the 17,510
-``clk`` registers at the slow corner, and 0.074 ns at the fast corner
-(flow extraction, no derates), so the 0.2 ns target is met. Release 1.0
-measured 0.163 ns and 0.077 ns.
+its branch ends nearer the mean, in three rounds. The routed base layout
+measures an insertion delay of 1.726 to 1.862 ns and a skew of 0.135 ns over
+the 17,510 ``clk`` registers at the slow corner, and 0.065 ns at the fast
+corner (flow extraction, no derates), so the 0.2 ns target is met. Release
+1.1 measured 0.186 ns and 0.074 ns, and the first layout of this revision,
+with the clock pin at the east end of the band and two rounds, 0.236 ns; the
+third round left the spread of the balanced tree unchanged (0.132 ns on
+global routes after the second and the third).
 
 The tree follows the rules below.
 
@@ -1733,10 +1794,11 @@ The tree follows the rules below.
   tree of their own. Each bank's clock pin has a leaf of its own, clocked at
   least 0.05 ns ahead of the registers that take its read data, so the
   5.1 ns read path keeps its margin. The tree script holds this lead on
-  placement estimates. On the routed layouts of the balanced tree the SRAM
-  clock pins arrive at 1.376 to 1.437 ns at the slow corner, ahead of every
-  register, but one routed layout measured channel 0's lead at 0.043 ns at
-  the fast corner, under the rule. The routed lead is not checked by a
+  placement estimates. On the routed base layout the SRAM clock pins arrive
+  at 1.465 to 1.648 ns at the slow corner and 0.641 to 0.709 ns at the fast
+  corner, ahead of the earliest register by 0.078 ns and 0.031 ns. One
+  routed layout of release 1.0 measured channel 0's lead over its read
+  registers at 0.043 ns at the fast corner, under the rule. The routed lead is not checked by a
   script, and the slack of the read path passes at every corner.
 * The port registers of section 15.4 sit on leaves whose latency lies within
   0.1 ns of the mean arrival at all registers, at both corners, because the
@@ -1849,14 +1911,14 @@ follows.
   STATUS.DIAGONAL bit when a diagonal entry is written back as zero or
   negative. That load keeps the flag and its pipeline registers through
   synthesis, and the ECO's compare uses the same flag.
-* Each lane was to keep at least 1,500 um2 of free standard-cell area within
-  50 um of its write-back register, held by the partial placement blockage
-  of section 16.6 (1,800 um2 free). In the routed base revision the
-  blockages lie 100 to 250 um from lane 0's write-back registers and about
-  1,000 um from lane 1's, which the placement put under the table bank. Fill
-  and decap cells within 50 um of the registers cover 16,850 um2 at lane 0
-  and 44,000 um2 at lane 1, and the ECO's cells are placed there in their
-  stead. The change needs about 650 um2 in each lane.
+* Each lane keeps at least 1,500 um2 of free standard-cell area within 50 um
+  of its write-back registers' centroid, held by the partial placement
+  blockage of section 16.6 (3,439 um2 of rows in each). The lane regions of
+  section 16.4 place the write-back registers around the blockage, at most
+  96.4 um from the pin edge. The ECO releases the blockages for its own
+  legalization and writes them back afterwards, so the floorplan check
+  measures on the ECO revision what is left for a later change. The change
+  needs about 650 um2 in each lane.
 * The stage into the write-back register keeps at least 1.5 ns of routed setup
   slack at the slow corner for the compare and the select (section 15.2).
 * The clock leaves of the write-back registers drive at most 6 sinks
@@ -1963,8 +2025,8 @@ STATUS_CLEAR write with bit 4 set and also clears DIAGONAL, so the control
 path gains no flop. STATUS bit 6 reads the OR of the two lanes' flags through
 the existing STATUS read mux. STATUS is read in the core clock into the
 response register of the APB crossing (section 10), which carries every core
-register, so no crossing is added. The flags lie about 1,190 um (lane 0) and
-680 um (lane 1) from the register file. The clear and the read path each have
+register, so no crossing is added. The flags lie about 1,370 um (lane 0) and
+580 um (lane 1) from the register file. The clear and the read path each have
 a whole core cycle with no logic but the OR and the read mux.
 
 The new nets ``floor_clear`` (from the register file to both lanes) and

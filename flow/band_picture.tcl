@@ -32,5 +32,9 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set area  [list [expr {double([$die xMin]) / $dbu}] $::env(BAND_FLOOR) \
                 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-append view "\nsave_image -area {$area} -width 1600 $::env(IMAGE_FILE)"
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+append view "\nsave_image -area {$area} -width $width $::env(IMAGE_FILE)"
 gui::show $view false
