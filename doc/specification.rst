@@ -1916,9 +1916,9 @@ follows.
   blockage of section 16.6 (3,439 um2 of rows in each). The lane regions of
   section 16.4 place the write-back registers around the blockage, at most
   96.4 um from the pin edge. The ECO releases the blockages for its own
-  legalization and writes them back afterwards, so the floorplan check
-  measures on the ECO revision what is left for a later change. The change
-  needs about 650 um2 in each lane.
+  legalization, and the floorplan check of the ECO revision measures what is
+  left free in the base revision's reserve boxes for a later change. The
+  change needs about 650 um2 in each lane.
 * The stage into the write-back register keeps at least 1.5 ns of routed setup
   slack at the slow corner for the compare and the select (section 15.2).
 * The clock leaves of the write-back registers drive at most 6 sinks

@@ -135,7 +135,7 @@ eco-checks: $(ECO_RESULTS)/6_final.odb $(ECO)/design.json
 	@test -s $(ECO_REPORTS)/5_route_summary.rpt && cat $(ECO_REPORTS)/5_route_summary.rpt
 	$(MAKE) --no-print-directory check-route check-utilization check-clocks check-scan check-xprop CHECK_VARIANT=eco \
 	  CHECKS=$(ECO_CHECKS) CHECK_SOURCE=$(abspath $(ECO_SRC)) CHECK_OVERFLOW=$(ECO_REPORTS)/eco.rpt \
-	  CHECK_FLOORPLAN_ARGS="--added-flops $$(python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["new_registers"]))' $(ECO_EDIT)/summary.json)" \
+	  CHECK_FLOORPLAN_ARGS="--reserves-def $(RESULTS)/6_final.def --added-flops $$(python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["new_registers"]))' $(ECO_EDIT)/summary.json)" \
 	  CHECK_OVERFLOW_KEY=eco_route_overflow
 
 # ----------------------------------------------------------------------------

@@ -533,12 +533,6 @@ filler_placement -prefix eco_fill_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# The reserves go back into the database, so that the floorplan check
-# measures what this change leaves free for a later one
-foreach reserve $reserves {
-  lassign $reserve x0 y0 x1 y1 density
-  [odb::dbBlockage_create $::block $x0 $y0 $x1 $y1] setMaxDensity $density
-}
 
 # Every signal net with a load must have its wire
 set open 0

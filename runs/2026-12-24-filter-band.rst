@@ -210,7 +210,17 @@ repair buffers between compare gates placed beside the registers they were
 copied next to. Pulling the new logic together removed them. The cone proof
 passed on every step (197 of 197 cones).
 
-The final ECO adds 186 cells and moves 2 (188 against 200). 44 of its cells
+The reserves were first written back into the ECO database after
+legalization, so that the floorplan check could measure them there. The
+sign-off's placement check then failed on 1,952 ECO and fill cells inside
+them, since it counts every placement blockage as hard. The ECO now leaves
+them released, and its floorplan check reads the reserve boxes from the base
+layout (``--reserves-def``). Without that option, and without the allowance
+for the two new flops in the chain balance (``--added-flops``), the check
+fails on the ECO layout, as it should.
+
+The final ECO adds 186 cells and moves 2 (188 against 200; sign-off's own
+count ``eco_cells_added_and_moved`` is also 188). 44 of its cells
 lie in a reserve and 60 more within 50 um of one; the rest drive bank pins
 along the edges or sit at the register file. The ECO's own checks all pass:
 route (setup and hold at both corners, no DRC marker, no overflow),

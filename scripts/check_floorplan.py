@@ -218,6 +218,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--reserves-def",
+                        help="layout whose partial blockages give the ECO reserves, where an ECO released them")
     parser.add_argument("--added-flops", type=int, default=0,
                         help="flops that an ECO stitched into the chains after balancing")
     arguments = parser.parse_args()
@@ -606,7 +608,9 @@ def main():
             inputs_of[instance].append(net)
     ties = {name for name, (master, _, _) in layout["components"].items() if master.startswith(TIE_PATTERN)}
     write_back = name_pattern(settings.get("ECO_LEAF_REGISTERS", ""))
-    reserves = [[value / dbu for value in box] for density, box in layout["blockages"] if density is not None]
+    reserve_layout = read_def(arguments.reserves_def) if arguments.reserves_def else layout
+    reserves = [[value / reserve_layout["dbu"] for value in box]
+                for density, box in reserve_layout["blockages"] if density is not None]
 
     for prefix in settings.get("LANES", "").split():
         banks = sorted((boxes[name], name) for name in boxes if plain(name).startswith(prefix))
