@@ -586,10 +586,10 @@ the ECO database are made by the ECO run and its sign-off.
        ECO run, and routed setup slack of the write-back stage at the slow
        corner.
      - The ECO places its cells beside the registers they serve, and its
-       sign-off passes slack in both modes at every corner. The lanes are
-       still not at their pin edges (lane_placement in the pending list), and
-       the ECO's global route leaves 2 edges over capacity beside lane 1
-       (eco_route_overflow).
+       sign-off passes slack in both modes at every corner. Since release
+       1.2 the lanes and their write-back registers stand at their banks'
+       pin edges, and 104 of the ECO's 186 cells lie in or within 50 um of
+       the reserves (filter band run record).
    * - E8
      - A new sticky STATUS bit and its clear would add flops in the core
        register file, whose clock leaves are full, besides one flop in each

@@ -64,12 +64,12 @@ the edge. The group positions are given in the Block Specification, section
 3.2 North edge
 --------------
 
-The north pins form one row on Metal4 over the gap between the table bank
-and covariance bank C2 in the block's row of filter banks. The row starts with
+The north pins form one row on Metal4 over the gap between covariance bank
+C3 and the table bank in the block's row of filter banks. The row starts with
 ``clk`` as near the middle of the north edge as that gap allows and runs east
-in the order below. The middle of the edge (1,231.9 um from the west corner)
-lies over the table bank, so ``clk`` sits at 1,359.8 um, about 128 um east of
-the middle, and the row ends with ``scan_out[15]`` at 1,529.8 um. The 119
+in the order below. The middle of the edge (1,236.2 um from the west corner)
+lies over bank C2, so ``clk`` sits at 1,816.3 um, 580 um east of the middle,
+and the row ends with ``scan_out[15]`` at 1,986.2 um. The 119
 pins stand at a pitch of 1.44 um.
 
 .. table:: North pins

@@ -2,7 +2,72 @@
 Potteryl-VTD Release Notes
 ==============================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 delivers the same block as release 1.1, Potteryl-VTD on IHP
+SG13G2 at 155 MHz with CHANNELS = 5, in its base and ECO revisions, with a
+new floorplan of the filter band that holds both FMA lanes at the pin edges
+of their banks. The RTL is that of release 1.1. Both revisions are built by
+``make signoff`` from commit ddd12fa, and their hand-off views by ``make
+handoff handoff-eco``. Neither is signed off.
+
+2. Verdicts
+===========
+
+The verdicts below come from a clean clone of commit ddd12fa.
+
+.. table:: Verdicts of release 1.2
+
+   ============ ================================ =================================
+   Revision     make signoff                     signoff run --release
+   ============ ================================ =================================
+   base         SIGNOFF OPEN, 29 passed          SIGNOFF FAIL, 29 passed, goals
+   ECO          SIGNOFF OPEN, 30 passed          SIGNOFF FAIL, 30 passed, goals
+   ============ ================================ =================================
+
+The one failing check of the sign-off command in both revisions is still the
+throughput goal. Every own check of the project passes on both revisions,
+the lanes' placement included.
+
+3. Changes
+==========
+
+* The four covariance banks stand side by side from the west edge of the
+  filter row, and the table bank at the east edge, with the north pins in
+  the gap between them (Block Specification, section 16.4). Each lane is
+  held under its two banks during global placement, at a density of 0.68.
+  Every lane limit of the floorplan check passes on the base and the ECO
+  layouts: centroids 139 um from the pin edge (limit 180), write-back
+  registers at most 96 um (limit 110), and each ECO reserve keeps over
+  3,100 um2 free (at least 1,500).
+* The paths from one covariance controller register into both lanes, which
+  missed setup in release 1.0's layouts with lane regions, pass with at
+  least 0.409 ns. No register was duplicated and no stage added.
+* A third clock balance round; the routed skew is 0.135 ns at the slow
+  corner (0.186 ns in release 1.1).
+* The ECO's cone matcher shares more forcing gates (192 of 193 changed
+  pins), moves status taps behind repeaters back to the unforced source,
+  avoids taps behind hold delay cells, and pulls its new logic together.
+  The ECO adds 186 instances and moves 2 (limit 200); 104 of the added
+  cells lie in a reserve or within 50 um of one.
+* ``make crossings`` times every register group that crosses into or out
+  of a lane, and ``make picture-band`` draws the filter band.
+
+4. Open Items
+=============
+
+* Throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to
+  12 channels, against 16,000 (unchanged from release 1.1).
+* One mutant (the predict scoreboard's landing bit) has neither a catching
+  test nor a proof.
+* Review items S7 to S9 are open, with their effect on tracking measured in
+  the model (Block Specification, section 6.9).
+* The kit's density rules fail on the block, which carries no metal or
+  active fill. The DRC extra rules were not rerun on the release 1.2 layout.
+* The ECO's slew repair adds 21 buffers, most on lane 0's bank write data.
+
+5. Release 1.1
 ==============
 
 Release 1.1 delivers the same block as release 1.0, Potteryl-VTD on IHP
@@ -11,8 +76,8 @@ shorter filter run and a base layout that leaves the ECO more margin. Both
 revisions are built by ``make signoff`` from commit 12c6a26. Neither is
 signed off.
 
-2. Verdicts
-===========
+6. Verdicts of Release 1.1
+==========================
 
 The verdicts below come from a clean clone of commit 12c6a26.
 
@@ -29,8 +94,8 @@ The one failing check of the sign-off command in both revisions is still the
 throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to 12
 channels, against 16,000.
 
-3. Changes
-==========
+7. Changes of Release 1.1
+=========================
 
 * The reciprocal takes two Newton-Raphson steps instead of three, and its
   steps fall in the cycles that the state update stream leaves free (Block
@@ -52,8 +117,8 @@ channels, against 16,000.
   route has no overflow, and the 2 edges reported in release 1.0 came from
   an earlier route's markers.
 
-4. Open Items
-=============
+8. Open Items of Release 1.1
+============================
 
 The items below are open in this release, each with its figures in the
 pending list of the sign-off configuration.
@@ -72,7 +137,7 @@ pending list of the sign-off configuration.
 * The kit's density rules fail on the block, which carries no metal or
   active fill. The main DRC rules and the extra rules found no marker.
 
-5. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 delivers Potteryl-VTD on IHP SG13G2 at 155 MHz with CHANNELS = 5,
@@ -81,8 +146,8 @@ floor (Block Specification, section 19.2). Both are built by ``make signoff``
 from commit 54657e3, and their hand-off views by ``make handoff`` and ``make
 handoff-eco`` (Integration Notes, section 7). Neither revision is signed off.
 
-6. Verdicts of Release 1.0
-==========================
+10. Verdicts of Release 1.0
+===========================
 
 The verdicts below come from a clean clone of commit 54657e3.
 
@@ -103,8 +168,8 @@ sign-off inside ``make signoff`` was stopped by the kernel for want of
 memory, because a release run had been started beside it, and the ECO
 release run at the same commit passed every other check.
 
-7. Open Items of Release 1.0
-============================
+11. Open Items of Release 1.0
+=============================
 
 The items below are open in this release, each with its figures and
 attempts in the pending list of the sign-off configuration.
@@ -120,7 +185,7 @@ attempts in the pending list of the sign-off configuration.
   the model (Block Specification, section 6.9).
 * DRC extra rules and density rules were not run.
 
-8. Changes of Release 1.0 Since the First Full Pass
+12. Changes of Release 1.0 Since the First Full Pass
 ====================================================
 
 * The filter run takes 1,581 cycles at 5 channels, down from 2,357.

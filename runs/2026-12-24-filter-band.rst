@@ -163,7 +163,9 @@ Findings:
 ============
 
 ``make crossings`` times every register group that crosses into or out of a
-lane on the routed layout at the slow corner (flow extraction). On layout 5
+lane on the routed layout at the slow corner (flow extraction). It fails
+where a group of the list matches no register or no timed path, as it did on
+a list naming a register that does not exist. On layout 5
 the worst was the covariance controller's ``index_p`` into lane 1's
 ``operand_b``: 4.708 ns of logic and wire against the 5.15 ns stage budget
 (slack +0.688 ns). The specification, section 16.4, gives the worst crossing

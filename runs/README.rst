@@ -61,15 +61,18 @@ Area is the standard-cell and SRAM area over the core.
                        clean clone                                                   core
    2026-12-24 ea51336  detailed     +0.378   0.00      +0.052    0         0         69.2% of the      2026-12-24-filter-band.rst
                        route, lanes                                                  core
-                       side by side,
-                       density 0.60
+                       side by
+                       side, 0.60
    2026-12-24 ea51336  global       -0.558   -2.54     -0.130    3,031     n/a       71.2% of the      2026-12-24-filter-band.rst
                        route,                                    edges               core
-                       shared region
+                       shared
+                       region
    2026-12-24 ea51336  detailed     +0.388   0.00      +0.084    1 edge    0         69.6% of the      2026-12-24-filter-band.rst
                        route, gap                                                    core
-                       between pairs,
-                       flow's timing
+                       between
+                       pairs,
+                       flow's
+                       timing
    2026-12-24 ea51336  detailed     +0.386   0.00      +0.062    0         0         69.2% of the      2026-12-24-filter-band.rst
                        route,                                                        core
                        release 1.2
@@ -77,6 +80,9 @@ Area is the standard-cell and SRAM area over the core.
    2026-12-24 53ee287  ECO,         +0.386   0.00      +0.062    0         0         n/a               2026-12-24-filter-band.rst
                        covariance
                        floor, 1.2
+   2026-12-24 ddd12fa  sign-off,    +0.386   0.00      +0.062    0         0         69.2% of the      2026-12-24-signoff-1-2.rst
+                       clean clone,                                                  core
+                       release 1.2
    ========== ======== ============ ======== ========= ========= ========= ========= ================= =================================
 
 Hold after placement is read before the clock tree and before the hold
