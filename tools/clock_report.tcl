@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_report.tcl : clock arrivals and write-back leaves, one corner
+# clock_report.tcl : clock arrivals, leaves and SRAM readers, one corner
 # ============================================================================
 # Runs in a layout session of one corner (CORNERS holds one name) on the
 # routed database and its extracted parasitics. Without CLOCK_SPEF a stage
@@ -84,6 +84,56 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     puts $out [format "leaf %s %s %d %s" $lane [$net getName] $sinks [plain_name $inst]]
     break
+  }
+}
+
+# ----------------------------------------------------------------------------
+# SRAM read registers
+# ----------------------------------------------------------------------------
+# The registers that take a macro's read data are found from the netlist:
+# every register data pin that a macro output reaches through buffers alone
+set clock_pin_of [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pin_of [[sta::sta_to_db_pin $pin] getInst] [get_full_name $pin]
+}
+set is_data_pin [dict create]
+foreach pin [all_registers -data_pins] {
+  dict set is_data_pin [sta::sta_to_db_pin $pin] 1
+}
+set ::is_buffer [dict create]
+proc buffer_master {inst} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $::is_buffer $master]} {
+    set cells [get_lib_cells -quiet */$master]
+    dict set ::is_buffer $master [expr {[llength $cells] == 1 && [get_property $cells is_buffer]}]
+  }
+  dict get $::is_buffer $master
+}
+
+foreach macro [[ord::get_db_block] getInsts] {
+  if {![[$macro getMaster] isBlock] || ![dict exists $clock_pin_of $macro]} continue
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  set takers [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $is_data_pin $iterm] && [dict exists $clock_pin_of $inst] && ![[$inst getMaster] isBlock]} {
+        dict set takers [dict get $clock_pin_of $inst] 1
+      } elseif {[buffer_master $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  foreach taker [dict keys $takers] {
+    puts $out [format "read %s %s" [dict get $clock_pin_of $macro] $taker]
   }
 }
 puts $out "end"

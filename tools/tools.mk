@@ -30,3 +30,4 @@ XPROP_SIM    = bash $(CURDIR)/tools/xprop_sim.sh
 # Layout sessions of the own checks, run by PNR
 CLOCK_REPORT    = tools/clock_report.tcl
 ENDPOINT_REPORT = tools/endpoint_report.tcl
+VIEW_ARCS       = tools/view_arcs.tcl
