@@ -9,8 +9,9 @@ export PLACE_DENSITY       = 0.66
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Chains are stitched by location once the cells have their places
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Spare clusters go in once the cells have their places, then the chains are
+# stitched by location, spare flops included
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
 export SCAN_CHAINS         = 16
 export SCAN_CLOCK_CHAINS   = clk:15 pclk:1
 export SCAN_IN_PORT        = scan_in
@@ -18,6 +19,25 @@ export SCAN_OUT_PORT       = scan_out
 export SCAN_BUFFER_PATTERN = sg13g2_buf_*
 export SCAN_TIE_PATTERN    = sg13g2_tie*
 export SCAN_PORT_BUFFER    = sg13g2_buf_2
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# One cluster per tile of about SPARE_PITCH um, a second one in tiles whose
+# register density exceeds the core's mean by SPARE_DENSE_RATIO. Every
+# register must lie within SPARE_REACH um of a spare of each kind.
+export SPARE_PITCH         = 190
+export SPARE_DENSE_RATIO   = 1.3
+export SPARE_REACH         = 200
+export SPARE_CLUSTER_SIZE  = 24
+export SPARE_HALO          = $(firstword $(MACRO_PLACE_HALO))
+export SPARE_TIE_FANOUT    = 8
+export SPARE_TIE_LOW       = sg13g2_tielo
+export SPARE_TIE_HIGH      = sg13g2_tiehi
+export SPARE_CELLS         = inv:sg13g2_inv_1:2 nand2:sg13g2_nand2_1:1 nand3:sg13g2_nand3_1:1 \
+                             nor2:sg13g2_nor2_1:1 nor3:sg13g2_nor3_1:1 a21oi:sg13g2_a21oi_1:1 \
+                             o21ai:sg13g2_o21ai_1:1 xor2:sg13g2_xor2_1:1 xnor2:sg13g2_xnor2_1:1 \
+                             mux2:sg13g2_mux2_1:1 buf:sg13g2_buf_2:1 flop:sg13g2_sdfrbpq_1:1
 
 # ----------------------------------------------------------------------------
 # FMA lanes

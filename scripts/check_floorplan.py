@@ -40,6 +40,11 @@ ECO_REACH_UM = 50.0
 TIE_PATTERN = "sg13g2_tie"
 SCAN_DATA_PIN = "SCD"
 
+# Spare cells: share of the placed cells, and every register within
+# SPARE_REACH (Manhattan) of a spare of each kind
+SPARE_PREFIX = "spare_"
+SPARE_SHARE_PCT = (1.0, 2.0)
+
 
 # ----------------------------------------------------------------------------
 # Readers
@@ -738,6 +743,79 @@ def main():
         checks.expect(near and free >= ECO_FREE_MIN_UM2, "ECO reserve",
                       "%s: %.0f um2 free in %d partial blockage within %.0f um of the write-back registers' centroid, at least %.0f"
                       % (label, free, len(near), ECO_REACH_UM, ECO_FREE_MIN_UM2), key=LANE_KEY)
+
+    # ------------------------------------------------------------------------
+    # Spare cells
+    # ------------------------------------------------------------------------
+    spares = {name: master for name, (master, location, _) in layout["components"].items()
+              if plain(name).startswith(SPARE_PREFIX) and location is not None}
+    placed = sum(1 for name, (master, location, _) in layout["components"].items()
+                 if location is not None and master in cells and cells[master]["class"] != "BLOCK"
+                 and not master.startswith(("sg13g2_fill", "sg13g2_decap")))
+    share = 100.0 * len(spares) / max(1, placed)
+    checks.expect(SPARE_SHARE_PCT[0] <= share <= SPARE_SHARE_PCT[1], "spare cells",
+                  "%d of %d placed cells, %.2f %% within %.0f to %.0f %%"
+                  % (len(spares), placed, share, *SPARE_SHARE_PCT))
+
+    kinds = defaultdict(list)
+    for name, master in spares.items():
+        match = re.match(r"%s\d+_([a-z0-9]+)_\d+$" % SPARE_PREFIX, plain(name))
+        if match and not match.group(1).startswith("tie"):
+            kinds[match.group(1)].append(centre(name))
+    wanted = [entry.split(":")[0] for entry in settings.get("SPARE_CELLS", "").split()]
+    missing = [kind for kind in wanted if not kinds.get(kind)]
+    checks.expect(wanted and not missing, "spare kinds",
+                  "%d kinds placed: %s" % (len(kinds), " ".join(sorted(kinds))) if wanted and not missing
+                  else "none of: %s" % " ".join(missing or ["SPARE_CELLS"]))
+
+    reach = float(settings.get("SPARE_REACH", "0"))
+    registers = [centre(name) for name, (master, location, _) in layout["components"].items()
+                 if location is not None and master in cells and "CLK" in cells[master]["pins"]
+                 and name not in spares]
+    farthest = {}
+    for kind, points in kinds.items():
+        worst = 0.0
+        for x, y in registers:
+            worst = max(worst, min(abs(x - px) + abs(y - py) for px, py in points))
+        farthest[kind] = worst
+    worst_kind = max(farthest, key=farthest.get) if farthest else None
+    checks.expect(reach > 0 and worst_kind is not None and farthest[worst_kind] <= reach, "spare reach",
+                  "%d registers, farthest %.1f um (Manhattan) from the nearest %s, at most %.0f um; %s"
+                  % (len(registers), farthest.get(worst_kind, 0.0), worst_kind, reach,
+                     " ".join("%s %.0f" % (kind, farthest[kind]) for kind in sorted(farthest))))
+
+    spare_reserves = [[value / reserve_layout["dbu"] for value in box] for density, box in reserve_layout["blockages"]]
+    inside = []
+    for name in spares:
+        master = spares[name]
+        x, y = layout["components"][name][1][0] / dbu, layout["components"][name][1][1] / dbu
+        box = (x, y, x + cells[master]["size"][0], y + cells[master]["size"][1])
+        for other in list(boxes.values()) + spare_reserves:
+            grow = HALO_MIN_UM if other in boxes.values() else 0.0
+            if box[0] < other[2] + grow and box[2] > other[0] - grow and box[1] < other[3] + grow and box[3] > other[1] - grow:
+                inside.append(plain(name))
+                break
+    checks.expect(not inside, "spare keep-out", "no spare in an SRAM halo or a placement blockage"
+                  if not inside else "%d spares, such as %s" % (len(inside), inside[0]))
+
+    half_used = []
+    used = 0
+    for name in spares:
+        master = spares[name]
+        if master.startswith(TIE_PATTERN):
+            continue
+        pins = cells[master]["pins"]
+        tied = [pin for pin, direction in pins.items() if direction == "INPUT"
+                and driver.get(net_of.get((name, pin)), ("PIN", None))[0] in ties]
+        outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT" and loads.get(net_of.get((name, pin)))]
+        inputs = [pin for pin, direction in pins.items() if direction == "INPUT" and pin not in ("CLK", "SCE", "SCD")]
+        if outputs and "CLK" not in pins or len(tied) < len(inputs):
+            used += 1
+            if not outputs:
+                half_used.append(plain(name))
+    checks.expect(not half_used, "spare connections",
+                  "%d spares in use, the rest with every input tied and the output open" % used
+                  if not half_used else "%d spares with inputs moved but no load, such as %s" % (len(half_used), half_used[0]))
 
     if checks.failures:
         print("%d of the floorplan and scan checks failed" % checks.failures)
