@@ -38,11 +38,12 @@ export CLOCK_BRANCH_SIZES   = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_LEAF_SIZES     = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CLOCK_SINK_SLEW_MAX  = 0.18
 
-# SRAM clock pins lead the registers that take the read data, at every
-# corner, by at least this much
+# SRAM clock pins lead the earliest register that takes the read data, at
+# every corner, by at least SRAM_CLOCK_LEAD, aimed with a margin
 export SRAM_CLOCK_PIN       = A_CLK
 export SRAM_READ_PINS       = A_DOUT*
 export SRAM_CLOCK_LEAD      = 0.05
+export SRAM_LEAD_MARGIN     = 0.03
 
 # Registers on port paths within this much of the mean arrival, at every corner
 export PORT_SKEW_MAX        = 0.10

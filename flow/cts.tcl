@@ -400,9 +400,10 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 # The SRAM's read data is registered at its pin edge and takes most of the
-# cycle, so a bank is clocked ahead of the registers that take its data. A
-# bank with too little lead moves up the tree, one level a step, where there
-# is room.
+# cycle, so a bank is clocked ahead of the earliest register that takes its
+# data. A bank with too little lead moves up the tree, one level a step,
+# where there is room. The routed lead can come out below the placement
+# estimate, so the tree aims SRAM_LEAD_MARGIN above the target.
 estimate_parasitics -placement
 set macros {}
 foreach inst [$::block getInsts] {
@@ -421,12 +422,12 @@ foreach macro $macros {
   for {set step 0} {$step < 4} {incr step} {
     set leads {}
     foreach corner $::corners {
-      set others [mean [lmap pin $takers { latency $pin $corner }]]
-      lappend leads [expr {$others - [latency $clock_pin $corner]}]
+      set earliest [tcl::mathfunc::min {*}[lmap pin $takers { latency $pin $corner }]]
+      lappend leads [expr {$earliest - [latency $clock_pin $corner]}]
     }
-    puts [format "SRAM %-48s %d registers take its data, clocked %s ns ahead of them" \
+    puts [format "SRAM %-48s %d registers take its data, clocked %s ns ahead of the earliest" \
       [$macro getName] [llength $takers] [join [lmap lead $leads { format %.3f $lead }] " / "]]
-    if {[tcl::mathfunc::min {*}$leads] >= $::env(SRAM_CLOCK_LEAD)} break
+    if {[tcl::mathfunc::min {*}$leads] >= $::env(SRAM_CLOCK_LEAD) + $::env(SRAM_LEAD_MARGIN)} break
     set left [move_up $clock_pin]
     if {$left eq ""} {
       utl::warn FLW 951 "SRAM [$macro getName] has too little lead and its tree no room above it"

@@ -16,13 +16,16 @@ SKEW_MAX_NS = {"clk": 0.20}
 SKEW_CORNER = "slow"
 LEAF_SINKS_MAX = 6
 LANES = ("0", "1")
+SRAM_LEAD_MIN_NS = 0.05
 
 
 def read_report(path):
-    """Corner, sink arrivals and leaves of a finished report, else None."""
+    """Corner, sink arrivals, leaves and SRAM read registers of a finished
+    report, else None."""
     corner = None
     sinks = defaultdict(list)
     leaves = []
+    takers = defaultdict(list)
     finished = False
     for line in open(path):
         fields = line.split()
@@ -36,11 +39,13 @@ def read_report(path):
             sinks[(clock, kind)].append((float(late), float(early), pin, leaf, gate))
         elif fields[0] == "leaf":
             leaves.append({"lane": fields[1], "net": fields[2], "sinks": int(fields[3]), "register": fields[4]})
+        elif fields[0] == "read":
+            takers[fields[1]].append(fields[2])
         elif fields[0] == "parasitics":
             print("%s: parasitics %s" % (path, fields[1]))
         elif fields[0] == "end":
             finished = True
-    return (corner, sinks, leaves) if finished else None
+    return (corner, sinks, leaves, takers) if finished else None
 
 
 def print_branches(corner, sinks, write_back_nets, clock="clk", extremes=5, bin_ns=0.02):
@@ -87,6 +92,22 @@ def print_branches(corner, sinks, write_back_nets, clock="clk", extremes=5, bin_
         print("  %.2f %6d" % (index * bin_ns, counts[index]))
 
 
+def sram_leads(sinks, takers, clock="clk"):
+    """Per bank: SRAM clock arrival, read registers' earliest and mean
+    arrival, and the lead over each."""
+    arrival = {sink[2]: sink[0] for kind in ("register", "macro") for sink in sinks.get((clock, kind), [])}
+    rows = []
+    for macro in sorted(sink[2] for sink in sinks.get((clock, "macro"), [])):
+        registers = [arrival[pin] for pin in takers.get(macro, []) if pin in arrival]
+        if not registers or len(registers) != len(takers.get(macro, [])):
+            rows.append((macro, arrival[macro], None))
+            continue
+        earliest = min(registers)
+        mean = sum(registers) / len(registers)
+        rows.append((macro, arrival[macro], (len(registers), earliest, mean)))
+    return rows
+
+
 def clock_slew_limits(paths):
     """SDC lines that limit the slew of clock paths."""
     found = []
@@ -105,6 +126,8 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--leaf-sinks", type=int, default=LEAF_SINKS_MAX,
                         help="most sinks of a write-back leaf (the base keeps room for the ECO's flops)")
+    parser.add_argument("--sram-lead", type=float, default=SRAM_LEAD_MIN_NS,
+                        help="least lead of an SRAM clock pin over the earliest register that takes its read data (ns)")
     arguments = parser.parse_args()
 
     outcome = Outcome(read_rows(arguments.pending))
@@ -125,9 +148,9 @@ def main():
         if report is None or report[0] is None or not report[1]:
             outcome.error("%s is missing or unfinished" % path)
             continue
-        corner, sinks, leaves = report
+        corner, sinks, leaves, takers = report
         corners.append(corner)
-        reports[corner] = (sinks, leaves)
+        reports[corner] = (sinks, leaves, takers)
         leaves_by_corner[corner] = leaves
         for clock in sorted({clock for clock, kind in sinks}):
             registers = [sink[0] for sink in sinks.get((clock, "register"), [])]
@@ -151,8 +174,37 @@ def main():
     # ------------------------------------------------------------------------
     # Spread by branch
     # ------------------------------------------------------------------------
-    for corner, (sinks, leaves) in reports.items():
+    for corner, (sinks, leaves, takers) in reports.items():
         print_branches(corner, sinks, {leaf["net"] for leaf in leaves})
+
+    # ------------------------------------------------------------------------
+    # SRAM clock lead
+    # ------------------------------------------------------------------------
+    # The limit holds against the earliest read register of each bank; the
+    # lead over their mean is given beside it
+    print()
+    print("SRAM clock pins against the registers that take their read data (ns), rising edge; at the fast")
+    print("corner the SRAM pins are timed with the kit's -55 C view")
+    print("%-52s %-6s %6s %9s %9s %9s %9s %9s %7s" % ("bank clock pin", "corner", "regs", "SRAM", "earliest",
+                                                     "mean", "lead", "lead mean", "limit"))
+    for corner in ("slow", "fast"):
+        if corner not in reports:
+            continue
+        sinks, leaves, takers = reports[corner]
+        rows = sram_leads(sinks, takers)
+        if not rows:
+            outcome.error("%s: no SRAM clock pins on clk" % corner)
+        for macro, sram, registers in rows:
+            if registers is None:
+                outcome.error("%s: no read registers with a clock arrival found for %s" % (corner, macro))
+                continue
+            count, earliest, mean = registers
+            lead = earliest - sram
+            print("%-52s %-6s %6d %9.3f %9.3f %9.3f %9.3f %9.3f %7.3f" % (
+                macro, corner, count, sram, earliest, mean, lead, mean - sram, arguments.sram_lead))
+            if lead < arguments.sram_lead - 1e-9:
+                misses.append((["sram_clock_lead"], "%s leads its earliest read register by %.3f ns at the %s "
+                               "corner, under %.3f ns" % (macro, lead, corner, arguments.sram_lead)))
 
     # ------------------------------------------------------------------------
     # Write-back register leaves
