@@ -49,7 +49,7 @@ SYNTH_INPUTS     = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 FLOORPLAN_INPUTS = $(NETLIST) $(FUNC_SDC) flow/config.mk flow/floorplan.mk flow/repair_targets.tcl \
                    flow/outline.tcl flow/tracks.tcl flow/route_layers.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_INPUTS     = $(STAMPS)/floorplan.sha flow/place.mk flow/scan_stitch.tcl flow/lane_regions.tcl flow/lane_release.tcl
+PLACE_INPUTS     = $(STAMPS)/floorplan.sha flow/place.mk flow/after_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/lane_regions.tcl flow/lane_release.tcl
 CTS_INPUTS       = $(STAMPS)/place.sha flow/cts.mk flow/clock_leaves.tcl flow/cts.tcl flow/scan_tree.tcl flow/groups.tcl \
                    tools/layout.mk
 GRT_INPUTS       = $(STAMPS)/cts.sha flow/grt.mk flow/global_route.tcl
@@ -183,14 +183,19 @@ $(BUILD)/flow/$(TOP)_congestion.png: $(RESULTS)/5_1_grt.odb flow/congestion.tcl
 # Hand-off views
 # ----------------------------------------------------------------------------
 # REVISION picks the routed layout that the views come from: base is built
-# above, eco is the covariance-floor ECO's, which ECO_RESULTS holds with the
-# same file names. Each revision's views go to a folder of its own.
+# above, eco is the covariance-floor ECO's and eco2 the metal-only ECO's on
+# top of it, which ECO_RESULTS and ECO2_RESULTS hold with the same file
+# names. Each revision's views go to a folder of its own.
 REVISION     ?= base
 ECO_RESULTS  ?= $(BUILD)/flow/results/ihp-sg13g2/$(TOP)/eco
-ifeq ($(filter base eco,$(REVISION)),)
-  $(error REVISION must be base or eco, not '$(REVISION)')
+ECO2_RESULTS ?= $(BUILD)/flow/results/ihp-sg13g2/$(TOP)/eco2
+ifeq ($(filter base eco eco2,$(REVISION)),)
+  $(error REVISION must be base, eco or eco2, not '$(REVISION)')
 endif
-VIEW_RESULTS  = $(if $(filter eco,$(REVISION)),$(ECO_RESULTS),$(RESULTS))
+RESULTS_base  = $(RESULTS)
+RESULTS_eco   = $(ECO_RESULTS)
+RESULTS_eco2  = $(ECO2_RESULTS)
+VIEW_RESULTS  = $(RESULTS_$(REVISION))
 VIEW_DIR      = $(HANDOFF)/$(REVISION)
 VIEW_WORK     = $(BUILD)/views/$(REVISION)
 VIEW_CORNERS := slow typ fast
@@ -200,12 +205,15 @@ VIEW_SDC      = $(VIEW_WORK)/views.sdc
 VIEW_SESSION  = $(ORFS) run VIEW_DB=$(abspath $(VIEW_RESULTS))/6_final.odb VIEW_DIR=$(abspath $(VIEW_DIR))
 VIEW_LOG      = RUN_LOG_NAME_STEM=handoff_$(REVISION)
 
-.PHONY: handoff-eco check-views
+.PHONY: handoff-eco handoff-eco2 check-views
 
 handoff: $(VIEW_DIR)/$(TOP).gds lef lib netlist spef sdc check-views
 
 handoff-eco:
 	$(MAKE) --no-print-directory handoff REVISION=eco
+
+handoff-eco2:
+	$(MAKE) --no-print-directory handoff REVISION=eco2
 
 $(VIEW_DIR)/$(TOP).gds: $(VIEW_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
@@ -251,14 +259,25 @@ $(VIEW_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
 
 # The abstract and the three timing views read back together: every pin of
 # the abstract in each view, and one clock-to-output arc of each interface
-# growing from the fast corner to the slow one
+# growing from the fast corner to the slow one. Then every arc of each
+# timing view against the routed block's own timing at that corner, from the
+# same database, parasitics and constraints, one corner a session.
+VIEW_ARCS_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/routed_$(corner).txt)
+
 check-views: lef lib
 	@mkdir -p $(VIEW_WORK)
-	rm -f $(VIEW_WORK)/arcs.rpt
+	rm -f $(VIEW_WORK)/arcs.rpt $(VIEW_ARCS_FILES)
 	$(VIEW_SESSION) RUN_SCRIPT=$(CURDIR)/flow/check_views.tcl VIEW_CHECK_DIR=$(abspath $(VIEW_WORK)) \
 	  $(VIEW_LOG)_check > $(VIEW_WORK)/check_views.log 2>&1 || { grep -E 'FAIL|Error' $(VIEW_WORK)/check_views.log; exit 1; }
 	@cat $(VIEW_WORK)/arcs.rpt
 	@grep '^views checked' $(VIEW_WORK)/check_views.log
+	for corner in $(VIEW_CORNERS); do \
+	  $(VIEW_SESSION) RUN_SCRIPT=$(CURDIR)/$(VIEW_ARCS) CORNERS=$$corner VIEW_SPEF=$(abspath $(VIEW_DIR))/$(TOP)_$$corner.spef \
+	    VIEW_SDC=$(abspath $(VIEW_SDC)) VIEW_ARCS_OUT=$(abspath $(VIEW_WORK))/routed_$$corner.txt \
+	    $(VIEW_LOG)_arcs_$$corner > $(VIEW_WORK)/routed_$$corner.log 2>&1 || exit 1; \
+	done
+	python3 scripts/compare_views.py --detail $(VIEW_WORK)/view_arcs.tsv \
+	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner)=$(VIEW_DIR)/$(TOP)_$(corner).lib,$(VIEW_WORK)/routed_$(corner).txt)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -340,8 +359,9 @@ check-utilization: $(CHECK_RESULTS)/6_final.odb
 	python3 scripts/check_floorplan.py --def $(CHECK_RESULTS)/6_final.def --config flow/config.mk $(CHECK_FLOORPLAN_ARGS) \
 	  $(OPEN_IF_LISTED) final_floorplan
 
-# Insertion delay and skew of both clocks at both corners, and the clock
-# leaves of the lanes' write-back registers
+# Insertion delay and skew of both clocks at both corners, the clock leaves
+# of the lanes' write-back registers and the lead of each SRAM clock pin
+# over the registers that take its read data
 check-clocks: $(CHECK_RESULTS)/6_final.odb
 	@mkdir -p $(CHECKS)/clocks
 	for corner in slow fast; do \
