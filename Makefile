@@ -419,9 +419,14 @@ signoff-run: $(RESULTS)/6_final.gds $(NETLIST)
 # ----------------------------------------------------------------------------
 include eco/eco.mk
 
+# ----------------------------------------------------------------------------
+# Code step revision eco2
+# ----------------------------------------------------------------------------
+include eco2/eco2.mk
+
 clean:
 	rm -rf $(BUILD)/flow/results $(BUILD)/flow/logs $(BUILD)/flow/objects $(BUILD)/flow/reports \
-	       $(SYNTH_DIR) $(STAMPS) $(BUILD)/equiv $(HANDOFF) $(BUILD)/views $(BUILD)/checks $(BUILD)/eco
+	       $(SYNTH_DIR) $(STAMPS) $(BUILD)/equiv $(HANDOFF) $(BUILD)/views $(BUILD)/checks $(BUILD)/eco $(BUILD)/eco2
 
 # ----------------------------------------------------------------------------
 # Proofs of surviving mutants

@@ -305,9 +305,10 @@ below. All of them hold, and each is fixed in the Block Specification.
 =========================
 
 The model tests of S1 and S2 showed three weaknesses of the filter's
-measurement model. They are listed below and stay open.
+measurement model. They are listed below. S7 and S8 stay open in every
+revision, and S9 is fixed in revision eco2.
 
-.. list-table:: Open weaknesses
+.. list-table:: Weaknesses of the measurement model
    :header-rows: 1
    :widths: 5 40 8 35 12
 
@@ -353,14 +354,28 @@ measurement model. They are listed below and stay open.
      - low
      - The offset is specified as an error of the local oscillator alone,
        with an exact sample clock (section 6.1). A fix forms the code step
-       from fma(F12, a, v) without o and needs no new word or operation. Not
-       made in this revision, because the RTL is frozen (section 6.9).
-     - Open, effect measured (model test test_oscillator_in_code_step). At
-       500 Hz the steady replica offset is 2.3e-4 to 4.0e-4 chip ahead (about
-       3 cm), far inside the code discriminator's linear range of 0.167 chip,
-       and the beats' r changes by 1.0e-4 chip or less on average. A
-       reference error shared with the sample clock is outside the
-       specification (test_oscillator_as_shared_reference).
+       from fma(F12, a, v) without o and needs no new word or operation. The
+       base and ECO revisions keep their frozen RTL (section 6.9). Revision
+       eco2 exchanges two words of the loop closure program to make the fix
+       (section 19.4).
+     - Base and ECO revisions: open, effect measured (model test
+       test_oscillator_in_code_step). At 500 Hz the steady replica offset is
+       2.3e-4 to 4.0e-4 chip ahead (about 3 cm), far inside the code
+       discriminator's linear range of 0.167 chip, and the beats' r changes
+       by 1.0e-4 chip or less on average. A reference error shared with the
+       sample clock is outside the specification
+       (test_oscillator_as_shared_reference).
+
+       Revision eco2: fixed. In the model test its replica offsets and beats
+       equal those of a code step without o to the bit, so the steady offset
+       is 0, while the earlier rule, run as a variant, is still 1.37e-4 to
+       1.52e-4 chip ahead at strobe 5 and 3.0e-4 chip on average in epochs
+       20 to 40. The bench cases of revision eco2 pass on its RTL (1,488
+       filter cycles) and fail 7 of 12 runs on the ECO revision's RTL. The
+       workload run fails at the code offset r of its first beat, on that
+       RTL and on the ECO revision's routed netlist alike. The filter engine's
+       unit tests with the eco2 model fail 13 of 15 checks on the ECO
+       revision's scalar unit and pass on revision eco2's.
 
 4. Review of the Changed Filter Schedule
 ========================================

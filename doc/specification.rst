@@ -429,9 +429,12 @@ and b' = k mod 2, the parity of epoch k:
 * code rate word = CODE_NOMINAL + cvt(mul(s, CODE_SCALE)), modulo 2^32,
 * CARR_FREQb[c] <= f and CODE_STEPb[c] <= s, with b = (k + 1) mod 2.
 
-The code step is formed from f, oscillator offset included, so the replica
-code runs CODE_DOPPLER x o chips per epoch ahead of the received code until
-CORR_GAIN takes it out (section 6.9).
+In the base and ECO revisions the code step is formed from f, oscillator
+offset included, so the replica code runs CODE_DOPPLER x o chips per epoch
+ahead of the received code until CORR_GAIN takes it out (section 6.9).
+Revision eco2 forms it from the frequency before o is added,
+s = fma(rp, CORR_GAIN, mul(fma(F12, a, v), CODE_DOPPLER)), and every other
+result of its loop closure is as above (section 19.4).
 
 For the uplink channel u (UPLINK register), the turnaround word is
 TURN_BASE + sign-extended cvt(mul(f_u, TURN_SCALE)), modulo 2^64. An UPLINK
@@ -604,9 +607,10 @@ not stored.
 6.9 Known limitations
 ---------------------
 
-Two departures of the measurement model from the signal stay open in this
-revision. Each could only be removed by an RTL change, and none is planned
-after RTL freeze. Their effect on tracking was measured with the reference
+Two departures of the measurement model from the signal stay open in the
+base and ECO revisions. Each could only be removed by an RTL change. Revision
+eco2 removes the second (section 19.4), and the first stays open in every
+revision. Their effect on tracking was measured with the reference
 model at 5 channels on the model's test signal, whose five channels have
 Doppler shifts within 40 kHz. Epochs are counted from reset, with the
 broadcast in epoch 0. Model tests check every figure below with margin, and
@@ -693,7 +697,8 @@ The offset lies far inside the code discriminator's linear range, taken on
 an ideal correlation triangle, and well below the error that the
 cross-correlation of the other channels causes. A
 fix forms the code step from fma(F12, a, v), the value to which the loop
-closure adds o, and needs no new word and no new operation.
+closure adds o, and needs no new word and no new operation. Revision eco2
+makes it.
 
 If the sample clock shares the local oscillator's reference error, o moves the
 received code as a range-rate of o would. The code step is then right, but the
@@ -2068,3 +2073,176 @@ synthesized netlist at the slow corner, with ideal clocks, no wires and
 the flags to the APB response register 5.1 ns. The routed figures come from
 the ECO run. The stage into the write-back register, with its 1.5 ns reserve
 of section 15.2, is not changed.
+
+19.3 Spare cells
+----------------
+
+The base revision carries spare cells, so that a late functional change can
+be made in the metal layers alone once the base layers are frozen. They are
+placed in clusters over the whole core by a stage of the flow after global
+placement, before the scan chains are stitched and before the clock tree and
+routing (``flow/spares.tcl``). Every spare instance has a name that starts
+with ``spare_``, followed by its cluster number, its kind and an index.
+
+Each cluster holds the cells below. The mix covers the usual repair of a
+decode or a data path: inversion, two- and three-input gates of both
+polarities, one AND-OR and one OR-AND stage, parity, a select, a buffer and a
+register of the kind the design uses.
+
+.. table:: Cells of one spare cluster
+
+   ======== =================== ===== ========================================
+   Kind     Cell                Count Connection
+   ======== =================== ===== ========================================
+   inv      sg13g2_inv_1        2     inputs tied low, output open
+   nand2    sg13g2_nand2_1      1     inputs tied low, output open
+   nand3    sg13g2_nand3_1      1     inputs tied low, output open
+   nor2     sg13g2_nor2_1       1     inputs tied low, output open
+   nor3     sg13g2_nor3_1       1     inputs tied low, output open
+   a21oi    sg13g2_a21oi_1      1     inputs tied low, output open
+   o21ai    sg13g2_o21ai_1      1     inputs tied low, output open
+   xor2     sg13g2_xor2_1       1     inputs tied low, output open
+   xnor2    sg13g2_xnor2_1      1     inputs tied low, output open
+   mux2     sg13g2_mux2_1       1     inputs tied low, output open
+   buf      sg13g2_buf_2        1     input tied low, output open
+   flop     sg13g2_sdfrbpq_1    1     see below
+   tielo    sg13g2_tielo        4     at most 8 inputs each
+   tiehi    sg13g2_tiehi        1     the flop's reset
+   ======== =================== ===== ========================================
+
+The spare flop is clocked from ``clk`` without a clock gate and is a sink of
+the core clock tree like every register, because a later change cannot add a
+clock branch to a frozen tree. Its data input is tied low and its reset input
+high, so a change that needs the core reset moves RESET_B to the reset net of
+its neighbours. SCE is on ``scan_en`` and the flop is stitched into the scan
+chain nearest to it, so that a flop taken into use is scanned without new
+scan wiring. Its data input is tied, so no chain ends on it (section 18). The
+gates and tie cells are marked do-not-touch, so that repair neither removes
+nor resizes them, and the tie nets carry no more than the library's fanout
+limit of 8. The flops are left free for the clock tree builder.
+
+**Reach.** A spare _1 gate drives 0.5 ns of slew at the slow corner into
+about 38 fF (sg13g2_xor2_1, the weakest driver of the mix). One input pin of
+3 to 5 fF leaves about 34 fF of wire, 190 to 200 um of Metal2 and Metal3 at
+0.17 to 0.18 fF/um. Every register of the core must therefore lie within
+200 um (Manhattan) of a spare of each kind, so that a connection from a
+register's logic to a spare and on to its loads needs no buffer.
+
+**Pitch.** The core is cut into 13 x 9 tiles of 188.6 x 170.5 um, for a
+pitch of 190 um. Each tile gets one cluster at the free point nearest to its
+middle whose 24 um cluster box stays clear of every SRAM halo and placement
+blockage, the ECO reserves of section 19.1 among them. The middle of a tile
+lies within 180 um of every point in it, which leaves 20 um for a site moved
+off the middle by a halo or a blockage. Global placement spreads cell area
+evenly, so the logic's density shows in its registers. A tile whose
+registers per free area exceed the core's mean (5,773 per mm2) by 30% gets a
+second cluster, a quarter tile up and to the east of the middle.
+
+**Count.** The placed layout has 128 clusters (117 tiles and 11 second
+clusters) of 18 cells, 2,304 cells or 1.90% of the 121,008 placed cells. The
+project's floorplan check holds the share within 1 to 2%, every kind present,
+no spare in an SRAM halo or a blockage, and every register within 200 um of
+each kind. On the placed layout the farthest register lies 189 um from its
+nearest a21oi and at most 189 um from its nearest spare of any kind.
+
+**Counting in the checks.** The clocks check counts the spare flops as sinks
+of ``clk`` with the other registers. The scan check traces them in the chains
+and shifts through them with the rest. A spare in use has its inputs on
+design nets and its output loaded, and the floorplan check fails on a spare
+whose inputs were moved but whose output drives nothing.
+
+19.4 Code step fix (revision eco2)
+----------------------------------
+
+This section applies to revision eco2 only. Revision eco2 is the ECO revision
+with the code step of the loop closure formed without the oscillator offset,
+which removes the weakness S9 of the Potteryl-VTD Design Review, section 3.
+The base and ECO revisions keep the rule of section 6.5 with f.
+
+**Function.** The code step of channel c is
+s = fma(rp, CORR_GAIN, mul(fma(F12, a, v), CODE_DOPPLER)). The replica carrier
+frequency f, the CARR_FREQ words, the carrier rate words and the turnaround
+word are those of the ECO revision to the bit. The code step loses the term
+CODE_DOPPLER x o, and the CODE_STEP words, the code rate words and, through
+the predict of r, the state and the beats of every later run follow from it.
+A broadcast forms its code step by the same rule.
+
+**Implementation.** The loop closure program of the scalar unit
+(``vtd_filter_scalar``) forms fma(F12, a, v) in word 59 and both f and the
+product for the code step from it. Revision eco2 exchanges words 61 and 63, so
+that the product is taken before o is added. G1 to G7 are the scalar unit's
+general registers, and at word 59 G1 holds v, G2 a, G6 CODE_DOPPLER and G7 o.
+The words around the change are given below.
+
+.. table:: Loop closure words of the ECO revision and revision eco2
+
+   ====== =============================== =============================== ===================
+   Word   ECO revision                    Revision eco2                   Result
+   ====== =============================== =============================== ===================
+   59     G3 = fma(F12, G2, G1)           unchanged                       F12 a + v
+   61     G3 = fma(G3, 1.0, G7)           G1 = fma(G3, G6, +0)            f, in eco2 the
+                                                                          product
+   63     G1 = fma(G3, G6, +0)            G3 = fma(G3, 1.0, G7)           the product, in
+                                                                          eco2 f
+   65     write G3 to CARR_FREQb          unchanged                       f
+   71     G4 = fma(G4, G6, G1)            unchanged                       s, with G4 = rp
+                                                                          and G6 = CORR_GAIN
+   ====== =============================== =============================== ===================
+
+The program keeps its 124 words, and every other word is unchanged. Both new
+words are words of the ECO revision at other addresses, so the change adds no
+word, no operation and no register, and revision eco2 is made from the routed
+ECO revision by a change of the metal layers alone. Its sign-off
+configuration freezes the ECO revision's cells, placement, clock tree, pins
+and outline, and holds the cells added, moved, resized and removed at 0.
+
+The pending bits of the scalar unit keep the order of the reads. Word 61
+waits for G3 from word 59 and for G6, and word 63 waits for G3 from word 59.
+Words issue in program order and take their operands at issue, while a
+result lands eight cycles after its own issue, so word 63 overwrites G3 only
+after word 61 has read it. The write of f to CARR_FREQ (word 65) and the
+carrier rate product (word 72) wait for G3 from word 63, and word 71 waits
+for G1 from word 61. The wait of word 65 adds one cycle per channel to the
+loop closure. The run length is unchanged,
+since the loop closure follows the last covariance write. The bench figures
+at 5 channels are given below.
+
+.. table:: Bench figures of the ECO revision and revision eco2
+
+   ============================================= ============== ==============
+   Figure                                        ECO revision   Revision eco2
+   ============================================= ============== ==============
+   ``FIGURE filter_cycles``, workload run        1,488          1,488
+   first beat after the strobe, workload run     1,890          1,895
+   held window access done after the strobe,     1,982          1,998
+   meeting run
+   ============================================= ============== ==============
+
+The held access stays within the Interface Specification's bound of 2,400
+cycles at 5 channels.
+
+**Effect.** The reference model's test of the oscillator offset in the code
+step (section 6.9) was run on both revisions, from the start-up with a 500 Hz
+offset to epoch 40. Revision eco2 gives the same replica offsets and beats as
+a code step formed without o, to the bit. The rule of the earlier revisions,
+run as a variant of the eco2 model, still runs the replica ahead by the
+figures of section 6.9. The figures are given below.
+
+.. table:: Oscillator offset of 500 Hz in the code step, by revision
+
+   ================================================= =================== ==============
+   Figure                                            ECO revision        Revision eco2
+   ================================================= =================== ==============
+   replica code ahead at strobe 5                    1.37e-4 to          0
+                                                     1.52e-4 chip
+   steady replica offset, epochs 20 to 40            2.4e-4 to 3.9e-4    0
+                                                     chip ahead, 3.0e-4
+                                                     on average
+   change of the beats' r, epochs 20 to 40           -6.2e-5 to          0
+                                                     +9.3e-5 chip
+   ================================================= =================== ==============
+
+With a sample clock that shares the local oscillator's reference error, which
+section 6.9 places outside the specification, the code step of revision eco2
+also misses F01 x o per epoch. The replica then falls 2.7e-3 to 3.1e-3 chip
+behind by epoch 40, against 2.6e-3 to 3.1e-3 in the ECO revision.

@@ -1,0 +1,119 @@
+# ============================================================================
+# eco2.mk : code step revision on the routed ECO layout
+# ============================================================================
+ECO2          := $(BUILD)/eco2
+ECO2_SRC      := $(ECO2)/src
+ECO2_SYNTH    := $(ECO2)/synth
+ECO2_NETLIST  := $(ECO2_SYNTH)/$(TOP).v
+ECO2_PATCHES  ?= $(ECO_PATCHES) eco2/model.patch eco2/rtl.patch
+
+ECO2_RTL_FILES = $(addprefix $(ECO2_SRC)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                   $(ECO2_SRC)/design.json))
+
+.PHONY: eco2-rtl eco2-synth
+
+$(STAMPS)/eco2-rtl.sha: FORCE
+	$(call stamp,eco2-rtl,$(ECO_SOURCES) $(ECO2_PATCHES) eco2/eco2.mk)
+$(STAMPS)/eco2-synth.sha: $(ECO2)/design.json FORCE
+	$(call stamp,eco2-synth,$(ECO2_RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(ECO2_RTL_FILES) $(SYNTH) $(SYNTH_ENV))
+
+# ----------------------------------------------------------------------------
+# Patched copy of the sources
+# ----------------------------------------------------------------------------
+# The ECO revision's patches go on first, then this revision's, so that eco2
+# is the ECO revision with the code step fix and nothing else. The bench
+# cases are written again by the patched model.
+eco2-rtl: $(ECO2)/design.json
+$(ECO2)/design.json: $(STAMPS)/eco2-rtl.sha eco/design_json.py
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r $(ECO_COPIED) $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do \
+	  test -f $$patch || { echo "patch $$patch is missing"; exit 1; }; \
+	  patch -d $(ECO2_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -i "$$(readlink -f $$patch)" || \
+	    { echo "patch $$patch does not apply"; exit 1; }; \
+	done
+	@! find $(ECO2_SRC) -name '*.rej' | grep . || { echo "rejected hunks above"; exit 1; }
+	cd $(ECO2_SRC) && python3 tests/gen_cases.py > gen_cases.log
+	python3 eco/design_json.py --source $(ECO2_SRC) --out $@
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+# Same script, constraints and settings as the base and the ECO revision
+eco2-synth: $(ECO2_NETLIST)
+$(ECO2_NETLIST): $(STAMPS)/eco2-synth.sha
+	@mkdir -p $(ECO2_SYNTH)
+	$(SYNTH_ENV) $(SYNTH) $(TOP) $(ECO2_SYNTH) $(FUNC_SDC) $(ECO2_RTL_FILES) 2>&1 | tee $(ECO2_SYNTH)/synth.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# ----------------------------------------------------------------------------
+# Metal-only stage
+# ----------------------------------------------------------------------------
+# The exchanged program words reach the layout as a correction of the
+# program ROM's decode, built from spare cells of the routed ECO revision.
+# Only spare pins and the moved base pins change, and the touched nets are
+# routed again. The flow's own finish then copies the database unchanged,
+# since it runs no density fill, and writes the final views and GDS.
+ECO2_RESULTS   := $(BUILD)/flow/results/ihp-sg13g2/$(TOP)/eco2
+ECO2_REPORTS   := $(BUILD)/flow/reports/ihp-sg13g2/$(TOP)/eco2
+ECO2_EDIT      := $(ECO2)/edit
+ECO2_CHECKS    := $(BUILD)/checks_eco2
+ECO2_SIGNOFF   := signoff/$(TOP)_eco2.toml
+ECO2_REGISTER  := u_filter.u_scalar.pc
+ECO2_PROGRAM   := rtl/vtd_filter_scalar.sv
+# Farthest spare cell taken for the correction, in um
+ECO2_REACH     := 400
+
+ECO2_ORFS = $(ORFS) FLOW_VARIANT=eco2
+
+.PHONY: eco2 eco2-equiv eco2-checks eco2-signoff-run
+
+$(STAMPS)/eco2.sha: $(ECO2_NETLIST) $(ECO_RESULTS)/6_final.odb FORCE
+	$(call stamp,eco2,$(ECO2_NETLIST) $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def \
+	  $(ECO_SRC)/$(ECO2_PROGRAM) $(ECO2_SRC)/$(ECO2_PROGRAM) eco2/eco2.mk eco2/spares.py eco2/eco2.tcl eco/cones.py \
+	  scripts/netlist.py flow/config.mk flow/route.mk flow/report.mk,$(PNR))
+
+# The edit list is proved before the layout is touched: the decode over
+# every pc value, and every register input against the new RTL's netlist
+eco2: $(ECO2_RESULTS)/6_final.gds
+$(ECO2_RESULTS)/5_route.odb: $(STAMPS)/eco2.sha
+	rm -rf $(ECO2_RESULTS) $(ECO2_EDIT)
+	mkdir -p $(ECO2_RESULTS) $(ECO2_EDIT) $(ECO2_REPORTS)
+	python3 eco2/spares.py --netlist $(ECO_RESULTS)/6_final.v --def $(ECO_RESULTS)/6_final.def \
+	  --liberty $(TYP_LIB) $(SRAM_TYP_LIB) --register $(ECO2_REGISTER) \
+	  --old-rtl $(ECO_SRC)/$(ECO2_PROGRAM) --new-rtl $(ECO2_SRC)/$(ECO2_PROGRAM) \
+	  --patched $(ECO2_NETLIST) --reach $(ECO2_REACH) --out $(ECO2_EDIT) 2>&1 | tee $(ECO2_EDIT)/spares.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	ln -s $(abspath $(ECO_RESULTS))/6_final.odb $(ECO2_RESULTS)/eco.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO2_RESULTS)/5_route.sdc
+	$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco2/eco2.tcl RUN_LOG_NAME_STEM=6_1_eco2 \
+	  ECO2_EDIT_DIR=$(abspath $(ECO2_EDIT)) ECO2_REPORT=$(abspath $(ECO2_REPORTS))/eco2.rpt
+	@test -s $@
+
+$(ECO2_RESULTS)/6_final.odb: $(ECO2_RESULTS)/5_route.odb
+	$(ECO2_ORFS) do-finish
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.odb
+	$(ECO2_ORFS) do-gds
+
+# The routed netlist of the metal-only revision against its RTL
+eco2-equiv: $(ECO2_RESULTS)/6_final.odb
+	$(EQUIV) $(TOP) $(ECO2_RESULTS)/6_final.v $(ECO2)/equiv $(ECO2_SYNTH)/stages $(ECO2_RTL_FILES)
+
+# The ECO revision's own checks on the metal-only database. The write-back
+# leaves keep the ECO's flops, so their limit is the library's fanout of 8.
+eco2-checks: $(ECO2_RESULTS)/6_final.odb
+	$(ECO2_ORFS) 5_route.odb.def
+	mv $(ECO2_RESULTS)/5_route.odb.def $(ECO2_RESULTS)/5_route.def
+	rm -f $(ECO2_REPORTS)/5_route_summary.rpt
+	$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=5_route_summary \
+	  REPORT_STAGE=5_route REPORT_PARASITICS=extraction REPORT_LOGS=6_1_eco2 >/dev/null
+	@test -s $(ECO2_REPORTS)/5_route_summary.rpt && cat $(ECO2_REPORTS)/5_route_summary.rpt
+	$(MAKE) --no-print-directory check-route check-utilization check-clocks check-scan check-xprop CHECK_VARIANT=eco2 \
+	  CHECKS=$(ECO2_CHECKS) CHECK_SOURCE=$(abspath $(ECO2_SRC)) CHECK_OVERFLOW=$(ECO2_REPORTS)/eco2.rpt \
+	  CHECK_LEAF_SINKS=8 CHECK_OVERFLOW_KEY=eco2_route_overflow \
+	  CHECK_FLOORPLAN_ARGS="--reserves-def $(RESULTS)/6_final.def --added-flops $$(python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["new_registers"]))' $(ECO_EDIT)/summary.json)"
+
+eco2-signoff-run: $(ECO2_RESULTS)/6_final.gds $(ECO2_NETLIST)
+	signoff run $(ECO2_SIGNOFF) 2>&1 | tee $(BUILD)/signoff_eco2_run.log; test $${PIPESTATUS[0]} -eq 0

@@ -1,0 +1,221 @@
+# ============================================================================
+# eco2.tcl : metal-only edit on spare cells
+# ============================================================================
+source $::env(SCRIPTS_DIR)/load.tcl
+set_thread_count $::env(NUM_CORES)
+load_design eco.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+source $::env(ECO2_EDIT_DIR)/edit.tcl
+
+set block [ord::get_db_block]
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} { utl::error FLW 971 "no instance $name in the ECO database" }
+  return $inst
+}
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} { set net [$::block findNet [string map {[ \\[ ] \\]} $name]] }
+  return $net
+}
+
+# ----------------------------------------------------------------------------
+# Cells before the edit
+# ----------------------------------------------------------------------------
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+set report_lines {}
+proc note {args} {
+  lappend ::report_lines [format {*}$args]
+  puts [lindex $::report_lines end]
+}
+
+# ----------------------------------------------------------------------------
+# Slack through the pins to be moved, before the edit
+# ----------------------------------------------------------------------------
+proc extract_and_read {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set extraction $::env(OBJECTS_DIR)/$name.spef
+  write_spef $extraction
+  read_spef $extraction
+  file delete $extraction
+}
+extract_and_read eco2_before
+array set slack_before {}
+foreach move $eco2_moves {
+  set pin_name "[lindex $move 0]/[lindex $move 1]"
+  foreach corner $::env(CORNERS) {
+    set path [lindex [find_timing_paths -through [get_pins $pin_name] -scenes $corner -path_delay max \
+                        -sort_by_slack -group_path_count 1] 0]
+    set slack_before($pin_name,$corner) [expr {$path eq "" ? "" : [get_property $path slack]}]
+  }
+}
+
+global_route -start_incremental
+set touched {}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Inputs leave their tie nets and outputs join new nets. A tie cell that
+# loses its last load stays where it is, with its pin open.
+foreach new_net $eco2_nets {
+  if {[find_net $new_net] ne "NULL"} { utl::error FLW 972 "net $new_net already exists" }
+  odb::dbNet_create $block $new_net
+}
+foreach spare $eco2_spares {
+  lassign $spare name connections
+  set inst [find_inst $name]
+  foreach {pin net_name} $connections {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { utl::error FLW 973 "$name has no pin $pin" }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      lappend touched $old
+      $iterm disconnect
+    }
+    set net [find_net $net_name]
+    if {$net eq "NULL"} { utl::error FLW 974 "no net $net_name for $name/$pin" }
+    $iterm connect $net
+    lappend touched $net
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Pins moved to the corrected nets
+# ----------------------------------------------------------------------------
+foreach move $eco2_moves {
+  lassign $move name pin from to
+  set iterm [[find_inst $name] findITerm $pin]
+  set old [$iterm getNet]
+  if {$old eq "NULL" || $old ne [find_net $from]} {
+    utl::error FLW 975 "$name/$pin is not on $from"
+  }
+  $iterm disconnect
+  $iterm connect [find_net $to]
+  lappend touched $old [find_net $to]
+}
+
+# ----------------------------------------------------------------------------
+# Routing of the touched nets
+# ----------------------------------------------------------------------------
+set touched [lsort -unique $touched]
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+set congestion_report $::env(REPORTS_DIR)/congestion_eco2.rpt
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
+file delete $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report
+
+set route_drc $::env(REPORTS_DIR)/5_route_drc.rpt
+detailed_route -output_drc $route_drc {*}$::env(DETAILED_ROUTE_ARGS)
+
+# ----------------------------------------------------------------------------
+# Cells after the edit
+# ----------------------------------------------------------------------------
+# Metal only: the same cells, masters and places as before, fill included
+set added   0
+set moved   0
+set resized 0
+set count   0
+foreach inst [$block getInsts] {
+  incr count
+  set name [$inst getName]
+  if {![info exists before($name)]} {
+    incr added
+    continue
+  }
+  lassign $before($name) x y orient master
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { incr moved }
+  if {[[$inst getMaster] getName] ne $master} { incr resized }
+}
+set removed [expr {[array size before] - ($count - $added)}]
+
+set open 0
+foreach net $touched {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    puts "unrouted net [$net getName]"
+    incr open
+  }
+}
+set violations 0
+if {[file exists $route_drc]} {
+  set channel [open $route_drc]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+set antennas [check_antennas]
+set edges  0
+set tracks 0
+if {[file exists $congestion_report]} {
+  set channel [open $congestion_report]
+  foreach {all congestion} [regexp -all -inline {congestion:([0-9]+)} [read $channel]] {
+    incr edges
+    incr tracks $congestion
+  }
+  close $channel
+}
+
+note "%-28s %6d" "spare cells connected" [llength $eco2_spares]
+note "%-28s %6d" "pins moved"            [llength $eco2_moves]
+note "%-28s %6d" "nets rerouted"         [llength $touched]
+note "%-28s %6d" "cells added"           $added
+note "%-28s %6d" "cells removed"         $removed
+note "%-28s %6d" "cells moved"           $moved
+note "%-28s %6d" "cells resized"         $resized
+note "%-28s %6d" "unrouted nets"         $open
+note "%-28s %6d" "router violations"     $violations
+note "%-28s %6d" "antenna violations"    $antennas
+note "global route overflow: %d gcell edges over their adjusted capacity, %d tracks in all" $edges $tracks
+
+# ----------------------------------------------------------------------------
+# Timing of the changed paths
+# ----------------------------------------------------------------------------
+# Worst path through each spare output and through each moved pin, at both
+# corners, on the stage's own extraction. The parasitics files are only read
+# back and then deleted, since the finish extracts again.
+extract_and_read eco2_after
+
+set through {}
+foreach spare $eco2_spares {
+  set inst [find_inst [lindex $spare 0]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { lappend through "[lindex $spare 0]/[[$iterm getMTerm] getName]" }
+  }
+}
+foreach move $eco2_moves {
+  lappend through "[lindex $move 0]/[lindex $move 1]"
+}
+note "%-40s %-6s %9s %9s %9s  %s" "through" corner "setup" "before" "hold" "setup end point"
+foreach pin_name $through {
+  set pin [get_pins $pin_name]
+  foreach corner $::env(CORNERS) {
+    set setup [lindex [find_timing_paths -through $pin -scenes $corner -path_delay max -sort_by_slack -group_path_count 1] 0]
+    set hold  [lindex [find_timing_paths -through $pin -scenes $corner -path_delay min -sort_by_slack -group_path_count 1] 0]
+    if {$setup eq "" || $hold eq ""} { utl::error FLW 976 "no timed path through $pin_name at $corner" }
+    set earlier [expr {[info exists slack_before($pin_name,$corner)] ? $slack_before($pin_name,$corner) : ""}]
+    if {$earlier ne ""} { set earlier [format %.3f $earlier] }
+    note "%-40s %-6s %9.3f %9s %9.3f  %s" $pin_name $corner [get_property $setup slack] $earlier [get_property $hold slack] \
+      [get_full_name [get_property $setup endpoint]]
+  }
+}
+foreach corner $::env(CORNERS) {
+  report_checks -through [get_pins $through] -scenes $corner -path_delay max -fields {slew capacitance fanout}
+}
+
+set report [open $::env(ECO2_REPORT) w]
+puts $report [join $report_lines \n]
+close $report
+
+if {$added || $removed || $moved || $resized} { utl::error FLW 977 "the edit changed the cells: not metal-only" }
+if {$open} { utl::error FLW 978 "$open touched nets are left without wires" }
+
+# The flow's fill step copies this database unchanged, since it runs no
+# density fill
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

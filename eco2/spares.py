@@ -1,0 +1,794 @@
+#!/usr/bin/env python3
+# ============================================================================
+# spares.py : program word exchange as a spare-cell edit
+# ============================================================================
+"""Finds the decode of the scalar unit's program ROM in the routed ECO
+netlist, works out which nets must see the exchanged program counter, maps
+the correction onto spare cells near it and proves the edited decode against
+both program texts before any layout edit."""
+
+import argparse
+import itertools
+import json
+import math
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+import networkx
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "eco"))
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+
+import cones  # noqa: E402
+from cones import Library, read_locations  # noqa: E402
+from netlist import Netlist  # noqa: E402
+
+SPARE = re.compile(r"^spare_(\w+?)_(inv|nand2|nand3|nor2|nor3|a21oi|o21ai|xor2|xnor2|mux2|buf|flop|tielo|tiehi)_(\d+)$")
+
+# Gate kinds that the correction may use, as functions of their inputs in
+# pin order
+KINDS = {
+    "inv":   (1, lambda a: ~a),
+    "nand2": (2, lambda a, b: ~(a & b)),
+    "nand3": (3, lambda a, b, c: ~(a & b & c)),
+    "nor2":  (2, lambda a, b: ~(a | b)),
+    "nor3":  (3, lambda a, b, c: ~(a | b | c)),
+    "xor2":  (2, lambda a, b: a ^ b),
+    "xnor2": (2, lambda a, b: ~(a ^ b)),
+}
+
+
+# ----------------------------------------------------------------------------
+# Program texts
+# ----------------------------------------------------------------------------
+def read_program(path, function, count):
+    text = open(path).read()
+    start = re.search(r"\bfunction\b[^;]*\b%s\s*\(" % re.escape(function), text)
+    if start is None:
+        sys.exit("%s: no function %s" % (path, function))
+    body = text[start.end():text.index("endfunction", start.end())]
+    words, default = {}, None
+    for match in re.finditer(r"^\s*(?:\d+'d(\d+)|(default))\s*:\s*word\s*=\s*(.*?);\s*(?://.*)?$", body, re.M):
+        word = re.sub(r"\s+", "", match.group(3))
+        if match.group(2):
+            default = word
+        elif int(match.group(1)) in words:
+            sys.exit("%s: program word %s is given twice" % (path, match.group(1)))
+        else:
+            words[int(match.group(1))] = word
+    missing = [pc for pc in range(count) if pc not in words]
+    if missing and default is None:
+        sys.exit("%s: no word for pc %s and no default" % (path, missing[0]))
+    return [words.get(pc, default) for pc in range(count)]
+
+
+def exchange(old, new):
+    """sigma(pc): the old pc whose word is the new word at pc."""
+    sigma = []
+    for pc, word in enumerate(new):
+        if old[pc] == word:
+            sigma.append(pc)
+            continue
+        sources = [source for source, text in enumerate(old) if text == word]
+        if not sources:
+            sys.exit("new program word at pc %d (%s) is no word of the old program" % (pc, word))
+        sigma.append(sources[0])
+    return sigma
+
+
+# ----------------------------------------------------------------------------
+# Covers of a correction term
+# ----------------------------------------------------------------------------
+def cover(table, bits):
+    """Prime implicants (Quine-McCluskey) that cover the ones of a table,
+    each as {bit: value}."""
+    ones = [value for value in range(1 << bits) if table >> value & 1]
+    terms = {(value, 0) for value in ones}
+    primes = set()
+    while terms:
+        merged, used = set(), set()
+        for (value, mask), (other, other_mask) in itertools.combinations(sorted(terms), 2):
+            if mask == other_mask and bin(value ^ other).count("1") == 1:
+                merged.add((value & other, mask | (value ^ other)))
+                used.update({(value, mask), (other, other_mask)})
+        primes |= terms - used
+        terms = merged
+
+    def covered(term):
+        value, mask = term
+        return {one for one in ones if one & ~mask == value & ~mask}
+
+    chosen, left = [], set(ones)
+    while left:
+        best = max(sorted(primes), key=lambda term: (len(covered(term) & left), bin(term[1]).count("1")))
+        chosen.append(best)
+        left -= covered(best)
+    return [{bit: value >> bit & 1 for bit in range(bits) if not mask >> bit & 1} for value, mask in chosen]
+
+
+class Mapper:
+    """Gates of the spare kinds for sums of products of the pc bits. Every
+    signal is a (net, level) pair: level 1 means the net is high when the
+    term is true."""
+
+    def __init__(self):
+        self.gates = []
+
+    def gate(self, kind, inputs):
+        net = "eco2_net_%d" % len(self.gates)
+        self.gates.append({"kind": kind, "inputs": list(inputs), "output": net})
+        return net
+
+    def all_of(self, signals):
+        """One signal that is true when every given signal is."""
+        while len(signals) > 1 or not signals:
+            high = [net for net, level in signals if level]
+            low = [net for net, level in signals if not level]
+            next_signals = []
+            # NAND of true-high signals is low when all hold, NOR of
+            # true-low signals is high when all hold
+            for group in [high[i:i + 3] for i in range(0, len(high), 3)]:
+                if len(group) == 1:
+                    next_signals.append((group[0], 1))
+                else:
+                    next_signals.append((self.gate("nand%d" % len(group), group), 0))
+            for group in [low[i:i + 3] for i in range(0, len(low), 3)]:
+                if len(group) == 1:
+                    next_signals.append((group[0], 0))
+                else:
+                    next_signals.append((self.gate("nor%d" % len(group), group), 1))
+            if len(next_signals) == len(signals) and len(signals) > 1:
+                # One high and one low signal left: invert the low one
+                net, level = next((item for item in next_signals if not item[1]))
+                next_signals.remove((net, level))
+                next_signals.append((self.gate("inv", [net]), 1))
+            signals = next_signals
+        return signals[0]
+
+    def any_of(self, signals):
+        """One signal that is true when any given signal is."""
+        while len(signals) > 1:
+            high = [net for net, level in signals if level]
+            low = [net for net, level in signals if not level]
+            next_signals = []
+            for group in [low[i:i + 3] for i in range(0, len(low), 3)]:
+                if len(group) == 1:
+                    next_signals.append((group[0], 0))
+                else:
+                    next_signals.append((self.gate("nand%d" % len(group), group), 1))
+            for group in [high[i:i + 3] for i in range(0, len(high), 3)]:
+                if len(group) == 1:
+                    next_signals.append((group[0], 1))
+                else:
+                    next_signals.append((self.gate("nor%d" % len(group), group), 0))
+            if len(next_signals) == len(signals):
+                net, level = next((item for item in next_signals if not item[1]))
+                next_signals.remove((net, level))
+                next_signals.append((self.gate("inv", [net]), 1))
+            signals = next_signals
+        return signals[0]
+
+    def term(self, cubes, bit_nets):
+        products = [self.all_of([(bit_nets[bit], value) for bit, value in sorted(cube.items())]) for cube in cubes]
+        return self.any_of(products)
+
+    def corrected(self, net, term):
+        """net XOR term, from an XOR2 or an XNOR2 as the term's level asks."""
+        source, level = term
+        return self.gate("xor2" if level else "xnor2", [net, source])
+
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+def read_units(path):
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+            if match:
+                return int(match.group(1))
+            if line.startswith("COMPONENTS"):
+                break
+    sys.exit("%s: no UNITS DISTANCE line" % path)
+
+
+def spare_cells(netlist, places, listed):
+    spares = []
+    if listed:
+        for entry in json.loads(Path(listed).read_text()):
+            match = SPARE.match(entry["name"])
+            if match is None:
+                sys.exit("spare list: %s is not named spare_<cluster>_<kind>_<n>" % entry["name"])
+            spares.append(dict(entry, cluster=match.group(1), kind=match.group(2)))
+        return spares
+    for name, (master, _) in netlist.instances.items():
+        match = SPARE.match(name)
+        if match is None:
+            continue
+        if name not in places:
+            sys.exit("spare %s has no place in the DEF" % name)
+        spares.append({"name": name, "master": master, "x": places[name][0], "y": places[name][1],
+                       "cluster": match.group(1), "kind": match.group(2)})
+    return spares
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--netlist", required=True, help="routed netlist of the ECO revision")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the same database")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--register", required=True, help="program counter register (its net name)")
+    parser.add_argument("--function", default="program_word")
+    parser.add_argument("--old-rtl", required=True, help="source file that holds the old program")
+    parser.add_argument("--new-rtl", required=True, help="source file that holds the new program")
+    parser.add_argument("--patched", help="synthesized netlist of the new RTL, compared by signatures")
+    parser.add_argument("--spares", help="JSON list of spare cells in place of those of the netlist")
+    parser.add_argument("--reach", type=float, default=400.0, help="farthest spare taken, in um")
+    parser.add_argument("--term-fanout", type=int, default=2, help="most XORs that one gate of a term drives")
+    parser.add_argument("--out", required=True, type=Path)
+    arguments = parser.parse_args()
+
+    library = Library(arguments.liberty)
+    netlist = Netlist(arguments.netlist, library.cells)
+    places = read_locations(arguments.def_file)
+    units = read_units(arguments.def_file)
+
+    bits = sorted((int(match.group(1)), net) for net in netlist.driver
+                  for match in [re.fullmatch(re.escape(arguments.register) + r"\[(\d+)\]", net)] if match)
+    if not bits or [bit for bit, _ in bits] != list(range(len(bits))):
+        sys.exit("no register %s[0..] in %s" % (arguments.register, arguments.netlist))
+    pc_nets = [net for _, net in bits]
+    width = len(pc_nets)
+    count = 1 << width
+    full = (1 << count) - 1
+    for net in pc_nets:
+        driver = netlist.driver[net]
+        if driver[0] == "PORT" or library.kind(netlist.instances[driver[0]][0]) != "sequential":
+            sys.exit("%s is not driven by a register" % net)
+    pc_flops = [netlist.driver[net][0] for net in pc_nets]
+
+    def outputs(instance):
+        master, connections = netlist.instances[instance]
+        return [connections[pin] for pin, direction in library.cells[master]["pins"].items()
+                if direction == "output" and connections.get(pin) is not None]
+
+    # ------------------------------------------------------------------------
+    # Cone of the program counter
+    # ------------------------------------------------------------------------
+    # Logic whose transitive fan-in is the program counter and ties alone
+    pure = {net: True for net in pc_nets}
+
+    def is_pure(start):
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in pure:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(net)
+            if driver is None or driver[0] == "PORT":
+                pure[net] = False
+                stack.pop()
+                continue
+            master, connections = netlist.instances[driver[0]]
+            kind = library.kind(master)
+            if kind != "logic":
+                pure[net] = kind == "tie"
+                stack.pop()
+                continue
+            sources = [connections[pin] for pin in library.inputs(master) if connections.get(pin) is not None]
+            pending = [source for source in sources if source not in pure]
+            if pending:
+                stack.extend(pending)
+                continue
+            pure[net] = all(pure[source] for source in sources)
+            stack.pop()
+        return pure[start]
+
+    cone, front = set(), list(pc_nets)
+    while front:
+        net = front.pop()
+        for instance, _ in netlist.loads.get(net, []):
+            if instance in cone or library.kind(netlist.instances[instance][0]) != "logic":
+                continue
+            if all(is_pure(output) for output in outputs(instance)):
+                cone.add(instance)
+                front.extend(outputs(instance))
+
+    order, state = [], {}
+    for start in sorted(cone):
+        stack = [(start, False)]
+        while stack:
+            instance, done = stack.pop()
+            if done:
+                if state.get(instance) != 2:
+                    state[instance] = 2
+                    order.append(instance)
+                continue
+            if state.get(instance):
+                continue
+            state[instance] = 1
+            stack.append((instance, True))
+            master, connections = netlist.instances[instance]
+            for pin in library.inputs(master):
+                driver = netlist.driver.get(connections.get(pin))
+                if driver and driver[0] in cone and not state.get(driver[0]):
+                    stack.append((driver[0], False))
+
+    # Every net of the cone for every pc value at once: bit k of a table is
+    # the net's value at pc = k
+    base_tables = {net: sum(1 << pc for pc in range(count) if pc >> bit & 1) for bit, net in enumerate(pc_nets)}
+
+    def library_output(master):
+        return next(pin for pin, direction in library.cells[master]["pins"].items() if direction == "output")
+
+    def constant(net):
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "PORT":
+            sys.exit("net %s inside the cone has no driver" % net)
+        master = netlist.instances[driver[0]][0]
+        if library.kind(master) != "tie":
+            sys.exit("net %s enters the cone but is no tie" % net)
+        return full if library.cells[master]["functions"][driver[1]] == "1" else 0
+
+    tables = evaluate_mapped(order, netlist, library, base_tables, {}, [], full, constant, library_output)
+    cone_nets = set(pc_nets) | {net for instance in cone for net in outputs(instance)}
+
+    def outside_loads(net):
+        return [(instance, pin) for instance, pin in netlist.loads.get(net, [])
+                if instance not in cone and library.kind(netlist.instances[instance][0]) != "physical"]
+
+    frontier = sorted(net for net in cone_nets if outside_loads(net) or netlist.is_output(net))
+
+    # ------------------------------------------------------------------------
+    # Word and index nets
+    # ------------------------------------------------------------------------
+    old = read_program(arguments.old_rtl, arguments.function, count)
+    new = read_program(arguments.new_rtl, arguments.function, count)
+    sigma = exchange(old, new)
+    changed_pcs = [pc for pc in range(count) if sigma[pc] != pc]
+    if not changed_pcs:
+        sys.exit("the two programs are equal")
+    classes = defaultdict(list)
+    for pc, word in enumerate(old):
+        classes[word].append(pc)
+
+    def bit_list(table):
+        return [table >> pc & 1 for pc in range(count)]
+
+    def permuted(table):
+        return sum((table >> sigma[pc] & 1) << pc for pc in range(count))
+
+    word_nets, index_nets = set(), set()
+    for net in frontier:
+        values = bit_list(tables[net])
+        if net not in pc_nets and all(len({values[pc] for pc in pcs}) == 1 for pcs in classes.values()):
+            word_nets.add(net)
+        else:
+            index_nets.add(net)
+    required = {net: permuted(tables[net]) if net in word_nets else tables[net] for net in frontier}
+    # Only nets whose table sigma changes constrain the edit
+    affected = sorted(net for net in frontier if permuted(tables[net]) != tables[net])
+
+    # ------------------------------------------------------------------------
+    # Nets to correct
+    # ------------------------------------------------------------------------
+    # Every cone net keeps its old table T (source side of a cut) or takes
+    # T(sigma(pc)) (sink side). Index nets that sigma changes stay old, word
+    # nets that it changes become new, and a net whose table sigma leaves
+    # alone may sit on either side. A cell on the new side reads an old net
+    # that sigma changes through a corrected copy, net ^ e(net), with e the
+    # net's change, and one copy serves all its readers; a new net is never
+    # read by an old cell. The fewest copies are a minimum cut. Moving the
+    # readers of a pc bit is the cut at that bit, which the ROM's decode
+    # cannot take where it shares gates with the incrementer.
+    def changes(net):
+        return tables[net] ^ permuted(tables[net])
+
+    behind = defaultdict(set)
+    for net in affected:
+        behind[net].add("word" if net in word_nets else "index")
+    for instance in reversed(order):
+        kinds = set().union(*(behind.get(net, set()) for net in outputs(instance)))
+        master, connections = netlist.instances[instance]
+        for pin in library.inputs(master):
+            if connections.get(pin) in cone_nets:
+                behind[connections[pin]] |= kinds
+    readers_both = [(instance, pin) for net in pc_nets if changes(net) for instance, pin in netlist.loads[net]
+                    if instance in cone and set().union(*(behind.get(output, set()) for output in outputs(instance)))
+                    == {"word", "index"}]
+
+    graph = networkx.DiGraph()
+    for net in pc_nets:
+        graph.add_edge("source", net, capacity=math.inf)
+    for instance in order:
+        master, connections = netlist.instances[instance]
+        cell_outputs = outputs(instance)
+        for first, second in zip(cell_outputs, cell_outputs[1:]):
+            graph.add_edge(first, second, capacity=math.inf)
+            graph.add_edge(second, first, capacity=math.inf)
+        for pin in library.inputs(master):
+            net = connections.get(pin)
+            if net not in cone_nets or not changes(net):
+                continue
+            for output in cell_outputs:
+                graph.add_edge(net, ("copy", net), capacity=1)
+                graph.add_edge(("copy", net), output, capacity=math.inf)
+                graph.add_edge(output, net, capacity=math.inf)
+    for net in affected:
+        if net in index_nets:
+            graph.add_edge("source", net, capacity=math.inf)
+        else:
+            graph.add_edge(net, ("copy", net), capacity=1)
+            graph.add_edge(("copy", net), "sink", capacity=math.inf)
+    if not any(net in word_nets for net in affected):
+        sys.exit("no word net changes under the new program")
+    size, (old_side, _) = networkx.minimum_cut(graph, "source", "sink")
+    if size == math.inf:
+        sys.exit("no set of corrected nets separates the changed word nets from the index nets")
+    corrected = sorted(net for net in old_side if isinstance(net, str) and graph.has_edge(net, ("copy", net))
+                       and ("copy", net) not in old_side)
+
+    # Pins that move: cone cells on the new side, and the outside loads of
+    # a changed word net left on the old side
+    moves = []
+    for net in corrected:
+        for instance, pin in netlist.loads.get(net, []):
+            if instance in cone:
+                if any(output not in old_side for output in outputs(instance)):
+                    moves.append((instance, pin, net))
+            elif net in affected and net in word_nets:
+                moves.append((instance, pin, net))
+
+    # Exact check on the cone's tables, with each copy as an ideal XOR,
+    # before any mapping
+    moved = {(instance, pin): "fixed:" + net for instance, pin, net in moves if instance in cone}
+    edited = evaluate_ideal(order, netlist, library, base_tables, moved, corrected, changes, full, constant)
+    seen = outside_view(frontier, moves, cone, edited, outside_loads, netlist.is_output)
+    wrong = [net for net in frontier if any(value != required[net] for value in seen[net])]
+    if wrong:
+        sys.exit("the cut leaves %d frontier nets wrong: %s" % (len(wrong), ", ".join(wrong[:8])))
+
+    # ------------------------------------------------------------------------
+    # Correction terms on spare kinds
+    # ------------------------------------------------------------------------
+    mapper = Mapper()
+    pc_signal = {bit: net for bit, net in enumerate(pc_nets)}
+    terms = {}
+    fixed = {}
+    for net in corrected:
+        change = changes(net)
+        if change not in terms:
+            terms[change] = mapper.term(cover(change, width), pc_signal)
+        fixed[net] = mapper.corrected(net, terms[change])
+
+    # A term read by more XORs than --term-fanout gets copies of its last
+    # gate, each driving a share of them, because one weak gate driving
+    # every XOR across the decode was the slowest stage of the edit. No
+    # buffer is added.
+    for change, (net, level) in list(terms.items()):
+        loads = [gate for gate in mapper.gates if net in gate["inputs"]]
+        last = next(gate for gate in mapper.gates if gate["output"] == net)
+        for start in range(arguments.term_fanout, len(loads), arguments.term_fanout):
+            copy = mapper.gate(last["kind"], last["inputs"])
+            for gate in loads[start:start + arguments.term_fanout]:
+                gate["inputs"] = [copy if source == net else source for source in gate["inputs"]]
+
+    # ------------------------------------------------------------------------
+    # Spare cells by place
+    # ------------------------------------------------------------------------
+    spares = spare_cells(netlist, places, arguments.spares)
+    if not spares:
+        sys.exit("no spare cells (spare_<cluster>_<kind>_<n>) in %s" % arguments.netlist)
+    free = defaultdict(list)
+    for spare in spares:
+        free[spare["kind"]].append(spare)
+
+    def um(first, second):
+        return (abs(first[0] - second[0]) + abs(first[1] - second[1])) / units
+
+    def centroid(instances):
+        points = [places[name] for name in instances if name in places]
+        return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+    pc_anchor = centroid(pc_flops)
+    driver_of = {gate["output"]: gate for gate in mapper.gates}
+
+    # The XOR of each corrected net sits between the net's driver and the
+    # moved pins. The term's gates follow, from its output back to the pc
+    # flops, each between its inputs and the spares that read it.
+    def anchor(gate):
+        points = []
+        for net in gate["inputs"]:
+            if net in driver_of and "spare" in driver_of[net]:
+                points.append((driver_of[net]["spare"]["x"], driver_of[net]["spare"]["y"]))
+            elif netlist.driver.get(net, ("PORT",))[0] in places:
+                points.append(places[netlist.driver[net][0]])
+        points += [places[instance] for instance, _, net in moves if fixed.get(net) == gate["output"]
+                   and instance in places]
+        points += [(other["spare"]["x"], other["spare"]["y"]) for other in mapper.gates
+                   if "spare" in other and gate["output"] in other["inputs"]]
+        if not points:
+            return pc_anchor
+        return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+    xors = [gate for gate in mapper.gates if gate["output"] in fixed.values()]
+    for gate in xors + [gate for gate in reversed(mapper.gates) if gate not in xors]:
+        place = anchor(gate)
+        candidates = sorted(free.get(gate["kind"], []), key=lambda spare: um((spare["x"], spare["y"]), place))
+        if not candidates:
+            sys.exit("no spare %s left (%d asked for)" % (gate["kind"],
+                                                          sum(1 for other in mapper.gates if other["kind"] == gate["kind"])))
+        spare = candidates[0]
+        distance = um((spare["x"], spare["y"]), place)
+        if distance > arguments.reach:
+            sys.exit("nearest free spare %s (%s) lies %.1f um from its logic, beyond %.0f um"
+                     % (gate["kind"], spare["name"], distance, arguments.reach))
+        free[gate["kind"]].remove(spare)
+        gate["spare"] = spare
+        gate["distance"] = distance
+        gate["from_pc"] = um((spare["x"], spare["y"]), pc_anchor)
+
+    # Pin names of each spare master, checked against the kind's function
+    for gate in mapper.gates:
+        master = gate["spare"]["master"]
+        inputs = library.inputs(master)
+        size, function = KINDS[gate["kind"]]
+        if len(inputs) != size:
+            sys.exit("spare %s (%s) has %d inputs, kind %s needs %d" % (gate["spare"]["name"], master, len(inputs),
+                                                                       gate["kind"], size))
+        output = library_output(master)
+        for values in itertools.product((0, 1), repeat=size):
+            names = {pin: (-1 if value else 0) for pin, value in zip(inputs, values)}
+            got = eval(library.code[(master, output)], {}, names) & 1
+            if got != function(*[-1 if value else 0 for value in values]) & 1:
+                sys.exit("spare master %s is no %s" % (master, gate["kind"]))
+        gate["pins"] = dict(zip(inputs, gate["inputs"]))
+        gate["pins"][output] = gate["output"]
+
+    # ------------------------------------------------------------------------
+    # Proof on the mapped gates
+    # ------------------------------------------------------------------------
+    # Every pc value, the spare masters' own Liberty functions, and every
+    # frontier net as each of its loads sees it
+    extra = [(gate["spare"]["master"], {pin: net for pin, net in gate["pins"].items() if net != gate["output"]},
+              gate["output"]) for gate in mapper.gates]
+    moved = {(instance, pin): fixed[net] for instance, pin, net in moves}
+    edited = evaluate_mapped(order, netlist, library, base_tables, moved, extra, full, constant, library_output)
+    failures = []
+    for net in frontier:
+        views = {edited[moved[load]] if load in moved else edited[net] for load in outside_loads(net)}
+        if netlist.is_output(net):
+            views.add(edited[net])
+        if any(view != required[net] for view in views):
+            failures.append(net)
+    # Only spares gain connections, and old cells only trade a net for its
+    # corrected copy
+    old_pins_moved = [(instance, pin) for instance, pin in moved if SPARE.match(instance)]
+    for instance, pin, net in moves:
+        if netlist.instances[instance][1].get(pin) != net:
+            failures.append("%s/%s does not read %s" % (instance, pin, net))
+    for gate in mapper.gates:
+        if not SPARE.match(gate["spare"]["name"]):
+            failures.append("%s is no spare cell" % gate["spare"]["name"])
+    if old_pins_moved:
+        failures.append("spare pins among the moved pins")
+    for source, copy in fixed.items():
+        if edited[copy] != edited[source] ^ changes(source):
+            failures.append("corrected net %s is not %s XOR its change" % (copy, source))
+    if failures:
+        sys.exit("edit fails its proof: %s" % ", ".join(map(str, failures[:10])))
+
+    # Whole netlist against the synthesized new RTL, pc swept through every
+    # value in a share of the signature bits
+    signature_check = None
+    if arguments.patched:
+        signature_check = compare_patched(netlist, library, arguments, moved, mapper.gates, pc_nets, count)
+        if signature_check["differ"]:
+            sys.exit("register inputs differ from the new RTL's netlist: %s"
+                     % ", ".join(signature_check["differ"][:8]))
+
+    # ------------------------------------------------------------------------
+    # Edit list and summary
+    # ------------------------------------------------------------------------
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    edit = {
+        "spares": [{"name": gate["spare"]["name"], "master": gate["spare"]["master"], "kind": gate["kind"],
+                    "cluster": gate["spare"]["cluster"], "pins": gate["pins"]} for gate in mapper.gates],
+        "nets": [gate["output"] for gate in mapper.gates],
+        "moves": [{"instance": instance, "pin": pin, "from": net, "to": fixed[net]} for instance, pin, net in moves],
+    }
+    (arguments.out / "edit.json").write_text(json.dumps(edit, indent=2) + "\n")
+    with open(arguments.out / "edit.tcl", "w") as handle:
+        handle.write("# Spare cells: name, then pin and net pairs\nset eco2_spares {\n")
+        for gate in mapper.gates:
+            pairs = " ".join("%s {%s}" % (pin, net) for pin, net in sorted(gate["pins"].items()))
+            handle.write("  {{%s} {%s}}\n" % (gate["spare"]["name"], pairs))
+        handle.write("}\n\nset eco2_nets {\n")
+        for gate in mapper.gates:
+            handle.write("  {%s}\n" % gate["output"])
+        handle.write("}\n\n# Base pins moved to corrected nets: instance, pin, old net, new net\nset eco2_moves {\n")
+        for instance, pin, net in moves:
+            handle.write("  {{%s} %s {%s} {%s}}\n" % (instance, pin, net, fixed[net]))
+        handle.write("}\n")
+
+    by_kind = Counter(gate["kind"] for gate in mapper.gates)
+    summary = {
+        "register": arguments.register,
+        "exchanged_pcs": changed_pcs,
+        "cone_cells": len(cone),
+        "cone_nets": len(cone_nets),
+        "frontier_nets": len(frontier),
+        "word_nets": len(word_nets),
+        "index_nets": len(index_nets),
+        "affected_word_nets": sum(1 for net in affected if net in word_nets),
+        "affected_index_nets": sum(1 for net in affected if net in index_nets),
+        "pc_readers_feeding_both": ["%s/%s" % item for item in readers_both],
+        "corrected_nets": corrected,
+        "correction_terms": len(terms),
+        "pins_moved": len(moves),
+        "spares_by_kind": dict(sorted(by_kind.items())),
+        "spares": [{"name": gate["spare"]["name"], "kind": gate["kind"], "cluster": gate["spare"]["cluster"],
+                    "distance_um": round(gate["distance"], 1), "from_pc_um": round(gate["from_pc"], 1)}
+                   for gate in mapper.gates],
+        "clusters": sorted({gate["spare"]["cluster"] for gate in mapper.gates}),
+        "nets_touched": sorted(set(corrected) | set(edit["nets"]) |
+                               {net for gate in mapper.gates for net in gate["inputs"]}),
+        "signatures": signature_check,
+    }
+    (arguments.out / "summary.json").write_text(json.dumps(summary, indent=2) + "\n")
+
+    print("program words exchanged at pc %s" % ", ".join(map(str, changed_pcs)))
+    print("cone %d cells, %d nets; frontier %d nets: %d word (%d changed), %d index (%d changed)"
+          % (len(cone), len(cone_nets), len(frontier), len(word_nets), summary["affected_word_nets"],
+             len(index_nets), summary["affected_index_nets"]))
+    if readers_both:
+        print("readers of the changed pc bits that feed both kinds: %s" % ", ".join(summary["pc_readers_feeding_both"]))
+    print("corrected nets %d (%s), pins moved %d" % (len(corrected), ", ".join(corrected), len(moves)))
+    for gate in mapper.gates:
+        print("  %-7s %-28s cluster %-6s %7.1f um from its logic, %7.1f um from the pc flops"
+              % (gate["kind"], gate["spare"]["name"], gate["spare"]["cluster"], gate["distance"], gate["from_pc"]))
+    print("proof: %d frontier nets equal their required tables over %d pc values" % (len(frontier), count))
+    if signature_check:
+        print("signatures: %d register and macro inputs equal to the new RTL's netlist"
+              % signature_check["compared"])
+
+
+# ----------------------------------------------------------------------------
+# Cone evaluation
+# ----------------------------------------------------------------------------
+def evaluate_ideal(order, netlist, library, base_tables, moved, corrected, changes, full, constant):
+    """Tables with each corrected net replaced, for its moved readers, by
+    an ideal copy that carries its sigma-changed table."""
+    values = dict(base_tables)
+    for instance in order:
+        master, connections = netlist.instances[instance]
+        names = {}
+        for pin in library.inputs(master):
+            net = connections.get(pin)
+            if net is None:
+                continue
+            if net not in values:
+                values[net] = constant(net)
+            names[pin] = values[net]
+            if (instance, pin) in moved:
+                names[pin] = values[net] ^ changes(net)
+        for pin, direction in library.cells[master]["pins"].items():
+            if direction == "output" and connections.get(pin) is not None:
+                values[connections[pin]] = eval(library.code[(master, pin)], {}, names) & full
+    for net in corrected:
+        values["fixed:" + net] = values[net] ^ changes(net)
+    return values
+
+
+def outside_view(frontier, moves, cone, values, outside_loads, is_output):
+    moved_outside = {(instance, pin): net for instance, pin, net in moves if instance not in cone}
+    seen = {}
+    for net in frontier:
+        seen[net] = [values["fixed:" + net] if load in moved_outside else values[net] for load in outside_loads(net)]
+        if is_output(net):
+            seen[net].append(values[net])
+    return seen
+
+
+def evaluate_mapped(order, netlist, library, base_tables, moved, extra, full, constant, library_output):
+    """Tables with the spare gates in place: a gate is evaluated as soon as
+    its inputs are known, and the cone waits on it where it reads it."""
+    values = dict(base_tables)
+    waiting = list(extra)
+
+    def settle():
+        progress = True
+        while progress:
+            progress = False
+            for gate in list(waiting):
+                master, connections, output = gate
+                if all(net in values for net in connections.values()):
+                    names = {pin: values[net] for pin, net in connections.items()}
+                    values[output] = eval(library.code[(master, library_output(master))], {}, names) & full
+                    waiting.remove(gate)
+                    progress = True
+
+    settle()
+    for instance in order:
+        master, connections = netlist.instances[instance]
+        names = {}
+        for pin in library.inputs(master):
+            net = moved.get((instance, pin), connections.get(pin))
+            if net is None:
+                continue
+            if net not in values:
+                if net.startswith("eco2_net_"):
+                    sys.exit("spare gate output %s is read before it is known: a loop through the edit" % net)
+                values[net] = constant(net)
+            names[pin] = values[net]
+        for pin, direction in library.cells[master]["pins"].items():
+            if direction == "output" and connections.get(pin) is not None:
+                values[connections[pin]] = eval(library.code[(master, pin)], {}, names) & full
+        settle()
+    if waiting:
+        sys.exit("spare gates with inputs outside the cone: %s" % ", ".join(output for _, _, output in waiting))
+    return values
+
+
+# ----------------------------------------------------------------------------
+# Signatures against the new RTL's netlist
+# ----------------------------------------------------------------------------
+def compare_patched(netlist, library, arguments, moved, gates, pc_nets, count):
+    patched = Netlist(arguments.patched, library.cells)
+    cones.patterns[arguments.register] = list(range(count))
+    base_values = cones.signatures(netlist, library)
+    patched_values = cones.signatures(patched, library)
+
+    # The spare gates and moved pins, evaluated on the signature words
+    values = dict(base_values)
+    pending = list(gates)
+    while pending:
+        left = []
+        for gate in pending:
+            master = gate["spare"]["master"]
+            inputs = {pin: net for pin, net in gate["pins"].items() if net != gate["output"]}
+            if all(net in values for net in inputs.values()):
+                output = next(pin for pin, direction in library.cells[master]["pins"].items() if direction == "output")
+                values[gate["output"]] = eval(library.code[(master, output)], {},
+                                              {pin: values[net] for pin, net in inputs.items()}) & cones.MASK
+            else:
+                left.append(gate)
+        if len(left) == len(pending):
+            sys.exit("spare gates read nets without signatures")
+        pending = left
+    overrides = {load: values[net] for load, net in moved.items()}
+    edited = cones.signatures(netlist, library, overrides)
+
+    compared, differ = 0, []
+    for instance, (master, connections) in sorted(patched.instances.items()):
+        if library.kind(master) not in ("sequential", "macro") or instance not in netlist.instances:
+            continue
+        base_connections = netlist.instances[instance][1]
+        for pin, direction in library.cells[master]["pins"].items():
+            if direction != "input" or pin in ("CLK", "SCD", "SCE") or not isinstance(connections.get(pin), str):
+                continue
+            net = base_connections.get(pin)
+            if not isinstance(net, str):
+                continue
+            compared += 1
+            seen = overrides.get((instance, pin), edited.get(net))
+            if seen != patched_values.get(connections[pin]):
+                differ.append("%s/%s" % (instance, pin))
+    unedited = sum(1 for instance, (master, connections) in patched.instances.items()
+                   if library.kind(master) in ("sequential", "macro") and instance in netlist.instances
+                   for pin, direction in library.cells[master]["pins"].items()
+                   if direction == "input" and pin not in ("CLK", "SCD", "SCE")
+                   and isinstance(connections.get(pin), str)
+                   and isinstance(netlist.instances[instance][1].get(pin), str)
+                   and base_values.get(netlist.instances[instance][1][pin]) != patched_values.get(connections[pin]))
+    return {"compared": compared, "differ": differ, "differ_before_edit": unedited}
+
+
+if __name__ == "__main__":
+    main()

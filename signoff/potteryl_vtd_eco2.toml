@@ -1,0 +1,164 @@
+# ============================================================================
+# potteryl_vtd_eco2.toml : sign-off of the code step revision eco2
+# ============================================================================
+include = "signoff/potteryl_vtd.limits.toml"
+name    = "potteryl_vtd-eco2"
+design  = "build/eco2/design.json"
+
+[files]
+synth = "build/eco2/synth/potteryl_vtd.v"
+def   = "build/flow/results/ihp-sg13g2/potteryl_vtd/eco2/6_final.def"
+gds   = "build/flow/results/ihp-sg13g2/potteryl_vtd/eco2/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen ECO revision
+# ----------------------------------------------------------------------------
+# The fix is a change of the metal layers alone on the routed ECO revision:
+# every cell keeps its type, size and place, fill included.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/potteryl_vtd/eco/6_final.def"
+keep  = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/potteryl_vtd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/potteryl_vtd_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets the limits leave to the project
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = "scan_in[15]"
+modes     = ["func"]
+input_ns  = [0.0, 11.0]
+
+[[timing.port]]
+name      = "scan_out[15]"
+modes     = ["func"]
+output_ns = [0.0, 11.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc   = "max"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc   = "nom"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc   = "min"
+
+# ----------------------------------------------------------------------------
+# SRAM
+# ----------------------------------------------------------------------------
+# The fast corner uses the -55 C view, as in the base and ECO revisions
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[macro.lib]
+slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
+typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib"
+fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched into 16 chains, and the ECO revision's registers join those chains"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "each reset asserts asynchronously and is released through the two-stage reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_apb.request", "u_control.u_core.acknowledge", "u_control.u_core.acknowledge_tag", "u_control.u_core.core_idle"]
+reason = "request and acknowledge of the four-phase handshake, and the core-idle flag, each pass a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_control.u_core.core_running"]
+reason = "the core's running flag rises when the core reset ends and reaches the APB side only through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_apb.request_tag", "u_control.u_apb.request_address", "u_control.u_apb.request_write", "u_control.u_apb.request_wdata"]
+to     = ["u_control.u_core.access_tag", "u_control.u_core.access_address", "u_control.u_core.access_write", "u_control.u_core.access_wdata"]
+reason = "the request payload holds still from the request's rise to its acknowledge, and the core copies it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_core.response_data", "u_control.u_core.response_error"]
+to     = ["u_control.u_apb.apb_rdata", "u_control.u_apb.apb_slverr"]
+reason = "the response holds still until the request falls, and the APB side takes it on the synchronized acknowledge with its own tag"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["meas_data[0]", "meas_data[1]", "meas_data[2]", "meas_data[3]", "meas_data[4]"]
+reason = "bits [4:0] of the measurement beat are zero by the interface specification (measurement stream)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_addr[0]", "apb_addr[1]"]
+reason = "registers are word-aligned, and the interface specification ignores address bits [1:0]"
