@@ -26,8 +26,10 @@ ECO_PULL_ROUNDS  := 5
 ECO_PULL_PINS    := 8
 # Base cells this many levels ahead of a new cell may be sized
 ECO_FEED_LEVELS  := 4
-# Fanout limit of the cell library
+# Fanout limit of the cell library, and the buffer that takes the extra
+# loads of a driver whose own inputs are at the limit
 ECO_FANOUT_MAX   := 8
+ECO_FANOUT_BUFFER := sg13g2_buf_2
 
 # Signature patterns that fire every register address of a core access.
 # STATE 2 is EXECUTE, in which a read result is taken.
@@ -99,7 +101,7 @@ $(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco.sha
 	python3 eco/prove_cones.py --base $(RESULTS)/6_final.v --patched $(ECO_NETLIST) \
 	  --liberty $(TYP_LIB) $(SRAM_TYP_LIB) --edit $(ECO_EDIT)
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-	  ECO_FILL_WINDOW=$(ECO_FILL_WINDOW) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_FEED_LEVELS=$(ECO_FEED_LEVELS) ECO_FANOUT_MAX=$(ECO_FANOUT_MAX) \
+	  ECO_FILL_WINDOW=$(ECO_FILL_WINDOW) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_FEED_LEVELS=$(ECO_FEED_LEVELS) ECO_FANOUT_MAX=$(ECO_FANOUT_MAX) ECO_FANOUT_BUFFER=$(ECO_FANOUT_BUFFER) \
 	  ECO_PULL_ROUNDS=$(ECO_PULL_ROUNDS) ECO_PULL_PINS=$(ECO_PULL_PINS) \
 	  ECO_EDIT_DIR=$(abspath $(ECO_EDIT)) ECO_REPORT=$(abspath $(ECO_REPORTS))/eco.rpt
 	@test -s $@

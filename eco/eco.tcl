@@ -238,21 +238,44 @@ foreach net [lsort -unique [concat $touched [lmap inst $added {
   set original [$driver getInst]
   set master [$original getMaster]
   set output [[$driver getMTerm] getName]
-  set loads [lrange $loads $fanout_max end]
+
+  # A copy loads each input net of the driver once more. Where one of them is
+  # already at the limit, buffers on the driver's own net take the extra loads.
+  set copy 1
+  foreach iterm [$original getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set input_loads 0
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal]} { incr input_loads }
+    }
+    if {$input_loads + [llength [[$iterm getNet] getBTerms]] >= $fanout_max} { set copy 0 }
+  }
+  set kept $fanout_max
+  if {!$copy} {
+    set extra [expr {[llength $loads] - $fanout_max}]
+    set kept [expr {$fanout_max - int(ceil(($extra + 1.0) / $fanout_max))}]
+  }
+  set loads [lrange $loads $kept end]
   while {[llength $loads] > 0} {
     set group [lrange $loads 0 [expr {$fanout_max - 1}]]
     set loads [lrange $loads $fanout_max end]
     incr clones
-    set clone [odb::dbInst_create $::block $master "eco_fanout_$clones"]
     set branch [odb::dbNet_create $::block "eco_fanout_net_$clones"]
-    foreach iterm [$original getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        attach [$clone findITerm $pin] [$iterm getNet]
-        lappend touched [$iterm getNet]
+    if {$copy} {
+      set clone [odb::dbInst_create $::block $master "eco_fanout_$clones"]
+      foreach iterm [$original getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          attach [$clone findITerm $pin] [$iterm getNet]
+          lappend touched [$iterm getNet]
+        }
       }
+      attach [$clone findITerm $output] $branch
+    } else {
+      set clone [odb::dbInst_create $::block [[ord::get_db] findMaster $::env(ECO_FANOUT_BUFFER)] "eco_fanout_$clones"]
+      attach [$clone findITerm A] $net
+      attach [$clone findITerm X] $branch
     }
-    attach [$clone findITerm $output] $branch
     set x 0
     set y 0
     foreach iterm $group {
