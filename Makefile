@@ -406,9 +406,10 @@ crossings: $(CHECK_RESULTS)/6_final.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 # The layout to GDS, the own checks and the sign-off command, then the ECO
-# revision and its sign-off. SIGNOFF OPEN passes, as does an own miss that
-# signoff/pending lists; make -k signoff carries on past a failed step.
-signoff: $(SIGNOFF_CHECKS) signoff-run eco-checks eco-signoff-run
+# revision and revision eco2 with theirs. SIGNOFF OPEN passes, as does an own
+# miss that signoff/pending lists; make -k signoff carries on past a failed
+# step.
+signoff: $(SIGNOFF_CHECKS) signoff-run eco-checks eco-signoff-run eco2-checks eco2-signoff-run
 	@echo "sign-off: the command and every own check passed, or their misses are listed in signoff/pending"
 
 signoff-run: $(RESULTS)/6_final.gds $(NETLIST)

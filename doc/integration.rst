@@ -162,15 +162,17 @@ straps adds to it, so the chip must budget its own share on top.
 7. Hand-off Views
 =================
 
-Each revision, the base and then the ECO revision, is handed off as one folder
-of views that the project's build writes from a clean checkout. ``make
-handoff`` writes the base revision's views to ``build/handoff/base`` from the
-routed layout of the base flow. ``make handoff-eco`` writes the ECO revision's
-to ``build/handoff/eco`` from the final database of the covariance-floor ECO,
-in the folder that the make variable ``ECO_RESULTS`` names
-(``build/flow/results/ihp-sg13g2/potteryl_vtd/eco`` unless set). Both
-revisions are made by the same rules from files of the same names, and the
-flow's own SPEF of the final stage is not handed off.
+Each revision, the base, the ECO revision and revision eco2, is handed off as
+one folder of views that the project's build writes from a clean checkout.
+``make handoff`` writes the base revision's views to ``build/handoff/base``
+from the routed layout of the base flow. ``make handoff-eco`` writes the ECO
+revision's to ``build/handoff/eco`` from the final database of the
+covariance-floor ECO, in the folder that the make variable ``ECO_RESULTS``
+names (``build/flow/results/ihp-sg13g2/potteryl_vtd/eco`` unless set), and
+``make handoff-eco2`` writes revision eco2's to ``build/handoff/eco2`` from
+the metal-only change on it (``ECO2_RESULTS``). Every revision is made by the
+same rules from files of the same names, and the flow's own SPEF of the final
+stage is not handed off.
 
 7.1 Views
 ---------
@@ -284,12 +286,33 @@ the base revision's views.
    pclk   apb_rdata[0]     0.367   0.544   0.861
    ====== ================ ======= ======= =======
 
-The rules of the ECO revision were run on a copy of the base revision's final
-database in a scratch folder given as ``ECO_RESULTS``, and gave views equal to
-the base revision's byte for byte. The ECO revision's own views are made once
-its database exists. No other check is run on the views. In particular the
-LEF view is not compared with the GDS, and the views are not timed against a
-chip.
+``make check-views`` then holds every arc of each Liberty view to the routed
+block's own timing at the same corner. A layout session of its own for each
+corner reads the final database, that corner's SPEF view and the constraints
+that the views were made from, with the same clocks, derates and source
+latency. Each port is timed against an ideal clock edge at its clock pin with
+no clock uncertainty. Clock to output is the latest and earliest arrival at
+the output under the constraints' load. Setup and hold are the period less
+the worst setup slack, and the negated worst hold slack, of the paths from
+the input at a zero input delay. The clock tree arcs are the earliest and
+latest arrivals at the clocked pins, and the reset inputs are timed as
+recovery checks against the clock edge, as the views give them. Each table
+is read at zero slew at the clock and data pins, since the views'
+constraints name no driver, and an output table at the pin's own capacitance
+plus the constraints' load, because its load axis counts the block's
+internal net from the pin's capacitance up.
+
+An arc fails when it differs from the routed value by more than 20 ps or 3%
+of that value, whichever is larger. The check also fails when the routed
+block times a pin for which a view gives no arc, or a view gives an arc with
+no routed path. Linear interpolation of the tables errs by at most 2 ps for
+slews up to 0.33 ns and loads up to 0.18 pF, estimated from their curvature,
+so the tolerance leaves room for the timer's choice of paths, while a view of
+another corner moves every arc by a third or more. The slow view compared
+with the fast corner's timing failed 1,149 of its 1,150 arcs. Minimum pulse
+width, minimum period and the falling edge of the clock tree arcs are not
+compared. No other check is run on the views. In particular the LEF view is
+not compared with the GDS, and the views are not timed against a chip.
 
 8. Software Start-up
 ====================

@@ -1782,13 +1782,11 @@ where the routed tree had 0.28 ns. From the root down, a branch that ends
 more than half a stage late moves up a level, one that ends as early gets a
 buffer ahead of it, and tree buffers are then sized, each change kept only if
 its branch ends nearer the mean, in three rounds. The routed base layout
-measures an insertion delay of 1.726 to 1.862 ns and a skew of 0.135 ns over
-the 17,510 ``clk`` registers at the slow corner, and 0.065 ns at the fast
-corner (flow extraction, no derates), so the 0.2 ns target is met. Release
-1.1 measured 0.186 ns and 0.074 ns, and the first layout of this revision,
-with the clock pin at the east end of the band and two rounds, 0.236 ns; the
-third round left the spread of the balanced tree unchanged (0.132 ns on
-global routes after the second and the third).
+measures an insertion delay of 1.710 to 1.884 ns and a skew of 0.175 ns over
+the 17,638 ``clk`` registers at the slow corner, the 128 spare flops of
+section 19.3 among them, and 0.073 ns at the fast corner (flow extraction, no
+derates), so the 0.2 ns target is met. Release 1.2 measured 0.135 ns and
+0.065 ns without spare cells.
 
 The tree follows the rules below.
 
@@ -1796,15 +1794,19 @@ The tree follows the rules below.
   registers of both lanes drive at most 6, so the ECO's flops can join them
   without a new buffer in the frozen tree (section 19).
 * The SRAM clock pins (10 at 5 channels) are on the register tree, not on a
-  tree of their own. Each bank's clock pin has a leaf of its own, clocked at
-  least 0.05 ns ahead of the registers that take its read data, so the
-  5.1 ns read path keeps its margin. The tree script holds this lead on
-  placement estimates. On the routed base layout the SRAM clock pins arrive
-  at 1.465 to 1.648 ns at the slow corner and 0.641 to 0.709 ns at the fast
-  corner, ahead of the earliest register by 0.078 ns and 0.031 ns. One
-  routed layout of release 1.0 measured channel 0's lead over its read
-  registers at 0.043 ns at the fast corner, under the rule. The routed lead is not checked by a
-  script, and the slack of the read path passes at every corner.
+  tree of their own. Each bank's clock pin has a leaf of its own and must be
+  clocked at least 0.05 ns ahead of every register that takes its read data,
+  so that the 5.1 ns read path keeps its margin. Those registers are the ones
+  whose data pin the bank's read data reaches through buffers alone, 32 for
+  each bank. The tree script holds the lead over the earliest of them on
+  placement estimates, aiming 0.03 ns above the limit. ``make check-clocks``
+  measures it on the routed layout at both corners, without derates, as the
+  earliest of those registers' clock arrivals less the bank's clock pin
+  arrival, and fails below 0.05 ns. On the routed base layout the leads are
+  0.201 to 0.419 ns at the slow corner and 0.085 to 0.178 ns at the fast
+  corner, where the SRAMs are timed with their -55 C view. Release 1.2, whose
+  tree held the lead over the registers' mean, measured 0.043 ns for
+  channel 3's bank at the fast corner.
 * The port registers of section 15.4 sit on leaves whose latency lies within
   0.1 ns of the mean arrival at all registers, at both corners, because the
   port budgets count from that mean.
