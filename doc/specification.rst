@@ -1782,9 +1782,9 @@ where the routed tree had 0.28 ns. From the root down, a branch that ends
 more than half a stage late moves up a level, one that ends as early gets a
 buffer ahead of it, and tree buffers are then sized, each change kept only if
 its branch ends nearer the mean, in three rounds. The routed base layout
-measures an insertion delay of 1.710 to 1.884 ns and a skew of 0.175 ns over
-the 17,638 ``clk`` registers at the slow corner, the 128 spare flops of
-section 19.3 among them, and 0.073 ns at the fast corner (flow extraction, no
+measures an insertion delay of 1.803 to 1.937 ns and a skew of 0.133 ns over
+the 17,627 ``clk`` registers at the slow corner, the 117 spare flops of
+section 19.3 among them, and 0.066 ns at the fast corner (flow extraction, no
 derates), so the 0.2 ns target is met. Release 1.2 measured 0.135 ns and
 0.065 ns without spare cells.
 
@@ -1803,7 +1803,7 @@ The tree follows the rules below.
   measures it on the routed layout at both corners, without derates, as the
   earliest of those registers' clock arrivals less the bank's clock pin
   arrival, and fails below 0.05 ns. On the routed base layout the leads are
-  0.201 to 0.419 ns at the slow corner and 0.085 to 0.178 ns at the fast
+  0.128 to 0.433 ns at the slow corner and 0.062 to 0.186 ns at the fast
   corner, where the SRAMs are timed with their -55 C view. Release 1.2, whose
   tree held the lead over the registers' mean, measured 0.043 ns for
   channel 3's bank at the fast corner.
@@ -2086,66 +2086,81 @@ placement, before the scan chains are stitched and before the clock tree and
 routing (``flow/spares.tcl``). Every spare instance has a name that starts
 with ``spare_``, followed by its cluster number, its kind and an index.
 
-Each cluster holds the cells below. The mix covers the usual repair of a
-decode or a data path: inversion, two- and three-input gates of both
-polarities, one AND-OR and one OR-AND stage, parity, a select, a buffer and a
-register of the kind the design uses.
+Each tile of the core gets a general cluster, and each tile that is dense in
+logic also gets a correction cluster. Their cells are given below. The
+general mix covers the usual repair of a decode or a data path: inversion,
+two- and three-input gates of both polarities, one AND-OR and one OR-AND
+stage, parity, a select, a buffer and a register of the kind the design
+uses. The correction mix holds the cells that change a decoded value, a gate
+whose output is inverted under a condition, and the two-input gates that form
+the condition.
 
-.. table:: Cells of one spare cluster
+.. table:: Cells of the spare clusters
 
-   ======== =================== ===== ========================================
-   Kind     Cell                Count Connection
-   ======== =================== ===== ========================================
-   inv      sg13g2_inv_1        2     inputs tied low, output open
-   nand2    sg13g2_nand2_1      1     inputs tied low, output open
-   nand3    sg13g2_nand3_1      1     inputs tied low, output open
-   nor2     sg13g2_nor2_1       1     inputs tied low, output open
-   nor3     sg13g2_nor3_1       1     inputs tied low, output open
-   a21oi    sg13g2_a21oi_1      1     inputs tied low, output open
-   o21ai    sg13g2_o21ai_1      1     inputs tied low, output open
-   xor2     sg13g2_xor2_1       1     inputs tied low, output open
-   xnor2    sg13g2_xnor2_1      1     inputs tied low, output open
-   mux2     sg13g2_mux2_1       1     inputs tied low, output open
-   buf      sg13g2_buf_2        1     input tied low, output open
-   flop     sg13g2_sdfrbpq_1    1     see below
-   tielo    sg13g2_tielo        4     at most 8 inputs each
-   tiehi    sg13g2_tiehi        1     the flop's reset
-   ======== =================== ===== ========================================
+   ======== =================== ======= ========== ===============================
+   Kind     Cell                General Correction Connection
+   ======== =================== ======= ========== ===============================
+   inv      sg13g2_inv_1        1       1          inputs tied low, output open
+   nand2    sg13g2_nand2_1      1       2          inputs tied low, output open
+   nand3    sg13g2_nand3_1      1       0          inputs tied low, output open
+   nor2     sg13g2_nor2_1       1       2          inputs tied low, output open
+   nor3     sg13g2_nor3_1       1       0          inputs tied low, output open
+   a21oi    sg13g2_a21oi_1      1       0          inputs tied low, output open
+   o21ai    sg13g2_o21ai_1      1       0          inputs tied low, output open
+   xor2     sg13g2_xor2_1       1       2          inputs tied low, output open
+   xnor2    sg13g2_xnor2_1      1       2          inputs tied low, output open
+   mux2     sg13g2_mux2_1       1       2          inputs tied low, output open
+   buf      sg13g2_buf_2        1       0          input tied low, output open
+   flop     sg13g2_sdfrbpq_1    1       0          see below
+   tielo    sg13g2_tielo        4       3          at most 8 inputs each
+   tiehi    sg13g2_tiehi        1       0          the flop's reset
+   ======== =================== ======= ========== ===============================
 
 The spare flop is clocked from ``clk`` without a clock gate and is a sink of
 the core clock tree like every register, because a later change cannot add a
 clock branch to a frozen tree. Its data input is tied low and its reset input
 high, so a change that needs the core reset moves RESET_B to the reset net of
-its neighbours. SCE is on ``scan_en`` and the flop is stitched into the scan
-chain nearest to it, so that a flop taken into use is scanned without new
-scan wiring. Its data input is tied, so no chain ends on it (section 18). The
-gates and tie cells are marked do-not-touch, so that repair neither removes
-nor resizes them, and the tie nets carry no more than the library's fanout
-limit of 8. The flops are left free for the clock tree builder.
+its neighbours. SCE is on the scan enable net behind the port's input buffer,
+and the flop is stitched into the scan chain nearest to it, so that a flop
+taken into use is scanned without new scan wiring. Its data input is tied, so
+no chain ends on it (section 18). The gates and tie cells are marked
+do-not-touch, so that repair neither removes nor resizes them, and the tie
+nets carry no more than the library's fanout limit of 8. The flops are left
+free for the clock tree builder.
 
 **Reach.** A spare _1 gate drives 0.5 ns of slew at the slow corner into
 about 38 fF (sg13g2_xor2_1, the weakest driver of the mix). One input pin of
 3 to 5 fF leaves about 34 fF of wire, 190 to 200 um of Metal2 and Metal3 at
 0.17 to 0.18 fF/um. Every register of the core must therefore lie within
-200 um (Manhattan) of a spare of each kind, so that a connection from a
-register's logic to a spare and on to its loads needs no buffer.
+200 um (Manhattan) of a spare of each kind of the general mix, so that a
+connection from a register's logic to a spare and on to its loads needs no
+buffer.
 
 **Pitch.** The core is cut into 13 x 9 tiles of 188.6 x 170.5 um, for a
-pitch of 190 um. Each tile gets one cluster at the free point nearest to its
-middle whose 24 um cluster box stays clear of every SRAM halo and placement
-blockage, the ECO reserves of section 19.1 among them. The middle of a tile
-lies within 180 um of every point in it, which leaves 20 um for a site moved
-off the middle by a halo or a blockage. Global placement spreads cell area
-evenly, so the logic's density shows in its registers. A tile whose
-registers per free area exceed the core's mean (5,773 per mm2) by 30% gets a
-second cluster, a quarter tile up and to the east of the middle.
+pitch of 190 um. Each tile gets a general cluster at the free point nearest
+to its middle whose 24 um cluster box stays clear of every SRAM halo and
+placement blockage, the ECO reserves of section 19.1 among them. The middle
+of a tile lies within 180 um of every point in it, which leaves 20 um for a
+site moved off the middle by a halo or a blockage. Global placement spreads
+cell area evenly, so the density of the logic shows in its cell count. A tile
+whose cells per free area exceed the core's mean (40,139 per mm2 at global
+placement) by 15% gets a correction cluster a quarter tile above its middle.
 
-**Count.** The placed layout has 128 clusters (117 tiles and 11 second
-clusters) of 18 cells, 2,304 cells or 1.90% of the 121,008 placed cells. The
-project's floorplan check holds the share within 1 to 2%, every kind present,
-no spare in an SRAM halo or a blockage, and every register within 200 um of
-each kind. On the placed layout the farthest register lies 189 um from its
-nearest a21oi and at most 189 um from its nearest spare of any kind.
+**Count.** The routed base has 141 clusters, 117 general and 24 correction
+clusters, with 2,325 cells, 1.87% of its 124,486 placed cells. The project's
+floorplan check holds the share within 1 to 2%, every kind present, no spare
+in an SRAM halo or a blockage, and every register within 200 um of each kind.
+On the placed layout the farthest register lies 197.5 um from its nearest
+spare flop and at most 187 um from its nearest spare of every other kind.
+
+The first rule of this revision had one general cluster of 18 cells in each
+tile (two inverters), and a second general cluster in tiles dense in
+registers, 128 clusters in all. It could not carry the code step fix of
+section 19.4 with positive slack, because the program decode of the scalar
+unit lay 60 to 110 um from the nearest clusters and each correction cost 0.55
+to 0.97 ns against +0.6 to +0.9 ns of slack. The rule was corrected once to
+the correction clusters above (run record of the spare cells and the
+metal-only revision).
 
 **Counting in the checks.** The clocks check counts the spare flops as sinks
 of ``clk`` with the other registers. The scan check traces them in the chains

@@ -62,8 +62,12 @@ ECO2_CHECKS    := $(BUILD)/checks_eco2
 ECO2_SIGNOFF   := signoff/$(TOP)_eco2.toml
 ECO2_REGISTER  := u_filter.u_scalar.pc
 ECO2_PROGRAM   := rtl/vtd_filter_scalar.sv
-# Farthest spare cell taken for the correction, in um
-ECO2_REACH     := 400
+# Longest wire of a spare connection, the reach of the spare rule, in um
+ECO2_REACH     := 200
+# Setup slack that a corrected net keeps beyond the estimate of its
+# correction, in ns: the gain of a correction cell at full reach when its
+# input slew grows from 0.2 to 0.5 ns (0.08 ns at the slow corner), rounded up
+ECO2_SLACK_MARGIN ?= 0.10
 
 ECO2_ORFS = $(ORFS) FLOW_VARIANT=eco2
 
@@ -71,22 +75,28 @@ ECO2_ORFS = $(ORFS) FLOW_VARIANT=eco2
 
 $(STAMPS)/eco2.sha: $(ECO2_NETLIST) $(ECO_RESULTS)/6_final.odb FORCE
 	$(call stamp,eco2,$(ECO2_NETLIST) $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def \
-	  $(ECO_SRC)/$(ECO2_PROGRAM) $(ECO2_SRC)/$(ECO2_PROGRAM) eco2/eco2.mk eco2/spares.py eco2/eco2.tcl eco/cones.py \
-	  scripts/netlist.py flow/config.mk flow/route.mk flow/report.mk,$(PNR))
+	  $(ECO_SRC)/$(ECO2_PROGRAM) $(ECO2_SRC)/$(ECO2_PROGRAM) eco2/eco2.mk eco2/spares.py eco2/slack.tcl eco2/eco2.tcl eco/cones.py \
+	  scripts/netlist.py flow/config.mk flow/route.mk flow/report.mk,$(PNR) $(ECO2_SLACK_MARGIN))
 
-# The edit list is proved before the layout is touched: the decode over
-# every pc value, and every register input against the new RTL's netlist
+# The decode's nets are timed on the routed ECO revision first, so that the
+# cut corrects only nets whose slack covers a correction. The edit list is
+# proved before the layout is touched: the decode over every pc value, and
+# every register input against the new RTL's netlist.
+ECO2_SPARES = python3 eco2/spares.py --netlist $(ECO_RESULTS)/6_final.v --def $(ECO_RESULTS)/6_final.def \
+  --liberty $(TYP_LIB) $(SRAM_TYP_LIB) --register $(ECO2_REGISTER) \
+  --old-rtl $(ECO_SRC)/$(ECO2_PROGRAM) --new-rtl $(ECO2_SRC)/$(ECO2_PROGRAM) --out $(ECO2_EDIT)
+
 eco2: $(ECO2_RESULTS)/6_final.gds
 $(ECO2_RESULTS)/5_route.odb: $(STAMPS)/eco2.sha
 	rm -rf $(ECO2_RESULTS) $(ECO2_EDIT)
 	mkdir -p $(ECO2_RESULTS) $(ECO2_EDIT) $(ECO2_REPORTS)
-	python3 eco2/spares.py --netlist $(ECO_RESULTS)/6_final.v --def $(ECO_RESULTS)/6_final.def \
-	  --liberty $(TYP_LIB) $(SRAM_TYP_LIB) --register $(ECO2_REGISTER) \
-	  --old-rtl $(ECO_SRC)/$(ECO2_PROGRAM) --new-rtl $(ECO2_SRC)/$(ECO2_PROGRAM) \
-	  --patched $(ECO2_NETLIST) --reach $(ECO2_REACH) --out $(ECO2_EDIT) 2>&1 | tee $(ECO2_EDIT)/spares.log; \
-	  test $${PIPESTATUS[0]} -eq 0
 	ln -s $(abspath $(ECO_RESULTS))/6_final.odb $(ECO2_RESULTS)/eco.odb
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO2_RESULTS)/5_route.sdc
+	$(ECO2_SPARES) --write-cone $(ECO2_EDIT)/cone.txt
+	$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco2/slack.tcl RUN_LOG_NAME_STEM=6_0_eco2_slack \
+	  ECO2_CONE=$(abspath $(ECO2_EDIT))/cone.txt ECO2_SLACK=$(abspath $(ECO2_EDIT))/slack.txt
+	$(ECO2_SPARES) --slack $(ECO2_EDIT)/slack.txt --slack-margin $(ECO2_SLACK_MARGIN) --reach $(ECO2_REACH) \
+	  --patched $(ECO2_NETLIST) 2>&1 | tee $(ECO2_EDIT)/spares.log; test $${PIPESTATUS[0]} -eq 0
 	$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco2/eco2.tcl RUN_LOG_NAME_STEM=6_1_eco2 \
 	  ECO2_EDIT_DIR=$(abspath $(ECO2_EDIT)) ECO2_REPORT=$(abspath $(ECO2_REPORTS))/eco2.rpt
 	@test -s $@

@@ -66,29 +66,42 @@ foreach new_net $eco2_nets {
   if {[find_net $new_net] ne "NULL"} { utl::error FLW 972 "net $new_net already exists" }
   odb::dbNet_create $block $new_net
 }
+# The base holds spare gates, tie cells and tie nets do-not-touch, so that
+# repair leaves them. The flag is lifted on the spares in use and their tie
+# nets for the edit, and set again afterwards on the spares, so that no
+# later step resizes them.
+set held_nets {}
 foreach spare $eco2_spares {
   lassign $spare name connections
   set inst [find_inst $name]
+  $inst setDoNotTouch 0
   foreach {pin net_name} $connections {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { utl::error FLW 973 "$name has no pin $pin" }
     set old [$iterm getNet]
     if {$old ne "NULL"} {
+      if {[$old isDoNotTouch]} {
+        lappend held_nets $old
+        $old setDoNotTouch 0
+      }
       lappend touched $old
       $iterm disconnect
     }
     set net [find_net $net_name]
     if {$net eq "NULL"} { utl::error FLW 974 "no net $net_name for $name/$pin" }
+    if {[$net isDoNotTouch]} { utl::error FLW 979 "$name/$pin would join do-not-touch net $net_name" }
     $iterm connect $net
     lappend touched $net
   }
 }
+foreach spare $eco2_spares { [find_inst [lindex $spare 0]] setDoNotTouch 1 }
 
 # ----------------------------------------------------------------------------
 # Pins moved to the corrected nets
 # ----------------------------------------------------------------------------
 foreach move $eco2_moves {
   lassign $move name pin from to
+  if {[[find_inst $name] isDoNotTouch]} { utl::error FLW 980 "moved pin $name/$pin is on a do-not-touch cell" }
   set iterm [[find_inst $name] findITerm $pin]
   set old [$iterm getNet]
   if {$old eq "NULL" || $old ne [find_net $from]} {
@@ -114,6 +127,7 @@ global_route -end_incremental -congestion_report_file $congestion_report
 
 set route_drc $::env(REPORTS_DIR)/5_route_drc.rpt
 detailed_route -output_drc $route_drc {*}$::env(DETAILED_ROUTE_ARGS)
+foreach net [lsort -unique $held_nets] { $net setDoNotTouch 1 }
 
 # ----------------------------------------------------------------------------
 # Cells after the edit

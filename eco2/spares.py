@@ -37,6 +37,7 @@ KINDS = {
     "nor3":  (3, lambda a, b, c: ~(a | b | c)),
     "xor2":  (2, lambda a, b: a ^ b),
     "xnor2": (2, lambda a, b: ~(a ^ b)),
+    "mux2":  (3, lambda low, high, select: (low & ~select) | (high & select)),
 }
 
 
@@ -183,6 +184,87 @@ class Mapper:
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
+def read_slack(path, nets):
+    """Worst setup slack through each net and the arrival at its driver on
+    that path, by corner."""
+    slack = defaultdict(dict)
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 4:
+                sys.exit("%s:%d: not 'net corner slack arrival'" % (path, number))
+            net, corner, value, arrival = fields
+            if value == "none":
+                continue
+            try:
+                slack[net][corner] = (float(value), float(arrival))
+            except ValueError:
+                sys.exit("%s:%d: slack or arrival is no number" % (path, number))
+    corners = {corner for figures in slack.values() for corner in figures}
+    missing = sorted(net for net in nets if set(slack.get(net, {})) != corners)
+    if not corners or missing:
+        sys.exit("%s: no timed path through %d cone nets, such as %s" % (path, len(missing), ", ".join(missing[:5])))
+    return slack
+
+
+def decode_forms(change, full, tables, nets, usable, slack, corners, limit):
+    """Ways to form a change term with at most one spare gate from nets of
+    the decode: the net itself, a NAND of nets whose AND is the term (the
+    gate is low when the term holds), or a NOR of nets whose OR is its
+    complement. Nets of equal table form one group; the earliest forms are
+    kept."""
+    inverse = full ^ change
+    group_of = defaultdict(list)
+    for net in sorted(nets):
+        if usable(net):
+            group_of[tables[net]].append(net)
+
+    def late(tables_used):
+        if not slack:
+            return {}
+        return {corner: max(min(slack[net][corner][1] for net in group_of[table]) for table in tables_used)
+                for corner in corners}
+
+    forms = []
+    for table, level in ((change, 1), (inverse, 0)):
+        if table in group_of:
+            forms.append({"kind": None, "level": level, "tables": [table]})
+    above = sorted(table for table in group_of if table & change == change and table not in (full, change))
+    below = sorted(table for table in group_of if table & change == 0 and table not in (0, inverse))
+    for size in (2, 3):
+        if size == 3 and len(forms) > 2:
+            break
+        for combination in itertools.combinations(above, size):
+            product = full
+            for table in combination:
+                product &= table
+            if product == change:
+                forms.append({"kind": "nand%d" % size, "level": 0, "tables": list(combination)})
+        for combination in itertools.combinations(below, size):
+            union = 0
+            for table in combination:
+                union |= table
+            if union == inverse:
+                forms.append({"kind": "nor%d" % size, "level": 1, "tables": list(combination)})
+    kept = []
+    for level in (0, 1):
+        options = [form for form in forms if form["level"] == level]
+        for form in options:
+            form["arrival"] = late(form["tables"])
+            form["late"] = max(form["arrival"].values()) if form["arrival"] else 0.0
+        kept += sorted(options, key=lambda form: (form["kind"] is not None, form["late"], len(form["tables"])))[:limit]
+    def lateness(net):
+        return max(slack[net][corner][1] for corner in corners) if slack else 0.0
+
+    for form in kept:
+        # Nets of a group within 0.1 ns of its earliest are equal choices
+        form["groups"] = []
+        for table in form["tables"]:
+            earliest = min(lateness(net) for net in group_of[table])
+            form["groups"].append([net for net in group_of[table] if lateness(net) <= earliest + 0.1])
+    return kept
+
+
 def read_units(path):
     with open(path) as handle:
         for line in handle:
@@ -228,8 +310,23 @@ def main():
     parser.add_argument("--new-rtl", required=True, help="source file that holds the new program")
     parser.add_argument("--patched", help="synthesized netlist of the new RTL, compared by signatures")
     parser.add_argument("--spares", help="JSON list of spare cells in place of those of the netlist")
-    parser.add_argument("--reach", type=float, default=400.0, help="farthest spare taken, in um")
+    parser.add_argument("--reach", type=float, default=200.0,
+                        help="longest wire of a spare connection, in um (driver to spare, span of its loads)")
     parser.add_argument("--term-fanout", type=int, default=2, help="most XORs that one gate of a term drives")
+    parser.add_argument("--write-cone", type=Path, help="write the cone's nets to this file and stop")
+    parser.add_argument("--slack", type=Path, help="setup slack and arrival of the cone's nets, from the timing session")
+    parser.add_argument("--gate-delay", type=float, nargs=2, default=[0.19, 0.0096], metavar=("NS", "NS_PER_FF"),
+                        help="delay of a spare gate at the slow corner: intercept and slope against its load")
+    parser.add_argument("--driver-slope", type=float, default=0.0096,
+                        help="delay that a base driver gains per fF of a new branch, in ns")
+    parser.add_argument("--wire-cap", type=float, default=0.18, help="wire capacitance, in fF per um")
+    parser.add_argument("--pin-cap", type=float, default=5.0, help="input pin capacitance, in fF")
+    parser.add_argument("--derate", type=float, default=1.05, help="late derate on cell and net delay")
+    parser.add_argument("--slack-margin", type=float, default=0.10, help="slack kept beyond the estimate, in ns")
+    parser.add_argument("--forms", type=int, default=4, help="earliest term forms kept per polarity")
+    parser.add_argument("--form-window", type=float, default=0.10,
+                        help="forms this much later than the earliest may be taken for a shorter wire, in ns")
+    parser.add_argument("--mux-penalty", type=float, default=40.0, help="extra wire counted for a MUX2, in um")
     parser.add_argument("--out", required=True, type=Path)
     arguments = parser.parse_args()
 
@@ -338,6 +435,11 @@ def main():
 
     tables = evaluate_mapped(order, netlist, library, base_tables, {}, [], full, constant, library_output)
     cone_nets = set(pc_nets) | {net for instance in cone for net in outputs(instance)}
+    if arguments.write_cone:
+        arguments.write_cone.parent.mkdir(parents=True, exist_ok=True)
+        arguments.write_cone.write_text("".join(net + "\n" for net in sorted(cone_nets)))
+        print("cone %d cells, %d nets written to %s" % (len(cone), len(cone_nets), arguments.write_cone))
+        return
 
     def outside_loads(net):
         return [(instance, pin) for instance, pin in netlist.loads.get(net, [])
@@ -403,9 +505,116 @@ def main():
                     if instance in cone and set().union(*(behind.get(output, set()) for output in outputs(instance)))
                     == {"word", "index"}]
 
+    # ------------------------------------------------------------------------
+    # Slack of the decode
+    # ------------------------------------------------------------------------
+    # A net may be corrected only where its worst setup slack, at every
+    # corner, covers the correction cell with its wires, the branch that it
+    # hangs on the net's driver, the wait for a later term, and a margin
+    slack = read_slack(arguments.slack, cone_nets) if arguments.slack else None
+    corners = sorted({corner for figures in slack.values() for corner in figures}) if slack else []
+
+    # ------------------------------------------------------------------------
+    # Terms from the decode's own nets
+    # ------------------------------------------------------------------------
+    # A change term that the decode already computes in parts is taken from
+    # those nets by one NAND or NOR, which is far shorter and earlier than a
+    # term built from the pc flops. Its inputs stay on the old side of the
+    # cut, and each must have the margin for the new branch.
+    def gate_delay(load):
+        intercept, slope = arguments.gate_delay
+        return arguments.derate * (intercept + slope * load)
+
+    # The slope of a _1 driver, divided by the drive strength that ends
+    # the master's name
+    def branch_delay(wire, net=None):
+        strength = 1
+        driver = netlist.driver.get(net, ("PORT",))[0] if net else "PORT"
+        if driver != "PORT":
+            match = re.search(r"_(\d+)$", netlist.instances[driver][0])
+            strength = int(match.group(1)) if match and int(match.group(1)) > 0 else 1
+        return arguments.derate * arguments.driver_slope / strength * (arguments.wire_cap * wire + arguments.pin_cap)
+
+    # A term input gets one branch of up to the reach
+    def spare_input_ok(net):
+        return slack is None or all(figures[0] >= branch_delay(arguments.reach, net) + arguments.slack_margin
+                                    for figures in slack[net].values())
+
+    term_forms = {}
+    for change in sorted({changes(net) for net in cone_nets if changes(net)}):
+        term_forms[change] = decode_forms(change, full, tables, cone_nets, spare_input_ok, slack, corners, arguments.forms)
+
+    # A term that the decode lacks is estimated as two gates after the
+    # latest pc flop. Where one polarity has no form, an inverter follows
+    # the other.
+    def term_arrival(change, corner):
+        forms = term_forms[change]
+        if not forms:
+            return max(slack[net][corner][1] for net in pc_nets) + 2 * gate_delay(arguments.wire_cap * arguments.reach)
+        best = {}
+        for level in (0, 1):
+            times = [form["arrival"][corner] + (gate_delay(arguments.wire_cap * arguments.reach) if form["kind"] else 0.0)
+                     for form in forms if form["level"] == level]
+            best[level] = min(times) if times else None
+        for level in (0, 1):
+            if best[level] is None:
+                best[level] = best[1 - level] + gate_delay(arguments.wire_cap * arguments.reach)
+        return max(best.values())
+
+    # The correction's wires are those to the nearest free correction cell
+    # that reaches the net's driver and all its loads within the reach
+    correction_spares = [spare for spare in spare_cells(netlist, places, arguments.spares)
+                         if spare["kind"] in ("xor2", "xnor2", "mux2")]
+
+    def um(first, second):
+        return (abs(first[0] - second[0]) + abs(first[1] - second[1])) / units
+
+    def span(points):
+        return (max(x for x, _ in points) - min(x for x, _ in points) + max(y for _, y in points)
+                - min(y for _, y in points)) / units
+
+    def at(spare):
+        return (spare["x"], spare["y"])
+
+    def driver_place(net):
+        return places.get(netlist.driver.get(net, ("PORT",))[0])
+
+    def correction_estimate(net):
+        source = driver_place(net)
+        loads = [places[instance] for instance, _ in netlist.loads.get(net, []) if instance in places]
+        best = None
+        for spare in correction_spares:
+            wire_in = um(source, at(spare)) if source else 0.0
+            wire_out = span([at(spare)] + loads)
+            if wire_in <= arguments.reach and wire_out <= arguments.reach and (best is None or wire_in + wire_out < best[0]):
+                best = (wire_in + wire_out, wire_in, wire_out, len(loads))
+        if best is None:
+            return None
+        _, wire_in, wire_out, count = best
+        return gate_delay(arguments.wire_cap * wire_out + arguments.pin_cap * count) + branch_delay(wire_in, net)
+
+    estimates = {}
+
+    def correctable(net):
+        if slack is None:
+            return True
+        if net not in estimates:
+            estimates[net] = correction_estimate(net)
+        if estimates[net] is None:
+            return False
+        for corner in corners:
+            net_slack, arrival = slack[net][corner]
+            wait = max(0.0, term_arrival(changes(net), corner) - arrival)
+            if net_slack < estimates[net] + wait + arguments.slack_margin:
+                return False
+        return True
+
     graph = networkx.DiGraph()
     for net in pc_nets:
         graph.add_edge("source", net, capacity=math.inf)
+    for forms in term_forms.values():
+        for net in {net for form in forms for group in form["groups"] for net in group}:
+            graph.add_edge("source", net, capacity=math.inf)
     for instance in order:
         master, connections = netlist.instances[instance]
         cell_outputs = outputs(instance)
@@ -417,20 +626,26 @@ def main():
             if net not in cone_nets or not changes(net):
                 continue
             for output in cell_outputs:
-                graph.add_edge(net, ("copy", net), capacity=1)
+                graph.add_edge(net, ("copy", net), capacity=1 if correctable(net) else math.inf)
                 graph.add_edge(("copy", net), output, capacity=math.inf)
                 graph.add_edge(output, net, capacity=math.inf)
     for net in affected:
         if net in index_nets:
             graph.add_edge("source", net, capacity=math.inf)
         else:
-            graph.add_edge(net, ("copy", net), capacity=1)
+            graph.add_edge(net, ("copy", net), capacity=1 if correctable(net) else math.inf)
             graph.add_edge(("copy", net), "sink", capacity=math.inf)
     if not any(net in word_nets for net in affected):
         sys.exit("no word net changes under the new program")
-    size, (old_side, _) = networkx.minimum_cut(graph, "source", "sink")
+    try:
+        size, (old_side, _) = networkx.minimum_cut(graph, "source", "sink")
+    except networkx.NetworkXUnbounded:
+        size = math.inf
     if size == math.inf:
-        sys.exit("no set of corrected nets separates the changed word nets from the index nets")
+        short = sorted(net for net in affected if net in word_nets and not correctable(net))
+        sys.exit("no set of corrected nets with the slack for a correction separates the changed word nets from the "
+                 "index nets (%d of %d changed word nets lack it, such as %s)"
+                 % (len(short), sum(1 for net in affected if net in word_nets), ", ".join(short[:6])))
     corrected = sorted(net for net in old_side if isinstance(net, str) and graph.has_edge(net, ("copy", net))
                        and ("copy", net) not in old_side)
 
@@ -459,29 +674,8 @@ def main():
     # ------------------------------------------------------------------------
     mapper = Mapper()
     pc_signal = {bit: net for bit, net in enumerate(pc_nets)}
-    terms = {}
     fixed = {}
-    for net in corrected:
-        change = changes(net)
-        if change not in terms:
-            terms[change] = mapper.term(cover(change, width), pc_signal)
-        fixed[net] = mapper.corrected(net, terms[change])
 
-    # A term read by more XORs than --term-fanout gets copies of its last
-    # gate, each driving a share of them, because one weak gate driving
-    # every XOR across the decode was the slowest stage of the edit. No
-    # buffer is added.
-    for change, (net, level) in list(terms.items()):
-        loads = [gate for gate in mapper.gates if net in gate["inputs"]]
-        last = next(gate for gate in mapper.gates if gate["output"] == net)
-        for start in range(arguments.term_fanout, len(loads), arguments.term_fanout):
-            copy = mapper.gate(last["kind"], last["inputs"])
-            for gate in loads[start:start + arguments.term_fanout]:
-                gate["inputs"] = [copy if source == net else source for source in gate["inputs"]]
-
-    # ------------------------------------------------------------------------
-    # Spare cells by place
-    # ------------------------------------------------------------------------
     spares = spare_cells(netlist, places, arguments.spares)
     if not spares:
         sys.exit("no spare cells (spare_<cluster>_<kind>_<n>) in %s" % arguments.netlist)
@@ -489,50 +683,181 @@ def main():
     for spare in spares:
         free[spare["kind"]].append(spare)
 
-    def um(first, second):
-        return (abs(first[0] - second[0]) + abs(first[1] - second[1])) / units
-
     def centroid(instances):
         points = [places[name] for name in instances if name in places]
         return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
     pc_anchor = centroid(pc_flops)
+
+    # A change that the decode does not compute in parts gets one term from
+    # the pc flops, shared by all its corrections
+    shared = {}
+    for net in corrected:
+        change = changes(net)
+        if not term_forms[change] and change not in shared:
+            shared[change] = mapper.term(cover(change, width), pc_signal)
+
+    # ------------------------------------------------------------------------
+    # Correction cells by place
+    # ------------------------------------------------------------------------
+    # Each corrected net takes the free XOR2, XNOR2 or MUX2 that gives the
+    # shortest wire from its driver plus the span over its moved pins, the
+    # nets with the least slack first. A MUX2 needs the term in both
+    # polarities, so it is taken only where it is clearly nearer.
+    levels_of = {"xor2": {1}, "xnor2": {0}, "mux2": {0, 1}}
+    penalty = {"xor2": 0.0, "xnor2": 0.0, "mux2": arguments.mux_penalty}
+
+    def worst_slack(net):
+        return min(figures[0] for figures in slack[net].values()) if slack else 0.0
+
+    correction = {}
+    for net in sorted(corrected, key=lambda net: (worst_slack(net), net)):
+        change = changes(net)
+        kinds = ["xor2", "xnor2", "mux2"]
+        preferred = ("xor2" if shared[change][1] else "xnor2") if change in shared else None
+        source = driver_place(net) or pc_anchor
+        loads = [places[instance] for instance, _, moved_net in moves if moved_net == net and instance in places]
+        best = None
+        for kind in kinds:
+            for spare in free[kind]:
+                wire_in = um(source, at(spare))
+                wire_out = span([at(spare)] + loads)
+                if wire_in > arguments.reach or wire_out > arguments.reach:
+                    continue
+                cost = wire_in + wire_out + penalty[kind]
+                if preferred and kind not in (preferred, "mux2"):
+                    cost += arguments.mux_penalty
+                if best is None or cost < best[0]:
+                    best = (cost, spare, wire_in, wire_out)
+        if best is None:
+            sys.exit("no free correction cell (%s) within %.0f um of the driver of %s and of its %d moved pins"
+                     % (", ".join(kinds), arguments.reach, net, len(loads)))
+        _, spare, wire_in, wire_out = best
+        free[spare["kind"]].remove(spare)
+        correction[net] = {"spare": spare, "wire_in": wire_in, "wire_out": wire_out}
+
+    # ------------------------------------------------------------------------
+    # Terms by cluster
+    # ------------------------------------------------------------------------
+    # Every cluster that holds corrections gets its own term gate for each
+    # polarity that they read, fed from the decode nets nearest to it among
+    # the earliest forms. A polarity without a form of its own is the other
+    # one through a spare inverter.
+    def gate_at(kind, inputs, spare, distance):
+        output = mapper.gate(kind, inputs)
+        gate = mapper.gates[-1]
+        gate.update(spare=spare, distance=distance, from_pc=um(at(spare), pc_anchor))
+        if spare in free[kind]:
+            free[kind].remove(spare)
+        return output
+
+    def nearest(kind, place):
+        candidates = sorted(free.get(kind, []), key=lambda spare: (um(at(spare), place), spare["name"]))
+        return candidates[0] if candidates else None
+
+    def local_term(change, level, readers):
+        site = (sum(x for x, _ in readers) / len(readers), sum(y for _, y in readers) / len(readers))
+        options = []
+        for form in term_forms[change]:
+            if form["level"] != level:
+                continue
+            if form["kind"] is None:
+                net = min(form["groups"][0], key=lambda net: um(driver_place(net) or pc_anchor, site))
+                wire = span([driver_place(net) or pc_anchor] + readers)
+                if wire <= arguments.reach:
+                    options.append((form["late"], wire, None, [net], wire))
+                continue
+            spare = nearest(form["kind"], site)
+            if spare is None:
+                continue
+            inputs = [min(group, key=lambda net: um(driver_place(net) or pc_anchor, at(spare))) for group in form["groups"]]
+            wires = [um(driver_place(net) or pc_anchor, at(spare)) for net in inputs] + [span([at(spare)] + readers)]
+            if max(wires) <= arguments.reach:
+                options.append((form["late"], sum(wires), spare, inputs, max(wires)))
+        if not options:
+            return None
+        earliest = min(option[0] for option in options)
+        _, _, spare, inputs, distance = min((option for option in options if option[0] <= earliest + arguments.form_window),
+                                            key=lambda option: (option[1], option[0]))
+        if spare is None:
+            return inputs[0]
+        return gate_at(spare["kind"], inputs, spare, distance)
+
+    term_signal = {}
+    groups = defaultdict(list)
+    for net, chosen in sorted(correction.items()):
+        if changes(net) not in shared:
+            groups[(chosen["spare"]["cluster"], changes(net))].append(chosen["spare"])
+    for (cluster, change), users in sorted(groups.items(), key=lambda item: item[0][0]):
+        readers = [at(spare) for spare in users]
+        wanted = set().union(*(levels_of[spare["kind"]] for spare in users))
+        for level in sorted(wanted):
+            signal = local_term(change, level, readers)
+            if signal is None:
+                other = local_term(change, 1 - level, readers)
+                inverter = nearest("inv", readers[0])
+                if other is None or inverter is None:
+                    sys.exit("no term of either polarity for cluster %s within %.0f um" % (cluster, arguments.reach))
+                signal = gate_at("inv", [other], inverter, span([at(inverter)] + readers))
+            term_signal[(cluster, change, level)] = signal
+
+    for net, chosen in sorted(correction.items()):
+        spare = chosen["spare"]
+        change = changes(net)
+        if change in shared:
+            term = shared[change][0]
+            output = gate_at(spare["kind"], [net, term], spare, max(chosen["wire_in"], chosen["wire_out"]))
+        elif spare["kind"] == "mux2":
+            high = term_signal[(spare["cluster"], change, 1)]
+            low = term_signal[(spare["cluster"], change, 0)]
+            output = gate_at("mux2", [high, low, net], spare, max(chosen["wire_in"], chosen["wire_out"]))
+        else:
+            term = term_signal[(spare["cluster"], change, levels_of[spare["kind"]].copy().pop())]
+            output = gate_at(spare["kind"], [net, term], spare, max(chosen["wire_in"], chosen["wire_out"]))
+        fixed[net] = output
+        mapper.gates[-1]["wire_in"] = chosen["wire_in"]
+        mapper.gates[-1]["wire_out"] = chosen["wire_out"]
+
+    # A shared term read by more XORs than --term-fanout gets copies of its
+    # last gate, each driving a share of them, because one weak gate driving
+    # every XOR across the decode was the slowest stage of the edit. No
+    # buffer is added.
+    for change, (net, level) in list(shared.items()):
+        loads = [gate for gate in mapper.gates if net in gate["inputs"]]
+        last = next(gate for gate in mapper.gates if gate["output"] == net)
+        for start in range(arguments.term_fanout, len(loads), arguments.term_fanout):
+            copy = mapper.gate(last["kind"], last["inputs"])
+            for gate in loads[start:start + arguments.term_fanout]:
+                gate["inputs"] = [copy if source == net else source for source in gate["inputs"]]
+
+    # The gates of a shared term follow from its output back to the pc
+    # flops, each between its inputs and the spares that read it
     driver_of = {gate["output"]: gate for gate in mapper.gates}
 
-    # The XOR of each corrected net sits between the net's driver and the
-    # moved pins. The term's gates follow, from its output back to the pc
-    # flops, each between its inputs and the spares that read it.
     def anchor(gate):
         points = []
         for net in gate["inputs"]:
             if net in driver_of and "spare" in driver_of[net]:
-                points.append((driver_of[net]["spare"]["x"], driver_of[net]["spare"]["y"]))
-            elif netlist.driver.get(net, ("PORT",))[0] in places:
-                points.append(places[netlist.driver[net][0]])
-        points += [places[instance] for instance, _, net in moves if fixed.get(net) == gate["output"]
-                   and instance in places]
-        points += [(other["spare"]["x"], other["spare"]["y"]) for other in mapper.gates
-                   if "spare" in other and gate["output"] in other["inputs"]]
+                points.append(at(driver_of[net]["spare"]))
+            elif driver_place(net):
+                points.append(driver_place(net))
+        points += [at(other["spare"]) for other in mapper.gates if "spare" in other and gate["output"] in other["inputs"]]
         if not points:
             return pc_anchor
         return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
-    xors = [gate for gate in mapper.gates if gate["output"] in fixed.values()]
-    for gate in xors + [gate for gate in reversed(mapper.gates) if gate not in xors]:
+    for gate in [gate for gate in reversed(mapper.gates) if "spare" not in gate]:
         place = anchor(gate)
-        candidates = sorted(free.get(gate["kind"], []), key=lambda spare: um((spare["x"], spare["y"]), place))
-        if not candidates:
+        spare = nearest(gate["kind"], place)
+        if spare is None:
             sys.exit("no spare %s left (%d asked for)" % (gate["kind"],
                                                           sum(1 for other in mapper.gates if other["kind"] == gate["kind"])))
-        spare = candidates[0]
-        distance = um((spare["x"], spare["y"]), place)
+        distance = um(at(spare), place)
         if distance > arguments.reach:
             sys.exit("nearest free spare %s (%s) lies %.1f um from its logic, beyond %.0f um"
                      % (gate["kind"], spare["name"], distance, arguments.reach))
         free[gate["kind"]].remove(spare)
-        gate["spare"] = spare
-        gate["distance"] = distance
-        gate["from_pc"] = um((spare["x"], spare["y"]), pc_anchor)
+        gate.update(spare=spare, distance=distance, from_pc=um(at(spare), pc_anchor))
 
     # Pin names of each spare master, checked against the kind's function
     for gate in mapper.gates:
@@ -630,7 +955,7 @@ def main():
         "affected_index_nets": sum(1 for net in affected if net in index_nets),
         "pc_readers_feeding_both": ["%s/%s" % item for item in readers_both],
         "corrected_nets": corrected,
-        "correction_terms": len(terms),
+        "term_gates": sum(1 for gate in mapper.gates if gate["output"] not in fixed.values()),
         "pins_moved": len(moves),
         "spares_by_kind": dict(sorted(by_kind.items())),
         "spares": [{"name": gate["spare"]["name"], "kind": gate["kind"], "cluster": gate["spare"]["cluster"],

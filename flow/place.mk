@@ -23,21 +23,24 @@ export SCAN_PORT_BUFFER    = sg13g2_buf_2
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
-# One cluster per tile of about SPARE_PITCH um, a second one in tiles whose
-# register density exceeds the core's mean by SPARE_DENSE_RATIO. Every
-# register must lie within SPARE_REACH um of a spare of each kind.
+# One cluster per tile of about SPARE_PITCH um, and a second one of the kinds
+# that a correction takes in tiles whose cells per free area exceed the
+# core's mean by SPARE_DENSE_RATIO. Every register must lie within
+# SPARE_REACH um of a spare of each kind.
 export SPARE_PITCH         = 190
-export SPARE_DENSE_RATIO   = 1.3
+export SPARE_DENSE_RATIO   = 1.15
 export SPARE_REACH         = 200
 export SPARE_CLUSTER_SIZE  = 24
 export SPARE_HALO          = $(firstword $(MACRO_PLACE_HALO))
 export SPARE_TIE_FANOUT    = 8
 export SPARE_TIE_LOW       = sg13g2_tielo
 export SPARE_TIE_HIGH      = sg13g2_tiehi
-export SPARE_CELLS         = inv:sg13g2_inv_1:2 nand2:sg13g2_nand2_1:1 nand3:sg13g2_nand3_1:1 \
+export SPARE_CELLS         = inv:sg13g2_inv_1:1 nand2:sg13g2_nand2_1:1 nand3:sg13g2_nand3_1:1 \
                              nor2:sg13g2_nor2_1:1 nor3:sg13g2_nor3_1:1 a21oi:sg13g2_a21oi_1:1 \
                              o21ai:sg13g2_o21ai_1:1 xor2:sg13g2_xor2_1:1 xnor2:sg13g2_xnor2_1:1 \
                              mux2:sg13g2_mux2_1:1 buf:sg13g2_buf_2:1 flop:sg13g2_sdfrbpq_1:1
+export SPARE_DENSE_CELLS   = inv:sg13g2_inv_1:1 nand2:sg13g2_nand2_1:2 nor2:sg13g2_nor2_1:2 \
+                             xor2:sg13g2_xor2_1:2 xnor2:sg13g2_xnor2_1:2 mux2:sg13g2_mux2_1:2
 
 # ----------------------------------------------------------------------------
 # FMA lanes

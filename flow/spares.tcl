@@ -39,12 +39,13 @@ proc blocked {x y margin} {
 }
 
 # ----------------------------------------------------------------------------
-# Grid and register density
+# Grid and cell density
 # ----------------------------------------------------------------------------
 # The core is cut into tiles of about one pitch. Each tile with room gets a
 # cluster near its middle. Global placement spreads cell area evenly, so the
-# logic's density shows in its registers: a tile whose registers per free
-# area exceed the core's mean by SPARE_DENSE_RATIO gets a second cluster.
+# logic's density shows in its cell count: a tile whose cells per free area
+# exceed the core's mean by SPARE_DENSE_RATIO gets a second cluster of the
+# kinds that a correction takes, a quarter tile above the middle.
 set pitch   $::env(SPARE_PITCH)
 set ::columns [expr {int(ceil(($::core_urx - $::core_llx) / $pitch))}]
 set ::rows    [expr {int(ceil(($::core_ury - $::core_lly) / $pitch))}]
@@ -60,15 +61,16 @@ proc tile_of {x y} {
 
 for {set column 0} {$column < $::columns} {incr column} {
   for {set row 0} {$row < $::rows} {incr row} {
-    set registers($column,$row) 0
+    set cells($column,$row) 0
     set free_area($column,$row) 0.0
   }
 }
 foreach inst [$block getInsts] {
-  if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} continue
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
   set box [$inst getBBox]
   lassign [tile_of [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]] column row
-  incr registers($column,$row)
+  incr cells($column,$row)
 }
 for {set x [expr {$::core_llx + $::step / 2}]} {$x < $::core_urx} {set x [expr {$x + $::step}]} {
   for {set y [expr {$::core_lly + $::step / 2}]} {$y < $::core_ury} {set y [expr {$y + $::step}]} {
@@ -77,13 +79,13 @@ for {set x [expr {$::core_llx + $::step / 2}]} {$x < $::core_urx} {set x [expr {
     set free_area($column,$row) [expr {$free_area($column,$row) + $::step * $::step}]
   }
 }
-set total_registers 0
-set total_free      0.0
-foreach key [array names registers] {
-  incr total_registers $registers($key)
+set total_cells 0
+set total_free  0.0
+foreach key [array names cells] {
+  incr total_cells $cells($key)
   set total_free [expr {$total_free + $free_area($key)}]
 }
-set mean_density [expr {$total_registers / $total_free}]
+set mean_density [expr {$total_cells / $total_free}]
 
 # ----------------------------------------------------------------------------
 # Cluster sites
@@ -103,7 +105,7 @@ proc site_near {aim_x aim_y column row taken} {
       if {[blocked $x $y $::margin]} continue
       set clear 1
       foreach site $taken {
-        if {abs($x - [lindex $site 0]) + abs($y - [lindex $site 1]) < $::tile_w / 3.0} { set clear 0 }
+        if {abs($x - [lindex $site 0]) + abs($y - [lindex $site 1]) < $::env(SPARE_CLUSTER_SIZE)} { set clear 0 }
       }
       if {$clear} { set best [list $x $y $distance] }
     }
@@ -112,18 +114,23 @@ proc site_near {aim_x aim_y column row taken} {
 }
 
 set sites {}
+set dense_count 0
 for {set row 0} {$row < $::rows} {incr row} {
   for {set column 0} {$column < $::columns} {incr column} {
     set middle_x [expr {$::core_llx + ($column + 0.5) * $::tile_w}]
     set middle_y [expr {$::core_lly + ($row + 0.5) * $::tile_h}]
     set site [site_near $middle_x $middle_y $column $row {}]
     if {![llength $site]} continue
-    lappend sites [lrange $site 0 1]
+    lappend sites [concat [lrange $site 0 1] SPARE_CELLS]
     if {$free_area($column,$row) <= 0} continue
-    set density [expr {$registers($column,$row) / $free_area($column,$row)}]
+    set density [expr {$cells($column,$row) / $free_area($column,$row)}]
     if {$density < $::env(SPARE_DENSE_RATIO) * $mean_density} continue
-    set second [site_near [expr {$middle_x + $::tile_w / 4}] [expr {$middle_y + $::tile_h / 4}] $column $row [list $site]]
-    if {[llength $second]} { lappend sites [lrange $second 0 1] }
+    set second [site_near $middle_x [expr {$middle_y + $::tile_h / 4}] $column $row [list $site]]
+    if {![llength $second]} continue
+    lappend sites [concat [lrange $second 0 1] SPARE_DENSE_CELLS]
+    incr dense_count
+    puts [format "Spare tile %d,%d: %.0f cells per mm2, second cluster at %.1f %.1f um" $column $row \
+      [expr {$density * 1e6}] {*}[lrange $second 0 1]]
   }
 }
 
@@ -157,12 +164,12 @@ proc place_spare {inst x y} {
 
 set cluster 0
 foreach site $sites {
-  lassign $site x y
+  lassign $site x y mix
   set slot 0
   set low_pins {}
   set high_pins {}
   set held {}
-  foreach entry $::env(SPARE_CELLS) {
+  foreach entry $::env($mix) {
     lassign [split $entry :] kind master_name count
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} { utl::error FLW 951 "spare master $master_name not found" }
@@ -201,5 +208,5 @@ foreach site $sites {
 }
 global_connect
 
-puts [format "Spare clusters: %d on a %.0f x %.0f um grid of %d x %d tiles, %d cells, %.0f registers per mm2 on average" \
-  $cluster $::tile_w $::tile_h $::columns $::rows $::spare_count [expr {$mean_density * 1e6}]]
+puts [format "Spare clusters: %d on a %.0f x %.0f um grid of %d x %d tiles, %d of them in dense tiles, %d cells, %.0f cells per mm2 on average" \
+  $cluster $::tile_w $::tile_h $::columns $::rows $dense_count $::spare_count [expr {$mean_density * 1e6}]]
