@@ -48,13 +48,16 @@ $(ECO2_NETLIST): $(STAMPS)/eco2-synth.sha
 	  test $${PIPESTATUS[0]} -eq 0
 
 # ----------------------------------------------------------------------------
-# Metal-only stage
+# Layout stage
 # ----------------------------------------------------------------------------
 # The exchanged program words reach the layout as a correction of the
 # program ROM's decode, built from spare cells of the routed ECO revision.
 # Only spare pins and the moved base pins change, and the touched nets are
 # routed again. The flow's own finish then copies the database unchanged,
-# since it runs no density fill, and writes the final views and GDS.
+# since it runs no density fill, and writes the final views and GDS. With
+# ECO2_CELLS = new the same correction is built from new cells instead,
+# legalized among the locked cells of the ECO revision in room taken from
+# fill, which is then closed with fill again.
 ECO2_RESULTS   := $(BUILD)/flow/results/ihp-sg13g2/$(TOP)/eco2
 ECO2_REPORTS   := $(BUILD)/flow/reports/ihp-sg13g2/$(TOP)/eco2
 ECO2_EDIT      := $(ECO2)/edit
@@ -64,9 +67,27 @@ ECO2_REGISTER  := u_filter.u_scalar.pc
 ECO2_PROGRAM   := rtl/vtd_filter_scalar.sv
 # Longest wire of a spare connection, the reach of the spare rule, in um
 ECO2_REACH     := 200
+# Cells of the correction: spare cells of the base (spares, metal only) or
+# new cells placed beside the decode (new, all layers). The new cells take
+# room from fill within this window, in um, and their count has the
+# specification's ceiling of an ECO. The spares lie 60 to 150 um from the
+# decode, where no correction keeps its setup slack, so the revision is made
+# with new cells.
+ECO2_CELLS        ?= new
+ECO2_FILL_WINDOW  := $(ECO_FILL_WINDOW)
+ECO2_CELLS_MAX    := 200
+ifeq ($(filter spares new,$(ECO2_CELLS)),)
+  $(error ECO2_CELLS must be spares or new, not '$(ECO2_CELLS)')
+endif
 # Setup slack that a corrected net keeps beyond the estimate of its
 # correction, in ns: the gain of a correction cell at full reach when its
-# input slew grows from 0.2 to 0.5 ns (0.08 ns at the slow corner), rounded up
+# input slew grows from 0.2 to 0.5 ns (0.08 ns at the slow corner), rounded
+# up. New cells add the ECO's setup margin over the stage's own extraction
+# (0.2 ns), since the sign-off read the worst corrected path of a new-cell
+# edit 0.15 ns below the stage.
+ifeq ($(ECO2_CELLS),new)
+  ECO2_SLACK_MARGIN ?= 0.30
+endif
 ECO2_SLACK_MARGIN ?= 0.10
 
 ECO2_ORFS = $(ORFS) FLOW_VARIANT=eco2
@@ -76,7 +97,7 @@ ECO2_ORFS = $(ORFS) FLOW_VARIANT=eco2
 $(STAMPS)/eco2.sha: $(ECO2_NETLIST) $(ECO_RESULTS)/6_final.odb FORCE
 	$(call stamp,eco2,$(ECO2_NETLIST) $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def \
 	  $(ECO_SRC)/$(ECO2_PROGRAM) $(ECO2_SRC)/$(ECO2_PROGRAM) eco2/eco2.mk eco2/spares.py eco2/slack.tcl eco2/eco2.tcl eco/cones.py \
-	  scripts/netlist.py flow/config.mk flow/route.mk flow/report.mk,$(PNR) $(ECO2_SLACK_MARGIN))
+	  scripts/netlist.py flow/config.mk flow/route.mk flow/report.mk,$(PNR) $(ECO2_SLACK_MARGIN) $(ECO2_CELLS))
 
 # The decode's nets are timed on the routed ECO revision first, so that the
 # cut corrects only nets whose slack covers a correction. The edit list is
@@ -84,7 +105,8 @@ $(STAMPS)/eco2.sha: $(ECO2_NETLIST) $(ECO_RESULTS)/6_final.odb FORCE
 # every register input against the new RTL's netlist.
 ECO2_SPARES = python3 eco2/spares.py --netlist $(ECO_RESULTS)/6_final.v --def $(ECO_RESULTS)/6_final.def \
   --liberty $(TYP_LIB) $(SRAM_TYP_LIB) --register $(ECO2_REGISTER) \
-  --old-rtl $(ECO_SRC)/$(ECO2_PROGRAM) --new-rtl $(ECO2_SRC)/$(ECO2_PROGRAM) --out $(ECO2_EDIT)
+  --old-rtl $(ECO_SRC)/$(ECO2_PROGRAM) --new-rtl $(ECO2_SRC)/$(ECO2_PROGRAM) --out $(ECO2_EDIT) \
+  --cells $(ECO2_CELLS) --most-cells $(ECO2_CELLS_MAX)
 
 eco2: $(ECO2_RESULTS)/6_final.gds
 $(ECO2_RESULTS)/5_route.odb: $(STAMPS)/eco2.sha
@@ -98,7 +120,8 @@ $(ECO2_RESULTS)/5_route.odb: $(STAMPS)/eco2.sha
 	$(ECO2_SPARES) --slack $(ECO2_EDIT)/slack.txt --slack-margin $(ECO2_SLACK_MARGIN) --reach $(ECO2_REACH) \
 	  --patched $(ECO2_NETLIST) 2>&1 | tee $(ECO2_EDIT)/spares.log; test $${PIPESTATUS[0]} -eq 0
 	$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco2/eco2.tcl RUN_LOG_NAME_STEM=6_1_eco2 \
-	  ECO2_EDIT_DIR=$(abspath $(ECO2_EDIT)) ECO2_REPORT=$(abspath $(ECO2_REPORTS))/eco2.rpt
+	  ECO2_EDIT_DIR=$(abspath $(ECO2_EDIT)) ECO2_REPORT=$(abspath $(ECO2_REPORTS))/eco2.rpt \
+	  ECO2_CELLS=$(ECO2_CELLS) ECO2_FILL_WINDOW=$(ECO2_FILL_WINDOW) ECO2_CELLS_MAX=$(ECO2_CELLS_MAX)
 	@test -s $@
 
 $(ECO2_RESULTS)/6_final.odb: $(ECO2_RESULTS)/5_route.odb

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # ============================================================================
-# spares.py : program word exchange as a spare-cell edit
+# spares.py : program word exchange on spare or new cells
 # ============================================================================
 """Finds the decode of the scalar unit's program ROM in the routed ECO
 netlist, works out which nets must see the exchanged program counter, maps
-the correction onto spare cells near it and proves the edited decode against
-both program texts before any layout edit."""
+the correction onto spare cells near it, or onto new cells beside its logic,
+and proves the edited decode against both program texts before any layout
+edit."""
 
 import argparse
 import itertools
@@ -327,6 +328,13 @@ def main():
     parser.add_argument("--form-window", type=float, default=0.10,
                         help="forms this much later than the earliest may be taken for a shorter wire, in ns")
     parser.add_argument("--mux-penalty", type=float, default=40.0, help="extra wire counted for a MUX2, in um")
+    parser.add_argument("--cells", choices=("spares", "new"), default="spares",
+                        help="map the correction onto spare cells, or onto new cells placed beside their logic")
+    parser.add_argument("--term-wire", type=float, default=50.0,
+                        help="wire of a new term gate to its corrections and back into the decode, in um")
+    parser.add_argument("--new-master", default="sg13g2_{kind}_{strength}", help="library cell of a new gate")
+    parser.add_argument("--place-rounds", type=int, default=4, help="rounds that pull new cells to their pins")
+    parser.add_argument("--most-cells", type=int, default=200, help="most new cells that the edit may add")
     parser.add_argument("--out", required=True, type=Path)
     arguments = parser.parse_args()
 
@@ -521,19 +529,19 @@ def main():
     # those nets by one NAND or NOR, which is far shorter and earlier than a
     # term built from the pc flops. Its inputs stay on the old side of the
     # cut, and each must have the margin for the new branch.
-    def gate_delay(load):
+    def gate_delay(load, strength=1):
         intercept, slope = arguments.gate_delay
-        return arguments.derate * (intercept + slope * load)
+        return arguments.derate * (intercept + slope / strength * load)
 
     # The slope of a _1 driver, divided by the drive strength that ends
     # the master's name
-    def branch_delay(wire, net=None):
+    def branch_delay(wire, net=None, pins=1):
         strength = 1
         driver = netlist.driver.get(net, ("PORT",))[0] if net else "PORT"
         if driver != "PORT":
             match = re.search(r"_(\d+)$", netlist.instances[driver][0])
             strength = int(match.group(1)) if match and int(match.group(1)) > 0 else 1
-        return arguments.derate * arguments.driver_slope / strength * (arguments.wire_cap * wire + arguments.pin_cap)
+        return arguments.derate * arguments.driver_slope / strength * (arguments.wire_cap * wire + arguments.pin_cap * pins)
 
     # A term input gets one branch of up to the reach
     def spare_input_ok(net):
@@ -546,25 +554,34 @@ def main():
 
     # A term that the decode lacks is estimated as two gates after the
     # latest pc flop. Where one polarity has no form, an inverter follows
-    # the other.
-    def term_arrival(change, corner):
+    # the other. A spare term gate drives its cluster over the whole reach.
+    # A new term gate sits beside the corrections it serves, so its wires
+    # are short, and only its input branches reach back into the decode.
+    def term_step():
+        if arguments.cells == "spares":
+            return gate_delay(arguments.wire_cap * arguments.reach)
+        return (gate_delay(arguments.wire_cap * arguments.term_wire + arguments.pin_cap * arguments.term_fanout)
+                + branch_delay(arguments.term_wire))
+
+    def term_arrival(change, corner, level=None):
         forms = term_forms[change]
         if not forms:
-            return max(slack[net][corner][1] for net in pc_nets) + 2 * gate_delay(arguments.wire_cap * arguments.reach)
+            return max(slack[net][corner][1] for net in pc_nets) + 2 * term_step()
         best = {}
-        for level in (0, 1):
-            times = [form["arrival"][corner] + (gate_delay(arguments.wire_cap * arguments.reach) if form["kind"] else 0.0)
-                     for form in forms if form["level"] == level]
-            best[level] = min(times) if times else None
-        for level in (0, 1):
-            if best[level] is None:
-                best[level] = best[1 - level] + gate_delay(arguments.wire_cap * arguments.reach)
-        return max(best.values())
+        for form_level in (0, 1):
+            times = [form["arrival"][corner] + (term_step() if form["kind"] else 0.0)
+                     for form in forms if form["level"] == form_level]
+            best[form_level] = min(times) if times else None
+        for form_level in (0, 1):
+            if best[form_level] is None:
+                best[form_level] = best[1 - form_level] + term_step()
+        return max(best.values()) if level is None else best[level]
 
-    # The correction's wires are those to the nearest free correction cell
-    # that reaches the net's driver and all its loads within the reach
-    correction_spares = [spare for spare in spare_cells(netlist, places, arguments.spares)
-                         if spare["kind"] in ("xor2", "xnor2", "mux2")]
+    # A new XOR2 or XNOR2 reads the polarity of the term that arrives first
+    def early_level(change):
+        if not slack:
+            return 1
+        return min((0, 1), key=lambda level: (max(term_arrival(change, corner, level) for corner in corners), -level))
 
     def um(first, second):
         return (abs(first[0] - second[0]) + abs(first[1] - second[1])) / units
@@ -573,15 +590,39 @@ def main():
         return (max(x for x, _ in points) - min(x for x, _ in points) + max(y for _, y in points)
                 - min(y for _, y in points)) / units
 
-    def at(spare):
-        return (spare["x"], spare["y"])
+    def median(points):
+        xs = sorted(x for x, _ in points)
+        ys = sorted(y for _, y in points)
+        middle = len(points) // 2
+        if len(points) % 2:
+            return (xs[middle], ys[middle])
+        return ((xs[middle - 1] + xs[middle]) // 2, (ys[middle - 1] + ys[middle]) // 2)
+
+    def at(cell):
+        return (cell["x"], cell["y"])
 
     def driver_place(net):
         return places.get(netlist.driver.get(net, ("PORT",))[0])
 
-    def correction_estimate(net):
+    # Spare mode: the correction's wires are those to the nearest free
+    # correction cell that reaches the net's driver and all its loads within
+    # the reach. New mode: the cell sits at the median of the driver and the
+    # loads, and a _2 drive is an option where the library has one.
+    correction_spares = []
+    if arguments.cells == "spares":
+        correction_spares = [spare for spare in spare_cells(netlist, places, arguments.spares)
+                             if spare["kind"] in ("xor2", "xnor2", "mux2")]
+    strong_mux = arguments.new_master.format(kind="mux2", strength=2) in library.cells
+
+    def correction_estimate(net, strength=1):
         source = driver_place(net)
         loads = [places[instance] for instance, _ in netlist.loads.get(net, []) if instance in places]
+        if arguments.cells == "new":
+            site = median([source] + loads if source else loads)
+            wire_in = um(source, site) if source else 0.0
+            wire_out = span([site] + loads)
+            return (gate_delay(arguments.wire_cap * wire_out + arguments.pin_cap * len(loads), strength)
+                    + branch_delay(wire_in, net, strength))
         best = None
         for spare in correction_spares:
             wire_in = um(source, at(spare)) if source else 0.0
@@ -593,21 +634,37 @@ def main():
         _, wire_in, wire_out, count = best
         return gate_delay(arguments.wire_cap * wire_out + arguments.pin_cap * count) + branch_delay(wire_in, net)
 
-    estimates = {}
+    # Correction choices in order of preference: kind, term level (None for
+    # both) and drive strength. A MUX2_2 costs a second term polarity, so
+    # it is taken only where the XOR2 or XNOR2 lacks the slack.
+    def choices_of(net):
+        if arguments.cells == "spares":
+            return [(None, None, 1)]
+        level = early_level(changes(net))
+        options = [("xor2" if level else "xnor2", level, 1)]
+        if strong_mux:
+            options.append(("mux2", None, 2))
+        return options
+
+    chosen_correction = {}
 
     def correctable(net):
-        if slack is None:
-            return True
-        if net not in estimates:
-            estimates[net] = correction_estimate(net)
-        if estimates[net] is None:
-            return False
-        for corner in corners:
-            net_slack, arrival = slack[net][corner]
-            wait = max(0.0, term_arrival(changes(net), corner) - arrival)
-            if net_slack < estimates[net] + wait + arguments.slack_margin:
-                return False
-        return True
+        if net in chosen_correction:
+            return chosen_correction[net] is not None
+        chosen_correction[net] = None
+        for kind, level, strength in choices_of(net):
+            if slack is None:
+                chosen_correction[net] = (kind, level, strength)
+                break
+            estimate = correction_estimate(net, strength)
+            if estimate is None:
+                continue
+            if all(slack[net][corner][0] >= estimate + max(0.0, term_arrival(changes(net), corner, level)
+                                                            - slack[net][corner][1]) + arguments.slack_margin
+                   for corner in corners):
+                chosen_correction[net] = (kind, level, strength)
+                break
+        return chosen_correction[net] is not None
 
     graph = networkx.DiGraph()
     for net in pc_nets:
@@ -670,18 +727,11 @@ def main():
         sys.exit("the cut leaves %d frontier nets wrong: %s" % (len(wrong), ", ".join(wrong[:8])))
 
     # ------------------------------------------------------------------------
-    # Correction terms on spare kinds
+    # Correction terms
     # ------------------------------------------------------------------------
     mapper = Mapper()
     pc_signal = {bit: net for bit, net in enumerate(pc_nets)}
     fixed = {}
-
-    spares = spare_cells(netlist, places, arguments.spares)
-    if not spares:
-        sys.exit("no spare cells (spare_<cluster>_<kind>_<n>) in %s" % arguments.netlist)
-    free = defaultdict(list)
-    for spare in spares:
-        free[spare["kind"]].append(spare)
 
     def centroid(instances):
         points = [places[name] for name in instances if name in places]
@@ -697,175 +747,287 @@ def main():
         if not term_forms[change] and change not in shared:
             shared[change] = mapper.term(cover(change, width), pc_signal)
 
-    # ------------------------------------------------------------------------
-    # Correction cells by place
-    # ------------------------------------------------------------------------
-    # Each corrected net takes the free XOR2, XNOR2 or MUX2 that gives the
-    # shortest wire from its driver plus the span over its moved pins, the
-    # nets with the least slack first. A MUX2 needs the term in both
-    # polarities, so it is taken only where it is clearly nearer.
-    levels_of = {"xor2": {1}, "xnor2": {0}, "mux2": {0, 1}}
-    penalty = {"xor2": 0.0, "xnor2": 0.0, "mux2": arguments.mux_penalty}
+    if arguments.cells == "new":
+        # --------------------------------------------------------------------
+        # New cells
+        # --------------------------------------------------------------------
+        # Every corrected net gets a new correction cell of the kind and
+        # drive that the cut chose for it. Corrections that read one term
+        # polarity share a new term gate, up to --term-fanout of them and
+        # the nearest together, and the gate takes the inputs of the
+        # earliest form from the equal nets nearest to its readers.
+        def first_site(net):
+            points = [places[instance] for instance, _, moved_net in moves if moved_net == net and instance in places]
+            source = driver_place(net)
+            return median(points + [source] if source else points)
 
-    def worst_slack(net):
-        return min(figures[0] for figures in slack[net].values()) if slack else 0.0
-
-    correction = {}
-    for net in sorted(corrected, key=lambda net: (worst_slack(net), net)):
-        change = changes(net)
-        kinds = ["xor2", "xnor2", "mux2"]
-        preferred = ("xor2" if shared[change][1] else "xnor2") if change in shared else None
-        source = driver_place(net) or pc_anchor
-        loads = [places[instance] for instance, _, moved_net in moves if moved_net == net and instance in places]
-        best = None
-        for kind in kinds:
-            for spare in free[kind]:
-                wire_in = um(source, at(spare))
-                wire_out = span([at(spare)] + loads)
-                if wire_in > arguments.reach or wire_out > arguments.reach:
-                    continue
-                cost = wire_in + wire_out + penalty[kind]
-                if preferred and kind not in (preferred, "mux2"):
-                    cost += arguments.mux_penalty
-                if best is None or cost < best[0]:
-                    best = (cost, spare, wire_in, wire_out)
-        if best is None:
-            sys.exit("no free correction cell (%s) within %.0f um of the driver of %s and of its %d moved pins"
-                     % (", ".join(kinds), arguments.reach, net, len(loads)))
-        _, spare, wire_in, wire_out = best
-        free[spare["kind"]].remove(spare)
-        correction[net] = {"spare": spare, "wire_in": wire_in, "wire_out": wire_out}
-
-    # ------------------------------------------------------------------------
-    # Terms by cluster
-    # ------------------------------------------------------------------------
-    # Every cluster that holds corrections gets its own term gate for each
-    # polarity that they read, fed from the decode nets nearest to it among
-    # the earliest forms. A polarity without a form of its own is the other
-    # one through a spare inverter.
-    def gate_at(kind, inputs, spare, distance):
-        output = mapper.gate(kind, inputs)
-        gate = mapper.gates[-1]
-        gate.update(spare=spare, distance=distance, from_pc=um(at(spare), pc_anchor))
-        if spare in free[kind]:
-            free[kind].remove(spare)
-        return output
-
-    def nearest(kind, place):
-        candidates = sorted(free.get(kind, []), key=lambda spare: (um(at(spare), place), spare["name"]))
-        return candidates[0] if candidates else None
-
-    def local_term(change, level, readers):
-        site = (sum(x for x, _ in readers) / len(readers), sum(y for _, y in readers) / len(readers))
-        options = []
-        for form in term_forms[change]:
-            if form["level"] != level:
-                continue
+        def new_term(change, level, points):
+            forms = [form for form in term_forms[change] if form["level"] == level]
+            if not forms:
+                return mapper.gate("inv", [new_term(change, 1 - level, points)])
+            form = min(forms, key=lambda form: (form["late"] + (term_step() if form["kind"] else 0.0),
+                                                len(form["tables"])))
+            target = median(points)
+            inputs = [min(group, key=lambda net: (um(driver_place(net) or pc_anchor, target), net))
+                      for group in form["groups"]]
             if form["kind"] is None:
-                net = min(form["groups"][0], key=lambda net: um(driver_place(net) or pc_anchor, site))
-                wire = span([driver_place(net) or pc_anchor] + readers)
-                if wire <= arguments.reach:
-                    options.append((form["late"], wire, None, [net], wire))
+                return inputs[0]
+            return mapper.gate(form["kind"], inputs)
+
+        site = {net: first_site(net) for net in corrected}
+        choice, readers = {}, defaultdict(list)
+        for net in corrected:
+            change = changes(net)
+            if change in shared:
+                level = shared[change][1]
+                choice[net] = ("xor2" if level else "xnor2", level, 1)
+            else:
+                choice[net] = chosen_correction[net]
+            kind, level, _ = choice[net]
+            for polarity in ((0, 1) if kind == "mux2" else (level,)):
+                readers[(change, polarity)].append(net)
+
+        term_of = {}
+        for (change, level), nets in sorted(readers.items()):
+            if change in shared:
+                for net in nets:
+                    term_of[(net, level)] = shared[change][0]
                 continue
-            spare = nearest(form["kind"], site)
+            left = sorted(nets, key=lambda net: (site[net], net))
+            while left:
+                first = left.pop(0)
+                group = [first] + sorted(left, key=lambda net: (um(site[first], site[net]), net))[:arguments.term_fanout - 1]
+                for net in group[1:]:
+                    left.remove(net)
+                signal = new_term(change, level, [site[net] for net in group])
+                for net in group:
+                    term_of[(net, level)] = signal
+
+        for net in sorted(corrected):
+            kind, level, strength = choice[net]
+            if kind == "mux2":
+                fixed[net] = mapper.gate("mux2", [term_of[(net, 1)], term_of[(net, 0)], net])
+            else:
+                fixed[net] = mapper.gate(kind, [net, term_of[(net, level)]])
+            mapper.gates[-1]["strength"] = strength
+
+        # Each new cell goes to the median of the cells on its nets, the new
+        # ones at their last places, over a few rounds. The layout session
+        # legalizes it from there.
+        made_by = {gate["output"]: gate for gate in mapper.gates}
+        moved_readers = defaultdict(list)
+        for instance, _, net in moves:
+            if instance in places:
+                moved_readers[fixed[net]].append(places[instance])
+        position = {}
+
+        def pin_points(gate):
+            points = []
+            for net in gate["inputs"]:
+                if net in made_by:
+                    if net in position:
+                        points.append(position[net])
+                elif driver_place(net):
+                    points.append(driver_place(net))
+            points += moved_readers.get(gate["output"], [])
+            points += [position[other["output"]] for other in mapper.gates
+                       if gate["output"] in other["inputs"] and other["output"] in position]
+            return points
+
+        for _ in range(arguments.place_rounds):
+            for gate in mapper.gates:
+                points = pin_points(gate)
+                position[gate["output"]] = median(points) if points else (int(pc_anchor[0]), int(pc_anchor[1]))
+
+        counts = Counter()
+        for gate in mapper.gates:
+            master = arguments.new_master.format(kind=gate["kind"], strength=gate.get("strength", 1))
+            if master not in library.cells:
+                sys.exit("no library cell %s for a new %s" % (master, gate["kind"]))
+            name = "eco2_%s_%d" % (gate["kind"], counts[gate["kind"]])
+            counts[gate["kind"]] += 1
+            if name in netlist.instances:
+                sys.exit("instance %s already exists" % name)
+            x, y = position[gate["output"]]
+            cell = {"name": name, "master": master, "x": int(x), "y": int(y), "cluster": "new", "kind": gate["kind"]}
+            wires = [um(at(cell), point) for point in pin_points(gate)]
+            gate.update(cell=cell, distance=max(wires) if wires else 0.0, from_pc=um(at(cell), pc_anchor))
+        if len(mapper.gates) > arguments.most_cells:
+            sys.exit("the edit needs %d new cells, more than %d" % (len(mapper.gates), arguments.most_cells))
+    else:
+        spares = spare_cells(netlist, places, arguments.spares)
+        if not spares:
+            sys.exit("no spare cells (spare_<cluster>_<kind>_<n>) in %s" % arguments.netlist)
+        free = defaultdict(list)
+        for spare in spares:
+            free[spare["kind"]].append(spare)
+
+        # --------------------------------------------------------------------
+        # Correction cells by place
+        # --------------------------------------------------------------------
+        # Each corrected net takes the free XOR2, XNOR2 or MUX2 that gives the
+        # shortest wire from its driver plus the span over its moved pins, the
+        # nets with the least slack first. A MUX2 needs the term in both
+        # polarities, so it is taken only where it is clearly nearer.
+        levels_of = {"xor2": {1}, "xnor2": {0}, "mux2": {0, 1}}
+        penalty = {"xor2": 0.0, "xnor2": 0.0, "mux2": arguments.mux_penalty}
+
+        def worst_slack(net):
+            return min(figures[0] for figures in slack[net].values()) if slack else 0.0
+
+        correction = {}
+        for net in sorted(corrected, key=lambda net: (worst_slack(net), net)):
+            change = changes(net)
+            kinds = ["xor2" if shared[change][1] else "xnor2"] if change in shared else ["xor2", "xnor2", "mux2"]
+            source = driver_place(net) or pc_anchor
+            loads = [places[instance] for instance, _, moved_net in moves if moved_net == net and instance in places]
+            best = None
+            for kind in kinds:
+                for spare in free[kind]:
+                    wire_in = um(source, at(spare))
+                    wire_out = span([at(spare)] + loads)
+                    if wire_in > arguments.reach or wire_out > arguments.reach:
+                        continue
+                    cost = wire_in + wire_out + penalty[kind]
+                    if best is None or cost < best[0]:
+                        best = (cost, spare, wire_in, wire_out)
+            if best is None:
+                sys.exit("no free correction cell (%s) within %.0f um of the driver of %s and of its %d moved pins"
+                         % (", ".join(kinds), arguments.reach, net, len(loads)))
+            _, spare, wire_in, wire_out = best
+            free[spare["kind"]].remove(spare)
+            correction[net] = {"spare": spare, "wire_in": wire_in, "wire_out": wire_out}
+
+        # --------------------------------------------------------------------
+        # Terms by cluster
+        # --------------------------------------------------------------------
+        # Every cluster that holds corrections gets its own term gate for each
+        # polarity that they read, fed from the decode nets nearest to it among
+        # the earliest forms. A polarity without a form of its own is the other
+        # one through a spare inverter.
+        def gate_at(kind, inputs, spare, distance):
+            output = mapper.gate(kind, inputs)
+            gate = mapper.gates[-1]
+            gate.update(cell=spare, distance=distance, from_pc=um(at(spare), pc_anchor))
+            if spare in free[kind]:
+                free[kind].remove(spare)
+            return output
+
+        def nearest(kind, place):
+            candidates = sorted(free.get(kind, []), key=lambda spare: (um(at(spare), place), spare["name"]))
+            return candidates[0] if candidates else None
+
+        def local_term(change, level, readers):
+            site = (sum(x for x, _ in readers) / len(readers), sum(y for _, y in readers) / len(readers))
+            options = []
+            for form in term_forms[change]:
+                if form["level"] != level:
+                    continue
+                if form["kind"] is None:
+                    net = min(form["groups"][0], key=lambda net: um(driver_place(net) or pc_anchor, site))
+                    wire = span([driver_place(net) or pc_anchor] + readers)
+                    if wire <= arguments.reach:
+                        options.append((form["late"], wire, None, [net], wire))
+                    continue
+                spare = nearest(form["kind"], site)
+                if spare is None:
+                    continue
+                inputs = [min(group, key=lambda net: um(driver_place(net) or pc_anchor, at(spare))) for group in form["groups"]]
+                wires = [um(driver_place(net) or pc_anchor, at(spare)) for net in inputs] + [span([at(spare)] + readers)]
+                if max(wires) <= arguments.reach:
+                    options.append((form["late"], sum(wires), spare, inputs, max(wires)))
+            if not options:
+                return None
+            earliest = min(option[0] for option in options)
+            _, _, spare, inputs, distance = min((option for option in options if option[0] <= earliest + arguments.form_window),
+                                                key=lambda option: (option[1], option[0]))
             if spare is None:
-                continue
-            inputs = [min(group, key=lambda net: um(driver_place(net) or pc_anchor, at(spare))) for group in form["groups"]]
-            wires = [um(driver_place(net) or pc_anchor, at(spare)) for net in inputs] + [span([at(spare)] + readers)]
-            if max(wires) <= arguments.reach:
-                options.append((form["late"], sum(wires), spare, inputs, max(wires)))
-        if not options:
-            return None
-        earliest = min(option[0] for option in options)
-        _, _, spare, inputs, distance = min((option for option in options if option[0] <= earliest + arguments.form_window),
-                                            key=lambda option: (option[1], option[0]))
-        if spare is None:
-            return inputs[0]
-        return gate_at(spare["kind"], inputs, spare, distance)
+                return inputs[0]
+            return gate_at(spare["kind"], inputs, spare, distance)
 
-    term_signal = {}
-    groups = defaultdict(list)
-    for net, chosen in sorted(correction.items()):
-        if changes(net) not in shared:
-            groups[(chosen["spare"]["cluster"], changes(net))].append(chosen["spare"])
-    for (cluster, change), users in sorted(groups.items(), key=lambda item: item[0][0]):
-        readers = [at(spare) for spare in users]
-        wanted = set().union(*(levels_of[spare["kind"]] for spare in users))
-        for level in sorted(wanted):
-            signal = local_term(change, level, readers)
-            if signal is None:
-                other = local_term(change, 1 - level, readers)
-                inverter = nearest("inv", readers[0])
-                if other is None or inverter is None:
-                    sys.exit("no term of either polarity for cluster %s within %.0f um" % (cluster, arguments.reach))
-                signal = gate_at("inv", [other], inverter, span([at(inverter)] + readers))
-            term_signal[(cluster, change, level)] = signal
+        term_signal = {}
+        groups = defaultdict(list)
+        for net, chosen in sorted(correction.items()):
+            if changes(net) not in shared:
+                groups[(chosen["spare"]["cluster"], changes(net))].append(chosen["spare"])
+        for (cluster, change), users in sorted(groups.items(), key=lambda item: item[0][0]):
+            readers = [at(spare) for spare in users]
+            wanted = set().union(*(levels_of[spare["kind"]] for spare in users))
+            for level in sorted(wanted):
+                signal = local_term(change, level, readers)
+                if signal is None:
+                    other = local_term(change, 1 - level, readers)
+                    inverter = nearest("inv", readers[0])
+                    if other is None or inverter is None:
+                        sys.exit("no term of either polarity for cluster %s within %.0f um" % (cluster, arguments.reach))
+                    signal = gate_at("inv", [other], inverter, span([at(inverter)] + readers))
+                term_signal[(cluster, change, level)] = signal
 
-    for net, chosen in sorted(correction.items()):
-        spare = chosen["spare"]
-        change = changes(net)
-        if change in shared:
-            term = shared[change][0]
-            output = gate_at(spare["kind"], [net, term], spare, max(chosen["wire_in"], chosen["wire_out"]))
-        elif spare["kind"] == "mux2":
-            high = term_signal[(spare["cluster"], change, 1)]
-            low = term_signal[(spare["cluster"], change, 0)]
-            output = gate_at("mux2", [high, low, net], spare, max(chosen["wire_in"], chosen["wire_out"]))
-        else:
-            term = term_signal[(spare["cluster"], change, levels_of[spare["kind"]].copy().pop())]
-            output = gate_at(spare["kind"], [net, term], spare, max(chosen["wire_in"], chosen["wire_out"]))
-        fixed[net] = output
-        mapper.gates[-1]["wire_in"] = chosen["wire_in"]
-        mapper.gates[-1]["wire_out"] = chosen["wire_out"]
+        for net, chosen in sorted(correction.items()):
+            spare = chosen["spare"]
+            change = changes(net)
+            if change in shared:
+                term = shared[change][0]
+                output = gate_at(spare["kind"], [net, term], spare, max(chosen["wire_in"], chosen["wire_out"]))
+            elif spare["kind"] == "mux2":
+                high = term_signal[(spare["cluster"], change, 1)]
+                low = term_signal[(spare["cluster"], change, 0)]
+                output = gate_at("mux2", [high, low, net], spare, max(chosen["wire_in"], chosen["wire_out"]))
+            else:
+                term = term_signal[(spare["cluster"], change, levels_of[spare["kind"]].copy().pop())]
+                output = gate_at(spare["kind"], [net, term], spare, max(chosen["wire_in"], chosen["wire_out"]))
+            fixed[net] = output
+            mapper.gates[-1]["wire_in"] = chosen["wire_in"]
+            mapper.gates[-1]["wire_out"] = chosen["wire_out"]
 
-    # A shared term read by more XORs than --term-fanout gets copies of its
-    # last gate, each driving a share of them, because one weak gate driving
-    # every XOR across the decode was the slowest stage of the edit. No
-    # buffer is added.
-    for change, (net, level) in list(shared.items()):
-        loads = [gate for gate in mapper.gates if net in gate["inputs"]]
-        last = next(gate for gate in mapper.gates if gate["output"] == net)
-        for start in range(arguments.term_fanout, len(loads), arguments.term_fanout):
-            copy = mapper.gate(last["kind"], last["inputs"])
-            for gate in loads[start:start + arguments.term_fanout]:
-                gate["inputs"] = [copy if source == net else source for source in gate["inputs"]]
+        # A shared term read by more XORs than --term-fanout gets copies of its
+        # last gate, each driving a share of them, because one weak gate driving
+        # every XOR across the decode was the slowest stage of the edit. No
+        # buffer is added.
+        for change, (net, level) in list(shared.items()):
+            loads = [gate for gate in mapper.gates if net in gate["inputs"]]
+            last = next(gate for gate in mapper.gates if gate["output"] == net)
+            for start in range(arguments.term_fanout, len(loads), arguments.term_fanout):
+                copy = mapper.gate(last["kind"], last["inputs"])
+                for gate in loads[start:start + arguments.term_fanout]:
+                    gate["inputs"] = [copy if source == net else source for source in gate["inputs"]]
 
-    # The gates of a shared term follow from its output back to the pc
-    # flops, each between its inputs and the spares that read it
-    driver_of = {gate["output"]: gate for gate in mapper.gates}
+        # The gates of a shared term follow from its output back to the pc
+        # flops, each between its inputs and the spares that read it
+        driver_of = {gate["output"]: gate for gate in mapper.gates}
 
-    def anchor(gate):
-        points = []
-        for net in gate["inputs"]:
-            if net in driver_of and "spare" in driver_of[net]:
-                points.append(at(driver_of[net]["spare"]))
-            elif driver_place(net):
-                points.append(driver_place(net))
-        points += [at(other["spare"]) for other in mapper.gates if "spare" in other and gate["output"] in other["inputs"]]
-        if not points:
-            return pc_anchor
-        return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        def anchor(gate):
+            points = []
+            for net in gate["inputs"]:
+                if net in driver_of and "cell" in driver_of[net]:
+                    points.append(at(driver_of[net]["cell"]))
+                elif driver_place(net):
+                    points.append(driver_place(net))
+            points += [at(other["cell"]) for other in mapper.gates if "cell" in other and gate["output"] in other["inputs"]]
+            if not points:
+                return pc_anchor
+            return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
-    for gate in [gate for gate in reversed(mapper.gates) if "spare" not in gate]:
-        place = anchor(gate)
-        spare = nearest(gate["kind"], place)
-        if spare is None:
-            sys.exit("no spare %s left (%d asked for)" % (gate["kind"],
-                                                          sum(1 for other in mapper.gates if other["kind"] == gate["kind"])))
-        distance = um(at(spare), place)
-        if distance > arguments.reach:
-            sys.exit("nearest free spare %s (%s) lies %.1f um from its logic, beyond %.0f um"
-                     % (gate["kind"], spare["name"], distance, arguments.reach))
-        free[gate["kind"]].remove(spare)
-        gate.update(spare=spare, distance=distance, from_pc=um(at(spare), pc_anchor))
+        for gate in [gate for gate in reversed(mapper.gates) if "cell" not in gate]:
+            place = anchor(gate)
+            spare = nearest(gate["kind"], place)
+            if spare is None:
+                sys.exit("no spare %s left (%d asked for)" % (gate["kind"],
+                                                              sum(1 for other in mapper.gates if other["kind"] == gate["kind"])))
+            distance = um(at(spare), place)
+            if distance > arguments.reach:
+                sys.exit("nearest free spare %s (%s) lies %.1f um from its logic, beyond %.0f um"
+                         % (gate["kind"], spare["name"], distance, arguments.reach))
+            free[gate["kind"]].remove(spare)
+            gate.update(cell=spare, distance=distance, from_pc=um(at(spare), pc_anchor))
 
-    # Pin names of each spare master, checked against the kind's function
+    # Pin names of each master, checked against the kind's function
     for gate in mapper.gates:
-        master = gate["spare"]["master"]
+        master = gate["cell"]["master"]
         inputs = library.inputs(master)
         size, function = KINDS[gate["kind"]]
         if len(inputs) != size:
-            sys.exit("spare %s (%s) has %d inputs, kind %s needs %d" % (gate["spare"]["name"], master, len(inputs),
+            sys.exit("spare %s (%s) has %d inputs, kind %s needs %d" % (gate["cell"]["name"], master, len(inputs),
                                                                        gate["kind"], size))
         output = library_output(master)
         for values in itertools.product((0, 1), repeat=size):
@@ -881,7 +1043,7 @@ def main():
     # ------------------------------------------------------------------------
     # Every pc value, the spare masters' own Liberty functions, and every
     # frontier net as each of its loads sees it
-    extra = [(gate["spare"]["master"], {pin: net for pin, net in gate["pins"].items() if net != gate["output"]},
+    extra = [(gate["cell"]["master"], {pin: net for pin, net in gate["pins"].items() if net != gate["output"]},
               gate["output"]) for gate in mapper.gates]
     moved = {(instance, pin): fixed[net] for instance, pin, net in moves}
     edited = evaluate_mapped(order, netlist, library, base_tables, moved, extra, full, constant, library_output)
@@ -899,8 +1061,11 @@ def main():
         if netlist.instances[instance][1].get(pin) != net:
             failures.append("%s/%s does not read %s" % (instance, pin, net))
     for gate in mapper.gates:
-        if not SPARE.match(gate["spare"]["name"]):
-            failures.append("%s is no spare cell" % gate["spare"]["name"])
+        name = gate["cell"]["name"]
+        if arguments.cells == "spares" and not SPARE.match(name):
+            failures.append("%s is no spare cell" % name)
+        if arguments.cells == "new" and (name in netlist.instances or not name.startswith("eco2_")):
+            failures.append("%s is no new cell" % name)
     if old_pins_moved:
         failures.append("spare pins among the moved pins")
     for source, copy in fixed.items():
@@ -923,17 +1088,21 @@ def main():
     # ------------------------------------------------------------------------
     arguments.out.mkdir(parents=True, exist_ok=True)
     edit = {
-        "spares": [{"name": gate["spare"]["name"], "master": gate["spare"]["master"], "kind": gate["kind"],
-                    "cluster": gate["spare"]["cluster"], "pins": gate["pins"]} for gate in mapper.gates],
+        "mode": arguments.cells,
+        "cells": [{"name": gate["cell"]["name"], "master": gate["cell"]["master"], "kind": gate["kind"],
+                   "cluster": gate["cell"]["cluster"], "x": gate["cell"]["x"], "y": gate["cell"]["y"],
+                   "pins": gate["pins"]} for gate in mapper.gates],
         "nets": [gate["output"] for gate in mapper.gates],
         "moves": [{"instance": instance, "pin": pin, "from": net, "to": fixed[net]} for instance, pin, net in moves],
     }
     (arguments.out / "edit.json").write_text(json.dumps(edit, indent=2) + "\n")
     with open(arguments.out / "edit.tcl", "w") as handle:
-        handle.write("# Spare cells: name, then pin and net pairs\nset eco2_spares {\n")
+        handle.write("# Cells of the edit (%s): name, master, place in database units, then pin and net pairs\n"
+                     "set eco2_cells {\n" % arguments.cells)
         for gate in mapper.gates:
             pairs = " ".join("%s {%s}" % (pin, net) for pin, net in sorted(gate["pins"].items()))
-            handle.write("  {{%s} {%s}}\n" % (gate["spare"]["name"], pairs))
+            handle.write("  {{%s} %s %d %d {%s}}\n" % (gate["cell"]["name"], gate["cell"]["master"], gate["cell"]["x"],
+                                                      gate["cell"]["y"], pairs))
         handle.write("}\n\nset eco2_nets {\n")
         for gate in mapper.gates:
             handle.write("  {%s}\n" % gate["output"])
@@ -957,11 +1126,12 @@ def main():
         "corrected_nets": corrected,
         "term_gates": sum(1 for gate in mapper.gates if gate["output"] not in fixed.values()),
         "pins_moved": len(moves),
-        "spares_by_kind": dict(sorted(by_kind.items())),
-        "spares": [{"name": gate["spare"]["name"], "kind": gate["kind"], "cluster": gate["spare"]["cluster"],
-                    "distance_um": round(gate["distance"], 1), "from_pc_um": round(gate["from_pc"], 1)}
-                   for gate in mapper.gates],
-        "clusters": sorted({gate["spare"]["cluster"] for gate in mapper.gates}),
+        "mode": arguments.cells,
+        "cells_by_kind": dict(sorted(by_kind.items())),
+        "cells": [{"name": gate["cell"]["name"], "master": gate["cell"]["master"], "kind": gate["kind"],
+                   "cluster": gate["cell"]["cluster"], "distance_um": round(gate["distance"], 1),
+                   "from_pc_um": round(gate["from_pc"], 1)} for gate in mapper.gates],
+        "clusters": sorted({gate["cell"]["cluster"] for gate in mapper.gates}),
         "nets_touched": sorted(set(corrected) | set(edit["nets"]) |
                                {net for gate in mapper.gates for net in gate["inputs"]}),
         "signatures": signature_check,
@@ -976,8 +1146,9 @@ def main():
         print("readers of the changed pc bits that feed both kinds: %s" % ", ".join(summary["pc_readers_feeding_both"]))
     print("corrected nets %d (%s), pins moved %d" % (len(corrected), ", ".join(corrected), len(moves)))
     for gate in mapper.gates:
-        print("  %-7s %-28s cluster %-6s %7.1f um from its logic, %7.1f um from the pc flops"
-              % (gate["kind"], gate["spare"]["name"], gate["spare"]["cluster"], gate["distance"], gate["from_pc"]))
+        print("  %-7s %-28s %-15s cluster %-6s %7.1f um from its logic, %7.1f um from the pc flops"
+              % (gate["kind"], gate["cell"]["name"], gate["cell"]["master"], gate["cell"]["cluster"], gate["distance"],
+                 gate["from_pc"]))
     print("proof: %d frontier nets equal their required tables over %d pc values" % (len(frontier), count))
     if signature_check:
         print("signatures: %d register and macro inputs equal to the new RTL's netlist"
@@ -1076,7 +1247,7 @@ def compare_patched(netlist, library, arguments, moved, gates, pc_nets, count):
     while pending:
         left = []
         for gate in pending:
-            master = gate["spare"]["master"]
+            master = gate["cell"]["master"]
             inputs = {pin: net for pin, net in gate["pins"].items() if net != gate["output"]}
             if all(net in values for net in inputs.values()):
                 output = next(pin for pin, direction in library.cells[master]["pins"].items() if direction == "output")
