@@ -450,3 +450,26 @@ A new value is made in the steps below.
 For example, 2^-24 (0x33800000, exponent 0x67) changes bits 26 and 25. The
 pins of bit 26 move to the tie-low cell of bit 25 and those of bit 25 to the
 tie-high cell of bit 26, which is a swap of two wires in each lane.
+
+11. Spare Cells
+===============
+
+The base revision and every revision built on it carry 2,325 spare cells in
+141 clusters over the core, for changes of the metal layers alone (Block
+Specification, section 19.3). Their instance names start with ``spare_``.
+The gates have their inputs tied low through the cluster's tie cells and
+their outputs open, and are marked do-not-touch. The spare flops are sinks
+of the ``clk`` tree and lie on the scan chains, with the data input tied low
+and the reset tied inactive. A chip flow must keep them, and must not remove
+the tie cells or their nets as unused logic.
+
+12. Code Step Fix (Revision eco2)
+=================================
+
+Revision eco2 is the ECO revision with the code step of the loop closure
+formed without the oscillator offset (Block Specification, section 19.4).
+Its ports, registers, memory map and software start-up are those of the ECO
+revision. Only the CODE_STEP words, the code rate words and what follows
+from them change, and by at most the oscillator term. Its layout adds 10
+cells beside the scalar unit to the ECO revision and moves none, so its views
+are made by ``make handoff-eco2``.

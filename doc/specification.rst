@@ -2208,10 +2208,32 @@ The words around the change are given below.
 
 The program keeps its 124 words, and every other word is unchanged. Both new
 words are words of the ECO revision at other addresses, so the change adds no
-word, no operation and no register, and revision eco2 is made from the routed
-ECO revision by a change of the metal layers alone. Its sign-off
-configuration freezes the ECO revision's cells, placement, clock tree, pins
-and outline, and holds the cells added, moved, resized and removed at 0.
+word, no operation and no register.
+
+**Layout.** The program word is decoded combinationally from the 7-bit
+register ``u_filter.u_scalar.pc``. The decode cone of the routed ECO revision
+(the cells fed by pc and tie cells alone, 1,006 nets) is therefore corrected
+in place: a net x whose table must follow the exchanged program is replaced,
+at the loads that need it, by x XOR d, with d = [pc in {61, 63}]. The
+corrected nets are a minimum cut between the decode nets that must change
+and the next-pc nets that must not, among the nets whose routed setup slack
+covers a correction. Before the layout is touched, the edit is proved over
+all 128 values of pc and, by signatures, on every register and macro input
+against the netlist of the patched RTL. The routed netlist is then proved
+equal to the patched RTL.
+
+The change was meant for the metal layers alone, on the spare cells of
+section 19.3. With the nearest spares 60 to 150 um from the decode, whose
+changing nets have +0.6 to +0.9 ns of setup slack at the slow corner, the
+best edit missed sign-off setup by 0.211 ns, with the spare rule corrected
+once. Revision eco2 is therefore made with the same correction built from
+new cells beside the decode: 10 cells (XOR2, XNOR2 and MUX2 corrections and
+the NAND2 and NOR2 gates that form d from decode nets), placed in room taken
+from fill, with every cell of the ECO revision in its place. It corrects 6
+nets and moves 8 pins, and keeps +0.071 ns of sign-off setup slack. Its
+sign-off configuration freezes the ECO revision's placement, clock tree, pins
+and outline, allows 200 added cells, and holds the base layers, whose change
+stands open in the project's pending list.
 
 The pending bits of the scalar unit keep the order of the reads. Word 61
 waits for G3 from word 59 and for G6, and word 63 waits for G3 from word 59.
