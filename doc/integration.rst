@@ -272,18 +272,18 @@ empty, when a Liberty view's pins differ from the LEF view's signal pins, or
 when one of the clock-to-output arcs below is missing at some corner or does
 not grow from the fast corner to the slow one. The figures are the latest
 delays over both output edges, at no load and the fastest input slew, from
-the base revision's views.
+the base revision's views of release 1.3.
 
 .. table:: Clock-to-output arcs of the base revision (ns)
 
    ====== ================ ======= ======= =======
    Clock  Output           fast    typ     slow
    ====== ================ ======= ======= =======
-   clk    turn_rate[0]     1.016   1.522   2.414
-   clk    meas_valid       1.056   1.584   2.516
-   clk    scan_out[0]      1.264   1.946   3.153
-   pclk   apb_ready        0.352   0.519   0.826
-   pclk   apb_rdata[0]     0.367   0.544   0.861
+   clk    turn_rate[0]     1.039   1.527   2.379
+   clk    meas_valid       1.150   1.715   2.696
+   clk    scan_out[0]      1.429   2.189   3.508
+   pclk   apb_ready        0.377   0.557   0.884
+   pclk   apb_rdata[0]     0.378   0.558   0.879
    ====== ================ ======= ======= =======
 
 ``make check-views`` then holds every arc of each Liberty view to the routed
@@ -309,7 +309,9 @@ no routed path. Linear interpolation of the tables errs by at most 2 ps for
 slews up to 0.33 ns and loads up to 0.18 pF, estimated from their curvature,
 so the tolerance leaves room for the timer's choice of paths, while a view of
 another corner moves every arc by a third or more. The slow view compared
-with the fast corner's timing failed 1,149 of its 1,150 arcs. Minimum pulse
+with the fast corner's timing failed 1,149 of its 1,150 arcs. In release 1.3
+every revision's 3,450 arcs agree within 9.1 ps (setup of an APB input at
+the slow corner), and clock to output within 3.5 ps. Minimum pulse
 width, minimum period and the falling edge of the clock tree arcs are not
 compared. No other check is run on the views. In particular the LEF view is
 not compared with the GDS, and the views are not timed against a chip.

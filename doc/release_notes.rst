@@ -2,7 +2,85 @@
 Potteryl-VTD Release Notes
 ==============================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 delivers Potteryl-VTD on IHP SG13G2 at 155 MHz with CHANNELS = 5
+in three revisions: the base, the ECO revision with the covariance floor, and
+revision eco2, the ECO revision with the code step of the loop closure formed
+without the oscillator offset (Design Review, item S9). The base now carries
+spare cells. The RTL of the base and the ECO revision is that of release 1.1.
+All three are built by ``make signoff`` from commit 20024bf, and their
+hand-off views by ``make handoff handoff-eco handoff-eco2``. None is signed
+off.
+
+2. Verdicts
+===========
+
+The verdicts below come from a clean clone of commit 20024bf.
+
+.. table:: Verdicts of release 1.3
+
+   ============ ================================ =================================
+   Revision     make signoff                     signoff run --release
+   ============ ================================ =================================
+   base         SIGNOFF OPEN, 29 passed          SIGNOFF FAIL, 29 passed, goals
+   ECO          SIGNOFF OPEN, 30 passed          SIGNOFF FAIL, 30 passed, goals
+   eco2         SIGNOFF OPEN, 29 passed          SIGNOFF FAIL, 29 passed, frozen
+                                                 and goals
+   ============ ================================ =================================
+
+The throughput goal fails in every revision. In revision eco2 the frozen
+check's base_layers item is open too, since its layout change is not made
+in the metal layers alone. Every own check of the project passes on every
+revision.
+
+3. Changes
+==========
+
+* The base carries 2,325 spare cells in 141 clusters, 1.87% of its placed
+  cells: a general cluster of 17 cells in each of the 13 x 9 tiles of about
+  190 um, and a correction cluster of 14 cells in the 24 tiles whose cells
+  per free area exceed the mean by 15% (Block Specification, section 19.3).
+  Every register lies within 198 um of a spare of each kind. The spare
+  flops are on the clock tree and the scan chains.
+* Each SRAM clock pin leads the earliest register that takes its read data
+  by at least 0.062 ns at the fast corner (0.043 ns in release 1.2), and
+  ``make check-clocks`` measures it on the routed layout.
+* ``make check-views`` compares every arc of each Liberty view with the
+  routed block's own timing at its corner, within 20 ps or 3%.
+* Revision eco2 exchanges two words of the loop closure program, so that
+  the code step no longer carries the oscillator term. At 500 Hz the steady
+  replica offset falls from 3.0e-4 chip to 0. The filter run keeps its
+  1,488 cycles, and the loop closure takes one cycle more per channel.
+  Its layout corrects the program decode with 10 new cells, since the
+  metal-only correction on the spares missed setup (section 4).
+* The ECO's fanout repair no longer loads a driver's own input nets over
+  the limit. The ECO adds 175 cells and moves none.
+
+4. Open Items
+=============
+
+* Throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to
+  12 channels, against 16,000 (unchanged from release 1.1).
+* Revision eco2 is not a metal-only change. The spares nearest to the
+  scalar unit's program decode lie 60 to 150 um away, and the best
+  correction on them missed sign-off setup by 0.211 ns, with the spare rule
+  corrected once.
+* Review item S9 is fixed in revision eco2 and stays open in the base and
+  ECO revisions, whose RTL is frozen. S8 stays open in every revision. Its
+  fix needs one stored word per channel and one operation per carrier
+  measurement, which is a change of the RTL and the table, not of the metal
+  layers. S7 is open in every revision.
+* One mutant (the predict scoreboard's landing bit) has neither a catching
+  test nor a proof.
+* The kit's density rules fail on the block, which carries no metal or
+  active fill.
+* The sign-off's ``rtl`` item rests some compare points of each revision on
+  random cycles (see the README); the project's own equivalence proof of
+  the routed netlist against the RTL covers them.
+
+5. Release 1.2
 ==============
 
 Release 1.2 delivers the same block as release 1.1, Potteryl-VTD on IHP
@@ -12,8 +90,8 @@ of their banks. The RTL is that of release 1.1. Both revisions are built by
 ``make signoff`` from commit ddd12fa, and their hand-off views by ``make
 handoff handoff-eco``. Neither is signed off.
 
-2. Verdicts
-===========
+6. Verdicts of Release 1.2
+==========================
 
 The verdicts below come from a clean clone of commit ddd12fa.
 
@@ -30,8 +108,8 @@ The one failing check of the sign-off command in both revisions is still the
 throughput goal. Every own check of the project passes on both revisions,
 the lanes' placement included.
 
-3. Changes
-==========
+7. Changes of Release 1.2
+=========================
 
 * The four covariance banks stand side by side from the west edge of the
   filter row, and the table bank at the east edge, with the north pins in
@@ -54,8 +132,8 @@ the lanes' placement included.
 * ``make crossings`` times every register group that crosses into or out
   of a lane, and ``make picture-band`` draws the filter band.
 
-4. Open Items
-=============
+8. Open Items of Release 1.2
+============================
 
 * Throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to
   12 channels, against 16,000 (unchanged from release 1.1).
@@ -67,7 +145,7 @@ the lanes' placement included.
   active fill. The DRC extra rules were not rerun on the release 1.2 layout.
 * The ECO's slew repair adds 21 buffers, most on lane 0's bank write data.
 
-5. Release 1.1
+9. Release 1.1
 ==============
 
 Release 1.1 delivers the same block as release 1.0, Potteryl-VTD on IHP
@@ -76,8 +154,8 @@ shorter filter run and a base layout that leaves the ECO more margin. Both
 revisions are built by ``make signoff`` from commit 12c6a26. Neither is
 signed off.
 
-6. Verdicts of Release 1.1
-==========================
+10. Verdicts of Release 1.1
+===========================
 
 The verdicts below come from a clean clone of commit 12c6a26.
 
@@ -94,8 +172,8 @@ The one failing check of the sign-off command in both revisions is still the
 throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to 12
 channels, against 16,000.
 
-7. Changes of Release 1.1
-=========================
+11. Changes of Release 1.1
+==========================
 
 * The reciprocal takes two Newton-Raphson steps instead of three, and its
   steps fall in the cycles that the state update stream leaves free (Block
@@ -117,8 +195,8 @@ channels, against 16,000.
   route has no overflow, and the 2 edges reported in release 1.0 came from
   an earlier route's markers.
 
-8. Open Items of Release 1.1
-============================
+12. Open Items of Release 1.1
+=============================
 
 The items below are open in this release, each with its figures in the
 pending list of the sign-off configuration.
@@ -137,8 +215,8 @@ pending list of the sign-off configuration.
 * The kit's density rules fail on the block, which carries no metal or
   active fill. The main DRC rules and the extra rules found no marker.
 
-9. Release 1.0
-==============
+13. Release 1.0
+===============
 
 Release 1.0 delivers Potteryl-VTD on IHP SG13G2 at 155 MHz with CHANNELS = 5,
 in two revisions: the base revision and the ECO revision with the covariance
@@ -146,7 +224,7 @@ floor (Block Specification, section 19.2). Both are built by ``make signoff``
 from commit 54657e3, and their hand-off views by ``make handoff`` and ``make
 handoff-eco`` (Integration Notes, section 7). Neither revision is signed off.
 
-10. Verdicts of Release 1.0
+14. Verdicts of Release 1.0
 ===========================
 
 The verdicts below come from a clean clone of commit 54657e3.
@@ -168,7 +246,7 @@ sign-off inside ``make signoff`` was stopped by the kernel for want of
 memory, because a release run had been started beside it, and the ECO
 release run at the same commit passed every other check.
 
-11. Open Items of Release 1.0
+15. Open Items of Release 1.0
 =============================
 
 The items below are open in this release, each with its figures and
@@ -185,7 +263,7 @@ attempts in the pending list of the sign-off configuration.
   the model (Block Specification, section 6.9).
 * DRC extra rules and density rules were not run.
 
-12. Changes of Release 1.0 Since the First Full Pass
+16. Changes of Release 1.0 Since the First Full Pass
 ====================================================
 
 * The filter run takes 1,581 cycles at 5 channels, down from 2,357.

@@ -143,3 +143,40 @@ worse. A correction from a spare 60 to 150 um away costs 0.5 to 0.9 ns. The
 missing quantity is distance: a correction would have to sit within about 30
 to 40 um of its driver and loads, which no spare rule within 2% of the cells
 provides over the whole core.
+
+5. Revision eco2 with New Cells
+===============================
+
+Since the corrected spare rule did not carry the fix, revision eco2 is made
+as the requirements allow for that case: the same proved correction, built
+from new cells placed at the median of their pins, legalized with every cell
+of the ECO revision locked, in room taken from fill within 15 um. The cut
+then admits only nets whose routed slack covers the estimated correction and
+0.30 ns, the 0.10 ns margin of the spare edit and the 0.2 ns by which the
+sign-off reads ECO paths below the flow. The figures below are from the
+layout that the release builds.
+
+.. table:: Revision eco2 with new cells
+
+   ================================== =====================================
+   Figure                             Value
+   ================================== =====================================
+   corrected nets, pins moved         6, 8
+   cells added                        10 (XOR2, XNOR2, MUX2, NAND2, NOR2)
+   cells moved, resized, removed      0, 0, 0
+   fill cells added in the gaps       416
+   sign-off setup, slow               +0.071 ns
+   sign-off hold                      +0.039 ns (not an edited path)
+   electrical                         19 of 19 passed
+   frozen                             base_layers open (fill changed),
+                                      every other item passed
+   equivalence with the eco2 RTL      proved (exit 0)
+   own checks                         route, floorplan, clocks, scan
+                                      trace and shift, four-state reset
+                                      all pass
+   ================================== =====================================
+
+The metal-only item stays open in the pending list under the frozen check's
+``base_layers``. The fallback was seen to fail as it should on a correction
+of the wrong polarity (``edit fails its proof``) and on a cell limit below
+what the edit needs (``the edit needs 8 new cells, more than 5``).

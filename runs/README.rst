@@ -83,6 +83,25 @@ Area is the standard-cell and SRAM area over the core.
    2026-12-24 ddd12fa  sign-off,    +0.386   0.00      +0.062    0         0         69.2% of the      2026-12-24-signoff-1-2.rst
                        clean clone,                                                  core
                        release 1.2
+   2026-12-25 0418fa3  detailed     +0.272   0.00      +0.078    0         0         69.9% of the      2026-12-25-spares-and-eco2.rst
+                       route,                                                        core
+                       spares,
+                       first rule
+   2026-12-25 61c7257  detailed     +0.378   0.00      +0.039    0         0         70.0% of the      2026-12-25-spares-and-eco2.rst
+                       route,                                                        core
+                       corrected
+                       spare rule
+   2026-12-25 61c7257  ECO,         +0.099   0.00      +0.039    0         0         n/a               2026-12-25-spares-and-eco2.rst
+                       covariance
+                       floor, 1.3
+   2026-12-25 61c7257  eco2 on      -0.211   -1.19     +0.039    0         0         n/a               2026-12-25-spares-and-eco2.rst
+                       spares,
+                       metal only
+   2026-12-25 3382733  eco2, 10     +0.071   0.00      +0.039    0         0         n/a               2026-12-25-spares-and-eco2.rst
+                       new cells
+   2026-12-25 20024bf  sign-off,    +0.378   0.00      +0.039    0         0         70.0% of the      2026-12-25-signoff-1-3.rst
+                       clean clone,                                                  core
+                       release 1.3
    ========== ======== ============ ======== ========= ========= ========= ========= ================= =================================
 
 Hold after placement is read before the clock tree and before the hold

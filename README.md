@@ -7,79 +7,101 @@ discriminators, and runs one Kalman filter (two FP32 FMA lanes) over all
 channels. The filter closes the loop through the channels' NCO rate words and
 sends a coherent turnaround rate word and one measurement beat per channel and
 epoch. The block is one flat level, `potteryl_vtd`, on IHP SG13G2 at 155 MHz,
-with CHANNELS = 5 set by the size rule (10 SRAMs). It is delivered in two
-revisions: the base, and the ECO revision with the covariance floor.
+with CHANNELS = 5 set by the size rule (10 SRAMs). It is delivered in three
+revisions: the base, the ECO revision with the covariance floor, and
+revision eco2, the ECO revision with the code step formed without the
+oscillator offset (review item S9).
 
 ![Routed layout](doc/images/potteryl_vtd_routed.png)
 
-Routed base layout from `make signoff` in a clean clone of commit ddd12fa
+Routed base layout from `make signoff` in a clean clone of commit 20024bf
 (north: filter banks C0, C1, C2, C3, the north pins, the table; south: the
 history banks of the five channel tiles).
 
 ![Filter band](doc/images/potteryl_vtd_band.png)
 
-Placed filter band (`make picture-band`): registers of FMA lane 0 green,
-lane 1 yellow, covariance controller and register files cyan, scalar unit
-red, sequencer and predict unit magenta.
+Placed filter band of release 1.2 (`make picture-band`): registers of FMA
+lane 0 green, lane 1 yellow, covariance controller and register files cyan,
+scalar unit red, sequencer and predict unit magenta.
 
-## Release 1.2
+## Release 1.3
 
-**Neither revision is signed off.** The figures below come from `make
-signoff` in a clean clone of commit ddd12fa and from `signoff run --release`
-on both configurations in the same clone (runs/2026-12-24-signoff-1-2.rst).
+**No revision is signed off.** The figures below come from `make signoff`
+in a clean clone of commit 20024bf and from `signoff run --release` on each
+configuration in the same clone (runs/2026-12-25-signoff-1-3.rst).
 
 | Revision | make signoff | signoff run --release | Open items |
 |---|---|---|---|
 | base | SIGNOFF OPEN, 29 passed | SIGNOFF FAIL, 29 passed, goals failed | throughput goal |
 | ECO (covariance floor) | SIGNOFF OPEN, 30 passed | SIGNOFF FAIL, 30 passed, goals failed | the base's throughput goal |
+| eco2 (code step, S9) | SIGNOFF OPEN, 29 passed | SIGNOFF FAIL, 29 passed, frozen and goals failed | the base's throughput goal; made with 10 new cells, not in the metal layers alone (frozen `base_layers`) |
 
-The throughput goal is the only failing check of the sign-off command in
-either revision, and the project's own checks (routed stage, floorplan and
-lane placement, utilization, clocks, scan shift through all 16 chains,
-four-state reset) pass on both. Release 1.2 changes the floorplan of the
-filter band, not the RTL: the four covariance banks stand side by side and
-each FMA lane is held under its two banks, so every lane limit passes
-(specification 16.4, runs/2026-12-24-filter-band.rst). The ECO was rebuilt on
-that base and adds 186 instances and moves 2; 104 of the added cells lie
-in a reserve beside the write-back registers or within 50 um of one. The
-hand-off views of both revisions were rebuilt at that commit. The throughput goal
-stays open: the cycle model of specification 14.4 finds no schedule with two
-FMA lanes and sequential updates that reaches it at 5 channels. Not run in
-`make signoff`: the DRC extra rules and the density rules; on release 1.1's
-layout the extra rules found no marker and the density rules failed, since
-the block carries no metal or active fill (runs/2026-12-24-signoff-1-1.rst).
+The throughput goal is the only failing check of the sign-off command in the
+base and ECO revisions. In revision eco2 the frozen check's `base_layers`
+item is open as well: the code step fix was meant for the metal layers
+alone, but on the spare cells it missed sign-off setup by 0.211 ns, so it is
+built from 10 new cells beside the scalar unit's program decode
+(specification 19.4, runs/2026-12-25-spares-and-eco2.rst). The project's
+own checks (routed stage, floorplan with lanes and spare cells, utilization,
+clocks with the SRAM clock lead, scan shift through all 16 chains,
+four-state reset) pass on all three revisions.
+
+Release 1.3 adds 2,325 spare cells in 141 clusters to the base
+(specification 19.3), holds each SRAM clock pin 0.05 ns ahead of the
+earliest register that takes its read data, compares every arc of the
+hand-off views with the routed block's own timing, and adds revision eco2.
+The DRC extra rules and the density rules run on each revision's final GDS
+of that clone from copies of the configurations that differ in those two
+settings alone; their results are in runs/2026-12-25-signoff-1-3.rst.
 
 RTL freeze was declared at commit f3fcd9a; each later RTL change names its
-reason in its commit (throughput goal, power, ECO patch). The outline is
-frozen at 2,472.48 x 1,557.36 um (3.851 mm2).
+reason in its commit (throughput goal, power, ECO patch). Revision eco2's
+RTL change is a patch in `eco2/` on top of the ECO's. The outline is frozen
+at 2,472.48 x 1,557.36 um (3.851 mm2).
 
 The table below gives the specification's targets against the measured
-results of that run, with release 1.1 in brackets where it differs.
+results of that run, with release 1.2 in brackets where it differs.
 
-| Target | Specification | Base | ECO revision |
-|---|---|---|---|
-| Cells | about 100,000 (ceiling 200,000) | 99,774 synthesized, 120,974 placed (120,023) | 186 added, 2 moved (limit 200; 185 and 4) |
-| Setup, clk 6.45 ns | no negative slack at any corner | +0.386 ns slow, +2.173 ns fast (+0.452, +2.080) | +0.386 ns slow, +2.173 ns fast (+0.451, +2.079) |
-| Hold | no negative slack at any corner | +0.062 ns fast, +0.195 ns slow (+0.074, +0.273) | +0.062 ns fast, +0.195 ns slow |
-| Die area, aspect ratio | under 7 mm2, 1.55 to 1.65 | 3.851 mm2, 1.588 | unchanged (frozen) |
-| Utilization | 62% at the start | 69.2% of the core with SRAMs (69.0%) | 69.3% |
-| Static IR drop | within 3% per rail | 0.08% (0.12%) | 0.08% |
-| DRC (main rules), LVS | clean | 0, clean | 0, clean |
-| Equivalence | netlist equal to the RTL | pass | pass (patched RTL) |
-| Clock skew (plan) | 0.20 ns | 0.135 ns slow, 0.065 ns fast (0.186, 0.074) | 0.137 ns slow, 0.065 ns fast |
-| Filter throughput at 12 channels | 16,000 cycles scaled by (12/C)^3 | 1,488 cycles at 5 channels, 20,570 scaled: **open**; 11,238 cycles measured at 12 channels in the unit test | same |
-| Testbench | BENCH PASS in every run | 15 of 15 items (11 runs) | 16 of 16 items (12 runs) |
-| Coverage | 90% of lines and branches | 99.28%, 97.86% | 99.17%, 97.63% |
-| Mutants | 26 of 30 and 14 of 20 | 96.7% and 90.0% | 96.7% and 90.0% |
-| Power on the workload | (reported) | 89.7 mW (88.1 mW) | 89.7 mW |
-| Lanes at the banks' pin edges | centroid 180 um, write-back 110 um, reserve 1,500 um2 | centroids 139 and 139 um, write-back registers at most 96 and 89 um, reserves 3,439 um2 free (223, 527, 418 and 1,550 um) | reserves 3,169 and 3,307 um2 free after the ECO |
+| Target | Specification | Base | ECO revision | Revision eco2 |
+|---|---|---|---|---|
+| Cells | about 100,000 (ceiling 200,000) | 99,774 synthesized, 124,486 placed, 2,325 of them spares (120,974) | 175 added, 0 moved (limit 200; 186 and 2) | 10 added to the ECO revision, 0 moved (metal-only intended: open) |
+| Setup and recovery, clk 6.45 ns | no negative slack at any corner | +0.378 ns slow, +2.079 ns fast (+0.386, +2.173) | +0.099 ns slow (recovery of a lane 0 register from the core reset), +2.079 ns fast (+0.386) | +0.071 ns slow (through the new cells), +2.079 ns fast |
+| Hold | no negative slack at any corner | +0.039 ns fast, +0.211 ns slow (+0.062, +0.195) | +0.039 ns fast, +0.212 ns slow | +0.039 ns fast, +0.212 ns slow |
+| Die area, aspect ratio | under 7 mm2, 1.55 to 1.65 | 3.851 mm2, 1.588 | unchanged (frozen) | unchanged (frozen) |
+| Utilization | 62% at the start | 70.0% of the core with SRAMs (69.2%) | 70.0% | 70.0% |
+| Static IR drop | within 3% per rail | 0.09% (0.08%) | 0.09% | 0.09% |
+| DRC (main rules), LVS | clean | 0, clean | 0, clean | 0, clean |
+| Equivalence, sign-off `equiv` | final netlist equal to the synthesized one | proved, every point | proved, every point (patched RTL) | proved, every point (eco2 RTL) |
+| Equivalence, sign-off `rtl` | final netlist equal to the RTL | 54,274 of 54,644 points proved, 370 on 64 random runs of 20,000 cycles | 54,282 of 54,650 proved, 368 on random runs | 54,281 of 54,650 proved, 369 on random runs |
+| Equivalence, own proof of the routed netlist | routed netlist equal to the RTL | proved (`make equiv-routed`) | proved (`make eco-equiv`) | proved (`make eco2-equiv`) |
+| Clock skew (plan) | 0.20 ns | 0.133 ns slow, 0.066 ns fast (0.135, 0.065) | same tree (frozen) | same tree (frozen) |
+| SRAM clock lead | 0.05 ns over the earliest read register | at least 0.128 ns slow, 0.062 ns fast (1.2: 0.043 ns fast) | same | same |
+| Filter throughput at 12 channels | 16,000 cycles scaled by (12/C)^3 | 1,488 cycles at 5 channels, 20,570 scaled: **open**; 11,238 cycles measured at 12 channels in the unit test | same | same |
+| Testbench | BENCH PASS in every run | 15 of 15 items (11 runs) | 16 of 16 items (12 runs) | 16 of 16 items (12 runs) |
+| Coverage | 90% of lines and branches | 99.28%, 97.86% | 99.17%, 97.63% | 99.17%, 97.63% |
+| Mutants | 26 of 30 and 14 of 20 | 96.7% and 90.0% | 96.7% and 90.0% | 96.7% and 90.0% |
+| Power on the workload | (reported; release 1.2 89.7 mW) | 89.3 mW | 89.4 mW | 89.4 mW |
+| Lanes at the banks' pin edges | centroid 180 um, write-back 110 um, reserve 1,500 um2 | centroids 139 and 139 um, write-back registers at most 89 and 85 um, reserves 3,439 um2 free | reserves 3,145 and 3,137 um2 free after the ECO | same as the ECO revision |
+| Spare cells | 1 to 2% of the placed cells, each kind within 200 um of every register | 2,325 (1.87%), farthest register 198 um from its nearest spare flop | unchanged | unchanged |
+| Hand-off views against the routed block | every arc within 20 ps or 3% (integration notes 7.4) | 3,450 arcs, worst 9.1 ps | 3,450 arcs, worst 9.1 ps | 3,450 arcs, worst 9.1 ps |
+
+The sign-off's `rtl` item compares the final netlist with the RTL register
+by register. In each revision it leaves undecided the registers behind
+multipliers, which rest on its 64 random runs of 20,000 cycles: the
+correlators' wipe-off products (`wipe_i`, `wipe_q`, 120 bits), the
+discriminator's squares and powers (53 to 54 bits) and one CORDIC bit, and
+the partial products and sticky bits of the three FMAs (195 bits), with one
+table pin register in the base. The `equiv` item proves every point of the
+final netlist against the synthesized netlist, and the project's own proof
+(`make equiv-routed`, `eco-equiv`, `eco2-equiv`) proves each routed netlist
+equal to its RTL, these registers included.
 
 Mutant survivors of the draw are answered by unbounded proofs (`make
 prove-mutants`), except the predict scoreboard's landing bit, which has
-neither a catching run nor a proof (runs/2026-12-24-mutants.rst). The review
-items S7 to S9 are open with their effect measured in the model
-(specification 6.9). Earlier releases' figures and verdicts are in
-doc/release_notes.rst.
+neither a catching run nor a proof (runs/2026-12-24-mutants.rst). Review item
+S9 is fixed in revision eco2 only; S7 and S8 are open in every revision with
+their effect measured in the model (specification 6.9). Earlier releases'
+figures and verdicts are in doc/release_notes.rst.
 
 ## Documents
 
@@ -107,25 +129,30 @@ The test command, which CI runs on every landing:
 It runs the model tests, the unit tests, every bench run in the four-state
 simulator, the reset runs from random register values
 (`make bench-random-start`), `signoff run signoff/potteryl_vtd.toml --only
-lock,design,bench,mutants,coverage`, the mutant proofs, the ECO patches with
-the ECO configuration's lock, design and bench checks, synthesis with the structure check, the flow
-through placement with the early sign-off, the floorplan and scan check and
-the equivalence proof, then the clock tree and routing with the routed-stage
-check and the equivalence proof of the routed netlist.
+lock,design,bench,mutants,coverage`, the mutant proofs, the ECO and eco2
+patches with their configurations' lock, design and bench checks, synthesis
+with the structure check, the flow through placement with the early
+sign-off, the floorplan and scan check and the equivalence proof, then the
+clock tree and routing with the routed-stage check and the equivalence proof
+of the routed netlist.
 
-`make signoff` builds both revisions to GDS, runs the project's own checks
-(`check-route`, `check-utilization`, `check-clocks`, `check-scan`,
-`check-xprop`) on each (`eco-checks` for the ECO revision) and the whole
-sign-off of each configuration (`signoff/potteryl_vtd.toml`,
-`signoff/potteryl_vtd_eco.toml`). Further targets by stage: `synth`,
+`make signoff` builds all three revisions to GDS, runs the project's own
+checks (`check-route`, `check-utilization`, `check-clocks`, `check-scan`,
+`check-xprop`) on each (`eco-checks` and `eco2-checks` for the later
+revisions) and the whole sign-off of each configuration
+(`signoff/potteryl_vtd.toml`, `signoff/potteryl_vtd_eco.toml`,
+`signoff/potteryl_vtd_eco2.toml`). Further targets by stage: `synth`,
 `check-structure`, `floorplan`, `place`, `def`, `early`, `check-floorplan`,
 `equiv`, `cts`, `grt`, `route`, `final`, `gds`, `equiv-routed`, the ECO
-stages `eco-rtl`, `eco-synth`, `eco`, `eco-equiv`, the mutant proofs
+stages `eco-rtl`, `eco-synth`, `eco`, `eco-equiv`, the eco2 stages
+`eco2-rtl`, `eco2-synth`, `eco2`, `eco2-equiv`, the mutant proofs
 `prove-mutants`, the random-start runs `bench-random-start`, and the hand-off
-views `handoff` and `handoff-eco` (GDS, LEF, netlist, SPEF and Liberty at
-each corner, SDC of both modes; `check-views` reads them back). The ECO's
-RTL, model and bench changes are the patches in `eco/`, which make applies
-to a copy in `build/eco/src`.
+views `handoff`, `handoff-eco` and `handoff-eco2` (GDS, LEF, netlist, SPEF
+and Liberty at each corner, SDC of both modes; `check-views` reads them back
+and compares every arc with the routed block's own timing). The RTL, model
+and bench changes of the later revisions are the patches in `eco/` and
+`eco2/`, which make applies to copies in `build/eco/src` and
+`build/eco2/src`.
 The build area `build/` is a scratch folder; a stage reruns when the content
 of its inputs changes.
 
