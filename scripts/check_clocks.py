@@ -164,6 +164,9 @@ def main():
             print("%-6s %-6s %7d %8.3f %8.3f %8.3f %8.3f %8s  %s" % (
                 corner, clock, len(registers), min(registers), max(registers), sum(registers) / len(registers),
                 skew, "%.3f" % target if target is not None else "-", macro_text))
+            spare_flops = sum(1 for sink in sinks.get((clock, "register"), []) if sink[2].startswith("spare_"))
+            if spare_flops:
+                print("       %d of the %s registers are spare flops, counted with the rest" % (spare_flops, clock))
             if target is not None and skew > target + 1e-9:
                 misses.append((["clock_skew"], "%s skew %.3f ns at the %s corner, over the %.2f ns target"
                                % (clock, skew, corner, target)))

@@ -132,6 +132,8 @@ def main():
         print("%-6d %-6s %7d %9s  %s" % (chain["index"], chain["clock"], chain["length"],
                                           "yes" if chain["inverted"] else "no", ends))
     print("%d scan flops, %d on the %d chains" % (len(flops), len(chained), chain_count))
+    spare_flops = [flop for flop in chained if flop.startswith("spare_")]
+    print("%d of the chained flops are spare flops, traced and shifted with the rest" % len(spare_flops))
     for problem in problems:
         print("FAIL  " + problem)
     print("scan chain trace: %s" % ("FAIL" if problems else "pass"))
