@@ -165,6 +165,8 @@ layout that the release builds.
    cells added                        10 (XOR2, XNOR2, MUX2, NAND2, NOR2)
    cells moved, resized, removed      0, 0, 0
    fill cells added in the gaps       416
+   nets rerouted (sign-off figure)    26
+   spare cells used                   none
    sign-off setup, slow               +0.071 ns
    sign-off hold                      +0.039 ns (not an edited path)
    electrical                         19 of 19 passed
