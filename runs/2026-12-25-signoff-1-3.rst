@@ -168,9 +168,10 @@ finished their main rules (section 8).
 ==========================
 
 * The DRC with extra and density rules on revision eco2's GDS did not finish
-  within this release's run time; its main rules and four of the six
-  extra-rule decks had ended when the record was written, and no verdict of
-  that check is claimed. Revision eco2 differs from the ECO revision by 10
+  within this release's run time. When the record was written its density
+  deck, the front-end and well rules and four of the six extra-rule decks
+  had ended, and the back-end rules and two extra-rule decks were still
+  running, so no verdict of that check is claimed. Revision eco2 differs from the ECO revision by 10
   cells, 51 fill cells and 26 rerouted nets, and its sign-off DRC with the
   main rules passed (0 markers) in ``make signoff``.
 * The density rules fail on every revision checked; the block carries no
