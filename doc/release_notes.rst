@@ -75,8 +75,8 @@ revision.
 * One mutant (the predict scoreboard's landing bit) has neither a catching
   test nor a proof.
 * The kit's density rules fail on the block, which carries no metal or
-  active fill. The main and extra rules found no marker on the base and ECO
-  GDS. Their run on revision eco2's GDS did not finish within the release.
+  active fill. The main and extra rules found no marker on the GDS of any
+  of the three revisions.
 * The sign-off's ``rtl`` item rests some compare points of each revision on
   random cycles (see the README); the project's own equivalence proof of
   the routed netlist against the RTL covers them.

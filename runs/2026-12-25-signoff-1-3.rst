@@ -130,7 +130,8 @@ eco2 patches and runs the eco2 configuration's lock, design and bench checks.
 The sign-off's DRC ran on each revision's final GDS in the clone, from
 copies of the configurations that differ in ``extra_rules = true`` and
 ``density = true`` alone (``--only drc``), after the release runs. The base
-took 5,162 s and the ECO revision 5,330 s, side by side. In both, the main
+took 5,162 s and the ECO revision 5,330 s, side by side, and revision eco2
+5,427 s, started during them. In all three, the main
 rules (front end, back end, wells) and all six extra-rule decks ended with no
 marker, and the check failed on the 12 density rules alone::
 
@@ -140,39 +141,33 @@ marker, and the check failed on the 12 density rules alone::
 
 The block carries filler cells but no metal or active fill, so every layer
 lies below the kit's minimum density, as in release 1.1. The densities of
-the two layouts are given below.
+the three layouts are given below.
 
 .. table:: Layer densities of release 1.3
 
-   ============ ========== ========== ===============
-   Layer        Base       ECO        Kit's range
-   ============ ========== ========== ===============
-   Activ        33.82 %    33.87 %    35 to 55 %
-   GatPoly      16.84 %    16.88 %    at least 15 %
-   Metal1       30.98 %    30.99 %    35 to 60 %
-   Metal2       12.47 %    12.48 %    35 to 60 %
-   Metal3       16.15 %    16.17 %    35 to 60 %
-   Metal4       13.70 %    13.72 %    35 to 60 %
-   Metal5       12.35 %    12.42 %    35 to 60 %
-   TopMetal1    5.70 %     5.70 %     25 to 70 %
-   TopMetal2    0.00 %     0.00 %     25 to 70 %
-   ============ ========== ========== ===============
+   ============ ========== ========== ========== ===============
+   Layer        Base       ECO        eco2       Kit's range
+   ============ ========== ========== ========== ===============
+   Activ        33.82 %    33.87 %    33.87 %    35 to 55 %
+   GatPoly      16.84 %    16.88 %    16.88 %    at least 15 %
+   Metal1       30.98 %    30.99 %    30.99 %    35 to 60 %
+   Metal2       12.47 %    12.48 %    12.48 %    35 to 60 %
+   Metal3       16.15 %    16.17 %    16.17 %    35 to 60 %
+   Metal4       13.70 %    13.72 %    13.72 %    35 to 60 %
+   Metal5       12.35 %    12.42 %    12.42 %    35 to 60 %
+   TopMetal1    5.70 %     5.70 %     5.70 %     25 to 70 %
+   TopMetal2    0.00 %     0.00 %     0.00 %     25 to 70 %
+   ============ ========== ========== ========== ===============
 
 Two earlier attempts ran out of memory and were abandoned: the base run
 beside the ECO release run, whose decks the kernel stopped, and a run of the
 three revisions together, in which revision eco2's decks were stopped.
 Revision eco2's run was started again once the base and ECO runs had
-finished their main rules (section 8).
+finished their main rules.
 
-8. Not Run or Not Finished
-==========================
+8. Open After the Run
+=====================
 
-* The DRC with extra and density rules on revision eco2's GDS did not finish
-  within this release's run time. When the record was written its density
-  deck, the front-end and well rules and four of the six extra-rule decks
-  had ended, and the back-end rules and two extra-rule decks were still
-  running, so no verdict of that check is claimed. Revision eco2 differs from the ECO revision by 10
-  cells, 51 fill cells and 26 rerouted nets, and its sign-off DRC with the
-  main rules passed (0 markers) in ``make signoff``.
-* The density rules fail on every revision checked; the block carries no
-  fill, and fill is not part of this release.
+The density rules fail on every revision, since the block carries no fill,
+and fill is not part of this release. The throughput goal and revision
+eco2's ``base_layers`` item stay open as listed in the pending list.

@@ -50,12 +50,12 @@ Release 1.3 adds 2,325 spare cells in 141 clusters to the base
 (specification 19.3), holds each SRAM clock pin 0.05 ns ahead of the
 earliest register that takes its read data, compares every arc of the
 hand-off views with the routed block's own timing, and adds revision eco2.
-The DRC extra rules and the density rules ran on the base and ECO GDS of
-that clone, from copies of the configurations that differ in those two
-settings alone: the main and extra rules found no marker, and the 12 density
-rules fail because the block carries no metal or active fill (Metal2 12.5%,
-TopMetal1 5.7% against 35% and 25%). The same run on revision eco2's GDS did
-not finish within the release (runs/2026-12-25-signoff-1-3.rst).
+The DRC extra rules and the density rules ran on the GDS of all three
+revisions of that clone, from copies of the configurations that differ in
+those two settings alone: the main and extra rules found no marker, and the
+12 density rules fail because the block carries no metal or active fill
+(Metal2 12.5%, TopMetal1 5.7% against 35% and 25%;
+runs/2026-12-25-signoff-1-3.rst).
 
 RTL freeze was declared at commit f3fcd9a; each later RTL change names its
 reason in its commit (throughput goal, power, ECO patch). Revision eco2's
