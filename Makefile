@@ -20,6 +20,12 @@ SIGNOFF   := signoff/$(TOP).toml
 include tools/tools.mk
 include tools/layout.mk
 
+# Python packages of requirements.txt, checked before any stage
+PACKAGES_MISSING := $(shell python3 scripts/check_packages.py requirements.txt 2>&1)
+ifneq ($(.SHELLSTATUS),0)
+  $(error Python packages missing: $(PACKAGES_MISSING) (install: python3 -m pip install -r requirements.txt))
+endif
+
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC  := constraints/potteryl_vtd_func.sdc
 
@@ -270,7 +276,7 @@ check-views: lef lib
 	$(VIEW_SESSION) RUN_SCRIPT=$(CURDIR)/flow/check_views.tcl VIEW_CHECK_DIR=$(abspath $(VIEW_WORK)) \
 	  $(VIEW_LOG)_check > $(VIEW_WORK)/check_views.log 2>&1 || { grep -E 'FAIL|Error' $(VIEW_WORK)/check_views.log; exit 1; }
 	@cat $(VIEW_WORK)/arcs.rpt
-	@grep '^views checked' $(VIEW_WORK)/check_views.log
+	@grep '^views read back' $(VIEW_WORK)/check_views.log
 	for corner in $(VIEW_CORNERS); do \
 	  $(VIEW_SESSION) RUN_SCRIPT=$(CURDIR)/$(VIEW_ARCS) CORNERS=$$corner VIEW_SPEF=$(abspath $(VIEW_DIR))/$(TOP)_$$corner.spef \
 	    VIEW_SDC=$(abspath $(VIEW_SDC)) VIEW_ARCS_OUT=$(abspath $(VIEW_WORK))/routed_$$corner.txt \
