@@ -134,4 +134,4 @@ close $report
 if {$failed} {
   exit 1
 }
-puts "views checked: [llength $corners] corners, [llength $lef_pins] pins, [expr {[llength $arcs] / 2}] arcs"
+puts "views read back: [llength $corners] corners, [llength $lef_pins] abstract pins in every view, [expr {[llength $arcs] / 2}] interface clock-to-output arcs growing with the corner"
