@@ -316,6 +316,7 @@ def main():
     nets = []
     pins = []
     net_of = {}
+    match_lists = {}
     reused = set()
     inverted_copies = {}
     # Base nets whose function the moved pins change, which no new cell may read
@@ -410,6 +411,7 @@ def main():
             chosen = nearest(matches, anchor)
             reused.add(chosen)
             net_of[net] = chosen
+            match_lists[net] = matches
             return chosen
         if kind != "tie" and inverses:
             chosen = nearest(inverses, anchor)
@@ -854,7 +856,14 @@ def main():
         for input_pin in library.inputs(master):
             if input_pin in CLOCK_PINS or connections.get(input_pin) is None:
                 continue
-            pins.append((cell["name"], input_pin, resolve(connections[input_pin], anchor)))
+            # A matched net (the core reset) is taken from the copy nearest
+            # this register, not from the copy that an earlier register chose,
+            # because that copy can lie in the other lane
+            chosen = resolve(connections[input_pin], anchor)
+            if connections[input_pin] in match_lists:
+                chosen = nearest(match_lists[connections[input_pin]], anchor)
+                reused.add(chosen)
+            pins.append((cell["name"], input_pin, chosen))
         if own is None:
             sys.exit("new register %s drives nothing" % instance)
 
