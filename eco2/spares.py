@@ -839,9 +839,14 @@ def main():
                 points = pin_points(gate)
                 position[gate["output"]] = median(points) if points else (int(pc_anchor[0]), int(pc_anchor[1]))
 
+        # The term gates drive wires of 60 to 100 um to the corrections and
+        # read the decode's own weak gates, so they take the _2 drive
         counts = Counter()
         for gate in mapper.gates:
-            master = arguments.new_master.format(kind=gate["kind"], strength=gate.get("strength", 1))
+            strength = gate.get("strength", 1)
+            if gate["kind"] in ("nand2", "nor2") and arguments.new_master.format(kind=gate["kind"], strength=2) in library.cells:
+                strength = 2
+            master = arguments.new_master.format(kind=gate["kind"], strength=strength)
             if master not in library.cells:
                 sys.exit("no library cell %s for a new %s" % (master, gate["kind"]))
             name = "eco2_%s_%d" % (gate["kind"], counts[gate["kind"]])
