@@ -123,7 +123,16 @@ figures and verdicts are in doc/release_notes.rst.
 The tools needed are the sign-off command `signoff` (the project's sign-off;
 only SIGNOFF PASS is signed off), the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`, OpenROAD-flow-scripts with the
-IHP SG13G2 platform, Verilator, KLayout and Python 3 with NumPy and pytest.
+IHP SG13G2 platform, Verilator, KLayout and Python 3. The Python packages
+that make imports are listed in `requirements.txt` (NumPy and networkx);
+make checks them before any stage and stops with the missing names. The
+model's tests also need pytest. Install them with
+
+    python3 -m pip install -r requirements.txt pytest
+
+or, for a Python that must stay untouched, into a virtual environment
+(`python3 -m venv VENV`, then `VENV/bin/pip install -r requirements.txt
+pytest`, with `VENV/bin` first on PATH).
 
 The test command, which CI runs on every landing:
 
