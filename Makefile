@@ -19,6 +19,7 @@ SIGNOFF   := signoff/$(TOP).toml
 
 include tools/tools.mk
 include tools/layout.mk
+include flow/fill.mk
 
 # Python packages of requirements.txt, checked before any stage
 PACKAGES_MISSING := $(shell python3 scripts/check_packages.py requirements.txt 2>&1)
@@ -170,6 +171,34 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
 # ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Fill is drawn into a copy of the routed GDS and never enters the database,
+# so each revision's fill is drawn again around its own wires.
+.PHONY: fill eco-fill eco2-fill
+
+# Clock and setup-critical nets of a revision, which fill keeps further
+# from (1: results folder, 2: flow variant, 3: log)
+FILL_NETS_SESSION = $(ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/fill_nets.tcl \
+  VIEW_DB=$(abspath $(1))/6_final.odb VIEW_CORNER=slow VIEW_SPEF=$(abspath $(1))/fill_nets_slow.spef \
+  FILL_EXTRACT=$(CURDIR)/flow/extract.tcl FILL_SDC=$(CURDIR)/$(FUNC_SDC) FILL_CRITICAL_SLACK=$(FILL_CRITICAL_SLACK) \
+  FILL_NETS=$(abspath $(1))/fill_nets.txt RUN_LOG_NAME_STEM=fill_nets > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
+$(RESULTS)/fill_nets.txt: $(RESULTS)/6_final.odb flow/fill_nets.tcl flow/extract.tcl flow/fill.mk
+	@mkdir -p $(REPORTS)
+	$(call FILL_NETS_SESSION,$(RESULTS),base,$(REPORTS)/fill_nets.log)
+	@grep '^fill keep-out nets' $(REPORTS)/fill_nets.log
+
+$(STAMPS)/fill.sha: $(RESULTS)/6_final.gds $(RESULTS)/fill_nets.txt FORCE
+	$(call stamp,fill,$(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/fill_nets.txt $(FILL_INPUTS),$(FILL))
+
+fill: $(RESULTS)/6_final_fill.gds
+$(RESULTS)/6_final_fill.gds: $(STAMPS)/fill.sha
+	@mkdir -p $(REPORTS)
+	$(FILL) --input $(RESULTS)/6_final.gds --def $(RESULTS)/6_final.def --keepout-nets $(RESULTS)/fill_nets.txt \
+	  --output $@ --report $(REPORTS)/6_fill.rpt
+
+# ----------------------------------------------------------------------------
 # Pictures of the routed layout and of the congestion
 # ----------------------------------------------------------------------------
 picture-routed: $(BUILD)/flow/$(TOP)_routed.png
@@ -221,7 +250,7 @@ handoff-eco:
 handoff-eco2:
 	$(MAKE) --no-print-directory handoff REVISION=eco2
 
-$(VIEW_DIR)/$(TOP).gds: $(VIEW_RESULTS)/6_final.gds
+$(VIEW_DIR)/$(TOP).gds: $(VIEW_RESULTS)/6_final_fill.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -232,13 +261,18 @@ $(VIEW_DIR)/$(TOP).lef: $(VIEW_RESULTS)/6_final.odb flow/views.tcl
 	$(VIEW_SESSION) RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW=lef $(VIEW_LOG)_lef >/dev/null
 	@test -s $@
 
-# Parasitics of each corner: maximum RC at slow, nominal at typ, minimum at fast
+# Parasitics of each corner: maximum RC at slow, nominal at typ, minimum at
+# fast, with the GDS's metal fill as grounded wires
+$(VIEW_WORK)/fill_shapes.txt: $(VIEW_RESULTS)/6_final_fill.gds scripts/fill_timing.py
+	@mkdir -p $(@D)
+	python3 scripts/fill_timing.py fill --gds $< --out $@
+
 spef: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef)
-$(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_RESULTS)/6_final.odb flow/extract.tcl
+$(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_RESULTS)/6_final.odb $(VIEW_WORK)/fill_shapes.txt flow/extract.tcl flow/fill_shapes.tcl
 	@mkdir -p $(@D)
 	rm -f $@
 	$(VIEW_SESSION) RUN_SCRIPT=$(CURDIR)/flow/extract.tcl VIEW_CORNER=$* VIEW_SPEF=$(abspath $@) \
-	  $(VIEW_LOG)_spef_$* >/dev/null
+	  VIEW_FILL_SHAPES=$(abspath $(VIEW_WORK))/fill_shapes.txt $(VIEW_LOG)_spef_$* >/dev/null
 	@test -s $@
 
 # Timing views from the constraints without the port driver
@@ -408,6 +442,101 @@ crossings: $(CHECK_RESULTS)/6_final.odb
 	@! grep -E 'missing|unconstrained' $(CHECKS)/crossings/times.txt
 	@cat $(CHECKS)/crossings/times.txt
 
+# Current density of the supply grid and of every routed net, from one
+# revision's sign-off folder: the grid's currents of its IR check, and each
+# net's load, edge and workload activity from its layout, parasitics and
+# activity. EM_SCALE_LIMIT below 1 tightens every limit.
+EM_SIGNOFF     ?= $(BUILD)/signoff/$(TOP)
+EM_NAME        ?= $(TOP)
+EM_SCALE_LIMIT ?= 1
+STDCELL_REF    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+SRAM_REF       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAME      := RM_IHPSG13_1P_256x32_c2_bm_bist
+EM_SLOW_LIBS   := $(STDCELL_REF)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_REF)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+EM_FAST_LIBS   := $(STDCELL_REF)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_REF)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+
+.PHONY: check-em
+check-em:
+	@mkdir -p $(CHECKS)/em
+	rm -f $(CHECKS)/em/nets.tsv
+	EM_DB=$(EM_SIGNOFF)/layout/final.odb EM_PARASITICS=$(EM_SIGNOFF)/parasitics EM_ACTIVITY=$(EM_SIGNOFF)/activity/activity.tcl \
+	  EM_SLOW_LIBS="$(EM_SLOW_LIBS)" EM_FAST_LIBS="$(EM_FAST_LIBS)" EM_SDC=$(CURDIR)/$(FUNC_SDC) EM_OUT=$(CHECKS)/em/nets.tsv \
+	  openroad -no_splash -threads $(CHECK_THREADS) -exit flow/em_nets.tcl > $(CHECKS)/em/nets.log 2>&1 || \
+	  { grep -E '^(Error|EM )' $(CHECKS)/em/nets.log; exit 1; }
+	@grep '^EM ' $(CHECKS)/em/nets.log
+	python3 scripts/check_em.py --name $(EM_NAME) --tech-lef $(STDCELL_REF)/lef/sg13g2_tech.lef \
+	  --macro-lef $(SRAM_REF)/lef/$(SRAM_NAME).lef --def $(EM_SIGNOFF)/layout/final.def --ir $(EM_SIGNOFF)/ir \
+	  --nets $(CHECKS)/em/nets.tsv --scale-limit $(EM_SCALE_LIMIT) --report $(CHECKS)/em/em.rpt
+
+# ----------------------------------------------------------------------------
+# Timing with fill
+# ----------------------------------------------------------------------------
+# Fill lives in the GDS alone, so the sign-off extraction never sees it. A
+# revision is extracted again with its fill as grounded wires, with the
+# sign-off's rules, and both modes are timed again at both corners from the
+# sign-off's own layout and parasitics; the sign-off run of the revision
+# comes first. The bound variants add to every net the most capacitance that
+# fill at its spacing can add. FILL_TIMING_SPACING takes LAYER=UM where the
+# bound is to assume more than 0.42 um.
+FILL_TIMING_REVISION ?= base
+FILL_TIMING_NAME      = $(TOP)$(if $(filter base,$(FILL_TIMING_REVISION)),,-$(FILL_TIMING_REVISION))
+FILL_TIMING_WORK      = $(BUILD)/fill_timing/$(FILL_TIMING_REVISION)
+FILL_TIMING_SIGNOFF  ?= $(BUILD)/signoff/$(FILL_TIMING_NAME)
+FILL_TIMING_GDS      ?= $(RESULTS_$(FILL_TIMING_REVISION))/6_final_fill.gds
+FILL_TIMING_SPACING  ?=
+FILL_TIMING_THREADS  ?= 4
+FILL_TIMING_RULES    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+FILL_TIMING_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+FILL_TIMING_CORNERS  := slow_1p08V_125C fast_1p32V_m40C
+FILL_TIMING_LIBS_slow_1p08V_125C := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+FILL_TIMING_LIBS_fast_1p32V_m40C := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+comma         := ,
+FILL_TIMING_SESSIONS  = $(foreach mode,$(MODES),$(foreach corner,$(FILL_TIMING_CORNERS),$(mode):$(corner)))
+FILL_TIMING_VARIANTS  = bound bound_clock extracted extracted_clock
+
+.PHONY: fill-timing eco-fill-timing eco2-fill-timing
+
+fill-timing:
+	@test -s $(FILL_TIMING_SIGNOFF)/parasitics/slow_1p08V_125C.spef && test -s $(FILL_TIMING_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	  || { echo "fill timing: no sign-off parasitics in $(FILL_TIMING_SIGNOFF); run the revision's sign-off first"; exit 1; }
+	@test -s $(FILL_TIMING_GDS) || { echo "fill timing: no filled GDS $(FILL_TIMING_GDS)"; exit 1; }
+	@mkdir -p $(FILL_TIMING_WORK)
+	rm -f $(FILL_TIMING_WORK)/*.spef $(FILL_TIMING_WORK)/*.txt $(FILL_TIMING_WORK)/*.json
+	python3 scripts/fill_timing.py parasitics --rules $(FILL_TIMING_RULES) --def $(FILL_TIMING_SIGNOFF)/layout/final.def \
+	  $(foreach corner,$(FILL_TIMING_CORNERS),--spef $(corner)=$(FILL_TIMING_SIGNOFF)/parasitics/$(corner).spef) \
+	  $(foreach layer,$(FILL_TIMING_SPACING),--spacing $(layer)) --out-dir $(FILL_TIMING_WORK)
+	python3 scripts/fill_timing.py fill --gds $(FILL_TIMING_GDS) --out $(FILL_TIMING_WORK)/fill_shapes.txt
+	FILL_DB=$(abspath $(FILL_TIMING_SIGNOFF))/layout/final.odb FILL_TECH_LEF=$(FILL_TIMING_TECH_LEF) FILL_RULES=$(FILL_TIMING_RULES) \
+	  FILL_SHAPES=$(abspath $(FILL_TIMING_WORK))/fill_shapes.txt FILL_SPEF=$(abspath $(FILL_TIMING_WORK))/nominal_fill.spef \
+	  openroad -no_splash -no_init -threads $(FILL_TIMING_THREADS) -exit $(CURDIR)/flow/fill_extract.tcl > $(FILL_TIMING_WORK)/extract.log 2>&1
+	python3 scripts/fill_timing.py extracted --fill-spef $(FILL_TIMING_WORK)/nominal_fill.spef --def $(FILL_TIMING_SIGNOFF)/layout/final.def \
+	  $(foreach corner,$(FILL_TIMING_CORNERS),--spef $(corner)=$(FILL_TIMING_SIGNOFF)/parasitics/$(corner).spef) --out-dir $(FILL_TIMING_WORK)
+	@failed=0; pids=""; \
+	for session in $(FILL_TIMING_SESSIONS); do \
+	  mode=$${session%%:*}; corner=$${session##*:}; \
+	  case $$corner in slow*) libs="$(FILL_TIMING_LIBS_slow_1p08V_125C)";; *) libs="$(FILL_TIMING_LIBS_fast_1p32V_m40C)";; esac; \
+	  spefs="signoff $(abspath $(FILL_TIMING_SIGNOFF))/parasitics/$$corner.spef"; \
+	  for variant in $(FILL_TIMING_VARIANTS); do spefs="$$spefs $$variant $(abspath $(FILL_TIMING_WORK))/$${corner}_$$variant.spef"; done; \
+	  FILL_LIBS="$$libs" FILL_DB=$(abspath $(FILL_TIMING_SIGNOFF))/layout/final.odb FILL_ROOT=$(CURDIR) FILL_SPEFS="$$spefs" \
+	  FILL_SDC=$(CURDIR)/constraints/$(TOP)_$$mode.sdc FILL_OUT=$(abspath $(FILL_TIMING_WORK))/$$mode.$$corner.txt \
+	  openroad -no_splash -no_init -threads 1 -exit $(CURDIR)/flow/fill_timing.tcl > $(FILL_TIMING_WORK)/$$mode.$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	test $$failed -eq 0 || { echo "fill timing: a timing session failed, see $(FILL_TIMING_WORK)/*.log"; exit 1; }
+	python3 scripts/fill_timing.py report --summary $(FILL_TIMING_WORK)/summary.json --revision $(FILL_TIMING_REVISION) \
+	  --extracted $(FILL_TIMING_WORK)/extracted.json --fill-gds $(FILL_TIMING_GDS) \
+	  $(foreach session,$(FILL_TIMING_SESSIONS),--session $(subst :,$(comma),$(session)),$(FILL_TIMING_WORK)/$(subst :,.,$(session)).txt,$(FILL_TIMING_SIGNOFF)/timing/$(subst :,/,$(session))/sta.tsv) \
+	  --out $(FILL_TIMING_WORK)/report.txt
+
+eco-fill-timing:
+	$(MAKE) --no-print-directory fill-timing FILL_TIMING_REVISION=eco
+
+eco2-fill-timing:
+	$(MAKE) --no-print-directory fill-timing FILL_TIMING_REVISION=eco2
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -415,10 +544,12 @@ crossings: $(CHECK_RESULTS)/6_final.odb
 # revision and revision eco2 with theirs. SIGNOFF OPEN passes, as does an own
 # miss that signoff/pending lists; make -k signoff carries on past a failed
 # step.
-signoff: $(SIGNOFF_CHECKS) signoff-run eco-checks eco-signoff-run eco2-checks eco2-signoff-run
+signoff: $(SIGNOFF_CHECKS) signoff-run check-em fill-timing \
+         eco-checks eco-signoff-run eco-check-em eco-fill-timing \
+         eco2-checks eco2-signoff-run eco2-check-em eco2-fill-timing
 	@echo "sign-off: the command and every own check passed, or their misses are listed in signoff/pending"
 
-signoff-run: $(RESULTS)/6_final.gds $(NETLIST)
+signoff-run: $(RESULTS)/6_final_fill.gds $(NETLIST)
 	signoff run $(SIGNOFF) 2>&1 | tee $(BUILD)/signoff_run.log; test $${PIPESTATUS[0]} -eq 0
 
 # ----------------------------------------------------------------------------

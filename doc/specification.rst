@@ -1426,6 +1426,77 @@ or a bench assertion that covers it. The modes are set by case analysis on
 ``test_mode`` and ``scan_en``. Every exception in the constraints carries its
 reason beside it.
 
+15.6 Fill capacitance
+---------------------
+
+Fill is drawn in the GDS alone, on the fill datatype of Metal1 to Metal5,
+TopMetal1, Activ and GatPoly. On Metal1 to Metal5 it keeps at least 0.42 um
+from other metal (MFil.c), and on TopMetal1 3.0 um (TM1Fil.c). The pieces are
+1.0 to 5.0 um wide with 0.42 um between them. The sign-off extraction reads
+the routed database, which holds no fill, so the sign-off slack leaves the
+fill's capacitance out. Timing with fill is judged in two ways: by an upper
+bound on the capacitance that fill can add, and by a second extraction of the
+block with its fill.
+
+**Bound.** The extraction rules give, for a wire of minimum width and per
+side, a coupling capacitance c(d) and a fringe capacitance f(d) per unit
+length at an edge spacing d, in one table for each set of plates below and
+above the wire. Fill is taken as grounded, which bounds a floating piece from
+above. A wire with fill at the spacing s on both sides and fill plates
+directly below and above it has at most 2 (c(s) + f(s)), the largest value of
+any table of its layer. Without fill the same wire has at least 2 f(d), the
+smallest value of any table at any d of s or more. The difference is the
+bound for every micrometre of routed wire. On Metal1 the tables have no entry
+at 0.42 um, so the entry at 0.36 um is used.
+
+Density gives no smaller plate for one net. A piece of up to 5.0 um covers a
+0.2 um wire whole, so the layers above and below are taken at full cover. The
+kit's density limits of 25% to 75% in any 800 um window (MFil.h, MFil.k) hold
+only for the average over many nets. Clock wires of the non-default rule have
+minimum width and double spacing, so the same bound serves them.
+
+The bound for each routed layer at s = 0.42 um is given below, from the
+sign-off's extraction rules at nominal RC. The slow corner scales it by 1.12
+and the fast corner by 0.88, as it does every capacitance of the rules.
+
+.. table:: Fill capacitance bound per routed layer
+
+   ======== ============= ============== ============= =========================
+   Layer    Without fill  With fill      Bound         Tables
+            (fF/um)       (fF/um)        (fF/um)       (with / without)
+   ======== ============= ============== ============= =========================
+   Metal1   0.0857        0.1734         0.0877        under Metal2 /
+                                                       over substrate at 1.8 um
+   Metal2   0.0815        0.1904         0.1089        Metal1 to Metal3 /
+                                                       over substrate at 2.52 um
+   Metal3   0.0777        0.1893         0.1116        Metal2 to Metal4 /
+                                                       under TopMetal2 at 2.52 um
+   Metal4   0.0755        0.1918         0.1164        Metal3 to Metal5 /
+                                                       over substrate at 2.52 um
+   Metal5   0.0744        0.1775         0.1032        Metal4 to TopMetal1 /
+                                                       over substrate at 2.52 um
+   ======== ============= ============== ============= =========================
+
+Each net takes the sum over its layers of its routed length times the bound.
+The amount is added to the net's ground capacitances in the sign-off
+parasitics in proportion to each node's share, so that the wire's resistance
+sees it as it sees the extracted capacitance. Both modes are then timed at
+both corners with the sign-off's derates. Setup is timed with the fill
+capacitance on every net. Hold is timed with it on every net and with it on
+the clock nets alone, since capacitance on the capture clock alone reduces
+hold slack, and the worse of the two counts. The same session with the
+unchanged parasitics must give the sign-off slack.
+
+**Extraction with fill.** The bound assumes fill beside and over every
+micrometre of every wire. Where it leaves a slack below zero, the filled GDS
+decides. Its metal fill is added to the routed database as the wires of one
+grounded net, and the block is extracted again with the sign-off's rules,
+which count that fill as a grounded neighbour. Without the fill the same
+extraction gives the sign-off parasitics unchanged. GatPoly and Activ fill
+have no layer in the rules and are left out. Hold with fill on the clock nets
+alone takes the clock nets from this extraction and every other net from the
+sign-off parasitics.
+
 16. Floorplan
 =============
 
@@ -1763,6 +1834,92 @@ Static IR drop is held within 3% of the supply on each rail (36 mV at
 1.20 V), at the workload's power and measured from the TopMetal1 straps. The
 drop of the chip's own grid down to those straps comes on top and belongs to
 the chip. No drop has been computed yet.
+
+16.9 Current density
+--------------------
+
+Every segment and via of the supply grid and every routed net is held to the
+DC current limits of the PDK, derated to the slow corner's 125 C. The check
+is ``make check-em`` for the base revision (``eco-check-em`` and
+``eco2-check-em`` for the others). It reads one revision's sign-off folder
+after the sign-off run and fails on any item over its limit, and on any
+missing or unreadable input.
+
+The limits are the DCCURRENTDENSITY values of the technology LEF, read at
+run time. A narrow wire may carry a fixed current instead, as the SG13G2
+Process Specification, section 2.15, allows. Both hold for 0.01% failures in
+11 years at 105 C (note A.v of the same document). The table below gives the
+limits as read and after derating.
+
+.. table:: Current limits
+
+   ============== ================ ============================ ===========================
+   Layer          PDK limit        Narrow wire (section 2.15)   Derated to 125 C
+   ============== ================ ============================ ===========================
+   Metal1         1 mA/um          0.36 mA up to 0.36 um        0.5 mA/um, 0.18 mA narrow
+   Metal2 to 5    2 mA/um          0.6 mA up to 0.30 um         1.0 mA/um, 0.30 mA narrow
+   TopMetal1      15 mA/um                                      7.5 mA/um
+   Via1 to Via4   0.4 mA a cut                                  0.2 mA a cut
+   TopVia1        1.4 mA a cut                                  0.7 mA a cut
+   ============== ================ ============================ ===========================
+
+The PDK gives no derating with temperature. The limits are scaled by Black's
+equation at equal lifetime, J2 / J1 = exp(Ea / (n k) x (1 / T2 - 1 / T1)),
+with the values below. The activation energy is the upper end of the range
+reported for aluminium lines, which gives the larger derating.
+
+.. table:: Derating settings
+
+   ============================= ==========
+   Setting                       Value
+   ============================= ==========
+   qualification temperature T1  105 C
+   junction temperature T2       125 C
+   activation energy Ea          0.9 eV
+   current exponent n            2
+   derating factor               0.500
+   ============================= ==========
+
+The grid's currents are the sign-off's own, from the current files of its
+IR check. That check runs the workload's power at the typical corner
+(1.20 V) and feeds each supply net at its TopMetal1 pins, so the straps
+themselves carry almost no current in it. Its currents are scaled by 1.32 /
+1.20 to the fast corner's supply. A segment takes the width of the narrowest
+grid shape that holds it, and a via the cut count of the smallest via of its
+layer within 3 um of either node. The solver also models each cell's own
+supply pin, which the DEF does not hold. Those segments are held to a wire of
+minimum width, which is the lowest limit that any shape of the layer can
+have.
+
+A routed net's current is derived from its load, its edge and its activity.
+Each transition moves the charge Q = C x V through the driver's wire, where
+C is the larger of the net's loads at the slow and fast corner (extracted
+wire and pins) and V is 1.32 V. The transition rate f is two per cycle of
+the fastest clock on a clock net, gated or not, and the workload's activity
+on every other net. Each transition is taken as a triangular pulse of width
+T = slew / 0.6 (the library measures slew from 20% to 80%), with the fastest
+edge of the fast corner at the driver. The currents then follow from the
+formulas below.
+
+.. table:: Net currents
+
+   ========= ==============================
+   Quantity  Formula
+   ========= ==============================
+   average   I = Q x f
+   RMS       I = (2 Q / T) x sqrt(f T / 3)
+   peak      I = 2 Q / T
+   ========= ==============================
+
+The whole current of a net is held to the limit of its narrowest wire and to
+that of its smallest via, wherever they lie, because the driver's own wire
+and via carry all of it. The average and the RMS current are judged against
+the derated DC limit, the RMS current as a stand-in for a self-heating limit
+that the PDK does not give. The peak current is printed with its ratio to the
+same limit and not judged, since the PDK gives no peak limit. The check
+prints the worst item of each layer, net class and quantity with its ratio
+to the limit. A group of misses is open while signoff/pending lists its key
+(em_grid_dc, em_clock_avg, em_clock_rms, em_signal_avg or em_signal_rms).
 
 17. Clocking
 ============
@@ -2285,3 +2442,220 @@ With a sample clock that shares the local oscillator's reference error, which
 section 6.9 places outside the specification, the code step of revision eco2
 also misses F01 x o per epoch. The replica then falls 2.7e-3 to 3.1e-3 chip
 behind by epoch 40, against 2.6e-3 to 3.1e-3 in the ECO revision.
+
+20. Fill
+========
+
+20.1 Layers and shapes
+----------------------
+
+Fill is the last stage of each revision (base, ECO and eco2). It reads the
+revision's routed GDS and writes a copy of it, ``6_final_fill.gds``, with
+fill added on Activ and GatPoly and on Metal1 to Metal5 and TopMetal1.
+TopMetal2 belongs to the chip and gets no fill, so the kit's TopMetal2
+density rule (TM2.c, at least 25 %) fails on the block alone and is left to
+the chip. Every fill shape is drawn
+flat in the top cell ``potteryl_vtd`` on datatype 22 of its layer, and
+nothing else in the GDS changes.
+
+Each layer is filled with a grid of squares of the largest width that the
+kit's fill rules allow, with the smallest gap that they allow. The squares
+are cut to the area that is free on the layer, and a piece narrower than
+the minimum fill width is dropped, so every piece is a rectilinear shape
+within one square. On Metal1 the grid follows the rows, one piece a row
+between the supply rails, since the free Metal1 lies over the filler cells.
+The stage reads the rule values from the kit's DRC rule deck when it runs.
+The values of the current kit are given below.
+
+.. table:: Fill pattern by layer
+
+   ================== ============= ====== ========= =================================
+   Layer              Tile          Gap    Min width Space to the block's own shapes
+   ================== ============= ====== ========= =================================
+   Activ              5.0 um        1.0 um 1.0 um    0.42 um to Activ, 1.1 um to Cont
+                                                     and GatPoly, 1.0 um to NWell
+   GatPoly            5.0 um        0.8 um 0.7 um    1.1 um to Activ (fill too),
+                                                     GatPoly, Cont and pSD, 1.1 um
+                                                     to NWell
+   Metal1             5.0 x 3.18 um 0.6 um 1.0 um    0.42 um
+   Metal2 to Metal5   5.0 um        0.6 um 1.0 um    ``FILL_SPACE`` (sections 20.2
+                                                     and 20.4)
+   TopMetal1          10.0 um       3.0 um 5.0 um    3.0 um
+   ================== ============= ====== ========= =================================
+
+The minimum metal fill width is taken from the SG13G2 Layout Rules (section
+5.18, MFil.a1, 1.0 um). The kit's rule deck carries 2.0 um for it, checks
+neither value, and with 2.0 um Metal2 and Metal3 stay under their minimum
+density.
+
+20.2 Space to signal wires
+--------------------------
+
+Fill next to a signal wire adds capacitance to it, and less the further away
+the fill is. On Metal2 to Metal5 the space from fill to the block's own
+shapes is therefore a setting of its own for each layer (``FILL_SPACE_Metal2``
+and so on), at least the kit's 0.42 um (MFil.c). It is 0.42 um on every
+layer, because with 1.0 um too little free area is left on Metal2 and Metal3
+for their minimum density of 35 % (24.6 % and 26.0 % on the base revision).
+Metal1 keeps 0.42 um, since its fill lies between the rails, where no routed
+wire runs, and TopMetal1 keeps the kit's 3.0 um (TM1Fil.c).
+
+The sign-off extracts parasitics from the database, which holds no fill, so
+its timing figures do not include the fill's capacitance.
+
+20.3 Keep-outs
+--------------
+
+Fill keeps out of the areas in the table below.
+
+.. table:: Fill keep-outs
+
+   ======================= ============== =============================================
+   Keep-out                Layers         Reason
+   ======================= ============== =============================================
+   SRAM and 20 um halo     metal          The SRAMs are the kit's black boxes, and the
+                                          halo holds the wires to their pin edges,
+                                          where the read data path sets the stage
+                                          budget (section 15.3).
+   SRAM and 2.0 um margin  Activ and      The SRAMs' own front-end shapes are not
+                           GatPoly        read, and 2.0 um covers the largest
+                                          front-end fill rule (1.5 um).
+   standard cells          Activ and      Device layers may not be drawn over a cell,
+                           GatPoly        so cells take no front-end fill.
+   5.0 um round edge pins  metal          The chip's router must reach every pin on
+                                          the north and south edges, on its own layer
+                                          or through a via from the layer above or
+                                          below it.
+   1.5 um inside die edge  all            Half the largest fill gap (3.0 um on
+                                          TopMetal1), so that chip fill kept back the
+                                          same way stays a full gap from block fill.
+   ======================= ============== =============================================
+
+Because cells take no front-end fill, Activ fill lies only where no cell is
+placed: in the SRAM halos, between the core and the die edge, and in the
+few parts of the rows that hold no cell, such as the ECO reserves of the
+base revision (section 16.6). The wires of clock nets and setup-critical
+nets keep a wider space to fill, given in section 20.4.
+
+20.4 Clock and setup-critical nets
+----------------------------------
+
+Fill adds capacitance to the wires beside, above and below it. The block was
+extracted with its fill at 0.42 um as a grounded net, under the sign-off's
+extraction rules. The wire capacitance then rose by about 15 % on average,
+and the setup slack at the slow corner fell as the table below gives. Hold
+slack at the fast corner fell from +0.039 ns to +0.010 ns with fill beside
+the clock nets.
+
+.. table:: Setup slack with fill at 0.42 um from every wire
+
+   ============ ================ ============== ================================
+   Revision     Without fill     With fill      Endpoint with fill
+   ============ ================ ============== ================================
+   base         +0.378 ns        +0.049 ns
+   eco2         +0.085 ns        -0.182 ns      ``u_filter.u_table.pin_write/D``
+   \                             -0.066 ns      ``u_scalar.addend_q[10]``
+   ============ ================ ============== ================================
+
+Fill therefore keeps further from the wires of two kinds of net. These are
+every clock net, and every net whose setup slack at the slow corner is under
+``FILL_CRITICAL_SLACK`` (0.6 ns). The list of these nets is made for each
+revision from its own routed database and parasitics, and the fill stage
+reads their wires from the revision's routed DEF: segments at the width of
+the layer or of the net's non-default rule, patches, and the metal of every
+via. Before any fill is drawn, every one of these shapes must lie on the
+metal of the routed GDS, or the stage stops. The table below gives the
+listed nets of each revision.
+
+.. table:: Nets with a fill keep-out
+
+   ============ ============ ======================= ===========================
+   Revision     Clock nets   Setup slack under 0.6   Listed wire off GDS metal
+   ============ ============ ======================= ===========================
+   base         2,891        8,204                   0 um2
+   ECO          2,891        8,232                   0 um2
+   eco2         2,891        8,780                   0 um2
+   ============ ============ ======================= ===========================
+
+Two distances are set for each layer that takes the fill. The space is kept
+from the listed wires on the same layer. The adjacent distance is kept from
+the outline of the listed wires on the layers just above and below, and 0
+turns it off. TopMetal1, Activ and GatPoly keep their own spaces alone. The
+values are given in the table below.
+
+.. table:: Keep-out from the listed nets' wires
+
+   ========= ================================ ======================================
+   Layer     Space (``FILL_KEEPOUT_SPACE``)   Adjacent (``FILL_KEEPOUT_ADJACENT``)
+   ========= ================================ ======================================
+   Metal1    2.0 um                           1.0 um
+   Metal2    0.8 um                           0
+   Metal3    0.8 um                           0
+   Metal4    2.0 um                           0.5 um
+   Metal5    2.0 um                           1.0 um
+   ========= ================================ ======================================
+
+The values are the largest found that keep a margin over the kit's density
+rules. Every metal layer from Metal1 to Metal5 must stay at 36.5 % global
+density or more (1.5 % over the 35 % minimum), and every 800 um window at
+27 % or more (2 % over 25 %). Metal2 and Metal3 carry most of the listed
+wiring and have the least free area, so they set the values. Three settings
+were drawn on the base revision. The first kept 2.0 um space and 1.0 um
+adjacent on every layer. The second kept 1.0 um space on Metal2 and Metal3
+with no adjacent keep-out there, and 0.6 um adjacent on Metal4. The third
+is the one chosen. The table below gives the global densities that they
+left.
+
+.. table:: Global density of the settings drawn on the base revision
+
+   ====================== ======== ======== ======== ======== ========
+   Setting                Metal1   Metal2   Metal3   Metal4   Metal5
+   ====================== ======== ======== ======== ======== ========
+   no keep-out            44.79 %  38.70 %  38.15 %  45.96 %  47.31 %
+   first                  43.38 %  29.81 %  30.55 %  35.40 %  38.99 %
+   second                 43.38 %  35.83 %  36.41 %  37.05 %  38.99 %
+   third, chosen          43.38 %  36.76 %  37.09 %  37.41 %  38.99 %
+   ====================== ======== ======== ======== ======== ========
+
+The 0.8 um space takes up the density margin of Metal2 and Metal3, so they
+have no adjacent keep-out and fill can still lie above or below a listed
+wire there. On the base revision 5,222 um2 of Metal2 fill lies under
+listed Metal3 wires, and 5,701 um2 and 6,826 um2 of Metal3 fill lie over
+listed Metal2 and under listed Metal4 wires.
+
+The table below gives the densities of every revision with the chosen
+values. The global densities are those of the kit's density rule deck,
+which marks no window on Metal1 to Metal5. The worst window is measured
+over the deck's windows (800 um at a 400 um step). The densities of the
+first two settings above were measured in the same way as the worst
+window.
+
+.. table:: Density with the chosen keep-out
+
+   ========= ======== ======== ======== ======== ======== ========
+   Layer     Global                     Worst window
+   --------- -------------------------- --------------------------
+   \         base     ECO      eco2     base     ECO      eco2
+   ========= ======== ======== ======== ======== ======== ========
+   Metal1    43.38 %  43.37 %  43.34 %  41.49 %  41.49 %  41.49 %
+   Metal2    36.76 %  36.72 %  36.70 %  34.74 %  34.63 %  34.63 %
+   Metal3    37.09 %  37.05 %  37.03 %  33.54 %  33.34 %  33.34 %
+   Metal4    37.41 %  37.34 %  37.09 %  31.63 %  31.63 %  31.03 %
+   Metal5    38.99 %  38.91 %  38.67 %  33.47 %  33.18 %  33.13 %
+   ========= ======== ======== ======== ======== ======== ========
+
+The slack of the revisions with this fill has not been extracted.
+
+20.5 Fill in the GDS only
+-------------------------
+
+The database of every revision holds no fill. The ECO revisions freeze the
+base revision's layers and placement, which the sign-off compares with the
+base revision's DEF. Fill in the database would have to move wherever an ECO
+adds a wire, and would then count as a change of the frozen layout. Each
+revision's fill is therefore drawn again from its own routed GDS, around its
+own wires, and no fill is carried from one revision to the next.
+
+A later metal-only change is made in the database and streamed to a new
+routed GDS, which has no fill. The fill stage then runs again on that GDS,
+so fill is drawn around the new wires and no old fill stands near them.

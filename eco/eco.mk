@@ -114,6 +114,20 @@ eco-gds: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) do-gds
 
+$(ECO_RESULTS)/fill_nets.txt: $(ECO_RESULTS)/6_final.odb flow/fill_nets.tcl flow/extract.tcl flow/fill.mk
+	@mkdir -p $(ECO_REPORTS)
+	$(call FILL_NETS_SESSION,$(ECO_RESULTS),eco,$(ECO_REPORTS)/fill_nets.log)
+	@grep '^fill keep-out nets' $(ECO_REPORTS)/fill_nets.log
+
+$(STAMPS)/eco-fill.sha: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/fill_nets.txt FORCE
+	$(call stamp,eco-fill,$(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/fill_nets.txt $(FILL_INPUTS),$(FILL))
+
+eco-fill: $(ECO_RESULTS)/6_final_fill.gds
+$(ECO_RESULTS)/6_final_fill.gds: $(STAMPS)/eco-fill.sha
+	@mkdir -p $(ECO_REPORTS)
+	$(FILL) --input $(ECO_RESULTS)/6_final.gds --def $(ECO_RESULTS)/6_final.def --keepout-nets $(ECO_RESULTS)/fill_nets.txt \
+	  --output $@ --report $(ECO_REPORTS)/6_fill.rpt
+
 # The ECO's routed netlist against the patched RTL
 eco-equiv: $(ECO_RESULTS)/6_final.odb
 	$(EQUIV) $(TOP) $(ECO_RESULTS)/6_final.v $(ECO)/equiv $(ECO_SYNTH)/stages $(ECO_RTL_FILES)
@@ -143,5 +157,10 @@ eco-checks: $(ECO_RESULTS)/6_final.odb $(ECO)/design.json
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO revision
 # ----------------------------------------------------------------------------
-eco-signoff-run: $(ECO_RESULTS)/6_final.gds $(ECO_NETLIST)
+eco-signoff-run: $(ECO_RESULTS)/6_final_fill.gds $(ECO_NETLIST)
 	signoff run $(ECO_SIGNOFF) 2>&1 | tee $(BUILD)/signoff_eco_run.log; test $${PIPESTATUS[0]} -eq 0
+
+# Current density from the ECO revision's sign-off folder
+.PHONY: eco-check-em
+eco-check-em:
+	$(MAKE) --no-print-directory check-em CHECKS=$(ECO_CHECKS) EM_SIGNOFF=$(BUILD)/signoff/$(TOP)-eco EM_NAME=$(TOP)-eco

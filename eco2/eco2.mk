@@ -130,6 +130,20 @@ $(ECO2_RESULTS)/6_final.odb: $(ECO2_RESULTS)/5_route.odb
 $(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.odb
 	$(ECO2_ORFS) do-gds
 
+$(ECO2_RESULTS)/fill_nets.txt: $(ECO2_RESULTS)/6_final.odb flow/fill_nets.tcl flow/extract.tcl flow/fill.mk
+	@mkdir -p $(ECO2_REPORTS)
+	$(call FILL_NETS_SESSION,$(ECO2_RESULTS),eco2,$(ECO2_REPORTS)/fill_nets.log)
+	@grep '^fill keep-out nets' $(ECO2_REPORTS)/fill_nets.log
+
+$(STAMPS)/eco2-fill.sha: $(ECO2_RESULTS)/6_final.gds $(ECO2_RESULTS)/fill_nets.txt FORCE
+	$(call stamp,eco2-fill,$(ECO2_RESULTS)/6_final.gds $(ECO2_RESULTS)/6_final.def $(ECO2_RESULTS)/fill_nets.txt $(FILL_INPUTS),$(FILL))
+
+eco2-fill: $(ECO2_RESULTS)/6_final_fill.gds
+$(ECO2_RESULTS)/6_final_fill.gds: $(STAMPS)/eco2-fill.sha
+	@mkdir -p $(ECO2_REPORTS)
+	$(FILL) --input $(ECO2_RESULTS)/6_final.gds --def $(ECO2_RESULTS)/6_final.def --keepout-nets $(ECO2_RESULTS)/fill_nets.txt \
+	  --output $@ --report $(ECO2_REPORTS)/6_fill.rpt
+
 # The routed netlist of the metal-only revision against its RTL
 eco2-equiv: $(ECO2_RESULTS)/6_final.odb
 	$(EQUIV) $(TOP) $(ECO2_RESULTS)/6_final.v $(ECO2)/equiv $(ECO2_SYNTH)/stages $(ECO2_RTL_FILES)
@@ -148,5 +162,10 @@ eco2-checks: $(ECO2_RESULTS)/6_final.odb
 	  CHECK_LEAF_SINKS=8 CHECK_OVERFLOW_KEY=eco2_route_overflow \
 	  CHECK_FLOORPLAN_ARGS="--reserves-def $(RESULTS)/6_final.def --added-flops $$(python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["new_registers"]))' $(ECO_EDIT)/summary.json)"
 
-eco2-signoff-run: $(ECO2_RESULTS)/6_final.gds $(ECO2_NETLIST)
+eco2-signoff-run: $(ECO2_RESULTS)/6_final_fill.gds $(ECO2_NETLIST)
 	signoff run $(ECO2_SIGNOFF) 2>&1 | tee $(BUILD)/signoff_eco2_run.log; test $${PIPESTATUS[0]} -eq 0
+
+# Current density from revision eco2's sign-off folder
+.PHONY: eco2-check-em
+eco2-check-em:
+	$(MAKE) --no-print-directory check-em CHECKS=$(ECO2_CHECKS) EM_SIGNOFF=$(BUILD)/signoff/$(TOP)-eco2 EM_NAME=$(TOP)-eco2
