@@ -60,6 +60,15 @@ puts $target [join $lines \n]
 close $target
 
 # ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# The hand-off parasitics count the fill of the GDS as grounded wires
+source [file join [file dirname [info script]] fill_shapes.tcl]
+if {[info exists ::env(VIEW_FILL_SHAPES)] && $::env(VIEW_FILL_SHAPES) ne ""} {
+  add_fill_shapes $::env(VIEW_FILL_SHAPES)
+}
+
+# ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 $corner
