@@ -2625,10 +2625,10 @@ listed Metal2 and under listed Metal4 wires.
 
 The table below gives the densities of every revision with the chosen
 values. The global densities are those of the kit's density rule deck,
-which marks no window on Metal1 to Metal5. The worst window is measured
-over the deck's windows (800 um at a 400 um step). The densities of the
-first two settings above were measured in the same way as the worst
-window.
+which marks no window on Metal1 to Metal5. The worst window was measured
+over the deck's windows (800 um at a 400 um step) by a script outside the
+flow, and the densities of the first two settings above were taken the same
+way, from the stage's fill area and the deck's density before fill.
 
 .. table:: Density with the chosen keep-out
 
@@ -2644,7 +2644,20 @@ window.
    Metal5    38.99 %  38.91 %  38.67 %  33.47 %  33.18 %  33.13 %
    ========= ======== ======== ======== ======== ======== ========
 
-The slack of the revisions with this fill has not been extracted.
+With this fill the block was extracted again as in section 15.6 (``make
+fill-timing``, on the layouts of the ECO fix of release 1.4, before the
+release run). The table below gives the worst slack with fill. Hold is the
+worse of fill on every net and fill beside the clock nets alone.
+
+.. table:: Slack with the chosen keep-out
+
+   ============ ================ ================ ================ ================
+   Revision     Setup, sign-off  Setup with fill  Hold, sign-off   Hold with fill
+   ============ ================ ================ ================ ================
+   base         +0.378 ns        +0.309 ns        +0.039 ns        +0.031 ns
+   ECO          +0.378 ns        +0.309 ns        +0.039 ns        +0.036 ns
+   eco2         +0.085 ns        +0.014 ns        +0.039 ns        +0.036 ns
+   ============ ================ ================ ================ ================
 
 20.5 Fill in the GDS only
 -------------------------

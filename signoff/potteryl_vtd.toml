@@ -7,7 +7,7 @@ design = "design.json"
 [files]
 synth = "build/synth/potteryl_vtd.v"
 def   = "build/flow/results/ihp-sg13g2/potteryl_vtd/base/6_final.def"
-gds   = "build/flow/results/ihp-sg13g2/potteryl_vtd/base/6_final.gds"
+gds   = "build/flow/results/ihp-sg13g2/potteryl_vtd/base/6_final_fill.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -123,9 +123,11 @@ reason = "the response holds still until the request falls, and the APB side tak
 # Decks
 # ----------------------------------------------------------------------------
 # The kit's main rules, as at a release of a block over 10,000 cells; the
-# extra rules take over an hour on this die and run on one core.
+# extra rules take over an hour on this die and run on one core. The density
+# rules judge the GDS with its metal and active fill.
 [decks]
 extra_rules = false
+density     = true
 
 # ----------------------------------------------------------------------------
 # Structure

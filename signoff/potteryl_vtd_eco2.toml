@@ -8,7 +8,7 @@ design  = "build/eco2/design.json"
 [files]
 synth = "build/eco2/synth/potteryl_vtd.v"
 def   = "build/flow/results/ihp-sg13g2/potteryl_vtd/eco2/6_final.def"
-gds   = "build/flow/results/ihp-sg13g2/potteryl_vtd/eco2/6_final.gds"
+gds   = "build/flow/results/ihp-sg13g2/potteryl_vtd/eco2/6_final_fill.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen ECO revision
@@ -150,8 +150,10 @@ reason = "the response holds still until the request falls, and the APB side tak
 # ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
+# The density rules judge the GDS with its own fill
 [decks]
 extra_rules = false
+density     = true
 
 # ----------------------------------------------------------------------------
 # Structure
