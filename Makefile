@@ -118,6 +118,12 @@ doc-picture-routed: $(RESULTS)/6_final.def flow/picture.tcl
 	DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$(CURDIR)/doc/images/$(TOP)_routed.png IMAGE_WIDTH=800 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 
+# A 60 x 36 um window of the filled base GDS on Metal2, wires and fill
+doc-picture-fill: $(RESULTS)/6_final_fill.gds flow/fill_picture.py
+	python3 flow/fill_picture.py --gds $(RESULTS)/6_final_fill.gds \
+	  --lyp $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --window 1150 640 1210 676 \
+	  --layers 10/0 10/22 --out $(CURDIR)/doc/images/$(TOP)_fill.png
+
 # The filter band of the placed layout, with the registers of the lanes and
 # of the logic they share in colour, for the run records
 BAND_FLOOR ?= 740
