@@ -185,8 +185,9 @@ that each is made from.
    ========= ============================ ===================== =============================================
    View      Files                        Made from             Contents
    ========= ============================ ===================== =============================================
-   GDS       ``potteryl_vtd.gds``         ``6_final.gds``       the routed block, with the standard cells
-                                                                and SRAMs merged in
+   GDS       ``potteryl_vtd.gds``         ``6_final_fill.gds``  the routed block, with the standard cells
+                                                                and SRAMs merged in, and its fill
+                                                                (section 13)
    LEF       ``potteryl_vtd.lef``         ``6_final.odb``       outline, pins, supply straps on TopMetal1,
                                                                 obstructions on Metal1 to TopMetal1, with
                                                                 TopMetal2 free
@@ -195,8 +196,9 @@ that each is made from.
              ``potteryl_vtd_fast.lib``
    netlist   ``potteryl_vtd.v``           ``6_final.v``         routed Verilog netlist with the scan chains
                                                                 stitched, without physical-only cells
-   SPEF      ``potteryl_vtd_slow.spef``   ``6_final.odb``       parasitics of every routed net at each
-             ``potteryl_vtd_typ.spef``                          corner of section 7.2
+   SPEF      ``potteryl_vtd_slow.spef``   ``6_final.odb`` and   parasitics of every routed net at each
+             ``potteryl_vtd_typ.spef``    the fill of the GDS   corner of section 7.2, with the metal
+                                                                fill as grounded wires
              ``potteryl_vtd_fast.spef``
    SDC       ``potteryl_vtd_func.sdc``    constraints           the block's constraints of the func and
              ``potteryl_vtd_shift.sdc``                         shift modes, as signed off
@@ -309,9 +311,10 @@ no routed path. Linear interpolation of the tables errs by at most 2 ps for
 slews up to 0.33 ns and loads up to 0.18 pF, estimated from their curvature,
 so the tolerance leaves room for the timer's choice of paths, while a view of
 another corner moves every arc by a third or more. The slow view compared
-with the fast corner's timing failed 1,149 of its 1,150 arcs. In release 1.3
-every revision's 3,450 arcs agree within 9.1 ps (setup of an APB input at
-the slow corner), and clock to output within 3.5 ps. Minimum pulse
+with the fast corner's timing failed 1,149 of its 1,150 arcs. In release 1.4,
+with the parasitics counting the fill, every revision's 3,450 arcs agree
+within 8.5 ps (setup of an APB input at the slow corner), and clock to
+output within 3.8 ps. Minimum pulse
 width, minimum period and the falling edge of the clock tree arcs are not
 compared. No other check is run on the views. In particular the LEF view is
 not compared with the GDS, and the views are not timed against a chip.
@@ -475,3 +478,75 @@ revision. Only the CODE_STEP words, the code rate words and what follows
 from them change, and by at most the oscillator term. Its layout adds 10
 cells beside the scalar unit to the ECO revision and moves none, so its views
 are made by ``make handoff-eco2``.
+
+13. Fill
+========
+
+Every revision is delivered with its own metal and active fill in the GDS
+(Block Specification, section 20). The database, the DEF and the LEF view
+hold no fill. The fill lies flat in the top cell ``potteryl_vtd`` on
+datatype 22 of its layer. The block carries fill on the layers below.
+
+.. table:: Fill carried by the block
+
+   ============== ================================================== ==================
+   Layer          Where                                              Global density
+   ============== ================================================== ==================
+   Activ,         SRAM halos, between core and die edge, and row     at least 35 %
+   GatPoly        gaps without a cell; never over a cell
+   Metal1         between the rails over filler cells, and free      35 to 60 %
+                  area outside the SRAMs
+   Metal2 to      free area outside the SRAMs and their 20 um        35 to 60 %
+   Metal5         halos
+   TopMetal1      free area between the grid's straps                25 to 70 %
+   ============== ================================================== ==================
+
+The chip must fill TopMetal2 over the block, which carries no shape of the
+block on that layer. The kit's TopMetal2 density rule therefore fails on the
+block alone and is listed open there. The chip's fill must keep out of the
+block outline on every other layer, since the block's fill already meets the
+kit's density rules in every 800 um window.
+
+Fill keeps 5.0 um from every pin on the north and south edges, on every
+metal layer, so that the chip's router reaches each pin on its own layer or
+through a via from the layer above or below. Fill also keeps 1.5 um inside
+the die edge. Fill keeps further from the wires of the clock nets and of
+the setup-critical nets (section 20.4 of the specification), and its
+capacitance is counted in the hand-off parasitics and Liberty views: each
+view's extraction adds the GDS's metal fill as grounded wires.
+
+A later metal-only change is made in the database, and the fill stage then
+draws the fill again around the new wires. A change made in the GDS alone
+must clear the fill within the kit's 0.42 um (MFil.c) of every new wire, or
+the keep-out of section 20.4 where the wire carries a clock or a critical
+net.
+
+14. Current Density
+===================
+
+The block's own check (``make check-em``, ``eco-check-em``,
+``eco2-check-em``) holds every segment and via of the supply grid and every
+routed net to the kit's DC current limits, derated from 105 C to 125 C by a
+factor of 0.50 (Block Specification, section 16.9). The grid's currents are
+the sign-off's own, from the current files of its IR check, at the
+workload's power. The worst ratios of the release 1.4 run (a clean clone of
+commit 31eab70) are given below.
+
+.. table:: Worst current ratios of release 1.4
+
+   ======== ========== ========== ========== ==========
+   Class    Quantity   Base       ECO        eco2
+   ======== ========== ========== ========== ==========
+   grid     DC         0.417      0.417      0.417
+   clock    average    0.552      0.552      0.552
+   clock    RMS        4.402      4.402      4.402
+   signal   average    0.078      0.078      0.078
+   signal   RMS        1.123      1.123      1.123
+   ======== ========== ========== ========== ==========
+
+The RMS current of some clock nets exceeds the derated DC limit, which
+stands in for the self-heating limit that the PDK does not give (pending
+items ``em_clock_rms`` and ``em_signal_rms``). The chip's grid feeds the
+block's TopMetal1 straps. The IR check feeds every TopMetal1 pin, so the
+straps themselves carry almost no current in it, and their current depends
+on how the chip connects them.

@@ -1833,7 +1833,7 @@ both join VDD. TopMetal2 stays empty, and signals use Metal1 to Metal5.
 Static IR drop is held within 3% of the supply on each rail (36 mV at
 1.20 V), at the workload's power and measured from the TopMetal1 straps. The
 drop of the chip's own grid down to those straps comes on top and belongs to
-the chip. No drop has been computed yet.
+the chip. The sign-off's IR check reads 0.09% (1.06 mV) on the block.
 
 16.9 Current density
 --------------------
@@ -2645,8 +2645,8 @@ way, from the stage's fill area and the deck's density before fill.
    ========= ======== ======== ======== ======== ======== ========
 
 With this fill the block was extracted again as in section 15.6 (``make
-fill-timing``, on the layouts of the ECO fix of release 1.4, before the
-release run). The table below gives the worst slack with fill. Hold is the
+fill-timing`` in the release 1.4 run of ``make signoff``, a clean clone of
+commit 31eab70). The table below gives the worst slack with fill. Hold is the
 worse of fill on every net and fill beside the clock nets alone.
 
 .. table:: Slack with the chosen keep-out
