@@ -2,7 +2,99 @@
 Potteryl-VTD Release Notes
 ==============================
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 adds metal and active fill, the kit's density rules and a
+current density check to all three revisions of release 1.3: the base, the
+ECO revision with the covariance floor, and revision eco2. The RTL does not
+change. All three are built by ``make signoff`` from commit 31eab70, and
+their hand-off views, with the filled GDS, by ``make handoff handoff-eco
+handoff-eco2``. None is signed off.
+
+2. Verdicts
+===========
+
+The verdicts below come from a clean clone of commit 31eab70.
+
+.. table:: Verdicts of release 1.4
+
+   ============ ================================ =================================
+   Revision     make signoff                     signoff run --release
+   ============ ================================ =================================
+   base         SIGNOFF OPEN, 28 passed          SIGNOFF FAIL, 28 passed, drc
+                                                 and goals
+   ECO          SIGNOFF FAIL, record alone;      SIGNOFF FAIL, 29 passed, drc
+                run again after the record's     and goals
+                renewal: SIGNOFF OPEN, 29
+                passed
+   eco2         SIGNOFF OPEN, 28 passed          SIGNOFF FAIL, 28 passed, frozen,
+                                                 drc and goals
+   ============ ================================ =================================
+
+The ECO revision's record held release 1.3's setup figure, which the ECO
+reset fix of this release raised from +0.099 ns to +0.378 ns. Its slack
+figures were recorded again in the same clone and the configuration was run
+again there in whole.
+
+The density rules now run in every sign-off, on the filled GDS, and fail on
+TopMetal2 alone, the chip's layer (TM2.c). The throughput goal fails in
+every revision, and revision eco2's frozen ``base_layers`` item stays open,
+as in release 1.3. Every own check of the project passes on every revision,
+except the RMS current groups of the current density check, which are
+listed open.
+
+3. Changes
+==========
+
+* Each revision ends with a fill stage (Block Specification, section 20).
+  It draws metal fill on Metal1 to Metal5 and TopMetal1 and active fill on
+  Activ and GatPoly into a copy of the routed GDS, from the kit's rule
+  values, and never into the database. TopMetal2 carries none. Fill keeps
+  out of the SRAMs and their halos, 5 um round the edge pins, and further
+  from the wires of the clock nets and of the nets under 0.6 ns of setup
+  slack. Every density rule of the kit passes on Metal1 to Metal5,
+  TopMetal1, Activ and GatPoly in every revision.
+* ``make fill-timing`` extracts each revision again with its fill as
+  grounded wires, under the sign-off's rules, and times both modes at both
+  corners. The hand-off parasitics and Liberty views count the fill the
+  same way. The worst setup with fill is +0.014 ns (revision eco2; +0.309 ns in the base and ECO revisions), and the worst hold
+  +0.031 ns (base).
+* ``make check-em`` holds every grid segment and via and every routed net
+  to the kit's DC current limits, derated to 125 C (Block Specification,
+  section 16.9).
+* The ECO's two new registers each take the copy of the core reset tree
+  nearest to them. Lane 1's register had hung on lane 0's reset net, and
+  the recovery check of lane 0's ``meta_valid[3]`` rises from +0.099 ns to
+  +0.401 ns. The ECO adds 177 cells and moves none.
+* Revision eco2's new term gates take the _2 drive, since the rebuilt ECO
+  revision left its decode path 0.029 ns short with the _1 drive.
+* The Python packages that make imports stand in ``requirements.txt``, and
+  make checks them before any stage.
+* ``make check-views`` names what its read-back line counts.
+
+4. Open Items
+=============
+
+* Throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to
+  12 channels, against 16,000 (unchanged from release 1.1).
+* TopMetal2 density (TM2.c) fails on the block, which leaves that layer to
+  the chip.
+* The RMS current of 729 clock net items and 2
+  signal net items exceeds the derated DC limit, which stands in for the
+  self-heating limit that the PDK does not give (worst ratio 4.40 at a
+  clock buffer's single-cut Via1). The fix needs a new clock tree in the
+  base revision. The peak current has no limit in the PDK and is not
+  judged.
+* Revision eco2 is not a metal-only change, and keeps the least setup with
+  fill (+0.014 ns).
+* Review items S7, S8 and S9 (S9 fixed in revision eco2 only), the predict
+  scoreboard's landing-bit mutant and the ``rtl`` item's random compare
+  points stay as in release 1.3 (section 8).
+* The DRC extra rules were not run on the filled GDS; they found no marker
+  on the unfilled GDS of release 1.3.
+
+5. Release 1.3
 ==============
 
 Release 1.3 delivers Potteryl-VTD on IHP SG13G2 at 155 MHz with CHANNELS = 5
@@ -14,8 +106,8 @@ All three are built by ``make signoff`` from commit 20024bf, and their
 hand-off views by ``make handoff handoff-eco handoff-eco2``. None is signed
 off.
 
-2. Verdicts
-===========
+6. Verdicts of Release 1.3
+==========================
 
 The verdicts below come from a clean clone of commit 20024bf.
 
@@ -35,8 +127,8 @@ check's base_layers item is open too, since its layout change is not made
 in the metal layers alone. Every own check of the project passes on every
 revision.
 
-3. Changes
-==========
+7. Changes of Release 1.3
+=========================
 
 * The base carries 2,325 spare cells in 141 clusters, 1.87% of its placed
   cells: a general cluster of 17 cells in each of the 13 x 9 tiles of about
@@ -54,12 +146,12 @@ revision.
   replica offset falls from 3.0e-4 chip to 0. The filter run keeps its
   1,488 cycles, and the loop closure takes one cycle more per channel.
   Its layout corrects the program decode with 10 new cells, since the
-  metal-only correction on the spares missed setup (section 4).
+  metal-only correction on the spares missed setup (section 8).
 * The ECO's fanout repair no longer loads a driver's own input nets over
   the limit. The ECO adds 175 cells and moves none.
 
-4. Open Items
-=============
+8. Open Items of Release 1.3
+============================
 
 * Throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to
   12 channels, against 16,000 (unchanged from release 1.1).
@@ -81,7 +173,7 @@ revision.
   random cycles (see the README); the project's own equivalence proof of
   the routed netlist against the RTL covers them.
 
-5. Release 1.2
+9. Release 1.2
 ==============
 
 Release 1.2 delivers the same block as release 1.1, Potteryl-VTD on IHP
@@ -91,8 +183,8 @@ of their banks. The RTL is that of release 1.1. Both revisions are built by
 ``make signoff`` from commit ddd12fa, and their hand-off views by ``make
 handoff handoff-eco``. Neither is signed off.
 
-6. Verdicts of Release 1.2
-==========================
+10. Verdicts of Release 1.2
+===========================
 
 The verdicts below come from a clean clone of commit ddd12fa.
 
@@ -109,8 +201,8 @@ The one failing check of the sign-off command in both revisions is still the
 throughput goal. Every own check of the project passes on both revisions,
 the lanes' placement included.
 
-7. Changes of Release 1.2
-=========================
+11. Changes of Release 1.2
+==========================
 
 * The four covariance banks stand side by side from the west edge of the
   filter row, and the table bank at the east edge, with the north pins in
@@ -133,8 +225,8 @@ the lanes' placement included.
 * ``make crossings`` times every register group that crosses into or out
   of a lane, and ``make picture-band`` draws the filter band.
 
-8. Open Items of Release 1.2
-============================
+12. Open Items of Release 1.2
+=============================
 
 * Throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to
   12 channels, against 16,000 (unchanged from release 1.1).
@@ -146,8 +238,8 @@ the lanes' placement included.
   active fill. The DRC extra rules were not rerun on the release 1.2 layout.
 * The ECO's slew repair adds 21 buffers, most on lane 0's bank write data.
 
-9. Release 1.1
-==============
+13. Release 1.1
+===============
 
 Release 1.1 delivers the same block as release 1.0, Potteryl-VTD on IHP
 SG13G2 at 155 MHz with CHANNELS = 5, in its base and ECO revisions, with a
@@ -155,7 +247,7 @@ shorter filter run and a base layout that leaves the ECO more margin. Both
 revisions are built by ``make signoff`` from commit 12c6a26. Neither is
 signed off.
 
-10. Verdicts of Release 1.1
+14. Verdicts of Release 1.1
 ===========================
 
 The verdicts below come from a clean clone of commit 12c6a26.
@@ -173,7 +265,7 @@ The one failing check of the sign-off command in both revisions is still the
 throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to 12
 channels, against 16,000.
 
-11. Changes of Release 1.1
+15. Changes of Release 1.1
 ==========================
 
 * The reciprocal takes two Newton-Raphson steps instead of three, and its
@@ -196,7 +288,7 @@ channels, against 16,000.
   route has no overflow, and the 2 edges reported in release 1.0 came from
   an earlier route's markers.
 
-12. Open Items of Release 1.1
+16. Open Items of Release 1.1
 =============================
 
 The items below are open in this release, each with its figures in the
@@ -216,7 +308,7 @@ pending list of the sign-off configuration.
 * The kit's density rules fail on the block, which carries no metal or
   active fill. The main DRC rules and the extra rules found no marker.
 
-13. Release 1.0
+17. Release 1.0
 ===============
 
 Release 1.0 delivers Potteryl-VTD on IHP SG13G2 at 155 MHz with CHANNELS = 5,
@@ -225,7 +317,7 @@ floor (Block Specification, section 19.2). Both are built by ``make signoff``
 from commit 54657e3, and their hand-off views by ``make handoff`` and ``make
 handoff-eco`` (Integration Notes, section 7). Neither revision is signed off.
 
-14. Verdicts of Release 1.0
+18. Verdicts of Release 1.0
 ===========================
 
 The verdicts below come from a clean clone of commit 54657e3.
@@ -247,7 +339,7 @@ sign-off inside ``make signoff`` was stopped by the kernel for want of
 memory, because a release run had been started beside it, and the ECO
 release run at the same commit passed every other check.
 
-15. Open Items of Release 1.0
+19. Open Items of Release 1.0
 =============================
 
 The items below are open in this release, each with its figures and
@@ -264,7 +356,7 @@ attempts in the pending list of the sign-off configuration.
   the model (Block Specification, section 6.9).
 * DRC extra rules and density rules were not run.
 
-16. Changes of Release 1.0 Since the First Full Pass
+20. Changes of Release 1.0 Since the First Full Pass
 ====================================================
 
 * The filter run takes 1,581 cycles at 5 channels, down from 2,357.

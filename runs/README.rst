@@ -102,6 +102,22 @@ Area is the standard-cell and SRAM area over the core.
    2026-12-25 20024bf  sign-off,    +0.378   0.00      +0.039    0         0         70.0% of the      2026-12-25-signoff-1-3.rst
                        clean clone,                                                  core
                        release 1.3
+   2026-12-25 5ce5a31  ECO, reset   +0.378   0.00      +0.039    0         0         n/a               2026-12-25-fill-and-current-density.rst
+                       copy nearest
+                       per register
+   2026-12-25 8f17ae3  eco2, _2     +0.085   0.00      +0.039    0         0         n/a               2026-12-25-fill-and-current-density.rst
+                       term gates
+   2026-12-25 8f17ae3  eco2,        -0.182   n/a       +0.031    0         n/a       n/a               2026-12-25-fill-and-current-density.rst
+                       extracted
+                       with fill at
+                       0.42 um
+   2026-12-25 8f17ae3  eco2,        +0.014   n/a       +0.036    0         n/a       n/a               2026-12-25-fill-and-current-density.rst
+                       extracted
+                       with fill
+                       keep-out
+   2026-12-25 31eab70  sign-off,    +0.378   0.00      +0.039    0         0         70.0% of the      2026-12-25-signoff-1-4.rst
+                       clean clone,                                                  core
+                       release 1.4
    ========== ======== ============ ======== ========= ========= ========= ========= ================= =================================
 
 Hold after placement is read before the clock tree and before the hold

@@ -18,36 +18,36 @@ potteryl_vtd,timed_endpoints,81797
 potteryl_vtd,wire_length_um,6.18888e+06
 potteryl_vtd-eco,bench_channels,5
 potteryl_vtd-eco,bench_filter_cycles,1488
-potteryl_vtd-eco,cell_area_um2,2.14175e+06
+potteryl_vtd-eco,cell_area_um2,2.14177e+06
 potteryl_vtd-eco,core_area_um2,3.76353e+06
 potteryl_vtd-eco,die_area_um2,3.85054e+06
 potteryl_vtd-eco,die_aspect_ratio,1.58761
-potteryl_vtd-eco,eco_cells_added_and_moved,175
+potteryl_vtd-eco,eco_cells_added_and_moved,177
 potteryl_vtd-eco,excepted_endpoints,320
 potteryl_vtd-eco,exceptions,20
 potteryl_vtd-eco,filter_cycles_at_12_channels,20570.1
-potteryl_vtd-eco,hold_slack_ns,0.03889
+potteryl_vtd-eco,hold_slack_ns,0.038887
 potteryl_vtd-eco,max_delays_ns,6.45
 potteryl_vtd-eco,period_ns,6.45
-potteryl_vtd-eco,power_mw,89.3704
-potteryl_vtd-eco,setup_slack_ns,0.098821
+potteryl_vtd-eco,power_mw,89.3698
+potteryl_vtd-eco,setup_slack_ns,0.378129
 potteryl_vtd-eco,synth_cells,100081
 potteryl_vtd-eco,timed_endpoints,81807
-potteryl_vtd-eco,wire_length_um,6.21294e+06
+potteryl_vtd-eco,wire_length_um,6.21258e+06
 potteryl_vtd-eco2,bench_channels,5
 potteryl_vtd-eco2,bench_filter_cycles,1488
-potteryl_vtd-eco2,cell_area_um2,2.14188e+06
+potteryl_vtd-eco2,cell_area_um2,2.14191e+06
 potteryl_vtd-eco2,core_area_um2,3.76353e+06
 potteryl_vtd-eco2,die_area_um2,3.85054e+06
 potteryl_vtd-eco2,die_aspect_ratio,1.58761
 potteryl_vtd-eco2,excepted_endpoints,320
 potteryl_vtd-eco2,exceptions,20
 potteryl_vtd-eco2,filter_cycles_at_12_channels,20570.1
-potteryl_vtd-eco2,hold_slack_ns,0.03889
+potteryl_vtd-eco2,hold_slack_ns,0.038887
 potteryl_vtd-eco2,max_delays_ns,6.45
 potteryl_vtd-eco2,period_ns,6.45
-potteryl_vtd-eco2,power_mw,89.3757
-potteryl_vtd-eco2,setup_slack_ns,0.070726
+potteryl_vtd-eco2,power_mw,89.375
+potteryl_vtd-eco2,setup_slack_ns,0.0848
 potteryl_vtd-eco2,synth_cells,100181
 potteryl_vtd-eco2,timed_endpoints,81807
-potteryl_vtd-eco2,wire_length_um,6.21349e+06
+potteryl_vtd-eco2,wire_length_um,6.21309e+06
