@@ -9,18 +9,23 @@ read_db $::env(EM_DB)
 # The charge comes from the larger load of the two corners, and the edge from
 # the fast corner, so that each net gets its worst pulse.
 define_corners slow fast
-foreach lib $::env(EM_SLOW_LIBS) { read_liberty -corner slow $lib }
-foreach lib $::env(EM_FAST_LIBS) { read_liberty -corner fast $lib }
-
-# A sign-off run that extracted only the typical corner leaves its SPEF for
-# both corners
-foreach corner {slow fast} {
-  set spef [lindex [lsort [glob -nocomplain $::env(EM_PARASITICS)/${corner}_*.spef]] 0]
-  if {$spef eq ""} {
-    set spef [lindex [lsort [glob -nocomplain $::env(EM_PARASITICS)/typ_*.spef]] 0]
+set libraries [dict create slow {} fast {}]
+foreach corner {slow fast} setting {EM_SLOW_LIBS EM_FAST_LIBS} {
+  foreach lib $::env($setting) {
+    set before [lmap library [get_libs -quiet *] { get_full_name $library }]
+    read_liberty -corner $corner $lib
+    foreach library [get_libs -quiet *] {
+      if {[get_full_name $library] ni $before} { dict lappend libraries $corner [get_full_name $library] }
+    }
   }
+}
+
+# The loads count the metal fill: the extraction of the filled layout, in
+# which the fill is one grounded net
+foreach corner {slow fast} {
+  set spef [lindex [lsort [glob -nocomplain $::env(EM_PARASITICS)/${corner}_*_extracted.spef]] 0]
   if {$spef eq ""} {
-    error "no SPEF of the $corner or typical corner in $::env(EM_PARASITICS)"
+    error "no SPEF of the $corner corner with fill in $::env(EM_PARASITICS)"
   }
   puts "EM SPEF $corner $spef"
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
@@ -53,7 +58,12 @@ set drivers [dict create port [get_ports * -filter "direction == input"] \
 
 set out [open $::env(EM_OUT) w]
 puts $out "net\tdriver\tclass\tperiod_ns\tcapacitance_f\tslew_ns\tdensity\torigin"
+set pins_out [open $::env(EM_PINS) w]
+puts $pins_out "net\tinstance\tpin\tcapacitance_f"
 set written 0
+set pin_lines 0
+set pin_tables [dict create]
+set port_caps [dict create]
 dict for {kind objects} $drivers { foreach driver $objects {
   if {$kind eq "port"} {
     set net [get_nets -quiet [get_full_name $driver]]
@@ -63,6 +73,8 @@ dict for {kind objects} $drivers { foreach driver $objects {
   if {$net in {"" NULL} || [$net is_power] || [$net is_ground]} continue
 
   set capacitance [expr {max([$net capacitance $slow max], [$net capacitance $fast max])}]
+  set corner [expr {[$net capacitance $slow max] >= [$net capacitance $fast max] ? "slow" : "fast"}]
+  set net_name [string map {\\ {}} [get_full_name $net]]
   set slew [get_property $driver slew_min]
   set activity [get_property $driver activity]
 
@@ -84,13 +96,57 @@ dict for {kind objects} $drivers { foreach driver $objects {
   set class [expr {[llength $periods] ? "clock" : "signal"}]
   set period [expr {[llength $periods] ? [tcl::mathfunc::min {*}$periods] : "-"}]
 
-  puts $out [join [list [string map {\\ {}} [get_full_name $net]] [string map {\\ {}} [get_full_name $driver]] \
+  puts $out [join [list $net_name [string map {\\ {}} [get_full_name $driver]] \
                    $class $period $capacitance $slew [lindex $activity 0] [lindex $activity 2]] \t]
   incr written
+
+  # Pin loads at the corner of the larger net load. Each cell pin takes the
+  # library value of that corner, and the block's output ports share what
+  # the timer's pin load holds beyond the cell pins (their set_load).
+  if {[dict exists $pin_tables $net_name]} continue
+  dict set pin_tables $net_name 1
+  set scene [expr {$corner eq "slow" ? $slow : $fast}]
+  set cell_total 0.0
+  set ports {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] ne "input"} continue
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set port [get_property $pin lib_pin_name]
+    if {![dict exists $port_caps $corner $cell $port]} {
+      set value ""
+      foreach library [dict get $libraries $corner] {
+        set lib_pin [get_lib_pins -quiet $library/$cell/$port]
+        if {[llength $lib_pin]} {
+          set value [[lindex $lib_pin 0] capacitance $scene max]
+          break
+        }
+      }
+      if {$value eq ""} {
+        error "no $corner library holds the pin $cell/$port"
+      }
+      dict set port_caps $corner $cell $port $value
+    }
+    set value [dict get $port_caps $corner $cell $port]
+    set cell_total [expr {$cell_total + $value}]
+    puts $pins_out [join [list $net_name [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] $port $value] \t]
+    incr pin_lines
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] eq "output"} { lappend ports $port }
+  }
+  set wire [$net wire_capacitance $scene max]
+  set rest [expr {$capacitance - $wire - $cell_total}]
+  foreach port $ports {
+    puts $pins_out [join [list $net_name PIN [string map {\\ {}} [get_full_name $port]] [expr {max($rest, 0.0) / [llength $ports]}]] \t]
+    incr pin_lines
+  }
 } }
 if {!$written} {
   error "no driven net found"
 }
 puts $out "end\t$written"
 close $out
+puts $pins_out "end\t$pin_lines"
+close $pins_out
 puts "EM NETS $written"
+puts "EM PINS $pin_lines"

@@ -3,6 +3,7 @@
 # check_em.py : current density of the supply grid and routed nets
 # ============================================================================
 import argparse
+import bisect
 import csv
 import math
 import os
@@ -96,7 +97,7 @@ def read_tech_lef(path):
                 skipped = keyword
             elif keyword == "LAYER" and len(fields) >= 2:
                 layer = fields[1]
-                layers[layer] = {"type": None, "width": None, "density": None}
+                layers[layer] = {"type": None, "width": None, "density": None, "area_c": 0.0, "edge_c": 0.0}
             elif keyword == "VIA" and len(fields) >= 2:
                 via = fields[1]
                 vias[via] = {"shapes": defaultdict(list)}
@@ -115,6 +116,10 @@ def read_tech_lef(path):
                 entry["type"] = fields[1]
             elif keyword == "WIDTH" and len(fields) == 3 and fields[2] == ";" and entry["width"] is None:
                 entry["width"] = float(fields[1])
+            elif keyword == "CAPACITANCE" and len(fields) >= 3 and fields[1] == "CPERSQDIST":
+                entry["area_c"] = float(fields[2])
+            elif keyword == "EDGECAPACITANCE":
+                entry["edge_c"] = float(fields[1])
             elif keyword == "DCCURRENTDENSITY":
                 if len(fields) != 4 or fields[1] != "AVERAGE":
                     raise InputError(f"{path}: DCCURRENTDENSITY of {layer} is not a single AVERAGE value: {text}")
@@ -191,18 +196,21 @@ def statements(lines):
 
 
 def orient(point, size, orientation):
-    """A macro point placed in one of the unrotated orientations."""
+    """A point of a cell placed in a DEF orientation, from the lower left
+    corner of its placed outline."""
     x, y = point
     width, height = size
-    if orientation == "N":
-        return x, y
-    if orientation == "FN":
-        return width - x, y
-    if orientation == "S":
-        return width - x, height - y
-    if orientation == "FS":
-        return x, height - y
-    raise InputError(f"a macro is placed in orientation {orientation}, which the check does not transform")
+    placed = {"N": (x, y), "FN": (width - x, y), "S": (width - x, height - y), "FS": (x, height - y),
+              "W": (height - y, x), "E": (y, width - x), "FW": (y, x), "FE": (height - y, width - x)}
+    if orientation not in placed:
+        raise InputError(f"a cell is placed in orientation {orientation}, which the check does not transform")
+    return placed[orientation]
+
+
+def place_box(box, size, orientation, x, y):
+    corners = [orient(point, size, orientation) for point in ((box[0], box[1]), (box[2], box[3]))]
+    return (x + min(c[0] for c in corners), y + min(c[1] for c in corners),
+            x + max(c[0] for c in corners), y + max(c[1] for c in corners))
 
 
 def route_segments(text):
@@ -234,7 +242,8 @@ def parse_points(tokens):
 def read_def(path, tech_layers, fixed_vias, macros):
     """Units, supply shapes and vias, macro pins, and each signal net's wire
     widths and vias."""
-    design = {"units": None, "vias": dict(fixed_vias), "ndr": {}, "supplies": {}, "nets": {}, "macros": []}
+    design = {"units": None, "vias": dict(fixed_vias), "ndr": {}, "supplies": {}, "nets": {}, "macros": [],
+              "components": {}, "ports": {}}
     section = None
     buffer = []
     with open(path) as stream:
@@ -243,7 +252,7 @@ def read_def(path, tech_layers, fixed_vias, macros):
             if section is None:
                 if head == "UNITS":
                     design["units"] = int(line.split()[3])
-                elif head in ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "SPECIALNETS", "NETS"):
+                elif head in ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
                     section, buffer = head, []
                 continue
             if head == "END" and line.split()[1] == section:
@@ -288,13 +297,37 @@ def handle_section(section, lines, design, tech_layers, macros):
             design["ndr"][name] = {layer: int(width) / units
                                    for layer, width in re.findall(r"\+\s*LAYER\s+(\S+)\s+WIDTH\s+(\d+)", text)}
     elif section == "COMPONENTS":
-        for line in lines:
-            fields = line.split()
-            if len(fields) > 2 and fields[0] == "-" and fields[2] in macros:
-                match = re.search(r"\+\s*(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
+        for text in statements(lines):
+            fields = text.split()
+            if len(fields) < 3 or fields[0] != "-":
+                continue
+            match = re.search(r"\+\s*(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text)
+            if fields[2] in macros:
                 if not match:
                     raise InputError(f"macro {fields[1]} has no placement in the DEF")
                 design["macros"].append((fields[1], fields[2], int(match[1]) / units, int(match[2]) / units, match[3]))
+            if match:
+                design["components"][fields[1].replace("\\", "")] = (fields[2], int(match[1]) / units,
+                                                                       int(match[2]) / units, match[3])
+    elif section == "PINS":
+        # A port's shapes turn about its placed point
+        turns = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
+                 "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0)}
+        for text in statements(lines):
+            name = text.split()[1].replace("\\", "")
+            shapes = []
+            for port in re.split(r"\+\s*PORT\b", text)[1:] or [text]:
+                placed = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", port)
+                if not placed:
+                    continue
+                a, b, c, d = turns[placed[3]]
+                for layer, *numbers in re.findall(r"\+\s*LAYER\s+(\S+)\s+(?:MASK\s+\d+\s+)?(?:SPACING\s+\d+\s+|DESIGNRULEWIDTH\s+\d+\s+)?"
+                                                  r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", port):
+                    x0, y0, x1, y1 = (int(value) for value in numbers)
+                    corners = [(a * x + b * y + int(placed[1]), c * x + d * y + int(placed[2])) for x, y in ((x0, y0), (x1, y1))]
+                    shapes.append((layer, (min(p[0] for p in corners) / units, min(p[1] for p in corners) / units,
+                                           max(p[0] for p in corners) / units, max(p[1] for p in corners) / units)))
+            design["ports"][name] = shapes
     elif section == "SPECIALNETS":
         for text in statements(lines):
             name = text.split()[1]
@@ -402,9 +435,7 @@ def grid_items(design, folder, cut_between, limits, scale, grid_stats):
         size = design["macro_views"][master]["size"]
         for pin, shapes in design["macro_views"][master]["pins"].items():
             for layer, box in shapes:
-                corners = [orient(point, size, orientation) for point in ((box[0], box[1]), (box[2], box[3]))]
-                macro_shapes[(instance, pin)].append((layer, (x + min(c[0] for c in corners), y + min(c[1] for c in corners),
-                                                              x + max(c[0] for c in corners), y + max(c[1] for c in corners))))
+                macro_shapes[(instance, pin)].append((layer, place_box(box, size, orientation, x, y)))
     for net, supply in sorted(supplies.items()):
         path = os.path.join(folder, re.sub(r"[^\w.!-]", "_", net) + ".current.csv")
         if not os.path.isfile(path):
@@ -533,50 +564,504 @@ def read_net_loads(path):
     return drivers
 
 
-def net_items(design, drivers, limits, stats):
-    """(class, quantity, layer, name, current mA, limit mA) of each routed net
-    at its narrowest wire and its smallest via."""
+def net_currents(net, entry, stats):
+    """Average, RMS and peak current of one driver in mA."""
+    charge = entry["capacitance_f"] * NET_SUPPLY_V
+    if entry["class"] == "clock":
+        rate = 2.0 / (entry["period_ns"] * 1e-9)
+    else:
+        rate = entry["density"]
+        if entry["origin"] not in ("user", "workload"):
+            stats["unannotated"] += 1
+    # A tie cell's net has no edge and never switches
+    if entry["slew_ns"] > 0 and math.isfinite(entry["slew_ns"]):
+        pulse = entry["slew_ns"] * 1e-9 / SLEW_SPAN
+        peak = 2.0 * charge / pulse
+        return {"avg": charge * rate * 1e3, "rms": peak * math.sqrt(rate * pulse / 3.0) * 1e3, "peak": peak * 1e3}
+    if rate == 0:
+        stats["constant"] += 1
+        return {"avg": 0.0, "rms": 0.0, "peak": 0.0}
+    raise InputError(f"net {net} switches but has no slew at its driver {entry['driver']}")
+
+
+def whole_net_elements(design, net, limits):
+    """The narrowest wire and the smallest via of a net, as (layer, what,
+    limit mA)."""
+    wires, vias = design["nets"][net]
+    candidates = [(layer, f"{layer} {width:g} um", limits.wire(layer, width)) for layer, width in wires]
+    candidates += [(design["vias"][via]["cut"], f"{via} ({design['vias'][via]['cuts']} cut)",
+                    limits.via(design["vias"][via]["cut"], design["vias"][via]["cuts"])) for via in vias]
+    # Of equal limits the lowest layer is taken, since the driver's own via
+    # and wire carry the whole current
+    candidates.sort(key=lambda c: (c[2], c[0], c[1]))
+    wire = next((c for c in candidates if limits.layers.get(c[0], {}).get("type") == "ROUTING"), None)
+    via = next((c for c in candidates if limits.layers.get(c[0], {}).get("type") == "CUT"), None)
+    return [element for element in (wire, via) if element is not None]
+
+
+def net_items(design, drivers, limits, stats, tree_inputs, judged, explained):
+    """(class, quantity, layer, name, current mA, limit mA) of each routed
+    net. A net that passes at its narrowest wire and smallest via under its
+    whole current is done. Any other is judged element by element at its
+    share of the current, or at its whole current where its tree cannot be
+    built."""
+    exact = defaultdict(list)
     for net, entries in sorted(drivers.items()):
         if net not in design["nets"]:
-            raise InputError(f"net {net} of the timing session is not in the DEF")
+            stats["missing"].append(net)
+            continue
         wires, vias = design["nets"][net]
         if not wires and not vias:
             stats["unrouted"] += 1
             continue
         for entry in entries:
-            kind = entry["class"]
-            charge = entry["capacitance_f"] * NET_SUPPLY_V
-            if kind == "clock":
-                rate = 2.0 / (entry["period_ns"] * 1e-9)
-            else:
-                rate = entry["density"]
-                if entry["origin"] not in ("user", "workload"):
-                    stats["unannotated"] += 1
-            # A tie cell's net has no edge and never switches
-            if entry["slew_ns"] > 0 and math.isfinite(entry["slew_ns"]):
-                pulse = entry["slew_ns"] * 1e-9 / SLEW_SPAN
-                peak = 2.0 * charge / pulse
-                currents = {"avg": charge * rate * 1e3, "rms": peak * math.sqrt(rate * pulse / 3.0) * 1e3, "peak": peak * 1e3}
-            elif rate == 0:
-                currents = {"avg": 0.0, "rms": 0.0, "peak": 0.0}
-                stats["constant"] += 1
-            else:
-                raise InputError(f"net {net} switches but has no slew at its driver {entry['driver']}")
-            stats[kind] += 1
-            candidates = [(layer, f"{layer} {width:g} um", limits.wire(layer, width)) for layer, width in wires]
-            candidates += [(design["vias"][via]["cut"], f"{via} ({design['vias'][via]['cuts']} cut)",
-                            limits.via(design["vias"][via]["cut"], design["vias"][via]["cuts"])) for via in vias]
-            # Of equal limits the lowest layer is taken, since the driver's
-            # own via and wire carry the whole current
-            candidates.sort(key=lambda c: (c[2], c[0], c[1]))
-            wire = next((c for c in candidates if limits.layers.get(c[0], {}).get("type") == "ROUTING"), None)
-            via = next((c for c in candidates if limits.layers.get(c[0], {}).get("type") == "CUT"), None)
-            for element in (wire, via):
-                if element is None:
-                    continue
-                layer, what, limit = element
+            stats[entry["class"]] += 1
+            currents = net_currents(net, entry, stats)
+            elements = whole_net_elements(design, net, limits)
+            over = any(currents[quantity] > limit for _, _, limit in elements for quantity in judged)
+            if over or net in explained:
+                exact[net].append((entry, currents, elements))
+                continue
+            for layer, what, limit in elements:
                 for quantity, current in currents.items():
-                    yield kind, quantity, layer, f"{net} (driver {entry['driver']}, {what})", current, limit
+                    yield entry["class"], quantity, layer, f"{net} (driver {entry['driver']}, {what})", current, limit
+
+    routes = read_routes(tree_inputs["def"], set(exact)) if exact else {}
+    for net, runs in sorted(exact.items()):
+        for entry, currents, elements in runs:
+            driver = entry["driver"].replace("\\", "")
+            driver = tuple(driver.rsplit("/", 1)) if "/" in driver else ("PIN", driver)
+            try:
+                if net not in routes:
+                    raise Fallback("no routing statement")
+                tree = build_tree(net, routes[net], driver, tree_inputs["loads"].get(net, {}), entry["capacitance_f"],
+                                  design, tree_inputs["layers"], tree_inputs["via_layers"], limits)
+            except Fallback as reason:
+                stats["fallback"].append(f"{net} ({reason})")
+                for layer, what, limit in elements:
+                    for quantity, current in currents.items():
+                        yield (entry["class"], quantity, layer,
+                               f"{net} (driver {entry['driver']}, {what}, whole net: {reason})", current, limit)
+                continue
+            stats["exact"] += 1
+            stats["loops"] += tree["loops"] > 0
+            if net in explained:
+                explain(net, tree, currents, design["units"])
+            worst = {}
+            for edge in tree["edges"].values():
+                if edge["kind"] == "joint":
+                    continue
+                ratio = edge["share"] / edge["limit"]
+                if edge["layer"] not in worst or ratio > worst[edge["layer"]][0]:
+                    worst[edge["layer"]] = (ratio, edge)
+            for layer, (_, edge) in sorted(worst.items()):
+                size = f"{layer} {edge['width']:g} um" if edge["kind"] == "wire" else f"{edge['via']} ({edge['cuts']} cut)"
+                name = f"{net} (driver {entry['driver']}, {size} {edge['where']}, share {edge['share']:.3f})"
+                # Every element sees the driver's pulse shape scaled by its share
+                for quantity, current in currents.items():
+                    yield entry["class"], quantity, layer, name, current * edge["share"], edge["limit"]
+
+
+# ----------------------------------------------------------------------------
+# Routed tree of one net
+# ----------------------------------------------------------------------------
+PIN_HEADER = ["net", "instance", "pin", "capacitance_f"]
+
+
+class Fallback(Exception):
+    """A net whose routed tree cannot be built."""
+
+
+def read_pin_shapes(paths):
+    """Size and pin rectangles of every cell, in um from its origin."""
+    cells = {}
+    for path in paths:
+        cell = pin = layer = None
+        in_port = False
+        for line in open(path):
+            fields = line.split("#", 1)[0].replace(";", " ;").split()
+            if not fields:
+                continue
+            keyword = fields[0].upper()
+            if keyword == "MACRO":
+                cell = fields[1]
+                cells[cell] = {"size": None, "pins": defaultdict(list)}
+            elif cell is None:
+                continue
+            elif keyword == "SIZE" and pin is None:
+                cells[cell]["size"] = (float(fields[1]), float(fields[3]))
+            elif keyword == "PIN":
+                pin, layer, in_port = fields[1], None, False
+            elif keyword == "PORT" and pin is not None:
+                in_port = True
+            elif keyword == "LAYER" and in_port:
+                layer = fields[1]
+            elif keyword == "RECT" and in_port and layer is not None:
+                numbers = [float(value) for value in fields[1:5] if value != "MASK"]
+                cells[cell]["pins"][pin].append((layer, (min(numbers[0], numbers[2]), min(numbers[1], numbers[3]),
+                                                         max(numbers[0], numbers[2]), max(numbers[1], numbers[3]))))
+            elif keyword == "POLYGON" and in_port and layer is not None:
+                values = [float(value) for value in fields[1:] if value != ";"]
+                xs, ys = values[0::2], values[1::2]
+                cells[cell]["pins"][pin].append((layer, (min(xs), min(ys), max(xs), max(ys))))
+            elif keyword == "END" and len(fields) > 1 and pin is None and fields[1] == cell:
+                cell = None
+            elif keyword == "END" and len(fields) > 1 and fields[1] == pin:
+                pin, in_port = None, False
+            elif keyword == "END" and len(fields) == 1:
+                in_port = False
+    return cells
+
+
+def read_pin_loads(path):
+    """Capacitance of each load pin by net, from the net session."""
+    if not os.path.isfile(path):
+        raise InputError(f"the pin load file is missing: {path}")
+    loads = defaultdict(dict)
+    count = 0
+    with open(path) as stream:
+        reader = csv.reader(stream, delimiter="\t")
+        if next(reader, None) != PIN_HEADER:
+            raise InputError(f"{path} does not begin with the expected header")
+        finished = None
+        for number, row in enumerate(reader, 2):
+            if row and row[0] == "end" and len(row) == 2:
+                finished = int(row[1])
+                break
+            try:
+                net, instance, pin, value = row
+                loads[net.replace("\\", "")][instance.replace("\\", ""), pin] = float(value)
+            except ValueError:
+                raise InputError(f"{path} line {number} cannot be read: {row}")
+            count += 1
+    if finished is None or finished != count:
+        raise InputError(f"{path} is not complete: its session did not finish")
+    return loads
+
+
+def read_routes(path, names):
+    """Connections and routing text of the named nets, in a second pass over
+    the DEF's NETS section."""
+    routes = {}
+    inside = False
+    parts = None
+    with open(path) as stream:
+        for line in stream:
+            if not inside:
+                inside = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            if parts is None:
+                fields = line.split(None, 2)
+                if len(fields) > 1 and fields[0] == "-" and fields[1].replace("\\", "") in names:
+                    parts = [line.strip()]
+                    if line.rstrip().endswith(";"):
+                        routes[fields[1].replace("\\", "")] = " ".join(parts)
+                        parts = None
+                continue
+            parts.append(line.strip())
+            if line.rstrip().endswith(";"):
+                routes[parts[0].split()[1].replace("\\", "")] = " ".join(parts)
+                parts = None
+    return routes
+
+
+def route_shapes(text, design, tech_layers, via_layers):
+    """Wire segments, vias and patches of one net's routing statement, in
+    database units."""
+    rule = re.search(r"\+\s*NONDEFAULTRULE\s+(\S+)", text)
+    rule_widths = design["ndr"].get(rule[1], {}) if rule else {}
+    segments, vias, patches = [], [], []
+    for piece in route_segments(text):
+        tokens = piece.replace("(", " ( ").replace(")", " ) ").replace(";", " ").split()
+        tokens = [token for token in tokens if token != "+"]
+        layer = tokens[0]
+        if layer not in tech_layers:
+            raise Fallback(f"a piece starts on an unknown layer {layer}")
+        tapered = False
+        last = None
+        index = 1
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "(":
+                close = tokens.index(")", index)
+                values = tokens[index + 1:close]
+                x = last[0] if values[0] == "*" else int(values[0])
+                y = last[1] if values[1] == "*" else int(values[1])
+                if last is not None and (x, y) != last:
+                    width = tech_layers[layer]["width"] if tapered else rule_widths.get(layer, tech_layers[layer]["width"])
+                    segments.append((layer, last, (x, y), width))
+                last = (x, y)
+                index = close + 1
+            elif token == "RECT":
+                close = tokens.index(")", index)
+                dx0, dy0, dx1, dy1 = (int(value) for value in tokens[index + 2:close])
+                patches.append((layer, last, (last[0] + min(dx0, dx1), last[1] + min(dy0, dy1),
+                                              last[0] + max(dx0, dx1), last[1] + max(dy0, dy1))))
+                index = close + 1
+            elif token in ("TAPER", "TAPERRULE"):
+                tapered = True
+                index += 2 if token == "TAPERRULE" else 1
+            elif token in ("MASK", "STYLE", "SHAPE"):
+                index += 2
+            elif token == "VIRTUAL":
+                raise Fallback("a piece has a VIRTUAL point")
+            elif token in design["vias"]:
+                if last is None:
+                    raise Fallback(f"via {token} has no point")
+                cut = design["vias"][token]["cut"]
+                bottom, top = via_layers[cut]
+                if layer not in (bottom, top):
+                    raise Fallback(f"via {token} does not touch {layer}")
+                vias.append((token, cut, bottom, top, last))
+                layer = top if layer == bottom else bottom
+                index += 1
+                if index < len(tokens) and tokens[index] in ("N", "S", "E", "W", "FN", "FS", "FE", "FW"):
+                    index += 1
+            else:
+                raise Fallback(f"unread routing token {token}")
+    return segments, vias, patches
+
+
+def build_tree(net, text, driver, loads, net_c, design, tech_layers, via_layers, limits):
+    """Elements of one net with the share of the net's capacitance that lies
+    downstream of each, rooted at the driver pin."""
+    units = design["units"]
+    segments, vias, patches = route_shapes(text, design, tech_layers, via_layers)
+    if not segments and not vias:
+        raise Fallback("no wire")
+
+    # Nodes of each layer, crossings and junctions included
+    points = defaultdict(set)
+    for layer, start, end, _ in segments:
+        points[layer] |= {start, end}
+    for _, _, bottom, top, point in vias:
+        points[bottom].add(point)
+        points[top].add(point)
+    for layer, point, _ in patches:
+        points[layer].add(point)
+    across = defaultdict(lambda: defaultdict(list))
+    upright = defaultdict(list)
+    for layer, start, end, _ in segments:
+        if start[1] == end[1]:
+            across[layer][start[1]].append((min(start[0], end[0]), max(start[0], end[0])))
+        elif start[0] == end[0]:
+            upright[layer].append((start[0], min(start[1], end[1]), max(start[1], end[1])))
+    for layer, rows in across.items():
+        heights = sorted(rows)
+        for x, low, high in upright[layer]:
+            for y in heights[bisect.bisect_left(heights, low):bisect.bisect_right(heights, high)]:
+                if any(left <= x <= right for left, right in rows[y]):
+                    points[layer].add((x, y))
+
+    # Terminals: the pin shapes of the placed cells and the block's ports
+    connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split("+", 1)[0])
+    terminals = {}
+    for instance, pin in connections:
+        instance = instance.replace("\\", "")
+        if instance == "PIN":
+            key, shapes = ("PIN", pin.replace("\\", "")), design["ports"].get(pin.replace("\\", ""))
+        else:
+            placed = design["components"].get(instance)
+            cell = design["cells"].get(placed[0]) if placed else None
+            if cell is None or pin not in cell["pins"]:
+                if placed and cell is not None:
+                    raise Fallback(f"pin {instance}/{pin} has no shape in the LEF")
+                raise Fallback(f"instance {instance} or its cell's LEF is missing")
+            _, x, y, orientation = placed
+            key = (instance, pin)
+            shapes = [(layer, place_box(box, cell["size"], orientation, x, y)) for layer, box in cell["pins"][pin]]
+        if not shapes:
+            raise Fallback(f"pin {key[0]}/{key[1]} has no shape")
+        terminals[key] = [(layer, tuple(round(value * units) for value in box)) for layer, box in shapes]
+
+    # A pin with no node inside its shapes joins a wire that crosses it, at
+    # the crossing
+    step = 10 * units
+    found = defaultdict(list)
+
+    def remember(layer, point):
+        points[layer].add(point)
+        found[(layer, point[0] // step, point[1] // step)].append(point)
+
+    def covered(layer, box):
+        hits = set()
+        for bx in range(box[0] // step, box[2] // step + 1):
+            for by in range(box[1] // step, box[3] // step + 1):
+                hits |= {point for point in found.get((layer, bx, by), [])
+                         if box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]}
+        return hits
+
+    for layer, group in list(points.items()):
+        for point in list(group):
+            remember(layer, point)
+    for key, shapes in terminals.items():
+        if any(covered(layer, box) for layer, box in shapes):
+            continue
+        for layer, box in shapes:
+            for start, end in [(segment[1], segment[2]) for segment in segments if segment[0] == layer]:
+                if start[1] == end[1] and box[1] <= start[1] <= box[3]:
+                    x = min(max((box[0] + box[2]) // 2, min(start[0], end[0])), max(start[0], end[0]))
+                    if box[0] <= x <= box[2]:
+                        remember(layer, (x, start[1]))
+                elif start[0] == end[0] and box[0] <= start[0] <= box[2]:
+                    y = min(max((box[1] + box[3]) // 2, min(start[1], end[1])), max(start[1], end[1]))
+                    if box[1] <= y <= box[3]:
+                        remember(layer, (start[0], y))
+
+    # Edges: wires split at every node on them, vias, and joints of no
+    # resistance from patches and pins to the nodes they cover
+    rows = defaultdict(lambda: defaultdict(list))
+    columns = defaultdict(lambda: defaultdict(list))
+    for layer, group in points.items():
+        for point in group:
+            rows[layer][point[1]].append(point[0])
+            columns[layer][point[0]].append(point[1])
+    for table in (rows, columns):
+        for lines in table.values():
+            for values in lines.values():
+                values.sort()
+    edges = {}
+    for layer, start, end, width in segments:
+        if start[1] == end[1]:
+            values = rows[layer][start[1]]
+            low, high = sorted((start[0], end[0]))
+            cuts = [(x, start[1]) for x in values[bisect.bisect_left(values, low):bisect.bisect_right(values, high)]]
+        elif start[0] == end[0]:
+            values = columns[layer][start[0]]
+            low, high = sorted((start[1], end[1]))
+            cuts = [(start[0], y) for y in values[bisect.bisect_left(values, low):bisect.bisect_right(values, high)]]
+        else:
+            cuts = sorted([start, end])
+        for a, b in zip(cuts, cuts[1:]):
+            key = ("wire", layer, min(a, b), max(a, b))
+            if key not in edges or width < edges[key]["width"]:
+                length = math.hypot(a[0] - b[0], a[1] - b[1]) / units
+                per_um = tech_layers[layer]["area_c"] * width + 2 * tech_layers[layer]["edge_c"]
+                edges[key] = {"kind": "wire", "layer": layer, "nodes": ((layer, a), (layer, b)), "width": width,
+                              "weight": length * per_um, "limit": limits.wire(layer, width),
+                              "where": f"({a[0] / units:g}, {a[1] / units:g}) to ({b[0] / units:g}, {b[1] / units:g})"}
+    for name, cut, bottom, top, point in vias:
+        key = ("via", cut, point, point)
+        cuts = design["vias"][name]["cuts"]
+        if key not in edges or cuts < edges[key]["cuts"]:
+            edges[key] = {"kind": "via", "layer": cut, "nodes": ((bottom, point), (top, point)), "via": name, "cuts": cuts,
+                          "weight": 0.0, "limit": limits.via(cut, cuts),
+                          "where": f"at ({point[0] / units:g}, {point[1] / units:g})"}
+    for layer, point, box in patches:
+        for other in covered(layer, box) - {point}:
+            edges[("joint", layer, point, other)] = {"kind": "joint", "nodes": ((layer, point), (layer, other)), "weight": 0.0}
+    for key, shapes in terminals.items():
+        joined = False
+        for layer, box in shapes:
+            for point in covered(layer, box):
+                edges[("joint", key, layer, point)] = {"kind": "joint", "nodes": (("pin", key), (layer, point)), "weight": 0.0}
+                joined = True
+        if not joined:
+            raise Fallback(f"pin {key[0]}/{key[1]} joins no wire")
+
+    # Breadth-first tree from the driver pin
+    root = ("pin", tuple(driver))
+    if ("pin", tuple(driver)) not in {node for edge in edges.values() for node in edge["nodes"]}:
+        raise Fallback(f"driver pin {driver[0]}/{driver[1]} is not on the net's wires")
+    touching = defaultdict(list)
+    for key, edge in edges.items():
+        for node in edge["nodes"]:
+            touching[node].append(key)
+    parent = {root: None}
+    depth = {root: 0}
+    order = [root]
+    tree_edges = set()
+    for node in order:
+        for key in touching[node]:
+            a, b = edges[key]["nodes"]
+            other = b if a == node else a
+            if other not in parent:
+                parent[other] = (node, key)
+                depth[other] = depth[node] + 1
+                order.append(other)
+                tree_edges.add(key)
+    unreached = [node for node in touching if node not in parent]
+    if unreached:
+        layer, point = unreached[0]
+        where = f"{point[0]}/{point[1]}" if layer == "pin" else f"{layer} ({point[0] / units:g}, {point[1] / units:g})"
+        raise Fallback(f"{len(unreached)} nodes join nothing reached from the driver, first {where}")
+
+    # Capacitance: each load pin its own, the rest on the wires by the
+    # technology LEF's area and edge capacitance of each layer
+    pin_c = {}
+    for key in terminals:
+        if key != tuple(driver):
+            pin_c[key] = loads.get(key, 0.0)
+    missing = [key for key in loads if key not in terminals]
+    if missing:
+        raise Fallback(f"load {missing[0][0]}/{missing[0][1]} of the timing session is not a pin of the DEF net")
+    wire_c = max(net_c - sum(pin_c.values()), 0.0)
+    weight = sum(edge["weight"] for edge in edges.values())
+    for edge in edges.values():
+        edge["c"] = wire_c * edge["weight"] / weight if weight > 0 else 0.0
+
+    below = defaultdict(float)
+    for key, value in pin_c.items():
+        below[("pin", key)] += value
+    # A wire is judged at its upstream end, with its own capacitance below it
+    for node in reversed(order[1:]):
+        up, key = parent[node]
+        edges[key]["down"] = below[node] + edges[key]["c"]
+        below[up] += edges[key]["down"]
+    total = below[root]
+
+    # A loop shares its current in a way the tree cannot tell, so every
+    # element of a loop takes all that lies below the loop's top node
+    loops = 0
+    for key, edge in edges.items():
+        if key in tree_edges:
+            continue
+        loops += 1
+        a, b = edge["nodes"]
+        path = [key]
+        while a != b:
+            if depth[a] >= depth[b]:
+                path.append(parent[a][1])
+                a = parent[a][0]
+            else:
+                path.append(parent[b][1])
+                b = parent[b][0]
+        top = below[a]
+        for step in path:
+            edges[step]["down"] = max(edges[step].get("down", 0.0), top)
+    for edge in edges.values():
+        edge["share"] = edge["down"] / total if total > 0 else 1.0
+    return {"edges": edges, "parent": parent, "order": order, "root": root, "total": total, "pin_c": pin_c,
+            "wire_c": wire_c, "loops": loops}
+
+
+def explain(net, tree, currents, units):
+    """The tree of one net with every element's capacitance below it."""
+    edges, parent = tree["edges"], tree["parent"]
+    print(f"EXPLAIN {net}: C {tree['total'] * 1e15:.3f} fF (pins {sum(tree['pin_c'].values()) * 1e15:.3f} fF, "
+          f"wires {tree['wire_c'] * 1e15:.3f} fF), RMS {currents['rms']:.4g} mA, {tree['loops']} loop edges")
+    print(f"  {'node':<44} {'element':<8} {'layer':<7} {'size':>8} {'C below fF':>10} {'share':>7} "
+          f"{'rms mA':>8} {'limit mA':>8}  where")
+    for node in tree["order"][1:]:
+        edge = edges[parent[node][1]]
+        name = f"pin {node[1][0]}/{node[1][1]}" if node[0] == "pin" else f"{node[0]} ({node[1][0] / units:g}, {node[1][1] / units:g})"
+        size = f"{edge['width']:g} um" if edge["kind"] == "wire" else f"{edge['cuts']} cut" if edge["kind"] == "via" else ""
+        limit = f"{edge['limit']:.4g}" if "limit" in edge else "-"
+        print(f"  {name:<44} {edge['kind']:<8} {edge.get('layer', ''):<7} {size:>8} {edge['down'] * 1e15:>10.4f} "
+              f"{edge['share']:>7.4f} {currents['rms'] * edge['share']:>8.4g} {limit:>8}  {edge.get('where', '')}")
+    first = [edges[parent[node][1]] for node in tree["order"][1:] if parent[node][0] == tree["root"]]
+    print(f"  root: {len(first)} elements leave the driver pin, shares add up to {sum(e['share'] for e in first):.6f}")
+    for key, value in sorted(tree["pin_c"].items()):
+        node = ("pin", key)
+        step = node
+        while step != tree["root"] and edges[parent[step][1]]["kind"] == "joint":
+            step = parent[step][0]
+        above = edges[parent[step][1]] if step != tree["root"] else None
+        text = f"{above['kind']} {above['layer']} {above.get('where', '')} share {above['share']:.6f}" if above else "at the root"
+        print(f"  load {key[0]}/{key[1]}: Cpin {value * 1e15:.4f} fF, Cpin/Cnet {value / tree['total']:.6f}, "
+              f"first element above: {text}")
 
 
 # ----------------------------------------------------------------------------
@@ -590,6 +1075,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--ir", required=True, help="the sign-off's ir folder")
     parser.add_argument("--nets", required=True, help="table of the net session")
+    parser.add_argument("--pins", required=True, help="load pin table of the net session")
+    parser.add_argument("--cell-lef", action="append", default=[], help="LEF with the pin shapes of the placed cells")
+    parser.add_argument("--explain", action="append", default=[], help="print the routed tree of this net")
     parser.add_argument("--report", help="every item over its limit and the worst of each group")
     parser.add_argument("--scale-limit", type=float, default=1.0)
     parser.add_argument("--judge-peak", action="store_true")
@@ -597,7 +1085,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        for path in [args.tech_lef, args.def_file] + args.macro_lef:
+        for path in [args.tech_lef, args.def_file] + args.macro_lef + args.cell_lef:
             if not os.path.isfile(path):
                 raise InputError(f"{path} is missing")
         if not os.path.isdir(args.ir):
@@ -606,17 +1094,25 @@ def main():
         macros = read_macro_supply_pins(args.macro_lef)
         design = read_def(args.def_file, tech_layers, fixed_vias, macros)
         design["macro_views"] = macros
+        design["cells"] = read_pin_shapes(args.cell_lef)
+        if not design["cells"]:
+            raise InputError("no cell LEF with pin shapes was given")
         factor = derating()
         limits = Limits(tech_layers, factor * args.scale_limit)
         scale = NET_SUPPLY_V / GRID_SUPPLY_V
         drivers = read_net_loads(args.nets)
+        via_layers = {cut: pair for pair, cut in cut_between.items()}
+        tree_inputs = {"def": args.def_file, "loads": read_pin_loads(args.pins), "layers": tech_layers, "via_layers": via_layers}
+        for net in args.explain:
+            if net not in drivers:
+                raise InputError(f"net {net} to explain is not in the net session's table")
 
         worst = {}
         over = []
         peaks = []
         counts = defaultdict(int)
         grid_stats = {}
-        net_stats = defaultdict(int)
+        net_stats = defaultdict(int, missing=[], fallback=[])
 
         def take(kind, quantity, layer, name, current, limit):
             ratio = current / limit
@@ -632,8 +1128,10 @@ def main():
 
         for layer, name, current, limit in grid_items(design, args.ir, cut_between, limits, scale, grid_stats):
             take("grid", "dc", layer, name, current, limit)
-        for item in net_items(design, drivers, limits, net_stats):
+        judged = ("avg", "rms", "peak") if args.judge_peak else ("avg", "rms")
+        for item in net_items(design, drivers, limits, net_stats, tree_inputs, judged, set(args.explain)):
             take(*item)
+        unjudged = sorted(net for net, (wires, vias) in design["nets"].items() if (wires or vias) and net not in drivers)
     except (InputError, OSError) as error:
         print(f"EM FAIL {args.name}: {error}")
         return 2
@@ -647,6 +1145,11 @@ def main():
                  f"({NET_SUPPLY_V:g} V over {GRID_SUPPLY_V:g} V)")
     lines.append(f"  net currents    {NET_SUPPLY_V:g} V, edge of {SLEW_SPAN:g} of the swing, "
                  f"{net_stats['unannotated']} signal drivers without workload activity")
+    lines.append(f"  net loads       net session table {args.nets}, load pins {args.pins}")
+    lines.append(f"  per element     {net_stats['exact']} drivers over the whole-net rule judged element by element "
+                 f"({net_stats['loops']} with loops), {len(net_stats['fallback'])} fell back to the whole-net rule")
+    for reason in net_stats["fallback"][:10]:
+        lines.append(f"  fallback        {reason}")
     lines.append("")
     lines.append(f"  {'class':<7} {'quantity':<8} {'layer':<10} {'current mA':>11} {'limit mA':>9} {'ratio':>7}  worst item")
     for kind, quantities in QUANTITIES.items():
@@ -674,6 +1177,12 @@ def main():
 
     # Each group of misses is open while signoff/pending lists its key
     outcome = Outcome(read_rows(args.pending))
+    if net_stats["missing"]:
+        outcome.error(f"{len(net_stats['missing'])} nets of the net session are not in the DEF, first "
+                      + ", ".join(net_stats["missing"][:5]))
+    if unjudged:
+        outcome.error(f"{len(unjudged)} routed nets of the DEF have no driver in the net session, first "
+                      + ", ".join(unjudged[:5]))
     groups = defaultdict(list)
     for item in over:
         groups[item[1], item[2]].append(item)
