@@ -57,10 +57,10 @@ FLOORPLAN_INPUTS = $(NETLIST) $(FUNC_SDC) flow/config.mk flow/floorplan.mk flow/
                    flow/outline.tcl flow/tracks.tcl flow/route_layers.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan.sha flow/place.mk flow/after_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/lane_regions.tcl flow/lane_release.tcl
-CTS_INPUTS       = $(STAMPS)/place.sha flow/cts.mk flow/clock_leaves.tcl flow/cts.tcl flow/scan_tree.tcl flow/groups.tcl \
+CTS_INPUTS       = $(STAMPS)/place.sha flow/cts.mk flow/clock_leaves.tcl flow/cts.tcl flow/clock_current.tcl flow/scan_tree.tcl flow/groups.tcl \
                    tools/layout.mk
-GRT_INPUTS       = $(STAMPS)/cts.sha flow/grt.mk flow/global_route.tcl
-ROUTE_INPUTS     = $(STAMPS)/grt.sha flow/route.mk
+GRT_INPUTS       = $(STAMPS)/cts.sha flow/grt.mk flow/global_route.tcl flow/clock_rule.tcl
+ROUTE_INPUTS     = $(STAMPS)/grt.sha flow/route.mk flow/route_vias.tcl flow/clock_vias.tcl flow/clock_current.tcl flow/clock_rule.tcl
 
 $(STAMPS)/synth.sha: FORCE
 	$(call stamp,synth,$(SYNTH_INPUTS),$(RTL_FILES) $(SYNTH) $(SYNTH_ENV))
@@ -450,29 +450,39 @@ crossings: $(CHECK_RESULTS)/6_final.odb
 
 # Current density of the supply grid and of every routed net, from one
 # revision's sign-off folder: the grid's currents of its IR check, and each
-# net's load, edge and workload activity from its layout, parasitics and
-# activity. EM_SCALE_LIMIT below 1 tightens every limit.
+# net's load, edge and workload activity from its layout, parasitics with
+# fill and activity. EM_SCALE_LIMIT below 1 tightens every limit.
 EM_SIGNOFF     ?= $(BUILD)/signoff/$(TOP)
 EM_NAME        ?= $(TOP)
+EM_REVISION    ?= base
+EM_FILL        ?= $(BUILD)/fill_timing/$(EM_REVISION)
 EM_SCALE_LIMIT ?= 1
+EM_EXPLAIN     ?=
 STDCELL_REF    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 SRAM_REF       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_NAME      := RM_IHPSG13_1P_256x32_c2_bm_bist
 EM_SLOW_LIBS   := $(STDCELL_REF)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_REF)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 EM_FAST_LIBS   := $(STDCELL_REF)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_REF)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 
+# The net loads come from the extraction with fill, so the revision's
+# fill-timing must have run first
 .PHONY: check-em
 check-em:
+	@test -s $(EM_FILL)/slow_1p08V_125C_extracted.spef && test -s $(EM_FILL)/fast_1p32V_m40C_extracted.spef \
+	  || { echo "current density: no parasitics with fill in $(EM_FILL); run the revision's fill-timing first"; exit 1; }
 	@mkdir -p $(CHECKS)/em
-	rm -f $(CHECKS)/em/nets.tsv
-	EM_DB=$(EM_SIGNOFF)/layout/final.odb EM_PARASITICS=$(EM_SIGNOFF)/parasitics EM_ACTIVITY=$(EM_SIGNOFF)/activity/activity.tcl \
-	  EM_SLOW_LIBS="$(EM_SLOW_LIBS)" EM_FAST_LIBS="$(EM_FAST_LIBS)" EM_SDC=$(CURDIR)/$(FUNC_SDC) EM_OUT=$(CHECKS)/em/nets.tsv \
+	rm -f $(CHECKS)/em/nets.tsv $(CHECKS)/em/pins.tsv
+	EM_DB=$(EM_SIGNOFF)/layout/final.odb EM_PARASITICS=$(EM_FILL) EM_ACTIVITY=$(EM_SIGNOFF)/activity/activity.tcl \
+	  EM_SLOW_LIBS="$(EM_SLOW_LIBS)" EM_FAST_LIBS="$(EM_FAST_LIBS)" EM_SDC=$(CURDIR)/$(FUNC_SDC) \
+	  EM_OUT=$(CHECKS)/em/nets.tsv EM_PINS=$(CHECKS)/em/pins.tsv \
 	  openroad -no_splash -threads $(CHECK_THREADS) -exit flow/em_nets.tcl > $(CHECKS)/em/nets.log 2>&1 || \
 	  { grep -E '^(Error|EM )' $(CHECKS)/em/nets.log; exit 1; }
 	@grep '^EM ' $(CHECKS)/em/nets.log
 	python3 scripts/check_em.py --name $(EM_NAME) --tech-lef $(STDCELL_REF)/lef/sg13g2_tech.lef \
-	  --macro-lef $(SRAM_REF)/lef/$(SRAM_NAME).lef --def $(EM_SIGNOFF)/layout/final.def --ir $(EM_SIGNOFF)/ir \
-	  --nets $(CHECKS)/em/nets.tsv --scale-limit $(EM_SCALE_LIMIT) --report $(CHECKS)/em/em.rpt
+	  --macro-lef $(SRAM_REF)/lef/$(SRAM_NAME).lef --cell-lef $(STDCELL_REF)/lef/sg13g2_stdcell.lef \
+	  --cell-lef $(SRAM_REF)/lef/$(SRAM_NAME).lef --def $(EM_SIGNOFF)/layout/final.def --ir $(EM_SIGNOFF)/ir \
+	  --nets $(CHECKS)/em/nets.tsv --pins $(CHECKS)/em/pins.tsv --scale-limit $(EM_SCALE_LIMIT) \
+	  $(foreach net,$(EM_EXPLAIN),--explain $(net)) --report $(CHECKS)/em/em.rpt
 
 # ----------------------------------------------------------------------------
 # Timing with fill
@@ -547,12 +557,14 @@ eco2-fill-timing:
 # Sign-off
 # ----------------------------------------------------------------------------
 # The layout to GDS, the own checks and the sign-off command, then the ECO
-# revision and revision eco2 with theirs. SIGNOFF OPEN passes, as does an own
+# revision and revision eco2 with theirs. A serial make runs them in the
+# order listed, so each revision's fill-timing comes ahead of its check-em,
+# which reads the parasitics with fill. SIGNOFF OPEN passes, as does an own
 # miss that signoff/pending lists; make -k signoff carries on past a failed
 # step.
-signoff: $(SIGNOFF_CHECKS) signoff-run check-em fill-timing \
-         eco-checks eco-signoff-run eco-check-em eco-fill-timing \
-         eco2-checks eco2-signoff-run eco2-check-em eco2-fill-timing
+signoff: $(SIGNOFF_CHECKS) signoff-run fill-timing check-em \
+         eco-checks eco-signoff-run eco-fill-timing eco-check-em \
+         eco2-checks eco2-signoff-run eco2-fill-timing eco2-check-em
 	@echo "sign-off: the command and every own check passed, or their misses are listed in signoff/pending"
 
 signoff-run: $(RESULTS)/6_final_fill.gds $(NETLIST)

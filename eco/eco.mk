@@ -49,7 +49,8 @@ $(STAMPS)/eco-synth.sha: $(ECO)/design.json FORCE
 	$(call stamp,eco-synth,$(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(ECO_RTL_FILES) $(SYNTH) $(SYNTH_ENV))
 $(STAMPS)/eco.sha: $(ECO_NETLIST) $(RESULTS)/6_final.odb FORCE
 	$(call stamp,eco,$(ECO_NETLIST) $(RESULTS)/6_final.odb $(RESULTS)/6_final.v eco/eco.mk eco/cones.py \
-	  eco/prove_cones.py eco/eco.tcl scripts/netlist.py flow/config.mk flow/floorplan.mk flow/route.mk flow/cts.mk flow/report.mk,$(PNR))
+	  eco/prove_cones.py eco/eco.tcl scripts/netlist.py flow/config.mk flow/floorplan.mk flow/route.mk flow/cts.mk flow/report.mk \
+	  flow/grt.mk flow/clock_rule.tcl flow/clock_current.tcl flow/route_vias.tcl flow/clock_vias.tcl,$(PNR))
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -163,4 +164,4 @@ eco-signoff-run: $(ECO_RESULTS)/6_final_fill.gds $(ECO_NETLIST)
 # Current density from the ECO revision's sign-off folder
 .PHONY: eco-check-em
 eco-check-em:
-	$(MAKE) --no-print-directory check-em CHECKS=$(ECO_CHECKS) EM_SIGNOFF=$(BUILD)/signoff/$(TOP)-eco EM_NAME=$(TOP)-eco
+	$(MAKE) --no-print-directory check-em CHECKS=$(ECO_CHECKS) EM_SIGNOFF=$(BUILD)/signoff/$(TOP)-eco EM_NAME=$(TOP)-eco EM_REVISION=eco

@@ -416,10 +416,14 @@ foreach net $touched {
 }
 foreach inst $added { $inst setDoNotTouch 1 }
 clear_congestion
+source $::env(CLOCK_RULE_TCL)
 global_route -end_incremental -congestion_report_file $congestion_report
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)]
+source $::env(CLOCK_VIAS_TCL)
+set held [hold_clock_nets $touched]
 detailed_route {*}$route_args
+release_clock_nets $held
 foreach inst $added { $inst setDoNotTouch 0 }
 
 # ----------------------------------------------------------------------------
@@ -497,18 +501,22 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 foreach inst $held_cells { $inst setDoNotTouch 0 }
 foreach net $held_nets { $net setDoNotTouch 0 }
 
+set moved_nets {}
 foreach inst [concat $added $sized] {
   if {[$inst getLocation] eq $start_place($inst)} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      lappend moved_nets $net
     }
   }
 }
 foreach inst $added { $inst setDoNotTouch 1 }
 clear_congestion
+source $::env(CLOCK_RULE_TCL)
 global_route -end_incremental -congestion_report_file $congestion_report
+set held [hold_clock_nets $moved_nets]
 detailed_route {*}$route_args
 
 set rounds 0
@@ -517,6 +525,9 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   detailed_route {*}$route_args
   incr rounds
 }
+release_clock_nets $held
+set ::clock_tree_frozen 1
+source $::env(POST_DETAIL_ROUTE_TCL)
 foreach inst $added { $inst setDoNotTouch 0 }
 
 # ----------------------------------------------------------------------------

@@ -65,8 +65,11 @@ ECO2_CHECKS    := $(BUILD)/checks_eco2
 ECO2_SIGNOFF   := signoff/$(TOP)_eco2.toml
 ECO2_REGISTER  := u_filter.u_scalar.pc
 ECO2_PROGRAM   := rtl/vtd_filter_scalar.sv
-# Longest wire of a spare connection, the reach of the spare rule, in um
-ECO2_REACH     := 200
+# Longest wire of a spare connection, the reach of the spare rule, in um.
+# New cells are legalized where the mapping put them, beside the decode and
+# within the fill window, so their branches are taken at 50 um.
+ECO2_SPARE_REACH := 200
+ECO2_NEW_REACH   := 50
 # Cells of the correction: spare cells of the base (spares, metal only) or
 # new cells placed beside the decode (new, all layers). The new cells take
 # room from fill within this window, in um, and their count has the
@@ -87,7 +90,9 @@ endif
 # edit 0.15 ns below the stage.
 ifeq ($(ECO2_CELLS),new)
   ECO2_SLACK_MARGIN ?= 0.30
+  ECO2_REACH        := $(ECO2_NEW_REACH)
 endif
+ECO2_REACH        ?= $(ECO2_SPARE_REACH)
 ECO2_SLACK_MARGIN ?= 0.10
 
 ECO2_ORFS = $(ORFS) FLOW_VARIANT=eco2
@@ -97,7 +102,8 @@ ECO2_ORFS = $(ORFS) FLOW_VARIANT=eco2
 $(STAMPS)/eco2.sha: $(ECO2_NETLIST) $(ECO_RESULTS)/6_final.odb FORCE
 	$(call stamp,eco2,$(ECO2_NETLIST) $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def \
 	  $(ECO_SRC)/$(ECO2_PROGRAM) $(ECO2_SRC)/$(ECO2_PROGRAM) eco2/eco2.mk eco2/spares.py eco2/slack.tcl eco2/eco2.tcl eco/cones.py \
-	  scripts/netlist.py flow/config.mk flow/route.mk flow/report.mk,$(PNR) $(ECO2_SLACK_MARGIN) $(ECO2_CELLS))
+	  scripts/netlist.py flow/config.mk flow/route.mk flow/report.mk flow/grt.mk flow/clock_rule.tcl flow/clock_current.tcl flow/route_vias.tcl \
+	  flow/clock_vias.tcl,$(PNR) $(ECO2_SLACK_MARGIN) $(ECO2_CELLS) $(ECO2_REACH))
 
 # The decode's nets are timed on the routed ECO revision first, so that the
 # cut corrects only nets whose slack covers a correction. The edit list is
@@ -168,4 +174,4 @@ eco2-signoff-run: $(ECO2_RESULTS)/6_final_fill.gds $(ECO2_NETLIST)
 # Current density from revision eco2's sign-off folder
 .PHONY: eco2-check-em
 eco2-check-em:
-	$(MAKE) --no-print-directory check-em CHECKS=$(ECO2_CHECKS) EM_SIGNOFF=$(BUILD)/signoff/$(TOP)-eco2 EM_NAME=$(TOP)-eco2
+	$(MAKE) --no-print-directory check-em CHECKS=$(ECO2_CHECKS) EM_SIGNOFF=$(BUILD)/signoff/$(TOP)-eco2 EM_NAME=$(TOP)-eco2 EM_REVISION=eco2

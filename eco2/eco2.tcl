@@ -200,9 +200,12 @@ set congestion_report $::env(REPORTS_DIR)/congestion_eco2.rpt
 set markers [$block findMarkerCategory "Global route"]
 if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
 file delete $congestion_report
+source $::env(CLOCK_RULE_TCL)
 global_route -end_incremental -congestion_report_file $congestion_report
 
 set route_drc $::env(REPORTS_DIR)/5_route_drc.rpt
+source $::env(CLOCK_VIAS_TCL)
+set held_clocks [hold_clock_nets $touched]
 detailed_route -output_drc $route_drc {*}$::env(DETAILED_ROUTE_ARGS)
 foreach net [lsort -unique $held_nets] { $net setDoNotTouch 1 }
 
@@ -215,6 +218,9 @@ if {$mode eq "new"} {
     incr antenna_rounds
   }
 }
+release_clock_nets $held_clocks
+set ::clock_tree_frozen 1
+source $::env(POST_DETAIL_ROUTE_TCL)
 
 # ----------------------------------------------------------------------------
 # Cells after the edit

@@ -8,8 +8,23 @@
 # The kit's fanout limit of 8 binds clock nets too. The tool's own bound on
 # skew comes from tools/layout.mk.
 export CLOCK_FANOUT_MAX     = 8
-export CTS_ARGS             = -sink_clustering_size $(CLOCK_FANOUT_MAX) $(PNR_CTS_ARGS)
+export CTS_ARGS             = -sink_clustering_size $(CLOCK_FANOUT_MAX) -buf_list "$(CLOCK_TREE_BUFFERS)" \
+                              -root_buf $(CLOCK_ROOT_BUFFER) -sink_buffer_max_cap_derate $(CLOCK_LOAD_SHARE) \
+                              $(PNR_CTS_ARGS)
 export CLOCK_BUFFER_PATTERN = sg13g2_buf_*
+
+# The RMS current through a tree buffer's output grows with its load and its
+# strength. Tree buffers stop at sg13g2_buf_8 and drive at most 3 % of their
+# Liberty load limit (72 fF for sg13g2_buf_8), and a net whose estimated RMS
+# current still exceeds CLOCK_RMS_MAX gets a second driver. The routed load
+# with fill read up to 1.4 times the placement estimate, so the bound keeps
+# a tenth under the 0.40 mA that the clock rule's wires and two-cut vias
+# carry.
+export CLOCK_TREE_BUFFERS   = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CLOCK_ROOT_BUFFER    = sg13g2_buf_8
+export CLOCK_LOAD_SHARE     = 0.03
+export CLOCK_RMS_MAX        = 0.25
+export CLOCK_CURRENT_TCL    = $(FLOW_DIR)/clock_current.tcl
 export CLOCK_GATE_PATTERN   = sg13g2_*lgcp_*
 export CLOCK_MEND_BUFFER    = sg13g2_buf_4
 
@@ -34,7 +49,7 @@ export CLOCK_STAGE_OFFSET   = 0.06
 export CLOCK_STAGE_GAIN     = 0.02
 export CLOCK_SIZE_OFFSET    = 0.02
 export CLOCK_DELAY_BUFFERS  = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
-export CLOCK_BRANCH_SIZES   = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_BRANCH_SIZES   = sg13g2_buf_4 sg13g2_buf_8
 export CLOCK_LEAF_SIZES     = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CLOCK_SINK_SLEW_MAX  = 0.18
 

@@ -5,26 +5,10 @@ set ::block     [ord::get_db_block]
 set ::fanout    $::env(CLOCK_FANOUT_MAX)
 set ::corners   $::env(CORNERS)
 set ::buffer_id 0
+set ::split_id  0
+source $::env(CLOCK_CURRENT_TCL)
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
-proc loads_of {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  return $loads
-}
-proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
 proc clock_pin_of {sta_pin} { [sta::sta_to_db_inst [$sta_pin instance]] findITerm CLK }
-proc location {iterm} {
-  set box [[$iterm getInst] getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 
 # Clock latency of a pin at a corner, midway between early and late
 proc latency {iterm corner} {
@@ -33,21 +17,6 @@ proc latency {iterm corner} {
     return [expr {($early + $late) / 2.0}]
   }
   return ""
-}
-proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
-proc late_arrival {iterm} { get_property [get_pins [pin_name $iterm]] arrival_max_rise }
-proc tree_buffer {inst} { string match $::env(CLOCK_BUFFER_PATTERN) [[$inst getMaster] getName] }
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return "NULL"
-}
-proc clock_input_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return $iterm }
-  }
-  return "NULL"
 }
 
 # A clock input one level up the tree, where the net above has room. Gives
@@ -251,7 +220,12 @@ proc spread {clock} {
 }
 proc better {root offset clock before} {
   set after [branch_offset $root 1]
-  expr {abs($after) < abs($offset) - $::env(CLOCK_STAGE_GAIN) && [spread $clock] <= $before + 0.005}
+  expr {abs($after) < abs($offset) - $::env(CLOCK_STAGE_GAIN) && [spread $clock] <= $before + 0.005
+        && [within_current [[clock_input_of $root] getNet]]}
+}
+proc within_current {net} {
+  set current [clock_net_rms $net]
+  expr {$current eq "" || $current <= $::env(CLOCK_RMS_MAX)}
 }
 
 proc balance_stages {} {
@@ -337,7 +311,7 @@ proc best_size {root clock sizes} {
     replace_cell [$root getName] $cell
     set after [branch_offset $root 1]
     if {abs($after) < abs($best_offset) - 0.01 && [branch_slew $root] <= $::env(CLOCK_SINK_SLEW_MAX)
-        && ($leaf || [spread $clock] <= $before + 0.005)} {
+        && ($leaf || [spread $clock] <= $before + 0.005) && [within_current [[output_of $root] getNet]]} {
       set best $cell
       set best_offset $after
     }
@@ -375,6 +349,10 @@ proc balance_sizes {} {
   }
   return $edits
 }
+
+# Nets past the RMS current bound get a second driver before the balance
+bound_clock_currents $::env(CLOCK_RMS_MAX) "as built"
+detailed_placement
 
 set ::tree_registers [dict create]
 foreach clock [lmap object [all_clocks] { get_name $object }] {
@@ -526,6 +504,9 @@ foreach clock [lmap object [all_clocks] { get_name $object }] {
   puts [format "Clock %s: mean arrival %s ns, %d port registers, %d moved, at most %.3f ns off" $clock \
     [join [lmap corner $::corners { format %.3f $::arrival($clock,$corner) }] " / "] [llength $on_ports] $moved $worst]
 }
+
+# Moves above may load a net past the current bound
+bound_clock_currents $::env(CLOCK_RMS_MAX) "after the moves"
 
 # ----------------------------------------------------------------------------
 # Scan enable

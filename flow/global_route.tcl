@@ -14,3 +14,8 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 # overflow alone.
 set markers [[ord::get_db_block] findMarkerCategory "Global route"]
 if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
+
+# ----------------------------------------------------------------------------
+# Clock nets
+# ----------------------------------------------------------------------------
+source $::env(CLOCK_RULE_TCL)

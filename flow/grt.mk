@@ -23,3 +23,23 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 50 -verbose
 # Antennas are repaired on the global routes, and the router cures what its
 # own wires leave
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+
+# ----------------------------------------------------------------------------
+# Clock rule
+# ----------------------------------------------------------------------------
+# Clock nets are routed 0.40 um wide with 0.42 um to their neighbours on
+# Metal2 to Metal5 and list the technology's two-cut vias, for the current
+# density of specification 16.9: 0.40 mA on a wire and on a two-cut via at
+# the derated limit. The route stage adds the second cuts.
+export CLOCK_RULE_TCL     = $(FLOW_DIR)/clock_rule.tcl
+export CLOCK_RULE         = CLOCK_EM
+export CLOCK_RULE_LAYERS  = Metal2:Metal5
+export CLOCK_RULE_WIDTH   = 0.40
+export CLOCK_RULE_SPACING = 0.42
+export CLOCK_RULE_VIAS    = Via?_DC*
+
+# Signal nets whose RMS current on placement estimates, at a toggle in every
+# cycle, exceeds this take the clock rule too, in mA. The routed load with
+# fill came out about 1.3 times the estimate, against 0.30 mA on a wire of
+# the layer's own width.
+export SIGNAL_RULE_RMS    = 0.23
