@@ -160,4 +160,15 @@ for {set round 1} {$round <= 3} {incr round} {
   clock_vias $report
 }
 write_clock_via_report $::env(REPORTS_DIR)/5_route_clock_vias.txt
+
+# The second cuts add metal round the vias, which can take a wire past the
+# antenna ratio
+set held [hold_clock_nets {}]
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$::env(DETAILED_ROUTE_ARGS)
+  incr antenna_rounds
+}
+release_clock_nets $held
 orient_paths
