@@ -35,14 +35,15 @@ FILL_EDGE_MARGIN     := 1.5
 # less setup slack at the slow corner than FILL_CRITICAL_SLACK (ns), because
 # fill at 0.42 um took revision eco2's setup slack below zero. The space is
 # kept on the wire's own layer and the adjacent distance on the layers above
-# and below it (0 is off), in um and by the layer that is filled. Metal2 and
-# Metal3 are held to 0.8 um with no adjacent keep-out, since more takes them
-# under 36.5 % global density.
+# and below it (0 is off), in um and by the layer that is filled. Metal2 is
+# held to 0.6 um and Metal3 to the kit's 0.42 um, with no adjacent keep-out:
+# with the clock rule's wide wires, 0.8 um took Metal3 to 34.6 % global
+# density and 0.6 um to 35.0 %, against the kit's 35 %.
 FILL_CRITICAL_SLACK           := 0.6
 
 FILL_KEEPOUT_SPACE_Metal1     := 2.0
-FILL_KEEPOUT_SPACE_Metal2     := 0.8
-FILL_KEEPOUT_SPACE_Metal3     := 0.8
+FILL_KEEPOUT_SPACE_Metal2     := 0.6
+FILL_KEEPOUT_SPACE_Metal3     := 0.42
 FILL_KEEPOUT_SPACE_Metal4     := 2.0
 FILL_KEEPOUT_SPACE_Metal5     := 2.0
 
