@@ -1893,8 +1893,11 @@ have.
 
 A routed net's current is derived from its load, its edge and its activity.
 Each transition moves the charge Q = C x V through the driver's wire, where
-C is the larger of the net's loads at the slow and fast corner (extracted
-wire and pins) and V is 1.32 V. The transition rate f is two per cycle of
+C is the larger of the net's loads at the slow and fast corner (wire and
+pins, from the extraction of the filled layout with the fill as one grounded
+net, as for the timing with fill of section 20.4) and V is 1.32 V. The check
+therefore runs after the revision's timing with fill and fails when those
+parasitics are missing. The transition rate f is two per cycle of
 the fastest clock on a clock net, gated or not, and the workload's activity
 on every other net. Each transition is taken as a triangular pulse of width
 T = slew / 0.6 (the library measures slew from 20% to 80%), with the fastest
@@ -1911,9 +1914,23 @@ formulas below.
    peak      I = 2 Q / T
    ========= ==============================
 
-The whole current of a net is held to the limit of its narrowest wire and to
-that of its smallest via, wherever they lie, because the driver's own wire
-and via carry all of it. The average and the RMS current are judged against
+A net whose whole current passes the limit of its narrowest wire and of its
+smallest via, wherever they lie, is not judged further. Every other net is
+judged element by element on its routed tree. The tree is built from the
+layout's wire pieces, split at each junction, via and crossing, with the pin
+shapes of the placed cells and the block's ports as terminals, and rooted at
+the driver pin. Each wire segment and via carries the share of the net's
+capacitance that lies beyond its upstream end. A load pin takes its library
+capacitance at the corner of the larger net load, an output port its
+external load, and the rest of the extracted capacitance is spread over the
+wires in proportion to their length times the area and edge capacitance of
+their layer in the technology LEF. Every element is taken to see the
+driver's pulse scaled by its share, so its currents are the net's currents
+times that share, and it is held to the limit of its own width or cut
+count. An element inside a routing loop takes all the capacitance below the
+loop's top node, and a net whose tree cannot be built is judged at its whole
+current; the check counts both. An item is the worst element of one layer
+of one net. The average and the RMS current are judged against
 the derated DC limit, the RMS current as a stand-in for a self-heating limit
 that the PDK does not give. The peak current is printed with its ratio to the
 same limit and not judged, since the PDK gives no peak limit. The check
@@ -2024,6 +2041,89 @@ under the same fanout rule.
 In the shift mode both clocks run at 40 ns from their own pins over the same
 trees. Every clock gate is open, because its test enable is ``test_mode`` or
 ``scan_en``.
+
+17.5 Clock rule and current density
+-----------------------------------
+
+The tree is built and routed for the current density of section 16.9. The
+RMS current through a clock driver's output grows with the square root of
+its load times its strength, so the tree is built from ``sg13g2_buf_2``,
+``sg13g2_buf_4`` and ``sg13g2_buf_8``, and a driver drives at most 3% of its
+Liberty load limit (18, 36 and 72 fF). The table below gives the RMS current
+of the three cells at those loads, from the fast corner's Liberty edge with
+an input edge of 0.03 ns, as section 16.9 takes it.
+
+.. table:: RMS current of the tree buffers at the fast corner
+
+   ================= ======== ======== ======== ========
+   Cell              18 fF    36 fF    72 fF    231 fF
+   ================= ======== ======== ======== ========
+   ``sg13g2_buf_2``  0.071 mA 0.111 mA 0.166 mA 0.306 mA
+   ``sg13g2_buf_4``  0.084 mA 0.139 mA 0.219 mA 0.424 mA
+   ``sg13g2_buf_8``  0.095 mA 0.167 mA 0.277 mA 0.577 mA
+   ``sg13g2_buf_16`` 0.101 mA 0.187 mA 0.330 mA 0.754 mA
+   ================= ======== ======== ======== ========
+
+The worst net of release 1.4, ``clknet_2_0_0__000486_``, carried 0.880 mA
+through the single-cut Via1 of its ``sg13g2_buf_16`` at 231 fF, against the
+0.20 mA that one cut carries at the derated limit. Two cuts and a 0.40 um
+wire carry 0.40 mA, which the same net would still pass 2.2 times. An
+``sg13g2_buf_8`` at 72 fF carries 0.28 mA, within two cuts at a ratio of
+0.69, but 1.39 times the limit of one cut, which only a load of about 48 fF
+meets (0.21 mA). So every clock via takes two cuts where the rules allow,
+and the load stays small enough that the routed current with fill keeps
+below 0.40 mA.
+
+The output pins of the three cells take two cuts in a line: each has a
+Metal1 finger 0.26 um wide and at least 1.1 um long, against the 0.70 um
+that two cuts with their end enclosures need (SG13G2 Layout Rules, section
+5.19). A register's clock pin (0.625 x 0.60 um on ``sg13g2_sdfrbp_1``, 0.54
+x 0.32 um on ``sg13g2_dfrbp_1``) has no room for a second cut beside its
+neighbours' wires, and its via carries only that pin's charge.
+
+Every clock net, from the root to the register leaves, takes the rule below,
+and so does every signal net that could carry more than 0.30 mA at a toggle
+in every cycle (section 16.9). A net routed 0.40 um wide has a spacing of
+0.24 um to its neighbours by rule Mn.e and takes three tracks.
+
+.. table:: Clock rule ``CLOCK_EM``
+
+   ============== ========= =========== ====== =================
+   Layer          Width     Spacing     Cuts   Carries (125 C)
+   ============== ========= =========== ====== =================
+   Metal2 to 5    0.40 um   0.42 um     --     0.40 mA
+   Via1 to Via4   0.19 um   0.22 um     2      0.40 mA
+   ============== ========= =========== ====== =================
+
+The flow holds these in five steps.
+
+1. The tree builder takes the three cells and the 3% load share, and the
+   clock script gives a second driver to every tree buffer whose net still
+   exceeds 0.25 mA on placement estimates: a copy of the buffer beside it,
+   on the same input, takes half of the loads, split across the wider side
+   of their spread. The branch keeps its depth, and the balance of section
+   17.1 follows. A size or a move of the balance that would take a net past
+   the bound is not kept. The routed load with fill came out up to 1.4
+   times the placement estimate, so the bound leaves 10% under 0.40 mA.
+2. Every clock net takes ``CLOCK_EM`` before global routing, and the router
+   honours its width and spacing.
+3. After detailed routing, each single-cut via of a clock net, and of a
+   signal net that could carry more than 0.18 mA at a toggle in every
+   cycle, takes the technology's two-cut via of the same layers, with the
+   second cut on one of four sides and either enclosure style, where the
+   router's rule check finds nothing new around it. A driver's pin entry
+   with no room for a second cut moves to a part of the same pin that holds
+   two cuts, joined to the old spot by a short Metal2 wire, and a wire
+   within a micron of a driver that the router wrote at the layer's own
+   width takes the rule's width again, both where the rule check allows.
+4. A clock net that keeps a single cut at its driver, or a wire of the
+   layer's own width there, is held to that element's limit (0.20 and 0.30
+   mA) less a tenth, with its extracted current raised by a tenth for fill.
+   A net over it gets a second driver as in step 1, and the two nets are
+   routed again with every other clock net held, in up to two rounds.
+5. Later routing, in this stage and in the ECO revisions, holds every clock
+   net whose wires it does not need, because the router would otherwise
+   take the second cuts for breaches of the rule's doubled spacing.
 
 18. Test
 ========
