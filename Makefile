@@ -57,8 +57,8 @@ FLOORPLAN_INPUTS = $(NETLIST) $(FUNC_SDC) flow/config.mk flow/floorplan.mk flow/
                    flow/outline.tcl flow/tracks.tcl flow/route_layers.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan.sha flow/place.mk flow/after_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/lane_regions.tcl flow/lane_release.tcl
-CTS_INPUTS       = $(STAMPS)/place.sha flow/cts.mk flow/clock_leaves.tcl flow/cts.tcl flow/clock_current.tcl flow/scan_tree.tcl flow/groups.tcl \
-                   tools/layout.mk
+CTS_INPUTS       = $(STAMPS)/place.sha flow/cts.mk flow/grt.mk flow/clock_leaves.tcl flow/cts.tcl flow/clock_current.tcl flow/scan_tree.tcl \
+                   flow/groups.tcl tools/layout.mk
 GRT_INPUTS       = $(STAMPS)/cts.sha flow/grt.mk flow/global_route.tcl flow/clock_rule.tcl
 ROUTE_INPUTS     = $(STAMPS)/grt.sha flow/route.mk flow/route_vias.tcl flow/clock_vias.tcl flow/clock_current.tcl flow/clock_rule.tcl
 
@@ -117,6 +117,11 @@ doc-picture: $(PLACED).def flow/picture.tcl
 doc-picture-routed: $(RESULTS)/6_final.def flow/picture.tcl
 	DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$(CURDIR)/doc/images/$(TOP)_routed.png IMAGE_WIDTH=800 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
+# The routed clock nets of the base revision, for the README
+doc-picture-clock: $(RESULTS)/6_final.def flow/clock_picture.tcl
+	DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$(CURDIR)/doc/images/$(TOP)_clock.png IMAGE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/clock_picture.tcl
 
 # A 60 x 36 um window of the filled base GDS on Metal2, wires and fill
 doc-picture-fill: $(RESULTS)/6_final_fill.gds flow/fill_picture.py

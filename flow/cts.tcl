@@ -360,7 +360,7 @@ foreach clock [lmap object [all_clocks] { get_name $object }] {
 }
 
 set_routing_layers -signal $::env(CLOCK_ROUTE_LAYERS)
-foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+foreach {layer adjustment} $::env(CLOCK_ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 10
