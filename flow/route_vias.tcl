@@ -171,4 +171,13 @@ while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT
   incr antenna_rounds
 }
 release_clock_nets $held
+
+# That route takes second cuts of the clock nets back despite the hold, so
+# the clock nets alone take them again
+if {$antenna_rounds} {
+  set ::cv_signal_nets {}
+  clock_vias $report
+  write_clock_via_report $::env(REPORTS_DIR)/5_route_clock_vias.txt
+  check_antennas
+}
 orient_paths
