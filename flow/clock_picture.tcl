@@ -16,6 +16,9 @@ gui::show "
   gui::set_display_controls {Nets/*} visible false
   gui::set_display_controls {Nets/Clock} visible true
   gui::set_display_controls {Instances/StdCells/*} visible false
+  gui::set_display_controls {Instances/Physical/*} visible false
+  gui::set_display_controls {Misc/*} visible false
+  gui::set_display_controls {Layers/Metal1} visible false
   gui::set_display_controls {Layers/TopMetal1} visible false
   gui::set_display_controls {Layers/TopMetal2} visible false
   save_image -width $width $::env(IMAGE_FILE)
