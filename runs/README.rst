@@ -118,6 +118,13 @@ Area is the standard-cell and SRAM area over the core.
    2026-12-25 31eab70  sign-off,    +0.378   0.00      +0.039    0         0         70.0% of the      2026-12-25-signoff-1-4.rst
                        clean clone,                                                  core
                        release 1.4
+   2026-12-26 n/a      sign-off,    +0.367   0.00      +0.037    n/r       0         71.0% of the      2026-12-26-clock-current-density.rst
+                       trial 1                                                       core
+   2026-12-26 6348908  sign-off,    +0.404   0.00      +0.041    0         0         71.4% of the      2026-12-26-clock-current-density.rst
+                       trial 3                                                       core
+   2026-12-26 60bfb98  sign-off,    +0.404   0.00      +0.041    0         0         71.4% of the      2026-12-26-clock-current-density.rst
+                       clean clone,                                                  core
+                       release 1.5
    ========== ======== ============ ======== ========= ========= ========= ========= ================= =================================
 
 Hold after placement is read before the clock tree and before the hold
