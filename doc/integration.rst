@@ -122,6 +122,12 @@ derives the sample clock from the same reference as the local oscillator, the
 code replica drifts by up to about 3e-3 chip at a 500 Hz offset (Block
 Specification, section 6.9).
 
+The block's clock tree is routed under the non-default rule ``CLOCK_EM``:
+0.40 um wide with 0.42 um to its neighbours on Metal2 to Metal5, and two-cut
+vias wherever the rules left room (Block Specification, section 17.5). The
+rule reaches the hand-off GDS and DEF as routed wires alone, so the chip
+needs no rule of its own for the block's nets.
+
 5. Scan
 =======
 
@@ -529,24 +535,28 @@ The block's own check (``make check-em``, ``eco-check-em``,
 routed net to the kit's DC current limits, derated from 105 C to 125 C by a
 factor of 0.50 (Block Specification, section 16.9). The grid's currents are
 the sign-off's own, from the current files of its IR check, at the
-workload's power. The worst ratios of the release 1.4 run (a clean clone of
-commit 31eab70) are given below.
+workload's power. A net's load includes its metal fill, and a net over the
+whole-net rule is judged element by element at each element's share of the
+net's charge. The worst ratios of the release 1.5 run (a clean clone of
+commit 60bfb98) are given below, with release 1.4 for comparison.
 
-.. table:: Worst current ratios of release 1.4
+.. table:: Worst current ratios of release 1.5
 
-   ======== ========== ========== ========== ==========
-   Class    Quantity   Base       ECO        eco2
-   ======== ========== ========== ========== ==========
-   grid     DC         0.417      0.417      0.417
-   clock    average    0.552      0.552      0.552
-   clock    RMS        4.402      4.402      4.402
-   signal   average    0.078      0.078      0.078
-   signal   RMS        1.123      1.123      1.123
-   ======== ========== ========== ========== ==========
+   ======== ========== ========== ========== ========== ============
+   Class    Quantity   Base       ECO        eco2       Release 1.4
+   ======== ========== ========== ========== ========== ============
+   grid     DC         0.444      0.444      n/f        0.417
+   clock    average    0.146      0.146      n/f        0.552
+   clock    RMS        1.556      1.556      n/f        4.402
+   signal   average    0.075      0.075      n/f        0.078
+   signal   RMS        0.963      0.892      n/f        1.123
+   ======== ========== ========== ========== ========== ============
 
-The RMS current of some clock nets exceeds the derated DC limit, which
-stands in for the self-heating limit that the PDK does not give (pending
-items ``em_clock_rms`` and ``em_signal_rms``). The chip's grid feeds the
+The clock tree is built and routed for current density (Block
+Specification, section 17.5). The RMS current of 30 elements of clock nets
+in the base still exceeds the derated DC limit, which stands in for the
+self-heating limit that the PDK does not give, mostly at a driver's via
+that kept one cut (pending item ``em_clock_rms``). The chip's grid feeds the
 block's TopMetal1 straps. The IR check feeds every TopMetal1 pin, so the
 straps themselves carry almost no current in it, and their current depends
 on how the chip connects them.

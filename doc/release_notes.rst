@@ -2,7 +2,102 @@
 Potteryl-VTD Release Notes
 ==============================
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 rebuilds the clock tree of the base revision for current
+density and takes the ECO revision and revision eco2 onto it by their own
+stages. The RTL does not change. The tree is built from ``sg13g2_buf_8`` and
+smaller cells at 3 % of their load limit, every clock net carries a
+non-default rule (0.40 um wide, 0.42 um spacing, two-cut vias), and the
+route stage adds the second cuts that the router does not place (Block
+Specification, section 17.5). All three revisions are built by ``make
+signoff`` from commit 60bfb98 in a clean clone. None is signed off.
+
+2. Verdicts
+===========
+
+The sign-off runs of ``make -k signoff`` in a clean clone of commit 60bfb98,
+run alone, are given below. The project's own checks that failed are listed
+with them; they are in signoff/pending since the commit after that run.
+
+.. table:: Verdicts of release 1.5
+
+   ========= ============================== =========================================
+   Revision  ``signoff run``                Own checks that failed
+   ========= ============================== =========================================
+   base      SIGNOFF OPEN, 28 passed        clock skew 0.343 ns (slow corner);
+                                            floorplan: tile row 0 at 74.3 %, one
+                                            register 201.0 um from a spare flop
+   ECO       SIGNOFF OPEN, 29 passed        the base's three; global route
+                                            overflow on 2 gcell edges
+   eco2      not finished                   not finished
+   ========= ============================== =========================================
+
+The open items of the sign-off are the throughput goal and TopMetal2's
+density in every revision, and revision eco2's ``base_layers``. The record
+check passed in every revision against the figures recorded before the
+release commit. ``signoff run --release`` was not run on this release.
+
+3. Changes
+==========
+
+* The tree buffers stop at ``sg13g2_buf_8`` and drive at most 3 % of their
+  Liberty load limit. A tree buffer whose net still exceeds 0.25 mA RMS on
+  placement estimates gets a second driver beside it, before and after the
+  balance of the tree.
+* Every clock net, and every signal net that could carry more than 0.30 mA
+  at a toggle in every cycle, takes the rule ``CLOCK_EM`` before global
+  routing. Global routing keeps 40 % of Metal2 and Metal3 in hand (45 % and
+  50 % before) and ends without overflow.
+* After detailed routing, single-cut vias of the clock nets and of the
+  signal nets that could pass 0.18 mA take a second cut where the router's
+  rule check allows, a driver's pin entry without room for one moves to a
+  longer finger of the pin, and driver wires written at the layer's own
+  width take the rule's width again. Clock nets that keep a weak element
+  near its limit get a second driver and are routed again, in two rounds,
+  with the other clock nets held.
+* Wires are written from the point at which they meet their net, because
+  the sign-off's reader had left one tie net open in extraction.
+* ``make check-em`` judges every element of a net over the whole-net rule
+  at its own share of the net's charge, with loads from the extraction with
+  fill, and so runs after ``make fill-timing`` (Block Specification,
+  section 16.9).
+* Fill keeps 0.6 um from the listed nets' wires on Metal2 and the kit's
+  0.42 um on Metal3 (0.8 um before).
+* Revision eco2's new-cell cut keeps 0.28 ns beyond its estimate (0.30 ns
+  before) and takes a new cell's branch at 50 um.
+* The clock tree stage's stamp now includes the global route settings that
+  its balance reads.
+
+4. Open Items
+=============
+
+* Throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to
+  12 channels, against 16,000 (unchanged from release 1.1).
+* TopMetal2 density (TM2.c) fails on the block, which leaves that layer to
+  the chip.
+* The RMS current of 30 elements of clock nets exceeds the derated DC limit
+  in the base (worst 1.56 times at a driver's single-cut Via1; release 1.4:
+  729 items, 4.40). They are drivers whose output via kept one cut, or whose
+  first wire kept the layer's width, after two rounds of splits.
+* Clock skew 0.343 ns at the slow corner against the plan's 0.20 ns: the
+  drivers split after the balance are not balanced again. A split into two
+  copies of half the strength, which keeps each stage's delay and lowers
+  the current further, is the fix proposed and not made.
+* Tile row 0 at 74.3 % utilization against 72 %, and one register 201.0 um
+  from its nearest spare flop against 200 um, from the larger tree.
+* The ECO revision's incremental global route leaves 2 gcell edges over
+  capacity.
+* ``signoff run --release``, the hand-off views and the DRC extra rules on
+  the filled GDS were not run on this release, for want of time after the
+  release run, which must run alone.
+* Revision eco2 is not a metal-only change.
+* Review items S7, S8 and S9 (S9 fixed in revision eco2 only), the predict
+  scoreboard's landing-bit mutant and the ``rtl`` item's random compare
+  points stay as in release 1.3 (section 12).
+
+5. Release 1.4
 ==============
 
 Release 1.4 adds metal and active fill, the kit's density rules and a
@@ -12,8 +107,8 @@ change. All three are built by ``make signoff`` from commit 31eab70, and
 their hand-off views, with the filled GDS, by ``make handoff handoff-eco
 handoff-eco2``. None is signed off.
 
-2. Verdicts
-===========
+6. Verdicts of Release 1.4
+==========================
 
 The verdicts below come from a clean clone of commit 31eab70.
 
@@ -44,8 +139,8 @@ as in release 1.3. Every own check of the project passes on every revision,
 except the RMS current groups of the current density check, which are
 listed open.
 
-3. Changes
-==========
+7. Changes of Release 1.4
+=========================
 
 * Each revision ends with a fill stage (Block Specification, section 20).
   It draws metal fill on Metal1 to Metal5 and TopMetal1 and active fill on
@@ -73,8 +168,8 @@ listed open.
   make checks them before any stage.
 * ``make check-views`` names what its read-back line counts.
 
-4. Open Items
-=============
+8. Open Items of Release 1.4
+============================
 
 * Throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to
   12 channels, against 16,000 (unchanged from release 1.1).
@@ -90,11 +185,11 @@ listed open.
   fill (+0.014 ns).
 * Review items S7, S8 and S9 (S9 fixed in revision eco2 only), the predict
   scoreboard's landing-bit mutant and the ``rtl`` item's random compare
-  points stay as in release 1.3 (section 8).
+  points stay as in release 1.3 (section 12).
 * The DRC extra rules were not run on the filled GDS; they found no marker
   on the unfilled GDS of release 1.3.
 
-5. Release 1.3
+9. Release 1.3
 ==============
 
 Release 1.3 delivers Potteryl-VTD on IHP SG13G2 at 155 MHz with CHANNELS = 5
@@ -106,8 +201,8 @@ All three are built by ``make signoff`` from commit 20024bf, and their
 hand-off views by ``make handoff handoff-eco handoff-eco2``. None is signed
 off.
 
-6. Verdicts of Release 1.3
-==========================
+10. Verdicts of Release 1.3
+===========================
 
 The verdicts below come from a clean clone of commit 20024bf.
 
@@ -127,8 +222,8 @@ check's base_layers item is open too, since its layout change is not made
 in the metal layers alone. Every own check of the project passes on every
 revision.
 
-7. Changes of Release 1.3
-=========================
+11. Changes of Release 1.3
+==========================
 
 * The base carries 2,325 spare cells in 141 clusters, 1.87% of its placed
   cells: a general cluster of 17 cells in each of the 13 x 9 tiles of about
@@ -146,12 +241,12 @@ revision.
   replica offset falls from 3.0e-4 chip to 0. The filter run keeps its
   1,488 cycles, and the loop closure takes one cycle more per channel.
   Its layout corrects the program decode with 10 new cells, since the
-  metal-only correction on the spares missed setup (section 8).
+  metal-only correction on the spares missed setup (section 12).
 * The ECO's fanout repair no longer loads a driver's own input nets over
   the limit. The ECO adds 175 cells and moves none.
 
-8. Open Items of Release 1.3
-============================
+12. Open Items of Release 1.3
+=============================
 
 * Throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to
   12 channels, against 16,000 (unchanged from release 1.1).
@@ -173,8 +268,8 @@ revision.
   random cycles (see the README); the project's own equivalence proof of
   the routed netlist against the RTL covers them.
 
-9. Release 1.2
-==============
+13. Release 1.2
+===============
 
 Release 1.2 delivers the same block as release 1.1, Potteryl-VTD on IHP
 SG13G2 at 155 MHz with CHANNELS = 5, in its base and ECO revisions, with a
@@ -183,7 +278,7 @@ of their banks. The RTL is that of release 1.1. Both revisions are built by
 ``make signoff`` from commit ddd12fa, and their hand-off views by ``make
 handoff handoff-eco``. Neither is signed off.
 
-10. Verdicts of Release 1.2
+14. Verdicts of Release 1.2
 ===========================
 
 The verdicts below come from a clean clone of commit ddd12fa.
@@ -201,7 +296,7 @@ The one failing check of the sign-off command in both revisions is still the
 throughput goal. Every own check of the project passes on both revisions,
 the lanes' placement included.
 
-11. Changes of Release 1.2
+15. Changes of Release 1.2
 ==========================
 
 * The four covariance banks stand side by side from the west edge of the
@@ -225,7 +320,7 @@ the lanes' placement included.
 * ``make crossings`` times every register group that crosses into or out
   of a lane, and ``make picture-band`` draws the filter band.
 
-12. Open Items of Release 1.2
+16. Open Items of Release 1.2
 =============================
 
 * Throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to
@@ -238,7 +333,7 @@ the lanes' placement included.
   active fill. The DRC extra rules were not rerun on the release 1.2 layout.
 * The ECO's slew repair adds 21 buffers, most on lane 0's bank write data.
 
-13. Release 1.1
+17. Release 1.1
 ===============
 
 Release 1.1 delivers the same block as release 1.0, Potteryl-VTD on IHP
@@ -247,7 +342,7 @@ shorter filter run and a base layout that leaves the ECO more margin. Both
 revisions are built by ``make signoff`` from commit 12c6a26. Neither is
 signed off.
 
-14. Verdicts of Release 1.1
+18. Verdicts of Release 1.1
 ===========================
 
 The verdicts below come from a clean clone of commit 12c6a26.
@@ -265,7 +360,7 @@ The one failing check of the sign-off command in both revisions is still the
 throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to 12
 channels, against 16,000.
 
-15. Changes of Release 1.1
+19. Changes of Release 1.1
 ==========================
 
 * The reciprocal takes two Newton-Raphson steps instead of three, and its
@@ -288,7 +383,7 @@ channels, against 16,000.
   route has no overflow, and the 2 edges reported in release 1.0 came from
   an earlier route's markers.
 
-16. Open Items of Release 1.1
+20. Open Items of Release 1.1
 =============================
 
 The items below are open in this release, each with its figures in the
@@ -308,7 +403,7 @@ pending list of the sign-off configuration.
 * The kit's density rules fail on the block, which carries no metal or
   active fill. The main DRC rules and the extra rules found no marker.
 
-17. Release 1.0
+21. Release 1.0
 ===============
 
 Release 1.0 delivers Potteryl-VTD on IHP SG13G2 at 155 MHz with CHANNELS = 5,
@@ -317,7 +412,7 @@ floor (Block Specification, section 19.2). Both are built by ``make signoff``
 from commit 54657e3, and their hand-off views by ``make handoff`` and ``make
 handoff-eco`` (Integration Notes, section 7). Neither revision is signed off.
 
-18. Verdicts of Release 1.0
+22. Verdicts of Release 1.0
 ===========================
 
 The verdicts below come from a clean clone of commit 54657e3.
@@ -339,7 +434,7 @@ sign-off inside ``make signoff`` was stopped by the kernel for want of
 memory, because a release run had been started beside it, and the ECO
 release run at the same commit passed every other check.
 
-19. Open Items of Release 1.0
+23. Open Items of Release 1.0
 =============================
 
 The items below are open in this release, each with its figures and
@@ -356,7 +451,7 @@ attempts in the pending list of the sign-off configuration.
   the model (Block Specification, section 6.9).
 * DRC extra rules and density rules were not run.
 
-20. Changes of Release 1.0 Since the First Full Pass
+24. Changes of Release 1.0 Since the First Full Pass
 ====================================================
 
 * The filter run takes 1,581 cycles at 5 channels, down from 2,357.

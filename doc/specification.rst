@@ -1955,12 +1955,18 @@ global routes, because the tree builder's placement estimates read 0.17 ns
 where the routed tree had 0.28 ns. From the root down, a branch that ends
 more than half a stage late moves up a level, one that ends as early gets a
 buffer ahead of it, and tree buffers are then sized, each change kept only if
-its branch ends nearer the mean, in three rounds. The routed base layout
-measures an insertion delay of 1.803 to 1.937 ns and a skew of 0.133 ns over
-the 17,627 ``clk`` registers at the slow corner, the 117 spare flops of
-section 19.3 among them, and 0.066 ns at the fast corner (flow extraction, no
-derates), so the 0.2 ns target is met. Release 1.2 measured 0.135 ns and
-0.065 ns without spare cells.
+its branch ends nearer the mean, in three rounds. The routed base layout of
+release 1.5 (``make signoff`` in a clean clone of commit 60bfb98) measures an
+insertion delay of 2.273 to 2.615 ns and a skew of 0.343 ns over the 17,627
+``clk`` registers at the slow corner, the 117 spare flops of section 19.3
+among them, and 0.954 to 1.109 ns (0.155 ns) at the fast corner (flow
+extraction, no derates), so the 0.2 ns target is missed at the slow corner.
+The drivers split for current density after the balance (section 17.5)
+halve their loads without a matching change of delay, and the balance does
+not run again after them: branches end from 0.14 ns early to 0.20 ns late,
+the latest behind the file gate. The sign-off's setup and hold pass with it.
+Release 1.4 measured 1.803 to 1.937 ns and 0.133 ns, and 0.066 ns at the
+fast corner.
 
 The tree follows the rules below.
 
@@ -1976,9 +1982,10 @@ The tree follows the rules below.
   placement estimates, aiming 0.03 ns above the limit. ``make check-clocks``
   measures it on the routed layout at both corners, without derates, as the
   earliest of those registers' clock arrivals less the bank's clock pin
-  arrival, and fails below 0.05 ns. On the routed base layout the leads are
-  0.128 to 0.433 ns at the slow corner and 0.062 to 0.186 ns at the fast
-  corner, where the SRAMs are timed with their -55 C view. Release 1.2, whose
+  arrival, and fails below 0.05 ns. On the routed base layout of release
+  1.5 the leads are 0.224 to 0.381 ns at the slow corner and 0.089 to 0.163
+  ns at the fast corner (release 1.4: 0.128 to 0.433 ns and 0.062 to 0.186
+  ns), where the SRAMs are timed with their -55 C view. Release 1.2, whose
   tree held the lead over the registers' mean, measured 0.043 ns for
   channel 3's bank at the fast corner.
 * The port registers of section 15.4 sit on leaves whose latency lies within
@@ -2124,6 +2131,41 @@ The flow holds these in five steps.
 5. Later routing, in this stage and in the ECO revisions, holds every clock
    net whose wires it does not need, because the router would otherwise
    take the second cuts for breaches of the rule's doubled spacing.
+
+The cost was estimated on trial trees before the layout was routed with the
+rule: about 1.8 times the tree buffers of release 1.4 (5,001 against
+2,796 on the tree builder's count), 0.3 ns more insertion delay (2.24 to
+2.44 ns against 1.96 to 2.16 ns on its estimates), the same skew bound, and
+three tracks for every length of clock wire. The routed base of release 1.5
+(``make signoff`` in a clean clone of commit 60bfb98) measured the figures
+below; ``scripts/clock_wiring.py`` counts the wire and cuts from the routed
+DEF, and ``scripts/clock_power.py`` the tree's power from the sign-off's
+cell powers.
+
+.. table:: Clock tree of release 1.4 and release 1.5 (base)
+
+   ================================ ======================= =======================
+   Figure                           Release 1.4             Release 1.5
+   ================================ ======================= =======================
+   tree buffers                     2,846 (195 buf_16)      5,482 (2,246 buf_8)
+   drivers split for current        none                    224 in the tree, 162
+                                                            after routing
+   clock wire at the rule's width   none (33 nets spaced)   453 mm
+   clock wire at the layer's width  378 mm                  21 mm
+   tracks taken, Metal2 to Metal5   1.0, 0.9, 1.3, 1.2 %    2.3, 3.4, 5.9, 4.5 %
+   clock vias with two cuts         0 of 78,295             79,040 of 99,011
+   tree power on the workload       23.6 mW of 89.3 mW      35.4 mW of 101.7 mW
+   ================================ ======================= =======================
+
+The vias that keep one cut are the register clock pins' Via1 (19,831), where
+only the pin's own charge flows, and 45 driver Via1, 46 Via2 and 14 Via3,
+whose pins or neighbours left no room. Their nets are held to the single-cut
+limit by step 4, in two rounds. The current density check of the same run
+finds 30 items of clock nets over their limit, the worst 1.56 times at a
+driver's single-cut Via1 (``clknet_5_13_0__000487_``, 0.311 mA); they stay
+open (section 16.9). The splits after the balance cost the tree its skew
+target at the slow corner (section 17.1), and the larger tree took tile row
+0 to 74.3 % utilization against 72 % (section 16.2).
 
 18. Test
 ========
@@ -2689,8 +2731,8 @@ values are given in the table below.
    Layer     Space (``FILL_KEEPOUT_SPACE``)   Adjacent (``FILL_KEEPOUT_ADJACENT``)
    ========= ================================ ======================================
    Metal1    2.0 um                           1.0 um
-   Metal2    0.8 um                           0
-   Metal3    0.8 um                           0
+   Metal2    0.6 um                           0
+   Metal3    0.42 um                          0
    Metal4    2.0 um                           0.5 um
    Metal5    2.0 um                           1.0 um
    ========= ================================ ======================================
@@ -2716,6 +2758,15 @@ left.
    second                 43.38 %  35.83 %  36.41 %  37.05 %  38.99 %
    third, chosen          43.38 %  36.76 %  37.09 %  37.41 %  38.99 %
    ====================== ======== ======== ======== ======== ========
+
+In release 1.5 the clock rule's wide wires (section 17.5) cover more of
+Metal2 to Metal5 and keep their neighbours further off. With the keep-out
+of release 1.4, a trial of the base left Metal3 at 34.55 % global density
+against the kit's 35 %, and 0.6 um left 35.02 %. The keep-out table above
+gives the values of release 1.5: 0.6 um on Metal2 and the kit's own 0.42 um
+on Metal3. The text and tables that follow, down to the slack table, give
+release 1.4's drawing, and the last two tables of this section those of
+release 1.5.
 
 The 0.8 um space takes up the density margin of Metal2 and Metal3, so they
 have no adjacent keep-out and fill can still lie above or below a listed
@@ -2757,6 +2808,34 @@ worse of fill on every net and fill beside the clock nets alone.
    base         +0.378 ns        +0.309 ns        +0.039 ns        +0.031 ns
    ECO          +0.378 ns        +0.309 ns        +0.039 ns        +0.036 ns
    eco2         +0.085 ns        +0.014 ns        +0.039 ns        +0.036 ns
+   ============ ================ ================ ================ ================
+
+The tables below give the global densities of the kit's deck and the slack
+with fill of release 1.5 (``make signoff`` in a clean clone of commit
+60bfb98). The worst windows were not measured again.
+
+.. table:: Global density of release 1.5
+
+   ========= ======== ======== ========
+   Layer     base     ECO      eco2
+   ========= ======== ======== ========
+   Activ     38.55 %  38.47 %  n/f
+   Metal1    43.39 %  43.38 %  n/f
+   Metal2    37.36 %  37.33 %  n/f
+   Metal3    37.12 %  37.10 %  n/f
+   Metal4    36.34 %  36.27 %  n/f
+   Metal5    38.42 %  38.34 %  n/f
+   TopMetal1 39.93 %  39.93 %  n/f
+   ========= ======== ======== ========
+
+.. table:: Slack with fill of release 1.5
+
+   ============ ================ ================ ================ ================
+   Revision     Setup, sign-off  Setup with fill  Hold, sign-off   Hold with fill
+   ============ ================ ================ ================ ================
+   base         +0.404 ns        +0.309 ns        +0.041 ns        +0.034 ns
+   ECO          +0.404 ns        +0.309 ns        +0.041 ns        +0.034 ns
+   eco2         n/f              n/f              n/f              n/f
    ============ ================ ================ ================ ================
 
 20.5 Fill in the GDS only
