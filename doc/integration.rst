@@ -545,11 +545,11 @@ commit 60bfb98) are given below, with release 1.4 for comparison.
    ======== ========== ========== ========== ========== ============
    Class    Quantity   Base       ECO        eco2       Release 1.4
    ======== ========== ========== ========== ========== ============
-   grid     DC         0.444      0.444      n/f        0.417
-   clock    average    0.146      0.146      n/f        0.552
-   clock    RMS        1.556      1.556      n/f        4.402
-   signal   average    0.075      0.075      n/f        0.078
-   signal   RMS        0.963      0.892      n/f        1.123
+   grid     DC         0.444      0.444      0.444      0.417
+   clock    average    0.146      0.146      0.146      0.552
+   clock    RMS        1.556      1.556      1.556      4.402
+   signal   average    0.075      0.075      0.074      0.078
+   signal   RMS        0.963      0.892      0.889      1.123
    ======== ========== ========== ========== ========== ============
 
 The clock tree is built and routed for current density (Block

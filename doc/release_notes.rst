@@ -31,7 +31,8 @@ with them; they are in signoff/pending since the commit after that run.
                                             register 201.0 um from a spare flop
    ECO       SIGNOFF OPEN, 29 passed        the base's three; global route
                                             overflow on 2 gcell edges
-   eco2      not finished                   not finished
+   eco2      SIGNOFF OPEN, 28 passed        the base's three
+             (frozen ``base_layers`` open)
    ========= ============================== =========================================
 
 The open items of the sign-off are the throughput goal and TopMetal2's

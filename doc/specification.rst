@@ -2819,13 +2819,13 @@ with fill of release 1.5 (``make signoff`` in a clean clone of commit
    ========= ======== ======== ========
    Layer     base     ECO      eco2
    ========= ======== ======== ========
-   Activ     38.55 %  38.47 %  n/f
-   Metal1    43.39 %  43.38 %  n/f
-   Metal2    37.36 %  37.33 %  n/f
-   Metal3    37.12 %  37.10 %  n/f
-   Metal4    36.34 %  36.27 %  n/f
-   Metal5    38.42 %  38.34 %  n/f
-   TopMetal1 39.93 %  39.93 %  n/f
+   Activ     38.55 %  38.47 %  38.47 %
+   Metal1    43.39 %  43.38 %  43.30 %
+   Metal2    37.36 %  37.33 %  37.30 %
+   Metal3    37.12 %  37.10 %  37.10 %
+   Metal4    36.34 %  36.27 %  35.88 %
+   Metal5    38.42 %  38.34 %  37.89 %
+   TopMetal1 39.93 %  39.93 %  39.93 %
    ========= ======== ======== ========
 
 .. table:: Slack with fill of release 1.5
@@ -2835,7 +2835,7 @@ with fill of release 1.5 (``make signoff`` in a clean clone of commit
    ============ ================ ================ ================ ================
    base         +0.404 ns        +0.309 ns        +0.041 ns        +0.034 ns
    ECO          +0.404 ns        +0.309 ns        +0.041 ns        +0.034 ns
-   eco2         n/f              n/f              n/f              n/f
+   eco2         +0.176 ns        +0.140 ns        +0.041 ns        +0.034 ns
    ============ ================ ================ ================ ================
 
 20.5 Fill in the GDS only

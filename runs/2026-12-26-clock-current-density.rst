@@ -137,8 +137,10 @@ corrected nets, 10 new cells) is found again.
 7. Open
 =======
 
-The release 1.5 run failed three of the project's own checks on the new
-tree, which are now listed in signoff/pending:
+The release 1.5 run (``make -k signoff``, 6,949 s, exit code 2) gave SIGNOFF
+OPEN in all three revisions (28, 29 and 28 items passed, record checks
+included) and failed three of the project's own checks on the new tree,
+which are now listed in signoff/pending:
 
 * Clock skew 0.343 ns at the slow corner against the plan's 0.20 ns (0.155
   ns fast): the balance ended at 0.170 ns on its own estimates, and the 82

@@ -48,13 +48,13 @@ split again after routing. The current density check now judges each
 element at its share of the net's charge, with loads that count the fill
 (specification 16.9). The figures below come from `make -k signoff` in a
 clean clone of commit 60bfb98, run alone with an empty home and a Python
-holding only `requirements.txt` and pytest (runs/2026-12-26-clock-current-density.rst).
+holding only `requirements.txt` and pytest; it ended after 6,949 s with exit code 2 on the own checks named below (runs/2026-12-26-clock-current-density.rst).
 
 | Revision | `signoff run` in make signoff | Own checks that failed | Open items |
 |---|---|---|---|
 | base | SIGNOFF OPEN, 28 passed (drc TM2.c, goals open) | clock skew 0.343 ns against 0.20 ns (slow corner); floorplan: tile row 0 at 74.3 % against 72 %, one register 201.0 um from a spare flop against 200 um | throughput goal; TopMetal2 density; RMS current of 30 clock elements |
 | ECO | SIGNOFF OPEN, 29 passed (drc TM2.c, goals open) | the base's three; global route overflow on 2 gcell edges | the base's items |
-| eco2 | not finished | not finished | the base's items; eco2 `base_layers` |
+| eco2 | SIGNOFF OPEN, 28 passed (frozen base_layers, drc TM2.c, goals open) | the base's three | the base's items; eco2 `base_layers` |
 
 The clock rule, the second cuts and the splits took the worst clock RMS
 ratio from 4.40 to 1.56 and its items from 729 to 30 in the base, and the
@@ -82,22 +82,22 @@ results of that run, with release 1.4 in brackets where it differs.
 | Target | Specification | Base | ECO revision | Revision eco2 |
 |---|---|---|---|---|
 | Cells | about 100,000 (ceiling 200,000) | 99,774 synthesized, 127,503 placed (124,486), 2,325 of them spares | 171 added, 0 moved (limit 200; 177 and 0) | 10 added to the ECO revision, 0 moved (metal-only intended: open) |
-| Setup, clk 6.45 ns | no negative slack at any corner | +0.404 ns slow (+0.378), +2.058 ns fast | +0.404 ns slow, +2.058 ns fast | not finished |
-| Hold | no negative slack at any corner | +0.041 ns fast (+0.039), +0.219 ns slow | +0.041 ns fast, +0.219 ns slow | not finished |
-| Setup and hold with fill (`make fill-timing`) | no negative slack | setup +0.309 ns, hold +0.034 ns | setup +0.309 ns, hold +0.034 ns | not finished |
+| Setup, clk 6.45 ns | no negative slack at any corner | +0.404 ns slow (+0.378), +2.058 ns fast | +0.404 ns slow, +2.058 ns fast | +0.176 ns slow (through the new cells; +0.085), +2.058 ns fast |
+| Hold | no negative slack at any corner | +0.041 ns fast (+0.039), +0.219 ns slow | +0.041 ns fast, +0.219 ns slow | +0.041 ns fast, +0.219 ns slow |
+| Setup and hold with fill (`make fill-timing`) | no negative slack | setup +0.309 ns, hold +0.034 ns | setup +0.309 ns, hold +0.034 ns | setup +0.140 ns (decode path; +0.014), hold +0.034 ns |
 | Die area, aspect ratio | under 7 mm2, 1.55 to 1.65 | 3.851 mm2, 1.588 | unchanged (frozen) | unchanged (frozen) |
-| Utilization | 62% at the start; 72 % a band | 71.4% of the core with SRAMs (70.0%); tile row 0 74.3 %: **missed** | 71.4%; tile row 0 74.3 %: **missed** | not finished |
-| Global route overflow | none | 0 edges | 2 edges: **missed** | not finished |
-| Static IR drop | within 3% per rail | 0.11% | 0.11% | not finished |
-| DRC (main rules), LVS, with fill | clean | 0, clean | 0, clean | not finished |
-| Density, kit's rules on the filled GDS | pass | all pass but TopMetal2 (TM2.c, the chip's layer); Metal2 37.4%, Metal3 37.1%, Metal4 36.3% | the same; Metal2 37.3%, Metal3 37.1%, Metal4 36.3% | not finished |
-| Current density (`make check-em`), against the DC limit derated to 125 C | no item over its limit | grid 0.44, average 0.15 (clock) and 0.08 (signal), RMS signal 0.96; RMS clock 1.56 at 30 items: **open** (4.40 at 729) | RMS clock 1.56 at 29 items: **open**; the rest pass | not finished |
+| Utilization | 62% at the start; 72 % a band | 71.4% of the core with SRAMs (70.0%); tile row 0 74.3 %: **missed** | 71.4%; tile row 0 74.3 %: **missed** | 71.4%; tile row 0 74.3 %: **missed** |
+| Global route overflow | none | 0 edges | 2 edges: **missed** | 0 edges |
+| Static IR drop | within 3% per rail | 0.11% | 0.11% | 0.11% |
+| DRC (main rules), LVS, with fill | clean | 0, clean | 0, clean | 0, clean |
+| Density, kit's rules on the filled GDS | pass | all pass but TopMetal2 (TM2.c, the chip's layer); Metal2 37.4%, Metal3 37.1%, Metal4 36.3% | the same; Metal2 37.3%, Metal3 37.1%, Metal4 36.3% | the same; Metal2 37.3%, Metal3 37.1%, Metal4 35.9% |
+| Current density (`make check-em`), against the DC limit derated to 125 C | no item over its limit | grid 0.44, average 0.15 (clock) and 0.08 (signal), RMS signal 0.96; RMS clock 1.56 at 30 items: **open** (4.40 at 729) | RMS clock 1.56 at 29 items: **open**; the rest pass | RMS clock 1.56 at 28 items: **open**; the rest pass |
 | Clock skew (plan) | 0.20 ns | 0.343 ns slow: **missed**, 0.155 ns fast (0.133, 0.066) | same tree (frozen) | same tree (frozen) |
 | Clock insertion delay | (reported) | 2.273 to 2.615 ns slow, 0.954 to 1.109 ns fast (1.803 to 1.937, 0.784 to 0.850) | same tree | same tree |
 | SRAM clock lead | 0.05 ns over the earliest read register | at least 0.224 ns slow, 0.089 ns fast | same | same |
 | Filter throughput at 12 channels | 16,000 cycles scaled by (12/C)^3 | 1,488 cycles at 5 channels, 20,570 scaled: **open**; 11,238 cycles measured at 12 channels in the unit test | same | same |
 | Testbench | BENCH PASS in every run | 15 of 15 items (11 runs) | 16 of 16 items (12 runs) | 16 of 16 items (12 runs) |
-| Power on the workload | (reported) | 101.7 mW (89.3), of which the clock tree 35.4 mW (23.6) | 101.7 mW, clock tree 35.4 mW | not finished |
+| Power on the workload | (reported) | 101.7 mW (89.3), of which the clock tree 35.4 mW (23.6) | 101.7 mW, clock tree 35.4 mW | 101.7 mW, clock tree 35.4 mW |
 | Spare cells | 1 to 2% of the placed cells, each kind within 200 um of every register | 2,325 (1.82%), farthest register 201.0 um from its nearest spare flop: **missed** by 1 um | unchanged | unchanged |
 
 The equivalence, coverage and mutant items of the sign-off passed as in
