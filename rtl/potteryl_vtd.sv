@@ -64,12 +64,14 @@ module potteryl_vtd #(
 
   logic [19:0] epoch_len;
   logic        epoch_strobe;
+  logic        rate_load;
   logic [31:0] epoch_count;
   logic [4:0]  dump_slot;
 
   logic [CHANNELS-1:0][15:0] channel_data;
   logic [CHANNELS-1:0]       channel_valid;
   logic [CHANNELS-1:0]       channel_strobe;
+  logic [CHANNELS-1:0]       channel_load;
 
   vtd_epoch_timer u_timer (
     .clk          (clk),
@@ -88,9 +90,11 @@ module potteryl_vtd #(
     .sample_data    (sample_data),
     .sample_valid   (sample_valid),
     .epoch_strobe   (epoch_strobe),
+    .rate_load      (rate_load),
     .channel_data   (channel_data),
     .channel_valid  (channel_valid),
-    .channel_strobe (channel_strobe)
+    .channel_strobe (channel_strobe),
+    .channel_load   (channel_load)
   );
 
   // ==========================================================================
@@ -134,6 +138,7 @@ module potteryl_vtd #(
       .sample_data     (channel_data[c]),
       .sample_valid    (channel_valid[c]),
       .sample_strobe   (channel_strobe[c]),
+      .rate_load       (channel_load[c]),
       .dump_shift      (dump_shift),
       .bc_valid        (bc_valid[c]),
       .bc_channel      (bc_channel[c]),
@@ -311,6 +316,7 @@ module potteryl_vtd #(
     .set_overrun       (set_overrun),
     .set_diagonal      (set_diagonal),
     .filter_cycles     (filter_cycles),
+    .rate_load         (rate_load),
     .lc_valid          (lc_valid),
     .lc_channel        (lc_channel),
     .lc_select         (lc_select),
@@ -339,7 +345,7 @@ module potteryl_vtd #(
   ) u_outputs (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .epoch_strobe      (epoch_strobe),
+    .rate_load         (rate_load),
     .lc_valid          (lc_valid),
     .lc_channel        (lc_channel),
     .lc_select         (lc_select),

@@ -12,6 +12,7 @@ module vtd_channel #(
   input  logic [15:0] sample_data,
   input  logic        sample_valid,
   input  logic        sample_strobe,
+  input  logic        rate_load,
   input  logic [3:0]  dump_shift,
 
   input  logic        bc_valid,
@@ -66,7 +67,7 @@ module vtd_channel #(
   assign bc_write[0] = bc_hit && (bc_select == SELECT_CARRIER);
   assign bc_write[1] = bc_hit && (bc_select == SELECT_CODE);
   assign bc_write[2] = bc_hit && (bc_select == SELECT_SETUP);
-  assign setup_load  = sample_strobe && setup_waiting;
+  assign setup_load  = rate_load && setup_waiting;
 
   for (genvar word = 0; word < 3; word++) begin : g_pending_gate
     vtd_clock_gate u_gate (
@@ -102,13 +103,14 @@ module vtd_channel #(
     end
   end
 
-  // A word that arrives with the strobe waits for the next strobe
+  // Pending words load only at a strobe that carries rate_load, which the
+  // sequencer gives once every word of a broadcast or closure has arrived.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       setup_waiting <= 1'b0;
     end else if (bc_write[2]) begin
       setup_waiting <= 1'b1;
-    end else if (sample_strobe) begin
+    end else if (rate_load) begin
       setup_waiting <= 1'b0;
     end
   end
@@ -165,7 +167,7 @@ module vtd_channel #(
     .clk          (clk),
     .rst_n        (rst_n),
     .test_enable  (test_enable),
-    .load         (sample_strobe),
+    .load         (rate_load),
     .rate_pending (carrier_pending),
     .phase_index  (phase_index)
   );
@@ -174,7 +176,7 @@ module vtd_channel #(
     .clk          (clk),
     .rst_n        (rst_n),
     .test_enable  (test_enable),
-    .load         (sample_strobe),
+    .load         (rate_load),
     .restart      (setup_load),
     .rate_pending (code_pending),
     .chip_step    (chip_step),

@@ -42,6 +42,7 @@ module vtd_filter_engine #(
   output logic        set_overrun,
   output logic        set_diagonal,
   output logic [15:0] filter_cycles,
+  output logic        rate_load,
 
   output logic        lc_valid,
   output logic [3:0]  lc_channel,
@@ -73,6 +74,8 @@ module vtd_filter_engine #(
   // Sequencer
   // --------------------------------------------------------------------------
   logic                mw_cov_read;
+  logic                meas_accept;
+  logic                meas_taken;
   logic                mw_cov_write;
   logic                mw_table_read;
   logic                mw_table_write;
@@ -168,8 +171,14 @@ module vtd_filter_engine #(
     .skip_channel      (skip_channel),
     .skip_kind         (skip_kind),
     .set_overrun       (set_overrun),
-    .filter_cycles     (filter_cycles)
+    .filter_cycles     (filter_cycles),
+    .rate_load         (rate_load),
+    .meas_accept       (meas_accept)
   );
+
+  // A pass started by a strobe that found the filter busy leaves the values
+  // of the run in progress, which processes the dumps of the epoch before.
+  assign meas_taken = meas_write && meas_accept;
 
   // --------------------------------------------------------------------------
   // Clock gates
@@ -442,7 +451,7 @@ module vtd_filter_engine #(
     .gain_data         (data_k_all[2]),
     .gain_w            (gain_w),
     .constants         (constants),
-    .meas_write        (meas_write),
+    .meas_write        (meas_taken),
     .meas_index        (meas_index),
     .meas_value        (meas_value),
     .table_read        (scalar_table_read),

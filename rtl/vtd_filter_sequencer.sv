@@ -72,7 +72,11 @@ module vtd_filter_sequencer #(
   output logic [3:0]            skip_channel,
   output logic                  skip_kind,
   output logic                  set_overrun,
-  output logic [15:0]           filter_cycles
+  output logic [15:0]           filter_cycles,
+
+  // channel rate and setup loads, discriminator values
+  output logic                  rate_load,
+  output logic                  meas_accept
 );
 
   localparam int MEASUREMENTS = 2 * CHANNELS;
@@ -147,19 +151,32 @@ module vtd_filter_sequencer #(
   // --------------------------------------------------------------------------
   // Strobe, start rule and status
   // --------------------------------------------------------------------------
-  // A strobe that loads a broadcast's words arms the filter, one that finds
-  // the filter disabled or busy disarms it, and an armed filter runs at
-  // every strobe until it is disabled.
+  // The channels load their pending words only at a strobe that finds the
+  // last broadcast or loop closure finished, so that every channel changes
+  // rate on the same sample. The last word leaves the scalar unit at least
+  // a cycle before done, and crosses the broadcast rows before the channels
+  // see the strobe three cycles later.
+  //
+  // The strobe that loads a broadcast's words arms the filter, one that
+  // finds the filter disabled or busy disarms it, and an armed filter runs
+  // at every strobe until it is disabled. A broadcast request disarms it at
+  // once, ahead of a strobe in the same cycle.
   logic run_idle;
   logic run_start;
+  logic words_complete;
   logic broadcast_words;
 
   assign run_idle = (state == IDLE || state == MEMORY) && !start_pending && !broadcast_pending;
   assign run_start = epoch_strobe && filter_enable && run_idle && armed;
+  assign rate_load = epoch_strobe && words_complete;
+
+  // Once a run has its measurements, a later pass must not replace them.
+  assign meas_accept = run_idle || !meas_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
+      words_complete <= 1'b0;
       broadcast_words <= 1'b0;
       start_pending <= 1'b0;
       broadcast_pending <= 1'b0;
@@ -171,8 +188,8 @@ module vtd_filter_sequencer #(
         meas_ready <= 1'b1;
       end
       if (epoch_strobe) begin
-        broadcast_words <= 1'b0;
-        if (broadcast_words) begin
+        if (words_complete && broadcast_words) begin
+          broadcast_words <= 1'b0;
           armed <= 1'b1;
         end else if (!filter_enable || !run_idle) begin
           armed <= 1'b0;
@@ -191,11 +208,19 @@ module vtd_filter_sequencer #(
       if (state == START) begin
         start_pending <= 1'b0;
       end
+      if (run_closure) begin
+        words_complete <= 1'b0;
+      end
+      if ((state == CLOSURE || state == BROADCAST) && scalar_done) begin
+        words_complete <= 1'b1;
+        broadcast_words <= state == BROADCAST;
+      end
       if (state == BROADCAST) begin
         broadcast_pending <= 1'b0;
-        if (scalar_done) begin
-          broadcast_words <= 1'b1;
-        end
+      end
+      if (broadcast_request) begin
+        broadcast_words <= 1'b0;
+        armed <= 1'b0;
       end
     end
   end

@@ -6,7 +6,7 @@ module vtd_loop_outputs #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       epoch_strobe,
+  input  logic                       rate_load,
   input  logic                       lc_valid,
   input  logic [3:0]                 lc_channel,
   input  logic [1:0]                 lc_select,
@@ -81,8 +81,8 @@ module vtd_loop_outputs #(
   // Turnaround word
   // ==========================================================================
 
-  // The strobe is delayed by two registers so that turn_valid changes right
-  // after edge S + 3, when the channels see the strobe that loads the rates.
+  // The loading strobe is delayed by two registers so that turn_valid
+  // changes right after edge S + 3, when the channels load the rates.
   logic        strobe_delayed_1;
   logic        strobe_delayed_2;
   logic        turn_pending;
@@ -97,7 +97,7 @@ module vtd_loop_outputs #(
       turn_valid       <= 1'b0;
       turn_rate        <= '0;
     end else begin
-      strobe_delayed_1 <= epoch_strobe;
+      strobe_delayed_1 <= rate_load;
       strobe_delayed_2 <= strobe_delayed_1;
       turn_valid       <= strobe_delayed_2 & turn_pending;
       if (strobe_delayed_2 && turn_pending) begin

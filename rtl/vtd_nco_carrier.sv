@@ -14,7 +14,7 @@ module vtd_nco_carrier (
   logic [31:0] phase;
   logic        rate_clk;
 
-  // Rate word, loaded at every strobe
+  // Rate word, loaded at the strobes that carry a whole set of words
   vtd_clock_gate u_rate_gate (
     .clk         (clk),
     .enable      (load),

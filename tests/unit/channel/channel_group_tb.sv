@@ -61,6 +61,7 @@ module channel_group_tb;
   logic [CHANNELS-1:0][15:0] channel_data;
   logic [CHANNELS-1:0]       channel_valid;
   logic [CHANNELS-1:0]       channel_strobe;
+  logic [CHANNELS-1:0]       channel_load;
 
   logic        disc_valid;
   logic [3:0]  disc_bank;
@@ -110,9 +111,11 @@ module channel_group_tb;
     .sample_data    (sample_data),
     .sample_valid   (sample_valid),
     .epoch_strobe   (epoch_strobe),
+    .rate_load      (epoch_strobe),
     .channel_data   (channel_data),
     .channel_valid  (channel_valid),
-    .channel_strobe (channel_strobe)
+    .channel_strobe (channel_strobe),
+    .channel_load   (channel_load)
   );
 
   vtd_read_scheduler u_scheduler (
@@ -161,6 +164,7 @@ module channel_group_tb;
       .sample_data     (channel_data[c]),
       .sample_valid    (channel_valid[c]),
       .sample_strobe   (channel_strobe[c]),
+      .rate_load       (channel_load[c]),
       .dump_shift      (dump_shift),
       .bc_valid        (bc_valid),
       .bc_channel      (bc_channel),

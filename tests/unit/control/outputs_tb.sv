@@ -57,7 +57,7 @@ module outputs_tb #(
   ) dut (
     .clk               (clk),
     .rst_n             (rst_n),
-    .epoch_strobe      (epoch_strobe),
+    .rate_load         (epoch_strobe),
     .lc_valid          (lc_valid),
     .lc_channel        (lc_channel),
     .lc_select         (lc_select),
