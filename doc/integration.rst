@@ -354,8 +354,9 @@ Specification.
    much wider than the range-rates' (for example 500 Hz against 30 Hz of
    standard deviation).
 5. Write 3 to CTRL, which requests a broadcast and sets FILTER_ENABLE in one
-   write. The setup and rate words load into the channels at the next epoch
-   strobe, and the first filter run starts at the strobe after that.
+   write. The setup and rate words load into the channels together at the
+   first epoch strobe after the broadcast ends, and the first filter run
+   starts at the strobe after that. The write may fall anywhere in an epoch.
 6. Read CTRL until BROADCAST reads 0, and then STATUS until BUSY reads 1,
    which marks the first run. Then write the working R_CARR values. The
    writes wait with ``apb_ready`` low until that run ends and land before the

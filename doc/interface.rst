@@ -83,7 +83,8 @@ cycle, and ``turn_rate`` holds the new word from that cycle on. Both change
 right after edge S + 3, where S is the edge that captures the first sample of
 epoch k + 1. A receiver therefore samples ``turn_valid`` high at edge S + 4,
 which is the cycle in which the channels load the rate words of the same loop
-closure. ``turn_rate`` keeps its value until the next word. After reset it is
+closure. A run that overran into epoch k + 1 sends its word at the start of
+epoch k + 2, with its rate words. ``turn_rate`` keeps its value until the next word. After reset it is
 0 and ``turn_valid`` is low. No turnaround word is sent after a broadcast.
 
 5. Measurement Stream

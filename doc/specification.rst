@@ -353,13 +353,16 @@ replica runs with them.
 The filter keeps an armed flag. A strobe that loads the words of a broadcast
 sets it, whatever the filter enable bit. A strobe that finds the filter
 enable bit clear, or the filter busy, clears it. A broadcast request and a
-core reset clear it at once. A filter run starts at strobe k when
+core reset clear it at once, and a request wins over a strobe in the same
+cycle. A filter run starts at strobe k when
 the filter enable bit is set, the filter is idle and the flag was set before
 the strobe, so that epoch k - 1 ran entirely under words from a broadcast or a
 loop closure. Once armed, the filter therefore runs at every strobe until it
 is disabled. A strobe that finds the filter busy sets the overrun status bit
 and starts nothing. The run processes the dumps of
 epoch k - 1 and has four steps, each using the results of the previous one.
+The discriminator pass that a busy strobe starts does not replace the
+values of epoch k - 1 that the run uses.
 Let b = (k + 1) mod 2, which is also the parity of epoch k - 1.
 
 **Predict.** For every pair of channels c <= d, the 3x3 block B = P(c, d) is
@@ -446,10 +449,12 @@ channel order, is queued for the measurement stream. It carries r and v after
 the last update, the channel's lock status and the index k - 1 of the epoch
 whose dumps were used.
 
-The rate words are broadcast to the channels and loaded at strobe k + 1. The
-turnaround word is sent on the ``turn_rate`` port in the cycle in which the
-channels load them (Potteryl-VTD Interface Specification, section on the
-turnaround port).
+The rate words are broadcast to the channels and loaded at strobe k + 1. A
+run whose loop closure is still sending at strobe k + 1, which is then an
+overrun, has its words loaded at strobe k + 2 instead. The channels never load
+part of a loop closure's or broadcast's words (section 9). The turnaround word
+is sent on the ``turn_rate`` port in the cycle in which the channels load
+them (Potteryl-VTD Interface Specification, section on the turnaround port).
 
 6.6 Broadcast
 -------------
@@ -458,10 +463,15 @@ Writing 1 to the BROADCAST bit of the CTRL register while the filter is
 disabled runs the loop closure alone in the current epoch k, from the state
 and the replica words in the table, and sends each channel's SETUP word
 before its rate words. No predict, update or beat takes place. The words load
-at strobe k + 1. A setup word restarts the code generator (section 4.3). With
-the filter enabled before strobe k + 2, the first filter run starts at strobe
-k + 2 and uses the dumps of epoch k + 1, which was made entirely under the
-broadcast words. A broadcast writes its CODE_STEP and CARR_FREQ values to
+at strobe k + 1, the first strobe after the broadcast has sent its last word.
+A broadcast takes about 440 core cycles at 5 channels and 1,100 at 14 from
+the CTRL write, so one requested later in epoch k ends after strobe k + 1 and
+its words load at strobe k + 2. The strobe that loads the words arms the
+filter, and the first filter run starts at the strobe after it. With the
+words loaded at strobe k + 1 and the filter enabled before strobe k + 2, the
+first run starts at strobe k + 2 and uses the dumps of epoch k + 1, which was
+made entirely under the broadcast words. A setup word restarts the code
+generator (section 4.3). A broadcast writes its CODE_STEP and CARR_FREQ values to
 both parities, since the channels run under its words for epochs k + 1 and
 k + 2. A BROADCAST write while the filter is enabled is ignored. A broadcast
 requested while a run is still in progress starts when the run ends.
@@ -766,10 +776,16 @@ channel is locked while the counter is 8 or more.
 Rate words and setup words travel to the channels on one registered broadcast
 bus of 39 bits (32 data bits, channel number, register select and valid), with
 a register stage in each tile row. Each channel holds them in pending
-registers and loads them at the next epoch strobe, so every channel changes
-rate on the same sample. The turnaround word waits in a pending register and
-is sent as a one-cycle ``turn_valid`` strobe in the cycle in which the
-channels load their rates.
+registers and loads them at a strobe that the filter engine marks as loading
+(``rate_load``). The engine marks the first strobe after the last word of a
+broadcast or loop closure has been sent, so every channel changes rate on the
+same sample and takes every word of one broadcast or loop closure together.
+The mark travels to the channels beside the strobe through the sample tree.
+The last word leaves the scalar unit at least a cycle before the sequence
+ends, and crosses the tile rows (at most four) before the channels see the
+marked strobe. The turnaround word waits in a pending register and is sent as
+a one-cycle ``turn_valid`` strobe in the cycle in which the channels load
+their rates.
 
 The measurement FIFO holds one epoch's beats (CHANNELS entries) and sits in
 the filter band. It feeds a two-entry skid buffer and the output registers
@@ -852,10 +868,11 @@ a new epoch, and the tree latency from the root registers to the channels is
 12.2 Sample distribution (``vtd_sample_tree``)
 ----------------------------------------------
 
-Inputs are the ports ``sample_data`` and ``sample_valid`` and
-``epoch_strobe``. Outputs, per channel c, are ``channel_data[c][15:0]``,
-``channel_valid[c]`` and ``channel_strobe[c]``, three cycles after the root
-registers. The root valid register is cleared by the core reset.
+Inputs are the ports ``sample_data`` and ``sample_valid``, ``epoch_strobe``
+and the engine's ``rate_load``. Outputs, per channel c, are
+``channel_data[c][15:0]``, ``channel_valid[c]``, ``channel_strobe[c]`` and
+``channel_load[c]``, three cycles after the root registers. The root valid
+register is cleared by the core reset.
 
 12.3 Channel (``vtd_channel``)
 ------------------------------
@@ -868,6 +885,7 @@ registers. The root valid register is cleared by the core reset.
    sample_data         in  16    from the tree
    sample_valid        in  1     from the tree
    sample_strobe       in  1     from the tree, with the first sample of an epoch
+   rate_load           in  1     from the tree, with a strobe that loads the words
    dump_shift          in  4     DUMP_SHIFT register
    bc_valid            in  1     broadcast bus word valid
    bc_channel          in  4     channel number
@@ -965,6 +983,7 @@ parameter ``INDEX``.
    set_overrun         out 1     one cycle
    set_diagonal        out 1     one cycle
    filter_cycles       out 16    FILTER_CYCLES register
+   rate_load           out 1     with a strobe that loads the pending words
    lc_valid            out 1     one broadcast word
    lc_channel          out 4
    lc_select           out 2     0 carrier rate, 1 code rate, 2 setup
@@ -989,7 +1008,7 @@ in which it is valid.
 ----------------------------------------------------
 
 It takes the ``lc_*`` and ``beat_*`` signals, ``lock_count`` and
-``lock_flags``, and ``epoch_strobe``. It drives the broadcast bus
+``lock_flags``, and ``rate_load``. It drives the broadcast bus
 (``bc_*``, one register stage per tile row), the ports ``turn_rate``,
 ``turn_valid``, ``meas_data`` and ``meas_valid``, takes ``meas_ready``, and
 gives the OVERFLOW count (16 bits) to the register file.
