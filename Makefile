@@ -382,6 +382,8 @@ CHECK_RESULTS   = $(CHECK_WORK)/results/ihp-sg13g2/$(TOP)/$(CHECK_VARIANT)
 CHECK_REPORTS   = $(CHECK_WORK)/reports/ihp-sg13g2/$(TOP)/$(CHECK_VARIANT)
 CHECK_OVERFLOW ?= $(CHECK_REPORTS)/5_1_grt_summary.rpt
 CHECK_OVERFLOW_KEY ?= route_overflow
+# Item keys of the final floorplan check, in the sign-off's level names
+CHECK_ITEMS     = $(TOP)$(if $(filter base,$(CHECK_VARIANT)),,-$(CHECK_VARIANT)):final_floorplan
 # The base keeps two sinks of each write-back leaf free for the ECO's flops
 CHECK_LEAF_SINKS = $(if $(filter eco,$(CHECK_VARIANT)),8,6)
 TYP_LIB        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -408,7 +410,7 @@ check-route: $(CHECK_RESULTS)/5_route.odb
 # Floorplan, utilization after SRAMs and halos, and chains of the final layout
 check-utilization: $(CHECK_RESULTS)/6_final.odb
 	python3 scripts/check_floorplan.py --def $(CHECK_RESULTS)/6_final.def --config flow/config.mk $(CHECK_FLOORPLAN_ARGS) \
-	  $(OPEN_IF_LISTED) final_floorplan
+	  --items $(CHECK_ITEMS)
 
 # Insertion delay and skew of both clocks at both corners, the clock leaves
 # of the lanes' write-back registers and the lead of each SRAM clock pin

@@ -180,19 +180,28 @@ def read_def(path):
 # Checks
 # ----------------------------------------------------------------------------
 class Checks:
-    def __init__(self, pending_rows):
+    def __init__(self, pending_rows, prefix=None):
         self.failures = 0
         self.open = 0
         self.rows = pending_rows
+        self.prefix = prefix
+
+    def item_key(self, name):
+        """Key of one item, such as potteryl_vtd:final_floorplan:spare_reach."""
+        return "%s:%s" % (self.prefix, re.sub(r"[^a-z0-9]+", "_", name.lower()).strip("_"))
 
     def expect(self, condition, name, detail, key=None):
         """A miss whose key signoff/pending lists is open, not failed."""
-        row = listed([key], self.rows) if key and not condition else None
+        keys = [key] if key else []
+        if self.prefix:
+            keys.append(self.item_key(name))
+        row = listed(keys, self.rows) if keys and not condition else None
         if row is not None:
             print("%-5s %-22s %s (signoff/pending: %s)" % ("OPEN", name, detail, row))
             self.open += 1
             return
-        print("%-5s %-22s %s" % ("ok" if condition else "FAIL", name, detail))
+        print("%-5s %-22s %s" % ("ok" if condition else "FAIL", name, detail)
+              + (" (item %s)" % self.item_key(name) if self.prefix and not condition else ""))
         if not condition:
             self.failures += 1
 
@@ -223,6 +232,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--items",
+                        help="prefix of the item keys that signoff/pending may list, such as potteryl_vtd:final_floorplan")
     parser.add_argument("--reserves-def",
                         help="layout whose partial blockages give the ECO reserves, where an ECO released them")
     parser.add_argument("--added-flops", type=int, default=0,
@@ -236,7 +247,7 @@ def main():
     cells = read_lef([os.path.join(platform, "sg13g2_stdcell.lef"), sram_lef])
     layout = read_def(arguments.def_file)
     dbu = layout["dbu"]
-    checks = Checks(read_rows(arguments.pending))
+    checks = Checks(read_rows(arguments.pending), arguments.items)
 
     # ------------------------------------------------------------------------
     # Outline and utilization
