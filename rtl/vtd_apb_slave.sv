@@ -106,8 +106,9 @@ module vtd_apb_slave #(
   logic        abort;
 
   // The synchronizers hold their reset value for two cycles after presetn.
-  // A core access waits that long before it reads them, so an access in
-  // the first cycle after presetn never fails on a stale reset flag.
+  // A core access and an APB_STATUS read wait that long before they read
+  // them, so an access in the first cycles after presetn never sees a
+  // stale reset flag.
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       settle <= '0;
@@ -140,7 +141,7 @@ module vtd_apb_slave #(
         // A transfer whose setup cycle fell in the reset is taken up in its
         // access cycle, one wait state late.
         STATE_IDLE: begin
-          if (apb_sel) begin
+          if (apb_sel && (settled || !select_status)) begin
             scratch_write <= select_scratch && apb_write;
             if (select_core && !(settled && core_in_reset_sync)) begin
               state <= STATE_CORE;

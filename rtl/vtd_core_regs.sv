@@ -158,7 +158,6 @@ module vtd_core_regs #(
       core_idle       <= 1'b0;
       acknowledge     <= 1'b0;
       acknowledge_tag <= 1'b0;
-      response_error  <= 1'b0;
       sw_valid        <= 1'b0;
       sw_write        <= 1'b0;
       sw_bank         <= '0;
@@ -200,7 +199,6 @@ module vtd_core_regs #(
             mw_wdata   <= access_wdata;
             state      <= STATE_FILTER;
           end else begin
-            response_error  <= access_address == REG_MEM_DATA;
             acknowledge     <= 1'b1;
             acknowledge_tag <= access_tag;
             state           <= STATE_ACK;
@@ -211,7 +209,6 @@ module vtd_core_regs #(
             sw_valid <= 1'b0;
           end
           if ((sw_valid && sw_ready && sw_write) || sw_rvalid) begin
-            response_error  <= 1'b0;
             acknowledge     <= 1'b1;
             acknowledge_tag <= access_tag;
             state           <= STATE_ACK;
@@ -220,7 +217,6 @@ module vtd_core_regs #(
         STATE_FILTER: begin
           if (mw_done) begin
             mw_valid        <= 1'b0;
-            response_error  <= 1'b0;
             acknowledge     <= 1'b1;
             acknowledge_tag <= access_tag;
             state           <= STATE_ACK;
@@ -236,9 +232,16 @@ module vtd_core_regs #(
     end
   end
 
-  // Response data
+  // Response data and error
   // Loaded only with the acknowledge and never reset, so a core reset that
-  // races the acknowledge cannot change data that the APB side is sampling.
+  // races the acknowledge cannot change a response that the APB side is
+  // sampling.
+  always_ff @(posedge clk) begin
+    if (state == STATE_EXECUTE) begin
+      response_error <= access_address == REG_MEM_DATA && !bank_history && !bank_filter;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == STATE_EXECUTE && access_address != REG_MEM_DATA) begin
       response_data <= access_write ? 32'd0 : register_data;
