@@ -281,10 +281,12 @@ After ``rst_n`` rises, APB_STATUS[0] clears within 4 ``pclk`` cycles (two
 ``clk`` edges in the core's reset synchronizer, then the APB side's
 synchronizer). An access to a core register or memory that starts before it
 clears, such as one in the first cycle after ``rst_n`` rises, ends with
-``apb_slverr`` = 1 and no effect. The response-data register of the clock
-crossing is not reset either, so that a reset racing an acknowledge cannot
-change data that the APB side is sampling. The minimum length of ``rst_n`` low
-is 16 ``clk`` cycles.
+``apb_slverr`` = 1 and no effect. The response register of the clock
+crossing (read data and error flag) is not reset either, so that a reset
+racing an acknowledge cannot change a response that the APB side is sampling.
+An access that the core had already answered when ``rst_n`` fell ends with
+that answer or with ``apb_slverr`` = 1. The minimum length of ``rst_n`` low is
+16 ``clk`` cycles.
 
 8.2 APB reset
 -------------
@@ -297,8 +299,11 @@ memory-window write may land. Its result is not reported. After ``presetn``
 rises, an access that starts while the APB side's reset synchronizer is
 still releasing (2 ``pclk`` cycles) waits for it, and the first access to a
 core register waits, with ``apb_ready`` low, until the core is idle. Both
-then complete normally. The core and the streams keep working throughout. The
-minimum length of ``presetn`` low is 4 ``pclk`` cycles.
+then complete normally. An APB_STATUS read in those first cycles also waits,
+until the core's flags have passed the APB side's synchronizers (2 more
+``pclk`` cycles), so it reads the state of the core and never the
+synchronizers' reset value. The core and the streams keep working throughout.
+The minimum length of ``presetn`` low is 4 ``pclk`` cycles.
 
 8.3 Both resets
 ---------------
