@@ -830,6 +830,97 @@ module control_tb #(
   endtask
 
   // ==========================================================================
+  // Reset races of the error response and of APB_STATUS
+  // ==========================================================================
+
+  localparam logic [4:0] MISSING_BANK = CHANNELS <= 12 ? 5'd12 : 5'd15;
+
+  bit error_race_armed = 1'b0;
+  int error_race_hits = 0;
+  int status_reads = 0;
+
+  // An APB-side completion on the core's acknowledge after rst_n fell
+  always @(posedge pclk) begin
+    if (error_race_armed && !core_rst_n && dut.u_apb.complete) begin
+      error_race_hits++;
+    end
+  end
+
+  task automatic wait_core_running();
+    logic [31:0] rdata;
+    bit          error;
+    for (int poll = 0; poll < 20; poll++) begin
+      apb_read(ADDR_APB_STATUS, rdata, error);
+      if (!error && rdata[0] === 1'b0) begin
+        return;
+      end
+    end
+    fail("core still in reset 20 APB_STATUS reads after rst_n rose");
+  endtask
+
+  // rst_n while the core's answer to a MEM_DATA access of a missing bank
+  // crosses to pclk. The access ends with slverr whether the core's answer
+  // or the abort completes it.
+  task automatic rst_n_during_error(logic [4:0] bank, bit write, int delay_ps);
+    logic [31:0] rdata;
+    bit          error;
+    bit          ended;
+    int          taken_before;
+    string       direction;
+
+    direction = write ? "write" : "read";
+    checked_access(1'b1, ADDR_MEM_BANK, 32'(bank));
+    taken_before = sw_taken + mw_count;
+    @(posedge pclk);
+    error_race_armed = 1'b1;
+    fork
+      apb_transfer(write, ADDR_MEM_DATA, $urandom, rdata, error, ended);
+      begin
+        #(delay_ps * 1ps);
+        pulse_rst_n();
+      end
+    join
+    error_race_armed = 1'b0;
+    reference_core_reset();
+
+    if (!ended) begin
+      fail($sformatf("MEM_DATA %s of bank %0d, rst_n at %0d ps: never ended", direction, bank, delay_ps));
+    end else if (error !== 1'b1) begin
+      fail($sformatf("MEM_DATA %s of bank %0d, rst_n at %0d ps: slverr %0b rdata %08x", direction, bank,
+                     delay_ps, error, rdata));
+    end
+    if (sw_taken + mw_count != taken_before) begin
+      fail("access to a missing bank reached a memory");
+    end
+    wait_core_running();
+  endtask
+
+  // presetn alone, asserted and released between pclk edges, then an
+  // APB_STATUS read set up in the first cycle after the release
+  task automatic presetn_then_status(int cycles, int offset_ps);
+    logic [31:0] rdata;
+    bit          error;
+    bit          ended;
+
+    @(posedge pclk);
+    #(offset_ps * 1ps);
+    presetn_pin = 1'b0;
+    #(cycles * 2 * PCLK_HALF);
+    presetn_pin = 1'b1;
+    ref_scratch = 32'd0;
+
+    @(posedge pclk);
+    apb_transfer(1'b0, ADDR_APB_STATUS, 32'd0, rdata, error, ended);
+    status_reads++;
+    if (!ended || error) begin
+      fail($sformatf("APB_STATUS after presetn of %0d cycles: ended %0b slverr %0b", cycles, ended, error));
+    end else if (rdata !== 32'd2) begin
+      fail($sformatf("APB_STATUS after presetn of %0d cycles at +%0d ps: %08x, expected 00000002",
+                     cycles, offset_ps, rdata));
+    end
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -938,6 +1029,24 @@ module control_tb #(
       random_traffic(5);
     end
 
+    // rst_n from the end of a missing-bank access's setup cycle to past the access
+    for (step = 0; step < 80; step++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        rst_n_during_error(kind < 2 ? MISSING_BANK : 5'd21, 1'(kind % 2),
+                           25000 + step * 2000 + $urandom_range(1999));
+      end
+    end
+    if (error_race_hits == 0) begin
+      fail("no core reset met an acknowledge on its way to pclk");
+    end
+    random_traffic(20);
+
+    // APB_STATUS in the first cycle after presetn alone
+    for (step = 0; step < 24; step++) begin
+      presetn_then_status(APB_RESET_CYCLES + step % 4, 500 + $urandom_range(24000));
+    end
+    random_traffic(20);
+
     // presetn alone, then an access in the first cycle after it
     pulse_presetn();
     ref_scratch = 32'd0;
@@ -951,6 +1060,8 @@ module control_tb #(
     $display("control: presetn cut %0d accesses (%0d completed by the core); rst_n failed %0d and let %0d complete",
              cut_accesses, cut_but_done, core_reset_failed, core_reset_completed);
     $display("control: %0d accesses right after rst_n alone refused as in reset", first_access_refused);
+    $display("control: %0d missing-bank accesses met by rst_n after the core answered; %0d APB_STATUS reads after presetn",
+             error_race_hits, status_reads);
     if (errors != 0) begin
       $fatal(1, "TEST FAIL: %0d errors", errors);
     end
