@@ -136,14 +136,19 @@ eco-equiv: $(ECO_RESULTS)/6_final.odb
 # ----------------------------------------------------------------------------
 # Own checks of the ECO revision
 # ----------------------------------------------------------------------------
-# The base's checks on the ECO database: routing, floorplan and lanes, clock
-# leaves and skew, shift through every chain with the new flops, and the
-# four-state reset check of the patched RTL and the ECO netlist. The ECO has
-# no global route stage of its own, so the overflow comes from its
-# incremental route.
+# Registers behind SRAM pins and the crossing's payload keep no reset
+.PHONY: eco-check-structure
+eco-check-structure: $(ECO_NETLIST)
+	python3 scripts/check_structure.py $(ECO_NETLIST)
+
+# The structure check of the ECO netlist, then the base's checks on the ECO
+# database: routing, floorplan and lanes, clock leaves and skew, shift
+# through every chain with the new flops, and the four-state reset check of
+# the patched RTL and the ECO netlist. The ECO has no global route stage of
+# its own, so the overflow comes from its incremental route.
 ECO_CHECKS := $(BUILD)/checks_eco
 
-eco-checks: $(ECO_RESULTS)/6_final.odb $(ECO)/design.json
+eco-checks: eco-check-structure $(ECO_RESULTS)/6_final.odb $(ECO)/design.json
 	$(ECO_ORFS) 5_route.odb.def
 	mv $(ECO_RESULTS)/5_route.odb.def $(ECO_RESULTS)/5_route.def
 	rm -f $(ECO_REPORTS)/5_route_summary.rpt

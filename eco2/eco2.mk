@@ -155,9 +155,15 @@ $(ECO2_RESULTS)/6_final_fill.gds: $(STAMPS)/eco2-fill.sha
 eco2-equiv: $(ECO2_RESULTS)/6_final.odb
 	$(EQUIV) $(TOP) $(ECO2_RESULTS)/6_final.v $(ECO2)/equiv $(ECO2_SYNTH)/stages $(ECO2_RTL_FILES)
 
-# The ECO revision's own checks on the metal-only database. The write-back
-# leaves keep the ECO's flops, so their limit is the library's fanout of 8.
-eco2-checks: $(ECO2_RESULTS)/6_final.odb
+# Registers behind SRAM pins and the crossing's payload keep no reset
+.PHONY: eco2-check-structure
+eco2-check-structure: $(ECO2_NETLIST)
+	python3 scripts/check_structure.py $(ECO2_NETLIST)
+
+# The structure check of the eco2 netlist, then the ECO revision's own checks
+# on the metal-only database. The write-back leaves keep the ECO's flops, so
+# their limit is the library's fanout of 8.
+eco2-checks: eco2-check-structure $(ECO2_RESULTS)/6_final.odb
 	$(ECO2_ORFS) 5_route.odb.def
 	mv $(ECO2_RESULTS)/5_route.odb.def $(ECO2_RESULTS)/5_route.def
 	rm -f $(ECO2_REPORTS)/5_route_summary.rpt
