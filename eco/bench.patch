@@ -1250,3 +1250,347 @@ index 943a4c8..0aa9e1c 100644
    // sequencer steps, printed with +trace; banks and state at each step
    // boundary, written with +dump
    logic trace;
+diff --git a/tests/unit/filter/lane_reset_check.py b/tests/unit/filter/lane_reset_check.py
+new file mode 100644
+index 0000000..eeeb4eb
+--- /dev/null
++++ b/tests/unit/filter/lane_reset_check.py
+@@ -0,0 +1,55 @@
++#!/usr/bin/env python3
++# =============================================================================
++# lane_reset_check.py : core reset against floored lane write-backs
++# =============================================================================
++"""Builds the lane reset testbench in Verilator and runs its sweep of core
++resets around floored stores and updates of both banks."""
++
++import argparse
++import os
++import subprocess
++import sys
++
++ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
++
++SRAM_DIR = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
++                        "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
++RTL = ["vtd_sram.sv", "vtd_fp_fma.sv", "vtd_tie_word.sv", "vtd_cov_floor.sv", "vtd_fma_lane.sv"]
++CELLS = ["sg13g2_tiehi.sv", "sg13g2_tielo.sv"]
++
++
++def build(build_dir):
++    obj = os.path.join(build_dir, "lane_reset_obj")
++    cmd = ["verilator", "--binary", "--timing", "--assert", "-j", "4", "-Wno-fatal",
++           "-Wno-lint", "-Wno-style", "-Wno-ZERODLY", "-DFUNCTIONAL", "--top-module", "lane_reset_tb",
++           "-Mdir", obj, "-o", "lane_reset_tb",
++           os.path.join(ROOT, "tests", "unit", "filter", "kit_waivers.vlt"),
++           os.path.join(SRAM_DIR, "RM_IHPSG13_1P_256x32_c2_bm_bist.v"),
++           os.path.join(SRAM_DIR, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
++    cmd += [os.path.join(ROOT, "tb", "cells", name) for name in CELLS]
++    cmd += [os.path.join(ROOT, "rtl", name) for name in RTL]
++    cmd.append(os.path.join(ROOT, "tests", "unit", "filter", "lane_reset_tb.sv"))
++    subprocess.run(cmd, check=True, stdout=subprocess.DEVNULL)
++    return os.path.join(obj, "lane_reset_tb")
++
++
++def main():
++    parser = argparse.ArgumentParser()
++    parser.add_argument("--build", default=os.path.join(ROOT, "build", "filter"))
++    args = parser.parse_args()
++
++    os.makedirs(args.build, exist_ok=True)
++    binary = build(args.build)
++    run = subprocess.run([binary], capture_output=True, text=True)
++    sys.stdout.write(run.stdout)
++    sys.stderr.write(run.stderr)
++    lines = [line for line in run.stdout.splitlines() if line.startswith(("PASS", "FAIL"))]
++    if run.returncode != 0 or not lines or not lines[-1].startswith("PASS"):
++        if not lines or not lines[-1].startswith("FAIL"):
++            print("FAIL: no verdict (exit %d)" % run.returncode)
++        return 1
++    return 0
++
++
++if __name__ == "__main__":
++    sys.exit(main())
+diff --git a/tests/unit/filter/lane_reset_tb.sv b/tests/unit/filter/lane_reset_tb.sv
+new file mode 100644
+index 0000000..4a52cf8
+--- /dev/null
++++ b/tests/unit/filter/lane_reset_tb.sv
+@@ -0,0 +1,277 @@
++// ============================================================================
++// lane_reset_tb.sv : core reset against floored lane write-backs
++// ============================================================================
++module lane_reset_tb;
++
++  localparam int INDEX_BITS = 6;
++
++  localparam logic [31:0] FLOOR = 32'h35800000;
++  localparam logic [31:0] OLD_WORD = 32'h3DCCCCCD;
++  localparam logic [31:0] ONE = 32'h3F800000;
++  localparam logic [7:0]  ADDRESS = 8'h2A;
++
++  // Reset falls after the edge that takes the operation and up to
++  // LAST_EDGE edges later, at each offset into the 10-unit clock period
++  localparam int LAST_EDGE = 9;
++  localparam int OFFSETS [3] = '{1, 5, 9};
++
++  logic                  clk;
++  logic                  rst_n;
++  logic                  issue;
++  logic [31:0]           a;
++  logic [31:0]           b;
++  logic [31:0]           c;
++  logic                  issue_bank;
++  logic                  issue_write;
++  logic [7:0]            issue_address;
++  logic                  issue_diagonal;
++  logic                  read;
++  logic                  read_bank;
++  logic [7:0]            read_address;
++  logic                  store;
++  logic                  store_bank;
++  logic [7:0]            store_address;
++  logic [31:0]           store_data;
++  logic                  store_diagonal;
++  logic                  bus_valid;
++  logic [3:0]            bus_targets;
++  logic [INDEX_BITS-1:0] bus_index_a;
++  logic [INDEX_BITS-1:0] bus_index_b;
++  logic [31:0]           bus_data;
++  logic [31:0]           bank_a_data;
++  logic [31:0]           bank_b_data;
++  logic                  bank_write;
++  logic                  saturated;
++  logic                  diagonal_low;
++  logic                  floor_applied;
++
++  vtd_fma_lane #(
++    .INDEX_BITS (INDEX_BITS)
++  ) dut (
++    .clk            (clk),
++    .rst_n          (rst_n),
++    .scan_en        (1'b0),
++    .issue          (issue),
++    .a              (a),
++    .b              (b),
++    .c              (c),
++    .c_from_bank    (1'b0),
++    .issue_bank     (issue_bank),
++    .issue_write    (issue_write),
++    .issue_address  (issue_address),
++    .issue_diagonal (issue_diagonal),
++    .issue_targets  (4'd0),
++    .issue_index_a  ('0),
++    .issue_index_b  ('0),
++    .read           (read),
++    .read_bank      (read_bank),
++    .read_address   (read_address),
++    .read_targets   (4'd0),
++    .read_index_a   ('0),
++    .read_index_b   ('0),
++    .store          (store),
++    .store_bank     (store_bank),
++    .store_address  (store_address),
++    .store_data     (store_data),
++    .store_diagonal (store_diagonal),
++    .bus_valid      (bus_valid),
++    .bus_targets    (bus_targets),
++    .bus_index_a    (bus_index_a),
++    .bus_index_b    (bus_index_b),
++    .bus_data       (bus_data),
++    .bank_a_data    (bank_a_data),
++    .bank_b_data    (bank_b_data),
++    .bank_write     (bank_write),
++    .saturated      (saturated),
++    .diagonal_low   (diagonal_low),
++    .floor_clear    (1'b0),
++    .floor_applied  (floor_applied)
++  );
++
++  initial begin
++    clk = 1'b0;
++    forever #5 clk = ~clk;
++  end
++
++  int trials;
++  int failures;
++  int old_kept;
++  int floor_written;
++  int write_pending;
++
++  // --------------------------------------------------------------------------
++  // Lane operations, driven after a falling edge
++  // --------------------------------------------------------------------------
++  task automatic idle();
++    issue = 1'b0;
++    read = 1'b0;
++    store = 1'b0;
++    a = '0;
++    b = '0;
++    c = '0;
++    issue_bank = 1'b0;
++    issue_write = 1'b0;
++    issue_address = '0;
++    issue_diagonal = 1'b0;
++    read_bank = 1'b0;
++    read_address = '0;
++    store_bank = 1'b0;
++    store_address = '0;
++    store_data = '0;
++    store_diagonal = 1'b0;
++  endtask
++
++  task automatic reset_lane(int cycles);
++    rst_n = 1'b0;
++    repeat (cycles) @(negedge clk);
++    rst_n = 1'b1;
++    repeat (2) @(negedge clk);
++  endtask
++
++  task automatic store_word(logic bank, logic [31:0] data, logic diagonal);
++    store = 1'b1;
++    store_bank = bank;
++    store_address = ADDRESS;
++    store_data = data;
++    store_diagonal = diagonal;
++    @(negedge clk);
++    idle();
++  endtask
++
++  // a * b + c = value, written back as a diagonal entry
++  task automatic update_word(logic bank, logic [31:0] value);
++    issue = 1'b1;
++    a = ONE;
++    b = value;
++    c = '0;
++    issue_bank = bank;
++    issue_write = 1'b1;
++    issue_address = ADDRESS;
++    issue_diagonal = 1'b1;
++    @(negedge clk);
++    idle();
++  endtask
++
++  task automatic read_word(logic bank, output logic [31:0] word);
++    read = 1'b1;
++    read_bank = bank;
++    read_address = ADDRESS;
++    @(negedge clk);
++    idle();
++    repeat (3) @(negedge clk);
++    word = bank ? bank_b_data : bank_a_data;
++  endtask
++
++  // --------------------------------------------------------------------------
++  // One trial
++  // --------------------------------------------------------------------------
++  // The bank word is set to OLD_WORD, then a diagonal store or update of
++  // value is made. The core reset falls edge_count edges after the edge
++  // that takes it, offset units later, and is held for 16 cycles. With
++  // edge_count below 0 nothing is reset, and the word must be F with the
++  // floor flag set.
++  task automatic trial(string kind, logic bank, logic [31:0] value, int edge_count, int offset);
++    logic [31:0] word;
++    logic        pending;
++    logic        flagged;
++
++    reset_lane(4);
++    store_word(bank, OLD_WORD, 1'b0);
++    repeat (4) @(negedge clk);
++    read_word(bank, word);
++    if (word !== OLD_WORD) begin
++      $display("FAIL %s bank %0d: setup word %08x, expected %08x", kind, bank, word, OLD_WORD);
++      failures++;
++    end
++
++    pending = 1'b0;
++    fork
++      begin
++        if (kind == "store") begin
++          store_word(bank, value, 1'b1);
++        end else begin
++          update_word(bank, value);
++        end
++      end
++      begin
++        if (edge_count >= 0) begin
++          @(posedge clk);
++          repeat (edge_count) @(posedge clk);
++          #(offset);
++          pending = dut.pin_write_a | dut.pin_write_b;
++          rst_n = 1'b0;
++        end
++      end
++    join
++    repeat (LAST_EDGE + 2) @(negedge clk);
++    flagged = floor_applied;
++    if (edge_count >= 0) begin
++      repeat (16) @(negedge clk);
++      rst_n = 1'b1;
++      repeat (2) @(negedge clk);
++    end
++    read_word(bank, word);
++
++    trials++;
++    write_pending += pending;
++    if (word === OLD_WORD) begin
++      old_kept++;
++    end else if (word === FLOOR) begin
++      floor_written++;
++    end
++    if (word === value) begin
++      $display("FAIL %s bank %0d, reset %0d edges + %0d: unfloored word %08x written",
++               kind, bank, edge_count, offset, word);
++      failures++;
++    end else if (word !== OLD_WORD && word !== FLOOR) begin
++      $display("FAIL %s bank %0d, reset %0d edges + %0d: word %08x, neither old %08x nor floor %08x",
++               kind, bank, edge_count, offset, word, OLD_WORD, FLOOR);
++      failures++;
++    end
++    if (edge_count < 0 && (word !== FLOOR || !flagged)) begin
++      $display("FAIL %s bank %0d without reset: word %08x, floor flag %0d", kind, bank, word, flagged);
++      failures++;
++    end
++  endtask
++
++  // --------------------------------------------------------------------------
++  // Sweep
++  // --------------------------------------------------------------------------
++  initial begin
++    trials = 0;
++    failures = 0;
++    old_kept = 0;
++    floor_written = 0;
++    write_pending = 0;
++    idle();
++    rst_n = 1'b0;
++    repeat (4) @(negedge clk);
++
++    for (int o = 0; o < 3; o++) begin
++      for (int edge_count = -1; edge_count <= LAST_EDGE; edge_count++) begin
++        for (int bank = 0; bank < 2; bank++) begin
++          trial("update", 1'(bank), 32'h357EA041, edge_count, OFFSETS[o]);
++          trial("store", 1'(bank), 32'h357F3671, edge_count, OFFSETS[o]);
++          trial("update", 1'(bank), 32'hB089705F, edge_count, OFFSETS[o]);
++        end
++      end
++    end
++
++    // The sweep must see words kept and floored, and resets that meet a
++    // write already on the bank pins
++    if (old_kept == 0 || floor_written == 0 || write_pending == 0) begin
++      $display("FAIL sweep did not cover the write: %0d old, %0d floored, %0d resets at a pending write",
++               old_kept, floor_written, write_pending);
++      failures++;
++    end
++    $display("lane reset: %0d trials, %0d kept the old word, %0d wrote the floor, %0d reset at a pending write",
++             trials, old_kept, floor_written, write_pending);
++    if (failures == 0) begin
++      $display("PASS: no unfloored word reached a bank");
++    end else begin
++      $display("FAIL: %0d of %0d trials failed", failures, trials);
++    end
++    $finish;
++  end
++
++endmodule

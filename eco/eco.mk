@@ -137,9 +137,14 @@ eco-equiv: $(ECO_RESULTS)/6_final.odb
 # Own checks of the ECO revision
 # ----------------------------------------------------------------------------
 # Registers behind SRAM pins and the crossing's payload keep no reset
-.PHONY: eco-check-structure
+.PHONY: eco-check-structure eco-floor-reset
 eco-check-structure: $(ECO_NETLIST)
 	python3 scripts/check_structure.py $(ECO_NETLIST)
+
+# Core resets between edges around floored write-backs, in the lane bench of
+# the patched sources
+eco-floor-reset: $(ECO)/design.json
+	cd $(ECO_SRC) && python3 tests/unit/filter/lane_reset_check.py
 
 # The structure check of the ECO netlist, then the base's checks on the ECO
 # database: routing, floorplan and lanes, clock leaves and skew, shift

@@ -156,9 +156,13 @@ eco2-equiv: $(ECO2_RESULTS)/6_final.odb
 	$(EQUIV) $(TOP) $(ECO2_RESULTS)/6_final.v $(ECO2)/equiv $(ECO2_SYNTH)/stages $(ECO2_RTL_FILES)
 
 # Registers behind SRAM pins and the crossing's payload keep no reset
-.PHONY: eco2-check-structure
+.PHONY: eco2-check-structure eco2-floor-reset
 eco2-check-structure: $(ECO2_NETLIST)
 	python3 scripts/check_structure.py $(ECO2_NETLIST)
+
+# The ECO revision's lane bench of core resets, on this revision's sources
+eco2-floor-reset: $(ECO2)/design.json
+	cd $(ECO2_SRC) && python3 tests/unit/filter/lane_reset_check.py
 
 # The structure check of the eco2 netlist, then the ECO revision's own checks
 # on the metal-only database. The write-back leaves keep the ECO's flops, so
