@@ -159,8 +159,10 @@ The findings of the plan review are given below.
        that checks the table and history contents afterwards, and the
        structure of the bank ports in the synthesized netlist.
      - The reset_memory run passes, and the structure check of the
-       synthesized netlist finds no register with an active reset behind any
-       SRAM input pin.
+       synthesized netlists of the base, the ECO revision and revision eco2
+       finds no register with an active reset behind any SRAM input pin. In
+       both later revisions the lane bench of core resets around floored
+       write-backs finds every bank word old or floored.
    * - R10
      - Four 700 um tiles make 2,800 um against about 2,735 um of core width.
        With the measurement FIFO, the output registers and the sample root,

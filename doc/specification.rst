@@ -2311,16 +2311,20 @@ value is a change of wiring alone (Potteryl-VTD Integration Notes, covariance
 floor).
 
 **Implementation.** The floor acts on the word in each lane's write-back
-register, which holds the FMA's rounded result or the data of a predict
-store. The compare and select (``vtd_cov_floor``) take the register's output
-with the registered write and diagonal flags, and the floored word goes to the
+register, which holds the FMA's rounded result or the data of a predict store.
+The compare and select (``vtd_cov_floor``) take the register's output, the
+registered diagonal flag and a write flag, and the floored word goes to the
 write data of both banks and to the copy into the next PH' register file. The
-write-back register keeps the unfloored word, which nothing else reads. The
-exponent of F comes from eight tie cells beside the lane, one for each bit, an
-sg13g2_tiehi for a one and an sg13g2_tielo for a zero (``vtd_tie_word``). The
-sign and fraction of F are zero in the select logic. Because no two bits share
-a cell, synthesis keeps the bits apart and builds the compare and the select
-for any exponent.
+write flag is the OR of the two banks' write enable registers (``pin_write_a``,
+``pin_write_b``), not the write-back stage's ``wb_write``, because that
+register is cleared by the asynchronous core reset. Every input of the select
+then has no reset, so the write data of a bank never changes between clock
+edges (section 13.2). The write-back register keeps the unfloored word, which
+nothing else reads. The exponent of F comes from eight tie cells beside the
+lane, one for each bit, an sg13g2_tiehi for a one and an sg13g2_tielo for a
+zero (``vtd_tie_word``). The sign and fraction of F are zero in the select
+logic. Because no two bits share a cell, synthesis keeps the bits apart and
+builds the compare and the select for any exponent.
 
 Each lane holds its part of STATUS.FLOOR in one new flop,
 ``wb_floor_applied``, with the asynchronous core reset of its neighbours. It

@@ -167,7 +167,7 @@ index 29ec43f..1ebbc97 100644
    // Memory window completion and status pulses
    // --------------------------------------------------------------------------
 diff --git a/rtl/vtd_fma_lane.sv b/rtl/vtd_fma_lane.sv
-index a0bd605..9bc870f 100644
+index a0bd605..905ab70 100644
 --- a/rtl/vtd_fma_lane.sv
 +++ b/rtl/vtd_fma_lane.sv
 @@ -48,7 +48,11 @@ module vtd_fma_lane #(
@@ -219,7 +219,7 @@ index a0bd605..9bc870f 100644
      .read_data    (sram_b_data)
    );
  
-@@ -228,6 +236,30 @@ module vtd_fma_lane #(
+@@ -228,6 +236,32 @@ module vtd_fma_lane #(
      wb_index_b <= late_index_b;
    end
  
@@ -238,8 +238,10 @@ index a0bd605..9bc870f 100644
 +    .value (floor_exponent)
 +  );
 +
++  // The write flag comes from the bank pin registers, which have no reset,
++  // so a core reset between edges cannot change the write data.
 +  vtd_cov_floor u_floor (
-+    .write    (wb_write),
++    .write    (pin_write_a | pin_write_b),
 +    .diagonal (wb_diagonal),
 +    .value    (result),
 +    .exponent (floor_exponent),
@@ -250,7 +252,7 @@ index a0bd605..9bc870f 100644
    // --------------------------------------------------------------------------
    // Captured reads
    // --------------------------------------------------------------------------
-@@ -275,7 +307,7 @@ module vtd_fma_lane #(
+@@ -275,7 +309,7 @@ module vtd_fma_lane #(
        bus_index_a <= capture_index_a[2];
        bus_index_b <= capture_index_b[2];
      end else begin
@@ -259,7 +261,7 @@ index a0bd605..9bc870f 100644
        bus_targets <= wb_targets;
        bus_index_a <= wb_index_a;
        bus_index_b <= wb_index_b;
-@@ -297,6 +329,20 @@ module vtd_fma_lane #(
+@@ -297,6 +331,20 @@ module vtd_fma_lane #(
      end
    end
  
