@@ -147,8 +147,10 @@ It runs the model tests, the unit tests, every bench run in the four-state
 simulator, the reset runs from random register values
 (`make bench-random-start`), `signoff run signoff/potteryl_vtd.toml --only
 lock,design,bench,mutants,coverage`, the mutant proofs, the ECO and eco2
-patches with their configurations' lock, design and bench checks, synthesis
-with the structure check, the flow through placement with the early
+patches with the lane bench of core resets around floored write-backs
+(`eco-floor-reset`, `eco2-floor-reset`) and their configurations' lock,
+design and bench checks, synthesis with the structure check, the flow
+through placement with the early
 sign-off, the floorplan and scan check and the equivalence proof, then the
 clock tree and routing with the routed-stage check and the equivalence proof
 of the routed netlist.
@@ -156,7 +158,8 @@ of the routed netlist.
 `make signoff` builds all three revisions to the filled GDS, runs the
 project's own checks (`check-route`, `check-utilization`, `check-clocks`,
 `check-scan`, `check-xprop`) on each (`eco-checks` and `eco2-checks` for the
-later revisions), the whole sign-off of each configuration
+later revisions, which begin with the structure check of their synthesized
+netlists), the whole sign-off of each configuration
 (`signoff/potteryl_vtd.toml`, `signoff/potteryl_vtd_eco.toml`,
 `signoff/potteryl_vtd_eco2.toml`), and after each sign-off run the timing
 with fill (`fill-timing`, `eco-fill-timing`, `eco2-fill-timing`) and then the
