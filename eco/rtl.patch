@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 845983e..92350ec 100644
+index 0b8f06b..7f1eb4f 100644
 --- a/design.json
 +++ b/design.json
 @@ -9,6 +9,7 @@
@@ -19,10 +19,10 @@ index 845983e..92350ec 100644
      "rtl/potteryl_vtd.sv"
    ],
 diff --git a/rtl/potteryl_vtd.sv b/rtl/potteryl_vtd.sv
-index 1fecdf6..978806b 100644
+index 7b1228b..32be608 100644
 --- a/rtl/potteryl_vtd.sv
 +++ b/rtl/potteryl_vtd.sv
-@@ -262,6 +262,8 @@ module potteryl_vtd #(
+@@ -267,6 +267,8 @@ module potteryl_vtd #(
    logic        skip_kind;
    logic        set_overrun;
    logic        set_diagonal;
@@ -31,16 +31,16 @@ index 1fecdf6..978806b 100644
    logic [15:0] filter_cycles;
    logic        lc_valid;
    logic [3:0]  lc_channel;
-@@ -310,6 +312,8 @@ module potteryl_vtd #(
+@@ -315,6 +317,8 @@ module potteryl_vtd #(
      .skip_kind         (skip_kind),
      .set_overrun       (set_overrun),
      .set_diagonal      (set_diagonal),
 +    .floor_clear       (floor_clear),
 +    .floor_applied     (floor_applied),
      .filter_cycles     (filter_cycles),
+     .rate_load         (rate_load),
      .lc_valid          (lc_valid),
-     .lc_channel        (lc_channel),
-@@ -404,6 +408,8 @@ module potteryl_vtd #(
+@@ -410,6 +414,8 @@ module potteryl_vtd #(
      .skip_kind         (skip_kind),
      .set_overrun       (set_overrun),
      .set_diagonal      (set_diagonal),
@@ -72,7 +72,7 @@ index 2b58fb4..92c3a38 100644
      .epoch_count       (epoch_count),
      .overflow_count    (overflow_count),
 diff --git a/rtl/vtd_core_regs.sv b/rtl/vtd_core_regs.sv
-index 8d85e20..14793ad 100644
+index 8e488e4..25348cf 100644
 --- a/rtl/vtd_core_regs.sv
 +++ b/rtl/vtd_core_regs.sv
 @@ -33,6 +33,8 @@ module vtd_core_regs #(
@@ -84,7 +84,7 @@ index 8d85e20..14793ad 100644
    input  logic [15:0]         filter_cycles,
    input  logic [31:0]         epoch_count,
    input  logic [15:0]         overflow_count,
-@@ -334,12 +336,16 @@ module vtd_core_regs #(
+@@ -337,12 +339,16 @@ module vtd_core_regs #(
      end
    end
  
@@ -130,7 +130,7 @@ index 0000000..84a8452
 +
 +endmodule
 diff --git a/rtl/vtd_filter_engine.sv b/rtl/vtd_filter_engine.sv
-index 29ec43f..1ebbc97 100644
+index 78e0d24..72baee6 100644
 --- a/rtl/vtd_filter_engine.sv
 +++ b/rtl/vtd_filter_engine.sv
 @@ -41,6 +41,8 @@ module vtd_filter_engine #(
@@ -140,9 +140,9 @@ index 29ec43f..1ebbc97 100644
 +  input  logic        floor_clear,
 +  output logic        floor_applied,
    output logic [15:0] filter_cycles,
+   output logic        rate_load,
  
-   output logic        lc_valid,
-@@ -511,6 +513,7 @@ module vtd_filter_engine #(
+@@ -520,6 +522,7 @@ module vtd_filter_engine #(
    logic [1:0][31:0]    bank_b_data;
    logic [1:0]          lane_saturated;
    logic [1:0]          lane_diagonal_low;
@@ -150,7 +150,7 @@ index 29ec43f..1ebbc97 100644
  
    vtd_cov_controller #(
      .CHANNELS   (CHANNELS),
-@@ -618,10 +621,14 @@ module vtd_filter_engine #(
+@@ -627,10 +630,14 @@ module vtd_filter_engine #(
        .bank_b_data    (bank_b_data[L]),
        .bank_write     (lane_bank_write[L]),
        .saturated      (lane_saturated[L]),
