@@ -114,6 +114,8 @@ module engine_tb;
   int          scenario;
   int          window_start;
   int          window_cycles;
+  int          meas_delay;
+  int          meas_gap;
   string       case_path;
   string       result_path;
 
@@ -365,7 +367,7 @@ module engine_tb;
   endtask
 
   task automatic measurements(input int run);
-    repeat (200) @(negedge clk);
+    repeat (meas_delay) @(negedge clk);
     for (int m = 0; m < MEASUREMENTS; m++) begin
       @(negedge clk);
       meas_write = 1'b1;
@@ -373,7 +375,7 @@ module engine_tb;
       meas_value = meas_data[run * MEASUREMENTS + m];
       @(negedge clk);
       meas_write = 1'b0;
-      repeat (18) @(negedge clk);
+      repeat (meas_gap) @(negedge clk);
     end
     @(negedge clk);
     meas_done = 1'b1;
@@ -394,6 +396,8 @@ module engine_tb;
     if (!$value$plusargs("runs=%d", runs)) $fatal(1, "no +runs");
     if (!$value$plusargs("epoch_len=%d", epoch_len)) $fatal(1, "no +epoch_len");
     if (!$value$plusargs("uplink=%d", uplink_value)) $fatal(1, "no +uplink");
+    if (!$value$plusargs("meas_delay=%d", meas_delay)) meas_delay = 200;
+    if (!$value$plusargs("meas_gap=%d", meas_gap)) meas_gap = 18;
     $readmemh({case_path, "/memory.hex"}, memory_init);
     $readmemh({case_path, "/meas.hex"}, meas_data, 0, runs * MEASUREMENTS - 1);
     out_file = $fopen(result_path, "w");
