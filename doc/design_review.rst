@@ -143,9 +143,10 @@ The findings of the plan review are given below.
        the cube, and a setting of 6 or fewer is a listed miss.
      - Workload run at the CHANNELS that is set.
      - Listed miss. The workload run measures 1,488 cycles at 5 channels,
-       20,570 scaled against 16,000. The filter engine's unit tests meet the
-       goal from 7 to 14 channels (section 14.3), and the cycle model of
-       section 14.4 finds no schedule that meets it at 5.
+       20,570 scaled against 16,000, and the longest run, with every code
+       update skipped, 1,712 cycles, 23,667 scaled. The filter engine's unit
+       tests meet the goal from 7 to 14 channels (section 14.3), and the cycle
+       model of section 14.4 finds no schedule that meets it at 5.
    * - R9
      - Bank-port registers reset by ``rst_n`` change 0.38 to 0.6 ns after
        the reset, inside the SRAM's 0.85 ns address and data hold. A core

@@ -1222,10 +1222,29 @@ with 4 columns, computes for 62 cycles, against 70 for the first band with
 16. The band loads after the first take almost no cycles of their own,
 because each runs beside the store of the band before.
 
-A skipped update costs no gain, state or sweep cycles, and the gather after it
-takes ceil(n/2) to n cycles, so a run with skips is shorter than the budget.
-The loop closure follows the last write, and at 5 channels the first beat
-leaves 1,890 cycles after the strobe (workload run).
+A skipped update saves its gain, state update and sweep, but the update after
+it then runs its preparation in series. It gathers its column from the banks
+(ceil(n/2) to n cycles), forms z and S, makes the skip test and runs the
+reciprocal on the scalar unit, and only then takes its column step and gain.
+After an update that is not skipped, the same work runs beside the sweep. At
+5 and 6 channels this chain is longer than the sweep that the skip saves, so a
+run with skips is longer than the budget. At 5 channels a skipped code update
+adds 44 or 45 cycles and a skipped carrier update at most 4, and the longest
+run skips all five code updates, 1,712 cycles against 1,488 without skips
+(23,667 when scaled to 12 channels). At 6 channels the longest run also skips
+every code update, 2,299 cycles against 2,168. From 7 channels on the sweep
+is the longer, and no skip pattern measured gave a run longer than the run
+without skips. These counts come from the filter engine's unit test with the
+discriminator values sent as early as in the workload run (``skip_cycles.py``
+in the unit test's folder), which checks every pattern of skips at 5 and 6
+channels and a sample at 7 to 14. The loop closure follows the last write,
+and at 5 channels the first beat leaves 1,890 cycles after the strobe
+(workload run).
+
+FILTER_CYCLES stops at the last covariance write, so a run whose last updates
+are skipped lasts longer than it reads. With every update skipped at 5
+channels it reads 450 cycles, the predict's last write, while the run keeps
+the filter busy for 1,571 cycles.
 
 The bench prints ``FIGURE filter_cycles N``, counted from the strobe to the
 last covariance write of the last update and the largest over the epochs
@@ -1239,24 +1258,27 @@ most 16,000.
 The run length at every value of CHANNELS is given below. The figure at 5
 channels comes from the bench's workload run, and the others from the filter
 engine's unit test, built at each size, whose results match the model bit for
-bit. At 5 channels the unit test gives 1,598 (section 14.2).
+bit. At 5 channels the unit test gives 1,490 (section 14.2). The longest run
+with skipped updates (section 14.2) is given beside the run without skips,
+and sets the scaled figure at 5 and 6 channels. From 7 channels on, every
+pattern measured was shorter than the run without skips.
 
 .. table:: Filter cycles by CHANNELS
 
-   ======== ==== ===== ============ =============== ============ ========
-   CHANNELS n    T     Run (cycles) Scaled (cycles) Source       Goal
-   ======== ==== ===== ============ =============== ============ ========
-   5        16   136   1,488        20,570          workload run missed
-   6        19   190   2,168        17,344          unit test    missed
-   7        22   253   3,032        15,275          unit test    met
-   8        25   325   4,130        13,939          unit test    met
-   9        28   406   5,445        12,907          unit test    met
-   10       31   496   7,068        12,214          unit test    met
-   11       34   595   8,980        11,658          unit test    met
-   12       37   703   11,238       11,238          unit test    met
-   13       40   820   13,805       10,858          unit test    met
-   14       43   946   16,804       10,582          unit test    met
-   ======== ==== ===== ============ =============== ============ ========
+   ======== ==== ===== ============ ============ =============== ============ ========
+   CHANNELS n    T     Run (cycles) With skips   Scaled (cycles) Source       Goal
+   ======== ==== ===== ============ ============ =============== ============ ========
+   5        16   136   1,488        1,712        23,667          workload run missed
+   6        19   190   2,168        2,299        18,392          unit test    missed
+   7        22   253   3,032        shorter      15,275          unit test    met
+   8        25   325   4,130        shorter      13,939          unit test    met
+   9        28   406   5,445        shorter      12,907          unit test    met
+   10       31   496   7,068        shorter      12,214          unit test    met
+   11       34   595   8,980        shorter      11,658          unit test    met
+   12       37   703   11,238       shorter      11,238          unit test    met
+   13       40   820   13,805       shorter      10,858          unit test    met
+   14       43   946   16,804       shorter      10,582          unit test    met
+   ======== ==== ===== ============ ============ =============== ============ ========
 
 The scaled figure meets 16,000 from 7 to 14 channels and misses it at 6 and
 5. The sweep grows with n^2, but each update's chain from its S entries to
@@ -1266,8 +1288,9 @@ sweeps and the predict alone take 716 and 448 cycles, together more than the
 1,157 cycles that the goal allows there.
 
 The size rule of section 11 sets CHANNELS to 5. The goal is therefore a
-listed miss, at 20,570 scaled cycles against 16,000, as the plan review
-foresaw for 5 channels (Potteryl-VTD Design Review, R8).
+listed miss, at 23,667 scaled cycles for the longest run (20,570 for a run
+without skips) against 16,000, as the plan review foresaw for 5 channels
+(Potteryl-VTD Design Review, R8).
 
 14.4 Cycle model
 ----------------

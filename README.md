@@ -95,7 +95,7 @@ results of that run, with release 1.4 in brackets where it differs.
 | Clock skew (plan) | 0.20 ns | 0.343 ns slow: **missed**, 0.155 ns fast (0.133, 0.066) | same tree (frozen) | same tree (frozen) |
 | Clock insertion delay | (reported) | 2.273 to 2.615 ns slow, 0.954 to 1.109 ns fast (1.803 to 1.937, 0.784 to 0.850) | same tree | same tree |
 | SRAM clock lead | 0.05 ns over the earliest read register | at least 0.224 ns slow, 0.089 ns fast | same | same |
-| Filter throughput at 12 channels | 16,000 cycles scaled by (12/C)^3 | 1,488 cycles at 5 channels, 20,570 scaled: **open**; 11,238 cycles measured at 12 channels in the unit test | same | same |
+| Filter throughput at 12 channels | 16,000 cycles scaled by (12/C)^3 | longest run 1,712 cycles at 5 channels (every code update skipped), 23,667 scaled: **open**; 1,488 (20,570 scaled) without skips; 11,238 cycles measured at 12 channels in the unit test | same | same |
 | Testbench | BENCH PASS in every run | 15 of 15 items (11 runs) | 16 of 16 items (12 runs) | 16 of 16 items (12 runs) |
 | Power on the workload | (reported) | 101.7 mW (89.3), of which the clock tree 35.4 mW (23.6) | 101.7 mW, clock tree 35.4 mW | 101.7 mW, clock tree 35.4 mW |
 | Spare cells | 1 to 2% of the placed cells, each kind within 200 um of every register | 2,325 (1.82%), farthest register 201.0 um from its nearest spare flop: **missed** by 1 um | unchanged | unchanged |
