@@ -38,6 +38,7 @@ TOP_OUT     := $(BUILD)/top_c$(CHANNELS)
 GATE_SIM    := $(BUILD)/gate_sim_c$(CHANNELS)/Vgate_tb
 
 .PHONY: all lint lint-top disc outputs control top gates
+.PHONY: strobe strobe-broadcast strobe-closure strobe-rearm strobe-overrun
 all: lint
 	$(MAKE) disc CHANNELS=12 SEED=1 LATENCY=28 TRAFFIC=0
 	$(MAKE) disc CHANNELS=12 SEED=2 LATENCY=2 TRAFFIC=40
@@ -51,6 +52,8 @@ all: lint
 	$(MAKE) control CHANNELS=14 SEED=3
 	$(MAKE) top CHANNELS=12
 	$(MAKE) gates CHANNELS=5
+	$(MAKE) strobe CHANNELS=5
+	$(MAKE) strobe CHANNELS=14
 
 lint:
 	for channels in 5 12 14; do \
@@ -110,3 +113,30 @@ $(GATE_SIM): gate_tb.sv $(TOP_RTL)
 
 gates: $(GATE_SIM)
 	$(GATE_SIM) +verilator+seed+1
+
+# ============================================================================
+# Broadcasts, loop closures and runs around the epoch strobe
+# ============================================================================
+# make -C tests/unit/control strobe-closure CHANNELS=14
+
+STROBE_SIM := $(BUILD)/strobe_sim_c$(CHANNELS)/Vstrobe_tb
+STROBE_OUT := $(BUILD)/strobe_c$(CHANNELS)
+
+$(STROBE_SIM): strobe_tb.sv $(TOP_RTL)
+	mkdir -p $(dir $@)
+	$(VERILATE) -DFUNCTIONAL --top-module strobe_tb -GCHANNELS=$(CHANNELS) --Mdir $(dir $@) \
+	  strobe_tb.sv $(TOP_RTL) $(MODELS) > $(dir $@)build.log 2>&1
+
+strobe: strobe-broadcast strobe-closure strobe-rearm strobe-overrun
+
+strobe-broadcast strobe-closure strobe-rearm: strobe-%: $(STROBE_SIM)
+	mkdir -p $(STROBE_OUT)
+	$(STROBE_SIM) +scenario=$* +out=$(STROBE_OUT)/$*.txt
+	python3 check_strobe.py $(STROBE_OUT)/$*.txt
+
+# The reference run keeps the long epoch, and the overrun run must match it
+strobe-overrun: $(STROBE_SIM)
+	mkdir -p $(STROBE_OUT)
+	$(STROBE_SIM) +scenario=overrun +short=0 +out=$(STROBE_OUT)/overrun_reference.txt
+	$(STROBE_SIM) +scenario=overrun +short=1 +out=$(STROBE_OUT)/overrun.txt
+	python3 check_strobe.py $(STROBE_OUT)/overrun.txt --reference $(STROBE_OUT)/overrun_reference.txt
