@@ -178,7 +178,7 @@ one cycle, the set wins.
    [0]     BUSY          a filter run or a broadcast is in progress
    [1]     SATURATED     sticky: an FMA saw an infinite or NaN operand, or overflowed
    [2]     SKIPPED       sticky: a scalar update was skipped
-   [3]     OVERRUN       sticky: a strobe found the filter busy
+   [3]     OVERRUN       sticky: a strobe found the filter enabled and busy
    [4]     DIAGONAL      sticky: a diagonal covariance entry was written back as zero
                          or negative
    [5]     ARMED         the armed flag of the filter (Block Specification,

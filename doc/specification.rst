@@ -358,8 +358,8 @@ cycle. A filter run starts at strobe k when
 the filter enable bit is set, the filter is idle and the flag was set before
 the strobe, so that epoch k - 1 ran entirely under words from a broadcast or a
 loop closure. Once armed, the filter therefore runs at every strobe until it
-is disabled. A strobe that finds the filter busy sets the overrun status bit
-and starts nothing. The run processes the dumps of
+is disabled. A strobe that finds the filter enabled and busy sets the
+overrun status bit and starts nothing. The run processes the dumps of
 epoch k - 1 and has four steps, each using the results of the previous one.
 The discriminator pass that a busy strobe starts does not replace the
 values of epoch k - 1 that the run uses.
