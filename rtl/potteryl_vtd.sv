@@ -65,6 +65,8 @@ module potteryl_vtd #(
   logic [19:0] epoch_len;
   logic        epoch_strobe;
   logic        rate_load;
+  logic        turn_load;
+  logic        pass_taken;
   logic [31:0] epoch_count;
   logic [4:0]  dump_slot;
 
@@ -317,6 +319,8 @@ module potteryl_vtd #(
     .set_diagonal      (set_diagonal),
     .filter_cycles     (filter_cycles),
     .rate_load         (rate_load),
+    .turn_load         (turn_load),
+    .pass_taken        (pass_taken),
     .lc_valid          (lc_valid),
     .lc_channel        (lc_channel),
     .lc_select         (lc_select),
@@ -346,6 +350,8 @@ module potteryl_vtd #(
     .clk               (clk),
     .rst_n             (core_rst_n),
     .rate_load         (rate_load),
+    .turn_load         (turn_load),
+    .lock_take         (pass_taken),
     .lc_valid          (lc_valid),
     .lc_channel        (lc_channel),
     .lc_select         (lc_select),

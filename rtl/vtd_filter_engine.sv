@@ -43,6 +43,8 @@ module vtd_filter_engine #(
   output logic        set_diagonal,
   output logic [15:0] filter_cycles,
   output logic        rate_load,
+  output logic        turn_load,
+  output logic        pass_taken,
 
   output logic        lc_valid,
   output logic [3:0]  lc_channel,
@@ -173,7 +175,9 @@ module vtd_filter_engine #(
     .set_overrun       (set_overrun),
     .filter_cycles     (filter_cycles),
     .rate_load         (rate_load),
-    .meas_accept       (meas_accept)
+    .turn_load         (turn_load),
+    .meas_accept       (meas_accept),
+    .pass_taken        (pass_taken)
   );
 
   // A pass started by a strobe that found the filter busy leaves the values

@@ -74,9 +74,11 @@ module vtd_filter_sequencer #(
   output logic                  set_overrun,
   output logic [15:0]           filter_cycles,
 
-  // channel rate and setup loads, discriminator values
+  // channel rate and setup loads, turnaround word, discriminator values
   output logic                  rate_load,
-  output logic                  meas_accept
+  output logic                  turn_load,
+  output logic                  meas_accept,
+  output logic                  pass_taken
 );
 
   localparam int MEASUREMENTS = 2 * CHANNELS;
@@ -160,23 +162,31 @@ module vtd_filter_sequencer #(
   // The strobe that loads a broadcast's words arms the filter, one that
   // finds the filter disabled or busy disarms it, and an armed filter runs
   // at every strobe until it is disabled. A broadcast request disarms it at
-  // once, ahead of a strobe in the same cycle.
+  // once, ahead of a strobe in the same cycle, and is never lost: one made
+  // during a broadcast runs another broadcast after it.
   logic run_idle;
   logic run_start;
   logic words_complete;
+  logic words_broadcast;
   logic broadcast_words;
 
   assign run_idle = (state == IDLE || state == MEMORY) && !start_pending && !broadcast_pending;
-  assign run_start = epoch_strobe && filter_enable && run_idle && armed;
+  assign run_start = epoch_strobe && filter_enable && run_idle && armed && !broadcast_request;
   assign rate_load = epoch_strobe && words_complete;
 
-  // Once a run has its measurements, a later pass must not replace them.
+  // The turnaround word goes only with the words of a run's loop closure
+  assign turn_load = rate_load && !words_broadcast;
+
+  // Once a run has its measurements, a later pass must not replace them,
+  // nor the lock counts that its beats carry.
   assign meas_accept = run_idle || !meas_ready;
+  assign pass_taken = meas_done && meas_accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
       words_complete <= 1'b0;
+      words_broadcast <= 1'b0;
       broadcast_words <= 1'b0;
       start_pending <= 1'b0;
       broadcast_pending <= 1'b0;
@@ -202,9 +212,6 @@ module vtd_filter_sequencer #(
         start_pending <= 1'b1;
         meas_ready <= 1'b0;
       end
-      if (broadcast_request) begin
-        broadcast_pending <= 1'b1;
-      end
       if (state == START) begin
         start_pending <= 1'b0;
       end
@@ -213,12 +220,14 @@ module vtd_filter_sequencer #(
       end
       if ((state == CLOSURE || state == BROADCAST) && scalar_done) begin
         words_complete <= 1'b1;
+        words_broadcast <= state == BROADCAST;
         broadcast_words <= state == BROADCAST;
       end
-      if (state == BROADCAST) begin
+      if (state == IDLE && !start_pending && broadcast_pending) begin
         broadcast_pending <= 1'b0;
       end
       if (broadcast_request) begin
+        broadcast_pending <= 1'b1;
         broadcast_words <= 1'b0;
         armed <= 1'b0;
       end

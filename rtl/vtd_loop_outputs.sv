@@ -7,6 +7,8 @@ module vtd_loop_outputs #(
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       rate_load,
+  input  logic                       turn_load,
+  input  logic                       lock_take,
   input  logic                       lc_valid,
   input  logic [3:0]                 lc_channel,
   input  logic [1:0]                 lc_select,
@@ -82,9 +84,13 @@ module vtd_loop_outputs #(
   // ==========================================================================
 
   // The loading strobe is delayed by two registers so that turn_valid
-  // changes right after edge S + 3, when the channels load the rates.
+  // changes right after edge S + 3, when the channels load the rates. A
+  // strobe that loads a broadcast's words sends nothing and drops the word
+  // of a run whose rates the broadcast replaced.
   logic        strobe_delayed_1;
   logic        strobe_delayed_2;
+  logic        turn_delayed_1;
+  logic        turn_delayed_2;
   logic        turn_pending;
   logic [63:0] turn_word;
 
@@ -92,6 +98,8 @@ module vtd_loop_outputs #(
     if (!rst_n) begin
       strobe_delayed_1 <= 1'b0;
       strobe_delayed_2 <= 1'b0;
+      turn_delayed_1   <= 1'b0;
+      turn_delayed_2   <= 1'b0;
       turn_pending     <= 1'b0;
       turn_word        <= '0;
       turn_valid       <= 1'b0;
@@ -99,8 +107,10 @@ module vtd_loop_outputs #(
     end else begin
       strobe_delayed_1 <= rate_load;
       strobe_delayed_2 <= strobe_delayed_1;
-      turn_valid       <= strobe_delayed_2 & turn_pending;
-      if (strobe_delayed_2 && turn_pending) begin
+      turn_delayed_1   <= turn_load;
+      turn_delayed_2   <= turn_delayed_1;
+      turn_valid       <= turn_delayed_2 & turn_pending;
+      if (turn_delayed_2 && turn_pending) begin
         turn_rate <= turn_word;
       end
       if (lc_turn_valid) begin
@@ -121,6 +131,20 @@ module vtd_loop_outputs #(
   logic        credit;
   logic [90:0] beat_out;
 
+  // Lock counts of the pass whose values the filter run used
+  logic [4*CHANNELS-1:0] lock_count_taken;
+  logic [CHANNELS-1:0]   lock_flags_taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_count_taken <= '0;
+      lock_flags_taken <= '0;
+    end else if (lock_take) begin
+      lock_count_taken <= lock_count;
+      lock_flags_taken <= lock_flags;
+    end
+  end
+
   vtd_meas_fifo #(
     .CHANNELS (CHANNELS)
   ) u_fifo (
@@ -134,8 +158,8 @@ module vtd_loop_outputs #(
     .beat_epoch        (beat_epoch),
     .beat_skip_code    (beat_skip_code),
     .beat_skip_carrier (beat_skip_carrier),
-    .lock_count        (lock_count),
-    .lock_flags        (lock_flags),
+    .lock_count        (lock_count_taken),
+    .lock_flags        (lock_flags_taken),
     .overflow_clear    (overflow_clear),
     .link_valid        (link_valid),
     .link_data         (link_data),

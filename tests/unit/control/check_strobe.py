@@ -121,6 +121,7 @@ class Message:
         self.first = None
         self.last = None
         self.loaded = None
+        self.replaced = False
 
     @property
     def broadcast(self):
@@ -238,6 +239,7 @@ def check_whole_loads(record, messages, errors):
         count = max(candidates)
         for message in messages[applied:count]:
             message.loaded = strobe
+            message.replaced = message is not messages[count - 1]
         applied = count
     if not record.snapshots:
         errors.append("no strobe recorded")
@@ -311,15 +313,18 @@ def check_runs_after_broadcasts(record, messages, states, errors):
 
 
 def check_turns(record, messages, errors):
-    """A loop closure's turnaround word goes out with its rate words."""
+    """A loop closure's turnaround word goes out with its rate words, and
+    none goes out where the words that load are a broadcast's. A message
+    whose words a later one replaced before any strobe never loads."""
     turn_strobes = [record.strobe_before(cycle) for cycle in record.turns]
     for message in messages:
-        if message.broadcast or message.loaded is None:
+        if message.broadcast or message.loaded is None or message.replaced:
             continue
         if message.loaded not in turn_strobes:
             errors.append("%s: no turn_valid at strobe %d, which loads its rate words" % (
                 message.name, message.loaded))
-    closure_strobes = {message.loaded for message in messages if not message.broadcast}
+    closure_strobes = {message.loaded for message in messages
+                       if not message.broadcast and not message.replaced}
     for cycle, strobe in zip(record.turns, turn_strobes):
         if strobe not in closure_strobes:
             errors.append("turn_valid at cycle %d (strobe %d) loads no closure's words" % (

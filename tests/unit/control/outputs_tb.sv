@@ -36,6 +36,8 @@ module outputs_tb #(
   logic                      beat_skip_carrier = 1'b0;
   logic [4*CHANNELS-1:0]     lock_count = '0;
   logic [CHANNELS-1:0]       lock_flags;
+  logic                      lock_take = 1'b0;
+  logic [4*CHANNELS-1:0]     lock_taken = '0;
   logic                      overflow_clear = 1'b0;
   logic [CHANNELS-1:0]       bc_valid;
   logic [CHANNELS-1:0][3:0]  bc_channel;
@@ -58,6 +60,8 @@ module outputs_tb #(
     .clk               (clk),
     .rst_n             (rst_n),
     .rate_load         (epoch_strobe),
+    .turn_load         (epoch_strobe),
+    .lock_take         (lock_take),
     .lc_valid          (lc_valid),
     .lc_channel        (lc_channel),
     .lc_select         (lc_select),
@@ -102,10 +106,17 @@ module outputs_tb #(
     errors++;
   endtask
 
-  // Random lock counters move all the time
+  // Random lock counters move all the time, and beats carry the counts
+  // taken at the last lock_take
   always @(posedge clk) begin
     if ($urandom_range(9) == 0) begin
       lock_count <= {$urandom, $urandom};
+    end
+    lock_take <= $urandom_range(19) == 0;
+    if (!rst_n) begin
+      lock_taken <= '0;
+    end else if (lock_take) begin
+      lock_taken <= lock_count;
     end
     meas_ready <= $urandom_range(99) < ready_percent;
   end
@@ -263,8 +274,8 @@ module outputs_tb #(
   logic [95:0] held_data;
 
   function automatic logic [95:0] beat_word();
-    return {beat_range, beat_rate, beat_epoch, beat_channel, lock_count[4*beat_channel +: 4],
-            lock_flags[beat_channel], beat_skip_code, beat_skip_carrier, 5'd0};
+    return {beat_range, beat_rate, beat_epoch, beat_channel, lock_taken[4*beat_channel +: 4],
+            lock_taken[4*beat_channel+3], beat_skip_code, beat_skip_carrier, 5'd0};
   endfunction
 
   function automatic void apply_drop(bit clear);
