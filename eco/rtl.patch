@@ -19,10 +19,10 @@ index 0b8f06b..7f1eb4f 100644
      "rtl/potteryl_vtd.sv"
    ],
 diff --git a/rtl/potteryl_vtd.sv b/rtl/potteryl_vtd.sv
-index 7b1228b..32be608 100644
+index 68b21df..ac7bd2f 100644
 --- a/rtl/potteryl_vtd.sv
 +++ b/rtl/potteryl_vtd.sv
-@@ -267,6 +267,8 @@ module potteryl_vtd #(
+@@ -269,6 +269,8 @@ module potteryl_vtd #(
    logic        skip_kind;
    logic        set_overrun;
    logic        set_diagonal;
@@ -31,7 +31,7 @@ index 7b1228b..32be608 100644
    logic [15:0] filter_cycles;
    logic        lc_valid;
    logic [3:0]  lc_channel;
-@@ -315,6 +317,8 @@ module potteryl_vtd #(
+@@ -317,6 +319,8 @@ module potteryl_vtd #(
      .skip_kind         (skip_kind),
      .set_overrun       (set_overrun),
      .set_diagonal      (set_diagonal),
@@ -39,8 +39,8 @@ index 7b1228b..32be608 100644
 +    .floor_applied     (floor_applied),
      .filter_cycles     (filter_cycles),
      .rate_load         (rate_load),
-     .lc_valid          (lc_valid),
-@@ -410,6 +414,8 @@ module potteryl_vtd #(
+     .turn_load         (turn_load),
+@@ -416,6 +420,8 @@ module potteryl_vtd #(
      .skip_kind         (skip_kind),
      .set_overrun       (set_overrun),
      .set_diagonal      (set_diagonal),
@@ -130,7 +130,7 @@ index 0000000..84a8452
 +
 +endmodule
 diff --git a/rtl/vtd_filter_engine.sv b/rtl/vtd_filter_engine.sv
-index 78e0d24..72baee6 100644
+index c517921..a10c08b 100644
 --- a/rtl/vtd_filter_engine.sv
 +++ b/rtl/vtd_filter_engine.sv
 @@ -41,6 +41,8 @@ module vtd_filter_engine #(
@@ -141,8 +141,8 @@ index 78e0d24..72baee6 100644
 +  output logic        floor_applied,
    output logic [15:0] filter_cycles,
    output logic        rate_load,
- 
-@@ -520,6 +522,7 @@ module vtd_filter_engine #(
+   output logic        turn_load,
+@@ -524,6 +526,7 @@ module vtd_filter_engine #(
    logic [1:0][31:0]    bank_b_data;
    logic [1:0]          lane_saturated;
    logic [1:0]          lane_diagonal_low;
@@ -150,7 +150,7 @@ index 78e0d24..72baee6 100644
  
    vtd_cov_controller #(
      .CHANNELS   (CHANNELS),
-@@ -627,10 +630,14 @@ module vtd_filter_engine #(
+@@ -631,10 +634,14 @@ module vtd_filter_engine #(
        .bank_b_data    (bank_b_data[L]),
        .bank_write     (lane_bank_write[L]),
        .saturated      (lane_saturated[L]),
