@@ -357,6 +357,9 @@ Specification.
    write. The setup and rate words load into the channels together at the
    first epoch strobe after the broadcast ends, and the first filter run
    starts at the strobe after that. The write may fall anywhere in an epoch.
+   A strobe that meets the broadcast sets STATUS.OVERRUN, because the filter
+   is already enabled and busy, so software clears it (STATUS_CLEAR bit 3)
+   once the first run has started.
 6. Read CTRL until BROADCAST reads 0, and then STATUS until BUSY reads 1,
    which marks the first run. Then write the working R_CARR values. The
    writes wait with ``apb_ready`` low until that run ends and land before the

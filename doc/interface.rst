@@ -83,9 +83,12 @@ cycle, and ``turn_rate`` holds the new word from that cycle on. Both change
 right after edge S + 3, where S is the edge that captures the first sample of
 epoch k + 1. A receiver therefore samples ``turn_valid`` high at edge S + 4,
 which is the cycle in which the channels load the rate words of the same loop
-closure. A run that overran into epoch k + 1 sends its word at the start of
-epoch k + 2, with its rate words. ``turn_rate`` keeps its value until the next word. After reset it is
-0 and ``turn_valid`` is low. No turnaround word is sent after a broadcast.
+closure. A run whose loop closure ends after the start of epoch k + 1 (an
+overrun) sends its word with its rate words, at the first strobe after its
+loop closure ends. ``turn_rate`` keeps its value until the next word. After
+reset it is 0 and ``turn_valid`` is low. No turnaround word is sent after a
+broadcast, nor for a run whose rate words a broadcast replaced before they
+loaded.
 
 5. Measurement Stream
 =====================
@@ -261,6 +264,15 @@ as given below.
    STATUS set and STATUS_CLEAR          The set wins.
    FILTER_ENABLE cleared during a run   The run completes with its loop closure and beats.
                                         The next strobe starts no run.
+   broadcast request in the cycle of a  The request wins. The strobe starts no run and
+   strobe                               ARMED reads 0.
+   broadcast request during a           A second broadcast runs after the first. The filter
+   broadcast                            arms at the strobe that loads the second one's
+                                        words.
+   strobe during a filter run           OVERRUN is set if FILTER_ENABLE is set, ARMED is
+                                        cleared, and the run completes with its loop
+                                        closure and beats. No run starts until software
+                                        requests a broadcast again.
    meas_ready low past an epoch         Beats wait in the FIFO. A run whose beats do not
                                         fit is dropped whole and counted in OVERFLOW.
    ==================================== ==================================================

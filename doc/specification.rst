@@ -450,11 +450,14 @@ the last update, the channel's lock status and the index k - 1 of the epoch
 whose dumps were used.
 
 The rate words are broadcast to the channels and loaded at strobe k + 1. A
-run whose loop closure is still sending at strobe k + 1, which is then an
-overrun, has its words loaded at strobe k + 2 instead. The channels never load
-part of a loop closure's or broadcast's words (section 9). The turnaround word
-is sent on the ``turn_rate`` port in the cycle in which the channels load
-them (Potteryl-VTD Interface Specification, section on the turnaround port).
+run whose loop closure ends after strobe k + 1, which is then an overrun, has
+its words loaded at the first strobe after its loop closure ends. The channels
+never load part of a loop closure's or broadcast's words (section 9). The
+turnaround word is sent on the ``turn_rate`` port in the cycle in which the
+channels load them (Potteryl-VTD Interface Specification, section on the
+turnaround port). A run whose words a broadcast replaces before any strobe
+loads them sends no turnaround word. The beats carry the lock status of the
+discriminator pass whose values the run used.
 
 6.6 Broadcast
 -------------
@@ -463,11 +466,13 @@ Writing 1 to the BROADCAST bit of the CTRL register while the filter is
 disabled runs the loop closure alone in the current epoch k, from the state
 and the replica words in the table, and sends each channel's SETUP word
 before its rate words. No predict, update or beat takes place. The words load
-at strobe k + 1, the first strobe after the broadcast has sent its last word.
-A broadcast takes about 440 core cycles at 5 channels and 1,100 at 14 from
-the CTRL write, so one requested later in epoch k ends after strobe k + 1 and
-its words load at strobe k + 2. The strobe that loads the words arms the
-filter, and the first filter run starts at the strobe after it. With the
+at strobe k + 1, the first strobe after the broadcast has ended. A broadcast
+takes about 440 core cycles at 5 channels and 1,100 at 14 from the CTRL
+write, so one requested later in epoch k ends after strobe k + 1 and its
+words load at strobe k + 2. The strobe that loads the words arms the filter,
+and the first filter run starts at the strobe after it. A request in the
+cycle of a strobe wins over it, so that strobe starts no run, and a request
+made during a broadcast runs a second broadcast after the first. With the
 words loaded at strobe k + 1 and the filter enabled before strobe k + 2, the
 first run starts at strobe k + 2 and uses the dumps of epoch k + 1, which was
 made entirely under the broadcast words. A setup word restarts the code
@@ -777,9 +782,11 @@ Rate words and setup words travel to the channels on one registered broadcast
 bus of 39 bits (32 data bits, channel number, register select and valid), with
 a register stage in each tile row. Each channel holds them in pending
 registers and loads them at a strobe that the filter engine marks as loading
-(``rate_load``). The engine marks the first strobe after the last word of a
-broadcast or loop closure has been sent, so every channel changes rate on the
-same sample and takes every word of one broadcast or loop closure together.
+(``rate_load``). The engine marks every strobe from the first one after a
+broadcast or loop closure has ended (its last word sent, and for a loop
+closure its beats queued) until the next one starts, so every channel
+changes rate on the same sample and takes every word of one broadcast or loop
+closure together.
 The mark travels to the channels beside the strobe through the sample tree.
 The last word leaves the scalar unit at least a cycle before the sequence
 ends, and crosses the tile rows (at most four) before the channels see the
