@@ -382,8 +382,8 @@ CHECK_RESULTS   = $(CHECK_WORK)/results/ihp-sg13g2/$(TOP)/$(CHECK_VARIANT)
 CHECK_REPORTS   = $(CHECK_WORK)/reports/ihp-sg13g2/$(TOP)/$(CHECK_VARIANT)
 CHECK_OVERFLOW ?= $(CHECK_REPORTS)/5_1_grt_summary.rpt
 CHECK_OVERFLOW_KEY ?= route_overflow
-# Item keys of the final floorplan check, in the sign-off's level names
-CHECK_ITEMS     = $(TOP)$(if $(filter base,$(CHECK_VARIANT)),,-$(CHECK_VARIANT)):final_floorplan
+# Item keys of the final floorplan check, such as final_floorplan_eco.spare_reach
+CHECK_ITEMS     = final_floorplan$(if $(filter base,$(CHECK_VARIANT)),,_$(CHECK_VARIANT))
 # The base keeps two sinks of each write-back leaf free for the ECO's flops
 CHECK_LEAF_SINKS = $(if $(filter eco,$(CHECK_VARIANT)),8,6)
 TYP_LIB        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib

@@ -187,8 +187,8 @@ class Checks:
         self.prefix = prefix
 
     def item_key(self, name):
-        """Key of one item, such as potteryl_vtd:final_floorplan:spare_reach."""
-        return "%s:%s" % (self.prefix, re.sub(r"[^a-z0-9]+", "_", name.lower()).strip("_"))
+        """Key of one item, such as final_floorplan.spare_reach."""
+        return "%s.%s" % (self.prefix, re.sub(r"[^a-z0-9]+", "_", name.lower()).strip("_"))
 
     def expect(self, condition, name, detail, key=None):
         """A miss whose key signoff/pending lists is open, not failed."""
@@ -233,7 +233,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--items",
-                        help="prefix of the item keys that signoff/pending may list, such as potteryl_vtd:final_floorplan")
+                        help="prefix of the item keys that signoff/pending may list, such as final_floorplan")
     parser.add_argument("--reserves-def",
                         help="layout whose partial blockages give the ECO reserves, where an ECO released them")
     parser.add_argument("--added-flops", type=int, default=0,
