@@ -1068,9 +1068,10 @@ def aim_noise(channels, table, banks, measurements):
 
 def run_reciprocal(channels):
     """Updates whose S has an all-ones fraction, at the top of the
-    reciprocal's last seed interval."""
+    reciprocal's last seed interval. The filter is then disabled, enabled
+    again without a broadcast, and armed again by one."""
     restart = NOMINAL_EPOCH
-    length = restart + 2 * FAST_EPOCH + 200
+    length = restart + 7 * FAST_EPOCH + 200
     truths = signal.make_truths(channels, seed=7)
     table = tracking_table(truths, restart, FAST_EPOCH, 0.0)
     banks = signal.initial_covariance(channels)
@@ -1097,11 +1098,53 @@ def run_reciprocal(channels):
     check_covariance(scn, (0, 1, 2, 3))
     scn.deadline(scn.strobe_edge(3) - 200)
 
-    # the run's turnaround word, sent at strobe 3
+    # the run's turnaround word, sent at strobe 3, which finds the filter
+    # disabled and clears ARMED
     scn.advance(3)
+    scn.wait_edge(scn.system.start + 10)
+    scn.wait_turns(1, 100)
+    scn.read_status()
+
+    # Enabled again without a broadcast, the filter stays disarmed. A run at
+    # strobe 4 or 5 would still be busy when STATUS is read, and its beats
+    # and turnaround word would be unexpected.
+    scn.write("CTRL", 1)
+    scn.read_model("CTRL")
+    for epoch in (4, 5):
+        scn.deadline(scn.strobe_edge(epoch) - 200)
+        scn.advance(epoch)
+        if scn.system.record.ran or scn.system.armed:
+            raise AssertionError("the model runs or arms at strobe %d" % epoch)
+        scn.wait_edge(scn.system.start + 300)
+        scn.read_status()
+
+    # a broadcast in epoch 5 loads and arms at strobe 6, and the run
+    # starts at strobe 7
+    scn.write("CTRL", 0)
+    scn.write("CTRL", 3)
+    scn.poll("CTRL", 0x2, 0x0, 4000)
+    scn.read_model("CTRL")
+    scn.deadline(scn.strobe_edge(6) - 300)
+    scn.advance(6)
+    if scn.system.record.ran or not scn.system.armed:
+        raise AssertionError("the model does not arm at strobe 6 alone")
+    scn.wait_edge(scn.system.start + 300)
+    scn.read_status()
+    scn.deadline(scn.strobe_edge(7) - 200)
+    scn.advance(7)
+    if not scn.system.record.ran:
+        raise AssertionError("the model does not run at strobe 7")
+    finish_run(scn, 7, channels)
+    scn.write("CTRL", 0)
+    check_state(scn)
+    check_replica(scn)
+    scn.deadline(scn.strobe_edge(8) - 200)
+
+    # the last run's turnaround word, sent at strobe 8
+    scn.advance(8)
     end = scn.system.start + 10
     scn.wait_edge(end)
-    scn.wait_turns(1, 100)
+    scn.wait_turns(2, 100)
     scn.session.end_edge = end
     scn.end()
     return scn
