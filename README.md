@@ -104,8 +104,9 @@ The equivalence, coverage and mutant items of the sign-off passed as in
 release 1.4 (`equiv`, `rtl`, `coverage`, `mutants`; their figures and the
 `rtl` item's random compare points are given in the release notes).
 Mutant survivors of the draw are answered by unbounded proofs (`make
-prove-mutants`), except the predict scoreboard's landing bit, which has
-neither a catching run nor a proof (runs/2026-12-24-mutants.rst). Review item
+prove-mutants`), except the predict scoreboard's landing bit and channel
+0's broadcast hit, which have neither a catching run nor a proof
+(runs/2026-12-24-mutants.rst, runs/2026-12-26-mutants.rst). Review item
 S9 is fixed in revision eco2 only; S7 and S8 are open in every revision with
 their effect measured in the model (specification 6.9). Earlier releases'
 figures and verdicts are in doc/release_notes.rst.
