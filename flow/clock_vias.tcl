@@ -293,8 +293,26 @@ proc cv_rounds {entries before report margin} {
           lappend good $entry
         }
       }
+      # A marker that no new cut touches takes back the cuts within 1 um of
+      # it, or else every cut of the round
       if {![llength $faulty]} {
-        error "clock vias: [llength $markers] rule markers, $before before, none at a new cut"
+        set good {}
+        foreach entry $kept {
+          if {[cv_marked $buckets [cv_via_box [lindex $entry 5] [lindex $entry 2]] 1.0]} {
+            lappend faulty $entry
+          } else {
+            lappend good $entry
+          }
+        }
+        puts "Clock vias: [llength $markers] rule markers, $before before, none at a new cut;\
+          taking back [expr {[llength $faulty] ? [llength $faulty] : [llength $kept]}] cuts"
+      }
+      if {![llength $faulty]} {
+        set faulty $kept
+        set good {}
+      }
+      if {![llength $faulty]} {
+        error "clock vias: [llength $markers] rule markers, $before before, and no new cut left"
       }
       foreach entry $faulty {
         lassign $entry name index point original styles style
