@@ -388,7 +388,7 @@ CHECK_ITEMS     = final_floorplan$(if $(filter base,$(CHECK_VARIANT)),,_$(CHECK_
 CHECK_LEAF_SINKS = $(if $(filter eco,$(CHECK_VARIANT)),8,6)
 TYP_LIB        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 MODES          := func shift
-SIGNOFF_CHECKS := check-route check-utilization check-clocks check-scan check-xprop
+SIGNOFF_CHECKS := check-structure check-route check-utilization check-clocks check-scan check-xprop
 OPEN_IF_LISTED  = || python3 scripts/pending.py
 
 SESSION = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
