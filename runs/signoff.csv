@@ -1,21 +1,21 @@
 name,figure,value
 potteryl_vtd,bench_channels,5
 potteryl_vtd,bench_filter_cycles,1488
-potteryl_vtd,cell_area_um2,2.19228e+06
+potteryl_vtd,cell_area_um2,2.18217e+06
 potteryl_vtd,core_area_um2,3.76353e+06
 potteryl_vtd,die_area_um2,3.85054e+06
 potteryl_vtd,die_aspect_ratio,1.58761
 potteryl_vtd,excepted_endpoints,320
 potteryl_vtd,exceptions,20
 potteryl_vtd,filter_cycles_at_12_channels,20570.1
-potteryl_vtd,hold_slack_ns,0.040593
+potteryl_vtd,hold_slack_ns,0.050244
 potteryl_vtd,max_delays_ns,6.45
 potteryl_vtd,period_ns,6.45
-potteryl_vtd,power_mw,101.688
-potteryl_vtd,setup_slack_ns,0.403809
-potteryl_vtd,synth_cells,99774
-potteryl_vtd,timed_endpoints,81797
-potteryl_vtd,wire_length_um,6.33764e+06
+potteryl_vtd,power_mw,98.3784
+potteryl_vtd,setup_slack_ns,0.274979
+potteryl_vtd,synth_cells,100553
+potteryl_vtd,timed_endpoints,82011
+potteryl_vtd,wire_length_um,6.40419e+06
 potteryl_vtd-eco,bench_channels,5
 potteryl_vtd-eco,bench_filter_cycles,1488
 potteryl_vtd-eco,cell_area_um2,2.19387e+06
