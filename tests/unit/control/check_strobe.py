@@ -285,7 +285,8 @@ def report_messages(record, messages, states):
 
 def check_runs_after_broadcasts(record, messages, states, errors):
     """No run starts between a broadcast request and the strobe that loads
-    its words, and the first run starts at the strobe after that one."""
+    its words, and the first run starts at the strobe after that one. A
+    strobe in the cycle of the request starts no run either."""
     runs = record.run_starts()
     for message in messages:
         if not message.broadcast:
@@ -296,7 +297,7 @@ def check_runs_after_broadcasts(record, messages, states, errors):
             continue
         request = requests[-1]
         early = [strobe for strobe in runs
-                 if record.strobes.get(strobe, 0) > request and strobe <= loaded]
+                 if record.strobes.get(strobe, 0) >= request and strobe <= loaded]
         for strobe in early:
             errors.append("%s: a run started at strobe %d, but its words load at strobe %d" % (
                 message.name, strobe, loaded))
@@ -435,6 +436,51 @@ def check_rearm(record, errors, messages, states):
             case.replace("_", " "), loaded, runs[:3]))
 
 
+def reads_between(record, start, end):
+    return {name: value for cycle, name, value in record.reads if start < cycle < end}
+
+
+def check_reload(record, errors, messages, states):
+    marks = [cycle for cycle, text in record.marks if text[:2] == ["reload", "at_strobe"]]
+    if not marks:
+        errors.append("reload: no attempt reached a strobe")
+        return
+    requests = [cycle for cycle in record.requests if cycle > marks[0]]
+    if len(requests) != 1:
+        errors.append("reload: %d broadcast requests seen" % len(requests))
+        return
+    request = requests[0]
+    strobe = record.strobe_before(request)
+    if record.strobes.get(strobe) != request:
+        errors.append("reload: the request came %d cycles after strobe %d, not in its cycle" % (
+            request - record.strobes.get(strobe, 0), strobe))
+        return
+    reads = reads_between(record, marks[0], float("inf"))
+    before = reads.get("status_before_request")
+    after = reads.get("status_after_request")
+    print("reload: request in the cycle of strobe %d, STATUS 0x%02x before it and 0x%02x "
+          "right after it" % (strobe, before or 0, after or 0))
+    if before is None or not before & STATUS_ARMED:
+        errors.append("reload: the filter was not armed before the request")
+    if after != STATUS_BUSY:
+        errors.append("reload: STATUS read 0x%02x right after CTRL = 3, expected 0x%02x" % (
+            after or 0, STATUS_BUSY))
+    runs = [run for run in record.run_starts() if run >= strobe]
+    if strobe in runs:
+        errors.append("reload: a run started at strobe %d, in the cycle of the broadcast request"
+                      % strobe)
+    message = next((message for message in messages
+                    if message.broadcast and message.first > request), None)
+    if message is None:
+        errors.append("reload: no broadcast on the bus")
+        return
+    loaded = load_strobe(record, message, states[message.index])
+    print("reload: words loaded at strobe %s, runs from the request on at strobes %s" % (
+        loaded, runs[:3]))
+    if loaded != strobe + 1:
+        errors.append("reload: words loaded at strobe %s, not at strobe %d" % (loaded, strobe + 1))
+
+
 def check_overrun(record, reference, errors):
     def run_of(rec):
         marks = [text for _, text in rec.marks if text[0] == "overrun"]
@@ -516,6 +562,8 @@ def main():
             check_closure(record, errors, messages)
         elif record.scenario == "rearm":
             check_rearm(record, errors, messages, states)
+        elif record.scenario == "reload":
+            check_reload(record, errors, messages, states)
 
     if not any(text[0] == "end" for _, text in record.marks):
         errors.append("the record ends before the scenario did")

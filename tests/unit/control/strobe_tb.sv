@@ -12,6 +12,7 @@ module strobe_tb #(
   localparam logic [11:0] ADDR_STATUS        = 12'h014;
   localparam logic [11:0] ADDR_STATUS_CLEAR  = 12'h018;
   localparam logic [11:0] ADDR_EPOCH_LEN     = 12'h01C;
+  localparam logic [11:0] ADDR_DUMP_SHIFT    = 12'h024;
   localparam logic [11:0] ADDR_MEM_BANK      = 12'h030;
   localparam logic [11:0] ADDR_MEM_ADDR      = 12'h034;
   localparam logic [11:0] ADDR_MEM_DATA      = 12'h038;
@@ -70,6 +71,10 @@ module strobe_tb #(
   localparam int REARM_EPOCH   = (RUN_LIMIT + TABLE_WORDS * 40 + 3999) / 1000 * 1000;
   localparam int BROADCAST_EPOCH = 3000;
   localparam int SHORT_EPOCH   = 1024;
+
+  // An odd length moves the strobe by one cycle against pclk every epoch, so
+  // a timed write can reach it within a few epochs.
+  localparam int RELOAD_EPOCH  = REARM_EPOCH + 1;
 
   localparam int APB_WAIT_LIMIT = 20000;
 
@@ -169,6 +174,7 @@ module strobe_tb #(
   longint      first_beat_cycle = -1;
   longint      request_cycle = -1;
   longint      last_word_cycle = -1;
+  longint      write_cycle = -1;
   logic [31:0] carrier_seen [CHANNELS];
   logic [31:0] code_seen    [CHANNELS];
   logic [10:0] setup_seen   [CHANNELS];
@@ -223,6 +229,9 @@ module strobe_tb #(
         $fdisplay(record, "Q %0d", cycle);
       end
     end
+    if (dut.u_control.u_core.register_write) begin
+      write_cycle = cycle;
+    end
   end
 
   function automatic void note(string text);
@@ -240,10 +249,29 @@ module strobe_tb #(
   // APB master
   // ==========================================================================
 
+  // Rising edges of pclk at 12.5 ns + 25 ns x (n - 1) and of clk at
+  // 3.225 ns + 6.45 ns x (k - 1), counted from 1
+  longint access_edge;
+
+  function automatic longint time_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
+  function automatic longint pclk_edge_now();
+    longint now;
+    now = time_ps();
+    return (now < 12500) ? 0 : (now - 12500) / 25000 + 1;
+  endfunction
+
+  function automatic longint edge_cycle(longint pclk_edge);
+    return (12500 + 25000 * (pclk_edge - 1) - 3225) / 6450 + 1;
+  endfunction
+
   task automatic apb(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                      output logic [31:0] rdata);
     int waited = 0;
     @(posedge pclk);
+    access_edge = pclk_edge_now();
     #1;
     apb_sel    = 1'b1;
     apb_enable = 1'b0;
@@ -355,6 +383,79 @@ module strobe_tb #(
         seen = 1'b0;
         break;
       end
+    end
+  endtask
+
+  // ==========================================================================
+  // Writes timed to the cycle
+  // ==========================================================================
+
+  // The clocks repeat every 129 pclk cycles (500 clk cycles), and the cycle
+  // in which a core register takes a write depends only on where the APB
+  // setup edge falls in that pattern, given a few idle pclk cycles before
+  // it. Every timed write checks the cycle it landed in.
+  localparam int PATTERN_EDGES = 129;
+  localparam int IDLE_EDGES    = 4;
+
+  longint landing [PATTERN_EDGES];
+  int     access_edges = 0;
+
+  task automatic calibrate_landing();
+    logic [31:0] rdata;
+    bit          known [PATTERN_EDGES];
+    int          count;
+    longint      pclk_edge;
+    count = 0;
+    while (count < PATTERN_EDGES) begin
+      pclk_edge = pclk_edge_now() + IDLE_EDGES + 1;
+      while (known[pclk_edge % PATTERN_EDGES]) begin
+        pclk_edge++;
+      end
+      while (pclk_edge_now() < pclk_edge - 1) begin
+        @(posedge pclk);
+      end
+      write_cycle = -1;
+      apb(1'b1, ADDR_DUMP_SHIFT, 32'd6, rdata);
+      if (access_edge != pclk_edge || write_cycle < 0) begin
+        fail("landing calibration lost its edge");
+      end
+      landing[pclk_edge % PATTERN_EDGES] = write_cycle - edge_cycle(pclk_edge);
+      known[pclk_edge % PATTERN_EDGES] = 1'b1;
+      if (pclk_edge_now() - pclk_edge > longint'(access_edges)) begin
+        access_edges = int'(pclk_edge_now() - pclk_edge);
+      end
+      count++;
+    end
+  endtask
+
+  function automatic longint landing_cycle(longint pclk_edge);
+    return edge_cycle(pclk_edge) + landing[pclk_edge % PATTERN_EDGES];
+  endfunction
+
+  // First edge from `earliest` on whose write lands in cycle `target`, or -1
+  function automatic longint edge_for(longint target, longint earliest);
+    for (longint pclk_edge = earliest; edge_cycle(pclk_edge) <= target; pclk_edge++) begin
+      if (landing_cycle(pclk_edge) == target) begin
+        return pclk_edge;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic timed_write(longint pclk_edge, logic [11:0] address, logic [31:0] wdata);
+    longint expected;
+    if (pclk_edge <= pclk_edge_now() + IDLE_EDGES) begin
+      fail($sformatf("timed write to %03x too late for edge %0d", address, pclk_edge));
+    end
+    while (pclk_edge_now() < pclk_edge - 1) begin
+      @(posedge pclk);
+    end
+    expected = landing_cycle(pclk_edge);
+    write_cycle = -1;
+    register_write(address, wdata);
+    if (access_edge != pclk_edge || write_cycle != expected) begin
+      fail($sformatf("timed write to %03x landed in cycle %0d, not %0d", address, write_cycle,
+                     expected));
     end
   endtask
 
@@ -671,6 +772,50 @@ module strobe_tb #(
   endtask
 
   // ==========================================================================
+  // Reload whose request meets a strobe
+  // ==========================================================================
+
+  // Software reloads the table after a run and writes CTRL = 3 so that the
+  // request reaches the sequencer in the cycle of the next strobe, with the
+  // filter still armed. An epoch in which no pclk edge lands the request
+  // there is skipped.
+  task automatic reload_at_strobe();
+    longint target;
+    longint pclk_edge;
+    bit     seen;
+    bring_up(RELOAD_EPOCH, 1'b0);
+    calibrate_landing();
+    register_write(ADDR_CTRL, 32'd3);
+    poll(ADDR_CTRL, 32'h2, 32'h0, 4 * RELOAD_EPOCH, "CTRL.BROADCAST = 0");
+    wait_run(3 * RELOAD_EPOCH, seen);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      wait_run(2 * RELOAD_EPOCH, seen);
+      // The request follows the register write by one cycle
+      target = strobe_cycle[$] + longint'(epoch_length_now);
+      pclk_edge = edge_for(target - 1, pclk_edge_now() + IDLE_EDGES + 1);
+      if (pclk_edge >= 0) begin
+        break;
+      end
+      note($sformatf("reload no_edge strobe_cycle %0d", target));
+    end
+    if (pclk_edge < 0) begin
+      fail("no pclk edge lands a request on a strobe");
+    end
+
+    note("reload at_strobe");
+    register_write(ADDR_CTRL, 32'd0);
+    poll(ADDR_STATUS, 32'h1, 32'h0, 2 * RUN_LIMIT, "STATUS.BUSY = 0");
+    build_table(RELOAD_EPOCH, 1, 1'b0);
+    load_table();
+    register_write(ADDR_STATUS_CLEAR, 32'h1E);
+    read_noted(ADDR_STATUS, "status_before_request");
+    timed_write(pclk_edge, ADDR_CTRL, 32'd3);
+    read_noted(ADDR_STATUS, "status_after_request");
+    poll(ADDR_CTRL, 32'h2, 32'h0, 4 * RELOAD_EPOCH, "CTRL.BROADCAST = 0");
+    wait_strobes(3);
+  endtask
+
+  // ==========================================================================
   // Run that overruns the next strobe
   // ==========================================================================
 
@@ -731,6 +876,7 @@ module strobe_tb #(
       "closure":   closure_near_strobe();
       "rearm":     rearm();
       "overrun":   overrun(short_epoch != 0);
+      "reload":    reload_at_strobe();
       default:     $fatal(1, "unknown scenario %s", scenario);
     endcase
     note("end");
