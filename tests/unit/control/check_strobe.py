@@ -7,8 +7,8 @@
 Each line of the record starts with its kind and the core cycle: S strobe,
 V active words of a channel 16 cycles after a strobe, W broadcast bus word at
 a channel, R change of an active word, B beat, T turn_valid, Q broadcast
-request, C register write, D register read, M scenario mark. X lines hold the
-memories read back at the end of the overrun scenario.
+request, F end of a broadcast, C register write, D register read, M scenario
+mark. X lines hold the memories read back at the end of the overrun scenario.
 """
 
 import argparse
@@ -50,6 +50,7 @@ class Record:
         self.beats = []
         self.turns = []
         self.requests = []
+        self.broadcast_ends = []
         self.writes = []
         self.reads = []
         self.marks = []
@@ -83,6 +84,8 @@ class Record:
             self.turns.append(int(field[1]))
         elif kind == "Q":
             self.requests.append(int(field[1]))
+        elif kind == "F":
+            self.broadcast_ends.append(int(field[1]))
         elif kind == "C":
             self.writes.append((int(field[1]), int(field[2], 16), int(field[3], 16)))
         elif kind == "D":
@@ -481,6 +484,44 @@ def check_reload(record, errors, messages, states):
         errors.append("reload: words loaded at strobe %s, not at strobe %d" % (loaded, strobe + 1))
 
 
+def check_queue(record, errors, messages, states):
+    marks = [(cycle, int(text[2])) for cycle, text in record.marks
+             if text[:2] == ["queue", "second_request"]]
+    if len(marks) != 4:
+        errors.append("queue: %d cases recorded, not 4" % len(marks))
+    ends = marks[1:] + [(float("inf"), None)]
+    for (cycle, offset), (end, _) in zip(marks, ends):
+        name = "second request at %+d" % offset
+        requests = [request for request in record.requests if cycle < request < end]
+        if len(requests) != 2:
+            errors.append("%s: %d broadcast requests seen, not 2" % (name, len(requests)))
+            continue
+        first_end = next((done for done in record.broadcast_ends if done > requests[0]), None)
+        if first_end is None or requests[1] - first_end != offset:
+            errors.append("%s: the request came %s cycles from the end of the first broadcast" % (
+                name, "no" if first_end is None else "%+d" % (requests[1] - first_end)))
+            continue
+        broadcasts = [message for message in messages
+                      if message.broadcast and requests[0] < message.first < end]
+        ctrl = reads_between(record, cycle, end).get("ctrl_after_broadcasts")
+        runs = [run for run in record.run_starts()
+                if requests[0] < record.strobes.get(run, 0) < end]
+        loaded = [load_strobe(record, message, states[message.index]) for message in broadcasts]
+        print("%s: %d broadcasts loaded at strobes %s, CTRL 0x%x after them, runs at strobes %s"
+              % (name, len(broadcasts), loaded, ctrl or 0, runs[:3]))
+        if len(broadcasts) != 2:
+            errors.append("%s: %d broadcasts on the bus for 2 requests" % (name, len(broadcasts)))
+            continue
+        if ctrl != 0x1:
+            errors.append("%s: CTRL read 0x%x after the broadcasts, expected 0x1" % (
+                name, ctrl or 0))
+        if not runs:
+            errors.append("%s: no run after the broadcasts" % name)
+        elif loaded[1] is None or runs[0] != loaded[1] + 1:
+            errors.append("%s: first run at strobe %d, the second broadcast loads at strobe %s" % (
+                name, runs[0], loaded[1]))
+
+
 def check_overrun(record, reference, errors):
     def run_of(rec):
         marks = [text for _, text in rec.marks if text[0] == "overrun"]
@@ -564,6 +605,8 @@ def main():
             check_rearm(record, errors, messages, states)
         elif record.scenario == "reload":
             check_reload(record, errors, messages, states)
+        elif record.scenario == "queue":
+            check_queue(record, errors, messages, states)
 
     if not any(text[0] == "end" for _, text in record.marks):
         errors.append("the record ends before the scenario did")

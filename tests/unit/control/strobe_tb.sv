@@ -88,7 +88,23 @@ module strobe_tb #(
   logic presetn = 1'b0;
 
   always #3.225 clk = ~clk;
-  always #12.5 pclk = ~pclk;
+
+  // pclk is asynchronous to clk. A low phase held for whole clk periods
+  // moves every later pclk edge by as many clk cycles.
+  longint pclk_origin = 12500;
+  int     pclk_slip = 0;
+
+  initial begin
+    forever begin
+      #12.5 pclk = 1'b1;
+      #12.5 pclk = 1'b0;
+      if (pclk_slip > 0) begin
+        pclk_origin += 6450 * pclk_slip;
+        #(6.45 * pclk_slip);
+        pclk_slip = 0;
+      end
+    end
+  end
 
   logic [15:0] sample_data = '0;
   logic        sample_valid = 1'b0;
@@ -175,6 +191,7 @@ module strobe_tb #(
   longint      request_cycle = -1;
   longint      last_word_cycle = -1;
   longint      write_cycle = -1;
+  longint      broadcast_end_cycle = -1;
   logic [31:0] carrier_seen [CHANNELS];
   logic [31:0] code_seen    [CHANNELS];
   logic [10:0] setup_seen   [CHANNELS];
@@ -228,6 +245,10 @@ module strobe_tb #(
         request_cycle = cycle;
         $fdisplay(record, "Q %0d", cycle);
       end
+      if (dut.u_filter.u_sequencer.scalar_done && dut.u_filter.u_sequencer.broadcast_mode) begin
+        broadcast_end_cycle = cycle;
+        $fdisplay(record, "F %0d", cycle);
+      end
     end
     if (dut.u_control.u_core.register_write) begin
       write_cycle = cycle;
@@ -249,7 +270,7 @@ module strobe_tb #(
   // APB master
   // ==========================================================================
 
-  // Rising edges of pclk at 12.5 ns + 25 ns x (n - 1) and of clk at
+  // Rising edges of pclk at pclk_origin + 25 ns x (n - 1) and of clk at
   // 3.225 ns + 6.45 ns x (k - 1), counted from 1
   longint access_edge;
 
@@ -260,11 +281,11 @@ module strobe_tb #(
   function automatic longint pclk_edge_now();
     longint now;
     now = time_ps();
-    return (now < 12500) ? 0 : (now - 12500) / 25000 + 1;
+    return (now < pclk_origin) ? 0 : (now - pclk_origin) / 25000 + 1;
   endfunction
 
   function automatic longint edge_cycle(longint pclk_edge);
-    return (12500 + 25000 * (pclk_edge - 1) - 3225) / 6450 + 1;
+    return (pclk_origin + 25000 * (pclk_edge - 1) - 3225) / 6450 + 1;
   endfunction
 
   task automatic apb(input bit write, input logic [11:0] address, input logic [31:0] wdata,
@@ -393,7 +414,9 @@ module strobe_tb #(
   // The clocks repeat every 129 pclk cycles (500 clk cycles), and the cycle
   // in which a core register takes a write depends only on where the APB
   // setup edge falls in that pattern, given a few idle pclk cycles before
-  // it. Every timed write checks the cycle it landed in.
+  // it. Every timed write checks the cycle it landed in. Two writes on one
+  // pattern land only about half of all spacings apart, so a slip of pclk
+  // between them makes up the rest.
   localparam int PATTERN_EDGES = 129;
   localparam int IDLE_EDGES    = 4;
 
@@ -441,6 +464,11 @@ module strobe_tb #(
     end
     return -1;
   endfunction
+
+  task automatic slip_pclk(int periods);
+    pclk_slip = periods;
+    wait (pclk_slip == 0);
+  endtask
 
   task automatic timed_write(longint pclk_edge, logic [11:0] address, logic [31:0] wdata);
     longint expected;
@@ -816,6 +844,66 @@ module strobe_tb #(
   endtask
 
   // ==========================================================================
+  // Second broadcast request during a broadcast
+  // ==========================================================================
+
+  // A first broadcast gives the length from request to its end. Then CTRL = 2
+  // and CTRL = 3 are written so that the second request falls at the given
+  // offset from the end of the first broadcast (0 is the cycle of its end).
+  // Both broadcasts end within the epoch, and a new table version makes
+  // every case's words differ.
+  task automatic queued_broadcast();
+    int     offsets [4] = '{0, -1, 1, 0};
+    int     length;
+    int     slip;
+    longint first;
+    longint second;
+    longint distance;
+    bit     seen;
+    bring_up(RUN_EPOCH, 1'b0);
+    calibrate_landing();
+    request_cycle = -1;
+    register_write(ADDR_CTRL, 32'd2);
+    poll(ADDR_CTRL, 32'h2, 32'h0, 4 * RUN_EPOCH, "CTRL.BROADCAST = 0");
+    length = int'(broadcast_end_cycle - request_cycle);
+    note($sformatf("queue length %0d", length));
+    offsets[3] = -length / 2;
+    wait_strobes(2);
+    for (int step = 0; step < 4; step++) begin
+      build_table(RUN_EPOCH, step + 1, 1'b0);
+      load_table();
+      wait_strobes(1);
+
+      // Edges whose writes land the two requests distance cycles apart
+      distance = longint'(length + offsets[step]);
+      first = pclk_edge_now() + IDLE_EDGES;
+      do begin
+        first++;
+        for (slip = 0; slip < 4; slip++) begin
+          second = edge_for(landing_cycle(first) + distance - slip,
+                            first + access_edges + IDLE_EDGES + 1);
+          if (second >= 0) begin
+            break;
+          end
+        end
+        if (first > pclk_edge_now() + 2 * PATTERN_EDGES) begin
+          fail($sformatf("no pair of edges lands requests %0d cycles apart", distance));
+        end
+      end while (second < 0);
+      note($sformatf("queue second_request %0d slip %0d", offsets[step], slip));
+      timed_write(first, ADDR_CTRL, 32'd2);
+      slip_pclk(slip);
+      timed_write(second, ADDR_CTRL, 32'd3);
+      poll(ADDR_CTRL, 32'h2, 32'h0, 4 * RUN_EPOCH, "CTRL.BROADCAST = 0");
+      read_noted(ADDR_CTRL, "ctrl_after_broadcasts");
+      wait_run(10 * RUN_EPOCH, seen);
+      register_write(ADDR_CTRL, 32'd0);
+      poll(ADDR_STATUS, 32'h1, 32'h0, 2 * RUN_LIMIT, "STATUS.BUSY = 0");
+    end
+    wait_strobes(2);
+  endtask
+
+  // ==========================================================================
   // Run that overruns the next strobe
   // ==========================================================================
 
@@ -877,6 +965,7 @@ module strobe_tb #(
       "rearm":     rearm();
       "overrun":   overrun(short_epoch != 0);
       "reload":    reload_at_strobe();
+      "queue":     queued_broadcast();
       default:     $fatal(1, "unknown scenario %s", scenario);
     endcase
     note("end");
