@@ -39,7 +39,7 @@ GATE_SIM    := $(BUILD)/gate_sim_c$(CHANNELS)/Vgate_tb
 
 .PHONY: all lint lint-top disc outputs control top gates
 .PHONY: strobe strobe-broadcast strobe-closure strobe-rearm strobe-overrun
-.PHONY: strobe-reload strobe-queue
+.PHONY: strobe-reload strobe-queue strobe-locks
 all: lint
 	$(MAKE) disc CHANNELS=12 SEED=1 LATENCY=28 TRAFFIC=0
 	$(MAKE) disc CHANNELS=12 SEED=2 LATENCY=2 TRAFFIC=40
@@ -128,9 +128,10 @@ $(STROBE_SIM): strobe_tb.sv $(TOP_RTL)
 	$(VERILATE) -DFUNCTIONAL --top-module strobe_tb -GCHANNELS=$(CHANNELS) --Mdir $(dir $@) \
 	  strobe_tb.sv $(TOP_RTL) $(MODELS) > $(dir $@)build.log 2>&1
 
-strobe: strobe-broadcast strobe-closure strobe-rearm strobe-overrun strobe-reload strobe-queue
+strobe: strobe-broadcast strobe-closure strobe-rearm strobe-overrun strobe-reload strobe-queue \
+  strobe-locks
 
-strobe-broadcast strobe-closure strobe-rearm strobe-reload strobe-queue: \
+strobe-broadcast strobe-closure strobe-rearm strobe-reload strobe-queue strobe-locks: \
   strobe-%: $(STROBE_SIM)
 	mkdir -p $(STROBE_OUT)
 	$(STROBE_SIM) +scenario=$* +out=$(STROBE_OUT)/$*.txt

@@ -7,8 +7,9 @@
 Each line of the record starts with its kind and the core cycle: S strobe,
 V active words of a channel 16 cycles after a strobe, W broadcast bus word at
 a channel, R change of an active word, B beat, T turn_valid, Q broadcast
-request, F end of a broadcast, C register write, D register read, M scenario
-mark. X lines hold the memories read back at the end of the overrun scenario.
+request, F end of a broadcast, L end of a discriminator pass with the lock
+counts and flags, C register write, D register read, M scenario mark. X lines
+hold the memories read back at the end of the overrun scenario.
 """
 
 import argparse
@@ -33,10 +34,6 @@ STATUS_BUSY = 0x01
 STATUS_OVERRUN = 0x08
 STATUS_ARMED = 0x20
 
-# Lock counter and locked flag of a beat. They follow the discriminator pass
-# in which the beat is formed, which the run's measurements do not decide.
-BEAT_LOCK_MASK = 0xF80
-
 
 class Record:
     def __init__(self, path):
@@ -51,6 +48,7 @@ class Record:
         self.turns = []
         self.requests = []
         self.broadcast_ends = []
+        self.passes = []
         self.writes = []
         self.reads = []
         self.marks = []
@@ -86,6 +84,8 @@ class Record:
             self.requests.append(int(field[1]))
         elif kind == "F":
             self.broadcast_ends.append(int(field[1]))
+        elif kind == "L":
+            self.passes.append((int(field[1]), int(field[2]), int(field[3], 16), int(field[4], 16)))
         elif kind == "C":
             self.writes.append((int(field[1]), int(field[2], 16), int(field[3], 16)))
         elif kind == "D":
@@ -335,6 +335,33 @@ def check_turns(record, messages, errors):
                 cycle, strobe))
 
 
+def check_locks(record, errors):
+    """Every beat carries the lock count and locked flag that the
+    discriminator pass of its own run gave, the pass that the strobe starting
+    the run began."""
+    passes = defaultdict(list)
+    for _, strobe, counts, flags in record.passes:
+        passes[strobe].append((counts, flags))
+    wrong = defaultdict(list)
+    for _, beat in record.beats:
+        run = ((beat >> 16) & 0xFFFF) + 1
+        channel = (beat >> 12) & 0xF
+        own = passes.get(run, [])
+        if len(own) != 1:
+            wrong[run].append("%d discriminator passes ended between strobes %d and %d" % (
+                len(own), run, run + 1))
+            continue
+        counts, flags = own[0]
+        want = ((counts >> (4 * channel)) & 0xF, (flags >> channel) & 1)
+        got = ((beat >> 8) & 0xF, (beat >> 7) & 1)
+        if got != want:
+            wrong[run].append("channel %d lock count %d locked %d, its pass gave %d and %d" % (
+                (channel,) + got + want))
+    for run, faults in sorted(wrong.items()):
+        errors.append("run at strobe %d: %s%s" % (
+            run, faults[0], " (and %d more beats)" % (len(faults) - 1) if len(faults) > 1 else ""))
+
+
 def common_checks(record):
     errors = list(record.errors)
     messages = split_messages(record)
@@ -343,6 +370,7 @@ def common_checks(record):
     report_messages(record, messages, states)
     check_runs_after_broadcasts(record, messages, states, errors)
     check_turns(record, messages, errors)
+    check_locks(record, errors)
     return errors, messages, states
 
 
@@ -522,6 +550,33 @@ def check_queue(record, errors, messages, states):
                 name, runs[0], loaded[1]))
 
 
+def check_lock_case(record, errors):
+    """The run that overruns must see later passes change the lock counts
+    before its beats, or the case shows nothing."""
+    marks = [int(text[2]) for _, text in record.marks if text[0] == "locks"]
+    if not marks:
+        errors.append("locks: no run recorded")
+        return
+    run = marks[0]
+    status = next((value for _, name, value in record.reads if name == "status_after_run"), None)
+    if status is None or not status & STATUS_OVERRUN:
+        errors.append("locks: the run at strobe %d did not overrun" % run)
+    beats = [(cycle, beat) for cycle, beat in record.beats if (beat >> 16) & 0xFFFF == run - 1]
+    if len(beats) != record.channels:
+        errors.append("locks: run at strobe %d has %d beats" % (run, len(beats)))
+        return
+    own = [counts for _, strobe, counts, _ in record.passes if strobe == run]
+    later = [counts for cycle, strobe, counts, _ in record.passes
+             if strobe > run and cycle < beats[0][0]]
+    if not own or not later or later[-1] == own[0]:
+        errors.append("locks: no later pass changed the lock counts before the beats of the run "
+                      "at strobe %d" % run)
+        return
+    print("locks: run at strobe %d, channel 0 lock count %d from its pass, %d from the last "
+          "pass before its beats, %d in its beat" % (
+              run, own[0] & 0xF, later[-1] & 0xF, (beats[0][1] >> 8) & 0xF))
+
+
 def check_overrun(record, reference, errors):
     def run_of(rec):
         marks = [text for _, text in rec.marks if text[0] == "overrun"]
@@ -551,10 +606,11 @@ def check_overrun(record, reference, errors):
         errors.append("run at strobe %d: %d beats, reference %d, expected %d" % (
             run, len(got), len(expected), record.channels))
     for channel, (beat, want) in enumerate(zip(got, expected)):
-        if beat & ~BEAT_LOCK_MASK != want & ~BEAT_LOCK_MASK:
-            errors.append("beat of channel %d: r %08x v %08x, without the overrun r %08x v %08x" % (
-                channel, beat >> 64, (beat >> 32) & 0xFFFFFFFF,
-                want >> 64, (want >> 32) & 0xFFFFFFFF))
+        if beat != want:
+            errors.append("beat of channel %d: r %08x v %08x lock %d, without the overrun "
+                          "r %08x v %08x lock %d" % (
+                              channel, beat >> 64, (beat >> 32) & 0xFFFFFFFF, (beat >> 8) & 0xF,
+                              want >> 64, (want >> 32) & 0xFFFFFFFF, (want >> 8) & 0xF))
 
     def closure(rec):
         messages = split_messages(rec)
@@ -595,6 +651,7 @@ def main():
             parser.error("the overrun scenario needs --reference")
         errors = list(record.errors)
         check_overrun(record, Record(args.reference), errors)
+        check_locks(record, errors)
     else:
         errors, messages, states = common_checks(record)
         if record.scenario == "broadcast":
@@ -607,6 +664,8 @@ def main():
             check_reload(record, errors, messages, states)
         elif record.scenario == "queue":
             check_queue(record, errors, messages, states)
+        elif record.scenario == "locks":
+            check_lock_case(record, errors)
 
     if not any(text[0] == "end" for _, text in record.marks):
         errors.append("the record ends before the scenario did")

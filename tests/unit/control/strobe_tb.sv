@@ -7,16 +7,17 @@ module strobe_tb #(
   parameter int CHANNELS = 5
 );
 
-  localparam logic [11:0] ADDR_APB_STATUS    = 12'h008;
-  localparam logic [11:0] ADDR_CTRL          = 12'h010;
-  localparam logic [11:0] ADDR_STATUS        = 12'h014;
-  localparam logic [11:0] ADDR_STATUS_CLEAR  = 12'h018;
-  localparam logic [11:0] ADDR_EPOCH_LEN     = 12'h01C;
-  localparam logic [11:0] ADDR_DUMP_SHIFT    = 12'h024;
-  localparam logic [11:0] ADDR_MEM_BANK      = 12'h030;
-  localparam logic [11:0] ADDR_MEM_ADDR      = 12'h034;
-  localparam logic [11:0] ADDR_MEM_DATA      = 12'h038;
-  localparam logic [11:0] ADDR_FILTER_CYCLES = 12'h040;
+  localparam logic [11:0] ADDR_APB_STATUS     = 12'h008;
+  localparam logic [11:0] ADDR_CTRL           = 12'h010;
+  localparam logic [11:0] ADDR_STATUS         = 12'h014;
+  localparam logic [11:0] ADDR_STATUS_CLEAR   = 12'h018;
+  localparam logic [11:0] ADDR_EPOCH_LEN      = 12'h01C;
+  localparam logic [11:0] ADDR_DUMP_SHIFT     = 12'h024;
+  localparam logic [11:0] ADDR_LOCK_THRESHOLD = 12'h028;
+  localparam logic [11:0] ADDR_MEM_BANK       = 12'h030;
+  localparam logic [11:0] ADDR_MEM_ADDR       = 12'h034;
+  localparam logic [11:0] ADDR_MEM_DATA       = 12'h038;
+  localparam logic [11:0] ADDR_FILTER_CYCLES  = 12'h040;
 
   localparam int TABLE_BANK     = 20;
   localparam int FIRST_COV_BANK = 16;
@@ -192,6 +193,7 @@ module strobe_tb #(
   longint      last_word_cycle = -1;
   longint      write_cycle = -1;
   longint      broadcast_end_cycle = -1;
+  int          lock_count_0 = 0;
   logic [31:0] carrier_seen [CHANNELS];
   logic [31:0] code_seen    [CHANNELS];
   logic [10:0] setup_seen   [CHANNELS];
@@ -248,6 +250,10 @@ module strobe_tb #(
       if (dut.u_filter.u_sequencer.scalar_done && dut.u_filter.u_sequencer.broadcast_mode) begin
         broadcast_end_cycle = cycle;
         $fdisplay(record, "F %0d", cycle);
+      end
+      if (dut.meas_done) begin
+        lock_count_0 = int'(dut.lock_count[3:0]);
+        $fdisplay(record, "L %0d %0d %0x %0x", cycle, strobe_index, dut.lock_count, dut.lock_flags);
       end
     end
     if (dut.u_control.u_core.register_write) begin
@@ -904,6 +910,37 @@ module strobe_tb #(
   endtask
 
   // ==========================================================================
+  // Lock counts of a run that overruns
+  // ==========================================================================
+
+  // With LOCK_THRESHOLD = 0 every pass counts up, so a beat shows which
+  // pass its lock count came from. Epochs of SHORT_EPOCH cycles start when
+  // the counts stand at 6, so that the run which overruns them has a count
+  // of 7 from its own pass and the locked flag from any later one.
+  task automatic overrun_locks();
+    int start;
+    bit seen;
+    bring_up(RUN_EPOCH, 1'b0);
+    register_write(ADDR_LOCK_THRESHOLD, 32'd0);
+    register_write(ADDR_CTRL, 32'd3);
+    poll(ADDR_CTRL, 32'h2, 32'h0, 4 * RUN_EPOCH, "CTRL.BROADCAST = 0");
+    wait_run(3 * RUN_EPOCH, seen);
+    for (int run = 0; run < 8 && lock_count_0 < 6; run++) begin
+      wait_run(2 * RUN_EPOCH, seen);
+    end
+    register_write(ADDR_EPOCH_LEN, 32'(SHORT_EPOCH));
+    start = strobe_index + 1;
+    wait_strobes(1);
+    note($sformatf("locks run %0d", start));
+    wait_run(2 * RUN_LIMIT, seen);
+    register_write(ADDR_EPOCH_LEN, 32'(RUN_EPOCH));
+    register_write(ADDR_CTRL, 32'd0);
+    poll(ADDR_STATUS, 32'h1, 32'h0, 2 * RUN_LIMIT, "STATUS.BUSY = 0");
+    read_noted(ADDR_STATUS, "status_after_run");
+    wait_strobes(1);
+  endtask
+
+  // ==========================================================================
   // Run that overruns the next strobe
   // ==========================================================================
 
@@ -966,6 +1003,7 @@ module strobe_tb #(
       "overrun":   overrun(short_epoch != 0);
       "reload":    reload_at_strobe();
       "queue":     queued_broadcast();
+      "locks":     overrun_locks();
       default:     $fatal(1, "unknown scenario %s", scenario);
     endcase
     note("end");
