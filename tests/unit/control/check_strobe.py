@@ -7,8 +7,9 @@
 Each line of the record starts with its kind and the core cycle: S strobe,
 V active words of a channel 16 cycles after a strobe, W broadcast bus word at
 a channel, R change of an active word, B beat, T turn_valid, Q broadcast
-request, C register write, D register read, M scenario mark. X lines hold the
-memories read back at the end of the overrun scenario.
+request, F end of a broadcast, L end of a discriminator pass with the lock
+counts and flags, C register write, D register read, M scenario mark. X lines
+hold the memories read back at the end of the overrun scenario.
 """
 
 import argparse
@@ -33,10 +34,6 @@ STATUS_BUSY = 0x01
 STATUS_OVERRUN = 0x08
 STATUS_ARMED = 0x20
 
-# Lock counter and locked flag of a beat. They follow the discriminator pass
-# in which the beat is formed, which the run's measurements do not decide.
-BEAT_LOCK_MASK = 0xF80
-
 
 class Record:
     def __init__(self, path):
@@ -50,6 +47,8 @@ class Record:
         self.beats = []
         self.turns = []
         self.requests = []
+        self.broadcast_ends = []
+        self.passes = []
         self.writes = []
         self.reads = []
         self.marks = []
@@ -83,6 +82,10 @@ class Record:
             self.turns.append(int(field[1]))
         elif kind == "Q":
             self.requests.append(int(field[1]))
+        elif kind == "F":
+            self.broadcast_ends.append(int(field[1]))
+        elif kind == "L":
+            self.passes.append((int(field[1]), int(field[2]), int(field[3], 16), int(field[4], 16)))
         elif kind == "C":
             self.writes.append((int(field[1]), int(field[2], 16), int(field[3], 16)))
         elif kind == "D":
@@ -285,7 +288,8 @@ def report_messages(record, messages, states):
 
 def check_runs_after_broadcasts(record, messages, states, errors):
     """No run starts between a broadcast request and the strobe that loads
-    its words, and the first run starts at the strobe after that one."""
+    its words, and the first run starts at the strobe after that one. A
+    strobe in the cycle of the request starts no run either."""
     runs = record.run_starts()
     for message in messages:
         if not message.broadcast:
@@ -296,7 +300,7 @@ def check_runs_after_broadcasts(record, messages, states, errors):
             continue
         request = requests[-1]
         early = [strobe for strobe in runs
-                 if record.strobes.get(strobe, 0) > request and strobe <= loaded]
+                 if record.strobes.get(strobe, 0) >= request and strobe <= loaded]
         for strobe in early:
             errors.append("%s: a run started at strobe %d, but its words load at strobe %d" % (
                 message.name, strobe, loaded))
@@ -331,6 +335,33 @@ def check_turns(record, messages, errors):
                 cycle, strobe))
 
 
+def check_locks(record, errors):
+    """Every beat carries the lock count and locked flag that the
+    discriminator pass of its own run gave, the pass that the strobe starting
+    the run began."""
+    passes = defaultdict(list)
+    for _, strobe, counts, flags in record.passes:
+        passes[strobe].append((counts, flags))
+    wrong = defaultdict(list)
+    for _, beat in record.beats:
+        run = ((beat >> 16) & 0xFFFF) + 1
+        channel = (beat >> 12) & 0xF
+        own = passes.get(run, [])
+        if len(own) != 1:
+            wrong[run].append("%d discriminator passes ended between strobes %d and %d" % (
+                len(own), run, run + 1))
+            continue
+        counts, flags = own[0]
+        want = ((counts >> (4 * channel)) & 0xF, (flags >> channel) & 1)
+        got = ((beat >> 8) & 0xF, (beat >> 7) & 1)
+        if got != want:
+            wrong[run].append("channel %d lock count %d locked %d, its pass gave %d and %d" % (
+                (channel,) + got + want))
+    for run, faults in sorted(wrong.items()):
+        errors.append("run at strobe %d: %s%s" % (
+            run, faults[0], " (and %d more beats)" % (len(faults) - 1) if len(faults) > 1 else ""))
+
+
 def common_checks(record):
     errors = list(record.errors)
     messages = split_messages(record)
@@ -339,6 +370,7 @@ def common_checks(record):
     report_messages(record, messages, states)
     check_runs_after_broadcasts(record, messages, states, errors)
     check_turns(record, messages, errors)
+    check_locks(record, errors)
     return errors, messages, states
 
 
@@ -435,6 +467,116 @@ def check_rearm(record, errors, messages, states):
             case.replace("_", " "), loaded, runs[:3]))
 
 
+def reads_between(record, start, end):
+    return {name: value for cycle, name, value in record.reads if start < cycle < end}
+
+
+def check_reload(record, errors, messages, states):
+    marks = [cycle for cycle, text in record.marks if text[:2] == ["reload", "at_strobe"]]
+    if not marks:
+        errors.append("reload: no attempt reached a strobe")
+        return
+    requests = [cycle for cycle in record.requests if cycle > marks[0]]
+    if len(requests) != 1:
+        errors.append("reload: %d broadcast requests seen" % len(requests))
+        return
+    request = requests[0]
+    strobe = record.strobe_before(request)
+    if record.strobes.get(strobe) != request:
+        errors.append("reload: the request came %d cycles after strobe %d, not in its cycle" % (
+            request - record.strobes.get(strobe, 0), strobe))
+        return
+    reads = reads_between(record, marks[0], float("inf"))
+    before = reads.get("status_before_request")
+    after = reads.get("status_after_request")
+    print("reload: request in the cycle of strobe %d, STATUS 0x%02x before it and 0x%02x "
+          "right after it" % (strobe, before or 0, after or 0))
+    if before is None or not before & STATUS_ARMED:
+        errors.append("reload: the filter was not armed before the request")
+    if after != STATUS_BUSY:
+        errors.append("reload: STATUS read 0x%02x right after CTRL = 3, expected 0x%02x" % (
+            after or 0, STATUS_BUSY))
+    runs = [run for run in record.run_starts() if run >= strobe]
+    if strobe in runs:
+        errors.append("reload: a run started at strobe %d, in the cycle of the broadcast request"
+                      % strobe)
+    message = next((message for message in messages
+                    if message.broadcast and message.first > request), None)
+    if message is None:
+        errors.append("reload: no broadcast on the bus")
+        return
+    loaded = load_strobe(record, message, states[message.index])
+    print("reload: words loaded at strobe %s, runs from the request on at strobes %s" % (
+        loaded, runs[:3]))
+    if loaded != strobe + 1:
+        errors.append("reload: words loaded at strobe %s, not at strobe %d" % (loaded, strobe + 1))
+
+
+def check_queue(record, errors, messages, states):
+    marks = [(cycle, int(text[2])) for cycle, text in record.marks
+             if text[:2] == ["queue", "second_request"]]
+    if len(marks) != 4:
+        errors.append("queue: %d cases recorded, not 4" % len(marks))
+    ends = marks[1:] + [(float("inf"), None)]
+    for (cycle, offset), (end, _) in zip(marks, ends):
+        name = "second request at %+d" % offset
+        requests = [request for request in record.requests if cycle < request < end]
+        if len(requests) != 2:
+            errors.append("%s: %d broadcast requests seen, not 2" % (name, len(requests)))
+            continue
+        first_end = next((done for done in record.broadcast_ends if done > requests[0]), None)
+        if first_end is None or requests[1] - first_end != offset:
+            errors.append("%s: the request came %s cycles from the end of the first broadcast" % (
+                name, "no" if first_end is None else "%+d" % (requests[1] - first_end)))
+            continue
+        broadcasts = [message for message in messages
+                      if message.broadcast and requests[0] < message.first < end]
+        ctrl = reads_between(record, cycle, end).get("ctrl_after_broadcasts")
+        runs = [run for run in record.run_starts()
+                if requests[0] < record.strobes.get(run, 0) < end]
+        loaded = [load_strobe(record, message, states[message.index]) for message in broadcasts]
+        print("%s: %d broadcasts loaded at strobes %s, CTRL 0x%x after them, runs at strobes %s"
+              % (name, len(broadcasts), loaded, ctrl or 0, runs[:3]))
+        if len(broadcasts) != 2:
+            errors.append("%s: %d broadcasts on the bus for 2 requests" % (name, len(broadcasts)))
+            continue
+        if ctrl != 0x1:
+            errors.append("%s: CTRL read 0x%x after the broadcasts, expected 0x1" % (
+                name, ctrl or 0))
+        if not runs:
+            errors.append("%s: no run after the broadcasts" % name)
+        elif loaded[1] is None or runs[0] != loaded[1] + 1:
+            errors.append("%s: first run at strobe %d, the second broadcast loads at strobe %s" % (
+                name, runs[0], loaded[1]))
+
+
+def check_lock_case(record, errors):
+    """The run that overruns must see later passes change the lock counts
+    before its beats, or the case shows nothing."""
+    marks = [int(text[2]) for _, text in record.marks if text[0] == "locks"]
+    if not marks:
+        errors.append("locks: no run recorded")
+        return
+    run = marks[0]
+    status = next((value for _, name, value in record.reads if name == "status_after_run"), None)
+    if status is None or not status & STATUS_OVERRUN:
+        errors.append("locks: the run at strobe %d did not overrun" % run)
+    beats = [(cycle, beat) for cycle, beat in record.beats if (beat >> 16) & 0xFFFF == run - 1]
+    if len(beats) != record.channels:
+        errors.append("locks: run at strobe %d has %d beats" % (run, len(beats)))
+        return
+    own = [counts for _, strobe, counts, _ in record.passes if strobe == run]
+    later = [counts for cycle, strobe, counts, _ in record.passes
+             if strobe > run and cycle < beats[0][0]]
+    if not own or not later or later[-1] == own[0]:
+        errors.append("locks: no later pass changed the lock counts before the beats of the run "
+                      "at strobe %d" % run)
+        return
+    print("locks: run at strobe %d, channel 0 lock count %d from its pass, %d from the last "
+          "pass before its beats, %d in its beat" % (
+              run, own[0] & 0xF, later[-1] & 0xF, (beats[0][1] >> 8) & 0xF))
+
+
 def check_overrun(record, reference, errors):
     def run_of(rec):
         marks = [text for _, text in rec.marks if text[0] == "overrun"]
@@ -464,10 +606,11 @@ def check_overrun(record, reference, errors):
         errors.append("run at strobe %d: %d beats, reference %d, expected %d" % (
             run, len(got), len(expected), record.channels))
     for channel, (beat, want) in enumerate(zip(got, expected)):
-        if beat & ~BEAT_LOCK_MASK != want & ~BEAT_LOCK_MASK:
-            errors.append("beat of channel %d: r %08x v %08x, without the overrun r %08x v %08x" % (
-                channel, beat >> 64, (beat >> 32) & 0xFFFFFFFF,
-                want >> 64, (want >> 32) & 0xFFFFFFFF))
+        if beat != want:
+            errors.append("beat of channel %d: r %08x v %08x lock %d, without the overrun "
+                          "r %08x v %08x lock %d" % (
+                              channel, beat >> 64, (beat >> 32) & 0xFFFFFFFF, (beat >> 8) & 0xF,
+                              want >> 64, (want >> 32) & 0xFFFFFFFF, (want >> 8) & 0xF))
 
     def closure(rec):
         messages = split_messages(rec)
@@ -508,6 +651,7 @@ def main():
             parser.error("the overrun scenario needs --reference")
         errors = list(record.errors)
         check_overrun(record, Record(args.reference), errors)
+        check_locks(record, errors)
     else:
         errors, messages, states = common_checks(record)
         if record.scenario == "broadcast":
@@ -516,6 +660,12 @@ def main():
             check_closure(record, errors, messages)
         elif record.scenario == "rearm":
             check_rearm(record, errors, messages, states)
+        elif record.scenario == "reload":
+            check_reload(record, errors, messages, states)
+        elif record.scenario == "queue":
+            check_queue(record, errors, messages, states)
+        elif record.scenario == "locks":
+            check_lock_case(record, errors)
 
     if not any(text[0] == "end" for _, text in record.marks):
         errors.append("the record ends before the scenario did")

@@ -7,15 +7,17 @@ module strobe_tb #(
   parameter int CHANNELS = 5
 );
 
-  localparam logic [11:0] ADDR_APB_STATUS    = 12'h008;
-  localparam logic [11:0] ADDR_CTRL          = 12'h010;
-  localparam logic [11:0] ADDR_STATUS        = 12'h014;
-  localparam logic [11:0] ADDR_STATUS_CLEAR  = 12'h018;
-  localparam logic [11:0] ADDR_EPOCH_LEN     = 12'h01C;
-  localparam logic [11:0] ADDR_MEM_BANK      = 12'h030;
-  localparam logic [11:0] ADDR_MEM_ADDR      = 12'h034;
-  localparam logic [11:0] ADDR_MEM_DATA      = 12'h038;
-  localparam logic [11:0] ADDR_FILTER_CYCLES = 12'h040;
+  localparam logic [11:0] ADDR_APB_STATUS     = 12'h008;
+  localparam logic [11:0] ADDR_CTRL           = 12'h010;
+  localparam logic [11:0] ADDR_STATUS         = 12'h014;
+  localparam logic [11:0] ADDR_STATUS_CLEAR   = 12'h018;
+  localparam logic [11:0] ADDR_EPOCH_LEN      = 12'h01C;
+  localparam logic [11:0] ADDR_DUMP_SHIFT     = 12'h024;
+  localparam logic [11:0] ADDR_LOCK_THRESHOLD = 12'h028;
+  localparam logic [11:0] ADDR_MEM_BANK       = 12'h030;
+  localparam logic [11:0] ADDR_MEM_ADDR       = 12'h034;
+  localparam logic [11:0] ADDR_MEM_DATA       = 12'h038;
+  localparam logic [11:0] ADDR_FILTER_CYCLES  = 12'h040;
 
   localparam int TABLE_BANK     = 20;
   localparam int FIRST_COV_BANK = 16;
@@ -71,6 +73,10 @@ module strobe_tb #(
   localparam int BROADCAST_EPOCH = 3000;
   localparam int SHORT_EPOCH   = 1024;
 
+  // An odd length moves the strobe by one cycle against pclk every epoch, so
+  // a timed write can reach it within a few epochs.
+  localparam int RELOAD_EPOCH  = REARM_EPOCH + 1;
+
   localparam int APB_WAIT_LIMIT = 20000;
 
   // ==========================================================================
@@ -83,7 +89,23 @@ module strobe_tb #(
   logic presetn = 1'b0;
 
   always #3.225 clk = ~clk;
-  always #12.5 pclk = ~pclk;
+
+  // pclk is asynchronous to clk. A low phase held for whole clk periods
+  // moves every later pclk edge by as many clk cycles.
+  longint pclk_origin = 12500;
+  int     pclk_slip = 0;
+
+  initial begin
+    forever begin
+      #12.5 pclk = 1'b1;
+      #12.5 pclk = 1'b0;
+      if (pclk_slip > 0) begin
+        pclk_origin += 6450 * pclk_slip;
+        #(6.45 * pclk_slip);
+        pclk_slip = 0;
+      end
+    end
+  end
 
   logic [15:0] sample_data = '0;
   logic        sample_valid = 1'b0;
@@ -169,6 +191,9 @@ module strobe_tb #(
   longint      first_beat_cycle = -1;
   longint      request_cycle = -1;
   longint      last_word_cycle = -1;
+  longint      write_cycle = -1;
+  longint      broadcast_end_cycle = -1;
+  int          lock_count_0 = 0;
   logic [31:0] carrier_seen [CHANNELS];
   logic [31:0] code_seen    [CHANNELS];
   logic [10:0] setup_seen   [CHANNELS];
@@ -222,6 +247,17 @@ module strobe_tb #(
         request_cycle = cycle;
         $fdisplay(record, "Q %0d", cycle);
       end
+      if (dut.u_filter.u_sequencer.scalar_done && dut.u_filter.u_sequencer.broadcast_mode) begin
+        broadcast_end_cycle = cycle;
+        $fdisplay(record, "F %0d", cycle);
+      end
+      if (dut.meas_done) begin
+        lock_count_0 = int'(dut.lock_count[3:0]);
+        $fdisplay(record, "L %0d %0d %0x %0x", cycle, strobe_index, dut.lock_count, dut.lock_flags);
+      end
+    end
+    if (dut.u_control.u_core.register_write) begin
+      write_cycle = cycle;
     end
   end
 
@@ -240,10 +276,29 @@ module strobe_tb #(
   // APB master
   // ==========================================================================
 
+  // Rising edges of pclk at pclk_origin + 25 ns x (n - 1) and of clk at
+  // 3.225 ns + 6.45 ns x (k - 1), counted from 1
+  longint access_edge;
+
+  function automatic longint time_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
+  function automatic longint pclk_edge_now();
+    longint now;
+    now = time_ps();
+    return (now < pclk_origin) ? 0 : (now - pclk_origin) / 25000 + 1;
+  endfunction
+
+  function automatic longint edge_cycle(longint pclk_edge);
+    return (pclk_origin + 25000 * (pclk_edge - 1) - 3225) / 6450 + 1;
+  endfunction
+
   task automatic apb(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                      output logic [31:0] rdata);
     int waited = 0;
     @(posedge pclk);
+    access_edge = pclk_edge_now();
     #1;
     apb_sel    = 1'b1;
     apb_enable = 1'b0;
@@ -355,6 +410,86 @@ module strobe_tb #(
         seen = 1'b0;
         break;
       end
+    end
+  endtask
+
+  // ==========================================================================
+  // Writes timed to the cycle
+  // ==========================================================================
+
+  // The clocks repeat every 129 pclk cycles (500 clk cycles), and the cycle
+  // in which a core register takes a write depends only on where the APB
+  // setup edge falls in that pattern, given a few idle pclk cycles before
+  // it. Every timed write checks the cycle it landed in. Two writes on one
+  // pattern land only about half of all spacings apart, so a slip of pclk
+  // between them makes up the rest.
+  localparam int PATTERN_EDGES = 129;
+  localparam int IDLE_EDGES    = 4;
+
+  longint landing [PATTERN_EDGES];
+  int     access_edges = 0;
+
+  task automatic calibrate_landing();
+    logic [31:0] rdata;
+    bit          known [PATTERN_EDGES];
+    int          count;
+    longint      pclk_edge;
+    count = 0;
+    while (count < PATTERN_EDGES) begin
+      pclk_edge = pclk_edge_now() + IDLE_EDGES + 1;
+      while (known[pclk_edge % PATTERN_EDGES]) begin
+        pclk_edge++;
+      end
+      while (pclk_edge_now() < pclk_edge - 1) begin
+        @(posedge pclk);
+      end
+      write_cycle = -1;
+      apb(1'b1, ADDR_DUMP_SHIFT, 32'd6, rdata);
+      if (access_edge != pclk_edge || write_cycle < 0) begin
+        fail("landing calibration lost its edge");
+      end
+      landing[pclk_edge % PATTERN_EDGES] = write_cycle - edge_cycle(pclk_edge);
+      known[pclk_edge % PATTERN_EDGES] = 1'b1;
+      if (pclk_edge_now() - pclk_edge > longint'(access_edges)) begin
+        access_edges = int'(pclk_edge_now() - pclk_edge);
+      end
+      count++;
+    end
+  endtask
+
+  function automatic longint landing_cycle(longint pclk_edge);
+    return edge_cycle(pclk_edge) + landing[pclk_edge % PATTERN_EDGES];
+  endfunction
+
+  // First edge from `earliest` on whose write lands in cycle `target`, or -1
+  function automatic longint edge_for(longint target, longint earliest);
+    for (longint pclk_edge = earliest; edge_cycle(pclk_edge) <= target; pclk_edge++) begin
+      if (landing_cycle(pclk_edge) == target) begin
+        return pclk_edge;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic slip_pclk(int periods);
+    pclk_slip = periods;
+    wait (pclk_slip == 0);
+  endtask
+
+  task automatic timed_write(longint pclk_edge, logic [11:0] address, logic [31:0] wdata);
+    longint expected;
+    if (pclk_edge <= pclk_edge_now() + IDLE_EDGES) begin
+      fail($sformatf("timed write to %03x too late for edge %0d", address, pclk_edge));
+    end
+    while (pclk_edge_now() < pclk_edge - 1) begin
+      @(posedge pclk);
+    end
+    expected = landing_cycle(pclk_edge);
+    write_cycle = -1;
+    register_write(address, wdata);
+    if (access_edge != pclk_edge || write_cycle != expected) begin
+      fail($sformatf("timed write to %03x landed in cycle %0d, not %0d", address, write_cycle,
+                     expected));
     end
   endtask
 
@@ -671,6 +806,141 @@ module strobe_tb #(
   endtask
 
   // ==========================================================================
+  // Reload whose request meets a strobe
+  // ==========================================================================
+
+  // Software reloads the table after a run and writes CTRL = 3 so that the
+  // request reaches the sequencer in the cycle of the next strobe, with the
+  // filter still armed. An epoch in which no pclk edge lands the request
+  // there is skipped.
+  task automatic reload_at_strobe();
+    longint target;
+    longint pclk_edge;
+    bit     seen;
+    bring_up(RELOAD_EPOCH, 1'b0);
+    calibrate_landing();
+    register_write(ADDR_CTRL, 32'd3);
+    poll(ADDR_CTRL, 32'h2, 32'h0, 4 * RELOAD_EPOCH, "CTRL.BROADCAST = 0");
+    wait_run(3 * RELOAD_EPOCH, seen);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      wait_run(2 * RELOAD_EPOCH, seen);
+      // The request follows the register write by one cycle
+      target = strobe_cycle[$] + longint'(epoch_length_now);
+      pclk_edge = edge_for(target - 1, pclk_edge_now() + IDLE_EDGES + 1);
+      if (pclk_edge >= 0) begin
+        break;
+      end
+      note($sformatf("reload no_edge strobe_cycle %0d", target));
+    end
+    if (pclk_edge < 0) begin
+      fail("no pclk edge lands a request on a strobe");
+    end
+
+    note("reload at_strobe");
+    register_write(ADDR_CTRL, 32'd0);
+    poll(ADDR_STATUS, 32'h1, 32'h0, 2 * RUN_LIMIT, "STATUS.BUSY = 0");
+    build_table(RELOAD_EPOCH, 1, 1'b0);
+    load_table();
+    register_write(ADDR_STATUS_CLEAR, 32'h1E);
+    read_noted(ADDR_STATUS, "status_before_request");
+    timed_write(pclk_edge, ADDR_CTRL, 32'd3);
+    read_noted(ADDR_STATUS, "status_after_request");
+    poll(ADDR_CTRL, 32'h2, 32'h0, 4 * RELOAD_EPOCH, "CTRL.BROADCAST = 0");
+    wait_strobes(3);
+  endtask
+
+  // ==========================================================================
+  // Second broadcast request during a broadcast
+  // ==========================================================================
+
+  // A first broadcast gives the length from request to its end. Then CTRL = 2
+  // and CTRL = 3 are written so that the second request falls at the given
+  // offset from the end of the first broadcast (0 is the cycle of its end).
+  // Both broadcasts end within the epoch, and a new table version makes
+  // every case's words differ.
+  task automatic queued_broadcast();
+    int     offsets [4] = '{0, -1, 1, 0};
+    int     length;
+    int     slip;
+    longint first;
+    longint second;
+    longint distance;
+    bit     seen;
+    bring_up(RUN_EPOCH, 1'b0);
+    calibrate_landing();
+    request_cycle = -1;
+    register_write(ADDR_CTRL, 32'd2);
+    poll(ADDR_CTRL, 32'h2, 32'h0, 4 * RUN_EPOCH, "CTRL.BROADCAST = 0");
+    length = int'(broadcast_end_cycle - request_cycle);
+    note($sformatf("queue length %0d", length));
+    offsets[3] = -length / 2;
+    wait_strobes(2);
+    for (int step = 0; step < 4; step++) begin
+      build_table(RUN_EPOCH, step + 1, 1'b0);
+      load_table();
+      wait_strobes(1);
+
+      // Edges whose writes land the two requests distance cycles apart
+      distance = longint'(length + offsets[step]);
+      first = pclk_edge_now() + IDLE_EDGES;
+      do begin
+        first++;
+        for (slip = 0; slip < 4; slip++) begin
+          second = edge_for(landing_cycle(first) + distance - slip,
+                            first + access_edges + IDLE_EDGES + 1);
+          if (second >= 0) begin
+            break;
+          end
+        end
+        if (first > pclk_edge_now() + 2 * PATTERN_EDGES) begin
+          fail($sformatf("no pair of edges lands requests %0d cycles apart", distance));
+        end
+      end while (second < 0);
+      note($sformatf("queue second_request %0d slip %0d", offsets[step], slip));
+      timed_write(first, ADDR_CTRL, 32'd2);
+      slip_pclk(slip);
+      timed_write(second, ADDR_CTRL, 32'd3);
+      poll(ADDR_CTRL, 32'h2, 32'h0, 4 * RUN_EPOCH, "CTRL.BROADCAST = 0");
+      read_noted(ADDR_CTRL, "ctrl_after_broadcasts");
+      wait_run(10 * RUN_EPOCH, seen);
+      register_write(ADDR_CTRL, 32'd0);
+      poll(ADDR_STATUS, 32'h1, 32'h0, 2 * RUN_LIMIT, "STATUS.BUSY = 0");
+    end
+    wait_strobes(2);
+  endtask
+
+  // ==========================================================================
+  // Lock counts of a run that overruns
+  // ==========================================================================
+
+  // With LOCK_THRESHOLD = 0 every pass counts up, so a beat shows which
+  // pass its lock count came from. Epochs of SHORT_EPOCH cycles start when
+  // the counts stand at 6, so that the run which overruns them has a count
+  // of 7 from its own pass and the locked flag from any later one.
+  task automatic overrun_locks();
+    int start;
+    bit seen;
+    bring_up(RUN_EPOCH, 1'b0);
+    register_write(ADDR_LOCK_THRESHOLD, 32'd0);
+    register_write(ADDR_CTRL, 32'd3);
+    poll(ADDR_CTRL, 32'h2, 32'h0, 4 * RUN_EPOCH, "CTRL.BROADCAST = 0");
+    wait_run(3 * RUN_EPOCH, seen);
+    for (int run = 0; run < 8 && lock_count_0 < 6; run++) begin
+      wait_run(2 * RUN_EPOCH, seen);
+    end
+    register_write(ADDR_EPOCH_LEN, 32'(SHORT_EPOCH));
+    start = strobe_index + 1;
+    wait_strobes(1);
+    note($sformatf("locks run %0d", start));
+    wait_run(2 * RUN_LIMIT, seen);
+    register_write(ADDR_EPOCH_LEN, 32'(RUN_EPOCH));
+    register_write(ADDR_CTRL, 32'd0);
+    poll(ADDR_STATUS, 32'h1, 32'h0, 2 * RUN_LIMIT, "STATUS.BUSY = 0");
+    read_noted(ADDR_STATUS, "status_after_run");
+    wait_strobes(1);
+  endtask
+
+  // ==========================================================================
   // Run that overruns the next strobe
   // ==========================================================================
 
@@ -731,6 +1001,9 @@ module strobe_tb #(
       "closure":   closure_near_strobe();
       "rearm":     rearm();
       "overrun":   overrun(short_epoch != 0);
+      "reload":    reload_at_strobe();
+      "queue":     queued_broadcast();
+      "locks":     overrun_locks();
       default:     $fatal(1, "unknown scenario %s", scenario);
     endcase
     note("end");
