@@ -742,3 +742,147 @@ The findings are given below.
        between two and three steps.
      - Model tests.
      - Closed.
+
+7. Faults at the Ports in Release 1.5
+=====================================
+
+Six faults were found at the ports of revision eco2 at 5 and 14 channels,
+after release 1.5. Each is mended in the revision that carries its cause, and
+each has a test in the unit benches that fails on the release 1.5 RTL and
+passes on the mended RTL. Items P1, P2, P3, P5 and P6 are mended in the base
+RTL, and P4 in the ECO patch, which revision eco2 carries.
+
+.. list-table:: Faults at the ports in release 1.5
+   :header-rows: 1
+   :widths: 4 30 7 25 16 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - P1
+     - A broadcast requested 40 to 400 cycles before a strobe, and a loop
+       closure that meets a strobe, loaded the words sent before the strobe
+       at it and the rest at the next strobe. A channel that took its setup
+       without its rate words ran an epoch at its old code rate.
+     - high
+     - The channels load pending words only at a strobe that the sequencer
+       marks once the whole broadcast or loop closure has ended
+       (``rate_load``, Block Specification, section 9). The filter arms at
+       that strobe.
+     - Control unit test ``strobe``, broadcast and closure scenarios, at 5
+       and 14 channels.
+     - Closed. Partial loads of 1 to 14 words out of 15 fail the release 1.5
+       RTL, and every load is whole after the fix.
+   * - P2
+     - A broadcast request left ARMED set, so the strobe that loaded its
+       words started a run on dumps made under the old words.
+     - high
+     - The request clears ARMED at once, ahead of a strobe in the same
+       cycle.
+     - ``strobe`` rearm scenario.
+     - Closed. STATUS read 0x21 after the request on the release 1.5 RTL,
+       0x01 after the fix.
+   * - P3
+     - A run still in progress at the next strobe took that strobe's
+       discriminator values for its later updates.
+     - medium
+     - Once a run has its measurements, the values of a later pass are not
+       written, and the beats keep the lock counts of the run's own pass.
+     - ``strobe`` overrun scenario, the same run with and without the
+       overrunning strobe.
+     - Closed. Beats, rate words and table differed on the release 1.5 RTL
+       and are equal after the fix.
+   * - P4
+     - ECO revisions: a core reset between the write-back register's edge
+       and the bank's write edge put the unfloored word on the data pins,
+       because the floor select came from a register with an asynchronous
+       reset.
+     - high
+     - The select is taken from the bank write-enable pin registers, which
+       have no reset. The structure check runs on the ECO and eco2
+       netlists.
+     - Lane bench of core resets around floored write-backs, on the ECO
+       and eco2 sources, and the structure check in ``eco-checks`` and
+       ``eco2-checks``.
+     - Closed. 18 of 198 trials wrote the unfloored word and the structure
+       check named ``wb_write`` of both lanes before the fix.
+   * - P5
+     - A MEM_DATA access to a missing bank whose acknowledge was crossing to
+       ``pclk`` when ``rst_n`` fell ended with ``apb_slverr`` = 0.
+     - medium
+     - The error flag of the crossing is loaded with the acknowledge and
+       kept out of the core reset, as the read data is.
+     - Control unit test, 320 resets swept over the crossing at 5, 12 and
+       14 channels.
+     - Closed. Every reset that met the crossing failed before the fix.
+   * - P6
+     - The first APB_STATUS read after an APB reset alone read "core in
+       reset" with the core running.
+     - low
+     - An APB_STATUS read waits until the synchronizers have settled.
+     - Control unit test, 24 APB resets of 4 to 7 cycles.
+     - Closed. Every read returned 0x00000001 before the fix.
+
+The repair of P1 to P3 was reviewed as the plan was, by working cases
+through the RTL cycle by cycle in a separate simulation. The review found
+the faults below, all mended before layout.
+
+.. list-table:: Review of the repair of P1 to P3
+   :header-rows: 1
+   :widths: 4 30 7 25 16 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - P7
+     - A reload whose broadcast request falls in the cycle of a strobe with
+       ARMED still set started a run at that strobe.
+     - high
+     - A strobe starts no run in the cycle of a request.
+     - ``strobe`` reload scenario, with the CTRL write landed in the
+       strobe's cycle, at 5 and 14 channels.
+     - Closed. The repair before the review started a run in the cycle of
+       the request.
+   * - P8
+     - A second request landing in the cycle in which a broadcast ends was
+       lost and cleared the arming that the broadcast had set, so no run
+       followed.
+     - medium (caused by the repair)
+     - A request made during a broadcast queues a second broadcast.
+     - ``strobe`` queue scenario, second request at, one cycle before and
+       after, and halfway before the end of the first broadcast.
+     - Closed. Before the review's repair one broadcast ran for two
+       requests and no run followed; now both run and the filter arms.
+   * - P9
+     - A run's turnaround word was sent at the strobe that loaded a later
+       broadcast's words.
+     - medium
+     - The turnaround word goes only with a loop closure's words, and a
+       load of a broadcast's words drops it.
+     - ``strobe`` rearm scenario, with the checker's rule that no word goes
+       with a broadcast's load.
+     - Closed. A stale word went out at the broadcast's load before the
+       review's repair.
+   * - P10
+     - The beats of a run that overran carried lock counts of a later pass.
+     - low
+     - The lock counts are taken when the run's own pass ends.
+     - ``strobe`` locks scenario (LOCK_THRESHOLD 0, 1,024-cycle epochs), and
+       every scenario's beats against their own pass.
+     - Closed. The overrun run's beats carried 8 (5 channels) and 15 (14
+       channels) against 7 from their own pass before the review's repair.
+   * - P11
+     - The documents gave strobe k + 2 for an overrun run's words, the last
+       word for the load rule, no OVERRUN for a start-up broadcast that
+       meets a strobe, and nothing on what follows an overrun.
+     - low
+     - Block Specification 6.5, 6.6 and 9, Interface Specification 4 and 7
+       and Integration Notes 8 state each case.
+     - none
+     - Closed.
