@@ -36,18 +36,18 @@ potteryl_vtd-eco,timed_endpoints,82021
 potteryl_vtd-eco,wire_length_um,6.43527e+06
 potteryl_vtd-eco2,bench_channels,5
 potteryl_vtd-eco2,bench_filter_cycles,1488
-potteryl_vtd-eco2,cell_area_um2,2.19401e+06
+potteryl_vtd-eco2,cell_area_um2,2.18404e+06
 potteryl_vtd-eco2,core_area_um2,3.76353e+06
 potteryl_vtd-eco2,die_area_um2,3.85054e+06
 potteryl_vtd-eco2,die_aspect_ratio,1.58761
 potteryl_vtd-eco2,excepted_endpoints,320
 potteryl_vtd-eco2,exceptions,20
 potteryl_vtd-eco2,filter_cycles_at_12_channels,20570.1
-potteryl_vtd-eco2,hold_slack_ns,0.038603
+potteryl_vtd-eco2,hold_slack_ns,0.049924
 potteryl_vtd-eco2,max_delays_ns,6.45
 potteryl_vtd-eco2,period_ns,6.45
-potteryl_vtd-eco2,power_mw,101.721
-potteryl_vtd-eco2,setup_slack_ns,0.17576
-potteryl_vtd-eco2,synth_cells,100181
-potteryl_vtd-eco2,timed_endpoints,81807
-potteryl_vtd-eco2,wire_length_um,6.36436e+06
+potteryl_vtd-eco2,power_mw,98.3949
+potteryl_vtd-eco2,setup_slack_ns,0.044577
+potteryl_vtd-eco2,synth_cells,100682
+potteryl_vtd-eco2,timed_endpoints,82021
+potteryl_vtd-eco2,wire_length_um,6.43588e+06
