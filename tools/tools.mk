@@ -15,6 +15,9 @@ SIM          = poppy sim
 # Equivalence of a netlist with the RTL: EQUIV TOP NETLIST WORK_DIR STAGES_DIR FILES..
 EQUIV        = bash tools/equiv.sh
 
+# Equivalence of two netlists, register by register: EQUIV_NETLISTS TOP GOLDEN NETLIST WORK_DIR
+EQUIV_NETLISTS = bash tools/equiv_netlists.sh
+
 # Every bench run in the four-state simulator: BENCH_SIM OUT_DIR
 BENCH_SIM    = bash tools/bench_sim.sh
 
