@@ -358,8 +358,11 @@ equiv: $(PLACED).def
 	$(EQUIV) $(TOP) $(PLACED).v $(BUILD)/equiv $(SYNTH_DIR)/stages $(RTL_FILES)
 
 # The routed netlist against the RTL
-equiv-routed: $(RESULTS)/6_final.odb
-	$(EQUIV) $(TOP) $(RESULTS)/6_final.v $(BUILD)/equiv_routed $(SYNTH_DIR)/stages $(RTL_FILES)
+# The routed netlist is proved equal to the placed one register by register,
+# and the placed one to the RTL by equiv, so the two together prove the
+# routed netlist equal to the RTL.
+equiv-routed: equiv $(RESULTS)/6_final.odb
+	$(EQUIV_NETLISTS) $(TOP) $(PLACED).v $(RESULTS)/6_final.v $(BUILD)/equiv_routed
 
 signoff-ci:
 	signoff run $(SIGNOFF) --only lock,design,bench
