@@ -541,23 +541,24 @@ factor of 0.50 (Block Specification, section 16.9). The grid's currents are
 the sign-off's own, from the current files of its IR check, at the
 workload's power. A net's load includes its metal fill, and a net over the
 whole-net rule is judged element by element at each element's share of the
-net's charge. The worst ratios of the release 1.5 run (a clean clone of
-commit 60bfb98) are given below, with release 1.4 for comparison.
+net's charge. The worst ratios of release 1.6 (the working build at commit
+de3f017, revision eco2 from commit 25bb6cc) are given below, with release 1.5
+for comparison.
 
-.. table:: Worst current ratios of release 1.5
+.. table:: Worst current ratios of release 1.6
 
    ======== ========== ========== ========== ========== ============
-   Class    Quantity   Base       ECO        eco2       Release 1.4
+   Class    Quantity   Base       ECO        eco2       Release 1.5
    ======== ========== ========== ========== ========== ============
-   grid     DC         0.444      0.444      0.444      0.417
-   clock    average    0.146      0.146      0.146      0.552
-   clock    RMS        1.556      1.556      1.556      4.402
-   signal   average    0.075      0.075      0.074      0.078
-   signal   RMS        0.963      0.892      0.889      1.123
+   grid     DC         0.387      0.387      0.387      0.444
+   clock    average    0.138      0.139      0.139      0.146
+   clock    RMS        1.418      1.422      1.422      1.556
+   signal   average    0.065      0.065      0.065      0.075
+   signal   RMS        0.955      0.955      0.955      0.963
    ======== ========== ========== ========== ========== ============
 
 The clock tree is built and routed for current density (Block
-Specification, section 17.5). The RMS current of 30 elements of clock nets
+Specification, section 17.5). The RMS current of 17 elements of clock nets
 in the base still exceeds the derated DC limit, which stands in for the
 self-heating limit that the PDK does not give, mostly at a driver's via
 that kept one cut (pending item ``em_clock_rms``). The chip's grid feeds the

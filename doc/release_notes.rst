@@ -2,7 +2,91 @@
 Potteryl-VTD Release Notes
 ==============================
 
-1. Release 1.5
+1. Release 1.6
+==============
+
+Release 1.6 repairs the RTL where requests meet the epoch strobe and the
+resets, and lays the three revisions out anew. Ten faults are mended: six
+found at the ports of release 1.5 and four found by the review of their
+repair (Potteryl-VTD Design Review, section 7). Each has a unit test that
+fails on the RTL before its repair. The layout flow is unchanged but for the
+clock via script's handling of a marker that no new cut touches and
+revision eco2's cut margin. None of the revisions is signed off.
+
+2. Verdicts
+===========
+
+The sign-off runs on the layout that ``make -k signoff`` built in the working
+build at commit de3f017 are given below. The base and ECO sign-offs in that
+make run failed only on the record, whose power and slack figures were
+renewed from the same layout; the sign-offs given here are the whole reruns
+after that. Revision eco2 was built and signed off by its own targets after
+its margin changed (commit 25bb6cc).
+
+.. table:: Verdicts of release 1.6
+
+   ========= ============================== =========================================
+   Revision  ``signoff run``                Own checks
+   ========= ============================== =========================================
+   base      SIGNOFF OPEN, 28 passed        every own check passes or is open in
+                                            signoff/pending (skew, tile row 0, clock
+                                            RMS current)
+   ECO       SIGNOFF OPEN, 29 passed        as the base
+   eco2      SIGNOFF OPEN, 28 passed        timing with fill failed: setup
+             (frozen ``base_layers`` open)  -0.042 ns at the table bank enable,
+                                            through the new cells; the rest as
+                                            the base
+   ========= ============================== =========================================
+
+The open items of the sign-off are the throughput goal and TopMetal2's
+density in every revision, and revision eco2's ``base_layers``.
+``signoff run --release``, the hand-off views and the DRC extra rules on the
+filled GDS were not run on this release.
+
+3. Changes
+==========
+
+* The channels load their setup and rate words only at a strobe that the
+  sequencer marks once the last broadcast or loop closure has ended
+  (``rate_load``), carried to them beside the strobe. The filter arms at the
+  strobe that loads a broadcast's words.
+* A broadcast request clears ARMED at once and wins over a strobe in its
+  cycle. A request made during a broadcast runs a second broadcast.
+* A run that overruns its epoch keeps the discriminator values and lock
+  counts of its own pass, and its words and turnaround word load at the
+  first strobe after its loop closure. The turnaround word goes only with a
+  loop closure's words.
+* ECO revisions: the floor select takes the bank write-enable pin registers,
+  which have no reset.
+* The clock crossing keeps the error flag of a response through a core
+  reset, and an APB_STATUS read waits for the synchronizers after
+  ``presetn``.
+* The structure check runs on the netlist of every revision, the floorplan
+  check lists its misses by item, and ``make equiv-routed`` proves the
+  routed netlist against the placed one.
+* The clock via script takes back the cuts near a rule marker that no new
+  cut touches, where it stopped before. Revision eco2's new-cell cut keeps
+  0.16 ns beyond its estimate (0.28 ns before).
+
+4. Open Items
+=============
+
+* Throughput goal: the longest run at 5 channels skips every code update
+  and takes 1,712 filter cycles, 23,667 when scaled to 12 channels, against
+  16,000 (1,488 and 20,570 without skips).
+* TopMetal2 density (TM2.c) fails on the block, which leaves that layer to
+  the chip.
+* Clock skew 0.251 ns at the slow corner against the plan's 0.20 ns, tile
+  row 0 at 73.0 % against 72 %, and the RMS current of 17 clock elements in
+  the base (15 in the ECO revision, 16 in revision eco2) over the
+  derated DC limit, worst 1.42 times.
+* Revision eco2 is not a metal-only change. Its setup slack through the new
+  cells is +0.045 ns at sign-off and -0.042 ns with fill, so ``make
+  signoff`` fails on its timing with fill.
+* Review items S7 and S8, the mutant survivors without a proof (the landing
+  bit, channel 0's broadcast hit), and the SV-276 warning of synthesis.
+
+5. Release 1.5
 ==============
 
 Release 1.5 rebuilds the clock tree of the base revision for current
@@ -14,8 +98,8 @@ route stage adds the second cuts that the router does not place (Block
 Specification, section 17.5). All three revisions are built by ``make
 signoff`` from commit 60bfb98 in a clean clone. None is signed off.
 
-2. Verdicts
-===========
+6. Verdicts of Release 1.5
+==========================
 
 The sign-off runs of ``make -k signoff`` in a clean clone of commit 60bfb98,
 run alone, are given below. The project's own checks that failed are listed
@@ -40,8 +124,8 @@ density in every revision, and revision eco2's ``base_layers``. The record
 check passed in every revision against the figures recorded before the
 release commit. ``signoff run --release`` was not run on this release.
 
-3. Changes
-==========
+7. Changes of Release 1.5
+=========================
 
 * The tree buffers stop at ``sg13g2_buf_8`` and drive at most 3 % of their
   Liberty load limit. A tree buffer whose net still exceeds 0.25 mA RMS on
@@ -71,8 +155,8 @@ release commit. ``signoff run --release`` was not run on this release.
 * The clock tree stage's stamp now includes the global route settings that
   its balance reads.
 
-4. Open Items
-=============
+8. Open Items of Release 1.5
+============================
 
 * Throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to
   12 channels, against 16,000 (unchanged from release 1.1).
@@ -98,7 +182,7 @@ release commit. ``signoff run --release`` was not run on this release.
   scoreboard's landing-bit mutant and the ``rtl`` item's random compare
   points stay as in release 1.3 (section 12).
 
-5. Release 1.4
+9. Release 1.4
 ==============
 
 Release 1.4 adds metal and active fill, the kit's density rules and a
@@ -108,8 +192,8 @@ change. All three are built by ``make signoff`` from commit 31eab70, and
 their hand-off views, with the filled GDS, by ``make handoff handoff-eco
 handoff-eco2``. None is signed off.
 
-6. Verdicts of Release 1.4
-==========================
+10. Verdicts of Release 1.4
+===========================
 
 The verdicts below come from a clean clone of commit 31eab70.
 
@@ -140,8 +224,8 @@ as in release 1.3. Every own check of the project passes on every revision,
 except the RMS current groups of the current density check, which are
 listed open.
 
-7. Changes of Release 1.4
-=========================
+11. Changes of Release 1.4
+==========================
 
 * Each revision ends with a fill stage (Block Specification, section 20).
   It draws metal fill on Metal1 to Metal5 and TopMetal1 and active fill on
@@ -169,8 +253,8 @@ listed open.
   make checks them before any stage.
 * ``make check-views`` names what its read-back line counts.
 
-8. Open Items of Release 1.4
-============================
+12. Open Items of Release 1.4
+=============================
 
 * Throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to
   12 channels, against 16,000 (unchanged from release 1.1).
@@ -190,8 +274,8 @@ listed open.
 * The DRC extra rules were not run on the filled GDS; they found no marker
   on the unfilled GDS of release 1.3.
 
-9. Release 1.3
-==============
+13. Release 1.3
+===============
 
 Release 1.3 delivers Potteryl-VTD on IHP SG13G2 at 155 MHz with CHANNELS = 5
 in three revisions: the base, the ECO revision with the covariance floor, and
@@ -202,7 +286,7 @@ All three are built by ``make signoff`` from commit 20024bf, and their
 hand-off views by ``make handoff handoff-eco handoff-eco2``. None is signed
 off.
 
-10. Verdicts of Release 1.3
+14. Verdicts of Release 1.3
 ===========================
 
 The verdicts below come from a clean clone of commit 20024bf.
@@ -223,7 +307,7 @@ check's base_layers item is open too, since its layout change is not made
 in the metal layers alone. Every own check of the project passes on every
 revision.
 
-11. Changes of Release 1.3
+15. Changes of Release 1.3
 ==========================
 
 * The base carries 2,325 spare cells in 141 clusters, 1.87% of its placed
@@ -246,7 +330,7 @@ revision.
 * The ECO's fanout repair no longer loads a driver's own input nets over
   the limit. The ECO adds 175 cells and moves none.
 
-12. Open Items of Release 1.3
+16. Open Items of Release 1.3
 =============================
 
 * Throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to
@@ -269,7 +353,7 @@ revision.
   random cycles (see the README); the project's own equivalence proof of
   the routed netlist against the RTL covers them.
 
-13. Release 1.2
+17. Release 1.2
 ===============
 
 Release 1.2 delivers the same block as release 1.1, Potteryl-VTD on IHP
@@ -279,7 +363,7 @@ of their banks. The RTL is that of release 1.1. Both revisions are built by
 ``make signoff`` from commit ddd12fa, and their hand-off views by ``make
 handoff handoff-eco``. Neither is signed off.
 
-14. Verdicts of Release 1.2
+18. Verdicts of Release 1.2
 ===========================
 
 The verdicts below come from a clean clone of commit ddd12fa.
@@ -297,7 +381,7 @@ The one failing check of the sign-off command in both revisions is still the
 throughput goal. Every own check of the project passes on both revisions,
 the lanes' placement included.
 
-15. Changes of Release 1.2
+19. Changes of Release 1.2
 ==========================
 
 * The four covariance banks stand side by side from the west edge of the
@@ -321,7 +405,7 @@ the lanes' placement included.
 * ``make crossings`` times every register group that crosses into or out
   of a lane, and ``make picture-band`` draws the filter band.
 
-16. Open Items of Release 1.2
+20. Open Items of Release 1.2
 =============================
 
 * Throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to
@@ -334,7 +418,7 @@ the lanes' placement included.
   active fill. The DRC extra rules were not rerun on the release 1.2 layout.
 * The ECO's slew repair adds 21 buffers, most on lane 0's bank write data.
 
-17. Release 1.1
+21. Release 1.1
 ===============
 
 Release 1.1 delivers the same block as release 1.0, Potteryl-VTD on IHP
@@ -343,7 +427,7 @@ shorter filter run and a base layout that leaves the ECO more margin. Both
 revisions are built by ``make signoff`` from commit 12c6a26. Neither is
 signed off.
 
-18. Verdicts of Release 1.1
+22. Verdicts of Release 1.1
 ===========================
 
 The verdicts below come from a clean clone of commit 12c6a26.
@@ -361,7 +445,7 @@ The one failing check of the sign-off command in both revisions is still the
 throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to 12
 channels, against 16,000.
 
-19. Changes of Release 1.1
+23. Changes of Release 1.1
 ==========================
 
 * The reciprocal takes two Newton-Raphson steps instead of three, and its
@@ -384,7 +468,7 @@ channels, against 16,000.
   route has no overflow, and the 2 edges reported in release 1.0 came from
   an earlier route's markers.
 
-20. Open Items of Release 1.1
+24. Open Items of Release 1.1
 =============================
 
 The items below are open in this release, each with its figures in the
@@ -404,7 +488,7 @@ pending list of the sign-off configuration.
 * The kit's density rules fail on the block, which carries no metal or
   active fill. The main DRC rules and the extra rules found no marker.
 
-21. Release 1.0
+25. Release 1.0
 ===============
 
 Release 1.0 delivers Potteryl-VTD on IHP SG13G2 at 155 MHz with CHANNELS = 5,
@@ -413,7 +497,7 @@ floor (Block Specification, section 19.2). Both are built by ``make signoff``
 from commit 54657e3, and their hand-off views by ``make handoff`` and ``make
 handoff-eco`` (Integration Notes, section 7). Neither revision is signed off.
 
-22. Verdicts of Release 1.0
+26. Verdicts of Release 1.0
 ===========================
 
 The verdicts below come from a clean clone of commit 54657e3.
@@ -435,7 +519,7 @@ sign-off inside ``make signoff`` was stopped by the kernel for want of
 memory, because a release run had been started beside it, and the ECO
 release run at the same commit passed every other check.
 
-23. Open Items of Release 1.0
+27. Open Items of Release 1.0
 =============================
 
 The items below are open in this release, each with its figures and
@@ -452,7 +536,7 @@ attempts in the pending list of the sign-off configuration.
   the model (Block Specification, section 6.9).
 * DRC extra rules and density rules were not run.
 
-24. Changes of Release 1.0 Since the First Full Pass
+28. Changes of Release 1.0 Since the First Full Pass
 ====================================================
 
 * The filter run takes 1,581 cycles at 5 channels, down from 2,357.

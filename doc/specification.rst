@@ -2005,17 +2005,16 @@ where the routed tree had 0.28 ns. From the root down, a branch that ends
 more than half a stage late moves up a level, one that ends as early gets a
 buffer ahead of it, and tree buffers are then sized, each change kept only if
 its branch ends nearer the mean, in three rounds. The routed base layout of
-release 1.5 (``make signoff`` in a clean clone of commit 60bfb98) measures an
-insertion delay of 2.273 to 2.615 ns and a skew of 0.343 ns over the 17,627
-``clk`` registers at the slow corner, the 117 spare flops of section 19.3
-among them, and 0.954 to 1.109 ns (0.155 ns) at the fast corner (flow
-extraction, no derates), so the 0.2 ns target is missed at the slow corner.
-The drivers split for current density after the balance (section 17.5)
-halve their loads without a matching change of delay, and the balance does
-not run again after them: branches end from 0.14 ns early to 0.20 ns late,
-the latest behind the file gate. The sign-off's setup and hold pass with it.
-Release 1.4 measured 1.803 to 1.937 ns and 0.133 ns, and 0.066 ns at the
-fast corner.
+release 1.6 (``make -k signoff`` in the working build at commit de3f017)
+measures an insertion delay of 2.597 to 2.848 ns and a skew of 0.251 ns over
+the 17,670 ``clk`` registers at the slow corner, the 117 spare flops of
+section 19.3 among them, and 1.102 to 1.203 ns (0.101 ns) at the fast corner
+(flow extraction, no derates), so the 0.2 ns target is missed at the slow
+corner. The drivers split for current density after the balance (section
+17.5) halve their loads without a matching change of delay, and the balance
+does not run again after them. Registers behind the clock gates end from
+2.597 to 2.848 ns, those on the free tree from 2.633 to 2.799 ns. The
+sign-off's setup and hold pass with it.
 
 The tree follows the rules below.
 
@@ -2185,36 +2184,36 @@ The cost was estimated on trial trees before the layout was routed with the
 rule: about 1.8 times the tree buffers of release 1.4 (5,001 against
 2,796 on the tree builder's count), 0.3 ns more insertion delay (2.24 to
 2.44 ns against 1.96 to 2.16 ns on its estimates), the same skew bound, and
-three tracks for every length of clock wire. The routed base of release 1.5
-(``make signoff`` in a clean clone of commit 60bfb98) measured the figures
-below; ``scripts/clock_wiring.py`` counts the wire and cuts from the routed
-DEF, and ``scripts/clock_power.py`` the tree's power from the sign-off's
-cell powers.
+three tracks for every length of clock wire. The routed base of release 1.6
+(``make -k signoff`` in the working build at commit de3f017) measured the
+figures below; ``scripts/clock_wiring.py`` counts the wire and cuts from the
+routed DEF, and ``scripts/clock_power.py`` the tree's power from the
+sign-off's cell powers.
 
-.. table:: Clock tree of release 1.4 and release 1.5 (base)
+.. table:: Clock tree of the release 1.6 base
 
-   ================================ ======================= =======================
-   Figure                           Release 1.4             Release 1.5
-   ================================ ======================= =======================
-   tree buffers                     2,846 (195 buf_16)      5,482 (2,246 buf_8)
-   drivers split for current        none                    224 in the tree, 162
-                                                            after routing
-   clock wire at the rule's width   none (33 nets spaced)   453 mm
-   clock wire at the layer's width  378 mm                  21 mm
-   tracks taken, Metal2 to Metal5   1.0, 0.9, 1.3, 1.2 %    2.3, 3.4, 5.9, 4.5 %
-   clock vias with two cuts         0 of 78,295             79,040 of 99,011
-   tree power on the workload       23.6 mW of 89.3 mW      35.4 mW of 101.7 mW
-   ================================ ======================= =======================
+   ================================ ==============================================
+   Figure                           Release 1.6
+   ================================ ==============================================
+   tree buffers (``clkbuf``)        4,090 (2,297 buf_8, 1,497 buf_4, 296 buf_2)
+   drivers split for current        171 as the tree is built, 87 after its balance
+                                    moves, 122 and 74 in two rounds after routing
+   clock wire at the rule's width   408 mm
+   clock wire at the layer's width  20 mm
+   tracks taken, Metal2 to Metal5   2.2, 3.2, 5.2, 4.0 %
+   clock vias with two cuts         71,826 of 91,520
+   tree power on the workload       32.0 mW of 98.4 mW
+   ================================ ==============================================
 
-The vias that keep one cut are the register clock pins' Via1 (19,831), where
-only the pin's own charge flows, and 45 driver Via1, 46 Via2 and 14 Via3,
-whose pins or neighbours left no room. Their nets are held to the single-cut
-limit by step 4, in two rounds. The current density check of the same run
-finds 30 items of clock nets over their limit, the worst 1.56 times at a
-driver's single-cut Via1 (``clknet_5_13_0__000487_``, 0.311 mA); they stay
-open (section 16.9). The splits after the balance cost the tree its skew
-target at the slow corner (section 17.1), and the larger tree took tile row
-0 to 74.3 % utilization against 72 % (section 16.2).
+The vias that keep one cut are almost all Via1 (19,583), most of them at
+register clock pins, where only the pin's own charge flows, with 92 Via2 and
+19 Via3 at drivers whose pins or neighbours left no room. Their nets are held
+to the single-cut limit by step 4, in two rounds. The current density check
+of the same layout finds 17 items of clock nets over their limit, the worst
+1.42 times at a driver's single-cut Via1 (``clknet_split_170``, 0.283 mA);
+they stay open (section 16.9). The splits after the balance cost the tree its
+skew target at the slow corner (section 17.1), and the larger tree took tile
+row 0 to 73.0 % utilization against 72 % (section 16.2).
 
 18. Test
 ========
@@ -2816,10 +2815,10 @@ In release 1.5 the clock rule's wide wires (section 17.5) cover more of
 Metal2 to Metal5 and keep their neighbours further off. With the keep-out
 of release 1.4, a trial of the base left Metal3 at 34.55 % global density
 against the kit's 35 %, and 0.6 um left 35.02 %. The keep-out table above
-gives the values of release 1.5: 0.6 um on Metal2 and the kit's own 0.42 um
-on Metal3. The text and tables that follow, down to the slack table, give
-release 1.4's drawing, and the last two tables of this section those of
-release 1.5.
+gives the values since release 1.5: 0.6 um on Metal2 and the kit's own
+0.42 um on Metal3. The text and tables that follow, down to the slack table,
+give release 1.4's drawing, and the last two tables of this section those of
+release 1.6.
 
 The 0.8 um space takes up the density margin of Metal2 and Metal3, so they
 have no adjacent keep-out and fill can still lie above or below a listed
@@ -2864,31 +2863,32 @@ worse of fill on every net and fill beside the clock nets alone.
    ============ ================ ================ ================ ================
 
 The tables below give the global densities of the kit's deck and the slack
-with fill of release 1.5 (``make signoff`` in a clean clone of commit
-60bfb98). The worst windows were not measured again.
+with fill of release 1.6 (``make -k signoff`` in the working build at commit
+de3f017, revision eco2 from commit 25bb6cc). The worst windows were not
+measured again.
 
-.. table:: Global density of release 1.5
+.. table:: Global density of release 1.6
 
    ========= ======== ======== ========
    Layer     base     ECO      eco2
    ========= ======== ======== ========
-   Activ     38.55 %  38.47 %  38.47 %
-   Metal1    43.39 %  43.38 %  43.30 %
-   Metal2    37.36 %  37.33 %  37.30 %
-   Metal3    37.12 %  37.10 %  37.10 %
-   Metal4    36.34 %  36.27 %  35.88 %
-   Metal5    38.42 %  38.34 %  37.89 %
+   Activ     38.45 %  38.38 %  38.38 %
+   Metal1    43.38 %  43.36 %  43.32 %
+   Metal2    37.41 %  37.37 %  37.35 %
+   Metal3    36.99 %  36.97 %  36.97 %
+   Metal4    36.10 %  35.91 %  35.68 %
+   Metal5    37.83 %  37.73 %  37.49 %
    TopMetal1 39.93 %  39.93 %  39.93 %
    ========= ======== ======== ========
 
-.. table:: Slack with fill of release 1.5
+.. table:: Slack with fill of release 1.6
 
    ============ ================ ================ ================ ================
    Revision     Setup, sign-off  Setup with fill  Hold, sign-off   Hold with fill
    ============ ================ ================ ================ ================
-   base         +0.404 ns        +0.309 ns        +0.041 ns        +0.034 ns
-   ECO          +0.404 ns        +0.309 ns        +0.041 ns        +0.034 ns
-   eco2         +0.176 ns        +0.140 ns        +0.041 ns        +0.034 ns
+   base         +0.275 ns        +0.220 ns        +0.050 ns        +0.051 ns
+   ECO          +0.243 ns        +0.111 ns        +0.051 ns        +0.051 ns
+   eco2         +0.045 ns        -0.042 ns        +0.050 ns        +0.051 ns
    ============ ================ ================ ================ ================
 
 20.5 Fill in the GDS only

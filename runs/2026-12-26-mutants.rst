@@ -204,7 +204,26 @@ The answers to the survivors are summarized below.
           test mode shown to differ)
    ====== =============================== ======================================
 
-5. Not Checked Here
+5. Draw on the Repaired RTL
+===========================
+
+The review of the strobe repair changed the sequencer, the engine, the
+output unit and the top level once more, and the sign-off drew anew on that
+RTL (commit de3f017) in the release make run. It caught 28 of 30 mutants
+over all modules and 18 of 20 in control logic (93.3 % and 90.0 %), and the
+survivors were::
+
+   note: survivor 1 (all): rtl/vtd_filter_predict.sv:292: ... landing ...
+   note: survivor 22 (all): rtl/vtd_channel.sv:66: ... bc_valid inverted ...
+   note: survivor 96 (control): rtl/vtd_filter_predict.sv:317: ...
+   note: survivor 101 (control): rtl/vtd_filter_sequencer.sv:555: ...
+
+Mutant 101 is the change numbered 102 above, on line 555. Mutant 22 is the
+same change as above, and the draw held no survivor in the arming logic.
+``make prove-mutants`` passed on that RTL in the working build, with its
+five proofs and four failing controls.
+
+6. Not Checked Here
 ===================
 
 The argument for mutant 22 in the functional mode is not a proof, and no

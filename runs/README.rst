@@ -125,6 +125,20 @@ Area is the standard-cell and SRAM area over the core.
    2026-12-26 60bfb98  sign-off,    +0.404   0.00      +0.041    0         0         71.4% of the      2026-12-26-clock-current-density.rst
                        clean clone,                                                  core
                        release 1.5
+   2026-12-26 9f6e407  detailed     +0.390   0.00      +0.061    3 edges   0         70.9% of the      2026-12-26-rtl-repairs.rst
+                       route, RTL                                                    core
+                       repairs
+                       before the
+                       review
+   2026-12-26 de3f017  sign-off,    +0.275   0.00      +0.050    0         0         71.1% of the      2026-12-26-rtl-repairs.rst
+                       release 1.6                                                   core
+                       base
+   2026-12-26 de3f017  sign-off,    +0.243   0.00      +0.051    0         0         71.2% of the      2026-12-26-rtl-repairs.rst
+                       release 1.6                                                   core
+                       ECO
+   2026-12-26 25bb6cc  sign-off,    +0.045   0.00      +0.050    0         0         71.2% of the      2026-12-26-rtl-repairs.rst
+                       release 1.6                                                   core
+                       eco2
    ========== ======== ============ ======== ========= ========= ========= ========= ================= =================================
 
 Hold after placement is read before the clock tree and before the hold
