@@ -58,8 +58,9 @@ revision rerun in whole on the unchanged layouts. Revision eco2's margin was
 set to 0.16 ns (commit 25bb6cc), the largest at which a cut exists, and the
 revision built and signed off by its own targets (`eco2-checks`, `eco2-fill`,
 `eco2-signoff-run`, `eco2-fill-timing`, `eco2-check-em`). Its sign-off
-passes, but its setup with fill misses by 0.042 ns through the new cells, so
-`make signoff` ends with a failed own check. The figures below come from
+fails nothing outside the pending list, but its setup with fill misses by
+0.042 ns through the new cells, so `make signoff` ends with a failed own
+check. The figures below come from
 those runs (runs/2026-12-26-rtl-repairs.rst). The floorplan check now lists
 its misses by item, so that any other failure of it, or a crash, fails.
 
