@@ -363,8 +363,8 @@ Specification.
 6. Read CTRL until BROADCAST reads 0, and then STATUS until BUSY reads 1,
    which marks the first run. Then write the working R_CARR values. The
    writes wait with ``apb_ready`` low until that run ends and land before the
-   next strobe. With 5 channels BUSY reads 1 for at least 2,338 core cycles
-   (15.1 us) from the strobe, many times the length of one STATUS read.
+   next strobe. With 5 channels BUSY reads 1 for about 1,900 core cycles
+   (12.3 us) from the strobe, many times the length of one STATUS read.
 
 The first run's beats follow on the measurement stream. The first turnaround
 word follows at the strobe after that run, since a broadcast sends none.

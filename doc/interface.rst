@@ -86,9 +86,10 @@ which is the cycle in which the channels load the rate words of the same loop
 closure. A run whose loop closure ends after the start of epoch k + 1 (an
 overrun) sends its word with its rate words, at the first strobe after its
 loop closure ends. ``turn_rate`` keeps its value until the next word. After
-reset it is 0 and ``turn_valid`` is low. No turnaround word is sent after a
-broadcast, nor for a run whose rate words a broadcast replaced before they
-loaded.
+reset it is 0 and ``turn_valid`` is low. A strobe that loads a broadcast's
+words sends no turnaround word. A broadcast that starts before a run's rate
+words have loaded replaces them and cancels that run's pending word, which is
+then never sent.
 
 5. Measurement Stream
 =====================
@@ -151,7 +152,8 @@ outside the map.
    ======= ============== ===== ======= ============================================
    0x000   ID             pclk  RO      [31:8] 0x565444, [7:0] CHANNELS
    0x004   SCRATCH        pclk  RW      [31:0], reset 0
-   0x008   APB_STATUS     pclk  RO      [0] core in reset, [1] core idle
+   0x008   APB_STATUS     pclk  RO      [0] core in reset, [1] core idle (the core
+                                        side of the clock crossing holds no access)
    0x010   CTRL           clk   RW      [0] FILTER_ENABLE (reset 0), [1] BROADCAST
    0x014   STATUS         clk   RO      see below
    0x018   STATUS_CLEAR   clk   WO      write 1 to clear STATUS [4:1], [4] also
@@ -206,12 +208,16 @@ CTRL.BROADCAST reads 1 from the write that requests a broadcast until the
 broadcast ends. A CTRL write with BROADCAST set requests a broadcast when
 FILTER_ENABLE was clear before the write, and is otherwise ignored for that
 bit. FILTER_ENABLE takes bit 0 of every CTRL write, so a write of 3 from the
-disabled state requests a broadcast and enables the filter. EPOCH_LEN
+disabled state requests a broadcast and enables the filter. While
+CTRL.BROADCAST reads 1, a BROADCAST write requests nothing more if the
+broadcast has not started (it waits for a run or a memory window access to
+end), and requests a second broadcast if it has (section 7). EPOCH_LEN
 applies from the next epoch on, and a value below 1,024 is stored as 1,024.
 DUMP_SHIFT is sampled at every dump, LOCK_THRESHOLD at every discriminator
 pass and UPLINK at every loop closure. FILTER_CYCLES counts the cycles from
-the strobe that started the last filter run to the last covariance write of
-its last update.
+the strobe that started the last filter run to its last covariance write. It
+changes when a run's last update ends and holds the previous run's count
+until then.
 
 6.3 Memory window
 -----------------

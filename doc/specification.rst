@@ -335,7 +335,8 @@ map. Every word is binary32 unless the type column says otherwise.
    0x44         TURN_BASE_HI   uint32 bits [63:32]
    0x50 + c     R_CODE[c]      fp32   code measurement noise of channel c
    0x60 + c     R_CARR[c]      fp32   carrier measurement noise of channel c
-   0x70 + c     SETUP[c]       uint32 bit 10 enable, bits [9:0] G2 start state
+   0x70 + c     SETUP[c]       uint32 bit 10 enable, bits [9:0] G2 start state, bit
+                                      i - 1 holding G2 bit i (section 4.3)
    0x80 + c     CODE_STEP0[c]  fp32   replica code advance beyond nominal (chips per
                                       epoch), for even epochs
    0x90 + c     CODE_STEP1[c]  fp32   the same, for odd epochs
@@ -351,10 +352,10 @@ replica runs with them.
 --------------
 
 The filter keeps an armed flag. A strobe that loads the words of a broadcast
-sets it, whatever the filter enable bit. A strobe that finds the filter
-enable bit clear, or the filter busy, clears it. A broadcast request and a
-core reset clear it at once, and a request wins over a strobe in the same
-cycle. A filter run starts at strobe k when
+sets it, whatever the filter enable bit. A strobe that loads no broadcast
+words and finds the filter enable bit clear, or the filter busy, clears it. A
+broadcast request and a core reset clear it at once, and a request wins over
+a strobe in the same cycle. A filter run starts at strobe k when
 the filter enable bit is set, the filter is idle and the flag was set before
 the strobe, so that epoch k - 1 ran entirely under words from a broadcast or a
 loop closure. Once armed, the filter therefore runs at every strobe until it
@@ -446,8 +447,9 @@ formed.
 
 **Beats.** After the loop closure, one measurement beat per channel, in
 channel order, is queued for the measurement stream. It carries r and v after
-the last update, the channel's lock status and the index k - 1 of the epoch
-whose dumps were used.
+the last update, the channel's lock status from the discriminator pass whose
+values the run used, even when the beat is queued after a later pass, and the
+index k - 1 of the epoch whose dumps were used.
 
 The rate words are broadcast to the channels and loaded at strobe k + 1. A
 run whose loop closure ends after strobe k + 1, which is then an overrun, has
@@ -456,8 +458,7 @@ never load part of a loop closure's or broadcast's words (section 9). The
 turnaround word is sent on the ``turn_rate`` port in the cycle in which the
 channels load them (Potteryl-VTD Interface Specification, section on the
 turnaround port). A run whose words a broadcast replaces before any strobe
-loads them sends no turnaround word. The beats carry the lock status of the
-discriminator pass whose values the run used.
+loads them sends no turnaround word.
 
 6.6 Broadcast
 -------------
