@@ -18,6 +18,10 @@ EQUIV        = bash tools/equiv.sh
 # Equivalence of two netlists, register by register: EQUIV_NETLISTS TOP GOLDEN NETLIST WORK_DIR
 EQUIV_NETLISTS = bash tools/equiv_netlists.sh
 
+# Equivalence of a routed netlist with its synthesized netlist, register by
+# register, spare cells left out: EQUIV_LAYOUT TOP SYNTHESIZED ROUTED WORK_DIR
+EQUIV_LAYOUT = bash tools/equiv_layout.sh
+
 # Every bench run in the four-state simulator: BENCH_SIM OUT_DIR
 BENCH_SIM    = bash tools/bench_sim.sh
 
