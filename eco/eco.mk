@@ -129,9 +129,13 @@ $(ECO_RESULTS)/6_final_fill.gds: $(STAMPS)/eco-fill.sha
 	$(FILL) --input $(ECO_RESULTS)/6_final.gds --def $(ECO_RESULTS)/6_final.def --keepout-nets $(ECO_RESULTS)/fill_nets.txt \
 	  --output $@ --report $(ECO_REPORTS)/6_fill.rpt
 
-# The ECO's routed netlist against the patched RTL
+# The ECO's synthesized netlist against the patched RTL, then its routed
+# netlist against the synthesized one, register by register. A direct proof
+# of the routed netlist against the RTL finds no relation between the
+# registers once the base's clock tree stage has rebuilt its cones.
 eco-equiv: $(ECO_RESULTS)/6_final.odb
-	$(EQUIV) $(TOP) $(ECO_RESULTS)/6_final.v $(ECO)/equiv $(ECO_SYNTH)/stages $(ECO_RTL_FILES)
+	$(EQUIV) $(TOP) $(ECO_NETLIST) $(ECO)/equiv $(ECO_SYNTH)/stages $(ECO_RTL_FILES)
+	$(EQUIV_LAYOUT) $(TOP) $(ECO_NETLIST) $(ECO_RESULTS)/6_final.v $(ECO)/equiv_layout
 
 # ----------------------------------------------------------------------------
 # Own checks of the ECO revision

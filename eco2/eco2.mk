@@ -152,9 +152,12 @@ $(ECO2_RESULTS)/6_final_fill.gds: $(STAMPS)/eco2-fill.sha
 	$(FILL) --input $(ECO2_RESULTS)/6_final.gds --def $(ECO2_RESULTS)/6_final.def --keepout-nets $(ECO2_RESULTS)/fill_nets.txt \
 	  --output $@ --report $(ECO2_REPORTS)/6_fill.rpt
 
-# The routed netlist of the metal-only revision against its RTL
+# The revision's synthesized netlist against its RTL, then its routed
+# netlist against the synthesized one, register by register, as for the
+# ECO revision
 eco2-equiv: $(ECO2_RESULTS)/6_final.odb
-	$(EQUIV) $(TOP) $(ECO2_RESULTS)/6_final.v $(ECO2)/equiv $(ECO2_SYNTH)/stages $(ECO2_RTL_FILES)
+	$(EQUIV) $(TOP) $(ECO2_NETLIST) $(ECO2)/equiv $(ECO2_SYNTH)/stages $(ECO2_RTL_FILES)
+	$(EQUIV_LAYOUT) $(TOP) $(ECO2_NETLIST) $(ECO2_RESULTS)/6_final.v $(ECO2)/equiv_layout
 
 # Registers behind SRAM pins and the crossing's payload keep no reset
 .PHONY: eco2-check-structure eco2-floor-reset
