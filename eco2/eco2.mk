@@ -82,20 +82,21 @@ ECO2_CELLS_MAX    := 200
 ifeq ($(filter spares new,$(ECO2_CELLS)),)
   $(error ECO2_CELLS must be spares or new, not '$(ECO2_CELLS)')
 endif
-# Setup slack that a corrected net keeps beyond the estimate of its
+# Setup slack that a corrected pin keeps beyond the estimate of its
 # correction, in ns: the gain of a correction cell at full reach when its
 # input slew grows from 0.2 to 0.5 ns (0.08 ns at the slow corner), rounded
-# up. New cells would add the ECO's setup margin over the stage's own
-# extraction (0.2 ns), since the sign-off read the worst corrected path of a
-# new-cell edit 0.15 ns below the stage. On the ECO revision of the repaired
-# RTL no cut keeps more than 0.16 ns, so new cells keep 0.16 ns and the
-# sign-off's slack decides.
+# up. New cells add the ECO's setup margin over the stage's own extraction
+# (0.2 ns), since the sign-off read the worst corrected path of a new-cell
+# edit 0.15 ns below the stage. Where no cut keeps the margin, the stage
+# takes the largest that one keeps, in steps of 0.01 ns down to the first
+# part alone, and eco2-checks reports the shortfall.
 ifeq ($(ECO2_CELLS),new)
-  ECO2_SLACK_MARGIN ?= 0.16
+  ECO2_SLACK_MARGIN ?= 0.28
   ECO2_REACH        := $(ECO2_NEW_REACH)
 endif
 ECO2_REACH        ?= $(ECO2_SPARE_REACH)
 ECO2_SLACK_MARGIN ?= 0.10
+ECO2_LEAST_MARGIN := 0.10
 
 ECO2_ORFS = $(ORFS) FLOW_VARIANT=eco2
 
@@ -111,8 +112,9 @@ $(STAMPS)/eco2.sha: $(ECO2_NETLIST) $(ECO_RESULTS)/6_final.odb FORCE
 # cut corrects only nets whose slack covers a correction. The edit list is
 # proved before the layout is touched: the decode over every pc value, and
 # every register input against the new RTL's netlist.
+ECO2_TIMING_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO2_SPARES = python3 eco2/spares.py --netlist $(ECO_RESULTS)/6_final.v --def $(ECO_RESULTS)/6_final.def \
-  --liberty $(TYP_LIB) $(SRAM_TYP_LIB) --register $(ECO2_REGISTER) \
+  --liberty $(TYP_LIB) $(SRAM_TYP_LIB) --timing-liberty $(ECO2_TIMING_LIB) --register $(ECO2_REGISTER) \
   --old-rtl $(ECO_SRC)/$(ECO2_PROGRAM) --new-rtl $(ECO2_SRC)/$(ECO2_PROGRAM) --out $(ECO2_EDIT) \
   --cells $(ECO2_CELLS) --most-cells $(ECO2_CELLS_MAX)
 
@@ -125,8 +127,17 @@ $(ECO2_RESULTS)/5_route.odb: $(STAMPS)/eco2.sha
 	$(ECO2_SPARES) --write-cone $(ECO2_EDIT)/cone.txt
 	$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco2/slack.tcl RUN_LOG_NAME_STEM=6_0_eco2_slack \
 	  ECO2_CONE=$(abspath $(ECO2_EDIT))/cone.txt ECO2_SLACK=$(abspath $(ECO2_EDIT))/slack.txt
-	$(ECO2_SPARES) --slack $(ECO2_EDIT)/slack.txt --slack-margin $(ECO2_SLACK_MARGIN) --reach $(ECO2_REACH) \
-	  --patched $(ECO2_NETLIST) 2>&1 | tee $(ECO2_EDIT)/spares.log; test $${PIPESTATUS[0]} -eq 0
+	margin=$(ECO2_SLACK_MARGIN); \
+	while :; do \
+	  $(ECO2_SPARES) --slack $(ECO2_EDIT)/slack.txt --slack-margin $$margin --reach $(ECO2_REACH) \
+	    --patched $(ECO2_NETLIST) > $(ECO2_EDIT)/spares.log 2>&1 && break; \
+	  test $$? -eq 3 || { cat $(ECO2_EDIT)/spares.log; exit 1; }; \
+	  cat $(ECO2_EDIT)/spares.log; \
+	  margin=$$(python3 -c 'import sys; print("%.2f" % (float(sys.argv[1]) - 0.01))' $$margin); \
+	  python3 -c 'import sys; sys.exit(float(sys.argv[1]) < float(sys.argv[2]) - 1e-9)' $$margin $(ECO2_LEAST_MARGIN) || \
+	    { echo "no cut keeps $(ECO2_LEAST_MARGIN) ns beyond its estimates"; exit 1; }; \
+	done; \
+	cat $(ECO2_EDIT)/spares.log
 	$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco2/eco2.tcl RUN_LOG_NAME_STEM=6_1_eco2 \
 	  ECO2_EDIT_DIR=$(abspath $(ECO2_EDIT)) ECO2_REPORT=$(abspath $(ECO2_REPORTS))/eco2.rpt \
 	  ECO2_CELLS=$(ECO2_CELLS) ECO2_FILL_WINDOW=$(ECO2_FILL_WINDOW) ECO2_CELLS_MAX=$(ECO2_CELLS_MAX)
@@ -172,6 +183,7 @@ eco2-floor-reset: $(ECO2)/design.json
 # on the metal-only database. The write-back leaves keep the ECO's flops, so
 # their limit is the library's fanout of 8.
 eco2-checks: eco2-check-structure $(ECO2_RESULTS)/6_final.odb
+	python3 scripts/check_eco2_margin.py --summary $(ECO2_EDIT)/summary.json --derived $(ECO2_SLACK_MARGIN)
 	$(ECO2_ORFS) 5_route.odb.def
 	mv $(ECO2_RESULTS)/5_route.odb.def $(ECO2_RESULTS)/5_route.def
 	rm -f $(ECO2_REPORTS)/5_route_summary.rpt

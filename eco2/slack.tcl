@@ -16,10 +16,12 @@ read_spef $extraction
 file delete $extraction
 
 # ----------------------------------------------------------------------------
-# Worst path through the driver of every cone net
+# Worst path through the driver and each load of every cone net
 # ----------------------------------------------------------------------------
 # One line per net and corner: slack, and the arrival at the driver on that
-# path. A net without a timed path is written with slack "none".
+# path. Then one line per load pin and corner, after the word "pin": slack
+# through that pin, and the arrival at it. A net or pin without a timed
+# path is written with slack "none".
 set channel [open $::env(ECO2_CONE)]
 set nets [split [string trim [read $channel]] \n]
 close $channel
@@ -46,6 +48,23 @@ foreach name $nets {
     }
     if {$arrival eq ""} { utl::error FLW 983 "path through $driver_name does not pass it" }
     puts $out [format "%s %s %.4f %.4f" $name $corner [get_property $path slack] $arrival]
+  }
+  foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set load_name [get_full_name $load]
+    foreach corner $::env(CORNERS) {
+      set path [lindex [find_timing_paths -through $load -scenes $corner -path_delay max -sort_by_slack \
+                          -group_path_count 1] 0]
+      if {$path eq ""} {
+        puts $out "pin $load_name $corner none none"
+        continue
+      }
+      set arrival ""
+      foreach point [get_property $path points] {
+        if {[get_full_name [get_property $point pin]] eq $load_name} { set arrival [get_property $point arrival] }
+      }
+      if {$arrival eq ""} { utl::error FLW 989 "path through $load_name does not pass it" }
+      puts $out [format "pin %s %s %.4f %.4f" $load_name $corner [get_property $path slack] $arrival]
+    }
   }
 }
 close $out

@@ -28,9 +28,17 @@ from netlist import Netlist  # noqa: E402
 
 SPARE = re.compile(r"^spare_(\w+?)_(inv|nand2|nand3|nor2|nor3|a21oi|o21ai|xor2|xnor2|mux2|buf|flop|tielo|tiehi)_(\d+)$")
 
+# Exit status when no cut keeps the slack margin, so that a caller may try
+# a smaller one
+NO_CUT = 3
+
+# Gates that a term may be built from, for its delay
+TERM_KINDS = ["nand2", "nor2", "nand3", "nor3", "inv"]
+
 # Gate kinds that the correction may use, as functions of their inputs in
 # pin order
 KINDS = {
+    "buf":   (1, lambda a: a),
     "inv":   (1, lambda a: ~a),
     "nand2": (2, lambda a, b: ~(a & b)),
     "nand3": (3, lambda a, b, c: ~(a & b & c)),
@@ -192,6 +200,8 @@ def read_slack(path, nets):
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
+            if fields and fields[0] == "pin":
+                continue
             if len(fields) != 4:
                 sys.exit("%s:%d: not 'net corner slack arrival'" % (path, number))
             net, corner, value, arrival = fields
@@ -205,6 +215,31 @@ def read_slack(path, nets):
     missing = sorted(net for net in nets if set(slack.get(net, {})) != corners)
     if not corners or missing:
         sys.exit("%s: no timed path through %d cone nets, such as %s" % (path, len(missing), ", ".join(missing[:5])))
+    return slack
+
+
+def read_pin_slack(path, pins, corners):
+    """Worst setup slack through each load pin and the arrival at it on that
+    path, by corner, keyed by instance and pin name."""
+    slack = defaultdict(dict)
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields or fields[0] != "pin":
+                continue
+            if len(fields) != 5 or "/" not in fields[1]:
+                sys.exit("%s:%d: not 'pin instance/pin corner slack arrival'" % (path, number))
+            _, name, corner, value, arrival = fields
+            instance, pin = name.rsplit("/", 1)
+            if value == "none":
+                continue
+            try:
+                slack[(instance, pin)][corner] = (float(value), float(arrival))
+            except ValueError:
+                sys.exit("%s:%d: slack or arrival is no number" % (path, number))
+    missing = sorted("%s/%s" % key for key in pins if set(slack.get(key, {})) != set(corners))
+    if missing:
+        sys.exit("%s: no timed path through %d load pins, such as %s" % (path, len(missing), ", ".join(missing[:5])))
     return slack
 
 
@@ -266,6 +301,67 @@ def decode_forms(change, full, tables, nets, usable, slack, corners, limit):
     return kept
 
 
+def read_delay_tables(path, masters):
+    """Cell rise and fall tables of the given masters: for each master a list
+    of (input slews, loads, values) in ns and pF, over all its arcs."""
+    text = open(path).read()
+
+    def block(start):
+        depth = 0
+        for index in range(text.index("{", start), len(text)):
+            if text[index] == "{":
+                depth += 1
+            elif text[index] == "}":
+                depth -= 1
+                if depth == 0:
+                    return start, index
+        sys.exit("%s: unbalanced braces" % path)
+
+    def numbers(quoted):
+        return [float(value) for value in quoted.replace("\\", " ").replace('"', " ").replace(",", " ").split()]
+
+    tables = {}
+    for master in masters:
+        match = re.search(r"\bcell\s*\(\s*\"?%s\"?\s*\)" % re.escape(master), text)
+        if match is None:
+            sys.exit("%s: no cell %s" % (path, master))
+        start, end = block(match.start())
+        arcs = []
+        for table in re.finditer(r"\b(cell_rise|cell_fall)\s*\(\s*\w+\s*\)\s*\{", text[start:end]):
+            body = text[start + table.start():block(start + table.start())[1]]
+            first = re.search(r"index_1\s*\(([^)]*)\)", body)
+            second = re.search(r"index_2\s*\(([^)]*)\)", body)
+            values = re.search(r"values\s*\((.*?)\)\s*;", body, re.S)
+            if not (first and second and values):
+                sys.exit("%s: cell %s has a delay table without its indices or values" % (path, master))
+            slews, loads = numbers(first.group(1)), numbers(second.group(1))
+            rows = numbers(values.group(1))
+            if len(rows) != len(slews) * len(loads):
+                sys.exit("%s: cell %s has a delay table of the wrong size" % (path, master))
+            arcs.append((slews, loads, [rows[row * len(loads):(row + 1) * len(loads)] for row in range(len(slews))]))
+        if not arcs:
+            sys.exit("%s: cell %s has no delay tables" % (path, master))
+        tables[master] = arcs
+    return tables
+
+
+def table_delay(arcs, slew, load):
+    """Worst delay over the arcs, interpolated, and extrapolated at the ends."""
+    def locate(axis, value):
+        index = max(0, min(len(axis) - 2, next((i for i in range(len(axis) - 1) if value <= axis[i + 1]), len(axis) - 2)))
+        low, high = axis[index], axis[index + 1]
+        return index, (value - low) / (high - low) if high != low else 0.0
+
+    worst = 0.0
+    for slews, loads, rows in arcs:
+        row, row_part = locate(slews, slew)
+        column, column_part = locate(loads, load)
+        low = rows[row][column] + (rows[row][column + 1] - rows[row][column]) * column_part
+        high = rows[row + 1][column] + (rows[row + 1][column + 1] - rows[row + 1][column]) * column_part
+        worst = max(worst, low + (high - low) * row_part)
+    return worst
+
+
 def read_units(path):
     with open(path) as handle:
         for line in handle:
@@ -323,6 +419,8 @@ def main():
     parser.add_argument("--wire-cap", type=float, default=0.18, help="wire capacitance, in fF per um")
     parser.add_argument("--pin-cap", type=float, default=5.0, help="input pin capacitance, in fF")
     parser.add_argument("--derate", type=float, default=1.05, help="late derate on cell and net delay")
+    parser.add_argument("--timing-liberty", help="slow corner Liberty, for the delay of each new cell from its tables")
+    parser.add_argument("--input-slew", type=float, default=0.2, help="input slew of a new cell in its tables, in ns")
     parser.add_argument("--slack-margin", type=float, default=0.10, help="slack kept beyond the estimate, in ns")
     parser.add_argument("--forms", type=int, default=4, help="earliest term forms kept per polarity")
     parser.add_argument("--form-window", type=float, default=0.10,
@@ -330,6 +428,9 @@ def main():
     parser.add_argument("--mux-penalty", type=float, default=40.0, help="extra wire counted for a MUX2, in um")
     parser.add_argument("--cells", choices=("spares", "new"), default="spares",
                         help="map the correction onto spare cells, or onto new cells placed beside their logic")
+    parser.add_argument("--no-isolation", action="store_true", help="new term gates read decode nets directly")
+    parser.add_argument("--isolation-wire", type=float, default=15.0,
+                        help="longest wire from a decode net's driver to the new buffer that a term reads it through, in um")
     parser.add_argument("--term-wire", type=float, default=50.0,
                         help="wire of a new term gate to its corrections and back into the decode, in um")
     parser.add_argument("--new-master", default="sg13g2_{kind}_{strength}", help="library cell of a new gate")
@@ -521,6 +622,11 @@ def main():
     # hangs on the net's driver, the wait for a later term, and a margin
     slack = read_slack(arguments.slack, cone_nets) if arguments.slack else None
     corners = sorted({corner for figures in slack.values() for corner in figures}) if slack else []
+    pin_slack = None
+    if slack and arguments.cells == "new":
+        load_pins = {(instance, pin) for net in cone_nets for instance, pin in netlist.loads.get(net, [])
+                     if library.kind(netlist.instances[instance][0]) != "physical"}
+        pin_slack = read_pin_slack(arguments.slack, load_pins, corners)
 
     # ------------------------------------------------------------------------
     # Terms from the decode's own nets
@@ -529,23 +635,79 @@ def main():
     # those nets by one NAND or NOR, which is far shorter and earlier than a
     # term built from the pc flops. Its inputs stay on the old side of the
     # cut, and each must have the margin for the new branch.
-    def gate_delay(load, strength=1):
+    #
+    # New cells take their delay from the slow corner's tables where given,
+    # the worst arc at the estimated load and an input slew of 0.2 ns.
+    def new_masters(kind):
+        names = [arguments.new_master.format(kind=kind, strength=strength) for strength in (1, 2)]
+        return [name for name in names if name in library.cells]
+
+    delay_tables = {}
+    if arguments.timing_liberty and arguments.cells == "new":
+        delay_tables = read_delay_tables(arguments.timing_liberty,
+                                         sorted({name for kind in KINDS for name in new_masters(kind)}))
+
+    def gate_delay(load, strength=1, kinds=None):
+        if delay_tables and kinds:
+            worst = 0.0
+            for kind in kinds:
+                names = new_masters(kind)
+                master = arguments.new_master.format(kind=kind, strength=strength)
+                if master not in names:
+                    master = names[-1]
+                worst = max(worst, table_delay(delay_tables[master], arguments.input_slew, load / 1000.0))
+            return arguments.derate * worst
         intercept, slope = arguments.gate_delay
         return arguments.derate * (intercept + slope / strength * load)
 
-    # The slope of a _1 driver, divided by the drive strength that ends
-    # the master's name
+    # With the slow corner's tables, a branch costs the rise of the driver's
+    # own delay from the net's present load, its pins and the span of their
+    # places, to that load and the branch
+    driver_tables = {}
+    if delay_tables:
+        driver_masters = {netlist.instances[netlist.driver[net][0]][0] for net in cone_nets
+                          if netlist.driver.get(net, ("PORT",))[0] != "PORT"}
+        driver_tables = read_delay_tables(arguments.timing_liberty,
+                                          sorted(master for master in driver_masters if master in library.cells
+                                                 and library.kind(master) in ("logic", "sequential")))
+
+    def present_load(net):
+        points = [places[instance] for instance, _ in netlist.loads.get(net, []) if instance in places]
+        source = places.get(netlist.driver.get(net, ("PORT",))[0])
+        if source:
+            points.append(source)
+        extent = 0.0
+        if points:
+            extent = (max(x for x, _ in points) - min(x for x, _ in points)
+                      + max(y for _, y in points) - min(y for _, y in points)) / units
+        return arguments.pin_cap * len(netlist.loads.get(net, [])) + arguments.wire_cap * extent
+
+    # Without them, the slope of a _1 driver, divided by the drive strength
+    # that ends the master's name
     def branch_delay(wire, net=None, pins=1):
         strength = 1
         driver = netlist.driver.get(net, ("PORT",))[0] if net else "PORT"
+        if driver != "PORT" and netlist.instances[driver][0] in driver_tables:
+            arcs = driver_tables[netlist.instances[driver][0]]
+            load = present_load(net)
+            added = arguments.wire_cap * wire + arguments.pin_cap * pins
+            return arguments.derate * (table_delay(arcs, arguments.input_slew, (load + added) / 1000.0)
+                                       - table_delay(arcs, arguments.input_slew, load / 1000.0))
         if driver != "PORT":
             match = re.search(r"_(\d+)$", netlist.instances[driver][0])
             strength = int(match.group(1)) if match and int(match.group(1)) > 0 else 1
         return arguments.derate * arguments.driver_slope / strength * (arguments.wire_cap * wire + arguments.pin_cap * pins)
 
-    # A term input gets one branch of up to the reach
+    # A term input gets one branch of up to the reach. New cells read it
+    # through a buffer beside its driver, so that the term's wires and gates
+    # do not load a decode net that the corrected paths pass through.
+    isolate = arguments.cells == "new" and not arguments.no_isolation
+
+    def input_branch(net):
+        return branch_delay(arguments.isolation_wire if isolate else arguments.reach, net)
+
     def spare_input_ok(net):
-        return slack is None or all(figures[0] >= branch_delay(arguments.reach, net) + arguments.slack_margin
+        return slack is None or all(figures[0] >= input_branch(net) + arguments.slack_margin
                                     for figures in slack[net].values())
 
     term_forms = {}
@@ -557,25 +719,79 @@ def main():
     # the other. A spare term gate drives its cluster over the whole reach.
     # A new term gate sits beside the corrections it serves, so its wires
     # are short, and only its input branches reach back into the decode.
+    def isolation_step():
+        if not isolate:
+            return 0.0
+        return (gate_delay(arguments.wire_cap * arguments.term_wire + arguments.pin_cap * arguments.term_fanout, 2, ["buf"])
+                + branch_delay(arguments.isolation_wire))
+
     def term_step():
         if arguments.cells == "spares":
             return gate_delay(arguments.wire_cap * arguments.reach)
-        return (gate_delay(arguments.wire_cap * arguments.term_wire + arguments.pin_cap * arguments.term_fanout)
-                + branch_delay(arguments.term_wire))
+        return gate_delay(arguments.wire_cap * arguments.term_wire + arguments.pin_cap * arguments.term_fanout, 2, TERM_KINDS)
+
+    # New cells may also build a term from the pc bits alone. Each literal
+    # is taken from the net of the bit's table, or of its complement, that
+    # arrives first among those with the slack for the branch, which is
+    # often well ahead of the decode's own partial terms.
+    literal_of = {}
+
+    def build_pc_term(target, change, level, source=lambda net: net):
+        cubes = cover(change, width)
+        products = [target.all_of([(source(literal_of[bit][0]), value ^ literal_of[bit][1]) for bit, value in sorted(cube.items())])
+                    for cube in cubes]
+        net, got = target.any_of(products)
+        return net if got == level else target.gate("inv", [net])
+
+    def pc_term_arrival(change, corner, level):
+        if arguments.cells != "new" or any(bit not in literal_of for cube in cover(change, width) for bit in cube):
+            return None
+        scratch = Mapper()
+        build_pc_term(scratch, change, level)
+        depth = {}
+        for gate in scratch.gates:
+            depth[gate["output"]] = 1 + max(depth.get(net, 0) for net in gate["inputs"])
+        literals = {literal_of[bit][0] for cube in cover(change, width) for bit in cube}
+        return (max(slack[net][corner][1] for net in literals) + isolation_step()
+                + max(depth.values(), default=0) * term_step())
 
     def term_arrival(change, corner, level=None):
+        if arguments.cells == "new":
+            times = {}
+            for form_level in (0, 1):
+                options = [time for time in (form_arrival(change, corner, form_level),
+                                             pc_term_arrival(change, corner, form_level)) if time is not None]
+                times[form_level] = min(options) if options else None
+            if all(time is None for time in times.values()):
+                return max(slack[net][corner][1] for net in pc_nets) + isolation_step() + 2 * term_step()
+            return max(times.values()) if level is None else times[level]
+        return form_arrival(change, corner, level) if term_forms[change] else \
+            max(slack[net][corner][1] for net in pc_nets) + 2 * term_step()
+
+    def pc_term_first(change, level):
+        built = [pc_term_arrival(change, corner, level) for corner in corners]
+        if not slack or None in built:
+            return False
+        forms = [form_arrival(change, corner, level) for corner in corners]
+        return None in forms or max(built) < max(forms)
+
+    def form_arrival(change, corner, level=None):
         forms = term_forms[change]
         if not forms:
-            return max(slack[net][corner][1] for net in pc_nets) + 2 * term_step()
+            return None
         best = {}
         for form_level in (0, 1):
-            times = [form["arrival"][corner] + (term_step() if form["kind"] else 0.0)
+            times = [form["arrival"][corner] + isolation_step() + (term_step() if form["kind"] else 0.0)
                      for form in forms if form["level"] == form_level]
             best[form_level] = min(times) if times else None
         for form_level in (0, 1):
             if best[form_level] is None:
                 best[form_level] = best[1 - form_level] + term_step()
         return max(best.values()) if level is None else best[level]
+
+    # A new term is made from the form of its polarity that arrives first
+    def preferred_form(form):
+        return (form["late"] + (term_step() if form["kind"] else 0.0), len(form["tables"]))
 
     # A new XOR2 or XNOR2 reads the polarity of the term that arrives first
     def early_level(change):
@@ -606,23 +822,17 @@ def main():
 
     # Spare mode: the correction's wires are those to the nearest free
     # correction cell that reaches the net's driver and all its loads within
-    # the reach. New mode: the cell sits at the median of the driver and the
-    # loads, and a _2 drive is an option where the library has one.
+    # the reach. New cells are estimated pin by pin, further below, with a _2
+    # drive as an option where the library has one.
     correction_spares = []
     if arguments.cells == "spares":
         correction_spares = [spare for spare in spare_cells(netlist, places, arguments.spares)
                              if spare["kind"] in ("xor2", "xnor2", "mux2")]
     strong_mux = arguments.new_master.format(kind="mux2", strength=2) in library.cells
 
-    def correction_estimate(net, strength=1):
+    def correction_estimate(net):
         source = driver_place(net)
         loads = [places[instance] for instance, _ in netlist.loads.get(net, []) if instance in places]
-        if arguments.cells == "new":
-            site = median([source] + loads if source else loads)
-            wire_in = um(source, site) if source else 0.0
-            wire_out = span([site] + loads)
-            return (gate_delay(arguments.wire_cap * wire_out + arguments.pin_cap * len(loads), strength)
-                    + branch_delay(wire_in, net, strength))
         best = None
         for spare in correction_spares:
             wire_in = um(source, at(spare)) if source else 0.0
@@ -633,6 +843,69 @@ def main():
             return None
         _, wire_in, wire_out, count = best
         return gate_delay(arguments.wire_cap * wire_out + arguments.pin_cap * count) + branch_delay(wire_in, net)
+
+    # A pin corrected alone gets a cell halfway between the net's driver and
+    # the pin. The pin leaves the net and the cell's input takes its place,
+    # so the net's other readers see about the load they had.
+    def pin_correction_estimate(net, instance, strength=1):
+        return pin_cell_estimate(net, instance, strength) + upstream_branches[net]
+
+    def pin_cell_estimate(net, instance, strength=1):
+        source = driver_place(net)
+        load = places.get(instance)
+        points = [point for point in (source, load) if point]
+        site = median(points) if points else None
+        wire_in = um(source, site) if source and site else 0.0
+        wire_out = um(site, load) if load and site else 0.0
+        return (gate_delay(arguments.wire_cap * wire_out + arguments.pin_cap, strength,
+                           ["mux2"] if strength > 1 else ["xor2", "xnor2"])
+                + branch_delay(wire_in, net, strength))
+
+    # Every buffer that isolates a term input still hangs one short branch on
+    # its decode net, which delays each net behind it. A net is charged the
+    # branches of the term inputs along its latest chain of them, whichever
+    # forms are used. A term input whose own slack also covers the largest
+    # pin correction and the margin is not charged: every path through it
+    # keeps the margin whatever is corrected behind it.
+    upstream_branches = Counter()
+    if arguments.cells == "new" and slack:
+        candidate_pins = {(net, instance) for instance in order for pin, net in netlist.instances[instance][1].items()
+                          if pin in library.inputs(netlist.instances[instance][0]) and net in cone_nets and changes(net)}
+        candidate_pins |= {(net, instance) for net in affected for instance, _ in outside_loads(net)}
+        cell_bound = max(pin_cell_estimate(net, instance, strength) for net, instance in candidate_pins for strength in (1, 2))
+
+        def free_input(net):
+            return all(figures[0] >= input_branch(net) + cell_bound + arguments.slack_margin
+                       for figures in slack[net].values())
+
+        for bit, net in enumerate(pc_nets):
+            options = [other for other in sorted(cone_nets)
+                       if tables[other] in (tables[net], full ^ tables[net]) and spare_input_ok(other)]
+            if options:
+                best = min(options, key=lambda other: (not free_input(other),
+                                                       max(slack[other][corner][1] for corner in corners), other))
+                literal_of[bit] = (best, int(tables[best] != tables[net]))
+
+        term_inputs = set()
+        for forms in term_forms.values():
+            for level in (0, 1):
+                options = [form for form in forms if form["level"] == level]
+                if options:
+                    form = min(options, key=preferred_form)
+                    term_inputs |= {net for group in form["groups"] for net in group}
+        if not all(term_forms.values()):
+            term_inputs |= set(pc_nets)
+        term_inputs |= {literal_of[bit][0] for change in term_forms for level in (0, 1) if pc_term_first(change, level)
+                        for cube in cover(change, width) for bit in cube}
+        charged = {net for net in term_inputs if not free_input(net)}
+        for net in pc_nets:
+            upstream_branches[net] = input_branch(net) if net in charged else 0.0
+        for instance in order:
+            master, connections = netlist.instances[instance]
+            before = max([upstream_branches[connections[pin]] for pin in library.inputs(master)
+                          if connections.get(pin) in cone_nets] or [0.0])
+            for output in outputs(instance):
+                upstream_branches[output] = before + (input_branch(output) if output in charged else 0.0)
 
     # Correction choices in order of preference: kind, term level (None for
     # both) and drive strength. A MUX2_2 costs a second term polarity, so
@@ -656,7 +929,7 @@ def main():
             if slack is None:
                 chosen_correction[net] = (kind, level, strength)
                 break
-            estimate = correction_estimate(net, strength)
+            estimate = correction_estimate(net)
             if estimate is None:
                 continue
             if all(slack[net][corner][0] >= estimate + max(0.0, term_arrival(changes(net), corner, level)
@@ -665,6 +938,35 @@ def main():
                 chosen_correction[net] = (kind, level, strength)
                 break
         return chosen_correction[net] is not None
+
+    # New cells are cheap enough to give each moved pin a correction of its
+    # own, so the cut is taken over pins: a pin can be corrected where the
+    # slack through that pin covers its correction, whatever the worst path
+    # through the rest of the net. A late net whose change arrives on an
+    # early input of a gate is then corrected on that input alone.
+    per_pin = arguments.cells == "new" and slack is not None
+    chosen_pin = {}
+
+    def pin_correctable(net, instance, pin):
+        key = (net, instance, pin)
+        if key not in chosen_pin:
+            chosen_pin[key] = None
+            for kind, level, strength in choices_of(net):
+                estimate = pin_correction_estimate(net, instance, strength)
+                if all(pin_slack[(instance, pin)][corner][0]
+                       >= estimate + max(0.0, term_arrival(changes(net), corner, level) - pin_slack[(instance, pin)][corner][1])
+                       + arguments.slack_margin for corner in corners):
+                    chosen_pin[key] = (kind, level, strength)
+                    break
+        return chosen_pin[key] is not None
+
+    def copy_node(net, instance=None, pin=None):
+        return ("copy", net, instance, pin) if per_pin else ("copy", net)
+
+    def copy_capacity(net, instance=None, pin=None):
+        if per_pin:
+            return 1 if pin_correctable(net, instance, pin) else math.inf
+        return 1 if correctable(net) else math.inf
 
     graph = networkx.DiGraph()
     for net in pc_nets:
@@ -682,13 +984,21 @@ def main():
             net = connections.get(pin)
             if net not in cone_nets or not changes(net):
                 continue
+            node = copy_node(net, instance, pin)
             for output in cell_outputs:
-                graph.add_edge(net, ("copy", net), capacity=1 if correctable(net) else math.inf)
-                graph.add_edge(("copy", net), output, capacity=math.inf)
+                graph.add_edge(net, node, capacity=copy_capacity(net, instance, pin))
+                graph.add_edge(node, output, capacity=math.inf)
                 graph.add_edge(output, net, capacity=math.inf)
     for net in affected:
         if net in index_nets:
             graph.add_edge("source", net, capacity=math.inf)
+        elif per_pin:
+            for instance, pin in netlist.loads.get(net, []):
+                if instance not in cone:
+                    graph.add_edge(net, copy_node(net, instance, pin), capacity=copy_capacity(net, instance, pin))
+                    graph.add_edge(copy_node(net, instance, pin), "sink", capacity=math.inf)
+            if netlist.is_output(net):
+                graph.add_edge(net, "sink", capacity=math.inf)
         else:
             graph.add_edge(net, ("copy", net), capacity=1 if correctable(net) else math.inf)
             graph.add_edge(("copy", net), "sink", capacity=math.inf)
@@ -699,23 +1009,40 @@ def main():
     except networkx.NetworkXUnbounded:
         size = math.inf
     if size == math.inf:
-        short = sorted(net for net in affected if net in word_nets and not correctable(net))
-        sys.exit("no set of corrected nets with the slack for a correction separates the changed word nets from the "
-                 "index nets (%d of %d changed word nets lack it, such as %s)"
-                 % (len(short), sum(1 for net in affected if net in word_nets), ", ".join(short[:6])))
-    corrected = sorted(net for net in old_side if isinstance(net, str) and graph.has_edge(net, ("copy", net))
-                       and ("copy", net) not in old_side)
+        if per_pin:
+            short = sorted(net for net in affected if net in word_nets
+                           and not all(pin_correctable(net, instance, pin) for instance, pin in netlist.loads.get(net, [])
+                                       if instance not in cone))
+        else:
+            short = sorted(net for net in affected if net in word_nets and not correctable(net))
+        print("no set of corrected %s with the slack for a correction and %.2f ns separates the changed word nets "
+              "from the index nets (%d of %d changed word nets lack it at one of their loads, such as %s)"
+              % ("pins" if per_pin else "nets", arguments.slack_margin, len(short),
+                 sum(1 for net in affected if net in word_nets), ", ".join(short[:6])), file=sys.stderr)
+        sys.exit(NO_CUT)
 
     # Pins that move: cone cells on the new side, and the outside loads of
     # a changed word net left on the old side
     moves = []
-    for net in corrected:
-        for instance, pin in netlist.loads.get(net, []):
-            if instance in cone:
-                if any(output not in old_side for output in outputs(instance)):
+    if per_pin:
+        for node in sorted(node for node in graph if isinstance(node, tuple) and len(node) == 4):
+            _, net, instance, pin = node
+            if net not in old_side or node in old_side:
+                continue
+            if instance in cone and not any(output not in old_side for output in outputs(instance)):
+                continue
+            moves.append((instance, pin, net))
+        corrected = sorted({net for _, _, net in moves})
+    else:
+        corrected = sorted(net for net in old_side if isinstance(net, str) and graph.has_edge(net, ("copy", net))
+                           and ("copy", net) not in old_side)
+        for net in corrected:
+            for instance, pin in netlist.loads.get(net, []):
+                if instance in cone:
+                    if any(output not in old_side for output in outputs(instance)):
+                        moves.append((instance, pin, net))
+                elif net in affected and net in word_nets:
                     moves.append((instance, pin, net))
-            elif net in affected and net in word_nets:
-                moves.append((instance, pin, net))
 
     # Exact check on the cone's tables, with each copy as an ideal XOR,
     # before any mapping
@@ -730,8 +1057,26 @@ def main():
     # Correction terms
     # ------------------------------------------------------------------------
     mapper = Mapper()
-    pc_signal = {bit: net for bit, net in enumerate(pc_nets)}
     fixed = {}
+    fix_of = {}
+
+    # New cells read a decode net or pc bit through one buffer of their own
+    isolated_by = {}
+
+    def isolated(net):
+        if not isolate:
+            return net
+        if net not in isolated_by:
+            isolated_by[net] = mapper.gate("buf", [net])
+            mapper.gates[-1]["strength"] = 2
+        return isolated_by[net]
+
+    class PcSignals(dict):
+        def __missing__(self, bit):
+            self[bit] = isolated(pc_nets[bit])
+            return self[bit]
+
+    pc_signal = PcSignals()
 
     def centroid(instances):
         points = [places[name] for name in instances if name in places]
@@ -751,74 +1096,101 @@ def main():
         # --------------------------------------------------------------------
         # New cells
         # --------------------------------------------------------------------
-        # Every corrected net gets a new correction cell of the kind and
-        # drive that the cut chose for it. Corrections that read one term
-        # polarity share a new term gate, up to --term-fanout of them and
-        # the nearest together, and the gate takes the inputs of the
-        # earliest form from the equal nets nearest to its readers.
-        def first_site(net):
-            points = [places[instance] for instance, _, moved_net in moves if moved_net == net and instance in places]
+        # Every corrected pin, or every corrected net where the cut is taken
+        # over nets, gets a new correction cell of the kind and drive that
+        # the cut chose for it. Corrections that read one term polarity
+        # share a new term gate, up to --term-fanout of them and the nearest
+        # together, and the gate takes the inputs of the earliest form from
+        # the equal nets nearest to its readers, or else the pc bits.
+        served = defaultdict(list)
+        for instance, pin, net in moves:
+            served[(instance, pin, net) if per_pin else net].append((instance, pin, net))
+
+        def source_of(key):
+            return key[2] if per_pin else key
+
+        def first_site(key):
+            net = source_of(key)
+            points = [places[instance] for instance, _, _ in served[key] if instance in places]
             source = driver_place(net)
             return median(points + [source] if source else points)
 
+        # A term from the pc bits is built once for each polarity, and each
+        # further group of readers gets a copy of its last gate
+        pc_terms = {}
+
         def new_term(change, level, points):
+            if pc_term_first(change, level):
+                if (change, level) not in pc_terms:
+                    pc_terms[(change, level)] = build_pc_term(mapper, change, level, isolated)
+                    return pc_terms[(change, level)]
+                last = next(gate for gate in mapper.gates if gate["output"] == pc_terms[(change, level)])
+                return mapper.gate(last["kind"], last["inputs"])
             forms = [form for form in term_forms[change] if form["level"] == level]
             if not forms:
                 return mapper.gate("inv", [new_term(change, 1 - level, points)])
-            form = min(forms, key=lambda form: (form["late"] + (term_step() if form["kind"] else 0.0),
-                                                len(form["tables"])))
+            form = min(forms, key=preferred_form)
             target = median(points)
-            inputs = [min(group, key=lambda net: (um(driver_place(net) or pc_anchor, target), net))
+            inputs = [isolated(min(group, key=lambda net: (um(driver_place(net) or pc_anchor, target), net)))
                       for group in form["groups"]]
             if form["kind"] is None:
                 return inputs[0]
             return mapper.gate(form["kind"], inputs)
 
-        site = {net: first_site(net) for net in corrected}
+        keys = sorted(served)
+        site = {key: first_site(key) for key in keys}
         choice, readers = {}, defaultdict(list)
-        for net in corrected:
-            change = changes(net)
+        for key in keys:
+            change = changes(source_of(key))
             if change in shared:
                 level = shared[change][1]
-                choice[net] = ("xor2" if level else "xnor2", level, 1)
+                choice[key] = ("xor2" if level else "xnor2", level, 1)
+            elif per_pin:
+                instance, pin, net = key
+                choice[key] = chosen_pin[(net, instance, pin)]
             else:
-                choice[net] = chosen_correction[net]
-            kind, level, _ = choice[net]
+                choice[key] = chosen_correction[key]
+            kind, level, _ = choice[key]
             for polarity in ((0, 1) if kind == "mux2" else (level,)):
-                readers[(change, polarity)].append(net)
+                readers[(change, polarity)].append(key)
 
         term_of = {}
-        for (change, level), nets in sorted(readers.items()):
+        for (change, level), users in sorted(readers.items()):
             if change in shared:
-                for net in nets:
-                    term_of[(net, level)] = shared[change][0]
+                for key in users:
+                    term_of[(key, level)] = shared[change][0]
                 continue
-            left = sorted(nets, key=lambda net: (site[net], net))
+            left = sorted(users, key=lambda key: (site[key], key))
             while left:
                 first = left.pop(0)
-                group = [first] + sorted(left, key=lambda net: (um(site[first], site[net]), net))[:arguments.term_fanout - 1]
-                for net in group[1:]:
-                    left.remove(net)
-                signal = new_term(change, level, [site[net] for net in group])
-                for net in group:
-                    term_of[(net, level)] = signal
+                group = [first] + sorted(left, key=lambda key: (um(site[first], site[key]), key))[:arguments.term_fanout - 1]
+                for key in group[1:]:
+                    left.remove(key)
+                signal = new_term(change, level, [site[key] for key in group])
+                for key in group:
+                    term_of[(key, level)] = signal
 
-        for net in sorted(corrected):
-            kind, level, strength = choice[net]
+        for key in keys:
+            kind, level, strength = choice[key]
+            net = source_of(key)
             if kind == "mux2":
-                fixed[net] = mapper.gate("mux2", [term_of[(net, 1)], term_of[(net, 0)], net])
+                fixed[key] = mapper.gate("mux2", [term_of[(key, 1)], term_of[(key, 0)], net])
             else:
-                fixed[net] = mapper.gate(kind, [net, term_of[(net, level)]])
+                fixed[key] = mapper.gate(kind, [net, term_of[(key, level)]])
             mapper.gates[-1]["strength"] = strength
+            for instance, pin, _ in served[key]:
+                fix_of[(instance, pin)] = fixed[key]
 
         # Each new cell goes to the median of the cells on its nets, the new
-        # ones at their last places, over a few rounds. The layout session
-        # legalizes it from there.
+        # ones at their last places, over a few rounds, and each isolating
+        # buffer to its decode net's driver. The layout session legalizes
+        # them from there.
         made_by = {gate["output"]: gate for gate in mapper.gates}
+        isolating = {output: net for net, output in isolated_by.items()}
         moved_readers = defaultdict(list)
-        for instance, _, net in moves:
+        for instance, pin, _ in moves:
             if instance in places:
-                moved_readers[fixed[net]].append(places[instance])
+                moved_readers[fix_of[(instance, pin)]].append(places[instance])
         position = {}
 
         def pin_points(gate):
@@ -836,15 +1208,18 @@ def main():
 
         for _ in range(arguments.place_rounds):
             for gate in mapper.gates:
+                if gate["output"] in isolating:
+                    position[gate["output"]] = driver_place(isolating[gate["output"]]) or (int(pc_anchor[0]), int(pc_anchor[1]))
+                    continue
                 points = pin_points(gate)
                 position[gate["output"]] = median(points) if points else (int(pc_anchor[0]), int(pc_anchor[1]))
 
-        # The term gates drive wires of 60 to 100 um to the corrections and
-        # read the decode's own weak gates, so they take the _2 drive
+        # The term gates drive wires of 60 to 100 um to the corrections, so
+        # they take the _2 drive where the library has one
         counts = Counter()
         for gate in mapper.gates:
             strength = gate.get("strength", 1)
-            if gate["kind"] in ("nand2", "nor2") and arguments.new_master.format(kind=gate["kind"], strength=2) in library.cells:
+            if gate["kind"] in TERM_KINDS and arguments.new_master.format(kind=gate["kind"], strength=2) in library.cells:
                 strength = 2
             master = arguments.new_master.format(kind=gate["kind"], strength=strength)
             if master not in library.cells:
@@ -1050,7 +1425,9 @@ def main():
     # frontier net as each of its loads sees it
     extra = [(gate["cell"]["master"], {pin: net for pin, net in gate["pins"].items() if net != gate["output"]},
               gate["output"]) for gate in mapper.gates]
-    moved = {(instance, pin): fixed[net] for instance, pin, net in moves}
+    if arguments.cells == "spares":
+        fix_of = {(instance, pin): fixed[net] for instance, pin, net in moves}
+    moved = dict(fix_of)
     edited = evaluate_mapped(order, netlist, library, base_tables, moved, extra, full, constant, library_output)
     failures = []
     for net in frontier:
@@ -1073,7 +1450,8 @@ def main():
             failures.append("%s is no new cell" % name)
     if old_pins_moved:
         failures.append("spare pins among the moved pins")
-    for source, copy in fixed.items():
+    for instance, pin, source in moves:
+        copy = fix_of[(instance, pin)]
         if edited[copy] != edited[source] ^ changes(source):
             failures.append("corrected net %s is not %s XOR its change" % (copy, source))
     if failures:
@@ -1098,7 +1476,7 @@ def main():
                    "cluster": gate["cell"]["cluster"], "x": gate["cell"]["x"], "y": gate["cell"]["y"],
                    "pins": gate["pins"]} for gate in mapper.gates],
         "nets": [gate["output"] for gate in mapper.gates],
-        "moves": [{"instance": instance, "pin": pin, "from": net, "to": fixed[net]} for instance, pin, net in moves],
+        "moves": [{"instance": instance, "pin": pin, "from": net, "to": fix_of[(instance, pin)]} for instance, pin, net in moves],
     }
     (arguments.out / "edit.json").write_text(json.dumps(edit, indent=2) + "\n")
     with open(arguments.out / "edit.tcl", "w") as handle:
@@ -1113,7 +1491,7 @@ def main():
             handle.write("  {%s}\n" % gate["output"])
         handle.write("}\n\n# Base pins moved to corrected nets: instance, pin, old net, new net\nset eco2_moves {\n")
         for instance, pin, net in moves:
-            handle.write("  {{%s} %s {%s} {%s}}\n" % (instance, pin, net, fixed[net]))
+            handle.write("  {{%s} %s {%s} {%s}}\n" % (instance, pin, net, fix_of[(instance, pin)]))
         handle.write("}\n")
 
     by_kind = Counter(gate["kind"] for gate in mapper.gates)
@@ -1128,6 +1506,7 @@ def main():
         "affected_word_nets": sum(1 for net in affected if net in word_nets),
         "affected_index_nets": sum(1 for net in affected if net in index_nets),
         "pc_readers_feeding_both": ["%s/%s" % item for item in readers_both],
+        "slack_margin": arguments.slack_margin if slack else None,
         "corrected_nets": corrected,
         "term_gates": sum(1 for gate in mapper.gates if gate["output"] not in fixed.values()),
         "pins_moved": len(moves),
@@ -1154,6 +1533,8 @@ def main():
         print("  %-7s %-28s %-15s cluster %-6s %7.1f um from its logic, %7.1f um from the pc flops"
               % (gate["kind"], gate["cell"]["name"], gate["cell"]["master"], gate["cell"]["cluster"], gate["distance"],
                  gate["from_pc"]))
+    if slack:
+        print("every moved pin keeps %.2f ns of setup slack beyond the estimate of its correction" % arguments.slack_margin)
     print("proof: %d frontier nets equal their required tables over %d pc values" % (len(frontier), count))
     if signature_check:
         print("signatures: %d register and macro inputs equal to the new RTL's netlist"
