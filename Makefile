@@ -567,14 +567,14 @@ eco2-fill-timing:
 # Sign-off
 # ----------------------------------------------------------------------------
 # The layout to GDS, the own checks and the sign-off command, then the ECO
-# revision and revision eco2 with theirs. A serial make runs them in the
-# order listed, so each revision's fill-timing comes ahead of its check-em,
-# which reads the parasitics with fill. SIGNOFF OPEN passes, as does an own
-# miss that signoff/pending lists; make -k signoff carries on past a failed
-# step.
+# revision and revision eco2 with theirs and their own equivalence proofs. A
+# serial make runs them in the order listed, so each revision's fill-timing
+# comes ahead of its check-em, which reads the parasitics with fill. SIGNOFF
+# OPEN passes, as does an own miss that signoff/pending lists; make -k
+# signoff carries on past a failed step.
 signoff: $(SIGNOFF_CHECKS) signoff-run fill-timing check-em \
-         eco-checks eco-signoff-run eco-fill-timing eco-check-em \
-         eco2-checks eco2-signoff-run eco2-fill-timing eco2-check-em
+         eco-checks eco-equiv eco-signoff-run eco-fill-timing eco-check-em \
+         eco2-checks eco2-equiv eco2-signoff-run eco2-fill-timing eco2-check-em
 	@echo "sign-off: the command and every own check passed, or their misses are listed in signoff/pending"
 
 signoff-run: $(RESULTS)/6_final_fill.gds $(NETLIST)

@@ -47,7 +47,7 @@ potteryl_vtd-eco2,hold_slack_ns,0.049924
 potteryl_vtd-eco2,max_delays_ns,6.45
 potteryl_vtd-eco2,period_ns,6.45
 potteryl_vtd-eco2,power_mw,98.3949
-potteryl_vtd-eco2,setup_slack_ns,0.044577
+potteryl_vtd-eco2,setup_slack_ns,0.236376
 potteryl_vtd-eco2,synth_cells,100682
 potteryl_vtd-eco2,timed_endpoints,82021
 potteryl_vtd-eco2,wire_length_um,6.43588e+06
