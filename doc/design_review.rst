@@ -380,7 +380,7 @@ revision, and S9 is fixed in revision eco2.
        unit tests with the eco2 model fail 13 of 15 checks on the ECO
        revision's scalar unit and pass on revision eco2's. The layout
        change was meant for the metal layers alone but missed setup on the
-       spare cells, so it adds 10 cells beside the scalar unit's program
+       spare cells, so it adds 16 cells beside the scalar unit's program
        decode (section 19.4), and the metal-only item stays open.
 
 4. Review of the Changed Filter Schedule

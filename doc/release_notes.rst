@@ -2,7 +2,82 @@
 Potteryl-VTD Release Notes
 ==============================
 
-1. Release 1.6
+1. Release 1.7
+==============
+
+Release 1.7 meets revision eco2's setup with fill, which release 1.6 missed,
+and proves the routed netlists of both ECO revisions again. The RTL, the
+base flow and the ECO revision's stage are unchanged, and the base and ECO
+layouts are those of release 1.6. Only revision eco2's edit is new. All three
+revisions are built by ``make -k signoff`` from commit 61e5c3f in a clean
+clone. None is signed off.
+
+2. Verdicts of Release 1.7
+==========================
+
+The sign-off runs of that make run, which ended with exit code 0, are given
+below. Every record check passed.
+
+.. table:: Verdicts of release 1.7
+
+   ========= ============================== =========================================
+   Revision  ``signoff run``                Own checks
+   ========= ============================== =========================================
+   base      SIGNOFF OPEN, 28 passed        every own check passes or is open in
+                                            signoff/pending (skew, tile row 0, clock
+                                            RMS current)
+   ECO       SIGNOFF OPEN, 29 passed        as the base; ``eco-equiv`` proved
+   eco2      SIGNOFF OPEN, 28 passed        as the base; timing with fill passes;
+             (frozen ``base_layers`` open)  the cut keeps 0.19 ns of the 0.28 ns
+                                            derived (open); ``eco2-equiv`` proved
+   ========= ============================== =========================================
+
+The open items of the sign-off are the throughput goal and TopMetal2's
+density in every revision, and revision eco2's ``base_layers``.
+``signoff run --release``, the hand-off views and the DRC extra rules on the
+filled GDS were not run on this release.
+
+3. Changes of Release 1.7
+=========================
+
+* Revision eco2's stage reads every decode net that a correction term needs
+  through a new buffer beside the net's driver, and charges that branch to
+  the nets behind it. The term gates of release 1.6 loaded an inverter on
+  the decode's critical path, which cost the corrected path 0.16 ns that the
+  estimate did not count.
+* The stage times the worst path through every load pin of the decode and
+  takes its cut over pins, so a change that arrives on an early input of a
+  late gate is corrected on that input alone. New cells and branches take
+  their delay from the slow corner's Liberty tables, and a term may be built
+  from the pc bits.
+* The stage keeps the derived 0.28 ns margin where a cut does, and
+  otherwise the largest margin that a cut keeps, down to 0.10 ns.
+  ``eco2-checks`` reports the shortfall, which signoff/pending lists.
+* ``make eco-equiv`` and ``make eco2-equiv`` prove each ECO revision's
+  synthesized netlist against its RTL, then its routed netlist against the
+  synthesized one register by register, with the spare cells left out. The
+  direct proof against the RTL ended without an answer on the release 1.6
+  layout. ``make signoff`` runs both.
+
+4. Open Items of Release 1.7
+============================
+
+* Throughput goal: the longest run at 5 channels skips every code update
+  and takes 1,712 filter cycles, 23,667 when scaled to 12 channels, against
+  16,000 (1,488 and 20,570 without skips).
+* TopMetal2 density (TM2.c) fails on the block, which leaves that layer to
+  the chip.
+* Clock skew 0.251 ns at the slow corner against the plan's 0.20 ns, tile
+  row 0 at 73.0 % against 72 %, and the RMS current of 17 clock elements in
+  the base (15 in the ECO revision, 16 in revision eco2) over the
+  derated DC limit, worst 1.42 times.
+* Revision eco2 is not a metal-only change, and its cut keeps 0.19 ns beyond
+  its estimates against the 0.28 ns derived. Its setup with fill is
+  +0.109 ns, +0.200 ns through the new cells.
+* Review items S7 and S8, the mutant survivors without a proof (the landing
+  bit, channel 0's broadcast hit), and the SV-276 warning of synthesis.
+
+5. Release 1.6
 ==============
 
 Release 1.6 repairs the RTL where requests meet the epoch strobe and the
@@ -13,8 +88,8 @@ fails on the RTL before its repair. The layout flow is unchanged but for the
 clock via script's handling of a marker that no new cut touches and
 revision eco2's cut margin. None of the revisions is signed off.
 
-2. Verdicts
-===========
+6. Verdicts of Release 1.6
+==========================
 
 The sign-off runs on the layout that ``make -k signoff`` built in the working
 build at commit de3f017 are given below. The base and ECO sign-offs in that
@@ -43,8 +118,8 @@ density in every revision, and revision eco2's ``base_layers``.
 ``signoff run --release``, the hand-off views and the DRC extra rules on the
 filled GDS were not run on this release.
 
-3. Changes
-==========
+7. Changes of Release 1.6
+=========================
 
 * The channels load their setup and rate words only at a strobe that the
   sequencer marks once the last broadcast or loop closure has ended
@@ -68,8 +143,8 @@ filled GDS were not run on this release.
   cut touches, where it stopped before. Revision eco2's new-cell cut keeps
   0.16 ns beyond its estimate (0.28 ns before).
 
-4. Open Items
-=============
+8. Open Items of Release 1.6
+============================
 
 * Throughput goal: the longest run at 5 channels skips every code update
   and takes 1,712 filter cycles, 23,667 when scaled to 12 channels, against
@@ -86,7 +161,7 @@ filled GDS were not run on this release.
 * Review items S7 and S8, the mutant survivors without a proof (the landing
   bit, channel 0's broadcast hit), and the SV-276 warning of synthesis.
 
-5. Release 1.5
+9. Release 1.5
 ==============
 
 Release 1.5 rebuilds the clock tree of the base revision for current
@@ -98,8 +173,8 @@ route stage adds the second cuts that the router does not place (Block
 Specification, section 17.5). All three revisions are built by ``make
 signoff`` from commit 60bfb98 in a clean clone. None is signed off.
 
-6. Verdicts of Release 1.5
-==========================
+10. Verdicts of Release 1.5
+===========================
 
 The sign-off runs of ``make -k signoff`` in a clean clone of commit 60bfb98,
 run alone, are given below. The project's own checks that failed are listed
@@ -124,8 +199,8 @@ density in every revision, and revision eco2's ``base_layers``. The record
 check passed in every revision against the figures recorded before the
 release commit. ``signoff run --release`` was not run on this release.
 
-7. Changes of Release 1.5
-=========================
+11. Changes of Release 1.5
+==========================
 
 * The tree buffers stop at ``sg13g2_buf_8`` and drive at most 3 % of their
   Liberty load limit. A tree buffer whose net still exceeds 0.25 mA RMS on
@@ -155,8 +230,8 @@ release commit. ``signoff run --release`` was not run on this release.
 * The clock tree stage's stamp now includes the global route settings that
   its balance reads.
 
-8. Open Items of Release 1.5
-============================
+12. Open Items of Release 1.5
+=============================
 
 * Throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to
   12 channels, against 16,000 (unchanged from release 1.1).
@@ -182,8 +257,8 @@ release commit. ``signoff run --release`` was not run on this release.
   scoreboard's landing-bit mutant and the ``rtl`` item's random compare
   points stay as in release 1.3 (section 12).
 
-9. Release 1.4
-==============
+13. Release 1.4
+===============
 
 Release 1.4 adds metal and active fill, the kit's density rules and a
 current density check to all three revisions of release 1.3: the base, the
@@ -192,7 +267,7 @@ change. All three are built by ``make signoff`` from commit 31eab70, and
 their hand-off views, with the filled GDS, by ``make handoff handoff-eco
 handoff-eco2``. None is signed off.
 
-10. Verdicts of Release 1.4
+14. Verdicts of Release 1.4
 ===========================
 
 The verdicts below come from a clean clone of commit 31eab70.
@@ -224,7 +299,7 @@ as in release 1.3. Every own check of the project passes on every revision,
 except the RMS current groups of the current density check, which are
 listed open.
 
-11. Changes of Release 1.4
+15. Changes of Release 1.4
 ==========================
 
 * Each revision ends with a fill stage (Block Specification, section 20).
@@ -253,7 +328,7 @@ listed open.
   make checks them before any stage.
 * ``make check-views`` names what its read-back line counts.
 
-12. Open Items of Release 1.4
+16. Open Items of Release 1.4
 =============================
 
 * Throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to
@@ -274,7 +349,7 @@ listed open.
 * The DRC extra rules were not run on the filled GDS; they found no marker
   on the unfilled GDS of release 1.3.
 
-13. Release 1.3
+17. Release 1.3
 ===============
 
 Release 1.3 delivers Potteryl-VTD on IHP SG13G2 at 155 MHz with CHANNELS = 5
@@ -286,7 +361,7 @@ All three are built by ``make signoff`` from commit 20024bf, and their
 hand-off views by ``make handoff handoff-eco handoff-eco2``. None is signed
 off.
 
-14. Verdicts of Release 1.3
+18. Verdicts of Release 1.3
 ===========================
 
 The verdicts below come from a clean clone of commit 20024bf.
@@ -307,7 +382,7 @@ check's base_layers item is open too, since its layout change is not made
 in the metal layers alone. Every own check of the project passes on every
 revision.
 
-15. Changes of Release 1.3
+19. Changes of Release 1.3
 ==========================
 
 * The base carries 2,325 spare cells in 141 clusters, 1.87% of its placed
@@ -330,7 +405,7 @@ revision.
 * The ECO's fanout repair no longer loads a driver's own input nets over
   the limit. The ECO adds 175 cells and moves none.
 
-16. Open Items of Release 1.3
+20. Open Items of Release 1.3
 =============================
 
 * Throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to
@@ -353,7 +428,7 @@ revision.
   random cycles (see the README); the project's own equivalence proof of
   the routed netlist against the RTL covers them.
 
-17. Release 1.2
+21. Release 1.2
 ===============
 
 Release 1.2 delivers the same block as release 1.1, Potteryl-VTD on IHP
@@ -363,7 +438,7 @@ of their banks. The RTL is that of release 1.1. Both revisions are built by
 ``make signoff`` from commit ddd12fa, and their hand-off views by ``make
 handoff handoff-eco``. Neither is signed off.
 
-18. Verdicts of Release 1.2
+22. Verdicts of Release 1.2
 ===========================
 
 The verdicts below come from a clean clone of commit ddd12fa.
@@ -381,7 +456,7 @@ The one failing check of the sign-off command in both revisions is still the
 throughput goal. Every own check of the project passes on both revisions,
 the lanes' placement included.
 
-19. Changes of Release 1.2
+23. Changes of Release 1.2
 ==========================
 
 * The four covariance banks stand side by side from the west edge of the
@@ -405,7 +480,7 @@ the lanes' placement included.
 * ``make crossings`` times every register group that crosses into or out
   of a lane, and ``make picture-band`` draws the filter band.
 
-20. Open Items of Release 1.2
+24. Open Items of Release 1.2
 =============================
 
 * Throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to
@@ -418,7 +493,7 @@ the lanes' placement included.
   active fill. The DRC extra rules were not rerun on the release 1.2 layout.
 * The ECO's slew repair adds 21 buffers, most on lane 0's bank write data.
 
-21. Release 1.1
+25. Release 1.1
 ===============
 
 Release 1.1 delivers the same block as release 1.0, Potteryl-VTD on IHP
@@ -427,7 +502,7 @@ shorter filter run and a base layout that leaves the ECO more margin. Both
 revisions are built by ``make signoff`` from commit 12c6a26. Neither is
 signed off.
 
-22. Verdicts of Release 1.1
+26. Verdicts of Release 1.1
 ===========================
 
 The verdicts below come from a clean clone of commit 12c6a26.
@@ -445,7 +520,7 @@ The one failing check of the sign-off command in both revisions is still the
 throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to 12
 channels, against 16,000.
 
-23. Changes of Release 1.1
+27. Changes of Release 1.1
 ==========================
 
 * The reciprocal takes two Newton-Raphson steps instead of three, and its
@@ -468,7 +543,7 @@ channels, against 16,000.
   route has no overflow, and the 2 edges reported in release 1.0 came from
   an earlier route's markers.
 
-24. Open Items of Release 1.1
+28. Open Items of Release 1.1
 =============================
 
 The items below are open in this release, each with its figures in the
@@ -488,7 +563,7 @@ pending list of the sign-off configuration.
 * The kit's density rules fail on the block, which carries no metal or
   active fill. The main DRC rules and the extra rules found no marker.
 
-25. Release 1.0
+29. Release 1.0
 ===============
 
 Release 1.0 delivers Potteryl-VTD on IHP SG13G2 at 155 MHz with CHANNELS = 5,
@@ -497,7 +572,7 @@ floor (Block Specification, section 19.2). Both are built by ``make signoff``
 from commit 54657e3, and their hand-off views by ``make handoff`` and ``make
 handoff-eco`` (Integration Notes, section 7). Neither revision is signed off.
 
-26. Verdicts of Release 1.0
+30. Verdicts of Release 1.0
 ===========================
 
 The verdicts below come from a clean clone of commit 54657e3.
@@ -519,7 +594,7 @@ sign-off inside ``make signoff`` was stopped by the kernel for want of
 memory, because a release run had been started beside it, and the ECO
 release run at the same commit passed every other check.
 
-27. Open Items of Release 1.0
+31. Open Items of Release 1.0
 =============================
 
 The items below are open in this release, each with its figures and
@@ -536,7 +611,7 @@ attempts in the pending list of the sign-off configuration.
   the model (Block Specification, section 6.9).
 * DRC extra rules and density rules were not run.
 
-28. Changes of Release 1.0 Since the First Full Pass
+32. Changes of Release 1.0 Since the First Full Pass
 ====================================================
 
 * The filter run takes 1,581 cycles at 5 channels, down from 2,357.

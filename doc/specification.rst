@@ -2564,28 +2564,46 @@ word, no operation and no register.
 
 **Layout.** The program word is decoded combinationally from the 7-bit
 register ``u_filter.u_scalar.pc``. The decode cone of the routed ECO revision
-(the cells fed by pc and tie cells alone, 1,006 nets) is therefore corrected
+(the cells fed by pc and tie cells alone, 1,120 nets) is therefore corrected
 in place: a net x whose table must follow the exchanged program is replaced,
 at the loads that need it, by x XOR d, with d = [pc in {61, 63}]. The
-corrected nets are a minimum cut between the decode nets that must change
-and the next-pc nets that must not, among the nets whose routed setup slack
-covers a correction. Before the layout is touched, the edit is proved over
-all 128 values of pc and, by signatures, on every register and macro input
-against the netlist of the patched RTL. The routed netlist is then proved
-equal to the patched RTL.
+corrected pins are a minimum cut between the decode nets that must change
+and the next-pc nets that must not, among the load pins whose routed setup
+slack covers a correction. The stage times the worst path through every load
+pin of the cone, so a change that arrives on an early input of a late gate
+is corrected on that input alone. The delay of a correction, and the delay
+that its branch adds to the net's driver, are read from the slow corner's
+Liberty tables at an input slew of 0.2 ns.
+
+Each corrected pin keeps a margin beyond that estimate: 0.08 ns for a
+correction whose input slew grows to 0.5 ns, rounded up, and 0.2 ns for the
+stage's extraction against the sign-off's and for fill, 0.28 ns together.
+Where no cut keeps 0.28 ns, the stage takes the largest margin that a cut
+keeps, down to 0.10 ns, and the shortfall stands open in the project's
+pending list. The term d is formed by NAND and NOR gates from decode nets, or
+from the pc bits where that arrives first. Each decode net that a term reads
+passes through a buffer beside its driver, so that the term's wires load no
+net of the corrected paths. Before the layout is touched, the edit is proved
+over all 128 values of pc and, by signatures, on every register and macro
+input against the netlist of the patched RTL. The routed netlist is then
+proved equal to the netlist that synthesis makes of the patched RTL,
+register by register, and that netlist equal to the patched RTL.
 
 The change was meant for the metal layers alone, on the spare cells of
 section 19.3. With the nearest spares 60 to 150 um from the decode, whose
 changing nets have +0.6 to +0.9 ns of setup slack at the slow corner, the
 best edit missed sign-off setup by 0.211 ns, with the spare rule corrected
 once. Revision eco2 is therefore made with the same correction built from
-new cells beside the decode: 10 cells (XOR2, XNOR2 and MUX2 corrections and
-the NAND2 and NOR2 gates that form d from decode nets), placed in room taken
-from fill, with every cell of the ECO revision in its place. It corrects 6
-nets and moves 8 pins, and keeps +0.071 ns of sign-off setup slack. Its
-sign-off configuration freezes the ECO revision's placement, clock tree, pins
-and outline, allows 200 added cells, and holds the base layers, whose change
-stands open in the project's pending list.
+new cells beside the decode: 16 cells (9 XOR2 corrections, 5 NOR2 term gates
+and 2 buffers), placed in room taken from fill, with every cell of the ECO
+revision in its place. It corrects 7 nets at 9 pins. No cut on this layout
+keeps more than 0.19 ns beyond its estimates, because each of the four pins
+down the fan-in chain of the word net ``_079167_`` that carry its change has
+at most 0.546 ns of setup slack.
+The revision keeps +0.236 ns of sign-off setup slack, +0.200 ns with fill
+through the new cells. Its sign-off configuration freezes the ECO revision's
+placement, clock tree, pins and outline, allows 200 added cells, and holds
+the base layers, whose change stands open in the project's pending list.
 
 The pending bits of the scalar unit keep the order of the reads. Word 61
 waits for G3 from word 59 and for G6, and word 63 waits for G3 from word 59.
@@ -2819,7 +2837,7 @@ against the kit's 35 %, and 0.6 um left 35.02 %. The keep-out table above
 gives the values since release 1.5: 0.6 um on Metal2 and the kit's own
 0.42 um on Metal3. The text and tables that follow, down to the slack table,
 give release 1.4's drawing, and the last two tables of this section those of
-release 1.6.
+release 1.7.
 
 The 0.8 um space takes up the density margin of Metal2 and Metal3, so they
 have no adjacent keep-out and fill can still lie above or below a listed
@@ -2864,32 +2882,32 @@ worse of fill on every net and fill beside the clock nets alone.
    ============ ================ ================ ================ ================
 
 The tables below give the global densities of the kit's deck and the slack
-with fill of release 1.6 (``make -k signoff`` in the working build at commit
-de3f017, revision eco2 from commit 25bb6cc). The worst windows were not
-measured again.
+with fill of release 1.7 (``make -k signoff`` in a clean clone of commit
+61e5c3f). The base and ECO layouts are those of release 1.6. The worst
+windows were not measured again.
 
-.. table:: Global density of release 1.6
+.. table:: Global density of release 1.7
 
    ========= ======== ======== ========
    Layer     base     ECO      eco2
    ========= ======== ======== ========
    Activ     38.45 %  38.38 %  38.38 %
-   Metal1    43.38 %  43.36 %  43.32 %
-   Metal2    37.41 %  37.37 %  37.35 %
+   Metal1    43.38 %  43.36 %  43.35 %
+   Metal2    37.41 %  37.37 %  37.36 %
    Metal3    36.99 %  36.97 %  36.97 %
-   Metal4    36.10 %  35.91 %  35.68 %
-   Metal5    37.83 %  37.73 %  37.49 %
+   Metal4    36.10 %  35.91 %  35.84 %
+   Metal5    37.83 %  37.73 %  37.65 %
    TopMetal1 39.93 %  39.93 %  39.93 %
    ========= ======== ======== ========
 
-.. table:: Slack with fill of release 1.6
+.. table:: Slack with fill of release 1.7
 
    ============ ================ ================ ================ ================
    Revision     Setup, sign-off  Setup with fill  Hold, sign-off   Hold with fill
    ============ ================ ================ ================ ================
    base         +0.275 ns        +0.220 ns        +0.050 ns        +0.051 ns
    ECO          +0.243 ns        +0.111 ns        +0.051 ns        +0.051 ns
-   eco2         +0.045 ns        -0.042 ns        +0.050 ns        +0.051 ns
+   eco2         +0.236 ns        +0.109 ns        +0.050 ns        +0.051 ns
    ============ ================ ================ ================ ================
 
 20.5 Fill in the GDS only

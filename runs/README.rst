@@ -139,6 +139,9 @@ Area is the standard-cell and SRAM area over the core.
    2026-12-26 25bb6cc  sign-off,    +0.045   0.00      +0.050    0         0         71.2% of the      2026-12-26-rtl-repairs.rst
                        release 1.6                                                   core
                        eco2
+   2026-12-26 61e5c3f  sign-off,    +0.236   0.00      +0.050    0         0         71.2% of the      2026-12-26-eco2-timing.rst
+                       release 1.7                                                   core
+                       eco2
    ========== ======== ============ ======== ========= ========= ========= ========= ================= =================================
 
 Hold after placement is read before the clock tree and before the hold

@@ -14,7 +14,7 @@ oscillator offset (review item S9).
 
 ![Routed layout](doc/images/potteryl_vtd_routed.png)
 
-Routed base layout of release 1.6, from the working build's layout at
+Routed base layout of releases 1.6 and 1.7, from the working build's layout at
 commit de3f017 (north: filter banks C0,
 C1, C2, C3, the north pins, the table; south: the history banks of the five
 channel tiles).
@@ -35,40 +35,33 @@ Placed filter band of release 1.2 (`make picture-band`): registers of FMA
 lane 0 green, lane 1 yellow, covariance controller and register files cyan,
 scalar unit red, sequencer and predict unit magenta.
 
-## Release 1.6
+## Release 1.7
 
-**No revision is signed off, and `make signoff` does not pass.** Release
-1.6 repairs the RTL where requests meet the epoch strobe and the resets
-(Potteryl-VTD Design Review, section 7): the channels load every word of a
-broadcast or loop closure together, at the first strobe after it has ended,
-a broadcast request disarms the filter at once and is never lost, a run that
-overruns its epoch keeps its own discriminator values and lock counts, the
-turnaround word goes only with a loop closure's words, the ECO's floor select
-no longer comes from a register with a reset, and the clock crossing keeps an
-error response through a core reset and answers APB_STATUS only from settled
-synchronizers. Each repair has a unit test that failed on the RTL of release
-1.5. The structure check now runs on the netlist of every revision.
+**No revision is signed off.** `make signoff` passes, with its misses
+listed in signoff/pending. Release 1.7 meets revision eco2's timing with fill, which release
+1.6 missed by 0.042 ns. The eco2 stage now reads each decode net that a
+correction term needs through a buffer beside the net's driver, so that the
+term's wires no longer load the decode's critical path. It takes its cut over
+load pins rather than nets, and reads the delays of its new cells from the
+slow corner's Liberty tables. Its cut keeps 0.19 ns of setup slack beyond its
+estimates, short of the 0.28 ns derived, which no cut keeps on this layout
+(`eco2_cut_margin` in signoff/pending). `make eco-equiv` and `make
+eco2-equiv` now prove each ECO revision's routed netlist through its
+synthesized netlist, and `make signoff` runs them. The RTL, the base flow and
+the ECO revision's stage are unchanged.
 
-The three revisions were laid out anew by `make -k signoff` in the working
-build at commit de3f017, which ended with exit code 2: the base and ECO
-sign-offs failed only on the record, since power fell from 101.7 to 98.4 mW,
-and revision eco2's stage found no cut with its 0.28 ns margin. The records
-were renewed from that layout and the sign-offs of the base and the ECO
-revision rerun in whole on the unchanged layouts. Revision eco2's margin was
-set to 0.16 ns (commit 25bb6cc), the largest at which a cut exists, and the
-revision built and signed off by its own targets (`eco2-checks`, `eco2-fill`,
-`eco2-signoff-run`, `eco2-fill-timing`, `eco2-check-em`). Its sign-off
-fails nothing outside the pending list, but its setup with fill misses by
-0.042 ns through the new cells, so `make signoff` ends with a failed own
-check. The figures below come from
-those runs (runs/2026-12-26-rtl-repairs.rst). The floorplan check now lists
-its misses by item, so that any other failure of it, or a crash, fails.
+The figures below come from `make -k signoff` in a clean clone of commit
+61e5c3f, run with an empty HOME, which ended with exit code 0 after 10,558 s
+(runs/2026-12-26-eco2-timing.rst). It rebuilt the base and ECO layouts of
+release 1.6 unchanged. The metal-only edit on spare cells
+(`make eco2 ECO2_CELLS=spares`) stays in the tree outside the build and CI;
+it last built a layout at commit 61c7257, and finds no cut on this layout.
 
 | Revision | `signoff run` | Own checks | Open items |
 |---|---|---|---|
 | base | SIGNOFF OPEN, 28 passed (drc TM2.c, goals open); record passed | every own check passes or is open in signoff/pending | throughput goal; TopMetal2 density; clock skew 0.251 ns; tile row 0 at 73.0 %; RMS current of 17 clock elements |
-| ECO | SIGNOFF OPEN, 29 passed (drc TM2.c, goals open); record passed | as the base | the base's items (15 clock elements) |
-| eco2 | SIGNOFF OPEN, 28 passed (frozen `base_layers`, drc TM2.c, goals open); record passed | timing with fill **failed**: setup -0.042 ns at the table bank enable through the new cells; the rest as the base | the base's items; eco2 `base_layers` |
+| ECO | SIGNOFF OPEN, 29 passed (drc TM2.c, goals open); record passed | as the base; `eco-equiv` proved | the base's items (15 clock elements) |
+| eco2 | SIGNOFF OPEN, 28 passed (frozen `base_layers`, drc TM2.c, goals open); record passed | as the base; the cut keeps 0.19 ns of the 0.28 ns derived (`eco2_cut_margin`, open) | the base's items; eco2 `base_layers`; cut margin |
 
 RTL freeze was declared at commit f3fcd9a; each later RTL change names its
 reason in its commit (throughput goal, power, ECO patch, the repairs of
@@ -76,32 +69,34 @@ release 1.6). Revision eco2's RTL change is a patch in `eco2/` on top of the
 ECO's. The outline is frozen at 2,472.48 x 1,557.36 um (3.851 mm2).
 
 The table below gives the specification's targets against the measured
-results of those runs, with release 1.5 in brackets where it differs.
+results of those runs, with release 1.6 in brackets where it differs. The
+base and ECO figures are those of release 1.6, whose layouts the run
+rebuilt unchanged.
 
 | Target | Specification | Base | ECO revision | Revision eco2 |
 |---|---|---|---|---|
-| Cells | about 100,000 (ceiling 200,000) | 100,553 synthesized (99,774), 126,756 placed (127,503), 2,339 of them spares | 183 added, 10 removed, 4 moved (limit 200 added and moved; 171 and 0) | 10 added to the ECO revision, 0 moved (metal-only intended: open) |
-| Setup, clk 6.45 ns | no negative slack at any corner | +0.275 ns slow (+0.404), +2.051 ns fast | +0.243 ns slow, +2.052 ns fast | +0.045 ns slow (through the new cells; +0.176), +2.052 ns fast |
-| Hold | no negative slack at any corner | +0.050 ns fast (+0.041), +0.214 ns slow | +0.051 ns fast, +0.213 ns slow | +0.050 ns fast, +0.212 ns slow |
-| Setup and hold with fill (`make fill-timing`) | no negative slack | setup +0.220 ns (+0.309), hold +0.051 ns | setup +0.111 ns (lane 1 write-back bus), hold +0.051 ns | setup **-0.042 ns** (the table bank enable, through the new cells; +0.140): **failed**, hold +0.051 ns |
+| Cells | about 100,000 (ceiling 200,000) | 100,553 synthesized, 126,756 placed, 2,339 of them spares | 183 added, 10 removed, 4 moved (limit 200 added and moved) | 16 added to the ECO revision (10), 0 moved (metal-only intended: open) |
+| Setup, clk 6.45 ns | no negative slack at any corner | +0.275 ns slow, +2.051 ns fast | +0.243 ns slow, +2.052 ns fast | +0.236 ns slow (through the new cells; +0.045), +2.052 ns fast |
+| Hold | no negative slack at any corner | +0.050 ns fast, +0.214 ns slow | +0.051 ns fast, +0.213 ns slow | +0.050 ns fast, +0.212 ns slow |
+| Setup and hold with fill (`make fill-timing`) | no negative slack | setup +0.220 ns, hold +0.051 ns | setup +0.111 ns (lane 1 write-back bus), hold +0.051 ns | setup +0.109 ns (lane 1 write-back bus), +0.200 ns through the new cells (-0.042), hold +0.051 ns |
 | Die area, aspect ratio | under 7 mm2, 1.55 to 1.65 | 3.851 mm2, 1.588 | unchanged (frozen) | unchanged (frozen) |
-| Utilization | 62% at the start; 72 % a band | 71.1% of the core with SRAMs (71.4%); tile row 0 73.0 % (74.3): **missed** | 71.2%; tile row 0 73.0 %: **missed** | 71.2%; tile row 0 73.0 %: **missed** |
-| Global route overflow | none | 0 edges | 0 edges (2) | 0 edges |
+| Utilization | 62% at the start; 72 % a band | 71.1% of the core with SRAMs; tile row 0 73.0 %: **missed** | 71.2%; tile row 0 73.0 %: **missed** | 71.2%; tile row 0 73.0 %: **missed** |
+| Global route overflow | none | 0 edges | 0 edges | 0 edges |
 | Static IR drop | within 3% per rail | 0.11% | 0.11% | 0.11% |
 | DRC (main rules), LVS, with fill | clean | 0, clean | 0, clean | 0, clean |
-| Density, kit's rules on the filled GDS | pass | all pass but TopMetal2 (TM2.c, the chip's layer); Metal2 37.4%, Metal3 37.0%, Metal4 36.1% | the same; Metal2 37.4%, Metal3 37.0%, Metal4 35.9% | the same; Metal2 37.4%, Metal3 37.0%, Metal4 35.7% |
-| Current density (`make check-em`), against the DC limit derated to 125 C | no item over its limit | grid 0.39, average 0.14 (clock) and 0.07 (signal), RMS signal 0.96; RMS clock 1.42 at 17 items: **open** (1.56 at 30) | RMS clock 1.42 at 15 items: **open**; the rest pass | RMS clock 1.42 at 16 items: **open**; the rest pass |
+| Density, kit's rules on the filled GDS | pass | all pass but TopMetal2 (TM2.c, the chip's layer); Metal2 37.4%, Metal3 37.0%, Metal4 36.1% | the same; Metal2 37.4%, Metal3 37.0%, Metal4 35.9% | the same; Metal2 37.4%, Metal3 37.0%, Metal4 35.8% (35.7%) |
+| Current density (`make check-em`), against the DC limit derated to 125 C | no item over its limit | grid 0.39, average 0.14 (clock) and 0.07 (signal), RMS signal 0.96; RMS clock 1.42 at 17 items: **open** | RMS clock 1.42 at 15 items: **open**; the rest pass | RMS clock 1.42 at 16 items: **open**; the rest pass |
 | Equivalence, sign-off `equiv` and `rtl` | final netlist equal to the synthesized one and to the RTL | every point of `equiv`; `rtl` 17,294 of 17,674 register next states proved, the rest on 64 random runs of 20,000 cycles | every point; 17,296 of 17,676 | every point; 17,296 of 17,676 |
-| Equivalence, own proof | routed netlist equal to the RTL | `make equiv` (placed netlist against the RTL) and `make equiv-routed` (routed against placed, register by register): both proved | not run on this release (`make eco-equiv`) | not run on this release (`make eco2-equiv`) |
-| Clock skew (plan) | 0.20 ns | 0.251 ns slow (0.343): **missed**, 0.101 ns fast | same tree (frozen) | same tree (frozen) |
+| Equivalence, own proof | routed netlist equal to the RTL | `make equiv` (placed netlist against the RTL) and `make equiv-routed` (routed against placed, register by register): both proved | `make eco-equiv`: synthesized netlist against the RTL, routed against synthesized netlist register by register: both proved | `make eco2-equiv`: as the ECO revision, both proved |
+| Clock skew (plan) | 0.20 ns | 0.251 ns slow: **missed**, 0.101 ns fast | same tree (frozen) | same tree (frozen) |
 | Clock insertion delay | (reported) | 2.597 to 2.848 ns slow, 1.102 to 1.203 ns fast | same tree | same tree |
 | SRAM clock lead | 0.05 ns over the earliest read register | at least 0.171 ns slow, 0.073 ns fast | same | same |
 | Filter throughput at 12 channels | 16,000 cycles scaled by (12/C)^3 | longest run 1,712 cycles at 5 channels (every code update skipped), 23,667 scaled: **open**; 1,488 (20,570 scaled) without skips; 11,238 cycles measured at 12 channels in the unit test | same | same |
 | Testbench | BENCH PASS in every run | 15 of 15 items (11 runs) | 16 of 16 items (12 runs) | 16 of 16 items (12 runs) |
 | Coverage | 90% of lines and branches | 99.29%, 97.87% | 99.18%, 97.64% | 99.18%, 97.64% |
 | Mutants | 26 of 30 and 14 of 20 | 93.3% and 90.0% | 93.3% and 90.0% | 93.3% and 90.0% |
-| Power on the workload | (reported) | 98.4 mW (101.7), of which the clock tree 32.0 mW (35.4) | 98.4 mW, clock tree 32.0 mW | 98.4 mW, clock tree 32.0 mW |
-| Spare cells | 1 to 2% of the placed cells, each kind within 200 um of every register | 2,339 (1.85%), farthest register 195.9 um from its nearest spare flop (201.0) | unchanged | unchanged |
+| Power on the workload | (reported) | 98.4 mW, of which the clock tree 32.0 mW | 98.4 mW, clock tree 32.0 mW | 98.4 mW, clock tree 32.0 mW |
+| Spare cells | 1 to 2% of the placed cells, each kind within 200 um of every register | 2,339 (1.85%), farthest register 195.9 um from its nearest spare flop | unchanged | unchanged |
 
 Mutant survivors of the draw are answered by unbounded proofs (`make
 prove-mutants`), except the predict scoreboard's landing bit and channel
@@ -165,7 +160,8 @@ project's own checks (`check-structure`, `check-route`, `check-utilization`,
 later revisions, which begin with the structure check of their synthesized
 netlists), the whole sign-off of each configuration
 (`signoff/potteryl_vtd.toml`, `signoff/potteryl_vtd_eco.toml`,
-`signoff/potteryl_vtd_eco2.toml`), and after each sign-off run the timing
+`signoff/potteryl_vtd_eco2.toml`), the later revisions' own equivalence
+proofs (`eco-equiv`, `eco2-equiv`), and after each sign-off run the timing
 with fill (`fill-timing`, `eco-fill-timing`, `eco2-fill-timing`) and then the
 current density check (`check-em`, `eco-check-em`, `eco2-check-em`), which
 reads the extraction with fill. Further targets by stage: `synth`,
