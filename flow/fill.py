@@ -145,9 +145,10 @@ def grid_boxes(frame, origin, pitch, tile):
 
 
 def fill_layer(layout, top, area, obstacles, pattern, origin, threads, tile_span):
-    """Fill pieces: the pattern's tiles cut to the free area and opened by
-    half the minimum width. Tile borders fall in the middle of the pattern's
-    gaps, so a piece is never cut by a tile border."""
+    """Fill pieces and the number of tiles taken as rectangles: the pattern's
+    tiles cut to the free area and opened by half the minimum width. Tile
+    borders fall in the middle of the pattern's gaps, so a piece is never
+    cut by a tile border."""
     tile_x, tile_y, gap, min_width = pattern
     pitch = (tile_x + gap, tile_y + gap)
     frame = area.bbox()
@@ -184,7 +185,90 @@ def fill_layer(layout, top, area, obstacles, pattern, origin, threads, tile_span
     result.merge()
     result = result.rectilinear()
     off_grid = result.grid_check(GRID, GRID).polygons(1)
-    return result.not_interacting(off_grid)
+    return rectangles_where_needed(result.not_interacting(off_grid), origin, (tile_x, tile_y), gap, min_width)
+
+
+# ----------------------------------------------------------------------------
+# Rectangles
+# ----------------------------------------------------------------------------
+def largest_rectangles(polygon, min_width):
+    """The rectangles inside a rectilinear polygon that no larger one inside
+    it contains, and that are at least the minimum width each way: the
+    polygon's horizontal strips, joined over every run of adjacent bands."""
+    strips = [piece.bbox() for piece in polygon.decompose_trapezoids(db.Polygon.TD_simple)]
+    levels = sorted({strip.bottom for strip in strips} | {strip.top for strip in strips})
+    bands = []
+    for bottom, top in zip(levels, levels[1:]):
+        spans = sorted((strip.left, strip.right) for strip in strips if strip.bottom <= bottom and strip.top >= top)
+        joined = []
+        for left, right in spans:
+            if joined and left <= joined[-1][1]:
+                joined[-1][1] = max(joined[-1][1], right)
+            else:
+                joined.append([left, right])
+        bands.append(joined)
+
+    found = []
+    for first in range(len(bands)):
+        spans = bands[first]
+        for last in range(first, len(bands)):
+            if last > first:
+                spans = [(max(left, other_left), min(right, other_right))
+                         for left, right in spans for other_left, other_right in bands[last]
+                         if min(right, other_right) - max(left, other_left) >= min_width]
+            if not spans:
+                break
+            if levels[last + 1] - levels[first] >= min_width:
+                found += [db.Box(left, levels[first], right, levels[last + 1])
+                          for left, right in spans if right - left >= min_width]
+    return found
+
+
+def on_grid(box):
+    """The box shrunk to the manufacturing grid."""
+    left, bottom = (-(-value // GRID) * GRID for value in (box.left, box.bottom))
+    right, top = (value // GRID * GRID for value in (box.right, box.top))
+    return db.Box(left, bottom, right, top)
+
+
+def rectangles_where_needed(pieces, origin, tile, gap, min_width):
+    """A pattern tile that a wire cuts can leave a piece with a step or a
+    notch, or two pieces meeting at a corner. The kit's fill rules measure
+    width and space corner to corner too, so such a piece can break them
+    although every straight width is kept. Each tile that holds a piece
+    closer than the minimum width across, or the pattern's gap apart,
+    takes its largest rectangles instead, each at least the gap from the
+    ones taken before. Other tiles keep their pieces."""
+    markers = pieces.width_check(min_width, False, db.Metrics.Euclidian).polygons(1)
+    markers += pieces.space_check(gap, False, db.Metrics.Euclidian).polygons(1)
+    pitch = (tile[0] + gap, tile[1] + gap)
+
+    def tile_of(polygon):
+        box = polygon.bbox()
+        return ((box.left - origin[0]) // pitch[0], (box.bottom - origin[1]) // pitch[1])
+
+    cut = {tile_of(polygon) for polygon in pieces.interacting(markers).each()}
+    tiles = {}
+    result = db.Region()
+    for polygon in pieces.each():
+        key = tile_of(polygon)
+        if key in cut:
+            tiles.setdefault(key, []).append(polygon)
+        else:
+            result.insert(polygon)
+
+    for (column, row), polygons in tiles.items():
+        left, bottom = origin[0] + column * pitch[0], origin[1] + row * pitch[1]
+        free = db.Region(db.Box(left, bottom, left + tile[0], bottom + tile[1])) & db.Region(polygons)
+        while not free.is_empty():
+            candidates = [on_grid(box) for polygon in free.each() for box in largest_rectangles(polygon, min_width)]
+            candidates = [box for box in candidates if min(box.width(), box.height()) >= min_width]
+            if not candidates:
+                break
+            best = max(candidates, key=lambda box: (box.area(), box.left, box.bottom))
+            result.insert(best)
+            free -= db.Region(best.enlarged(gap, gap))
+    return result, len(tiles)
 
 
 # ----------------------------------------------------------------------------
@@ -576,13 +660,14 @@ def main():
 
         nofill = [(number, NOFILL_DATATYPE)] + ([NO_METAL_FILL] if number not in (1, 5) else [])
         blocked = db.Region() + shapes_of(layout, top, nofill, arguments.macros)
-        fill = fill_layer(layout, top, area - blocked, obstacles, (tile_x, tile_y, gap, min_width), origin,
-                          arguments.threads, um(arguments.tile, layout))
+        fill, rebuilt = fill_layer(layout, top, area - blocked, obstacles, (tile_x, tile_y, gap, min_width), origin,
+                                   arguments.threads, um(arguments.tile, layout))
         top.shapes(layout.layer(number, FILL_DATATYPE)).insert(fill)
         seconds = time.time() - layer_started
         fill_area = fill.area() * layout.dbu ** 2
         line = (f"{name:<10} {fill.count():>9} pieces {fill_area:>13.1f} um2 "
-                f"{100 * fill_area / (die.area() * layout.dbu ** 2):6.2f} % of the die {seconds:7.1f} s")
+                f"{100 * fill_area / (die.area() * layout.dbu ** 2):6.2f} % of the die {rebuilt:>6} tiles as rectangles "
+                f"{seconds:7.1f} s")
         print(f"fill: {line}", flush=True)
         report.append(line)
 
