@@ -150,9 +150,11 @@ reason = "the response holds still until the request falls, and the APB side tak
 # ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
-# The density rules judge the GDS with its own fill
+# The kit's main and extra rules and its density rules judge the GDS with
+# its metal and active fill. The extra rules hold the fill's own width and
+# space rules (MFil.a1, MFil.b), and take over an hour on this die.
 [decks]
-extra_rules = false
+extra_rules = true
 density     = true
 
 # ----------------------------------------------------------------------------
