@@ -496,6 +496,9 @@ Every revision is delivered with its own metal and active fill in the GDS
 (Block Specification, section 20). The database, the DEF and the LEF view
 hold no fill. The fill lies flat in the top cell ``potteryl_vtd`` on
 datatype 22 of its layer. The block carries fill on the layers below.
+Every fill shape keeps the kit's fill width and fill space rules (MFil.a1
+and MFil.b on the metal layers), measured corner to corner, which the
+sign-off checks with the kit's extra rule deck.
 
 .. table:: Fill carried by the block
 

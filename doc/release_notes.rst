@@ -2,7 +2,63 @@
 Potteryl-VTD Release Notes
 ==============================
 
-1. Release 1.7
+1. Release 1.8
+==============
+
+Release 1.8 mends the metal fill of every revision, whose cut pieces broke
+the kit's fill width and fill space rules in release 1.7, and the sign-off
+now runs the kit's extra DRC rules, which hold those rules. The RTL, the
+layout flow and both ECO stages are unchanged. The layouts are those of
+release 1.7, and only each revision's fill is drawn again. None of the
+revisions is signed off.
+
+2. Verdicts of Release 1.8
+==========================
+
+The working build was rebuilt from an empty build folder at commit 87a8e99.
+The base had a whole sign-off run. The ECO revisions had the sign-off's
+checks that read the filled GDS (``drc`` with the extra rules, ``lvs``) and
+those that their timing with fill and current density read (``parasitics``,
+``slack``, ``power``, ``ir``). Their other checks read the routed database
+and netlists alone, which are those of release 1.7, and were not run again.
+
+.. table:: Verdicts of release 1.8
+
+   ========= ============================== =========================================
+   Revision  ``signoff run``                Own checks
+   ========= ============================== =========================================
+   base      SIGNOFF OPEN, 28 passed        every own check passes or is open in
+             (drc TM2.c, goals open),       signoff/pending (skew, tile row 0, clock
+             record passed                  RMS current)
+   ECO       ``drc`` open on TM2.c alone,   as the base; ``eco-equiv`` proved
+             ``lvs`` passed
+   eco2      ``drc`` open on TM2.c alone,   as the base; timing with fill passes;
+             ``lvs`` passed                 the cut keeps 0.19 ns of the 0.28 ns
+                                            derived (open); ``eco2-equiv`` proved
+   ========= ============================== =========================================
+
+``signoff run --release`` and the hand-off views were not run on this
+release.
+
+3. Changes of Release 1.8
+=========================
+
+* A fill square that a wire cuts can leave a piece with a step or a notch,
+  or two pieces meeting at a corner, which the kit's fill rules measure
+  corner to corner. Such a square is now filled with rectangles alone, the
+  largest first, each a gap from the others (Block Specification, section
+  20.1). On the base, 3,589 of the Metal2 squares and 1,752 of the Metal3
+  squares are rebuilt, and the fill area drops by 0.9 % and 0.5 %.
+* The sign-off configurations of all three revisions set ``extra_rules =
+  true``. The extra rules took 5,186 s of the base's sign-off run.
+
+4. Open Items of Release 1.8
+============================
+
+The open items of release 1.7 stand unchanged (section 8). Revision eco2's
+worst setup with fill is +0.109 ns, +0.201 ns through the new cells.
+
+5. Release 1.7
 ==============
 
 Release 1.7 meets revision eco2's setup with fill, which release 1.6 missed,
@@ -12,7 +68,7 @@ layouts are those of release 1.6. Only revision eco2's edit is new. All three
 revisions are built by ``make -k signoff`` from commit 61e5c3f in a clean
 clone. None is signed off.
 
-2. Verdicts of Release 1.7
+6. Verdicts of Release 1.7
 ==========================
 
 The sign-off runs of that make run, which ended with exit code 0, are given
@@ -37,7 +93,7 @@ density in every revision, and revision eco2's ``base_layers``.
 ``signoff run --release``, the hand-off views and the DRC extra rules on the
 filled GDS were not run on this release.
 
-3. Changes of Release 1.7
+7. Changes of Release 1.7
 =========================
 
 * Revision eco2's stage reads every decode net that a correction term needs
@@ -59,7 +115,7 @@ filled GDS were not run on this release.
   direct proof against the RTL ended without an answer on the release 1.6
   layout. ``make signoff`` runs both.
 
-4. Open Items of Release 1.7
+8. Open Items of Release 1.7
 ============================
 
 * Throughput goal: the longest run at 5 channels skips every code update
@@ -77,7 +133,7 @@ filled GDS were not run on this release.
 * Review items S7 and S8, the mutant survivors without a proof (the landing
   bit, channel 0's broadcast hit), and the SV-276 warning of synthesis.
 
-5. Release 1.6
+9. Release 1.6
 ==============
 
 Release 1.6 repairs the RTL where requests meet the epoch strobe and the
@@ -88,8 +144,8 @@ fails on the RTL before its repair. The layout flow is unchanged but for the
 clock via script's handling of a marker that no new cut touches and
 revision eco2's cut margin. None of the revisions is signed off.
 
-6. Verdicts of Release 1.6
-==========================
+10. Verdicts of Release 1.6
+===========================
 
 The sign-off runs on the layout that ``make -k signoff`` built in the working
 build at commit de3f017 are given below. The base and ECO sign-offs in that
@@ -118,8 +174,8 @@ density in every revision, and revision eco2's ``base_layers``.
 ``signoff run --release``, the hand-off views and the DRC extra rules on the
 filled GDS were not run on this release.
 
-7. Changes of Release 1.6
-=========================
+11. Changes of Release 1.6
+==========================
 
 * The channels load their setup and rate words only at a strobe that the
   sequencer marks once the last broadcast or loop closure has ended
@@ -143,8 +199,8 @@ filled GDS were not run on this release.
   cut touches, where it stopped before. Revision eco2's new-cell cut keeps
   0.16 ns beyond its estimate (0.28 ns before).
 
-8. Open Items of Release 1.6
-============================
+12. Open Items of Release 1.6
+=============================
 
 * Throughput goal: the longest run at 5 channels skips every code update
   and takes 1,712 filter cycles, 23,667 when scaled to 12 channels, against
@@ -161,8 +217,8 @@ filled GDS were not run on this release.
 * Review items S7 and S8, the mutant survivors without a proof (the landing
   bit, channel 0's broadcast hit), and the SV-276 warning of synthesis.
 
-9. Release 1.5
-==============
+13. Release 1.5
+===============
 
 Release 1.5 rebuilds the clock tree of the base revision for current
 density and takes the ECO revision and revision eco2 onto it by their own
@@ -173,7 +229,7 @@ route stage adds the second cuts that the router does not place (Block
 Specification, section 17.5). All three revisions are built by ``make
 signoff`` from commit 60bfb98 in a clean clone. None is signed off.
 
-10. Verdicts of Release 1.5
+14. Verdicts of Release 1.5
 ===========================
 
 The sign-off runs of ``make -k signoff`` in a clean clone of commit 60bfb98,
@@ -199,7 +255,7 @@ density in every revision, and revision eco2's ``base_layers``. The record
 check passed in every revision against the figures recorded before the
 release commit. ``signoff run --release`` was not run on this release.
 
-11. Changes of Release 1.5
+15. Changes of Release 1.5
 ==========================
 
 * The tree buffers stop at ``sg13g2_buf_8`` and drive at most 3 % of their
@@ -230,7 +286,7 @@ release commit. ``signoff run --release`` was not run on this release.
 * The clock tree stage's stamp now includes the global route settings that
   its balance reads.
 
-12. Open Items of Release 1.5
+16. Open Items of Release 1.5
 =============================
 
 * Throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to
@@ -255,9 +311,9 @@ release commit. ``signoff run --release`` was not run on this release.
 * Revision eco2 is not a metal-only change.
 * Review items S7, S8 and S9 (S9 fixed in revision eco2 only), the predict
   scoreboard's landing-bit mutant and the ``rtl`` item's random compare
-  points stay as in release 1.3 (section 12).
+  points stay as in release 1.3 (section 24).
 
-13. Release 1.4
+17. Release 1.4
 ===============
 
 Release 1.4 adds metal and active fill, the kit's density rules and a
@@ -267,7 +323,7 @@ change. All three are built by ``make signoff`` from commit 31eab70, and
 their hand-off views, with the filled GDS, by ``make handoff handoff-eco
 handoff-eco2``. None is signed off.
 
-14. Verdicts of Release 1.4
+18. Verdicts of Release 1.4
 ===========================
 
 The verdicts below come from a clean clone of commit 31eab70.
@@ -299,7 +355,7 @@ as in release 1.3. Every own check of the project passes on every revision,
 except the RMS current groups of the current density check, which are
 listed open.
 
-15. Changes of Release 1.4
+19. Changes of Release 1.4
 ==========================
 
 * Each revision ends with a fill stage (Block Specification, section 20).
@@ -328,7 +384,7 @@ listed open.
   make checks them before any stage.
 * ``make check-views`` names what its read-back line counts.
 
-16. Open Items of Release 1.4
+20. Open Items of Release 1.4
 =============================
 
 * Throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to
@@ -345,11 +401,11 @@ listed open.
   fill (+0.014 ns).
 * Review items S7, S8 and S9 (S9 fixed in revision eco2 only), the predict
   scoreboard's landing-bit mutant and the ``rtl`` item's random compare
-  points stay as in release 1.3 (section 12).
+  points stay as in release 1.3 (section 24).
 * The DRC extra rules were not run on the filled GDS; they found no marker
   on the unfilled GDS of release 1.3.
 
-17. Release 1.3
+21. Release 1.3
 ===============
 
 Release 1.3 delivers Potteryl-VTD on IHP SG13G2 at 155 MHz with CHANNELS = 5
@@ -361,7 +417,7 @@ All three are built by ``make signoff`` from commit 20024bf, and their
 hand-off views by ``make handoff handoff-eco handoff-eco2``. None is signed
 off.
 
-18. Verdicts of Release 1.3
+22. Verdicts of Release 1.3
 ===========================
 
 The verdicts below come from a clean clone of commit 20024bf.
@@ -382,7 +438,7 @@ check's base_layers item is open too, since its layout change is not made
 in the metal layers alone. Every own check of the project passes on every
 revision.
 
-19. Changes of Release 1.3
+23. Changes of Release 1.3
 ==========================
 
 * The base carries 2,325 spare cells in 141 clusters, 1.87% of its placed
@@ -401,11 +457,11 @@ revision.
   replica offset falls from 3.0e-4 chip to 0. The filter run keeps its
   1,488 cycles, and the loop closure takes one cycle more per channel.
   Its layout corrects the program decode with 10 new cells, since the
-  metal-only correction on the spares missed setup (section 12).
+  metal-only correction on the spares missed setup (section 24).
 * The ECO's fanout repair no longer loads a driver's own input nets over
   the limit. The ECO adds 175 cells and moves none.
 
-20. Open Items of Release 1.3
+24. Open Items of Release 1.3
 =============================
 
 * Throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to
@@ -428,7 +484,7 @@ revision.
   random cycles (see the README); the project's own equivalence proof of
   the routed netlist against the RTL covers them.
 
-21. Release 1.2
+25. Release 1.2
 ===============
 
 Release 1.2 delivers the same block as release 1.1, Potteryl-VTD on IHP
@@ -438,7 +494,7 @@ of their banks. The RTL is that of release 1.1. Both revisions are built by
 ``make signoff`` from commit ddd12fa, and their hand-off views by ``make
 handoff handoff-eco``. Neither is signed off.
 
-22. Verdicts of Release 1.2
+26. Verdicts of Release 1.2
 ===========================
 
 The verdicts below come from a clean clone of commit ddd12fa.
@@ -456,7 +512,7 @@ The one failing check of the sign-off command in both revisions is still the
 throughput goal. Every own check of the project passes on both revisions,
 the lanes' placement included.
 
-23. Changes of Release 1.2
+27. Changes of Release 1.2
 ==========================
 
 * The four covariance banks stand side by side from the west edge of the
@@ -480,7 +536,7 @@ the lanes' placement included.
 * ``make crossings`` times every register group that crosses into or out
   of a lane, and ``make picture-band`` draws the filter band.
 
-24. Open Items of Release 1.2
+28. Open Items of Release 1.2
 =============================
 
 * Throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to
@@ -493,7 +549,7 @@ the lanes' placement included.
   active fill. The DRC extra rules were not rerun on the release 1.2 layout.
 * The ECO's slew repair adds 21 buffers, most on lane 0's bank write data.
 
-25. Release 1.1
+29. Release 1.1
 ===============
 
 Release 1.1 delivers the same block as release 1.0, Potteryl-VTD on IHP
@@ -502,7 +558,7 @@ shorter filter run and a base layout that leaves the ECO more margin. Both
 revisions are built by ``make signoff`` from commit 12c6a26. Neither is
 signed off.
 
-26. Verdicts of Release 1.1
+30. Verdicts of Release 1.1
 ===========================
 
 The verdicts below come from a clean clone of commit 12c6a26.
@@ -520,7 +576,7 @@ The one failing check of the sign-off command in both revisions is still the
 throughput goal: 1,488 filter cycles at 5 channels, 20,570 when scaled to 12
 channels, against 16,000.
 
-27. Changes of Release 1.1
+31. Changes of Release 1.1
 ==========================
 
 * The reciprocal takes two Newton-Raphson steps instead of three, and its
@@ -543,7 +599,7 @@ channels, against 16,000.
   route has no overflow, and the 2 edges reported in release 1.0 came from
   an earlier route's markers.
 
-28. Open Items of Release 1.1
+32. Open Items of Release 1.1
 =============================
 
 The items below are open in this release, each with its figures in the
@@ -563,7 +619,7 @@ pending list of the sign-off configuration.
 * The kit's density rules fail on the block, which carries no metal or
   active fill. The main DRC rules and the extra rules found no marker.
 
-29. Release 1.0
+33. Release 1.0
 ===============
 
 Release 1.0 delivers Potteryl-VTD on IHP SG13G2 at 155 MHz with CHANNELS = 5,
@@ -572,7 +628,7 @@ floor (Block Specification, section 19.2). Both are built by ``make signoff``
 from commit 54657e3, and their hand-off views by ``make handoff`` and ``make
 handoff-eco`` (Integration Notes, section 7). Neither revision is signed off.
 
-30. Verdicts of Release 1.0
+34. Verdicts of Release 1.0
 ===========================
 
 The verdicts below come from a clean clone of commit 54657e3.
@@ -594,7 +650,7 @@ sign-off inside ``make signoff`` was stopped by the kernel for want of
 memory, because a release run had been started beside it, and the ECO
 release run at the same commit passed every other check.
 
-31. Open Items of Release 1.0
+35. Open Items of Release 1.0
 =============================
 
 The items below are open in this release, each with its figures and
@@ -611,7 +667,7 @@ attempts in the pending list of the sign-off configuration.
   the model (Block Specification, section 6.9).
 * DRC extra rules and density rules were not run.
 
-32. Changes of Release 1.0 Since the First Full Pass
+36. Changes of Release 1.0 Since the First Full Pass
 ====================================================
 
 * The filter run takes 1,581 cycles at 5 channels, down from 2,357.

@@ -2600,8 +2600,8 @@ revision in its place. It corrects 7 nets at 9 pins. No cut on this layout
 keeps more than 0.19 ns beyond its estimates, because each of the four pins
 down the fan-in chain of the word net ``_079167_`` that carry its change has
 at most 0.546 ns of setup slack.
-The revision keeps +0.236 ns of sign-off setup slack, +0.200 ns with fill
-through the new cells. Its sign-off configuration freezes the ECO revision's
+The revision keeps +0.236 ns of sign-off setup slack, and +0.201 ns with
+the fill of release 1.8 through the new cells. Its sign-off configuration freezes the ECO revision's
 placement, clock tree, pins and outline, allows 200 added cells, and holds
 the base layers, whose change stands open in the project's pending list.
 
@@ -2680,6 +2680,17 @@ between the supply rails, since the free Metal1 lies over the filler cells.
 The stage reads the rule values from the kit's DRC rule deck when it runs.
 The values of the current kit are given below.
 
+A cut square can leave a piece with a step or a notch, or two pieces that
+meet at a corner. The kit's fill rules measure width and space in every
+direction, corner to corner included, so such a piece can break the fill
+width or fill space rule although each of its straight widths is kept. A
+square that holds a piece narrower than the minimum width across, or two
+pieces closer than the gap, is therefore filled with rectangles alone. The
+largest rectangle that fits in its free part is taken first, then the
+largest that keeps the gap from it, and so on. On the release 1.8 base,
+4.1 % of the Metal2 squares that hold fill and 2.4 % of the Metal3 squares
+are filled this way, which costs 0.9 % and 0.5 % of their fill area.
+
 .. table:: Fill pattern by layer
 
    ================== ============= ====== ========= =================================
@@ -2697,9 +2708,11 @@ The values of the current kit are given below.
    ================== ============= ====== ========= =================================
 
 The minimum metal fill width is taken from the SG13G2 Layout Rules (section
-5.18, MFil.a1, 1.0 um). The kit's rule deck carries 2.0 um for it, checks
-neither value, and with 2.0 um Metal2 and Metal3 stay under their minimum
-density.
+5.18, MFil.a1, 1.0 um). The kit's rule values carry 2.0 um for it, and with
+2.0 um Metal2 and Metal3 stay under their minimum density. The kit's extra
+rule deck checks 1.0 um, and 0.42 um of space between fill shapes (MFil.b),
+which the gap of 0.6 um keeps. The sign-off runs the extra rules on every
+revision.
 
 20.2 Space to signal wires
 --------------------------
@@ -2837,7 +2850,7 @@ against the kit's 35 %, and 0.6 um left 35.02 %. The keep-out table above
 gives the values since release 1.5: 0.6 um on Metal2 and the kit's own
 0.42 um on Metal3. The text and tables that follow, down to the slack table,
 give release 1.4's drawing, and the last two tables of this section those of
-release 1.7.
+release 1.8.
 
 The 0.8 um space takes up the density margin of Metal2 and Metal3, so they
 have no adjacent keep-out and fill can still lie above or below a listed
@@ -2882,31 +2895,32 @@ worse of fill on every net and fill beside the clock nets alone.
    ============ ================ ================ ================ ================
 
 The tables below give the global densities of the kit's deck and the slack
-with fill of release 1.7 (``make -k signoff`` in a clean clone of commit
-61e5c3f). The base and ECO layouts are those of release 1.6. The worst
-windows were not measured again.
+with fill of release 1.8 (sign-off runs and ``make fill-timing`` in the
+working build at commit 87a8e99). The layouts are those of release 1.7, and
+the fill is drawn as in section 20.1. The worst windows were not measured
+again.
 
-.. table:: Global density of release 1.7
+.. table:: Global density of release 1.8
 
    ========= ======== ======== ========
    Layer     base     ECO      eco2
    ========= ======== ======== ========
    Activ     38.45 %  38.38 %  38.38 %
    Metal1    43.38 %  43.36 %  43.35 %
-   Metal2    37.41 %  37.37 %  37.36 %
-   Metal3    36.99 %  36.97 %  36.97 %
-   Metal4    36.10 %  35.91 %  35.84 %
-   Metal5    37.83 %  37.73 %  37.65 %
+   Metal2    37.20 %  37.15 %  37.15 %
+   Metal3    36.90 %  36.87 %  36.87 %
+   Metal4    36.07 %  35.89 %  35.81 %
+   Metal5    37.82 %  37.72 %  37.65 %
    TopMetal1 39.93 %  39.93 %  39.93 %
    ========= ======== ======== ========
 
-.. table:: Slack with fill of release 1.7
+.. table:: Slack with fill of release 1.8
 
    ============ ================ ================ ================ ================
    Revision     Setup, sign-off  Setup with fill  Hold, sign-off   Hold with fill
    ============ ================ ================ ================ ================
    base         +0.275 ns        +0.220 ns        +0.050 ns        +0.051 ns
-   ECO          +0.243 ns        +0.111 ns        +0.051 ns        +0.051 ns
+   ECO          +0.243 ns        +0.112 ns        +0.051 ns        +0.051 ns
    eco2         +0.236 ns        +0.109 ns        +0.050 ns        +0.051 ns
    ============ ================ ================ ================ ================
 

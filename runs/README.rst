@@ -142,6 +142,10 @@ Area is the standard-cell and SRAM area over the core.
    2026-12-26 61e5c3f  sign-off,    +0.236   0.00      +0.050    0         0         71.2% of the      2026-12-26-eco2-timing.rst
                        release 1.7                                                   core
                        eco2
+   2026-12-27 87a8e99  sign-off,    +0.275   0.00      +0.050    0         0         71.1% of the      2026-12-27-fill-rules.rst
+                       release 1.8                                                   core
+                       base, extra
+                       DRC rules
    ========== ======== ============ ======== ========= ========= ========= ========= ================= =================================
 
 Hold after placement is read before the clock tree and before the hold

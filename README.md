@@ -14,19 +14,19 @@ oscillator offset (review item S9).
 
 ![Routed layout](doc/images/potteryl_vtd_routed.png)
 
-Routed base layout of releases 1.6 and 1.7, from the working build's layout at
+Routed base layout of releases 1.6 to 1.8, from the working build's layout at
 commit de3f017 (north: filter banks C0,
 C1, C2, C3, the north pins, the table; south: the history banks of the five
 channel tiles).
 
 ![Clock tree](doc/images/potteryl_vtd_clock.png)
 
-Routed clock nets of the release 1.6 base under the clock rule, with the
+Routed clock nets of the base of releases 1.6 to 1.8 under the clock rule, with the
 SRAM outlines (`make doc-picture-clock`, from the same layout).
 
 ![Fill](doc/images/potteryl_vtd_fill.png)
 
-Metal2 wires and fill (hatched) in a 60 x 36 um window of the release 1.4
+Metal2 wires and fill (hatched) in a 60 x 36 um window of the release 1.8
 filled base GDS (`make doc-picture-fill`).
 
 ![Filter band](doc/images/potteryl_vtd_band.png)
@@ -35,33 +35,36 @@ Placed filter band of release 1.2 (`make picture-band`): registers of FMA
 lane 0 green, lane 1 yellow, covariance controller and register files cyan,
 scalar unit red, sequencer and predict unit magenta.
 
-## Release 1.7
+## Release 1.8
 
-**No revision is signed off.** `make signoff` passes, with its misses
-listed in signoff/pending. Release 1.7 meets revision eco2's timing with fill, which release
-1.6 missed by 0.042 ns. The eco2 stage now reads each decode net that a
-correction term needs through a buffer beside the net's driver, so that the
-term's wires no longer load the decode's critical path. It takes its cut over
-load pins rather than nets, and reads the delays of its new cells from the
-slow corner's Liberty tables. Its cut keeps 0.19 ns of setup slack beyond its
-estimates, short of the 0.28 ns derived, which no cut keeps on this layout
-(`eco2_cut_margin` in signoff/pending). `make eco-equiv` and `make
-eco2-equiv` now prove each ECO revision's routed netlist through its
-synthesized netlist, and `make signoff` runs them. The RTL, the base flow and
-the ECO revision's stage are unchanged.
+**No revision is signed off.** Release 1.8 mends the metal fill, whose cut
+pieces broke the kit's fill width and fill space rules (MFil.a1, MFil.b) on
+every revision of release 1.7. A fill square that a wire cuts into a piece
+with a step, a notch or a corner too close to another is now filled with
+rectangles alone. The sign-off configurations now run the kit's extra DRC
+rules, which hold the fill rules and which the main rules leave out. The
+RTL, the layout flow and both ECO stages are unchanged, and only each
+revision's fill is drawn again (runs/2026-12-27-fill-rules.rst).
 
-The figures below come from `make -k signoff` in a clean clone of commit
-61e5c3f, run with an empty HOME, which ended with exit code 0 after 10,558 s
-(runs/2026-12-26-eco2-timing.rst). It rebuilt the base and ECO layouts of
-release 1.6 unchanged. The metal-only edit on spare cells
-(`make eco2 ECO2_CELLS=spares`) stays in the tree outside the build and CI;
-it last built a layout at commit 61c7257, and finds no cut on this layout.
+The figures below come from the working build, rebuilt from an empty build
+folder with the inputs of commit 87a8e99: the layouts, the fill, the own
+checks of `make signoff` and the ECO revisions' equivalence proofs. The
+base's own equivalence proofs are those of CI on the same commit. The base
+had a whole `signoff run`. The ECO revisions had `signoff run --only
+drc,lvs`, which reads the filled GDS, and `--only parasitics,slack,power,ir`
+for their timing with fill and current density. Their other sign-off checks
+read only the routed database and netlists, which are those of release 1.7
+(same flow and stages; setup and hold slack and power equal the record of
+release 1.7, runs/signoff.csv, in every digit printed), and were not run
+again. The metal-only edit on spare cells (`make eco2 ECO2_CELLS=spares`)
+stays in the tree outside the build and CI; it last built a layout at commit
+61c7257, and finds no cut on this layout.
 
 | Revision | `signoff run` | Own checks | Open items |
 |---|---|---|---|
-| base | SIGNOFF OPEN, 28 passed (drc TM2.c, goals open); record passed | every own check passes or is open in signoff/pending | throughput goal; TopMetal2 density; clock skew 0.251 ns; tile row 0 at 73.0 %; RMS current of 17 clock elements |
-| ECO | SIGNOFF OPEN, 29 passed (drc TM2.c, goals open); record passed | as the base; `eco-equiv` proved | the base's items (15 clock elements) |
-| eco2 | SIGNOFF OPEN, 28 passed (frozen `base_layers`, drc TM2.c, goals open); record passed | as the base; the cut keeps 0.19 ns of the 0.28 ns derived (`eco2_cut_margin`, open) | the base's items; eco2 `base_layers`; cut margin |
+| base | SIGNOFF OPEN, 28 passed (drc TM2.c, goals open), extra DRC rules included; record passed | every own check passes or is open in signoff/pending | throughput goal; TopMetal2 density; clock skew 0.251 ns; tile row 0 at 73.0 %; RMS current of 17 clock elements |
+| ECO | `--only drc,lvs`: drc open on TM2.c alone, extra rules included; lvs passed (other checks as release 1.7: goals open) | as the base; `eco-equiv` proved | the base's items (15 clock elements) |
+| eco2 | `--only drc,lvs`: drc open on TM2.c alone, extra rules included; lvs passed (other checks as release 1.7: frozen `base_layers` and goals open) | as the base; the cut keeps 0.19 ns of the 0.28 ns derived (`eco2_cut_margin`, open) | the base's items; eco2 `base_layers`; cut margin |
 
 RTL freeze was declared at commit f3fcd9a; each later RTL change names its
 reason in its commit (throughput goal, power, ECO patch, the repairs of
@@ -69,22 +72,23 @@ release 1.6). Revision eco2's RTL change is a patch in `eco2/` on top of the
 ECO's. The outline is frozen at 2,472.48 x 1,557.36 um (3.851 mm2).
 
 The table below gives the specification's targets against the measured
-results of those runs, with release 1.6 in brackets where it differs. The
-base and ECO figures are those of release 1.6, whose layouts the run
-rebuilt unchanged.
+results of those runs, with release 1.7 in brackets where it differs. For
+the ECO revisions, the rows of checks that were not run again (cells,
+equivalence by the sign-off, testbench, coverage, mutants) give release
+1.7's figures on the same layouts.
 
 | Target | Specification | Base | ECO revision | Revision eco2 |
 |---|---|---|---|---|
-| Cells | about 100,000 (ceiling 200,000) | 100,553 synthesized, 126,756 placed, 2,339 of them spares | 183 added, 10 removed, 4 moved (limit 200 added and moved) | 16 added to the ECO revision (10), 0 moved (metal-only intended: open) |
-| Setup, clk 6.45 ns | no negative slack at any corner | +0.275 ns slow, +2.051 ns fast | +0.243 ns slow, +2.052 ns fast | +0.236 ns slow (through the new cells; +0.045), +2.052 ns fast |
+| Cells | about 100,000 (ceiling 200,000) | 100,553 synthesized, 126,756 placed, 2,339 of them spares | 183 added, 10 removed, 4 moved (limit 200 added and moved) | 16 added to the ECO revision, 0 moved (metal-only intended: open) |
+| Setup, clk 6.45 ns | no negative slack at any corner | +0.275 ns slow, +2.051 ns fast | +0.243 ns slow, +2.052 ns fast | +0.236 ns slow (through the new cells), +2.052 ns fast |
 | Hold | no negative slack at any corner | +0.050 ns fast, +0.214 ns slow | +0.051 ns fast, +0.213 ns slow | +0.050 ns fast, +0.212 ns slow |
-| Setup and hold with fill (`make fill-timing`) | no negative slack | setup +0.220 ns, hold +0.051 ns | setup +0.111 ns (lane 1 write-back bus), hold +0.051 ns | setup +0.109 ns (lane 1 write-back bus), +0.200 ns through the new cells (-0.042), hold +0.051 ns |
+| Setup and hold with fill (`make fill-timing`) | no negative slack | setup +0.220 ns, hold +0.051 ns | setup +0.112 ns (lane 1 write-back bus; +0.111), hold +0.051 ns | setup +0.109 ns (lane 1 write-back bus), +0.201 ns through the new cells (+0.200), hold +0.051 ns |
 | Die area, aspect ratio | under 7 mm2, 1.55 to 1.65 | 3.851 mm2, 1.588 | unchanged (frozen) | unchanged (frozen) |
 | Utilization | 62% at the start; 72 % a band | 71.1% of the core with SRAMs; tile row 0 73.0 %: **missed** | 71.2%; tile row 0 73.0 %: **missed** | 71.2%; tile row 0 73.0 %: **missed** |
 | Global route overflow | none | 0 edges | 0 edges | 0 edges |
 | Static IR drop | within 3% per rail | 0.11% | 0.11% | 0.11% |
-| DRC (main rules), LVS, with fill | clean | 0, clean | 0, clean | 0, clean |
-| Density, kit's rules on the filled GDS | pass | all pass but TopMetal2 (TM2.c, the chip's layer); Metal2 37.4%, Metal3 37.0%, Metal4 36.1% | the same; Metal2 37.4%, Metal3 37.0%, Metal4 35.9% | the same; Metal2 37.4%, Metal3 37.0%, Metal4 35.8% (35.7%) |
+| DRC, the kit's main and extra rules, and LVS, on the filled GDS | clean | no marker, clean (fill width and space broken in release 1.7, whose sign-off ran the main rules alone) | no marker, clean | no marker, clean |
+| Density, kit's rules on the filled GDS | pass | all pass but TopMetal2 (TM2.c, the chip's layer); Metal2 37.2% (37.4%), Metal3 36.9% (37.0%), Metal4 36.1% | the same; Metal2 37.2% (37.4%), Metal3 36.9% (37.0%), Metal4 35.9% | the same; Metal2 37.2% (37.4%), Metal3 36.9% (37.0%), Metal4 35.8% |
 | Current density (`make check-em`), against the DC limit derated to 125 C | no item over its limit | grid 0.39, average 0.14 (clock) and 0.07 (signal), RMS signal 0.96; RMS clock 1.42 at 17 items: **open** | RMS clock 1.42 at 15 items: **open**; the rest pass | RMS clock 1.42 at 16 items: **open**; the rest pass |
 | Equivalence, sign-off `equiv` and `rtl` | final netlist equal to the synthesized one and to the RTL | every point of `equiv`; `rtl` 17,294 of 17,674 register next states proved, the rest on 64 random runs of 20,000 cycles | every point; 17,296 of 17,676 | every point; 17,296 of 17,676 |
 | Equivalence, own proof | routed netlist equal to the RTL | `make equiv` (placed netlist against the RTL) and `make equiv-routed` (routed against placed, register by register): both proved | `make eco-equiv`: synthesized netlist against the RTL, routed against synthesized netlist register by register: both proved | `make eco2-equiv`: as the ECO revision, both proved |
@@ -104,8 +108,8 @@ prove-mutants`), except the predict scoreboard's landing bit and channel
 run nor a proof (runs/2026-12-24-mutants.rst, runs/2026-12-26-mutants.rst).
 Review item S9 is fixed in revision eco2 only; S7 and S8 are open in every
 revision with their effect measured in the model (specification 6.9).
-`signoff run --release`, the hand-off views and the DRC extra rules on the
-filled GDS were not run on this release. Earlier releases' figures and
+`signoff run --release` and the hand-off views were not run on this
+release. Earlier releases' figures and
 verdicts are in doc/release_notes.rst.
 
 ## Documents
